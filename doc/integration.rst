@@ -1,0 +1,60 @@
+Rajang-ULA integration notes
+============================
+
+The top ``ula_top`` holds four copies of the reorder slice ``ula_slice`` (``u_slice0`` to ``u_slice3``) and one encapsulator ``ula_encap`` (``u_encap``). Both partitions are hardened on their own and placed in the top as macros. This note gives their pins and the rules of the links between them.
+
+Partition pins
+--------------
+
+Every partition has the same groups of pins.
+
+===================== ===== ======= ==================================================================
+Pin                   Dir   Width   Meaning
+===================== ===== ======= ==================================================================
+``clk``               in    1       clock tap of the top's tree
+``rst_n``             in    1       reset from the top's reset pipeline, synchronous, active low
+``in_valid``          in    1       input link valid
+``in_ready``          out   1       input link ready, driven by a flop
+``in_desc``           in    96      input descriptor
+``out_valid``         out   1       output link valid, driven by a flop
+``out_ready``         in    1       output link ready
+``out_desc``          out   96      output descriptor, driven by flops
+``out_hdr``           out   352     encapsulator only: outer header, driven by flops
+``out_init_done``     out   1       the partition's reset walk has ended, driven by a flop
+``cfg_req``           in    1       register request, one cycle
+``cfg_write``         in    1       1 for a write
+``cfg_addr``          in    13      word address inside the partition
+``cfg_wdata``         in    32      write data
+``cfg_ack``           out   1       access done, one cycle, driven by a flop
+``cfg_err``           out   1       access refused, with ``cfg_ack``
+``cfg_rdata``         out   32      read data, with ``cfg_ack``
+``scan_en``           in    1       scan shift enable
+``scan_in``           in    4       scan chain inputs
+``scan_out``          out   4       scan chain outputs, 0 in the RTL
+===================== ===== ======= ==================================================================
+
+Every input goes to a flop through at most a small amount of logic, and every output comes from a flop, except ``out_ready``, which gates the partition's output register. The budgets are in the plan.
+
+Data links
+----------
+
+The links are leg register to distributor, distributor to slice, slice to merge, merge to encapsulator and encapsulator to egress. Each is valid/ready. The receiver holds a two-entry buffer (``ula_skid``) whose ready output is a flop that drives the sender's logic directly. A sender may transfer in the cycle after ready falls, and the spare entry takes that transfer. No link has a register stage on the top's wires.
+
+The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its bearer in bits 90:82 and zeros elsewhere. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them.
+
+Register link
+-------------
+
+The register hub in the top decodes ``cfg_addr[15:13]`` and forwards one access at a time to the unit. It drives ``cfg_req`` for one cycle, with ``cfg_write``, ``cfg_addr[12:0]`` and ``cfg_wdata`` from flops held until the partition answers. The partition answers with ``cfg_ack`` for one cycle, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle. A partition may take any number of cycles to answer.
+
+A COMMAND write with bit 9 set (teardown) is acknowledged by the slice as soon as it has accepted the command. The hub then waits for the egress stage to report the marker before it acknowledges at the top. Only one teardown can be open at a time, because only one access is.
+
+Reset and walk
+--------------
+
+The top registers ``rst_n`` through two flops and sends the result to every partition, which registers it once more. Each partition clears its memories in a walk after reset and raises ``out_init_done`` at the end. Its ``in_ready`` stays 0 until then. The top keeps the leg ready outputs at 0 and starts no register access until every partition has raised ``out_init_done``.
+
+Scan
+----
+
+Each level keeps its chains inside itself: four in each slice, four in the encapsulator and four in the top's own logic. The top connects ``scan_in`` and ``scan_out`` bits 4 + 4s to 7 + 4s to slice s, and bits 20 to 23 to the encapsulator. ``scan_en`` goes to every partition and to the test enable of every clock gate.

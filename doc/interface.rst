@@ -1,0 +1,257 @@
+Rajang-ULA interface
+====================
+
+Rajang-ULA takes packet descriptors from four F1-U legs, restores the PDCP order of each bearer, adds the outer IPv4, UDP and GTP-U header of the bearer's tunnel and sends the result out on one egress port. Everything runs on the single clock ``clk``. This document gives what is seen at the ports and registers, and is the reference for the testbench and the reference model.
+
+Top-level ports
+---------------
+
+All ports are sampled and driven on the rising edge of ``clk``.
+
+================== ===== ======= ===========================================================
+Port               Dir   Width   Meaning
+================== ===== ======= ===========================================================
+``clk``            in    1       core clock, 900 MHz
+``rst_n``          in    1       synchronous reset, active low
+``legN_valid``     in    1       leg N (N = 0 to 3) offers a descriptor
+``legN_ready``     out   1       leg N accepts a descriptor
+``legN_desc``      in    96      descriptor of leg N
+``egr_valid``      out   1       egress offers a packet
+``egr_ready``      in    1       egress sink accepts the packet
+``egr_desc``       out   96      egress descriptor
+``egr_hdr``        out   352     44-octet outer header, octet 0 in bits 351:344
+``cfg_req``        in    1       register request
+``cfg_write``      in    1       1 for a write, 0 for a read
+``cfg_addr``       in    16      register word address
+``cfg_wdata``      in    32      write data
+``cfg_ack``        out   1       access done, for one cycle
+``cfg_err``        out   1       access refused, valid with ``cfg_ack``
+``cfg_rdata``      out   32      read data, valid with ``cfg_ack``
+``scan_en``        in    1       scan shift enable, 0 in functional operation
+``scan_in``        in    24      scan chain inputs
+``scan_out``       out   24      scan chain outputs
+================== ===== ======= ===========================================================
+
+A transfer happens at a rising edge where valid and ready are both 1. The sender must hold valid and the data until the transfer. A ready may rise and fall at any edge, and the block never makes ``legN_ready`` depend on ``legN_valid`` in the same cycle.
+
+Descriptor
+----------
+
+======= =====================================================
+Bits    Field
+======= =====================================================
+39:0    buffer handle
+55:40   length in octets, SDAP header included
+63:56   SDAP header byte: D/C (bit 63), R (bit 62), QFI (61:56)
+81:64   PDCP sequence number (SN), 18 bits
+90:82   bearer; bits 90:89 select the slice
+95:91   reserved: ignored on input, zero on egress
+======= =====================================================
+
+A bearer is the 9-bit number in bits 90:82. Its local number inside its slice is bits 88:82.
+
+Normal operation
+----------------
+
+Each accepted descriptor is steered to the slice of its bearer. The slice delivers each bearer's packets in SN order, as described in the reorder rules below. The encapsulator then checks and encapsulates each delivered packet and it leaves on egress with
+
+* the handle increased by one and the length decreased by one (the SDAP header is stripped),
+* the SDAP byte, SN and bearer unchanged,
+* bits 95:91 zero,
+* the outer header in ``egr_hdr``.
+
+Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready.
+
+Reorder rules
+-------------
+
+SN arithmetic is modulo 2\ :sup:`18`. For a bearer with next-to-deliver ``next``, an arriving packet has the distance ``d = (SN - next) mod 2^18``. "Ahead" means ``0 < d < 2^17``. Each bearer has a 16-slot window. The slot of a packet is SN[3:0].
+
+=========================== ===============================================================================================
+Case                        Action
+=========================== ===============================================================================================
+bearer not set up           dropped, counted in INACTIVE
+d = 0                       delivered; ``next`` advances; the stored run behind it is released at one packet per cycle
+d >= 2^17 (behind)          dropped, counted in STALE
+1 <= d <= 15, slot full     dropped, counted in DUPLICATE
+1 <= d <= 15, slot empty    stored; highest-received is updated; if the timer is stopped it starts, with the reorder point
+                            at highest-received + 1
+16 <= d < 2^17              forced advance, counted in OVERFLOW: the stored packets below SN - 15 are released in order with
+                            gaps skipped, ``next`` becomes SN - 15, the packet is stored, and the run from ``next`` is
+                            released, the new packet included when the slots before it are full
+``next`` reaches the        timer stopped; if packets remain stored it restarts with the reorder point at
+reorder point               highest-received + 1
+timer expires               stored packets below the reorder point are released with gaps skipped, then the run from the
+                            reorder point; the timer restarts if packets remain; counted in EXPIRY
+=========================== ===============================================================================================
+
+Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once, unless its bearer is set up again while it is stored.
+
+The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending, the release begins within 32 cycles of the tick. A bearer that has been moved out of the cache is found by a scan of the state memory, which can take up to 64 cycles for each such bearer of the slice.
+
+A bearer is set up and torn down with the slice's COMMAND register:
+
+* Setup makes the bearer active with ``next`` = SETUP_SN, an empty window and the timer stopped. Setup of an active bearer is refused with ``cfg_err`` and changes nothing.
+* Teardown releases every stored packet of the bearer in SN order with gaps skipped, sends a marker behind the last one, and makes the bearer inactive. The write is acknowledged when the marker has passed the encapsulator, so every packet of the bearer that reached the slice before the command has then left on egress or been dropped and counted. Teardown of an inactive bearer is acknowledged the same way and releases nothing. The marker never appears on egress.
+
+After reset every bearer is inactive.
+
+Encapsulation and drops
+-----------------------
+
+The checks below are made in this order, and a packet that fails one is dropped and counted in that check's counter only.
+
+===================== ==================================================================== ================
+Check                 Drop when                                                            Counter
+===================== ==================================================================== ================
+control PDU           D/C bit is 0                                                         DROP_CONTROL
+length                length < 2 or length > 65,492                                        DROP_LENGTH
+QoS flow              bit QFI of the bearer's allowed mask is 0                            DROP_QFI
+tunnel                no valid tunnel entry has key {bearer, QFI} in either way             DROP_TUNNEL
+===================== ==================================================================== ================
+
+The tunnel key is 15 bits, ``key = {bearer[8:0], QFI[5:0]}``. Way 0 holds an entry at row H0(key) and way 1 at row H1(key):
+
+* ``H0(key) = key[7:0] ^ {1'b0, key[14:8]}``
+* ``H1(key) = key[14:7] ^ {key[0], key[1], key[2], key[3], key[4], key[5], key[6], 1'b1}``
+
+When both ways hold a matching valid entry, way 0 is used. A tunnel entry is 128 bits:
+
+======== ===================================
+Bits     Field
+======== ===================================
+127      valid
+126:112  key
+111:80   TEID
+79:48    remote IPv4 address
+47:42    DSCP
+41:26    UDP source port
+25:0     zero, ignored
+======== ===================================
+
+For a forwarded packet with payload length ``P = length - 1`` the header is the following, with multi-octet fields in network order.
+
+====== ======================================================================================================
+Octets Content
+====== ======================================================================================================
+0-19   IPv4: 0x45, DSCP << 2, total length 44 + P, identification 0, flags and offset 0x4000 (DF), TTL register,
+       protocol 17, header checksum, source LOCAL_IP, destination the entry's remote address
+20-27  UDP: source port from the entry, destination port 2152, length 24 + P, checksum 0
+28-39  GTP-U: 0x34 (version 1, PT, E), message type 0xFF, length 8 + P, TEID, sequence number 0, N-PDU number 0,
+       next extension header type 0x85
+40-43  PDU session container: 0x01, 0x10 (UL PDU session information), QFI in bits 5:0, next extension type 0x00
+====== ======================================================================================================
+
+The header checksum is the ones' complement of the ones' complement sum of the ten 16-bit words of octets 0 to 19, taken with the checksum field zero.
+
+Each forwarded packet adds one to its bearer's packet count (24 bits) and P to its octet count (40 bits). Both wrap.
+
+Register port
+-------------
+
+An access starts at an edge where ``cfg_req`` is 1, no access is open, and ``cfg_ack`` is 0. The requester holds ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until the edge at which it sees ``cfg_ack`` at 1, and may start the next access at the following edge. ``cfg_ack`` is 1 for exactly one cycle. Only one access is open at a time. ``cfg_err`` is 1 for an address that maps to no register, a write to a read-only register, and the refusals named below. A refused write changes nothing. A read of a write-only register returns 0 without error.
+
+``cfg_addr[15:13]`` selects the unit and ``cfg_addr[12:0]`` is the word address inside it.
+
+========== =============
+[15:13]    Unit
+========== =============
+0          top
+1 to 4     slices 0 to 3
+5          encapsulator
+6, 7       none (error)
+========== =============
+
+Top registers
+~~~~~~~~~~~~~
+
+======= ================ ==== ===== ====================================================
+Address Name             Kind Reset Meaning
+======= ================ ==== ===== ====================================================
+0x000   ID               RO   —     0x554C_4101
+0x001   STATUS           RO   —     bit 0: reset walk done in every unit
+0x002   SCRATCH          RW   0     free for software
+0x008   LEG0_PACKETS     RO   0     descriptors accepted on leg 0, wraps; 0x009 to 0x00B for legs 1 to 3
+0x00C   EGRESS_PACKETS   RO   0     packets sent on egress, wraps
+======= ================ ==== ===== ====================================================
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+======= ================ ==== ====== ==============================================================
+Address Name             Kind Reset  Meaning
+======= ================ ==== ====== ==============================================================
+0x000   T_REORDER        RW   0x0100 reordering time in ticks, bits 15:0; 0 is taken as 1
+0x001   PRESCALE         RW   0x0000 cycles per tick minus one, bits 15:0
+0x002   SETUP_SN         RW   0      first ``next`` for a setup, bits 17:0
+0x003   COMMAND          WO   —      bits 6:0 local bearer, bit 8 setup, bit 9 teardown
+0x008   STALE            RO   0      stale drops, wraps
+0x009   DUPLICATE        RO   0      duplicate drops, wraps
+0x00A   OVERFLOW         RO   0      forced advances, wraps
+0x00B   INACTIVE         RO   0      drops of packets of bearers not set up, wraps
+0x00C   EXPIRY           RO   0      timer expiries, wraps
+======= ================ ==== ====== ==============================================================
+
+A COMMAND write with both or neither of bits 8 and 9 set is refused. T_REORDER must stay below 0x8000. A change of T_REORDER or PRESCALE applies to timers started after it.
+
+Encapsulator registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+============= ================ ==== ===== ==============================================================
+Address       Name             Kind Reset Meaning
+============= ================ ==== ===== ==============================================================
+0x000         LOCAL_IP         RW   0     source IPv4 address
+0x001         TTL              RW   64    IPv4 TTL, bits 7:0
+0x002         DROP_CONTROL     RO   0     control PDUs dropped, wraps
+0x003         DROP_LENGTH      RO   0     length drops, wraps
+0x004         DROP_QFI         RO   0     QoS flow drops, wraps
+0x005         DROP_TUNNEL      RO   0     tunnel misses, wraps
+0x008         QOS_LO           RW   0     staging, allowed mask bits 31:0
+0x009         QOS_HI           RW   0     staging, allowed mask bits 63:32
+0x00A         QOS_CMD          WO   —     bits 8:0 bearer; bit 31 = 0 writes the staging mask to the bearer,
+                                          1 reads the bearer's mask into the staging registers
+0x010-0x013   TUN_W0 to TUN_W3 RW   0     staging, tunnel entry bits 31:0, 63:32, 95:64, 127:96
+0x014         TUN_CMD          WO   —     bits 7:0 row, bit 8 way; bit 31 = 0 writes the staging entry,
+                                          1 reads the entry into the staging registers
+0x400-0x7FF   COUNTERS         RO   0     bearer b at 0x400 + 2b: low word, then 0x401 + 2b: high word
+============= ================ ==== ===== ==============================================================
+
+A bearer's counter word is 64 bits: packets in bits 23:0 and octets in bits 63:24. A read of the low word returns bits 31:0 and holds bits 63:32 of the same word, and a read of any high-word address returns the held half. After reset every allowed mask is 0 and every tunnel entry is invalid.
+
+Where requests meet
+-------------------
+
+=============================================== ================================================================================
+Requests                                        Outcome
+=============================================== ================================================================================
+QOS_CMD or TUN_CMD against packets in flight    The table access takes one cycle from the encapsulator's input. Packets that
+                                                entered the encapsulator before the access use the old contents, later ones the
+                                                new. A packet waiting in the encapsulator during a stall keeps the table data
+                                                it was looked up with.
+counter read against the bearer's packets       The value counts every packet of the bearer that left egress before the request
+                                                was made, and none that reached a leg after ``cfg_ack``. Packets in between may
+                                                or may not be counted. The acknowledge comes within 64 cycles of the request
+                                                under any traffic.
+setup or teardown against the bearer's packets  The command is ordered with the bearer's packets at the slice. A packet that
+                                                transfers on its leg before the COMMAND request starts is handled before the
+                                                command, and one that transfers after ``cfg_ack`` after it. Packets in between
+                                                are free to go either way.
+two legs with packets of one bearer             The order of the two legs is free. Each packet is handled by the reorder rules
+                                                in the order the slice receives them.
+counter read of a high word                     Returns the half held by the last low-word read of any bearer, including one
+                                                made before a reset.
+=============================================== ================================================================================
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It must be held at 0 for at least 16 consecutive rising edges of ``clk``. That covers the reset pipeline to every unit and clears every handshake and access in flight. While ``rst_n`` is 0 every ready output, ``egr_valid`` and ``cfg_ack`` are 0.
+
+After ``rst_n`` rises, each unit walks its memories to clear the bearer states, the tables' valid bits and the counters. The walk takes at most 300 cycles. Until it ends in every unit, every ``legN_ready`` stays 0 and no register access starts. The first access or transfer can happen at the first edge after the walk at which the ready or ``cfg_req`` is seen. An access open when reset is asserted is lost without ``cfg_ack``. The SCRATCH, timer and staging registers return to their reset values.
+
+Reset during traffic loses every packet inside the block. Nothing is sent on egress after the edge at which ``rst_n`` is seen at 0 until new packets arrive.
+
+Scan
+----
+
+``scan_en`` at 1 shifts every chain by one bit a cycle. Chains 0 to 3 are the top's own, 4 + 4s to 7 + 4s are those of slice s, and 20 to 23 are the encapsulator's. The chains are stitched in the layout. In the RTL the scan outputs are 0.
