@@ -33,7 +33,7 @@ Pin                   Dir   Width   Meaning
 ``scan_out``          out   4       scan chain outputs, 0 in the RTL
 ===================== ===== ======= ==================================================================
 
-Every input goes to a flop through at most a small amount of logic, and every output comes from a flop, except ``out_ready``, which gates the partition's output register. The budgets are in the plan.
+Every input goes to a flop through at most a small amount of logic, and every output comes from a flop. The one exception on the input side is ``out_ready``, which gates the partition's output register directly. The budgets are in the plan.
 
 Data links
 ----------
@@ -47,12 +47,12 @@ Register link
 
 The register hub in the top decodes ``cfg_addr[15:13]`` and forwards one access at a time to the unit. It drives ``cfg_req`` for one cycle, with ``cfg_write``, ``cfg_addr[12:0]`` and ``cfg_wdata`` from flops held until the partition answers. The partition answers with ``cfg_ack`` for one cycle, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle. A partition may take any number of cycles to answer.
 
-A COMMAND write with bit 9 set (teardown) is acknowledged by the slice as soon as it has accepted the command. The hub then waits for the egress stage to report the marker before it acknowledges at the top. Only one teardown can be open at a time, because only one access is.
+A COMMAND write with bit 9 set (teardown) is acknowledged by the slice as soon as it has accepted the command. When that acknowledge has ``cfg_err`` at 0, the hub then waits for the egress stage to report the marker before it acknowledges at the top. A refused COMMAND sends no marker and is acknowledged at once. Only one teardown can be open at a time, because only one access is.
 
 Reset and walk
 --------------
 
-The top registers ``rst_n`` through two flops and sends the result to every partition, which registers it once more. Each partition clears its memories in a walk after reset and raises ``out_init_done`` at the end. Its ``in_ready`` stays 0 until then. The top keeps the leg ready outputs at 0 and starts no register access until every partition has raised ``out_init_done``.
+The top registers ``rst_n`` through two flops and sends the result to every partition, which registers it once more. The flops behind the top's ready, ``egr_valid`` and ``cfg_ack`` outputs are also cleared by ``rst_n`` as it arrives, so that the ports close at the first edge of reset. Each partition clears its memories in a walk after reset and raises ``out_init_done`` at the end. Its ``in_ready`` stays 0 until then. The top keeps the leg ready outputs at 0 and starts no register access until every partition has raised ``out_init_done``.
 
 Scan
 ----

@@ -60,7 +60,7 @@ Each accepted descriptor is steered to the slice of its bearer. The slice delive
 * bits 95:91 zero,
 * the outer header in ``egr_hdr``.
 
-Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready.
+Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready.
 
 Reorder rules
 -------------
@@ -85,9 +85,11 @@ timer expires               stored packets below the reorder point are released 
                             reorder point; the timer restarts if packets remain; counted in EXPIRY
 =========================== ===============================================================================================
 
-Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once, unless its bearer is set up again while it is stored.
+Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once.
 
-The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending, the release begins within 32 cycles of the tick. A bearer that has been moved out of the cache is found by a scan of the state memory, which can take up to 64 cycles for each such bearer of the slice.
+A packet that reaches the slice while its own bearer's run is being released is classified against the state that the release steps taken so far have left. A copy of a packet still waiting in the run can therefore count as DUPLICATE, or as STALE once the run has passed it, and a packet far ahead can count as OVERFLOW where it would be stored after the run. The packets that leave are the same in every case.
+
+The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. A bearer that has been moved out of the cache is found by a scan of the state memory, which can take up to 64 cycles for each such bearer of the slice.
 
 A bearer is set up and torn down with the slice's COMMAND register:
 
@@ -149,7 +151,7 @@ Each forwarded packet adds one to its bearer's packet count (24 bits) and P to i
 Register port
 -------------
 
-An access starts at an edge where ``cfg_req`` is 1, no access is open, and ``cfg_ack`` is 0. The requester holds ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until the edge at which it sees ``cfg_ack`` at 1, and may start the next access at the following edge. ``cfg_ack`` is 1 for exactly one cycle. Only one access is open at a time. ``cfg_err`` is 1 for an address that maps to no register, a write to a read-only register, and the refusals named below. A refused write changes nothing. A read of a write-only register returns 0 without error.
+An access starts at an edge where ``cfg_req`` is 1, no access is open, and ``cfg_ack`` is 0. The requester holds ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until the edge at which it sees ``cfg_ack`` at 1, and may start the next access at the following edge. ``cfg_ack`` is 1 for exactly one cycle. Only one access is open at a time. ``cfg_err`` is 1 for an address that maps to no register, a write to a read-only register, and the refusals named below. A refused write changes nothing. A read of a write-only register returns 0 without error. Register bits that a table does not name read as 0 and are ignored on a write. Every counter named below without a width is 32 bits wide.
 
 ``cfg_addr[15:13]`` selects the unit and ``cfg_addr[12:0]`` is the word address inside it.
 
@@ -181,7 +183,7 @@ Slice registers
 ======= ================ ==== ====== ==============================================================
 Address Name             Kind Reset  Meaning
 ======= ================ ==== ====== ==============================================================
-0x000   T_REORDER        RW   0x0100 reordering time in ticks, bits 15:0; 0 is taken as 1
+0x000   T_REORDER        RW   0x0100 reordering time in ticks, bits 14:0; 0 is taken as 1
 0x001   PRESCALE         RW   0x0000 cycles per tick minus one, bits 15:0
 0x002   SETUP_SN         RW   0      first ``next`` for a setup, bits 17:0
 0x003   COMMAND          WO   —      bits 6:0 local bearer, bit 8 setup, bit 9 teardown
@@ -192,7 +194,7 @@ Address Name             Kind Reset  Meaning
 0x00C   EXPIRY           RO   0      timer expiries, wraps
 ======= ================ ==== ====== ==============================================================
 
-A COMMAND write with both or neither of bits 8 and 9 set is refused. T_REORDER must stay below 0x8000. A change of T_REORDER or PRESCALE applies to timers started after it.
+A COMMAND write with both or neither of bits 8 and 9 set is refused. A change of T_REORDER applies to timers started after it, and a change of PRESCALE to every timer from the next tick. After an expiry the timer restarts with the reorder point at highest-received + 1.
 
 Encapsulator registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +247,7 @@ counter read of a high word                     Returns the half held by the las
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It must be held at 0 for at least 16 consecutive rising edges of ``clk``. That covers the reset pipeline to every unit and clears every handshake and access in flight. While ``rst_n`` is 0 every ready output, ``egr_valid`` and ``cfg_ack`` are 0.
+``rst_n`` is synchronous and active low. It must be held at 0 for at least 16 consecutive rising edges of ``clk``. That covers the reset pipeline to every unit and clears every handshake and access in flight. From the first edge at which ``rst_n`` is seen at 0, every ready output, ``egr_valid`` and ``cfg_ack`` are 0.
 
 After ``rst_n`` rises, each unit walks its memories to clear the bearer states, the tables' valid bits and the counters. The walk takes at most 300 cycles. Until it ends in every unit, every ``legN_ready`` stays 0 and no register access starts. The first access or transfer can happen at the first edge after the walk at which the ready or ``cfg_req`` is seen. An access open when reset is asserted is lost without ``cfg_ack``. The SCRATCH, timer and staging registers return to their reset values.
 
