@@ -226,10 +226,11 @@ Where requests meet
 =============================================== ================================================================================
 Requests                                        Outcome
 =============================================== ================================================================================
-QOS_CMD or TUN_CMD against packets in flight    The table access takes one cycle from the encapsulator's input. Packets that
-                                                entered the encapsulator before the access use the old contents, later ones the
-                                                new. A packet waiting in the encapsulator during a stall keeps the table data
-                                                it was looked up with.
+QOS_CMD or TUN_CMD against packets in flight    The table access takes one cycle from the encapsulator's input. A packet that
+                                                transfers on its leg before the request starts uses the old contents, and one
+                                                that transfers after ``cfg_ack`` the new. Packets in between may see either. A
+                                                packet waiting in the encapsulator during a stall keeps the table data it was
+                                                looked up with.
 counter read against the bearer's packets       The value counts every packet of the bearer that left egress before the request
                                                 was made, and none that reached a leg after ``cfg_ack``. Packets in between may
                                                 or may not be counted. The acknowledge comes within 64 cycles of the request
@@ -241,7 +242,8 @@ setup or teardown against the bearer's packets  The command is ordered with the 
 two legs with packets of one bearer             The order of the two legs is free. Each packet is handled by the reorder rules
                                                 in the order the slice receives them.
 counter read of a high word                     Returns the half held by the last low-word read of any bearer, including one
-                                                made before a reset.
+                                                made before a reset. Before the first low-word read after power-up the value is
+                                                undefined.
 =============================================== ================================================================================
 
 Reset
