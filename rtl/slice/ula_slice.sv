@@ -1,0 +1,766 @@
+// Reorder slice. Packets and commands pass S1 (cache lookup and state read),
+// S2 (state select), S3 (update in the working register), S4 (window read)
+// and S5 (output register), and a bearer's state lives in the cache while it
+// is in use and in the state memory otherwise. S3 holds itself, S2 and S1 as
+// one whenever an update cannot finish in its cycle, and the release engine,
+// the deferred write and the output queue run on regardless.
+module ula_slice
+  import ula_slice_pkg::*;
+#(
+  parameter int CACHE_ENTRIES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [95:0] in_desc,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [95:0] out_desc,
+  output logic        out_init_done,
+
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [12:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic        cfg_err,
+  output logic [31:0] cfg_rdata,
+
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out
+);
+
+  localparam int INDEX_W = $clog2(CACHE_ENTRIES);
+
+  if (CACHE_ENTRIES < 8 || CACHE_ENTRIES > 32) begin : g_entries_check
+    $error("CACHE_ENTRIES must be 8 to 32");
+  end
+
+  // Chains are stitched in the layout.
+  assign scan_out = 4'd0;
+
+  // reset
+  logic reset_n_q;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  assign reset = !reset_n_q;
+
+  // state memory walk
+  logic       walk_done;
+  logic [6:0] walk_row;
+  logic       walk_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_done <= 1'b0;
+      walk_row <= 7'd0;
+    end else if (!walk_done) begin
+      walk_row <= walk_row + 7'd1;
+      walk_done <= walk_row == 7'd127;
+    end
+  end
+
+  assign walk_write = !reset && !walk_done;
+  assign out_init_done = walk_done;
+
+  // pipeline control
+  logic                stall;
+  logic                advance;
+  logic                s2_valid;
+  logic [INDEX_W-1:0]  s2_index;
+  logic                s3_valid;
+  logic [INDEX_W-1:0]  s3_index;
+  logic                s3r_valid;
+  logic [INDEX_W-1:0]  s3r_index;
+  state_t              s3r_state;
+  logic                wb_valid;
+  logic [6:0]          wb_bearer;
+  state_t              wb_state;
+  logic [15:0]         tick;
+  logic [15:0]         start_deadline;
+  logic [17:0]         setup_sn;
+
+  // input link
+  logic        input_valid;
+  logic        input_pop;
+  logic [95:0] input_desc;
+
+  ula_skid #(
+    .WIDTH(96)
+  ) u_input (
+    .clk(clk),
+    .rst_n(reset_n_q),
+    .scan_en(scan_en),
+    .open_in(walk_done),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_desc),
+    .out_valid(input_valid),
+    .out_ready(input_pop),
+    .out_data(input_desc)
+  );
+
+  // The slice does not know its own number, so it keeps bearer bits 90:89
+  // of the packets it receives and rebuilds released descriptors with them.
+  logic [1:0] slice_bits;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slice_bits <= 2'd0;
+    end else if (input_pop) begin
+      slice_bits <= input_desc[90:89];
+    end
+  end
+
+  // register port
+  logic       command_valid;
+  op_kind_t   command_kind;
+  logic [6:0] command_bearer;
+  logic       command_take;
+  logic       command_done;
+  logic       command_error;
+  logic       count_stale;
+  logic       count_duplicate;
+  logic       count_overflow;
+  logic       count_inactive;
+  logic       count_expiry;
+
+  ula_slice_regs u_regs (
+    .clk(clk),
+    .rst(reset),
+    .scan_en(scan_en),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_err(cfg_err),
+    .cfg_rdata(cfg_rdata),
+    .command_valid(command_valid),
+    .command_kind(command_kind),
+    .command_bearer(command_bearer),
+    .command_take(command_take),
+    .command_done(command_done),
+    .command_error(command_error),
+    .setup_sn(setup_sn),
+    .count_stale(count_stale),
+    .count_duplicate(count_duplicate),
+    .count_overflow(count_overflow),
+    .count_inactive(count_inactive),
+    .count_expiry(count_expiry),
+    .tick(tick),
+    .start_deadline(start_deadline)
+  );
+
+  // pending expiry operation
+  logic       expiry_pending;
+  logic [6:0] expiry_bearer;
+  logic [2:0] expiry_wait;
+  logic       expiry_take;
+  logic       cache_expiry_valid;
+  logic [6:0] cache_expiry_bearer;
+  logic       scan_hit_valid;
+  logic [6:0] scan_hit_bearer;
+  logic       scan_hit_take;
+
+  assign scan_hit_take = !expiry_pending && scan_hit_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expiry_pending <= 1'b0;
+    end else if (expiry_take) begin
+      expiry_pending <= 1'b0;
+    end else if (!expiry_pending && (scan_hit_valid || cache_expiry_valid)) begin
+      expiry_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!expiry_pending) begin
+      expiry_bearer <= scan_hit_valid ? scan_hit_bearer : cache_expiry_bearer;
+      expiry_wait <= 3'd0;
+    end else if (input_valid && expiry_wait != 3'd4) begin
+      expiry_wait <= expiry_wait + 3'd1;
+    end
+  end
+
+  // A command waits behind packets already in the input buffer and behind
+  // the upstream ones that follow closely, up to 32 packets.
+  logic [5:0] command_wait;
+  logic       input_pop_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_pop_q <= 1'b0;
+    end else begin
+      input_pop_q <= input_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !command_valid) begin
+      command_wait <= 6'd0;
+    end else if (input_pop_q && !command_wait[5]) begin
+      command_wait <= command_wait + 6'd1;
+    end
+  end
+
+  // S1 operation select
+  logic       scan_steal;
+  logic       select_expiry;
+  logic       select_command;
+  logic       select_packet;
+  logic       s1_valid;
+  op_kind_t   s1_kind;
+  logic [6:0] s1_bearer;
+
+  assign select_expiry = !scan_steal && expiry_pending && (!input_valid || expiry_wait == 3'd4);
+  assign select_command = !scan_steal && !select_expiry && command_valid
+                       && (!input_valid || command_wait[5]);
+  assign select_packet = !scan_steal && !select_expiry && !select_command && input_valid;
+  assign s1_valid = select_expiry || select_command || select_packet;
+
+  always_comb begin
+    if (select_expiry) begin
+      s1_kind = OP_EXPIRY;
+      s1_bearer = expiry_bearer;
+    end else if (select_command) begin
+      s1_kind = command_kind;
+      s1_bearer = command_bearer;
+    end else begin
+      s1_kind = OP_PACKET;
+      s1_bearer = input_desc[88:82];
+    end
+  end
+
+  assign input_pop = select_packet && advance;
+  assign expiry_take = select_expiry && advance;
+  assign command_take = select_command && advance;
+
+  // cache
+  logic                 cache_hit;
+  logic [INDEX_W-1:0]   cache_hit_index;
+  logic [CACHE_ENTRIES-1:0] cache_hit_vector;
+  logic [CACHE_ENTRIES-1:0] pinned;
+  logic [INDEX_W-1:0]   victim_index;
+  logic [CACHE_ENTRIES-1:0] victim_vector;
+  logic                 victim_valid;
+  logic [6:0]           victim_bearer;
+  state_t               victim_state;
+  logic                 s1_advance;
+  logic                 s1_fill;
+  state_t               cache_read_state;
+
+  // An entry is pinned while an operation of its bearer is in S2, S3 or
+  // the cache write-back. One-hot copies of the indices keep the pin decode
+  // off the victim choice.
+  logic [CACHE_ENTRIES-1:0] s2_entry;
+  logic [CACHE_ENTRIES-1:0] s3_entry;
+  logic [CACHE_ENTRIES-1:0] s3r_entry;
+
+  assign pinned = (s2_valid ? s2_entry : '0)
+               | (s3_valid ? s3_entry : '0)
+               | (s3r_valid ? s3r_entry : '0);
+
+  assign s1_advance = s1_valid && advance;
+  assign s1_fill = s1_advance && !cache_hit;
+
+  ula_slice_cache #(
+    .ENTRIES(CACHE_ENTRIES)
+  ) u_cache (
+    .clk(clk),
+    .rst(reset),
+    .scan_en(scan_en),
+    .lookup_valid(s1_valid),
+    .lookup_bearer(s1_bearer),
+    .hit(cache_hit),
+    .hit_index(cache_hit_index),
+    .hit_vector(cache_hit_vector),
+    .pinned(pinned),
+    .victim_index(victim_index),
+    .victim_vector(victim_vector),
+    .victim_valid(victim_valid),
+    .victim_bearer(victim_bearer),
+    .victim_state(victim_state),
+    .advance(advance),
+    .read_index(s2_index),
+    .read_state(cache_read_state),
+    .write(s3r_valid),
+    .write_index(s3r_index),
+    .write_state(s3r_state),
+    .tick(tick),
+    .expiry_valid(cache_expiry_valid),
+    .expiry_bearer(cache_expiry_bearer)
+  );
+
+  // state memory
+  logic        s1_read;
+  logic        scan_read;
+  logic [6:0]  scan_read_bearer;
+  logic [63:0] state_rdata;
+  state_t      sram_state;
+
+  assign s1_read = s1_valid && !cache_hit;
+
+  ula_sram_2p128x64 u_state (
+    .clk(clk),
+    .read(s1_read || scan_read),
+    .raddr(s1_read ? s1_bearer : scan_read_bearer),
+    .rdata(state_rdata),
+    .write(walk_write || wb_valid),
+    .waddr(walk_write ? walk_row : wb_bearer),
+    .wdata(walk_write ? 64'd0 : wb_state)
+  );
+
+  assign sram_state = state_t'(state_rdata);
+
+  // write-back of the victim
+  logic s1_wb_hit;
+  logic wb_clk;
+
+  assign s1_wb_hit = wb_valid && wb_bearer == s1_bearer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= s1_fill && victim_valid;
+    end
+  end
+
+  ula_clock_gate u_wb_gate (
+    .clk(clk),
+    .enable(s1_fill),
+    .scan_en(scan_en),
+    .gated_clk(wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_bearer <= victim_bearer;
+    wb_state <= victim_state;
+  end
+
+  // parked bearers
+  ula_slice_scan u_scan (
+    .clk(clk),
+    .rst(reset),
+    .tick(tick),
+    .park(wb_valid && wb_state.window != 16'd0),
+    .park_bearer(wb_bearer),
+    .park_deadline(wb_state.deadline),
+    .fill(s1_fill),
+    .fill_bearer(s1_bearer),
+    .port_busy(s1_read),
+    .read(scan_read),
+    .read_bearer(scan_read_bearer),
+    .read_stored(sram_state.window != 16'd0),
+    .read_deadline(sram_state.deadline),
+    .steal(scan_steal),
+    .hit_valid(scan_hit_valid),
+    .hit_bearer(scan_hit_bearer),
+    .hit_take(scan_hit_take)
+  );
+
+  // S2
+  op_kind_t    s2_kind;
+  logic [6:0]  s2_bearer;
+  logic [17:0] s2_sn;
+  logic [63:0] s2_data;
+  logic        s2_hit;
+  logic        s2_from_wb;
+  logic        s2_first;
+  state_t      s2_alternate;
+  state_t      s2_entry_state;
+  state_t      s2_state;
+  logic        s2_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_valid <= 1'b0;
+      s2_first <= 1'b0;
+    end else begin
+      s2_first <= advance;
+      if (advance) begin
+        s2_valid <= s1_valid;
+      end
+    end
+  end
+
+  ula_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_advance),
+    .scan_en(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_kind <= s1_kind;
+    s2_bearer <= s1_bearer;
+    s2_sn <= input_desc[81:64];
+    s2_data <= input_desc[63:0];
+    s2_hit <= cache_hit;
+    s2_from_wb <= s1_wb_hit;
+    s2_index <= cache_hit ? cache_hit_index : victim_index;
+    s2_entry <= cache_hit ? cache_hit_vector : victim_vector;
+  end
+
+  // The state read of a miss is valid only in the first S2 cycle, so it is
+  // kept here while S2 holds. The same register carries the written-back
+  // state when the read met its own write-back in the state memory.
+  logic alternate_load;
+  logic alternate_clk;
+
+  assign alternate_load = (s1_advance && s1_wb_hit)
+                       || (stall && s2_valid && s2_first && !s2_hit && !s2_from_wb);
+
+  ula_clock_gate u_alternate_gate (
+    .clk(clk),
+    .enable(alternate_load),
+    .scan_en(scan_en),
+    .gated_clk(alternate_clk)
+  );
+
+  always_ff @(posedge alternate_clk) begin
+    s2_alternate <= stall ? sram_state : wb_state;
+  end
+
+  assign s2_entry_state = (s3r_valid && s3r_index == s2_index) ? s3r_state : cache_read_state;
+
+  always_comb begin
+    if (s2_hit) begin
+      s2_state = s2_entry_state;
+    end else if (s2_from_wb || !s2_first) begin
+      s2_state = s2_alternate;
+    end else begin
+      s2_state = sram_state;
+    end
+  end
+
+  // S3
+  op_kind_t    s3_kind;
+  logic [6:0]  s3_bearer;
+  logic [17:0] s3_sn;
+  logic [13:0] s3_sn_high_less;
+  logic [63:0] s3_data;
+  state_t      s3_state;
+  logic        s3_phase;
+  logic [4:0]  s3_jump_shift;
+  logic [15:0] s3_jump_window;
+  logic [17:0] s3_jump_base;
+  logic        s3_forward;
+  logic        s3_complete;
+  logic        s3_clk;
+
+  state_t      new_state;
+  logic        jump_hold;
+  logic [4:0]  jump_shift_next;
+  logic [15:0] jump_window_next;
+  logic [17:0] jump_base_next;
+  logic        deliver;
+  logic        store;
+  logic        need_engine;
+  logic [17:0] release_base;
+  logic [15:0] release_mask;
+  logic        release_marker;
+  logic        update_stale;
+  logic        update_duplicate;
+  logic        update_overflow;
+  logic        update_inactive;
+  logic        update_expiry;
+  logic        update_command_done;
+  logic        update_command_error;
+
+  ula_slice_update u_update (
+    .valid(s3_valid),
+    .kind(s3_kind),
+    .sn(s3_sn),
+    .sn_high_less(s3_sn_high_less),
+    .state(s3_state),
+    .phase(s3_phase),
+    .jump_shift(s3_jump_shift),
+    .jump_window(s3_jump_window),
+    .jump_base(s3_jump_base),
+    .setup_sn(setup_sn),
+    .start_deadline(start_deadline),
+    .tick(tick),
+    .new_state(new_state),
+    .jump_hold(jump_hold),
+    .jump_shift_next(jump_shift_next),
+    .jump_window_next(jump_window_next),
+    .jump_base_next(jump_base_next),
+    .deliver(deliver),
+    .store(store),
+    .need_engine(need_engine),
+    .release_base(release_base),
+    .release_mask(release_mask),
+    .release_marker(release_marker),
+    .count_stale(update_stale),
+    .count_duplicate(update_duplicate),
+    .count_overflow(update_overflow),
+    .count_inactive(update_inactive),
+    .count_expiry(update_expiry),
+    .command_done(update_command_done),
+    .command_error(update_command_error)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s3_valid <= 1'b0;
+      s3_phase <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid;
+      s3_phase <= 1'b0;
+    end else if (jump_hold) begin
+      s3_phase <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (jump_hold) begin
+      s3_jump_shift <= jump_shift_next;
+      s3_jump_window <= jump_window_next;
+      s3_jump_base <= jump_base_next;
+    end
+  end
+
+  ula_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(advance && s2_valid),
+    .scan_en(scan_en),
+    .gated_clk(s3_clk)
+  );
+
+  // A following operation of the same bearer takes the update straight
+  // back into the working register. This is the one-cycle loop.
+  assign s3_forward = s3_valid && s2_index == s3_index;
+
+  always_ff @(posedge s3_clk) begin
+    s3_kind <= s2_kind;
+    s3_bearer <= s2_bearer;
+    s3_sn <= s2_sn;
+    s3_sn_high_less <= s2_sn[17:4] - 14'd1;
+    s3_data <= s2_data;
+    s3_index <= s2_index;
+    s3_entry <= s2_entry;
+    s3_state <= s3_forward ? new_state : s2_state;
+  end
+
+  // write-back into the cache one cycle after S3
+  logic s3r_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s3r_valid <= 1'b0;
+    end else begin
+      s3r_valid <= s3_complete;
+    end
+  end
+
+  ula_clock_gate u_s3r_gate (
+    .clk(clk),
+    .enable(s3_complete),
+    .scan_en(scan_en),
+    .gated_clk(s3r_clk)
+  );
+
+  always_ff @(posedge s3r_clk) begin
+    s3r_index <= s3_index;
+    s3r_entry <= s3_entry;
+    s3r_state <= new_state;
+  end
+
+  // release engine and window
+  logic        credit_ok;
+  logic        engine_busy;
+  logic [6:0]  engine_bearer;
+  logic        engine_finishing;
+  logic        engine_free;
+  logic        engine_read;
+  logic [2:0]  engine_bank;
+  logic [7:0]  engine_row;
+  logic        engine_step;
+  logic        engine_marker;
+  logic [17:0] engine_sn;
+  logic        engine_from_store;
+  logic        store_blocked;
+  logic        held_blocked;
+  logic        store_ready;
+  logic        held_valid;
+  logic [6:0]  held_bearer;
+  logic [17:0] held_sn;
+
+  ula_slice_release u_release (
+    .clk(clk),
+    .rst(reset),
+    .credit_ok(credit_ok),
+    .load(s3_complete && need_engine),
+    .load_bearer(s3_bearer),
+    .load_base(release_base),
+    .load_mask(release_mask),
+    .load_marker(release_marker),
+    .held_valid(held_valid),
+    .held_bearer(held_bearer),
+    .held_sn(held_sn),
+    .held_blocked(held_blocked),
+    .store_bearer(s3_bearer),
+    .store_sn(s3_sn),
+    .store_blocked(store_blocked),
+    .busy(engine_busy),
+    .bearer(engine_bearer),
+    .finishing(engine_finishing),
+    .free(engine_free),
+    .read(engine_read),
+    .read_bank(engine_bank),
+    .read_row(engine_row),
+    .step(engine_step),
+    .step_marker(engine_marker),
+    .step_sn(engine_sn),
+    .step_from_store(engine_from_store)
+  );
+
+  logic        s4_release_valid;
+  logic        s4_release_marker;
+  logic [6:0]  s4_release_bearer;
+  logic [17:0] s4_release_sn;
+  logic        s4_release_from_store;
+  logic [63:0] release_data;
+
+  ula_slice_window u_window (
+    .clk(clk),
+    .rst(reset),
+    .scan_en(scan_en),
+    .read(engine_read),
+    .read_bank(engine_bank),
+    .read_row(engine_row),
+    .store(s3_complete && store),
+    .store_bearer(s3_bearer),
+    .store_sn(s3_sn),
+    .store_data(s3_data),
+    .store_blocked(store_blocked || s3_phase),
+    .held_blocked(held_blocked),
+    .store_ready(store_ready),
+    .held_valid(held_valid),
+    .held_bearer(held_bearer),
+    .held_sn(held_sn),
+    .capture_bank(s4_release_sn[2:0]),
+    .capture_from_store(s4_release_from_store),
+    .capture_data(release_data)
+  );
+
+  // S3 hold
+  logic engine_same;
+  logic s3_hold;
+
+  assign engine_same = engine_busy && engine_bearer == s3_bearer;
+
+  // A packet waits whenever the deferred write cannot take a store, which
+  // keeps the full classification out of the hold.
+  assign s3_hold = !credit_ok
+                || jump_hold
+                || (need_engine && !engine_free)
+                || (deliver && engine_same && !engine_finishing)
+                || (s3_kind == OP_PACKET && !store_ready)
+                || (s3_kind == OP_SETUP && engine_same);
+
+  assign stall = s3_valid && s3_hold;
+  assign advance = !stall;
+  assign s3_complete = s3_valid && !s3_hold;
+
+  assign count_stale = s3_complete && update_stale;
+  assign count_duplicate = s3_complete && update_duplicate;
+  assign count_overflow = s3_complete && update_overflow;
+  assign count_inactive = s3_complete && update_inactive;
+  assign count_expiry = s3_complete && update_expiry;
+  assign command_done = s3_complete && update_command_done;
+  assign command_error = update_command_error;
+
+  // S4
+  logic        s4_deliver_valid;
+  logic [6:0]  s4_deliver_bearer;
+  logic [17:0] s4_deliver_sn;
+  logic [63:0] s4_deliver_data;
+  logic        s4_deliver_clk;
+  logic        s4_release_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_deliver_valid <= 1'b0;
+      s4_release_valid <= 1'b0;
+    end else begin
+      s4_deliver_valid <= s3_complete && deliver;
+      s4_release_valid <= engine_step;
+    end
+  end
+
+  ula_clock_gate u_s4_deliver_gate (
+    .clk(clk),
+    .enable(s3_complete && deliver),
+    .scan_en(scan_en),
+    .gated_clk(s4_deliver_clk)
+  );
+
+  always_ff @(posedge s4_deliver_clk) begin
+    s4_deliver_bearer <= s3_bearer;
+    s4_deliver_sn <= s3_sn;
+    s4_deliver_data <= s3_data;
+  end
+
+  ula_clock_gate u_s4_release_gate (
+    .clk(clk),
+    .enable(engine_step),
+    .scan_en(scan_en),
+    .gated_clk(s4_release_clk)
+  );
+
+  always_ff @(posedge s4_release_clk) begin
+    s4_release_marker <= engine_marker;
+    s4_release_bearer <= engine_bearer;
+    s4_release_sn <= engine_sn;
+    s4_release_from_store <= engine_from_store;
+  end
+
+  // output queue and S5
+  logic [ITEM_W-1:0] release_item;
+  logic [ITEM_W-1:0] deliver_item;
+  logic [ITEM_W-1:0] out_item;
+  logic [2:0]        queue_count;
+
+  assign release_item = s4_release_marker ? {1'b1, s4_release_bearer, 18'd0, 64'd0}
+                                          : {1'b0, s4_release_bearer, s4_release_sn, release_data};
+  assign deliver_item = {1'b0, s4_deliver_bearer, s4_deliver_sn, s4_deliver_data};
+
+  ula_slice_outq u_outq (
+    .clk(clk),
+    .rst(reset),
+    .scan_en(scan_en),
+    .first_valid(s4_release_valid),
+    .first_item(release_item),
+    .second_valid(s4_deliver_valid),
+    .second_item(deliver_item),
+    .out_ready(out_ready),
+    .out_valid(out_valid),
+    .out_item(out_item),
+    .count(queue_count)
+  );
+
+  // Each cycle S3 and the engine may put two items into S4, so both wait
+  // until the queue has room for those in S4 and two more.
+  assign credit_ok = {1'b0, queue_count} + {3'd0, s4_release_valid} + {3'd0, s4_deliver_valid}
+                  <= 4'd2;
+
+  assign out_desc = {4'd0, out_item[89], slice_bits, out_item[88:0]};
+
+  // unused inputs
+  logic unused;
+
+  assign unused = ^{scan_in, input_desc[95:91]};
+
+endmodule

@@ -1,0 +1,112 @@
+// Output queue and S5 output register. Up to two items arrive per cycle, the
+// release step first, and both are written into the four-entry queue even
+// when the output register takes the first of them at once, so out_ready
+// only moves the output register, the head pointer and the count.
+module ula_slice_outq
+  import ula_slice_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              first_valid,
+  input  logic [ITEM_W-1:0] first_item,
+  input  logic              second_valid,
+  input  logic [ITEM_W-1:0] second_item,
+  input  logic              out_ready,
+  output logic              out_valid,
+  output logic [ITEM_W-1:0] out_item,
+  output logic [2:0]        count
+);
+
+  logic [ITEM_W-1:0] entry [4];
+  logic [1:0]        head;
+  logic [1:0]        tail;
+  logic [1:0]        tail_next;
+  logic              any_in;
+  logic              both_in;
+  logic              take;
+  logic [ITEM_W-1:0] take_item;
+
+  assign any_in = first_valid || second_valid;
+  assign both_in = first_valid && second_valid;
+  assign tail_next = tail + 2'd1;
+
+  // output register
+  assign take = (!out_valid || out_ready) && (count != 3'd0 || any_in);
+
+  always_comb begin
+    if (count != 3'd0) begin
+      take_item = entry[head];
+    end else if (first_valid) begin
+      take_item = first_item;
+    end else begin
+      take_item = second_item;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (take) begin
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  logic out_clk;
+
+  ula_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_item <= take_item;
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      head <= head + {1'b0, take};
+      tail <= tail + {1'b0, first_valid} + {1'b0, second_valid};
+      count <= count + {2'd0, first_valid} + {2'd0, second_valid} - {2'd0, take};
+    end
+  end
+
+  // entries
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic write_first;
+    logic write_second;
+    logic entry_clk;
+
+    assign write_first = any_in && tail == 2'(e);
+    assign write_second = both_in && tail_next == 2'(e);
+
+    ula_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(write_first || write_second),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [ITEM_W-1:0] entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      if (write_first) begin
+        entry_q <= first_valid ? first_item : second_item;
+      end else begin
+        entry_q <= second_item;
+      end
+    end
+
+    assign entry[e] = entry_q;
+  end
+
+endmodule
