@@ -40,14 +40,14 @@ Data links
 
 The links are leg register to distributor, distributor to slice, slice to merge, merge to encapsulator and encapsulator to egress. Each is valid/ready. The receiver holds a two-entry buffer (``ula_skid``) whose ready output is a flop that drives the sender's logic directly. A sender may transfer in the cycle after ready falls, and the spare entry takes that transfer. No link has a register stage on the top's wires.
 
-The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its bearer in bits 90:82 and zeros elsewhere. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them.
+The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its bearer in bits 90:82 and zeros elsewhere. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number.
 
 Register link
 -------------
 
 The register hub in the top decodes ``cfg_addr[15:13]`` and forwards one access at a time to the unit. It drives ``cfg_req`` for one cycle, with ``cfg_write``, ``cfg_addr[12:0]`` and ``cfg_wdata`` from flops held until the partition answers. The partition answers with ``cfg_ack`` for one cycle, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle. A partition may take any number of cycles to answer.
 
-A COMMAND write with bit 9 set (teardown) is acknowledged by the slice as soon as it has accepted the command. When that acknowledge has ``cfg_err`` at 0, the hub then waits for the egress stage to report the marker before it acknowledges at the top. A refused COMMAND sends no marker and is acknowledged at once. Only one teardown can be open at a time, because only one access is.
+A COMMAND write is acknowledged by the slice when S3 applies it, because a setup needs the bearer's active bit to decide ``cfg_err``. A command enters S1 once the slice's input buffer is empty or 32 packets have passed since the request, which is more than the leg, distributor and slice buffers can hold for one slice, so every packet that was upstream at the request is handled first. The one exception is a packet held in a leg buffer behind a packet for another, stalled slice while 32 packets of this slice pass from the other legs. That packet can then be handled after the command. For a teardown (bit 9), when that acknowledge has ``cfg_err`` at 0, the hub then waits for the egress stage to report the marker before it acknowledges at the top. A refused COMMAND sends no marker and is acknowledged at once. Only one teardown can be open at a time, because only one access is.
 
 Reset and walk
 --------------

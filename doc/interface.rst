@@ -89,7 +89,7 @@ Whenever ``next`` passes a slot, by delivery, release or skip, that slot is empt
 
 A packet that reaches the slice while its own bearer's run is being released is classified against the state that the release steps taken so far have left. A copy of a packet still waiting in the run can therefore count as DUPLICATE, or as STALE once the run has passed it, and a packet far ahead can count as OVERFLOW where it would be stored after the run. The packets that leave are the same in every case.
 
-The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. A bearer that has been moved out of the cache is found by a scan of the state memory, which can take up to 64 cycles for each such bearer of the slice.
+The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. A bearer that has been moved out of the cache is found by a scan of the state memory, which can take up to 70 cycles for each such bearer of the slice.
 
 A bearer is set up and torn down with the slice's COMMAND register:
 
