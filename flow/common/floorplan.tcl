@@ -1,0 +1,306 @@
+# Floorplan: scan flops, core, macro rows, pins, taps and power grid
+
+source flow/common/open.tcl
+
+# Netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $::env(STAGE_INPUT)
+link_design $level
+read_sdc constraints/$level.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Synthesis buffers
+# Placement repair rebuffers with real wires, so ABC's buffers go first.
+remove_buffers
+
+# Scan flops
+# Synthesis is barred from DFFHQx4, which has no scan twin, so every flop is a
+# DFFHQN and becomes the SDFH of the same drive and Vt. odb cannot swap masters
+# with more pins, so each flop is made anew under its own name. The SDFH keeps
+# QN = !D while SE is low.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+    lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$vt]
+  } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+    error "[$inst getName]: $master has no scan replacement"
+  }
+}
+foreach flop $flops {
+  lassign $flop inst scan_master
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+}
+puts "scan flops: [llength $flops]"
+if {[llength $flops] > $scan_chains * $scan_chain_limit} {
+  error "[llength $flops] flops exceed $scan_chains chains of $scan_chain_limit"
+}
+
+# Tie cells at the macros
+# Synthesis leaves one tie cell for each constant, so a single net held the
+# write masks of every register file (257 pins across the encapsulator) and
+# overflowed the pin channels in global routing. Each macro now gets its own
+# tie cell for each constant that it reads.
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend tied [[$driver getInst] getMaster] $iterm
+      }
+    }
+  }
+  dict for {tie_master iterms} $tied {
+    incr tie_count
+    set tie [odb::dbInst_create $block $tie_master "macro_tie_$tie_count"]
+    set net [odb::dbNet_create $block "macro_tie_$tie_count"]
+    foreach output [$tie getITerms] {
+      if {[[$output getMTerm] getSigType] eq "SIGNAL"} {
+        $output connect $net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+puts "macro tie cells: $tie_count"
+
+# Core from the specification's utilization
+# Standard cells after scan and the macros, over the core.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set site_width 0.054
+set row_height 0.270
+# The core is at least as wide as its longest macro row with pin channels.
+set row_width 0.0
+foreach {row orientation items} $macro_rows {
+  set width 0.0
+  foreach item $items {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && ([$master getName] eq $item || [string match $item [$inst getName]])} {
+        set width [expr {$width + $pin_channel + double([$master getWidth]) / $dbu + $site_width}]
+        break
+      }
+    }
+  }
+  set row_width [expr {max($row_width, $width)}]
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {ceil(max(sqrt($core_area / $core_aspect), $row_width) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Routing tracks, M1 to M5
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
+# Macro rows
+# Each macro is preceded on its west (pin) side by the pin channel. Rows sit
+# at the core's south and north edges, moved inwards by the few nm that put
+# the macro pins on M4 tracks. Pins stand 0.06 um from a macro's lower edge
+# (upper edge when mirrored) at a multiple of the track pitch.
+proc macro_row_y {row height} {
+  upvar core_y0 core_y0 core_y1 core_y1
+  set pitch 0.048
+  set offset 0.012
+  if {$row eq "south"} {
+    set pin [expr {ceil(($core_y0 + 0.06 - $offset) / $pitch) * $pitch + $offset}]
+    return [expr {$pin - 0.06}]
+  }
+  set pin [expr {floor(($core_y1 - 0.06 - $offset) / $pitch) * $pitch + $offset}]
+  return [expr {$pin + 0.06 - $height}]
+}
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_y1 [expr {$core_margin + $core_height}]
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_names [$inst getName] $inst
+  }
+}
+set macros [lmap name [lsort -dictionary [dict keys $macro_names]] {dict get $macro_names $name}]
+set placed {}
+set row_depth {south 0.0 north 0.0}
+set row_gap {}
+foreach {row orientation items} $macro_rows {
+
+  # Items before a "|" are placed from the west edge, those after it end at
+  # the east edge, and the gap between them is left to logic and pins.
+  set split [lsearch -exact $items |]
+  set west_items [expr {$split < 0 ? $items : [lrange $items 0 $split-1]}]
+  set east_items [expr {$split < 0 ? {} : [lrange $items $split+1 end]}]
+  set row_macros {}
+  foreach item [concat $west_items $east_items] {
+    set found ""
+    foreach inst $macros {
+      if {$inst in $placed} continue
+      if {[[$inst getMaster] getName] eq $item || [string match $item [$inst getName]]} {
+        set found $inst
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "macro row $row: nothing left for $item"
+    }
+    lappend placed $found
+    lappend row_macros $found
+  }
+  set east_width 0.0
+  foreach inst [lrange $row_macros [llength $west_items] end] {
+    set east_width [expr {$east_width + $pin_channel + double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  set east_count [expr {[llength $row_macros] - [llength $west_items]}]
+  set east_start [expr {(floor(($core_x0 + $core_width - $east_width) / $site_width) - $east_count) * $site_width}]
+
+  set x $core_x0
+  set index 0
+  foreach inst $row_macros {
+    if {$index == [llength $west_items]} {
+      dict set row_gap $row [list $x [expr {$east_start + $pin_channel}]]
+      set x $east_start
+    }
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set x [expr {ceil(($x + $pin_channel) / $site_width) * $site_width}]
+    set y [macro_row_y $row $height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    dict set row_depth $row [expr {max([dict get $row_depth $row], $height)}]
+    set x [expr {$x + $width}]
+    incr index
+  }
+  if {$x > $core_x0 + $core_width + 0.001} {
+    error [format "macro row %s needs %.2f um of %.2f" $row [expr {$x - $core_x0}] $core_width]
+  }
+}
+if {[llength $placed] != [llength $macros]} {
+  error "[expr {[llength $macros] - [llength $placed]}] macros are in no row"
+}
+foreach inst $macros {
+  $inst setPlacementStatus LOCKED
+}
+
+# Rows, taps and well ties
+# The halo removes rows from the pin channels, which stay free for routing.
+# Taps every 25 um in a checkerboard leave every cell within 13 um of a tap.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by interface
+# A range is a share of the logic band on the west and east edges, a share of
+# the north or south edge, or the gap in that edge's macro row. Bus bits keep
+# their order along the edge. West and east pins are on M4 and
+# north and south pins on M5.
+set band_y0 [expr {$core_y0 + [dict get $row_depth south] + $macro_halo}]
+set band_y1 [expr {$core_y1 - [dict get $row_depth north] - $macro_halo}]
+set edge_names {west left east right north top south bottom}
+foreach {edge range names} $pin_groups {
+  lassign $range from to
+  if {$range eq "gap"} {
+    lassign [dict get $row_gap [dict get {north north south south} $edge]] low high
+    set low [expr {$low + $macro_halo}]
+    set high [expr {$high - $macro_halo}]
+  } elseif {$edge in {west east}} {
+    set low [expr {$band_y0 + $from * ($band_y1 - $band_y0)}]
+    set high [expr {$band_y0 + $to * ($band_y1 - $band_y0)}]
+  } else {
+    set low [expr {$from * $die_width}]
+    set high [expr {$to * $die_width}]
+  }
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[lsort -dictionary [lmap port [get_ports $name] {get_name $port}]]
+  }
+  set_io_pin_constraint -group -order -pin_names $pins \
+    -region [dict get $edge_names $edge]:[format "%.3f-%.3f" $low $high]
+}
+
+# The clock pin stands alone at a share of its edge, on a track.
+lassign $clock_pin edge share
+if {$edge in {north south}} {
+  set clock_x [expr {round(($share * $die_width - 0.012) / 0.048) * 0.048 + 0.012}]
+  set clock_y [expr {$edge eq "north" ? $die_height : 0.0}]
+  place_pin -pin_name clk -layer M5 -location [list $clock_x $clock_y] -pin_size {0.024 0.4} -force_to_die_boundary
+} else {
+  set clock_x [expr {$edge eq "east" ? $die_width : 0.0}]
+  set clock_y [expr {round(($share * $die_height - 0.012) / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name clk -layer M4 -location [list $clock_x $clock_y] -pin_size {0.4 0.024} -force_to_die_boundary
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Power grid
+# M1 and M2 rails under the cells and M5 straps, which are also the supply
+# pins. The straps cross the macros, which block only M1 to M4, and drop onto
+# their M4 supply bars. The M5 pitch matches the straps that the top drops onto.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# With the rows' halo as the grid's halo, the short rows below a register
+# file kept rails that reached no strap (PDN-0179), so the macro grid has none.
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,12 @@
+# Reorder slice synthesis
+export PLATFORM    = asap7
+export DESIGN_NAME = ula_slice
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/ula_pkg.sv \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SDC_FILE    = $(PROJECT_ROOT)/constraints/ula_slice.sdc
+
+include $(PROJECT_ROOT)/flow/common/synth.mk

@@ -1,0 +1,45 @@
+# Top power grid: an M8 and M9 mesh over the die, onto partitions and rows
+source $::env(TOP_FLOW)/settings.tcl
+read_db $::env(TOP_RESULTS)/2_3_pins.odb
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Mesh and the top's rows
+# Rails on M1 and M2 feed the top's cells in the strips and channels through
+# M5 straps. pdngen's default via arrays break the deck's V6 spacing and the
+# GDS of V8, so every connection from M5 up has a cut pitch of 0.12 um, above
+# the 0.078 and 0.114 um that those two need.
+define_pdn_grid -name top -voltage_domains CORE -pins $::top(supply_top_layer)
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer strap} [list M5 $::top(m5_strap) M8 $::top(m8_strap) M9 $::top(m9_strap)] {
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+    -offset [dict get $strap offset]
+}
+set cut_pitch {0.12 0.12}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch
+
+# Partitions
+# Each partition's M5 straps are its supply pins. The M8 straps reach them
+# through stacked vias, which cross M6 and M7 only where the two meet. The
+# grid has no halo: with one, the top's M5 straps stopped a row short of the
+# rows beside a partition, whose rails then hung on M1 and M2 alone.
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells [list $::top(slice_master) $::top(encap_master)] -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch
+
+pdngen
+
+# The top's cells are not placed yet
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(TOP_RESULTS)/2_4_pdn.odb

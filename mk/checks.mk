@@ -1,0 +1,92 @@
+# Project checks of the targets that sign-off does not measure
+
+CHECKS_BUILD    := build/checks
+CHECKS_PYTHON   := /usr/bin/python3
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+CHECKS_LEVELS   := ula_top ula_slice ula_encap
+CHECKS_CELLS    := build/checks/cells/asap7_cells.v
+
+# Each level's newest stitched database, and the netlist that the checks read
+# from it. A level with no database yet is read from its synthesized netlist.
+CHECKS_STAGES := 6_final 5_route 4_cts 3_place 3_1_global_place
+checks_database = $(firstword $(wildcard $(CHECKS_STAGES:%=build/$(1)/%.odb)))
+checks_netlist = $(if $(call checks_database,$(1)),$(CHECKS_BUILD)/netlists/$(1).v,build/$(1)/1_synth.v)
+checks_find_database = database=$$(for stage in $(CHECKS_STAGES); do test -f build/$$level/$$stage.odb && echo build/$$level/$$stage.odb && break; done)
+
+# Whole RTL, packages first
+CHECKS_RTL := rtl/ula_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv)) \
+              $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/slice/*.sv rtl/encap/*.sv)))
+
+.PHONY: checks-all checks-netlists checks-reset-x checks-scan-shift checks-slvt-share checks-hold-buffers checks-ir-drop
+
+$(CHECKS_CELLS): checks/cell_models.py
+	$(CHECKS_PYTHON) checks/cell_models.py $@
+
+# The flow's databases are read, never remade, so no rule here depends on them
+checks-netlists:
+	@for level in $(CHECKS_LEVELS); do \
+	  $(checks_find_database); \
+	  if [ -n "$$database" ]; then \
+	    mkdir -p $(CHECKS_BUILD)/netlists; \
+	    CHECK_ODB=$$database CHECK_NETLIST=$(CHECKS_BUILD)/netlists/$$level.v \
+	      $(CHECKS_OPENROAD) checks/write_netlist.tcl > $(CHECKS_BUILD)/netlists/$$level.log 2>&1 \
+	      || { tail -5 $(CHECKS_BUILD)/netlists/$$level.log; exit 1; }; \
+	    echo "checks: $$level netlist from $$database"; \
+	  else \
+	    rm -f $(CHECKS_BUILD)/netlists/$$level.v; \
+	    echo "checks: $$level has no database, its synthesized netlist is read"; \
+	  fi; \
+	done
+
+# Four-state reset: the whole RTL, then each level's netlist, the top's with
+# its partitions' netlists
+checks-reset-x: $(CHECKS_CELLS) checks-netlists
+	@status=0; \
+	$(CHECKS_PYTHON) checks/reset_x/reset_x.py ula_top $(CHECKS_BUILD)/reset_x/rtl $(CHECKS_RTL) || status=1; \
+	$(CHECKS_PYTHON) checks/reset_x/reset_x.py ula_slice $(CHECKS_BUILD)/reset_x/ula_slice $(call checks_netlist,ula_slice) || status=1; \
+	$(CHECKS_PYTHON) checks/reset_x/reset_x.py ula_encap $(CHECKS_BUILD)/reset_x/ula_encap $(call checks_netlist,ula_encap) || status=1; \
+	$(CHECKS_PYTHON) checks/reset_x/reset_x.py ula_top $(CHECKS_BUILD)/reset_x/ula_top \
+	  $(call checks_netlist,ula_top) $(call checks_netlist,ula_slice) $(call checks_netlist,ula_encap) || status=1; \
+	exit $$status
+
+# Scan shift through every chain of each level's stitched database
+checks-scan-shift: $(CHECKS_CELLS) checks-netlists
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  if [ -f $(CHECKS_BUILD)/netlists/$$level.v ]; then \
+	    $(CHECKS_PYTHON) checks/scan_shift/scan_shift.py $$level $(CHECKS_BUILD)/netlists/$$level.v $(CHECKS_BUILD)/scan_shift/$$level || status=1; \
+	  else \
+	    echo "scan_shift: FAIL $$level has no stitched database"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+checks-slvt-share: checks-netlists
+	@$(CHECKS_PYTHON) checks/slvt_share/slvt_share.py $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_netlist,$(level)))
+
+checks-hold-buffers:
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  $(checks_find_database); \
+	  if [ -z "$$database" ]; then \
+	    echo "hold_buffers: FAIL $$level has no database"; status=1; continue; \
+	  fi; \
+	  mkdir -p $(CHECKS_BUILD)/hold_buffers; \
+	  CHECK_ODB=$$database $(CHECKS_OPENROAD) checks/hold_buffers/hold_buffers.tcl \
+	    > $(CHECKS_BUILD)/hold_buffers/$$level.log 2>&1 || status=1; \
+	  grep '^hold_buffers:' $(CHECKS_BUILD)/hold_buffers/$$level.log || { tail -5 $(CHECKS_BUILD)/hold_buffers/$$level.log; status=1; }; \
+	done; \
+	exit $$status
+
+# Needs a sign-off run with the ir check at every level
+checks-ir-drop:
+	@$(CHECKS_PYTHON) checks/ir_drop/ir_drop.py
+
+# Every check, each run even when one before it fails
+CHECKS_TARGETS := checks-reset-x checks-scan-shift checks-slvt-share checks-hold-buffers checks-ir-drop
+checks-all:
+	@status=0; \
+	for target in $(CHECKS_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,128 @@
+# Top level ula_top
+#
+# A stage reruns only when the hash of its inputs changes: its scripts,
+# settings, views and the hash of the stage before it. The databases of
+# earlier stages are order-only prerequisites, so a new date alone never
+# triggers a rebuild.
+
+TOP_BUILD    := build/ula_top
+TOP_FLOW_DIR := flow/ula_top
+TOP_THREADS  ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Partition views, from the partitions' placed layouts
+SLICE_VIEWS ?= build/ula_slice/views
+ENCAP_VIEWS ?= build/ula_encap/views
+TOP_VIEW_LEFS := $(SLICE_VIEWS)/ula_slice.lef $(ENCAP_VIEWS)/ula_encap.lef
+TOP_VIEW_LIBS := $(SLICE_VIEWS)/ula_slice_slow.lib $(ENCAP_VIEWS)/ula_encap_slow.lib
+
+# Cells: the Vt flavours of the shared synthesis settings, at SS
+TOP_VT_TAGS := L R SL
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(TOP_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_VIEW_LEFS)
+TOP_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+            $(TOP_VIEW_LIBS)
+
+# DFFHQx4 has no scan twin and SLVT is left to repair after placement. The
+# platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+
+TOP_RTL := rtl/ula_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/ula_top.sdc
+TOP_ORFS := $(TOP_BUILD)/orfs
+
+# The stages run from the project's root and read these
+export TOP_FLOW = $(TOP_FLOW_DIR)
+export TOP_RESULTS = $(TOP_BUILD)
+export TOP_NETLIST = $(TOP_BUILD)/1_synth.v
+export TOP_SDC
+export TOP_LEFS
+export TOP_LIBS
+export PLATFORM_DIR
+
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+
+# Content hash of files and words; the stamp is rewritten only on a change
+define top_hash
+	@mkdir -p $(TOP_BUILD)
+	@{ cat $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-image top-bumps top-check top-early top-clean check-floorplan check-floorplan-ci FORCE
+FORCE:
+
+# Synthesis
+$(TOP_BUILD)/1_synth.hash: FORCE
+	$(call top_hash,$(TOP_RTL) $(TOP_FLOW_DIR)/config.mk flow/common/synth.mk $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS),$(TOP_DONT_USE))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
+	rm -rf $(TOP_ORFS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
+	  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) ENCAP_VIEWS=$(abspath $(ENCAP_VIEWS)) \
+	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" synth
+	cp $(TOP_ORFS)/results/asap7/ula_top/base/1_2_yosys.v $@
+	cp $(TOP_ORFS)/reports/asap7/ula_top/base/synth_stat.txt $(TOP_BUILD)/1_synth_stat.txt
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# Floorplan stages
+# name, script, the stage before it; placement also reads the SDC and the
+# scan scripts
+TOP_STAGES := 2_1_floorplan:floorplan:1_synth 2_2_partitions:partitions:2_1_floorplan \
+              2_3_pins:pins:2_2_partitions 2_4_pdn:pdn:2_3_pins 3_place:place:2_4_pdn
+TOP_PLACE_INPUTS := $(TOP_SDC) $(wildcard $(TOP_FLOW_DIR)/scan_*.tcl)
+
+define top_stage
+$(TOP_BUILD)/$(1).hash: $(TOP_BUILD)/$(3).hash FORCE
+	$$(call top_hash,$(TOP_BUILD)/$(3).hash $(TOP_FLOW_DIR)/$(2).tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(if $(filter place,$(2)),$(TOP_PLACE_INPUTS)),$(TOP_THREADS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash | $(if $(filter 1_synth,$(3)),$(TOP_BUILD)/1_synth.v,$(TOP_BUILD)/$(3).odb)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/$(1).log $(TOP_FLOW_DIR)/$(2).tcl
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
+top-place: $(TOP_BUILD)/3_place.odb
+
+# Picture of the placed top
+$(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW_DIR)/image.py
+	STAGE_INPUT=$(TOP_BUILD)/3_place.odb STAGE_OUTPUT=$(TOP_BUILD)/3_place.def \
+	  openroad -no_init -no_splash -exit -log $(TOP_BUILD)/3_place_def.log flow/common/write_def.tcl
+	klayout -zz -rd def_file=$(TOP_BUILD)/3_place.def -rd image_file=$@ -rd width=1000 \
+	  -rd partition_lefs="$(TOP_VIEW_LEFS)" -r $(TOP_FLOW_DIR)/image.py
+
+top-image: $(TOP_BUILD)/3_place.png
+
+# Bump sites for sign-off's power sources, from the grid. The file is
+# committed, so it is written only on request after a change of the outline.
+top-bumps: $(TOP_BUILD)/2_4_pdn.odb
+	TOP_BUMPS=signoff/ula_top.bumps.toml $(TOP_OPENROAD) -log $(TOP_BUILD)/bumps.log $(TOP_FLOW_DIR)/bumps.tcl
+
+# Floorplan and scan check of a placed level against the specification's
+# targets: make check-floorplan-ula_slice, or CHECK_ODB=... for another stage
+CHECK_LEVELS := ula_slice ula_encap ula_top
+CHECK_ODB ?=
+check-floorplan-%: FORCE
+	@mkdir -p build/top-flow/check
+	LEVEL=$* CHECK_ODB=$(if $(CHECK_ODB),$(CHECK_ODB),build/$*/3_place.odb) \
+	  openroad -no_init -no_splash -exit -threads 2 -log build/top-flow/check/$*.log \
+	  flow/check/check_floorplan.tcl
+
+check-floorplan: $(addprefix check-floorplan-,$(CHECK_LEVELS))
+
+# CI: the slice through global placement, where its chains are stitched
+check-floorplan-ci: build/ula_slice/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan-ula_slice CHECK_ODB=build/ula_slice/3_1_global_place.odb
+
+top-check: $(TOP_BUILD)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan-ula_top
+
+# Sign-off's early checks on the placed top
+top-early: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/ula_top.toml --early $(TOP_BUILD)/3_place.odb --out build/top-flow/early
+
+top-clean:
+	rm -rf $(TOP_BUILD)

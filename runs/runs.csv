@@ -1,0 +1,23 @@
+run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+ula_top_placeholder_1,ula_top,9391b5b+,3_place,-0.133,-1.859,0.013,,,,,placeholder partition views; scan ports at 500 ps in func miss through the partitions' budgets
+ula_top_placeholder_2,ula_top,9391b5b+,3_place,0.001,0.000,0.014,,,2143,11787,placeholder views; scan ports at 100 ps in func; synthesis buffers removed; M6/M7 wire RC
+ula_top_check_fault,ula_top,7eee2a8+,check,,,,,,,,floorplan check on a deliberately wrong copy of 3_place.odb and of the settings: fails as planted
+ula_slice_synth_1,ula_slice,062f622+dirty,1_synth,,,,,,2349,18305,first synthesis; CACHE_ENTRIES 16 kept; area is standard cells
+ula_encap_synth_1,ula_encap,062f622+dirty,1_synth,,,,,,1100,8221,first synthesis; area is standard cells
+ula_slice_place_1,ula_slice,062f622+dirty,3_place,-0.019,-2.511,,,,2773,18172,scan_en timed at 1111 ps in the flow; repair spent on the SE tree
+ula_slice_place_2,ula_slice,9391b5b+dirty,3_place,-0.004,-0.037,,,,2758,18112,flow-only multicycle of 9 on scan_en paths; SLVT 2.1%
+ula_encap_floorplan_1,ula_encap,9391b5b+dirty,2_floorplan,,,,,,,,MPL-0034: 87 um macro row in an 80 um core; core width now from the rows
+ula_encap_floorplan_2,ula_encap,9391b5b+dirty,2_floorplan,,,,,,,,PDN-0179 below the register files; macro grid halo 0
+ula_encap_place_1,ula_encap,9391b5b+dirty,3_place,-0.005,-0.011,,,,1458,9638,first placement; utilization 57.7%
+ula_slice_check_1,ula_slice,7eee2a8+dirty,check,,,,,,,,PSM-0069: macro supplies floating; macro grid reduced to M4-M5 connections
+ula_slice_check_2,ula_slice,7eee2a8+dirty,check,,,,,,,,flow checks passed after the grid fix
+ula_slice_place_3,ula_slice,7eee2a8+dirty,3_place,-0.016,-0.087,,,,2763,17701,repaired to +0.3 ps then lost 16 ps in legalization; setup margin 30 ps
+ula_encap_place_2,ula_encap,7eee2a8+dirty,3_place,0.027,0.000,,,,1458,9640,setup margin 30 ps
+ula_slice_place_4,ula_slice,7eee2a8+dirty,3_place,-0.090,-1.452,,,,2814,18025,newer RTL; one repair round stops at -91 ps on tick to u_release.mask
+ula_slice_place_5,ula_slice,7eee2a8+dirty,3_place,0.024,0.000,,,,2839,18206,second repair_timing round after legalization; SLVT 1.0%
+ula_slice_place_6,ula_slice,7eee2a8+dirty,3_place,0.027,0.000,,,,2820,18119,latest netlist; SLVT 1.1%; utilization 57.8%; early PARTIAL with no failing item
+ula_encap_place_3,ula_encap,7eee2a8+dirty,3_place,0.027,0.000,,,,1458,9640,two repair rounds; SLVT 0.3%; utilization 57.7%; early PARTIAL with no failing item
+ula_slice_groute_1,ula_slice,7eee2a8+dirty,global route (scratch),-0.186,-7.859,,11,,2820,18119,scratch global route of 3_place.odb at 0.3 adjustment with ideal clock nets routed; 39.9% usage
+ula_top_views_1,ula_top,7eee2a8+,3_place,-0.283,-1.372,0.014,,,2141,11530,partition views; their scan_en setup of about 1.09 ns misses at the five partition pins
+ula_top_views_2,ula_top,7eee2a8+,3_place,0.104,0.000,0.014,,,2143,11522,partition views; setup repaired with scan_en held low as in sign-off
+ula_top_views_3,ula_top,7eee2a8+,3_place,0.044,0.000,0.013,,,2107,11422,fixed out_hdr fields by case analysis; partition grid without halo; early run PARTIAL with no failing item
