@@ -71,21 +71,22 @@ SN arithmetic is modulo 2\ :sup:`18`. For a bearer with next-to-deliver ``next``
 Case                        Action
 =========================== ===============================================================================================
 bearer not set up           dropped, counted in INACTIVE
-d = 0                       delivered; ``next`` advances; the stored run behind it is released at one packet per cycle
+d = 0, slot empty           delivered; ``next`` advances; the stored run behind it is released at one packet per cycle
+d = 0, slot full            dropped, counted in DUPLICATE (the slot is full only while a release is about to read it)
 d >= 2^17 (behind)          dropped, counted in STALE
 1 <= d <= 15, slot full     dropped, counted in DUPLICATE
-1 <= d <= 15, slot empty    stored; highest-received is updated; if the timer is stopped it starts, with the reorder point
-                            at highest-received + 1
+1 <= d <= 15, slot empty    stored; highest-received becomes SN if the window was empty or SN is beyond it; if the timer
+                            is stopped it starts, with the reorder point at highest-received + 1
 16 <= d < 2^17              forced advance, counted in OVERFLOW: the stored packets below SN - 15 are released in order with
                             gaps skipped, ``next`` becomes SN - 15, the packet is stored, and the run from ``next`` is
                             released, the new packet included when the slots before it are full
-``next`` reaches the        timer stopped; if packets remain stored it restarts with the reorder point at
-reorder point               highest-received + 1
+``next`` reaches or passes  timer stopped; if packets remain stored it restarts with the reorder point at
+the reorder point           highest-received + 1
 timer expires               stored packets below the reorder point are released with gaps skipped, then the run from the
                             reorder point; the timer restarts if packets remain; counted in EXPIRY
 =========================== ===============================================================================================
 
-Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once.
+Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once. A late packet is never dropped as stale when it arrives less than T_REORDER ticks after the first packet with a higher SN.
 
 A packet that reaches the slice while its own bearer's run is being released is classified against the state that the release steps taken so far have left. A copy of a packet still waiting in the run can therefore count as DUPLICATE, or as STALE once the run has passed it, and a packet far ahead can count as OVERFLOW where it would be stored after the run. The packets that leave are the same in every case.
 
