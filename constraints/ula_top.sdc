@@ -77,12 +77,12 @@ set_output_delay {*}$outside -max 555 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # Reset and scan
-# rst_n reaches every register of the top through a buffer tree from the
-# south edge, so it gets the legs' budget. The scan ports carry data only in
-# shift, where they take 45% of the period. In func they get 100 ps, which
-# leaves the wire from the south edge and the partitions' pin budgets the rest
-# of the cycle.
-set reset_delay [dict get {func 500 shift 4500} $mode]
+# rst_n reaches all 3,150 registers of the top through a buffer tree from the
+# south edge, which took about 700 ps at global routing, so it gets 300 ps
+# outside. The scan ports carry data only in shift, where they take 45% of
+# the period. In func they get 100 ps, which leaves the wire from the south
+# edge and the partitions' pin budgets the rest of the cycle.
+set reset_delay [dict get {func 300 shift 4500} $mode]
 set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 

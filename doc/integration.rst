@@ -19,7 +19,7 @@ Pin                   Dir   Width   Meaning
 ``out_valid``         out   1       output link valid, driven by a flop
 ``out_ready``         in    1       output link ready
 ``out_desc``          out   96      output descriptor, driven by flops
-``out_hdr``           out   352     encapsulator only: outer header, driven by flops
+``out_hdr``           out   352     encapsulator only: outer header, its fixed fields constant, the rest driven by flops
 ``out_init_done``     out   1       the partition's reset walk has ended, driven by a flop
 ``cfg_req``           in    1       register request, one cycle
 ``cfg_write``         in    1       1 for a write

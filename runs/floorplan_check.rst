@@ -8,12 +8,13 @@ Check          What it holds
 ============== ==========================================================================================
 utilization    a partition's cells, taps and macros over its core within 3 points of 56%, and its
                settings at 0.56
-keep-outs      a halo set around every macro, and no standard cell inside it
+keep-outs      a halo set around every macro, no row inside it, and once the cells are legalized no cell
+               inside it
 pin-sides      every port on the edge its settings give; legs west, egress east, register port north and
                clk at the middle of the south edge at the top; in links west, out links east, and clock
                and register pins north in a slice; a partition's clock at its set share of its edge
-macro          north-row macros (the north slices at the top) mirrored MX, south-row macros R0, every
-orientation    macro fixed, and four slices at the top
+orientation    north-row macros (the north slices at the top) mirrored MX, south-row macros R0, every
+               macro fixed, and four slices at the top
 channels       every gap between two facing partitions with nothing between them at most 10 um, and the
                top's channel settings at most 10 um
 scan-chains    each chain traced from scan_in[k] through buffers to scan_out[k], at most 1,500 flops, never
@@ -33,10 +34,11 @@ Results
 ============ ======================================= ============ ==========================================
 Level        Database                                Result       Notes
 ============ ======================================= ============ ==========================================
-ula_slice    build/ula_slice/3_place.odb             8 passed     utilization 57.8%, chains 3 x 825, 1 x 822
-ula_slice    build/ula_slice/3_1_global_place.odb    8 passed     utilization 56.0%, cells not legalized
-ula_encap    build/ula_encap/3_place.odb             8 passed     utilization 57.7%, chains 3 x 469, 1 x 467
-ula_top      build/ula_top/3_place.odb               8 passed     chains 3 x 788, 1 x 786, 720 bump points
+ula_slice    build/ula_slice/3_place.odb             8 passed     utilization 58.1%, chains 4 x 1,012
+ula_slice    build/ula_slice/3_1_global_place.odb    8 passed     utilization 56.0%, cells not legalized (an
+                                                                  earlier slice)
+ula_encap    build/ula_encap/3_place.odb             8 passed     utilization 57.5%, chains 3 x 469, 1 x 467
+ula_top      build/ula_top/3_place.odb               8 passed     chains 3 x 788, 1 x 786, 705 bump points
 ============ ======================================= ============ ==========================================
 
 On a globally placed database the cells are not yet on rows, so the keep-out check then holds only the rows to the halo. ``make check-floorplan-ci`` runs that case for CI.
@@ -70,4 +72,4 @@ These runs were made before the power-sources check existed. The channel failure
       settings: signal M8, supply M9
     4 passed, 3 failed
 
-A third copy, whose bump file had every point moved 2 um east, failed the power-sources check alone, with 720 points on no M9 wire of their net.
+A third copy, whose bump file had every point moved 2 um east, failed the power-sources check alone, with all 720 points of that file on no M9 wire of their net.

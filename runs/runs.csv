@@ -21,3 +21,9 @@ ula_slice_groute_1,ula_slice,7eee2a8+dirty,global route (scratch),-0.186,-7.859,
 ula_top_views_1,ula_top,7eee2a8+,3_place,-0.283,-1.372,0.014,,,2141,11530,partition views; their scan_en setup of about 1.09 ns misses at the five partition pins
 ula_top_views_2,ula_top,7eee2a8+,3_place,0.104,0.000,0.014,,,2143,11522,partition views; setup repaired with scan_en held low as in sign-off
 ula_top_views_3,ula_top,7eee2a8+,3_place,0.044,0.000,0.013,,,2107,11422,fixed out_hdr fields by case analysis; partition grid without halo; early run PARTIAL with no failing item
+ula_top_groute_1,ula_top,91be82c+,global route (scratch),-0.173,-14.816,,516,,2107,11422,scratch global route of 3_place.odb; every failing path from rst_n at 500 ps
+ula_top_groute_2,ula_top,91be82c+,global route (scratch),0.082,0.000,,679,,2138,11680,rst_n at 300 ps and platform wire RC in placement; egress ports crossing the egress strip
+ula_top_groute_3,ula_top,91be82c+,global route (scratch),0.093,0.000,,349,,2143,11685,egress ports run north; larger partition views; overflow on M6 under the via stacks
+ula_top_groute_4,ula_top,91be82c+,global route (scratch),0.093,0.000,,23,,2143,11685,grid stacks from M5 limited to 2 rows of cuts; partition drop estimate 38/43 mV
+ula_top_groute_5,ula_top,91be82c+,global route (scratch),0.101,0.000,,105,,2143,11685,stacks limited to 4 rows (kept); partition drop estimate 29/35 mV
+ula_top_views_4,ula_top,91be82c+,3_place,0.148,0.000,0.013,,,2143,11685,die 402.9 x 258.9 um on the partitions' new views; early run PARTIAL with no failing item

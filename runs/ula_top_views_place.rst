@@ -1,7 +1,7 @@
 Top placement on the partitions' views
 ======================================
 
-These runs placed the top against the abstracts and Liberty that the partition flow writes from its placed databases under build/ula_slice/views and build/ula_encap/views, at first from a copy written by the same commands under build/top-flow before those folders existed. The slice's view is 130.9 x 119.3 um and the encapsulator's 90.8 x 135.0 um, so the outline follows as 392.7 x 251.4 um (core 390.6 x 249.2 um). The partitions stand on tracks with channels of 9.96 to 10.00 um, and the die is one row taller than the slices need so that both rows can sit on M4 tracks.
+These runs placed the top against the abstracts and Liberty that the partition flow writes from its placed databases under build/ula_slice/views and build/ula_encap/views, at first from a copy written by the same commands under build/top-flow before those folders existed. The slice's view is 130.9 x 119.3 um and the encapsulator's 90.8 x 135.0 um, so the outline follows as 392.7 x 251.4 um (core 390.6 x 249.2 um). The partitions stand with channels of 9.96 to 10.00 um, and all 1,792 of their signal pins lie on the top's M4 and M5 tracks. The die is one row taller than the slices need, so that the mirrored row can be moved onto the tracks without widening the channel.
 
 Synthesis against these views gave 10,435 cells of the top's own logic, 1,569 um2, with 3,150 flops and 31 clock gates. SLVT is barred in synthesis, and repair after placement used none.
 
@@ -55,6 +55,8 @@ merge to encapsulator       520 ps
 egress out                  234 ps
 register port in            255 ps
 register port out           269 ps
-=========================== =========== ``make check-floorplan-ula_top`` passes all eight checks, and ``signoff run signoff/ula_top.toml --early build/ula_top/3_place.odb --out build/top-flow/early`` gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
+=========================== ===========
 
-The drop figures are estimates and not sign-off's: PSM's own bump model stood in for the bump file, the powers are assumed, and PSM puts each partition's current on one node, which read 20 to 26 mV (2.9 to 3.8%) and includes the partitions' own M5 straps. Sign-off's ir needs the final layout and the workload's power. Not checked here: the clock tree, global routing and congestion, hold with a propagated clock, and timing at FF.
+``make check-floorplan-ula_top`` passed all eight checks, and ``signoff run signoff/ula_top.toml --early build/ula_top/3_place.odb --out build/top-flow/early`` gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
+
+The drop figures are estimates and not sign-off's: PSM's own bump model stood in for the bump file, the powers are assumed, and PSM puts each partition's current on one node, which read 20 to 26 mV (2.9 to 3.8%) and includes the partitions' own M5 straps. Sign-off's ir needs the final layout and the workload's power. Not checked here: the clock tree, hold with a propagated clock, and timing at FF. Global routing followed, and its changes are in "Top global routing trial and the grid's via stacks".

@@ -33,7 +33,7 @@ load_ff = 5
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "scan_*"

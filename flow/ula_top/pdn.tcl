@@ -24,17 +24,20 @@ foreach {layer strap} [list M5 $::top(m5_strap) M8 $::top(m8_strap) M9 $::top(m9
 set cut_pitch {0.12 0.12}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4 -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch
 
 # Partitions
 # Each partition's M5 straps are its supply pins. The M8 straps reach them
-# through stacked vias, which cross M6 and M7 only where the two meet. The
-# grid has no halo: with one, the top's M5 straps stopped a row short of the
-# rows beside a partition, whose rails then hung on M1 and M2 alone.
+# through stacked vias, which cross M6 and M7 only where the two meet. Stacks
+# as wide as the M8 straps left 349 overflows at global routing, most of them
+# on M6, so every stack from M5, here and in the mesh, has at most four rows
+# of cuts (105 overflows).
+# The grid has no halo. With one, the top's M5 straps stopped a row short of
+# the rows beside a partition, whose rails then hung on M1 and M2 alone.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells [list $::top(slice_master) $::top(encap_master)] -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4 -max_columns 2
 
 pdngen
 

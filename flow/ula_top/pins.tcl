@@ -74,7 +74,10 @@ for {set leg 0} {$leg < 4} {incr leg} {
 }
 
 # Egress on the east edge
-place_along [ports {egr_valid egr_ready egr_desc* egr_hdr*}] [expr {$die_height - 3}] 3
+# The order runs north like the encapsulator's output pins, so that no bit
+# crosses the egress strip. The reverse order overflowed the strip at global
+# routing.
+place_along [ports {egr_valid egr_ready egr_desc* egr_hdr*}] 3 [expr {$die_height - 3}]
 
 # Register port on the north edge, above the merge strip and the register hub
 lassign $::top(register_pins_um) from to

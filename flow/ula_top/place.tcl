@@ -6,9 +6,6 @@ read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-$::top(signal_top_layer)
 
-# The top's long nets cross the partitions on M6 and M7, so its signal wires
-# are estimated with those layers rather than the platform's average.
-set_wire_rc -signal -layers {M6 M7}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 
 # Scan flops
