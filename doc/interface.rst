@@ -60,7 +60,7 @@ Each accepted descriptor is steered to the slice of its bearer. The slice delive
 * bits 95:91 zero,
 * the outer header in ``egr_hdr``.
 
-Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready.
+Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which single-packet releases of one bearer meet in-order packets of another in the same slice. Longer releases that meet in-order packets of another bearer in consecutive cycles can hold a slice below that rate for a while: the pattern A2 A1 B0 A0 B1 B2 moves six packets in seven cycles.
 
 Reorder rules
 -------------
@@ -252,7 +252,7 @@ Reset
 
 ``rst_n`` is synchronous and active low. It must be held at 0 for at least 16 consecutive rising edges of ``clk``. That covers the reset pipeline to every unit and clears every handshake and access in flight. From the first edge at which ``rst_n`` is seen at 0, every ready output, ``egr_valid`` and ``cfg_ack`` are 0.
 
-After ``rst_n`` rises, each unit walks its memories to clear the bearer states, the tables' valid bits and the counters. The walk takes at most 300 cycles. Until it ends in every unit, every ``legN_ready`` stays 0 and no register access starts. The first access or transfer can happen at the first edge after the walk at which the ready or ``cfg_req`` is seen. An access open when reset is asserted is lost without ``cfg_ack``. The SCRATCH, timer and staging registers return to their reset values.
+After ``rst_n`` rises, each unit walks its memories to clear the bearer states, the tables' valid bits and the counters. The walk, with the ready flops behind it, takes at most 310 cycles. Until it ends in every unit, every ``legN_ready`` stays 0 and no register access starts. The first access or transfer can happen at the first edge after the walk at which the ready or ``cfg_req`` is seen. An access open when reset is asserted is lost without ``cfg_ack``. The SCRATCH, timer and staging registers return to their reset values.
 
 Reset during traffic loses every packet inside the block. Nothing is sent on egress after the edge at which ``rst_n`` is seen at 0 until new packets arrive.
 

@@ -1,0 +1,2810 @@
+// Bench state, reference model, drivers and runs of the ula_top testbench
+package ula_tb_env_pkg;
+  import ula_tb_pkg::*;
+
+  class ula_tb_env;
+
+    // design ports as the bench sees and drives them
+    logic         rst_n;
+    logic [3:0]   leg_valid;
+    logic [3:0]   leg_ready;
+    logic [95:0]  leg_desc [4];
+    logic         egr_valid;
+    logic         egr_ready;
+    logic [95:0]  egr_desc;
+    logic [351:0] egr_hdr;
+    logic         cfg_req;
+    logic         cfg_write;
+    logic [15:0]  cfg_addr;
+    logic [31:0]  cfg_wdata;
+    logic         cfg_ack;
+    logic         cfg_err;
+    logic [31:0]  cfg_rdata;
+
+    // bench state
+    localparam int WALK_LIMIT = 310;
+    localparam int CFG_LIMIT = 4000;
+    localparam int POWER_ON_GRACE = 8;
+
+    string  test_name;
+    longint now;
+    longint watchdog_limit;
+    int     fail_count;
+    bit     checks_on;
+    bit     finished;
+    event   monitor_done;
+
+    // reset driver
+    int     reset_left;
+    bit     reset_prev_low;
+    bit     walk_done;
+    int     walk_count;
+    longint walk_end_edge;
+    bit     walk_reported;
+    bit     egress_blocked;
+    longint first_transfer_edge;
+
+    // leg drivers
+    leg_item_t leg_q [4][$];
+    leg_item_t leg_cur [4];
+    bit        leg_hold [4];
+    bit        leg_ready_seen [4];
+    int        leg_idle_percent [4];
+    bit        leg_random;
+
+    // egress sink
+    int     egress_mode;
+    int     egress_percent;
+    int     egress_burst;
+    int     egress_period;
+    int     egress_run;
+    bit     egress_state;
+    bit     egress_hold_prev;
+    logic [95:0]  egress_prev_desc;
+    logic [351:0] egress_prev_hdr;
+    longint measure_from;
+    longint measure_to;
+    int     measure_count;
+    bit     latency_on;
+    int     latency_max;
+    int     latency_count;
+
+    // register driver
+    cfg_op_t     cfg_q [$];
+    cfg_op_t     cfg_cur;
+    int          cfg_state;
+    bit          cfg_started;
+    longint      cfg_start_edge;
+    int          cfg_next_id;
+    int          cfg_done_id;
+    logic [31:0] cfg_result_data [int];
+    bit          cfg_result_err [int];
+    bit          cfg_result_lost [int];
+    longint      cfg_result_edge [int];
+    bit          cfg_random;
+
+    // expected read of the open access
+    int          read_kind;
+    logic [31:0] read_value;
+    logic [31:0] read_mask;
+    longint      read_low;
+    int          read_index;
+    bit          expect_err;
+    int          command_bearer;
+    bit          command_teardown;
+
+    // reference model: slices
+    logic [15:0] m_t_reorder [4];
+    logic [15:0] m_prescale [4];
+    logic [17:0] m_setup_sn [4];
+    logic [31:0] m_stale [4];
+    logic [31:0] m_duplicate [4];
+    logic [31:0] m_overflow [4];
+    logic [31:0] m_inactive [4];
+    logic [31:0] m_expiry [4];
+
+    // reference model: bearers
+    bit          m_active [512];
+    logic [17:0] m_next [512];
+    bit          m_full [512][16];
+    logic [95:0] m_slot [512][16];
+    bit          m_timer [512];
+    logic [17:0] m_reorder_point [512];
+    longint      m_expire_low [512];
+    longint      m_expire_high [512];
+    bit          m_command_open [512];
+    int          timers_running;
+
+    // reference model: encapsulator
+    logic [31:0]  m_local_ip;
+    logic [7:0]   m_ttl;
+    logic [31:0]  m_drop [4];
+    logic [31:0]  m_qos_lo;
+    logic [31:0]  m_qos_hi;
+    logic [31:0]  m_tun_word [4];
+    logic [31:0]  m_tun_word_mask [4];
+    logic [63:0]  m_qos [512];
+    logic [127:0] m_tun [2][256];
+    bit           m_tun_known [2][256];
+    logic [23:0]  m_packets [512];
+    logic [39:0]  m_octets [512];
+    logic [39:0]  m_cumulative [512][$];
+    int           m_egressed [512];
+    logic [31:0]  m_held;
+    bit           m_held_known;
+    bit           tun_open;
+    int           tun_open_way;
+    int           tun_open_row;
+    logic [127:0] tun_open_old;
+    bit           qos_open;
+    int           qos_open_bearer;
+    logic [63:0]  qos_open_old;
+    bit           new_seen [512];
+
+    // reference model: top
+    logic [31:0] m_scratch;
+    logic [31:0] m_leg_count [4];
+    logic [31:0] m_egress_count;
+    logic [31:0] snap_leg_count [4];
+    logic [31:0] snap_egress_count;
+    int          snap_egressed_bearer;
+    int          snap_egressed_value;
+
+    // expected egress
+    expect_t expq [512][$];
+    int      expect_total;
+    longint  last_arrival;
+    longint  last_egress;
+    longint  last_out_edge [512];
+    int      total_accepted;
+    int      total_egress;
+    int      total_accesses;
+    int      drain_tail;
+
+    // run options
+    int      s3_slack;
+    int      prompt_slack;
+    bit      strict_expiry;
+    int      bearer_qfi [512];
+    int      bearer_leg [512];
+    logic [17:0] send_sn [512];
+
+    // failures
+    function void fail(input string message);
+      $display("BENCH FAIL: edge %0d: %s", now, message);
+      fail_count++;
+      if (fail_count >= 6) begin
+        $display("BENCH FAIL: %0d failures, stopping", fail_count);
+        $finish;
+      end
+    endfunction
+
+    // register addresses
+    function logic [15:0] top_reg(input int address);
+      return {3'd0, 13'(address)};
+    endfunction
+
+    function logic [15:0] slice_reg(input int slice, input int address);
+      return {3'(slice + 1), 13'(address)};
+    endfunction
+
+    function logic [15:0] encap_reg(input int address);
+      return {3'd5, 13'(address)};
+    endfunction
+
+    // ---------------------------------------------------------------- model
+
+    function bit m_lookup(input logic [14:0] key, input bit use_old, output logic [127:0] entry);
+      logic [127:0] way0;
+      logic [127:0] way1;
+      way0 = m_tun[0][hash0(key)];
+      way1 = m_tun[1][hash1(key)];
+      if (use_old && tun_open) begin
+        if (tun_open_way == 0 && tun_open_row == int'(hash0(key))) way0 = tun_open_old;
+        if (tun_open_way == 1 && tun_open_row == int'(hash1(key))) way1 = tun_open_old;
+      end
+      entry = 128'd0;
+      if (way0[127] && way0[126:112] == key) begin
+        entry = way0;
+        return 1'b1;
+      end
+      if (way1[127] && way1[126:112] == key) begin
+        entry = way1;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Drop reason of the encapsulator: 0 forward, 1 control, 2 length, 3 QoS flow, 4 tunnel
+    function int m_check(input logic [95:0] desc, input bit use_old, output logic [127:0] entry);
+      int          bearer;
+      logic [5:0]  qfi;
+      logic [15:0] length;
+      logic [63:0] mask;
+      bearer = int'(desc[90:82]);
+      qfi = desc[61:56];
+      length = desc[55:40];
+      mask = m_qos[bearer];
+      if (use_old && qos_open && qos_open_bearer == bearer) mask = qos_open_old;
+      entry = 128'd0;
+      if (!desc[63]) return 1;
+      if (length < 16'd2 || length > 16'(MAX_LENGTH)) return 2;
+      if (!mask[qfi]) return 3;
+      if (!m_lookup({desc[90:82], qfi}, use_old, entry)) return 4;
+      return 0;
+    endfunction
+
+    function void m_deliver(input logic [95:0] desc, input int arrive, input bit in_order,
+                                      input longint not_before, input longint not_after);
+      int           bearer;
+      int           reason;
+      int           old_reason;
+      logic [127:0] entry;
+      logic [127:0] old_entry;
+      logic [15:0]  payload;
+      expect_t      item;
+      bearer = int'(desc[90:82]);
+      reason = m_check(desc, 1'b0, entry);
+      old_entry = entry;
+      if (tun_open || qos_open) begin
+        old_reason = m_check(desc, 1'b1, old_entry);
+        if (old_reason != reason) fail($sformatf("bench: table access meets a packet of bearer %0d whose drop it changes", bearer));
+      end
+      if (reason != 0) begin
+        m_drop[reason-1]++;
+        return;
+      end
+      payload = desc[55:40] - 16'd1;
+      item.desc = egress_desc(desc);
+      item.hdr = build_header(entry, m_local_ip, m_ttl, desc[61:56], payload);
+      item.other_hdr = build_header(old_entry, m_local_ip, m_ttl, desc[61:56], payload);
+      item.either = tun_open && (item.other_hdr != item.hdr);
+      item.in_order = in_order;
+      item.arrive = arrive;
+      item.not_before = not_before;
+      item.not_after = not_after;
+      expq[bearer].push_back(item);
+      expect_total++;
+      m_packets[bearer] = m_packets[bearer] + 24'd1;
+      m_octets[bearer] = m_octets[bearer] + {24'd0, payload};
+      m_cumulative[bearer].push_back(m_octets[bearer]);
+    endfunction
+
+    function int m_window_count(input int bearer);
+      int count;
+      count = 0;
+      for (int i = 0; i < 16; i++) begin
+        if (m_full[bearer][i]) count++;
+      end
+      return count;
+    endfunction
+
+    function logic [17:0] m_highest(input int bearer);
+      logic [17:0] highest;
+      highest = m_next[bearer];
+      for (int i = 1; i < 16; i++) begin
+        logic [17:0] sn;
+        sn = sn_add(m_next[bearer], i);
+        if (m_full[bearer][sn[3:0]]) highest = sn;
+      end
+      return highest;
+    endfunction
+
+    // Release takes up to 32 cycles after the tick, and a parked bearer up to
+    // 64 more for each bearer of the slice that may be parked with it. Every
+    // other bearer holding packets is taken as parked.
+    function longint m_release_slack(input int bearer);
+      int slice;
+      int holding;
+      slice = bearer >> 7;
+      holding = 0;
+      for (int i = slice * 128; i < slice * 128 + 128; i++) begin
+        if (i != bearer && m_window_count(i) != 0) holding++;
+      end
+      return 32 + 64 * (holding + 1);
+    endfunction
+
+    function void m_timer_start(input int bearer, input longint low, input longint high);
+      int     slice;
+      longint ticks;
+      longint prescale;
+      slice = bearer >> 7;
+      ticks = (m_t_reorder[slice] == 16'd0) ? 1 : longint'(m_t_reorder[slice]);
+      prescale = longint'(m_prescale[slice]);
+      if (!m_timer[bearer]) timers_running++;
+      m_timer[bearer] = 1'b1;
+      m_reorder_point[bearer] = sn_add(m_highest(bearer), 1);
+      m_expire_low[bearer] = low - prescale + ticks * (prescale + 1);
+      m_expire_high[bearer] = high + ticks * (prescale + 1) + m_release_slack(bearer);
+
+      // one more bearer that may be parked delays every pending expiry of the slice
+      for (int i = slice * 128; i < slice * 128 + 128; i++) begin
+        if (i != bearer && m_timer[i]) m_expire_high[i] += 64;
+      end
+    endfunction
+
+    function void m_timer_stop(input int bearer);
+      if (m_timer[bearer]) timers_running--;
+      m_timer[bearer] = 1'b0;
+    endfunction
+
+    // Timer rules after next-to-deliver moved or a packet was stored
+    function void m_timer_update(input int bearer, input longint low, input longint high);
+      bit empty;
+      empty = (m_window_count(bearer) == 0);
+      if (m_timer[bearer]) begin
+        if (sn_distance(m_next[bearer], m_reorder_point[bearer]) < SN_HALF) begin
+          m_timer_stop(bearer);
+          if (!empty) m_timer_start(bearer, low, high);
+        end else if (empty) begin
+          m_timer_stop(bearer);
+        end
+      end else if (!empty) begin
+        m_timer_start(bearer, low, high);
+      end
+    endfunction
+
+    function void m_release_slot(input int bearer, input int arrive, input longint not_before,
+                                           input longint not_after);
+      logic [3:0] slot;
+      slot = m_next[bearer][3:0];
+      if (m_full[bearer][slot]) begin
+        if (m_slot[bearer][slot][81:64] != m_next[bearer]) fail($sformatf("bench: slot of bearer %0d holds SN %0d at next %0d",
+                                                                           bearer, m_slot[bearer][slot][81:64], m_next[bearer]));
+        m_deliver(m_slot[bearer][slot], arrive, 1'b0, not_before, not_after);
+        m_full[bearer][slot] = 1'b0;
+      end
+    endfunction
+
+    // Stored run from next-to-deliver
+    function void m_run(input int bearer, input int arrive, input longint not_before, input longint not_after);
+      int index;
+      index = 1;
+      while (m_full[bearer][m_next[bearer][3:0]]) begin
+        m_release_slot(bearer, arrive, not_before, (not_after == NEVER) ? NEVER : not_after + index);
+        m_next[bearer] = sn_add(m_next[bearer], 1);
+        index++;
+      end
+    endfunction
+
+    function void m_arrival(input logic [95:0] desc, input int leg, input longint at);
+      int          bearer;
+      int          slice;
+      logic [17:0] sn;
+      int          distance;
+      longint      low;
+      longint      high;
+      longint      not_after;
+      bearer = int'(desc[90:82]);
+      slice = bearer >> 7;
+      sn = desc[81:64];
+      low = at + 1;
+      high = at + 1 + s3_slack;
+      not_after = (prompt_slack >= 0) ? at + 17 + prompt_slack : NEVER;
+      m_leg_count[leg]++;
+      total_accepted++;
+      last_arrival = at;
+      egress_blocked = 1'b0;
+      if (first_transfer_edge < 0) first_transfer_edge = at;
+      if (m_command_open[bearer]) fail($sformatf("bench: packet of bearer %0d sent during its command", bearer));
+      if (m_timer[bearer] && high >= m_expire_low[bearer])
+        fail($sformatf("bench: packet of bearer %0d SN %0d meets its timer expiry (%0d to %0d)", bearer, sn,
+                       m_expire_low[bearer], m_expire_high[bearer]));
+      if (!m_active[bearer]) begin
+        m_inactive[slice]++;
+        return;
+      end
+      distance = sn_distance(sn, m_next[bearer]);
+      if (distance == 0) begin
+        m_deliver(desc, int'(at), 1'b1, 0, latency_on ? at + 17 : (prompt_slack >= 0) ? at + 33 + prompt_slack : NEVER);
+        m_next[bearer] = sn_add(m_next[bearer], 1);
+        m_run(bearer, int'(at), 0, not_after);
+        m_timer_update(bearer, low, high);
+      end else if (distance >= SN_HALF) begin
+        m_stale[slice]++;
+      end else if (distance <= 15) begin
+        if (m_full[bearer][sn[3:0]]) begin
+          m_duplicate[slice]++;
+        end else begin
+          m_full[bearer][sn[3:0]] = 1'b1;
+          m_slot[bearer][sn[3:0]] = desc;
+          m_timer_update(bearer, low, high);
+        end
+      end else begin
+        logic [17:0] new_next;
+        int          shift;
+        new_next = sn_add(sn, -15);
+        shift = sn_distance(new_next, m_next[bearer]);
+        m_overflow[slice]++;
+        for (int i = 0; i < 16 && i < shift; i++) begin
+          m_release_slot(bearer, int'(at), 0, not_after);
+          m_next[bearer] = sn_add(m_next[bearer], 1);
+        end
+        m_next[bearer] = new_next;
+        m_full[bearer][sn[3:0]] = 1'b1;
+        m_slot[bearer][sn[3:0]] = desc;
+        m_run(bearer, int'(at), 0, not_after);
+        m_timer_update(bearer, low, high);
+      end
+    endfunction
+
+    function void m_expire(input int bearer);
+      longint low;
+      longint high;
+      longint not_after;
+      low = m_expire_low[bearer];
+      high = m_expire_high[bearer];
+      not_after = strict_expiry ? high + 24 : NEVER;
+      m_expiry[bearer >> 7]++;
+      while (m_next[bearer] != m_reorder_point[bearer]) begin
+        m_release_slot(bearer, 0, low + 1, not_after);
+        m_next[bearer] = sn_add(m_next[bearer], 1);
+      end
+      m_run(bearer, 0, low + 1, not_after);
+      m_timer_stop(bearer);
+      if (m_window_count(bearer) != 0) m_timer_start(bearer, low, high);
+    endfunction
+
+    function void m_teardown(input int bearer);
+      for (int i = 0; i < 16; i++) begin
+        m_release_slot(bearer, 0, 0, NEVER);
+        m_next[bearer] = sn_add(m_next[bearer], 1);
+      end
+      m_active[bearer] = 1'b0;
+      m_timer_stop(bearer);
+    endfunction
+
+    function void m_clear_bearer(input int bearer);
+      m_active[bearer] = 1'b0;
+      m_next[bearer] = 18'd0;
+      for (int i = 0; i < 16; i++) begin
+        m_full[bearer][i] = 1'b0;
+      end
+      m_timer[bearer] = 1'b0;
+      m_command_open[bearer] = 1'b0;
+      m_qos[bearer] = 64'd0;
+      m_packets[bearer] = 24'd0;
+      m_octets[bearer] = 40'd0;
+      m_cumulative[bearer].delete();
+      m_cumulative[bearer].push_back(40'd0);
+      m_egressed[bearer] = 0;
+      expq[bearer].delete();
+      new_seen[bearer] = 1'b0;
+    endfunction
+
+    // Reset clears everything but the held high half of the counter word
+    function void m_reset();
+      for (int b = 0; b < 512; b++) begin
+        m_clear_bearer(b);
+      end
+      timers_running = 0;
+      expect_total = 0;
+      for (int s = 0; s < 4; s++) begin
+        m_t_reorder[s] = 16'h0100;
+        m_prescale[s] = 16'd0;
+        m_setup_sn[s] = 18'd0;
+        m_stale[s] = 0;
+        m_duplicate[s] = 0;
+        m_overflow[s] = 0;
+        m_inactive[s] = 0;
+        m_expiry[s] = 0;
+        m_leg_count[s] = 0;
+        m_drop[s] = 0;
+      end
+      for (int w = 0; w < 2; w++) begin
+        for (int r = 0; r < 256; r++) begin
+          m_tun[w][r] = 128'd0;
+          m_tun_known[w][r] = 1'b0;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        m_tun_word[i] = 32'd0;
+        m_tun_word_mask[i] = 32'hFFFF_FFFF;
+      end
+      m_local_ip = 32'd0;
+      m_ttl = 8'd64;
+      m_qos_lo = 32'd0;
+      m_qos_hi = 32'd0;
+      m_scratch = 32'd0;
+      m_egress_count = 32'd0;
+      tun_open = 1'b0;
+      qos_open = 1'b0;
+      egress_blocked = 1'b1;
+    endfunction
+
+    // A quiet block: nothing in flight and no timer near its expiry
+    function bit quiet();
+      for (int l = 0; l < 4; l++) begin
+        if (leg_hold[l] || leg_q[l].size() != 0) return 1'b0;
+      end
+      if (expect_total != 0) return 1'b0;
+      if (now - last_arrival < 64 || now - last_egress < 16) return 1'b0;
+      if (timers_running != 0) begin
+        for (int b = 0; b < 512; b++) begin
+          if (m_timer[b] && m_expire_low[b] <= now + 100) return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function void read_exact(input logic [31:0] value, input logic [31:0] mask);
+      read_kind = 0;
+      read_value = value;
+      read_mask = mask;
+    endfunction
+
+    function void read_counter(input logic [31:0] value);
+      if (quiet()) read_exact(value, 32'hFFFF_FFFF);
+      else read_kind = 3;
+    endfunction
+
+    // Mark queued packets that a tunnel write may reach before they do
+    function void m_mark_either();
+      logic [127:0] entry;
+      logic [127:0] old_entry;
+      logic [95:0]  desc;
+      int           reason;
+      int           old_reason;
+      if (expect_total == 0) return;
+      for (int b = 0; b < 512; b++) begin
+        for (int i = 0; i < expq[b].size(); i++) begin
+          desc = expq[b][i].desc;
+          desc[55:40] = desc[55:40] + 16'd1;
+          reason = m_check(desc, 1'b0, entry);
+          old_reason = m_check(desc, 1'b1, old_entry);
+          if (reason != old_reason) begin
+            fail($sformatf("bench: table access changes the drop of a queued packet of bearer %0d", b));
+          end else if (reason == 0) begin
+            logic [351:0] new_hdr;
+            new_hdr = build_header(entry, m_local_ip, m_ttl, desc[61:56], desc[55:40] - 16'd1);
+            if (new_hdr != expq[b][i].hdr) begin
+              expq[b][i].other_hdr = expq[b][i].hdr;
+              expq[b][i].hdr = new_hdr;
+              expq[b][i].either = 1'b1;
+              new_seen[b] = 1'b0;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Decode and apply an access at the edge where it starts
+    function void m_cfg_start(input cfg_op_t op);
+      int          unit;
+      int          address;
+      logic [31:0] data;
+      unit = int'(op.addr[15:13]);
+      address = int'(op.addr[12:0]);
+      data = op.wdata;
+      expect_err = 1'b0;
+      read_kind = 3;
+      command_bearer = -1;
+      command_teardown = 1'b0;
+      case (unit)
+        0: begin
+          if (!op.write) begin
+            case (address)
+              0: read_exact(ID_VALUE, 32'hFFFF_FFFF);
+              1: read_exact(32'd1, 32'd1);
+              2: read_exact(m_scratch, 32'hFFFF_FFFF);
+              8, 9, 10, 11: begin
+                read_kind = 1;
+                read_index = address - 8;
+                read_low = longint'(snap_leg_count[address-8]);
+              end
+              12: begin
+                read_kind = 2;
+                read_low = longint'(snap_egress_count);
+              end
+              default: expect_err = 1'b1;
+            endcase
+          end else begin
+            if (address == 2) m_scratch = data;
+            else expect_err = 1'b1;
+          end
+        end
+        1, 2, 3, 4: begin
+          int slice;
+          slice = unit - 1;
+          if (!op.write) begin
+            case (address)
+              0: read_exact({16'd0, m_t_reorder[slice]}, 32'hFFFF_FFFF);
+              1: read_exact({16'd0, m_prescale[slice]}, 32'hFFFF_FFFF);
+              2: read_exact({14'd0, m_setup_sn[slice]}, 32'hFFFF_FFFF);
+              3: read_exact(32'd0, 32'hFFFF_FFFF);
+              8: read_counter(m_stale[slice]);
+              9: read_counter(m_duplicate[slice]);
+              10: read_counter(m_overflow[slice]);
+              11: read_counter(m_inactive[slice]);
+              12: read_counter(m_expiry[slice]);
+              default: expect_err = 1'b1;
+            endcase
+          end else begin
+            case (address)
+              0: m_t_reorder[slice] = data[15:0];
+              1: m_prescale[slice] = data[15:0];
+              2: m_setup_sn[slice] = data[17:0];
+              3: begin
+                int bearer;
+                bearer = slice * 128 + int'(data[6:0]);
+                if (data[9:8] == 2'b01) begin
+                  if (m_active[bearer]) begin
+                    expect_err = 1'b1;
+                  end else begin
+                    if (m_window_count(bearer) != 0) fail("bench: setup of a bearer with stored packets");
+                    m_active[bearer] = 1'b1;
+                    m_next[bearer] = m_setup_sn[slice];
+                    m_timer_stop(bearer);
+                    m_command_open[bearer] = 1'b1;
+                    command_bearer = bearer;
+                  end
+                end else if (data[9:8] == 2'b10) begin
+                  if (m_active[bearer]) m_teardown(bearer);
+                  m_command_open[bearer] = 1'b1;
+                  command_bearer = bearer;
+                  command_teardown = 1'b1;
+                end else begin
+                  expect_err = 1'b1;
+                end
+              end
+              default: expect_err = 1'b1;
+            endcase
+          end
+        end
+        5: begin
+          if (!op.write) begin
+            if (address >= 'h400 && address <= 'h7FF) begin
+              int bearer;
+              bearer = (address - 'h400) >> 1;
+              if (address[0] == 1'b0) begin
+                read_kind = 4;
+                read_index = bearer;
+                read_low = (snap_egressed_bearer == bearer) ? snap_egressed_value : m_egressed[bearer];
+              end else if (m_held_known) begin
+                read_exact(m_held, 32'hFFFF_FFFF);
+              end
+            end else begin
+              case (address)
+                0: read_exact(m_local_ip, 32'hFFFF_FFFF);
+                1: read_exact({24'd0, m_ttl}, 32'hFFFF_FFFF);
+                2, 3, 4, 5: read_counter(m_drop[address-2]);
+                8: read_exact(m_qos_lo, 32'hFFFF_FFFF);
+                9: read_exact(m_qos_hi, 32'hFFFF_FFFF);
+                10: read_exact(32'd0, 32'hFFFF_FFFF);
+                16, 17, 18, 19: read_exact(m_tun_word[address-16], m_tun_word_mask[address-16] & ((address == 16) ? 32'hFC00_0000 : 32'hFFFF_FFFF));
+                20: read_exact(32'd0, 32'hFFFF_FFFF);
+                default: expect_err = 1'b1;
+              endcase
+            end
+          end else begin
+            case (address)
+              0: m_local_ip = data;
+              1: m_ttl = data[7:0];
+              8: m_qos_lo = data;
+              9: m_qos_hi = data;
+              10: begin
+                int bearer;
+                bearer = int'(data[8:0]);
+                if (!data[31]) begin
+                  qos_open = 1'b1;
+                  qos_open_bearer = bearer;
+                  qos_open_old = m_qos[bearer];
+                  m_qos[bearer] = {m_qos_hi, m_qos_lo};
+                  for (int i = 0; i < expq[bearer].size(); i++) begin
+                    if (!m_qos[bearer][expq[bearer][i].desc[61:56]])
+                      fail($sformatf("bench: QoS write meets a queued packet of bearer %0d", bearer));
+                  end
+                end else begin
+                  m_qos_lo = m_qos[bearer][31:0];
+                  m_qos_hi = m_qos[bearer][63:32];
+                end
+              end
+              16, 17, 18, 19: begin
+                m_tun_word[address-16] = data;
+                m_tun_word_mask[address-16] = 32'hFFFF_FFFF;
+              end
+              20: begin
+                int way;
+                int row;
+                way = int'(data[8]);
+                row = int'(data[7:0]);
+                if (!data[31]) begin
+                  tun_open = 1'b1;
+                  tun_open_way = way;
+                  tun_open_row = row;
+                  tun_open_old = m_tun[way][row];
+                  m_tun[way][row] = {m_tun_word[3], m_tun_word[2], m_tun_word[1], m_tun_word[0] & 32'hFC00_0000};
+                  m_tun_known[way][row] = (m_tun_word_mask[0] & m_tun_word_mask[1] & m_tun_word_mask[2] & m_tun_word_mask[3]) == 32'hFFFF_FFFF;
+                  m_mark_either();
+                end else begin
+                  for (int i = 0; i < 4; i++) begin
+                    m_tun_word[i] = m_tun[way][row][32*i +: 32];
+                    m_tun_word_mask[i] = m_tun_known[way][row] ? 32'hFFFF_FFFF : 32'h0;
+                  end
+                  if (!m_tun_known[way][row]) m_tun_word_mask[3] = 32'h8000_0000;
+                end
+              end
+              default: expect_err = 1'b1;
+            endcase
+          end
+        end
+        default: expect_err = 1'b1;
+      endcase
+    endfunction
+
+    // Check an access at the edge where its acknowledge is seen
+    function void m_cfg_done(input cfg_op_t op, input logic [31:0] rdata, input bit err, input longint at);
+      if (err !== expect_err)
+        fail($sformatf("access %s 0x%04h data 0x%08h: cfg_err %0b, expected %0b", op.write ? "write" : "read",
+                       op.addr, op.wdata, err, expect_err));
+      if (!op.write && !expect_err) begin
+        case (read_kind)
+          0: begin
+            if (((rdata ^ read_value) & read_mask) != 32'd0)
+              fail($sformatf("read 0x%04h returned 0x%08h, expected 0x%08h (mask 0x%08h)", op.addr, rdata,
+                             read_value, read_mask));
+          end
+          1, 2: begin
+            longint high;
+            high = (read_kind == 1) ? longint'(m_leg_count[read_index]) : longint'(m_egress_count);
+            if (longint'(rdata) < read_low || longint'(rdata) > high)
+              fail($sformatf("read 0x%04h returned %0d, outside %0d to %0d", op.addr, rdata, read_low, high));
+          end
+          4: begin
+            longint packets;
+            longint high;
+            packets = longint'(rdata[23:0]);
+            high = longint'(m_packets[read_index]);
+            m_held_known = 1'b0;
+            if (packets < read_low || packets > high) begin
+              fail($sformatf("counter of bearer %0d: %0d packets, outside %0d to %0d", read_index, packets, read_low, high));
+            end else if (m_cumulative[read_index][packets][7:0] != rdata[31:24]) begin
+              fail($sformatf("counter of bearer %0d: octet bits 7:0 0x%02h after %0d packets, expected 0x%02h", read_index,
+                             rdata[31:24], packets, m_cumulative[read_index][packets][7:0]));
+            end else begin
+              m_held = m_cumulative[read_index][packets][39:8];
+              m_held_known = 1'b1;
+            end
+          end
+          default: ;
+        endcase
+      end
+      if (command_bearer >= 0) begin
+        m_command_open[command_bearer] = 1'b0;
+        if (command_teardown && expq[command_bearer].size() != 0)
+          fail($sformatf("teardown of bearer %0d acknowledged with %0d of its packets still to leave (SN %0d next)",
+                         command_bearer, expq[command_bearer].size(), expq[command_bearer][0].desc[81:64]));
+      end
+      tun_open = 1'b0;
+      qos_open = 1'b0;
+    endfunction
+
+    // Compare one egress transfer with the bearer's expected queue
+    function void m_egress(input logic [95:0] desc, input logic [351:0] hdr, input longint at);
+      int      bearer;
+      expect_t item;
+      bearer = int'(desc[90:82]);
+      m_egress_count++;
+      total_egress++;
+      last_egress = at;
+      if (egress_blocked) fail($sformatf("egress packet of bearer %0d SN %0d after reset before any arrival", bearer, desc[81:64]));
+      if (desc[95:91] != 5'd0) fail($sformatf("egress descriptor bits 95:91 are 0x%02h", desc[95:91]));
+      if (expq[bearer].size() == 0 && m_timer[bearer] && at > m_expire_low[bearer]) m_expire(bearer);
+      if (expq[bearer].size() == 0) begin
+        fail($sformatf("unexpected egress packet: bearer %0d SN %0d handle 0x%010h length %0d", bearer, desc[81:64],
+                       desc[39:0], desc[55:40]));
+        return;
+      end
+      item = expq[bearer].pop_front();
+      expect_total--;
+      snap_egressed_bearer = bearer;
+      snap_egressed_value = m_egressed[bearer];
+      m_egressed[bearer]++;
+      last_out_edge[bearer] = at;
+      if (desc !== item.desc) begin
+        string where;
+        where = "";
+        for (int i = 0; i < expq[bearer].size(); i++) begin
+          if (expq[bearer][i].desc == desc) where = $sformatf(" (expected %0d places later)", i + 1);
+        end
+        fail($sformatf("bearer %0d: egress SN %0d handle 0x%010h length %0d, expected SN %0d handle 0x%010h length %0d%s",
+                       bearer, desc[81:64], desc[39:0], desc[55:40], item.desc[81:64], item.desc[39:0],
+                       item.desc[55:40], where));
+        return;
+      end
+      if (hdr !== item.hdr) begin
+        if (item.either && hdr === item.other_hdr) begin
+          if (new_seen[bearer]) fail($sformatf("bearer %0d SN %0d: old tunnel data after a packet with the new", bearer, desc[81:64]));
+        end else begin
+          for (int i = 0; i < 44; i++) begin
+            if (hdr[351-8*i -: 8] !== item.hdr[351-8*i -: 8]) begin
+              fail($sformatf("bearer %0d SN %0d: header octet %0d is 0x%02h, expected 0x%02h", bearer, desc[81:64], i,
+                             hdr[351-8*i -: 8], item.hdr[351-8*i -: 8]));
+              break;
+            end
+          end
+        end
+      end else if (item.either) begin
+        new_seen[bearer] = 1'b1;
+      end
+      if (at < item.not_before)
+        fail($sformatf("bearer %0d SN %0d released at %0d, before its timer allows (%0d)", bearer, desc[81:64], at, item.not_before));
+      if (at > item.not_after)
+        fail($sformatf("bearer %0d SN %0d left at %0d, later than %0d", bearer, desc[81:64], at, item.not_after));
+      if (item.in_order && latency_on) begin
+        int latency;
+        latency = int'(at) - item.arrive;
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+        if (latency > 17) fail($sformatf("bearer %0d SN %0d: latency %0d cycles", bearer, desc[81:64], latency));
+      end
+    endfunction
+
+    // ---------------------------------------------------------------- drivers
+
+    // An access open at reset ends without an acknowledge
+    function void cfg_lose();
+      cfg_result_lost[cfg_cur.id] = 1'b1;
+      cfg_result_err[cfg_cur.id] = 1'b0;
+      cfg_result_data[cfg_cur.id] = 32'd0;
+      cfg_done_id = cfg_cur.id;
+      cfg_state = 0;
+      tun_open = 1'b0;
+      qos_open = 1'b0;
+      if (command_bearer >= 0) m_command_open[command_bearer] = 1'b0;
+    endfunction
+
+    function bit egress_choice();
+      case (egress_mode)
+        0: return 1'b1;
+        1: return ($urandom % 100) < egress_percent;
+        2: return 1'b0;
+        3: begin
+          if (egress_run <= 0) begin
+            egress_state = !egress_state;
+            egress_run = 1 + int'($urandom % egress_burst);
+          end
+          egress_run--;
+          return egress_state;
+        end
+        default: return (now % egress_period) == 0;
+      endcase
+    endfunction
+
+    // One cycle of the bench at the falling edge: sample, check, drive
+    function void cycle();
+      bit          reset_now_low;
+      bit          ready;
+      logic [95:0] desc;
+
+      now++;
+      for (int l = 0; l < 4; l++) begin
+        snap_leg_count[l] = m_leg_count[l];
+      end
+      snap_egress_count = m_egress_count;
+      snap_egressed_bearer = -1;
+
+      // watchdog
+      if (now > watchdog_limit && !finished) begin
+        fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_limit));
+        $finish;
+      end
+
+      // reset: outputs quiet while rst_n is seen at 0
+      if (checks_on && reset_prev_low) begin
+        if (leg_ready !== 4'd0) fail($sformatf("leg ready 0x%0h while rst_n is 0", leg_ready));
+        if (egr_valid !== 1'b0) fail("egr_valid while rst_n is 0");
+        if (cfg_ack !== 1'b0) fail("cfg_ack while rst_n is 0");
+      end
+      if (reset_prev_low) begin
+        walk_done = 1'b0;
+        walk_count = 0;
+        walk_reported = 1'b0;
+      end else if (!walk_done) begin
+        walk_count++;
+        if (leg_ready != 4'd0) begin
+          walk_done = 1'b1;
+          walk_end_edge = now;
+        end else if (checks_on && walk_count > WALK_LIMIT && !walk_reported) begin
+          fail($sformatf("legs not ready %0d cycles after reset", walk_count));
+          walk_reported = 1'b1;
+        end
+        if (checks_on && cfg_ack === 1'b1) fail("cfg_ack before the reset walk ended");
+      end
+
+      // egress sink
+      ready = egress_choice();
+      if (!checks_on) ready = $urandom % 2;
+      egr_ready = ready;
+      if (checks_on && egress_hold_prev) begin
+        if (egr_valid !== 1'b1) fail("egr_valid fell without a transfer");
+        else if (egr_desc !== egress_prev_desc || egr_hdr !== egress_prev_hdr) fail("egress data changed without a transfer");
+      end
+      egress_hold_prev = egr_valid && !ready && reset_left == 0;
+      egress_prev_desc = egr_desc;
+      egress_prev_hdr = egr_hdr;
+      if (checks_on && egr_valid === 1'b1 && ready) begin
+        m_egress(egr_desc, egr_hdr, now + 1);
+        if (now + 1 >= measure_from && now + 1 < measure_to) measure_count++;
+      end
+
+      // timer expiries
+      if (checks_on && timers_running > 0) begin
+        for (int b = 0; b < 512; b++) begin
+          if (m_timer[b] && m_expire_high[b] <= now + 1) m_expire(b);
+        end
+      end
+
+      // late packets
+      if (checks_on && expect_total > 0 && now % 16 == 0) begin
+        for (int b = 0; b < 512; b++) begin
+          if (expq[b].size() != 0 && expq[b][0].not_after < now) begin
+            fail($sformatf("bearer %0d SN %0d has not left by %0d", b, expq[b][0].desc[81:64], expq[b][0].not_after));
+            expq[b][0].not_after = NEVER;
+          end
+        end
+      end
+
+      // legs
+      for (int l = 0; l < 4; l++) begin
+        if (!checks_on) begin
+          leg_valid[l] = leg_random ? 1'($urandom) : 1'b0;
+          leg_desc[l] = {$urandom, $urandom, $urandom};
+          continue;
+        end
+        if (!leg_hold[l] && leg_q[l].size() != 0 && leg_q[l][0].not_before <= now + 1 &&
+            ($urandom % 100) >= leg_idle_percent[l]) begin
+          leg_cur[l] = leg_q[l].pop_front();
+          leg_hold[l] = 1'b1;
+        end
+        leg_ready_seen[l] = leg_ready[l];
+        leg_valid[l] = leg_hold[l];
+        leg_desc[l] = leg_hold[l] ? leg_cur[l].desc : {$urandom, $urandom, $urandom};
+        if (leg_hold[l] && leg_ready[l] === 1'b1) begin
+          m_arrival(leg_cur[l].desc, l, now + 1);
+          leg_hold[l] = 1'b0;
+        end
+      end
+
+      // register port
+      if (!checks_on) begin
+        cfg_req = cfg_random ? 1'($urandom) : 1'b0;
+        cfg_write = 1'($urandom);
+        cfg_addr = 16'($urandom);
+        cfg_wdata = $urandom;
+      end else begin
+        if (cfg_state == 2) begin
+          if (cfg_ack === 1'b1) fail("cfg_ack longer than one cycle");
+          cfg_state = 0;
+        end
+        if (cfg_state == 1 && !cfg_started) begin
+          if (reset_left > 0) begin
+            cfg_lose();
+          end else if (walk_done) begin
+            cfg_started = 1'b1;
+            cfg_start_edge = now + 1;
+            m_cfg_start(cfg_cur);
+          end
+        end else if (cfg_state == 1) begin
+          if (cfg_ack === 1'b1) begin
+            cfg_result_data[cfg_cur.id] = cfg_rdata;
+            cfg_result_err[cfg_cur.id] = cfg_err;
+            cfg_result_lost[cfg_cur.id] = 1'b0;
+            cfg_result_edge[cfg_cur.id] = now + 1;
+            if (now + 1 - cfg_start_edge > cfg_cur.max_latency)
+              fail($sformatf("access 0x%04h acknowledged after %0d cycles, bound %0d", cfg_cur.addr, now + 1 - cfg_start_edge,
+                             cfg_cur.max_latency));
+            m_cfg_done(cfg_cur, cfg_rdata, cfg_err, now + 1);
+            total_accesses++;
+            cfg_done_id = cfg_cur.id;
+            cfg_state = 2;
+          end else if (reset_left > 0) begin
+            cfg_lose();
+          end else if (now + 1 - cfg_start_edge == CFG_LIMIT) begin
+            fail($sformatf("access 0x%04h not acknowledged within %0d cycles", cfg_cur.addr, CFG_LIMIT));
+          end
+        end else if (cfg_state == 0 && cfg_ack === 1'b1) begin
+          if (walk_done) fail("cfg_ack without an open access");
+        end
+        if (cfg_state == 0) begin
+          if (cfg_q.size() != 0 && reset_left == 0 && !reset_prev_low) begin
+            cfg_cur = cfg_q.pop_front();
+            cfg_state = 1;
+            cfg_started = walk_done;
+            cfg_start_edge = now + 1;
+            cfg_req = 1'b1;
+            cfg_write = cfg_cur.write;
+            cfg_addr = cfg_cur.addr;
+            cfg_wdata = cfg_cur.wdata;
+            if (walk_done) m_cfg_start(cfg_cur);
+          end else begin
+            cfg_req = 1'b0;
+            cfg_write = 1'($urandom);
+            cfg_addr = 16'($urandom);
+            cfg_wdata = $urandom;
+          end
+        end
+      end
+
+      // reset
+      reset_now_low = (reset_left > 0);
+      if (reset_now_low) begin
+        reset_left--;
+        if (checks_on) m_reset();
+        for (int l = 0; l < 4; l++) begin
+          if (!leg_hold[l] && leg_q[l].size() == 0) leg_valid[l] = 1'b0;
+        end
+      end
+      rst_n = !reset_now_low;
+      reset_prev_low = reset_now_low;
+
+      -> monitor_done;
+    endfunction
+
+    // legN_ready must not follow legN_valid within a cycle
+    function void check_ready(input logic [3:0] ready_late);
+      if (checks_on && !finished) begin
+        for (int l = 0; l < 4; l++) begin
+          if (ready_late[l] !== leg_ready_seen[l] && reset_left == 0 && !reset_prev_low)
+            fail($sformatf("leg%0d_ready changed within the cycle after leg%0d_valid changed", l, l));
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------- test steps
+
+    task wait_cycles(input int count);
+      repeat (count) @(monitor_done);
+    endtask
+
+    task cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input int max_latency,
+                              output logic [31:0] rdata, output bit err, output bit lost);
+      cfg_op_t op;
+      op.id = cfg_next_id;
+      cfg_next_id++;
+      op.write = write;
+      op.addr = addr;
+      op.wdata = wdata;
+      op.max_latency = max_latency;
+      cfg_q.push_back(op);
+      wait (cfg_done_id >= op.id);
+      rdata = cfg_result_data[op.id];
+      err = cfg_result_err[op.id];
+      lost = cfg_result_lost[op.id];
+    endtask
+
+    task cfg_wr(input logic [15:0] addr, input logic [31:0] wdata);
+      logic [31:0] rdata;
+      bit          err;
+      bit          lost;
+      cfg_access(1'b1, addr, wdata, CFG_LIMIT, rdata, err, lost);
+    endtask
+
+    task cfg_rd(input logic [15:0] addr, output logic [31:0] rdata);
+      bit err;
+      bit lost;
+      cfg_access(1'b0, addr, 32'd0, (addr[15:13] == 3'd5 && addr[12:10] == 3'd1) ? 64 : CFG_LIMIT, rdata, err, lost);
+    endtask
+
+    task cfg_check(input logic [15:0] addr);
+      logic [31:0] rdata;
+      cfg_rd(addr, rdata);
+    endtask
+
+    task apply_reset(input int cycles);
+      reset_left = cycles;
+      wait (reset_left == 0);
+      wait (walk_done);
+    endtask
+
+    task slice_timer(input int slice, input int ticks, input int prescale);
+      cfg_wr(slice_reg(slice, 0), ticks);
+      cfg_wr(slice_reg(slice, 1), prescale);
+    endtask
+
+    function logic [127:0] tunnel_entry(input logic [14:0] key, input int variant);
+      logic [31:0] teid;
+      logic [31:0] remote;
+      teid = {key, 1'b1, 16'(16'h3A00 + variant * 16'h0111)};
+      remote = {8'd10, 8'(variant), 16'h0107 + 16'(variant)};
+      return make_entry(1'b1, key, teid, remote, 6'(10 + variant * 7), 16'(16'hC350 + variant * 3));
+    endfunction
+
+    task tunnel_write(input int way, input int row, input logic [127:0] entry);
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] word;
+        word = entry[32*i +: 32];
+        if (i == 0) word = word & 32'hFC00_0000;
+        if (m_tun_word[i] != word || m_tun_word_mask[i] != 32'hFFFF_FFFF) cfg_wr(encap_reg(16 + i), word);
+      end
+      cfg_wr(encap_reg(20), {23'd0, 1'(way), 8'(row)});
+    endtask
+
+    task tunnel_add(input int bearer, input int qfi, input int variant);
+      logic [14:0] key;
+      key = {9'(bearer), 6'(qfi)};
+      if (!m_tun[0][hash0(key)][127] || m_tun[0][hash0(key)][126:112] == key) begin
+        tunnel_write(0, int'(hash0(key)), tunnel_entry(key, variant));
+      end else if (!m_tun[1][hash1(key)][127] || m_tun[1][hash1(key)][126:112] == key) begin
+        tunnel_write(1, int'(hash1(key)), tunnel_entry(key, variant));
+      end else begin
+        fail($sformatf("bench: no free tunnel row for bearer %0d QFI %0d", bearer, qfi));
+      end
+    endtask
+
+    // A QoS flow whose tunnel key has a free row in either way
+    function int free_qfi(input int bearer);
+      for (int i = 0; i < 64; i++) begin
+        logic [14:0] key;
+        key = {9'(bearer), 6'((bearer * 7 + i) % 64)};
+        if (!m_tun[0][hash0(key)][127] || !m_tun[1][hash1(key)][127]) return (bearer * 7 + i) % 64;
+      end
+      fail($sformatf("bench: no free tunnel row for bearer %0d", bearer));
+      return 0;
+    endfunction
+
+    task qos_allow(input int bearer, input logic [63:0] mask);
+      if (m_qos_lo != mask[31:0]) cfg_wr(encap_reg(8), mask[31:0]);
+      if (m_qos_hi != mask[63:32]) cfg_wr(encap_reg(9), mask[63:32]);
+      cfg_wr(encap_reg(10), 32'(bearer));
+    endtask
+
+    task bearer_setup(input int bearer, input int first_sn);
+      int slice;
+      slice = bearer >> 7;
+      if (m_setup_sn[slice] != 18'(first_sn)) cfg_wr(slice_reg(slice, 2), first_sn);
+      cfg_wr(slice_reg(slice, 3), 32'h100 | (bearer & 127));
+      send_sn[bearer] = 18'(first_sn);
+    endtask
+
+    task bearer_teardown(input int bearer);
+      cfg_wr(slice_reg(bearer >> 7, 3), 32'h200 | (bearer & 127));
+    endtask
+
+    // Setup, allowed QoS flow and tunnel of a bearer, as software does it
+    task bearer_up(input int bearer, input int first_sn, input int qfi, input int leg);
+      if (qfi < 0) qfi = free_qfi(bearer);
+      bearer_setup(bearer, first_sn);
+      qos_allow(bearer, 64'd1 << qfi);
+      tunnel_add(bearer, qfi, 0);
+      bearer_qfi[bearer] = qfi;
+      bearer_leg[bearer] = leg;
+    endtask
+
+    function logic [95:0] packet(input int bearer, input int sn, input int length, input int qfi);
+      logic [95:0] desc;
+      desc[39:0] = {8'($urandom), $urandom};
+      desc[55:40] = 16'(length);
+      desc[63] = 1'b1;
+      desc[62] = 1'($urandom);
+      desc[61:56] = 6'(qfi);
+      desc[81:64] = 18'(sn);
+      desc[90:82] = 9'(bearer);
+      desc[95:91] = 5'($urandom);
+      return desc;
+    endfunction
+
+    function void send_desc(input int leg, input logic [95:0] desc, input longint not_before);
+      leg_item_t item;
+      item.desc = desc;
+      item.not_before = not_before;
+      leg_q[leg].push_back(item);
+    endfunction
+
+    // A packet of a configured bearer on its own leg
+    function void send(input int bearer, input int sn);
+      send_desc(bearer_leg[bearer], packet(bearer, sn, 64 + int'($urandom % 1400), bearer_qfi[bearer]), 0);
+    endfunction
+
+    // The bearer's next packet in order
+    function void send_next(input int bearer);
+      send(bearer, int'(send_sn[bearer]));
+      send_sn[bearer] = sn_add(send_sn[bearer], 1);
+    endfunction
+
+    function bit legs_idle();
+      for (int l = 0; l < 4; l++) begin
+        if (leg_hold[l] || leg_q[l].size() != 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    task wait_leg(input int leg, input int limit);
+      int waited;
+      waited = 0;
+      while ((leg_hold[leg] || leg_q[leg].size() != 0) && waited < limit) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (leg_hold[leg] || leg_q[leg].size() != 0) fail($sformatf("leg %0d still busy", leg));
+    endtask
+
+    task wait_legs(input int limit);
+      int waited;
+      waited = 0;
+      while (!legs_idle() && waited < limit) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!legs_idle()) fail("legs still busy");
+    endtask
+
+    // Wait until every expected packet has left; stored packets may remain if allowed
+    task drain(input int limit, input bit allow_stored);
+      int waited;
+      waited = 0;
+      while (waited < limit && !(legs_idle() && expect_total == 0 && (allow_stored || timers_running == 0))) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("drain: %0d packets still expected, legs idle %0b, timers %0d", expect_total, legs_idle(),
+                       timers_running));
+        for (int b = 0; b < 512; b++) begin
+          if (expq[b].size() != 0)
+            $display("  bearer %0d waits for SN %0d (%0d queued)", b, expq[b][0].desc[81:64], expq[b].size());
+        end
+      end
+      wait_cycles(drain_tail);
+    endtask
+
+    task wait_quiet();
+      int waited;
+      waited = 0;
+      while (!quiet() && waited < 20000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!quiet()) fail("block never became quiet");
+    endtask
+
+    // Every counter of the listed slices, the encapsulator and the top, at quiet
+    task check_counters(input logic [3:0] slices);
+      wait_quiet();
+      for (int s = 0; s < 4; s++) begin
+        if (slices[s]) begin
+          for (int a = 8; a <= 12; a++) begin
+            cfg_check(slice_reg(s, a));
+          end
+        end
+      end
+      for (int a = 2; a <= 5; a++) begin
+        cfg_check(encap_reg(a));
+      end
+      for (int a = 8; a <= 12; a++) begin
+        cfg_check(top_reg(a));
+      end
+    endtask
+
+    task check_bearer_counter(input int bearer);
+      cfg_check(encap_reg('h400 + 2 * bearer));
+      cfg_check(encap_reg('h401 + 2 * bearer));
+    endtask
+
+    // A value that a task set itself is read back through a function, because
+    // the simulator may keep the task's own write across a wait.
+    function longint first_transfer();
+      return first_transfer_edge;
+    endfunction
+
+    function int measured();
+      return measure_count;
+    endfunction
+
+    task measure(input longint from, input longint length, output real rate);
+      measure_from = from;
+      measure_to = from + length;
+      measure_count = 0;
+      while (now < measure_to + 2) wait_cycles(1);
+      rate = $itor(measured()) / $itor(length);
+      measure_from = NEVER;
+      measure_to = NEVER;
+    endtask
+
+    // The first reset starts from an unknown state, so the outputs are judged
+    // only once the reset pipeline has acted.
+    task start_run(input longint limit);
+      watchdog_limit = limit;
+      reset_left = 20;
+      wait_cycles(POWER_ON_GRACE);
+      checks_on = 1'b1;
+      m_reset();
+      wait (reset_left == 0);
+      wait (walk_done);
+    endtask
+
+    // ---------------------------------------------------------------- runs
+
+    // Sustained workload: the DR-2 interleave, a 128-bearer rotation with parked bearers, all legs
+    task run_workload();
+      real rate_interleave;
+      real rate_rotation;
+      real rate_all;
+      real rate;
+      int  a;
+      int  b;
+      int  pair;
+
+      start_run(60000);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 0);
+      end
+      for (int i = 0; i < 16; i++) begin
+        bearer_up(i, 0, -1, (i < 2) ? 0 : 3);
+      end
+      for (int i = 128; i < 256; i++) begin
+        bearer_up(i, 0, -1, (i < 136) ? 1 : (i & 1));
+      end
+      for (int i = 256; i < 272; i++) begin
+        bearer_up(i, 0, -1, 2);
+      end
+      for (int i = 384; i < 400; i++) begin
+        bearer_up(i, 0, -1, 2 + (i & 1));
+      end
+
+      // interleave of two bearers into slice 0: A1 B0 A0 B1 A3 B2 A2 B3
+      a = 0;
+      b = 1;
+      pair = 0;
+      for (int i = 0; i < 300; i++) begin
+        send(a, pair + 1);
+        send(b, pair);
+        send(a, pair);
+        send(b, pair + 1);
+        pair += 2;
+      end
+      send_sn[a] = 18'(pair);
+      send_sn[b] = 18'(pair);
+      measure(now + 120, 900, rate_interleave);
+      drain(3000, 1'b0);
+
+      // slice 1: eight parked bearers with a gap, 120 bearers in rotation on two legs
+      for (int i = 128; i < 136; i++) begin
+        send(i, 1);
+      end
+      wait_cycles(40);
+      for (int round = 0; round < 10; round++) begin
+        for (int i = 136; i < 256; i++) begin
+          send_desc(i & 1, packet(i, round, 64 + int'($urandom % 1400), bearer_qfi[i]), 0);
+        end
+      end
+      for (int i = 136; i < 256; i++) begin
+        send_sn[i] = 18'd10;
+      end
+      measure(now + 120, 900, rate_rotation);
+      drain(3000, 1'b1);
+
+      // every leg offering: all 128 bearers of slice 1 rotate, parked ones store
+      for (int i = 128; i < 136; i++) begin
+        send_sn[i] = 18'd2;
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 128; i++) begin
+          send_next(128 + i);
+          if (i % 4 == 0) begin
+            send(a, int'(send_sn[a]) + 1);
+            send(a, int'(send_sn[a]));
+            send_sn[a] = sn_add(send_sn[a], 2);
+          end
+          if (i % 4 == 2) begin
+            send(b, int'(send_sn[b]) + 1);
+            send(b, int'(send_sn[b]));
+            send_sn[b] = sn_add(send_sn[b], 2);
+          end
+          send_next(256 + (i % 16));
+          send_next(384 + (i % 16));
+          send_next(2 + (i % 14));
+          send_next(384 + ((i + 7) % 16));
+        end
+      end
+      measure(now + 150, 900, rate_all);
+      wait_legs(6000);
+
+      // close the parked bearers' gaps
+      for (int i = 128; i < 136; i++) begin
+        send(i, 0);
+      end
+      drain(4000, 1'b0);
+
+      // the same interleave into each of the other slices
+      for (int s = 1; s < 4; s++) begin
+        a = s * 128 + 2;
+        b = s * 128 + 3;
+        bearer_leg[a] = s;
+        bearer_leg[b] = s;
+        for (int i = 0; i < 200; i++) begin
+          send(a, int'(send_sn[a]) + 1);
+          send(b, int'(send_sn[b]));
+          send(a, int'(send_sn[a]));
+          send(b, int'(send_sn[b]) + 1);
+          send_sn[a] = sn_add(send_sn[a], 2);
+          send_sn[b] = sn_add(send_sn[b], 2);
+        end
+        measure(now + 100, 600, rate);
+        if (rate < rate_interleave) rate_interleave = rate;
+        drain(2000, 1'b0);
+      end
+
+      check_counters(4'hF);
+      for (int i = 0; i < 4; i++) begin
+        check_bearer_counter(i * 130);
+      end
+
+      $display("workload: interleave %0.3f, rotation with parked bearers %0.3f, all legs %0.3f packets per cycle",
+               rate_interleave, rate_rotation, rate_all);
+      rate = rate_interleave;
+      if (rate_rotation < rate) rate = rate_rotation;
+      if (rate_all < rate) rate = rate_all;
+      $display("FIGURE throughput_ppc %0.3f", rate);
+      if (rate < 1.0) fail($sformatf("throughput %0.3f packets per cycle, below 1.0", rate));
+    endtask
+
+    // Unloaded in-order latency, cache hits and misses
+    task run_latency();
+      start_run(40000);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 0);
+      end
+      latency_on = 1'b1;
+      drain_tail = 3;
+      bearer_up(0, 0, 1, 0);
+      bearer_up(1, 0, 1, 1);
+      bearer_up(128, 0, 2, 1);
+      bearer_up(384, 100, 3, 3);
+      for (int i = 0; i < 40; i++) begin
+        bearer_up(256 + i, 0, 4, i % 4);
+      end
+
+      // misses: 40 bearers of slice 2 in turn, one packet at a time
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 40; i++) begin
+          send_next(256 + i);
+          drain(100, 1'b0);
+        end
+      end
+
+      // hits: one bearer again and again, from every leg
+      for (int i = 0; i < 16; i++) begin
+        bearer_leg[0] = i % 4;
+        send_next(0);
+        drain(100, 1'b0);
+      end
+
+      // back-to-back on one leg
+      for (int i = 0; i < 12; i++) begin
+        send_next(128);
+      end
+      drain(200, 1'b0);
+      for (int i = 0; i < 12; i++) begin
+        send_next(1);
+        send_next(1);
+        wait_cycles(3);
+      end
+      drain(200, 1'b0);
+
+      // first packets after setup
+      for (int i = 0; i < 4; i++) begin
+        send_next(384);
+        drain(100, 1'b0);
+      end
+      bearer_up(2, 0, 1, 2);
+      send_next(2);
+      drain(100, 1'b0);
+      drain_tail = 40;
+      check_counters(4'hF);
+      $display("latency: %0d in-order packets measured", latency_count);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_count < 150) fail("too few packets measured for latency");
+    endtask
+
+    // Reordering within the timer, and expiry past a lost SN
+    task run_reorder();
+      int     holding [$];
+      int     order [$];
+      longint base;
+      timed_t items [$];
+      timed_t one;
+
+      start_run(40000);
+      s3_slack = 24;
+      slice_timer(0, 32, 1);
+      slice_timer(1, 64, 1);
+      slice_timer(2, 64, 1);
+      slice_timer(3, 64, 1);
+      bearer_up(5, 0, 3, 0);
+      bearer_up(130, 0, 3, 0);
+      bearer_up(131, 0, 3, 1);
+      bearer_up(260, 0, 3, 2);
+      bearer_up(390, 0, 3, 3);
+      bearer_up(300, 0, 3, 2);
+
+      // one leg, each even number two places late: 1 3 0 5 2 7 4 ...
+      order.push_back(1);
+      for (int k = 1; k < 200; k++) begin
+        order.push_back(2 * k + 1);
+        order.push_back(2 * k - 2);
+      end
+      order.push_back(398);
+      base = now + 4;
+      foreach (order[i]) begin
+        one.at = base + 3 * i;
+        one.leg = 0;
+        one.desc = packet(5, order[i], 200, 3);
+        items.push_back(one);
+      end
+
+      // two legs per bearer, every packet late by at most 20 cycles
+      for (int i = 0; i < 300; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          int bearer;
+          bearer = (k == 0) ? 130 : (k == 1) ? 131 : (k == 2) ? 260 : 390;
+          one.at = base + 16 + 6 * i + longint'($urandom % 21);
+          one.leg = (bearer < 256) ? int'($urandom % 2) : 2 + int'($urandom % 2);
+          one.desc = packet(bearer, i, 100 + i, 3);
+          items.push_back(one);
+        end
+      end
+      items.sort() with (item.at);
+      foreach (items[i]) begin
+        send_desc(items[i].leg, items[i].desc, items[i].at);
+      end
+      wait_legs(4000);
+      drain(2000, 1'b0);
+      check_counters(4'hF);
+
+      // SN 5 lost: the expiry releases 6 to 9 and skips 5
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      base = now + 2;
+      for (int sn = 0; sn < 10; sn++) begin
+        if (sn != 5) send_desc(2, packet(300, sn, 300, 3), base + 2 * sn);
+      end
+      wait_cycles(420);
+      send(300, 5);
+      send(300, 10);
+      send(300, 11);
+      drain(200, 1'b0);
+
+      // SN 13 and 17 lost: two expiries, the second from the restart
+      base = now + 2;
+      send_desc(2, packet(300, 12, 300, 3), base);
+      for (int sn = 14; sn <= 16; sn++) begin
+        send_desc(2, packet(300, sn, 300, 3), base + 2 * (sn - 12));
+      end
+      wait_cycles(60);
+      send(300, 18);
+      send(300, 19);
+      wait_cycles(700);
+      send(300, 20);
+      send(300, 21);
+      drain(1000, 1'b0);
+
+      // T_REORDER 0 is taken as one tick
+      slice_timer(1, 0, 0);
+      bearer_up(135, 0, 3, 1);
+      send(135, 1);
+      wait_cycles(200);
+      send(135, 0);
+      send(135, 2);
+      drain(200, 1'b0);
+
+      // a new T_REORDER applies to timers started after it
+      bearer_up(301, 0, 3, 2);
+      send(301, 1);
+      wait_cycles(20);
+      cfg_wr(slice_reg(2, 0), 300);
+      wait_cycles(300);
+      send(301, 3);
+      wait_cycles(800);
+      send(301, 4);
+      drain(300, 1'b0);
+      check_counters(4'hF);
+
+      // in every slice more bearers hold packets than the cache has entries, so
+      // some are parked when their timers expire; they are spread over the
+      // slice so that a bearer and its neighbours are not all among them
+      slice_timer(0, 50, 2);
+      slice_timer(1, 150, 0);
+      slice_timer(2, 150, 0);
+      slice_timer(3, 150, 0);
+      for (int i = 0; holding.size() < 36; i++) begin
+        int local_bearer;
+        local_bearer = (11 + 37 * i) % 128;
+        if (local_bearer >= 8 && local_bearer != 44 && local_bearer != 45) holding.push_back(local_bearer);
+      end
+      for (int s = 0; s < 4; s++) begin
+        foreach (holding[i]) begin
+          bearer_up(s * 128 + holding[i], 0, -1, i % 4);
+        end
+      end
+      foreach (holding[i]) begin
+        for (int s = 0; s < 4; s++) begin
+          send(s * 128 + holding[i], 1);
+          if (i % 2 == 0) send(s * 128 + holding[i], 5);
+        end
+      end
+      wait_cycles(400);
+      drain(10000, 1'b0);
+      foreach (holding[i]) begin
+        for (int s = 0; s < 4; s++) begin
+          send(s * 128 + holding[i], (i % 2 == 0) ? 6 : 2);
+        end
+      end
+      drain(500, 1'b0);
+      check_counters(4'hF);
+
+      // every bearer of every slice holds a packet in rising order, then the
+      // upper 48 in falling order, so that each one is parked at some point
+      for (int b = 0; b < 512; b++) begin
+        if (!m_active[b]) bearer_setup(b, 0);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < ((round == 0) ? 128 : 48); i++) begin
+          for (int s = 0; s < 4; s++) begin
+            int bearer;
+            bearer = s * 128 + ((round == 0) ? i : 127 - i);
+            send_desc(s, packet(bearer, int'(sn_add(m_next[bearer], 1)), 80, bearer_qfi[bearer]), 0);
+          end
+        end
+        wait_legs(2000);
+        drain(12000, 1'b0);
+      end
+      check_counters(4'hF);
+      check_bearer_counter(300);
+    endtask
+
+    // Window edges: wrap, duplicates, stale, forced advances, and a random mix
+    task run_window();
+      int bearer;
+      int cursor [8];
+
+      start_run(40000);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 0);
+      end
+      prompt_slack = 10;
+
+      // in order across the wrap of 2^18
+      bearer_up(10, SN_MODULUS - 20, 7, 0);
+      for (int i = 0; i < 30; i++) begin
+        send_next(10);
+      end
+      drain(300, 1'b0);
+
+      // duplicates: the first copy stays
+      send(10, 12);
+      send(10, 12);
+      send(10, 10);
+      send(10, 11);
+      drain(200, 1'b0);
+
+      // stale: behind by one and by exactly 2^17
+      send(10, 5);
+      send(10, 12);
+      send(10, 13 + SN_HALF);
+      drain(200, 1'b0);
+
+      // farthest ahead with stored packets below it
+      send(10, 15);
+      send(10, 17);
+      send(10, 20);
+      send(10, 13 + SN_HALF - 1);
+      drain(200, 1'b1);
+      for (int i = 15; i > 0; i--) begin
+        send(10, 13 + SN_HALF - 1 - i);
+      end
+      drain(300, 1'b0);
+
+      // forced advance across the wrap
+      bearer_up(11, SN_MODULUS - 4, 7, 1);
+      send(11, SN_MODULUS - 2);
+      send(11, 1);
+      send(11, 20);
+      drain(200, 1'b1);
+      for (int sn = 5; sn < 20; sn++) begin
+        send(11, sn);
+      end
+      drain(300, 1'b0);
+
+      // SN 0 lost, 1 to 15 stored, 16 releases 1 to 16 at once
+      bearer_up(12, 0, 7, 2);
+      for (int sn = 1; sn <= 15; sn++) begin
+        send(12, sn);
+      end
+      drain(200, 1'b1);
+      send(12, 16);
+      send(12, 17);
+      send(12, 18);
+      drain(200, 1'b0);
+
+      // SN 1 stored, then 17: 1 leaves, 17 waits for 2 to 16
+      bearer_up(13, 0, 7, 3);
+      send(13, 1);
+      send(13, 17);
+      drain(200, 1'b1);
+      for (int sn = 2; sn <= 16; sn++) begin
+        send(13, sn);
+      end
+      drain(300, 1'b0);
+
+      // next 100 with 102 and 105 stored, then 120 and 121
+      bearer_up(14, 100, 7, 0);
+      send(14, 102);
+      send(14, 105);
+      send(14, 120);
+      send(14, 121);
+      drain(200, 1'b1);
+      for (int sn = 106; sn < 120; sn++) begin
+        send(14, sn);
+      end
+      drain(300, 1'b0);
+      check_counters(4'h1);
+
+      // random mix over two bearers of every slice
+      prompt_slack = -1;
+      for (int i = 0; i < 8; i++) begin
+        bearer = (i % 4) * 128 + 40 + i;
+        bearer_up(bearer, int'($urandom % SN_MODULUS), 7, (i + i / 4) % 4);
+        cursor[i] = int'(send_sn[bearer]);
+      end
+      for (int n = 0; n < 3200; n++) begin
+        int i;
+        int roll;
+        int sn;
+        i = int'($urandom % 8);
+        bearer = (i % 4) * 128 + 40 + i;
+        roll = int'($urandom % 100);
+        if (roll < 60) begin
+          sn = cursor[i];
+          cursor[i] = cursor[i] + 1;
+        end else if (roll < 70) begin
+          sn = cursor[i] + 1 + int'($urandom % 6);
+        end else if (roll < 78) begin
+          sn = cursor[i] - int'($urandom % 8);
+        end else if (roll < 81) begin
+          sn = cursor[i] - 16 - int'($urandom % (SN_HALF - 16));
+        end else if (roll < 82) begin
+          sn = cursor[i] + SN_HALF;
+        end else if (roll < 85) begin
+          int jump;
+          jump = (roll == 84) ? 16 + int'($urandom % (SN_HALF - 16)) : 16 + int'($urandom % 40);
+          sn = cursor[i] + jump;
+          cursor[i] = sn - 15 + int'($urandom % 16);
+        end else begin
+          send(bearer, (cursor[i] + 1) & (SN_MODULUS - 1));
+          sn = cursor[i];
+          cursor[i] = cursor[i] + 2;
+        end
+        send(bearer, sn & (SN_MODULUS - 1));
+        if (n % 64 == 0) wait_cycles(8);
+      end
+      wait_legs(8000);
+      drain(2000, 1'b1);
+      for (int i = 0; i < 8; i++) begin
+        bearer_teardown((i % 4) * 128 + 40 + i);
+      end
+      drain(500, 1'b0);
+      check_counters(4'hF);
+      check_bearer_counter(41);
+    endtask
+
+    // Lengths, control PDUs, QoS flows and both ways of the tunnel table
+    task run_lengths();
+      int          bearer;
+      int          other;
+      logic [14:0] key;
+      logic [14:0] alias_key;
+      int          lengths [$];
+
+      start_run(30000);
+      slice_timer(1, 16'h7FFF, 0);
+      slice_timer(2, 16'h7FFF, 0);
+      cfg_wr(encap_reg(0), 32'hC0A8_0A01);
+      cfg_wr(encap_reg(1), 32'h0000_013F);
+      bearer = 200;
+
+      // a key of a slice 2 bearer that shares the way 0 row of {bearer, 5}
+      key = {9'(bearer), 6'd5};
+      alias_key = 15'd0;
+      for (int probe = 256 * 64; probe < 512 * 64 && alias_key == 15'd0; probe++) begin
+        if (hash0(15'(probe)) == hash0(key)) alias_key = 15'(probe);
+      end
+      if (alias_key == 15'd0) fail("bench: no alias key found");
+      other = int'(alias_key[14:6]);
+      bearer_setup(bearer, 0);
+      bearer_setup(other, 0);
+      bearer_leg[bearer] = 2;
+      bearer_leg[other] = 0;
+      qos_allow(bearer, (64'd1 << 1) | (64'd1 << 5) | (64'd1 << 7) | (64'd1 << 9) | (64'd1 << 63));
+      qos_allow(other, 64'hFFFF_FFFF_FFFF_FFFF);
+
+      // QFI 1 in way 0, with extreme field values
+      key = {9'(bearer), 6'd1};
+      tunnel_write(0, int'(hash0(key)), make_entry(1'b1, key, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 6'h3F, 16'hFFFF));
+
+      // QFI 5 in way 1, its way 0 row held by the other bearer's key
+      key = {9'(bearer), 6'd5};
+      tunnel_write(0, int'(hash0(key)), tunnel_entry(alias_key, 11));
+      tunnel_write(1, int'(hash1(key)), tunnel_entry(key, 12));
+
+      // QFI 63 in both ways: way 0 wins
+      key = {9'(bearer), 6'd63};
+      tunnel_write(0, int'(hash0(key)), tunnel_entry(key, 13));
+      tunnel_write(1, int'(hash1(key)), tunnel_entry(key, 14));
+
+      // QFI 9: way 0 holds the key but invalid, way 1 valid
+      key = {9'(bearer), 6'd9};
+      tunnel_write(0, int'(hash0(key)), tunnel_entry(key, 15) & ~(128'd1 << 127));
+      tunnel_write(1, int'(hash1(key)), tunnel_entry(key, 16));
+
+      // QFI 7 allowed, its way 0 row holds another key: a miss
+      key = {9'(bearer), 6'd7};
+      tunnel_write(0, int'(hash0(key)), tunnel_entry(key ^ 15'h4000, 17));
+
+      // lengths at every edge, forwarded on QFI 1
+      lengths = '{0, 1, 2, 3, 44, 1500, 65491, 65492, 65493, 65535, 32768};
+      foreach (lengths[i]) begin
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), lengths[i], 1), 0);
+        send_sn[bearer]++;
+      end
+      begin
+        logic [95:0] desc;
+        desc = packet(bearer, int'(send_sn[bearer]), 900, 1);
+        desc[39:0] = 40'hFF_FFFF_FFFF;
+        send_desc(2, desc, 0);
+        send_sn[bearer]++;
+        desc = packet(bearer, int'(send_sn[bearer]), 901, 1);
+        desc[39:0] = 40'd0;
+        send_desc(2, desc, 0);
+        send_sn[bearer]++;
+      end
+
+      // the other QoS flows
+      for (int i = 0; i < 6; i++) begin
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 100 + i, 5), 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 200 + i, 63), 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 300 + i, 9), 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 400 + i, 7), 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 500 + i, 2), 0);
+        send_sn[bearer]++;
+        send_desc(0, packet(other, int'(send_sn[other]), 600 + i, int'(alias_key[5:0])), 0);
+        send_sn[other]++;
+      end
+
+      // checks in order: control first, then length, then QoS flow
+      begin
+        logic [95:0] desc;
+        desc = packet(bearer, int'(send_sn[bearer]), 0, 2);
+        desc[63] = 1'b0;
+        send_desc(2, desc, 0);
+        send_sn[bearer]++;
+        desc = packet(bearer, int'(send_sn[bearer]), 500, 1);
+        desc[63] = 1'b0;
+        send_desc(2, desc, 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 1, 2), 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 65500, 7), 0);
+        send_sn[bearer]++;
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 70, 2), 0);
+        send_sn[bearer]++;
+      end
+      drain(1000, 1'b0);
+      check_counters(4'h6);
+      check_bearer_counter(bearer);
+      check_bearer_counter(other);
+
+      // other TTL and source address, all ones for the checksum
+      cfg_wr(encap_reg(0), 32'hFFFF_FFFF);
+      cfg_wr(encap_reg(1), 32'h0000_00FF);
+      for (int i = 0; i < 8; i++) begin
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 65492 - i * 4099, (i % 2 == 0) ? 1 : 63), 0);
+        send_sn[bearer]++;
+      end
+      cfg_check(encap_reg(0));
+      drain(500, 1'b0);
+      cfg_wr(encap_reg(1), 32'd0);
+      cfg_wr(encap_reg(0), 32'd0);
+      for (int i = 0; i < 4; i++) begin
+        send_desc(2, packet(bearer, int'(send_sn[bearer]), 2 + i, 1), 0);
+        send_sn[bearer]++;
+      end
+      drain(500, 1'b0);
+      check_counters(4'h6);
+      check_bearer_counter(bearer);
+    endtask
+
+    // Random egress back-pressure and traffic shaped to stall every boundary
+    task run_backpressure();
+      int bearers [$];
+      int phase;
+
+      start_run(60000);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 0);
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          int bearer;
+          bearer = s * 128 + 17 * i + s;
+          bearer_up(bearer, int'($urandom % SN_MODULUS), 1 + i, (s + i) % 4);
+          bearers.push_back(bearer);
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        leg_idle_percent[l] = 15;
+      end
+      egress_burst = 40;
+      for (int block = 0; block < 110; block++) begin
+        int bearer;
+        int pattern;
+        bearer = bearers[$urandom % bearers.size()];
+        pattern = int'($urandom % 4);
+        if (pattern == 0) begin
+          for (int k = 0; k < 8; k++) begin
+            send_next(bearer);
+          end
+        end else if (pattern == 1) begin
+          for (int k = 0; k < 4; k++) begin
+            send(bearer, int'(sn_add(send_sn[bearer], 1)));
+            send(bearer, int'(send_sn[bearer]));
+            send_sn[bearer] = sn_add(send_sn[bearer], 2);
+          end
+        end else if (pattern == 2) begin
+          for (int k = 15; k >= 0; k--) begin
+            send(bearer, int'(sn_add(send_sn[bearer], k)));
+          end
+          send_sn[bearer] = sn_add(send_sn[bearer], 16);
+        end else begin
+          for (int k = 0; k < 12; k++) begin
+            send_next(bearers[$urandom % bearers.size()]);
+          end
+        end
+      end
+      phase = 0;
+      while (!legs_idle()) begin
+        case (phase % 5)
+          0: begin egress_mode = 1; egress_percent = 50; end
+          1: egress_mode = 2;
+          2: begin egress_mode = 4; egress_period = 2; end
+          3: egress_mode = 3;
+          default: begin egress_mode = 4; egress_period = 7; end
+        endcase
+        wait_cycles((phase % 5 == 1) ? 160 : 300);
+        phase++;
+      end
+      egress_mode = 1;
+      egress_percent = 30;
+      drain(6000, 1'b0);
+      egress_mode = 0;
+      check_counters(4'hF);
+      check_bearer_counter(bearers[0]);
+    endtask
+
+    // Counter reads under saturated traffic into one slice
+    task run_counters();
+      bit done;
+      start_run(40000);
+      slice_timer(0, 16'h7FFF, 0);
+      for (int i = 0; i < 32; i++) begin
+        bearer_up(i * 4, 0, 1 + (i % 3), i % 4);
+      end
+      for (int n = 0; n < 2800; n++) begin
+        int bearer;
+        bearer = 4 * int'($urandom % 32);
+        if (n % 97 == 5) begin
+          send_desc(bearer_leg[bearer], packet(bearer, int'(send_sn[bearer]), 100, 60), 0);
+          send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        end
+        send_next(bearer);
+      end
+      done = 1'b0;
+      fork
+        begin
+          wait_legs(8000);
+          done = 1'b1;
+        end
+        begin
+          int reads;
+          reads = 0;
+          while (!done) begin
+            int bearer;
+            bearer = 4 * int'($urandom % 32);
+            cfg_check(encap_reg('h400 + 2 * bearer));
+            cfg_check(encap_reg('h401 + 2 * bearer));
+            if (reads % 5 == 0) cfg_check(encap_reg('h401 + 2 * int'($urandom % 512)));
+            if (reads % 7 == 0) cfg_check(top_reg(12));
+            if (reads % 7 == 3) cfg_check(top_reg(8 + reads % 4));
+            if (reads % 11 == 0) cfg_check(encap_reg(4));
+            reads++;
+          end
+          $display("counters: %0d counter reads under traffic", reads);
+        end
+      join
+      drain(2000, 1'b0);
+      check_counters(4'h1);
+      for (int i = 0; i < 32; i++) begin
+        check_bearer_counter(i * 4);
+      end
+    endtask
+
+    // Table accesses during long egress stalls
+    task run_tables();
+      int          bearers [$];
+      bit          stop;
+      logic [31:0] data;
+
+      start_run(40000);
+      slice_timer(0, 16'h7FFF, 0);
+      slice_timer(1, 16'h7FFF, 0);
+      for (int i = 0; i < 6; i++) begin
+        bearer_up(i, 0, 2, i % 4);
+        bearer_up(128 + i, 0, 3, (i + 1) % 4);
+        bearers.push_back(i);
+        bearers.push_back(128 + i);
+      end
+      for (int round = 0; round < 4; round++) begin
+        longint stall_end;
+        for (int n = 0; n < 70; n++) begin
+          send_next(bearers[$urandom % bearers.size()]);
+        end
+        wait_cycles(20);
+        egress_mode = 2;
+        stall_end = now + 900;
+        wait_cycles(120);
+
+        // other bearers' entries and masks, written and read back
+        for (int k = 0; k < 2; k++) begin
+          int bearer;
+          bearer = 40 + 8 * round + k;
+          qos_allow(bearer, {$urandom, $urandom});
+          cfg_wr(encap_reg(10), 32'h8000_0000 | 32'(bearer));
+          cfg_check(encap_reg(8));
+          cfg_check(encap_reg(9));
+          tunnel_add(bearer, 5 + k, round);
+          cfg_wr(encap_reg(20), 32'h8000_0000 | 32'(hash0({9'(bearer), 6'(5 + k)})));
+          for (int w = 16; w < 20; w++) begin
+            cfg_check(encap_reg(w));
+          end
+          cfg_wr(encap_reg(20), 32'h8000_0100 | 32'(hash1({9'(bearer), 6'(5 + k)})));
+          for (int w = 16; w < 20; w++) begin
+            cfg_check(encap_reg(w));
+          end
+        end
+        cfg_check(encap_reg(0));
+        cfg_check(encap_reg(1));
+
+        // a held bearer's own entry gets a new TEID
+        if (round == 2) begin
+          logic [14:0] key;
+          key = {9'd1, 6'd2};
+          tunnel_write(0, int'(hash0(key)), tunnel_entry(key, 7));
+        end
+        if (now >= stall_end) fail("table accesses did not finish while egress was stalled");
+        while (now < stall_end) wait_cycles(1);
+        egress_mode = (round % 2 == 0) ? 0 : 1;
+        egress_percent = 70;
+        drain(2000, 1'b0);
+        egress_mode = 0;
+      end
+      // reads and same-content rewrites of live rows, and writes of other rows,
+      // at random moments while packets flow and egress stutters
+      egress_mode = 3;
+      egress_burst = 4;
+      stop = 1'b0;
+      fork
+        begin
+          for (int n = 0; n < 800; n++) begin
+            send_next(bearers[$urandom % bearers.size()]);
+          end
+          wait_legs(8000);
+          stop = 1'b1;
+        end
+        begin
+          int k;
+          k = 0;
+          while (!stop) begin
+            int          bearer;
+            int          way;
+            int          row;
+            logic [14:0] key;
+            bearer = bearers[$urandom % bearers.size()];
+            key = {9'(bearer), 6'(bearer_qfi[bearer])};
+            way = (m_tun[0][hash0(key)][127] && m_tun[0][hash0(key)][126:112] == key) ? 0 : 1;
+            row = (way == 0) ? int'(hash0(key)) : int'(hash1(key));
+            case (k % 4)
+              0: begin
+                cfg_wr(encap_reg(20), 32'h8000_0000 | {23'd0, 1'(way), 8'(row)});
+                cfg_check(encap_reg(19));
+              end
+              1: tunnel_write(way, row, m_tun[way][row]);
+              2: begin
+                cfg_wr(encap_reg(10), 32'h8000_0000 | 32'(bearer));
+                cfg_check(encap_reg(8));
+                qos_allow(bearer, m_qos[bearer]);
+              end
+              default: begin
+                bearer = 70 + (k / 4) % 8;
+                if (k < 32) tunnel_add(bearer, 11, k);
+                qos_allow(bearer, {$urandom, $urandom});
+              end
+            endcase
+            k++;
+            wait_cycles(int'($urandom % 4));
+          end
+        end
+      join
+      egress_mode = 0;
+      for (int n = 0; n < 60; n++) begin
+        send_next(bearers[$urandom % bearers.size()]);
+      end
+      drain(2000, 1'b0);
+      check_counters(4'h3);
+      check_bearer_counter(1);
+    endtask
+
+    // Teardown and setup in mid-traffic under back-pressure
+    task run_teardown();
+      int          background [$];
+      int          targets [4];
+      bit          stop;
+      logic [31:0] rdata;
+      bit          err;
+      bit          lost;
+
+      start_run(50000);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 0);
+      end
+      for (int i = 0; i < 6; i++) begin
+        bearer_up(128 + i, 0, 1, i % 3);
+        background.push_back(128 + i);
+      end
+      bearer_up(260, 0, 1, 0);
+      background.push_back(260);
+      targets = '{165, 40, 300, 420};
+      foreach (targets[t]) begin
+        bearer_up(targets[t], 0, 4, 3);
+      end
+      egress_mode = 1;
+      egress_percent = 60;
+      stop = 1'b0;
+      fork
+        begin
+          while (!stop) begin
+            for (int k = 0; k < 8; k++) begin
+              send_next(background[$urandom % background.size()]);
+            end
+            wait_cycles(12);
+          end
+        end
+        begin
+          for (int round = 0; round < 4; round++) begin
+            int x;
+            x = targets[round];
+
+            // packets in flight and stored behind a gap
+            for (int sn = 0; sn < 10; sn++) begin
+              send(x, int'(sn_add(send_sn[x], sn)));
+            end
+            for (int sn = 11; sn < 15; sn++) begin
+              send(x, int'(sn_add(send_sn[x], sn)));
+            end
+            wait_cycles(2);
+            while (leg_q[3].size() != 0 || leg_hold[3]) wait_cycles(1);
+            wait_cycles(4);
+            egress_mode = 2;
+            wait_cycles(30);
+            fork
+              begin
+                wait_cycles(120);
+                egress_mode = 1;
+              end
+            join_none
+            bearer_teardown(x);
+
+            // after the acknowledge: counted as inactive
+            send(x, int'(sn_add(send_sn[x], 15)));
+            send(x, int'(sn_add(send_sn[x], 16)));
+            wait_leg(3, 2000);
+            wait_cycles(10);
+
+            // new tunnel, then setup again
+            tunnel_add(x, 4, 20 + round);
+            bearer_setup(x, 500 + round * 1000);
+            cfg_access(1'b1, slice_reg(x >> 7, 3), 32'h100 | (x & 127), CFG_LIMIT, rdata, err, lost);
+            for (int n = 0; n < 20; n++) begin
+              send_next(x);
+            end
+            wait_cycles(200);
+          end
+
+          // teardown of a bearer that was never set up
+          bearer_teardown(140);
+          cfg_access(1'b1, slice_reg(1, 3), 32'h300 | 7, CFG_LIMIT, rdata, err, lost);
+          cfg_access(1'b1, slice_reg(1, 3), 32'h000 | 7, CFG_LIMIT, rdata, err, lost);
+          stop = 1'b1;
+        end
+      join
+      drain(4000, 1'b0);
+      foreach (targets[t]) begin
+        bearer_teardown(targets[t]);
+      end
+      egress_mode = 0;
+      check_counters(4'h6);
+      check_bearer_counter(165);
+    endtask
+
+    // An access held through the walk starts at its end
+    function void check_held_access(input int id);
+      if (!cfg_result_edge.exists(id)) fail("the access held through the walk was not acknowledged");
+      else if (cfg_result_edge[id] > walk_end_edge + 20)
+        fail($sformatf("the access held through the walk was acknowledged at %0d, the walk ended at %0d", cfg_result_edge[id],
+                       walk_end_edge));
+    endfunction
+
+    // rst_n in mid-traffic, at its minimum length, and from a random start
+    task run_reset();
+      int          held_id;
+      logic [31:0] rdata;
+      bit          err;
+      bit          lost;
+      bit          lost_seen;
+      logic [14:0] key;
+
+      // random traffic and register requests with no reset yet
+      watchdog_limit = 40000;
+      checks_on = 1'b0;
+      leg_random = 1'b1;
+      cfg_random = 1'b1;
+      reset_left = 0;
+      wait_cycles(150);
+
+      // first reset at the minimum length, a packet and a read waiting for the walk
+      reset_left = 16;
+      wait_cycles(1);
+      leg_random = 1'b0;
+      cfg_random = 1'b0;
+      wait_cycles(POWER_ON_GRACE - 1);
+      checks_on = 1'b1;
+      m_reset();
+      first_transfer_edge = -1;
+      send_desc(0, packet(7, 3, 100, 1), 0);
+      held_id = cfg_next_id;
+      fork
+        cfg_check(top_reg(1));
+      join_none
+      wait (reset_left == 0);
+      wait (walk_done);
+      wait_cycles(30);
+      if (first_transfer() != walk_end_edge + 1)
+        fail($sformatf("first leg transfer at %0d, the walk ended at %0d", first_transfer(), walk_end_edge));
+      check_held_access(held_id);
+      $display("reset: walk took %0d cycles", walk_count);
+
+      // reset values
+      cfg_check(top_reg(0));
+      cfg_check(top_reg(2));
+      for (int s = 0; s < 4; s++) begin
+        for (int a = 0; a < 4; a++) begin
+          cfg_check(slice_reg(s, a));
+        end
+      end
+      for (int a = 0; a < 2; a++) begin
+        cfg_check(encap_reg(a));
+      end
+      for (int a = 8; a < 11; a++) begin
+        cfg_check(encap_reg(a));
+      end
+      for (int a = 16; a < 21; a++) begin
+        cfg_check(encap_reg(a));
+      end
+      check_counters(4'hF);
+
+      // state to lose: registers, tables, stored packets, a held counter half
+      cfg_wr(top_reg(2), 32'hDEAD_BEEF);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 3);
+        cfg_wr(slice_reg(s, 2), 32'h0002_0000 + s);
+      end
+      cfg_wr(encap_reg(0), 32'h0A0B_0C0D);
+      cfg_wr(encap_reg(1), 32'd200);
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 3; i++) begin
+          bearer_up(s * 128 + i * 9, 0, 6, (s + i) % 4);
+        end
+      end
+      bearer_up(5, 0, 6, 0);
+      send(5, 3);
+      for (int n = 0; n < 400; n++) begin
+        int bearer;
+        bearer = ($urandom % 4) * 128 + 9 * ($urandom % 3);
+        if (n % 9 == 0) begin
+          send(bearer, int'(sn_add(send_sn[bearer], 1 + $urandom % 8)));
+        end else begin
+          send_next(bearer);
+        end
+      end
+      wait_cycles(300);
+      egress_mode = 2;
+      wait_cycles(100);
+      cfg_wr(encap_reg(8), 32'h1234_5678);
+      cfg_wr(encap_reg(19), 32'h8765_4321);
+      cfg_check(encap_reg('h400 + 2 * 9));
+      if (!m_held_known) fail("bench: held counter half unknown");
+
+      // an open teardown, lost by the reset
+      lost_seen = 1'b0;
+      fork
+        begin
+          cfg_access(1'b1, slice_reg(0, 3), 32'h200 | 5, CFG_LIMIT, rdata, err, lost);
+          lost_seen = lost;
+        end
+      join_none
+      wait_cycles(20);
+      reset_left = 16;
+      send_desc(1, packet(9, 0, 64, 6), 0);
+      held_id = cfg_next_id;
+      fork
+        cfg_check(top_reg(2));
+      join_none
+      wait (reset_left == 0);
+      first_transfer_edge = -1;
+      wait (walk_done);
+      egress_mode = 0;
+      wait_cycles(40);
+      if (!lost_seen) fail("the access open at reset was not lost");
+      check_held_access(held_id);
+      if (first_transfer() != walk_end_edge + 1)
+        fail($sformatf("first leg transfer at %0d, the walk ended at %0d", first_transfer(), walk_end_edge));
+
+      // everything back to reset values, the held half kept
+      cfg_check(encap_reg('h401 + 2 * 77));
+      for (int s = 0; s < 4; s++) begin
+        cfg_check(slice_reg(s, 0));
+        cfg_check(slice_reg(s, 1));
+        cfg_check(slice_reg(s, 2));
+      end
+      for (int a = 0; a < 2; a++) begin
+        cfg_check(encap_reg(a));
+      end
+      cfg_check(encap_reg(8));
+      cfg_check(encap_reg(19));
+      key = {9'd9, 6'd6};
+      cfg_wr(encap_reg(20), 32'h8000_0000 | 32'(hash0(key)));
+      cfg_check(encap_reg(19));
+      cfg_wr(encap_reg(10), 32'h8000_0000 | 32'd9);
+      cfg_check(encap_reg(8));
+      cfg_check(encap_reg(9));
+      check_counters(4'hF);
+
+      // traffic again, then a reset with every leg busy and egress flowing
+      for (int s = 0; s < 4; s++) begin
+        bearer_up(s * 128 + 9, 0, 6, s);
+      end
+      for (int n = 0; n < 300; n++) begin
+        send_next(($urandom % 4) * 128 + 9);
+      end
+      wait_cycles(120);
+      reset_left = 16;
+      wait (reset_left == 0);
+      for (int l = 0; l < 4; l++) begin
+        leg_q[l].delete();
+      end
+      wait (walk_done);
+      wait_cycles(60);
+
+      // a longer reset, then a short clean run
+      reset_left = 40;
+      wait (reset_left == 0);
+      wait (walk_done);
+      for (int s = 0; s < 4; s++) begin
+        bearer_up(s * 128 + 9, 0, 6, s);
+      end
+      for (int n = 0; n < 100; n++) begin
+        send_next(($urandom % 4) * 128 + 9);
+      end
+      drain(1000, 1'b0);
+      check_counters(4'hF);
+      check_bearer_counter(9);
+    endtask
+
+    // Requests that meet on one bank, one release or one merge input
+    task run_conflicts();
+      longint      arrive;
+      longint      release_edge;
+      int          delay;
+      int          a;
+      logic [31:0] rdata;
+
+      start_run(50000);
+      slice_timer(1, 200, 0);
+      slice_timer(2, 16'h7FFF, 0);
+      slice_timer(3, 16'h7FFF, 0);
+      slice_timer(0, 16'h7FFF, 0);
+      s3_slack = 12;
+
+      // (a) calibrate the expiry of SN 9 and 1 with nothing else in the slice
+      bearer_up(128, 0, 2, 1);
+      send(128, 9);
+      send(128, 1);
+      wait_legs(100);
+      arrive = last_arrival - 1;
+      drain(1000, 1'b0);
+      release_edge = last_out_edge[128] - 1;
+      delay = int'(release_edge - arrive);
+      $display("conflicts: SN 1 left %0d cycles after SN 9 arrived", delay);
+
+      // (a) the same expiry while six bearers store SN 1 and 9 into bank 1 around the release reads
+      for (int shift = -16; shift <= 16; shift += 8) begin
+        int base;
+        base = 129 + 8 * ((shift + 16) / 8);
+        a = base;
+        bearer_up(a, 0, 2, 1);
+        for (int k = 1; k <= 6; k++) begin
+          bearer_up(a + k, 0, 2, 1);
+        end
+        arrive = now + 4;
+        send_desc(1, packet(a, 9, 100, 2), arrive);
+        send_desc(1, packet(a, 1, 101, 2), arrive + 1);
+        for (int k = 0; k < 12; k++) begin
+          int bearer;
+          bearer = a + 1 + (k % 6);
+          send_desc(1, packet(bearer, (k < 6) ? 1 : 9, 200 + k, 2), arrive + delay - 16 + shift + k);
+        end
+        wait_legs(2000);
+        wait_cycles(30);
+        for (int k = 1; k <= 6; k++) begin
+          send(a + k, 0);
+          for (int sn = 2; sn <= 8; sn++) begin
+            send(a + k, sn);
+          end
+        end
+        drain(2000, 1'b0);
+      end
+      check_counters(4'h2);
+
+      // (b) A holds 1 to 8, B holds 1 to 3, their SN 0 on consecutive cycles
+      prompt_slack = 12;
+      for (int round = 0; round < 4; round++) begin
+        int b;
+        a = (round == 0) ? 256 : (round == 1) ? 20 : (round == 2) ? 460 : 240;
+        b = a + 1;
+        bearer_up(a, 0, 3, 2);
+        bearer_up(b, 0, 3, 2);
+        for (int sn = 1; sn <= 8; sn++) begin
+          send(a, sn);
+        end
+        for (int sn = 1; sn <= 3; sn++) begin
+          send(b, sn);
+        end
+        wait_legs(200);
+        wait_cycles(20);
+        if (round == 0) begin
+          send(a, 0);
+          send(b, 0);
+        end else if (round == 1) begin
+          send(b, 0);
+          send(a, 0);
+        end else if (round == 3) begin
+          send(a, 0);
+          send(b, 0);
+        end else begin
+          send_desc(2, packet(a, 0, 80, 3), 0);
+          send_desc(3, packet(b, 0, 81, 3), 0);
+        end
+        drain(300, 1'b0);
+      end
+      prompt_slack = -1;
+      check_counters(4'hF);
+
+      // (c) slice 3 issues in-order and released packets while the merge holds it back
+      bearer_up(400, 0, 5, 3);
+      bearer_up(401, 0, 5, 3);
+      bearer_up(402, 0, 5, 3);
+      for (int i = 0; i < 4; i++) begin
+        bearer_up(10 + i, 0, 5, i % 3);
+        bearer_up(200 + i, 0, 5, i % 3);
+        bearer_up(270 + i, 0, 5, i % 3);
+      end
+      egress_mode = 3;
+      egress_burst = 30;
+      for (int block = 0; block < 16; block++) begin
+        for (int k = 15; k >= 1; k--) begin
+          send(401, int'(send_sn[401]) + k);
+        end
+        for (int k = 0; k < 16; k++) begin
+          send_next(400);
+          if (k == 4) send(401, int'(send_sn[401]));
+          if (k == 5) send(402, int'(send_sn[402]) + 2);
+          if (k == 6) send(402, int'(send_sn[402]) + 1);
+          if (k == 9) send(402, int'(send_sn[402]));
+        end
+        send_sn[401] = sn_add(send_sn[401], 16);
+        send_sn[402] = sn_add(send_sn[402], 3);
+        for (int k = 0; k < 20; k++) begin
+          send_next(10 + k % 4);
+          send_next(200 + k % 4);
+          send_next(270 + k % 4);
+        end
+      end
+      wait_legs(20000);
+      egress_mode = 0;
+      drain(3000, 1'b0);
+      check_counters(4'hF);
+    endtask
+
+    // The register map, its refusals and its reset values
+    task run_registers();
+      logic [31:0] rdata;
+      bit          err;
+      bit          lost;
+      int          unmapped_top [$];
+      int          unmapped_slice [$];
+      int          unmapped_encap [$];
+
+      start_run(30000);
+
+      // identity, status, scratch
+      cfg_check(top_reg(0));
+      cfg_check(top_reg(1));
+      cfg_check(top_reg(2));
+      cfg_wr(top_reg(2), 32'hA5A5_5A5A);
+      cfg_check(top_reg(2));
+      cfg_wr(top_reg(2), 32'hFFFF_FFFF);
+      cfg_check(top_reg(2));
+      cfg_wr(top_reg(2), 32'h0000_0001);
+      cfg_check(top_reg(2));
+
+      // read-only registers refuse writes and keep their values
+      cfg_wr(top_reg(0), 32'h0);
+      cfg_wr(top_reg(1), 32'h0);
+      cfg_wr(top_reg(8), 32'h5);
+      cfg_wr(top_reg(12), 32'h5);
+      cfg_check(top_reg(0));
+      cfg_check(top_reg(8));
+      cfg_check(top_reg(12));
+      for (int s = 0; s < 4; s++) begin
+        for (int a = 8; a <= 12; a++) begin
+          cfg_wr(slice_reg(s, a), 32'h77);
+          cfg_check(slice_reg(s, a));
+        end
+      end
+      for (int a = 2; a <= 5; a++) begin
+        cfg_wr(encap_reg(a), 32'h77);
+        cfg_check(encap_reg(a));
+      end
+      cfg_wr(encap_reg('h400), 32'h1);
+      cfg_wr(encap_reg('h7FF), 32'h1);
+      cfg_check(encap_reg('h400));
+      cfg_check(encap_reg('h7FF));
+
+      // unmapped addresses and units
+      unmapped_top = '{3, 4, 7, 13, 15, 16, 'h100, 'h1FFF};
+      unmapped_slice = '{4, 5, 6, 7, 13, 14, 15, 16, 'h400, 'h1FFF};
+      unmapped_encap = '{6, 7, 11, 12, 15, 21, 22, 'h3FF, 'h800, 'h1000, 'h1FFF};
+      foreach (unmapped_top[i]) begin
+        cfg_check(top_reg(unmapped_top[i]));
+        cfg_wr(top_reg(unmapped_top[i]), 32'h1);
+      end
+      for (int s = 0; s < 4; s++) begin
+        foreach (unmapped_slice[i]) begin
+          cfg_check(slice_reg(s, unmapped_slice[i]));
+          cfg_wr(slice_reg(s, unmapped_slice[i]), 32'h1);
+        end
+      end
+      foreach (unmapped_encap[i]) begin
+        cfg_check(encap_reg(unmapped_encap[i]));
+        cfg_wr(encap_reg(unmapped_encap[i]), 32'h1);
+      end
+      cfg_check(16'hC000);
+      cfg_check(16'hC002);
+      cfg_check(16'hE000);
+      cfg_check(16'hFFFF);
+      cfg_wr(16'hC000, 32'h1);
+      cfg_wr(16'hE001, 32'h1);
+      cfg_wr(16'hFFFF, 32'h1);
+
+      // slice registers and their widths
+      for (int s = 0; s < 4; s++) begin
+        cfg_check(slice_reg(s, 0));
+        cfg_check(slice_reg(s, 1));
+        cfg_check(slice_reg(s, 2));
+        cfg_check(slice_reg(s, 3));
+        cfg_wr(slice_reg(s, 0), 32'hFFFF_1234 + s);
+        cfg_wr(slice_reg(s, 1), 32'hABCD_0005 + s);
+        cfg_wr(slice_reg(s, 2), 32'hFFFF_FFFF - s);
+        cfg_check(slice_reg(s, 0));
+        cfg_check(slice_reg(s, 1));
+        cfg_check(slice_reg(s, 2));
+        cfg_check(slice_reg(s, 3));
+        cfg_wr(slice_reg(s, 0), 32'h0000_7FFF);
+        cfg_wr(slice_reg(s, 1), 32'h0000_0000);
+        cfg_wr(slice_reg(s, 2), 32'h0000_0000);
+      end
+
+      // COMMAND: bad encodings, setup of an active bearer
+      cfg_wr(slice_reg(2, 3), 32'h0000_0005);
+      cfg_wr(slice_reg(2, 3), 32'h0000_0305);
+      cfg_wr(slice_reg(2, 2), 32'd1000);
+      bearer_setup(261, 1000);
+      bearer_leg[261] = 1;
+      bearer_qfi[261] = 4;
+      qos_allow(261, 64'd1 << 4);
+      tunnel_add(261, 4, 3);
+      cfg_wr(slice_reg(2, 2), 32'd7);
+      cfg_wr(slice_reg(2, 3), 32'h0000_0105);
+      send(261, 1000);
+      send(261, 1001);
+      send(262, 0);
+      drain(200, 1'b0);
+      bearer_teardown(261);
+      bearer_teardown(261);
+      send(261, 1002);
+      wait_legs(100);
+
+      // encapsulator registers
+      cfg_check(encap_reg(0));
+      cfg_check(encap_reg(1));
+      cfg_wr(encap_reg(0), 32'h8001_0203);
+      cfg_wr(encap_reg(1), 32'hFFFF_FF80);
+      cfg_check(encap_reg(0));
+      cfg_check(encap_reg(1));
+      cfg_wr(encap_reg(8), 32'hF0F0_1234);
+      cfg_wr(encap_reg(9), 32'h0F0F_8765);
+      cfg_check(encap_reg(8));
+      cfg_check(encap_reg(9));
+      cfg_check(encap_reg(10));
+      cfg_wr(encap_reg(10), 32'd300);
+      cfg_wr(encap_reg(10), 32'h8000_0000 | 32'd261);
+      cfg_check(encap_reg(8));
+      cfg_check(encap_reg(9));
+      cfg_wr(encap_reg(10), 32'h8000_0000 | 32'd300);
+      cfg_check(encap_reg(8));
+      cfg_check(encap_reg(9));
+      cfg_wr(encap_reg(10), 32'h8000_0000 | 32'd511);
+      cfg_check(encap_reg(8));
+      cfg_check(encap_reg(9));
+      for (int w = 16; w < 20; w++) begin
+        cfg_wr(encap_reg(w), 32'h1111_1111 * (w - 14) & ((w == 16) ? 32'hFC00_0000 : 32'hFFFF_FFFF));
+        cfg_check(encap_reg(w));
+      end
+      cfg_check(encap_reg(20));
+      cfg_wr(encap_reg(20), 32'h0000_01AB);
+      cfg_wr(encap_reg(20), 32'h8000_0000);
+      for (int w = 16; w < 20; w++) begin
+        cfg_check(encap_reg(w));
+      end
+      cfg_wr(encap_reg(20), 32'h8000_01AB);
+      for (int w = 16; w < 20; w++) begin
+        cfg_check(encap_reg(w));
+      end
+      cfg_wr(encap_reg(20), 32'h0000_01AB & 32'h0000_00FF);
+      cfg_wr(encap_reg(20), 32'h8000_00AB);
+      for (int w = 16; w < 20; w++) begin
+        cfg_check(encap_reg(w));
+      end
+
+      // counter words of the bearer that passed, and the held half
+      check_bearer_counter(261);
+      cfg_check(encap_reg('h401));
+      cfg_check(encap_reg('h7FF));
+      cfg_check(encap_reg('h400 + 2 * 5));
+      cfg_check(encap_reg('h401 + 2 * 261));
+      check_counters(4'hF);
+    endtask
+
+    // ---------------------------------------------------------------- main
+
+    function new();
+      int seed;
+      leg_desc = '{default: 96'd0};
+      now = 0;
+      watchdog_limit = 100000;
+      fail_count = 0;
+      checks_on = 1'b0;
+      finished = 1'b0;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      reset_left = (test_name == "reset") ? 0 : 20;
+      reset_prev_low = (test_name != "reset");
+      walk_done = 1'b0;
+      walk_count = 0;
+      walk_end_edge = 0;
+      walk_reported = 1'b0;
+      first_transfer_edge = -1;
+      leg_random = 1'b0;
+      cfg_random = 1'b0;
+      egress_mode = 0;
+      egress_percent = 100;
+      egress_burst = 8;
+      egress_period = 2;
+      egress_run = 0;
+      egress_state = 1'b0;
+      egress_hold_prev = 1'b0;
+      measure_from = NEVER;
+      measure_to = NEVER;
+      measure_count = 0;
+      latency_on = 1'b0;
+      latency_max = 0;
+      latency_count = 0;
+      cfg_state = 0;
+      cfg_start_edge = 0;
+      cfg_next_id = 1;
+      cfg_done_id = 0;
+      total_accepted = 0;
+      total_egress = 0;
+      total_accesses = 0;
+      expect_err = 1'b0;
+      read_kind = 3;
+      command_bearer = -1;
+      command_teardown = 1'b0;
+      m_held = 32'd0;
+      m_held_known = 1'b0;
+      last_arrival = 0;
+      last_egress = 0;
+      s3_slack = 400;
+      drain_tail = 40;
+      prompt_slack = -1;
+      strict_expiry = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        leg_hold[l] = 1'b0;
+        leg_idle_percent[l] = 0;
+        leg_ready_seen[l] = 1'b0;
+        leg_valid[l] = 1'b0;
+        leg_desc[l] = 96'd0;
+      end
+      for (int b = 0; b < 512; b++) begin
+        last_out_edge[b] = 0;
+        bearer_qfi[b] = 0;
+        bearer_leg[b] = 0;
+        send_sn[b] = 18'd0;
+      end
+      m_reset();
+      rst_n = (test_name == "reset");
+      egr_ready = 1'b0;
+      cfg_req = 1'b0;
+      cfg_write = 1'b0;
+      cfg_addr = 16'd0;
+      cfg_wdata = 32'd0;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    endfunction
+
+    task run();
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "reorder": run_reorder();
+        "window": run_window();
+        "lengths": run_lengths();
+        "backpressure": run_backpressure();
+        "counters": run_counters();
+        "tables": run_tables();
+        "teardown": run_teardown();
+        "reset": run_reset();
+        "conflicts": run_conflicts();
+        "registers": run_registers();
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
+
+      wait_cycles(20);
+      finished = 1'b1;
+      $display("run %s: %0d cycles, %0d packets accepted, %0d sent on egress, %0d register accesses", test_name, now,
+               total_accepted, total_egress, total_accesses);
+      for (int s = 0; s < 4; s++) begin
+        $display("  slice %0d: stale %0d, duplicate %0d, overflow %0d, inactive %0d, expiry %0d", s, m_stale[s],
+                 m_duplicate[s], m_overflow[s], m_inactive[s], m_expiry[s]);
+      end
+      $display("  encapsulator: control %0d, length %0d, QoS flow %0d, tunnel %0d", m_drop[0], m_drop[1], m_drop[2], m_drop[3]);
+      if (fail_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d failures", fail_count);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
