@@ -13,6 +13,6 @@ ula_encap  8,221   1,807  23         1,100          19,000 cells
 
 Cells exclude the macros. Both took one to two minutes. ABC maps most of the logic to RVT and the critical parts to LVT, as the flops are. No SLVT is left after synthesis.
 
-The slice came out at 18,305 cells with CACHE_ENTRIES = 16, under the 22,000 of the estimate and far under the 44,000 ceiling, so the planned 16 entries stay. The encapsulator is less than half of its estimate. Later syntheses of newer RTL gave 17,759 and 18,163 cells for the slice and 8,736 for the encapsulator.
+The slice came out at 18,305 cells with CACHE_ENTRIES = 16, under the 22,000 of the estimate and far under the 44,000 ceiling. The RTL now sets 24 entries, the size nearest the estimate, and the slice then synthesizes at 21,483 cells with 4,048 flops. The encapsulator is less than half of its estimate, at 8,736 cells on its latest netlist.
 
-The partitions' cores are sized from these netlists after the scan swap (floorplan stage), so the outline that the plan gave before synthesis (132 x 120 um and 14,000 um2) shrinks to about 128 x 117 um and 89 x 133 um.
+The partitions' cores are sized from these netlists after the scan swap (floorplan stage), so the outline that the plan gave before synthesis (132 x 120 um and 14,000 um2) comes to 132.6 x 121.0 um for the slice at 24 entries and 91.2 x 129.6 um for the encapsulator.

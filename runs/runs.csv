@@ -27,3 +27,13 @@ ula_top_groute_3,ula_top,91be82c+,global route (scratch),0.093,0.000,,349,,2143,
 ula_top_groute_4,ula_top,91be82c+,global route (scratch),0.093,0.000,,23,,2143,11685,grid stacks from M5 limited to 2 rows of cuts; partition drop estimate 38/43 mV
 ula_top_groute_5,ula_top,91be82c+,global route (scratch),0.101,0.000,,105,,2143,11685,stacks limited to 4 rows (kept); partition drop estimate 29/35 mV
 ula_top_views_4,ula_top,91be82c+,3_place,0.148,0.000,0.013,,,2143,11685,die 402.9 x 258.9 um on the partitions' new views; early run PARTIAL with no failing item
+ula_encap_groute_1,ula_encap,7eee2a8+dirty,global route (scratch),-0.040,-0.162,,1172,,1458,9640,4 um channels; overflow over the register files and the north row's lower edge
+ula_encap_groute_2,ula_encap,8099afa+dirty,global route (scratch),-0.016,-0.090,,1637,,1458,9638,a tie cell a macro for the write masks; no better
+ula_encap_place_4,ula_encap,8099afa+dirty,3_place,0.028,0.000,,,,1454,9639,6 um register-file channels; core 91.2 x 129.6; pins on neighbouring tracks
+ula_encap_groute_3,ula_encap,8099afa+dirty,global route (scratch),-0.025,-0.057,,0,,1454,9639,6 um register-file channels; router 1 min
+ula_slice_place_7,ula_slice,8099afa+dirty,3_place,0.027,0.000,,,,3415,21446,CACHE_ENTRIES 24 in the RTL; 21483 cells at synthesis; scratch global route did not end in 28 min
+ula_slice_place_8,ula_slice,8099afa+dirty,3_place,,,,,,,,DPL-0036: 21 cells left over a fakeram by global placement; legalization reach 30 x 60 um
+ula_slice_place_9,ula_slice,ea7c126+dirty,3_place,0.016,0.000,,,,3408,21468,channel rows removed; SLVT 4.4%
+ula_slice_groute_2,ula_slice,ea7c126+dirty,global route (scratch),-0.345,-23.008,,362,,3408,21468,window read data over bank 3 to the queue in the south-east corner
+ula_slice_place_10,ula_slice,ea7c126+dirty,3_place,-0.036,-1.018,,,,3395,21422,south row split around a middle gap; SLVT 2.2%; early PARTIAL with no failing item
+ula_slice_groute_3,ula_slice,ea7c126+dirty,global route (scratch),-0.370,,,15,,3395,21422,read-mux cells pulled to the read-data pins 20-40 um down the channels

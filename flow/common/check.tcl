@@ -89,7 +89,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 # Supplies
 # Every supply pin is on its supply net, and each net passes check_power_grid.
 # The cells are legalized in this session alone, so that each sits on its rails.
-detailed_placement
+detailed_placement -max_displacement {30 60}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]

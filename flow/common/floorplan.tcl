@@ -116,7 +116,7 @@ foreach {row orientation items} $macro_rows {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] && ([$master getName] eq $item || [string match $item [$inst getName]])} {
-        set width [expr {$width + $pin_channel + double([$master getWidth]) / $dbu + $site_width}]
+        set width [expr {$width + [dict get $pin_channels [$master getName]] + double([$master getWidth]) / $dbu + $site_width}]
         break
       }
     }
@@ -171,6 +171,7 @@ foreach inst [$block getInsts] {
 }
 set macros [lmap name [lsort -dictionary [dict keys $macro_names]] {dict get $macro_names $name}]
 set placed {}
+set channel_boxes {}
 set row_depth {south 0.0 north 0.0}
 set row_gap {}
 foreach {row orientation items} $macro_rows {
@@ -198,7 +199,7 @@ foreach {row orientation items} $macro_rows {
   }
   set east_width 0.0
   foreach inst [lrange $row_macros [llength $west_items] end] {
-    set east_width [expr {$east_width + $pin_channel + double([[$inst getMaster] getWidth]) / $dbu}]
+    set east_width [expr {$east_width + [dict get $pin_channels [[$inst getMaster] getName]] + double([[$inst getMaster] getWidth]) / $dbu}]
   }
   set east_count [expr {[llength $row_macros] - [llength $west_items]}]
   set east_start [expr {(floor(($core_x0 + $core_width - $east_width) / $site_width) - $east_count) * $site_width}]
@@ -206,16 +207,19 @@ foreach {row orientation items} $macro_rows {
   set x $core_x0
   set index 0
   foreach inst $row_macros {
+    set master [$inst getMaster]
+    set channel [dict get $pin_channels [$master getName]]
     if {$index == [llength $west_items]} {
-      dict set row_gap $row [list $x [expr {$east_start + $pin_channel}]]
+      dict set row_gap $row [list $x [expr {$east_start + $channel}]]
       set x $east_start
     }
-    set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set x [expr {ceil(($x + $pin_channel) / $site_width) * $site_width}]
+    set x [expr {ceil(($x + $channel) / $site_width) * $site_width}]
     set y [macro_row_y $row $height]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    lappend channel_boxes [list [expr {round(($x - $channel) * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
     dict set row_depth $row [expr {max([dict get $row_depth $row], $height)}]
     set x [expr {$x + $width}]
     incr index
@@ -232,9 +236,22 @@ foreach inst $macros {
 }
 
 # Rows, taps and well ties
-# The halo removes rows from the pin channels, which stay free for routing.
-# Taps every 25 um in a checkerboard leave every cell within 13 um of a tap.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2.0
+# Rows stop at the macro halo, and the stubs left in a pin channel go, so the
+# channels stay free for routing. The channel at the core's west edge has a
+# halo on one side only. Taps every 25 um in a checkerboard leave every cell
+# within 13 um of a tap.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channel_boxes {
+    lassign $channel x0 y0 x1 y1
+    set reach [expr {round($macro_halo * $dbu)}]
+    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
@@ -280,7 +297,9 @@ if {$edge in {north south}} {
   set clock_y [expr {round(($share * $die_height - 0.012) / 0.048) * 0.048 + 0.012}]
   place_pin -pin_name clk -layer M4 -location [list $clock_x $clock_y] -pin_size {0.4 0.024} -force_to_die_boundary
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Pins may stand on neighbouring tracks: the encapsulator's 450 east pins
+# have only the 42 um of its logic band.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 # Power grid
 # M1 and M2 rails under the cells and M5 straps, which are also the supply

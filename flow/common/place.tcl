@@ -7,6 +7,11 @@ source flow/common/cell_use.tcl
 set_routing_layers -signal M2-M5
 estimate_parasitics -placement
 
+# Global placement stops at 10% overflow, and on the slice it left cells over
+# the bottom of a fakeram next to its read-data pins, 40 um from the nearest
+# row. Legalization may move a cell 30 um across and 60 um up or down.
+set legalize_reach {30 60}
+
 # Port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
@@ -20,12 +25,12 @@ repair_design
 # legalization ended at +4 ps.
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 30 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 repair_timing -setup -setup_margin 30 -repair_tns 100
 set_dont_use $slvt_cells
 
 # Legalization
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -13,10 +13,13 @@ set core_margin 1.08
 # pins at the top of each macro face the logic band. The state register file
 # leads the south row, next to the input edge where S1 reads it. The north
 # row is split around the middle of the edge, where the control pins come in.
-set pin_channel 4.0
+# Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
+# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
+# global routing, so it gets 6 um.
+set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
 set macro_halo 2.0
 set macro_rows {
-  south R0 {fakeregfile_128x64 fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram_256x64}
+  south R0 {fakeregfile_128x64 fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
   north MX {fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
 }
 
