@@ -45,7 +45,17 @@ reset pipeline        top     register ``rst_n`` and send it to every partition
 
 Bearer bits 90:89 of the descriptor select the slice, and bits 88:82 are the bearer's local number inside it. A bearer lives in exactly one slice, so per-bearer order is kept through the distributor, the slices and the merge.
 
-The cell estimates are 22,000 per slice, 19,000 for the encapsulator and 12,000 for the top's own logic, about 119,000 placed cells in all, with 46 SRAM macros.
+The estimates before synthesis were 22,000 cells per slice, 19,000 for the encapsulator and 12,000 for the top's own logic, about 119,000 placed cells in all, with 46 SRAM macros. The first synthesis gave the sizes below, and the planned sizes now follow it. The encapsulator came out at less than half its estimate because its tables and counters are all in SRAM and its header is mostly fixed fields. Placement adds the scan flops' extra area and repair buffers.
+
+============== ========== ==================== ================ ==============
+Level          Estimate   First synthesis      Placed           Planned now
+============== ========== ==================== ================ ==============
+``ula_slice``  22,000     21,483 (24 entries)  21,422           22,000
+``ula_encap``  19,000     8,736                9,639            9,600
+``ula_top``    12,000     10,435               11,685           11,700
+============== ========== ==================== ================ ==============
+
+With four slices the block has about 107,000 placed cells. The run records in ``runs/`` give the commit of each figure.
 
 Data path and latency
 ---------------------
@@ -106,7 +116,7 @@ The timer runs exactly while the bitmap is non-zero, so the state word needs no 
 State cache
 ~~~~~~~~~~~
 
-The active-bearer state cache holds ``CACHE_ENTRIES`` state words in flops, fully associative on the local bearer. It is 16 entries in the plan and may be set between 8 and 32 after the first synthesis. It writes an entry back to the state SRAM when the entry is evicted.
+The active-bearer state cache holds ``CACHE_ENTRIES`` state words in flops, fully associative on the local bearer. It was 16 entries in the first plan, with 8 to 32 allowed, and is set to 24, the size whose first synthesis (21,483 cells) comes nearest the slice's 22,000-cell estimate. 16 entries gave 18,398 cells and 32 gave 25,375. It writes an entry back to the state SRAM when the entry is evicted.
 
 An entry is pinned while a packet or command of its bearer is in S1 to S3, while its bearer is releasing, and while the timer scanner fills it, so at most five entries are pinned and a victim always exists. The victim is the least recently used unpinned entry with an empty window, or else the least recently used unpinned entry. One miss read and one write-back a cycle fit the two ports of the state SRAM. A read and a write of one row in the same cycle return the old word, so S2 takes the write-back data when the row it reads was written in the same cycle.
 
@@ -238,7 +248,7 @@ Clock gates are ICGx1 behind the ``ula_clock_gate`` wrapper, with the test enabl
 Floorplan
 ---------
 
-The first outline is about 390 x 250 um (1.56:1). The legs enter on the west edge, egress leaves on the east edge, the register port is on the north edge and the clock pin is at the middle of the south edge, with reset and scan beside it.
+The first outline was about 390 x 250 um (1.56:1). After the first synthesis and placement of the partitions the slice's view is 134.7 x 123.1 um and the encapsulator's 93.3 x 131.8 um, and the top's floorplan script derives the outline from them, now 402.9 x 258.9 um (1.56:1). The outline is frozen at RTL freeze. The legs enter on the west edge, egress leaves on the east edge, the register port is on the north edge and the clock pin is at the middle of the south edge, with reset and scan beside it.
 
 From west to east the outline holds these regions.
 
