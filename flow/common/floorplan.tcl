@@ -60,9 +60,8 @@ if {[llength $flops] > $scan_chains * $scan_chain_limit} {
 
 # Tie cells at the macros
 # Synthesis leaves one tie cell for each constant, so a single net held the
-# write masks of every register file (257 pins across the encapsulator) and
-# overflowed the pin channels in global routing. Each macro now gets its own
-# tie cell for each constant that it reads.
+# write masks of every register file, 257 pins across the encapsulator. Each
+# macro gets its own tie cell for each constant that it reads.
 set tie_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -108,6 +107,7 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
+
 # The core is at least as wide as its longest macro row with pin channels.
 set row_width 0.0
 foreach {row orientation items} $macro_rows {
@@ -260,8 +260,8 @@ tapcell -distance 25 \
 # Pins by interface
 # A range is a share of the logic band on the west and east edges, a share of
 # the north or south edge, or the gap in that edge's macro row. Bus bits keep
-# their order along the edge. West and east pins are on M4 and
-# north and south pins on M5.
+# their order along the edge. West and east pins are on M4, north and south
+# pins on M5.
 set band_y0 [expr {$core_y0 + [dict get $row_depth south] + $macro_halo}]
 set band_y1 [expr {$core_y1 - [dict get $row_depth north] - $macro_halo}]
 set edge_names {west left east right north top south bottom}
@@ -297,6 +297,7 @@ if {$edge in {north south}} {
   set clock_y [expr {round(($share * $die_height - 0.012) / 0.048) * 0.048 + 0.012}]
   place_pin -pin_name clk -layer M4 -location [list $clock_x $clock_y] -pin_size {0.4 0.024} -force_to_die_boundary
 }
+
 # Pins may stand on neighbouring tracks: the encapsulator's 450 east pins
 # have only the 42 um of its logic band.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
@@ -317,7 +318,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # With the rows' halo as the grid's halo, the short rows below a register
-# file kept rails that reached no strap (PDN-0179), so the macro grid has none.
+# file kept rails that reached no strap (PDN-0179), so the macro grid has no
+# halo.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen

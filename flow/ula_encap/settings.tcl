@@ -6,6 +6,12 @@ set core_utilization 0.56
 set core_aspect 1.5
 set core_margin 1.08
 
+# Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
+# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
+# global routing, so it gets 6 um.
+set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
+set macro_halo 2.0
+
 # Macro rows along the south and north edges, listed west to east
 # An item is an instance pattern or a master name, taken in name order, and a
 # "|" sends the rest of the row to the east edge. The south row stands upright
@@ -13,11 +19,6 @@ set core_margin 1.08
 # pins at the top of each macro face the logic band. Each row holds one tunnel
 # way and one QoS bank, read in E1 near the input edge, and two counter banks
 # towards the output edge, where the counters are updated.
-# Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
-# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
-# global routing, so it gets 6 um.
-set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
-set macro_halo 2.0
 set macro_rows {
   south R0 {*u_tunnel0.* *u_tunnel1.* *u_qos0.* *u_counter0.* *u_counter1.*}
   north MX {*u_tunnel2.* *u_tunnel3.* *u_qos1.* *u_counter2.* *u_counter3.*}

@@ -6,6 +6,12 @@ set core_utilization 0.56
 set core_aspect 0.91
 set core_margin 1.08
 
+# Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
+# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
+# global routing, so it gets 6 um.
+set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
+set macro_halo 2.0
+
 # Macro rows along the south and north edges, listed west to east
 # An item is an instance pattern or a master name, taken in name order, and a
 # "|" sends the rest of the row to the east edge. The south row stands upright
@@ -13,11 +19,8 @@ set core_margin 1.08
 # pins at the top of each macro face the logic band. The state register file
 # leads the south row, next to the input edge where S1 reads it. The north
 # row is split around the middle of the edge, where the control pins come in.
-# Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
-# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
-# global routing, so it gets 6 um.
-set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
-set macro_halo 2.0
+# The south row is split too: unsplit, it left a free corner east of bank 3
+# where the output queue went, and the banks' read data overflowed over it.
 set macro_rows {
   south R0 {fakeregfile_128x64 fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
   north MX {fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}

@@ -27,7 +27,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Channels between partitions | at most 10 um | 9.96 to 10.00 um | ula_top_views_4 |
 | Outline | about 1.5:1 | 402.9 x 258.9 um (1.56:1) | ula_top_views_4 |
 | SLVT share | at most 25% of cells | 2.2% slice, 0.3% encapsulator, 0% top | placed runs above |
-| Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 793 (slice), 469 (encapsulator), 788 (top) | runs/checks_scan_shift.rst |
+| Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,013 (slice), 469 (encapsulator), 788 (top) | floorplan check on ula_slice_place_10, runs/checks_scan_shift.rst |
 | Setup and hold uncertainty | 33 ps and 8 ps | in the SDC of every level | constraints/ |
 | Port budgets | legs 500 ps, egress 610 ps, register port 555 ps | in the SDC; worst placed interface slack 234 ps (egress out) | ula_top_views_3 |
 | Skew 100 ps, insertion 595 ps, tap spread 20 ps | | not measured yet: no clock tree | |
