@@ -130,13 +130,13 @@ The bearer release loop must close in one cycle. The loop is S3's working state 
 Release engine
 ~~~~~~~~~~~~~~
 
-One bearer of a slice releases at a time, at one packet per cycle. The release engine has its own working register for the releasing bearer, merged with S3's when S3 holds a packet of the same bearer. Each step reads the slot at next-to-deliver, clears its bit and advances next-to-deliver. Slots without a packet are skipped in the same step, by a priority search of the bitmap, when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared.
+One bearer of a slice releases at a time, at one packet per cycle. S3 works out the bearer's whole state after the release in one update, as if every step had been taken, and forwards it like any other update. The release engine then only walks a mask of the sequence numbers to read, one window read a cycle, so it needs no working state of its own. Slots without a packet are left out of the mask when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared. A packet of the releasing bearer that reaches S3 during the walk waits until its last step.
 
 S3 can deliver an in-order packet of one bearer and take a release step of another in the same cycle, so a slice with one bearer releasing and others arriving in order still moves one packet per cycle (DR-2).
 
 A release starts when a delivered packet finds the next slot full, on a forced advance, on timer expiry and on teardown. A packet or command that would start a release while another bearer is releasing is held in S3, with S1 and S2 behind it, until the engine is free. Without this hold a bearer whose gap closes during another bearer's release would never be released (DR-16).
 
-A packet of the releasing bearer itself is classified against the release's current next-to-deliver. A copy of a packet that is still waiting in the run is therefore counted as a duplicate, where the same copy arriving after the run would be counted as stale. In the same way a packet 16 or more ahead of the release's position forces an advance and counts in OVERFLOW, although after the run it would simply be stored. The packets that leave are the same in both cases, and only the counters depend on the timing.
+A packet of the releasing bearer itself is classified against the state after the release, because S3 has already applied the whole release. A copy of a packet from the run is therefore counted as stale, even while the walk has not read it yet. The interface allows a duplicate count there too, which a design that steps the state with the walk would give. The packets that leave are the same either way.
 
 A forced advance (SN 16 or more ahead) runs in three steps. The engine first releases the stored packets below SN-15 with gaps skipped, and next-to-deliver becomes SN-15. The new packet is then stored. Its slot is the slot of SN-16, which may still hold a packet that the first step has to read, so S3 holds the packet until that slot has been read. Finally the engine releases the run from SN-15, which includes the new packet when the slots before it are full. Storing first would overwrite the packet in that slot, and storing without the last step would leave the new packet at next-to-deliver with no rule to release it (DR-6, DR-15).
 

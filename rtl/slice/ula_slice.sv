@@ -34,8 +34,6 @@ module ula_slice
   output logic [3:0]  scan_out
 );
 
-  localparam int INDEX_W = $clog2(CACHE_ENTRIES);
-
   if (CACHE_ENTRIES < 8 || CACHE_ENTRIES > 32) begin : g_entries_check
     $error("CACHE_ENTRIES must be 8 to 32");
   end
@@ -75,11 +73,8 @@ module ula_slice
   logic                stall;
   logic                advance;
   logic                s2_valid;
-  logic [INDEX_W-1:0]  s2_index;
   logic                s3_valid;
-  logic [INDEX_W-1:0]  s3_index;
   logic                s3r_valid;
-  logic [INDEX_W-1:0]  s3r_index;
   state_t              s3r_state;
   logic                wb_valid;
   logic [6:0]          wb_bearer;
@@ -163,7 +158,8 @@ module ula_slice
   // pending expiry operation
   logic       expiry_pending;
   logic [6:0] expiry_bearer;
-  logic [2:0] expiry_wait;
+  logic [1:0] expiry_wait;
+  logic       expiry_due;
   logic       expiry_take;
   logic       cache_expiry_valid;
   logic [6:0] cache_expiry_bearer;
@@ -183,12 +179,16 @@ module ula_slice
     end
   end
 
+  // A pending expiry gives way to four input packets, then takes S1. The
+  // wait ends in a flop of its own to keep the count off the S1 select.
   always_ff @(posedge clk) begin
     if (!expiry_pending) begin
       expiry_bearer <= scan_hit_valid ? scan_hit_bearer : cache_expiry_bearer;
-      expiry_wait <= 3'd0;
-    end else if (input_valid && expiry_wait != 3'd4) begin
-      expiry_wait <= expiry_wait + 3'd1;
+      expiry_wait <= 2'd0;
+      expiry_due <= 1'b0;
+    end else if (input_valid && !expiry_due) begin
+      expiry_wait <= expiry_wait + 2'd1;
+      expiry_due <= expiry_wait == 2'd3;
     end
   end
 
@@ -222,7 +222,7 @@ module ula_slice
   op_kind_t   s1_kind;
   logic [6:0] s1_bearer;
 
-  assign select_expiry = !scan_steal && expiry_pending && (!input_valid || expiry_wait == 3'd4);
+  assign select_expiry = !scan_steal && expiry_pending && (!input_valid || expiry_due);
   assign select_command = !scan_steal && !select_expiry && command_valid
                        && (!input_valid || command_wait[5]);
   assign select_packet = !scan_steal && !select_expiry && !select_command && input_valid;
@@ -246,22 +246,19 @@ module ula_slice
   assign command_take = select_command && advance;
 
   // cache
-  logic                 cache_hit;
-  logic [INDEX_W-1:0]   cache_hit_index;
+  logic                     cache_hit;
   logic [CACHE_ENTRIES-1:0] cache_hit_vector;
   logic [CACHE_ENTRIES-1:0] pinned;
-  logic [INDEX_W-1:0]   victim_index;
   logic [CACHE_ENTRIES-1:0] victim_vector;
-  logic                 victim_valid;
-  logic [6:0]           victim_bearer;
-  state_t               victim_state;
-  logic                 s1_advance;
+  logic                     victim_valid;
+  logic [6:0]               victim_bearer;
+  logic                     s1_advance;
   logic                 s1_fill;
   state_t               cache_read_state;
 
   // An entry is pinned while an operation of its bearer is in S2, S3 or
-  // the cache write-back. One-hot copies of the indices keep the pin decode
-  // off the victim choice.
+  // the cache write-back. The stages carry their entry one-hot, which keeps
+  // decoders off the victim choice, the S2 read and the cache write.
   logic [CACHE_ENTRIES-1:0] s2_entry;
   logic [CACHE_ENTRIES-1:0] s3_entry;
   logic [CACHE_ENTRIES-1:0] s3r_entry;
@@ -269,6 +266,14 @@ module ula_slice
   assign pinned = (s2_valid ? s2_entry : '0)
                | (s3_valid ? s3_entry : '0)
                | (s3r_valid ? s3r_entry : '0);
+
+  // A pinned entry is still offered for expiry, because S3 checks the
+  // deadline again, so a bearer that receives a packet every few cycles
+  // expires on time. Only an expiry of the entry on its way to the cache
+  // write, and a fill whose new state is not written yet, hold it off.
+  logic [CACHE_ENTRIES-1:0] expiry_block;
+  logic                     s3_hit;
+  logic                     s3r_block;
 
   assign s1_advance = s1_valid && advance;
   assign s1_fill = s1_advance && !cache_hit;
@@ -282,19 +287,19 @@ module ula_slice
     .lookup_valid(s1_valid),
     .lookup_bearer(s1_bearer),
     .hit(cache_hit),
-    .hit_index(cache_hit_index),
     .hit_vector(cache_hit_vector),
     .pinned(pinned),
-    .victim_index(victim_index),
+    .expiry_block(expiry_block),
+    .expiry_pending(expiry_pending),
+    .expiry_scan(scan_hit_valid),
     .victim_vector(victim_vector),
     .victim_valid(victim_valid),
     .victim_bearer(victim_bearer),
-    .victim_state(victim_state),
     .advance(advance),
-    .read_index(s2_index),
+    .read_vector(s2_entry),
     .read_state(cache_read_state),
     .write(s3r_valid),
-    .write_index(s3r_index),
+    .write_vector(s3r_entry),
     .write_state(s3r_state),
     .tick(tick),
     .expiry_valid(cache_expiry_valid),
@@ -322,9 +327,13 @@ module ula_slice
 
   assign sram_state = state_t'(state_rdata);
 
-  // write-back of the victim
+  // Write-back of the victim. The miss that evicted it is in its first S2
+  // cycle, and the entry keeps the old state until S3 has written the new
+  // one, so the S2 read of the entry is the word to write.
   logic s1_wb_hit;
   logic wb_clk;
+
+  assign wb_state = cache_read_state;
 
   assign s1_wb_hit = wb_valid && wb_bearer == s1_bearer;
 
@@ -336,16 +345,18 @@ module ula_slice
     end
   end
 
+  // The bearer is taken at every miss in S1, also while it waits, because
+  // only the cycle after an advancing miss uses it. That keeps the stall off
+  // the gate's enable.
   ula_clock_gate u_wb_gate (
     .clk(clk),
-    .enable(s1_fill),
+    .enable(s1_read),
     .scan_en(scan_en),
     .gated_clk(wb_clk)
   );
 
   always_ff @(posedge wb_clk) begin
     wb_bearer <= victim_bearer;
-    wb_state <= victim_state;
   end
 
   // parked bearers
@@ -376,6 +387,8 @@ module ula_slice
   logic [63:0] s2_data;
   logic        s2_hit;
   logic        s2_from_wb;
+  logic        s2_forward_s3;
+  logic        s2_forward_s3r;
   logic        s2_first;
   state_t      s2_alternate;
   state_t      s2_entry_state;
@@ -408,8 +421,20 @@ module ula_slice
     s2_data <= input_desc[63:0];
     s2_hit <= cache_hit;
     s2_from_wb <= s1_wb_hit;
-    s2_index <= cache_hit ? cache_hit_index : victim_index;
     s2_entry <= cache_hit ? cache_hit_vector : victim_vector;
+    s2_forward_s3 <= s2_valid && cache_hit && (cache_hit_vector & s2_entry) != '0;
+  end
+
+  // S2 takes the cache write of the cycle when S3's result goes to the same
+  // entry. The match is decided in S1, because that result comes from the
+  // operation in S3 now, and a stall leaves no write for the next cycle. A
+  // miss never matches, since pinned entries are never victims.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_forward_s3r <= 1'b0;
+    end else begin
+      s2_forward_s3r <= advance && s3_valid && cache_hit && (cache_hit_vector & s3_entry) != '0;
+    end
   end
 
   // The state read of a miss is valid only in the first S2 cycle, so it is
@@ -432,7 +457,7 @@ module ula_slice
     s2_alternate <= stall ? sram_state : wb_state;
   end
 
-  assign s2_entry_state = (s3r_valid && s3r_index == s2_index) ? s3r_state : cache_read_state;
+  assign s2_entry_state = s2_forward_s3r ? s3r_state : cache_read_state;
 
   always_comb begin
     if (s2_hit) begin
@@ -540,7 +565,7 @@ module ula_slice
 
   // A following operation of the same bearer takes the update straight
   // back into the working register. This is the one-cycle loop.
-  assign s3_forward = s3_valid && s2_index == s3_index;
+  assign s3_forward = s3_valid && s2_forward_s3;
 
   always_ff @(posedge s3_clk) begin
     s3_kind <= s2_kind;
@@ -548,8 +573,8 @@ module ula_slice
     s3_sn <= s2_sn;
     s3_sn_high_less <= s2_sn[17:4] - 14'd1;
     s3_data <= s2_data;
-    s3_index <= s2_index;
     s3_entry <= s2_entry;
+    s3_hit <= s2_hit;
     s3_state <= s3_forward ? new_state : s2_state;
   end
 
@@ -571,9 +596,13 @@ module ula_slice
     .gated_clk(s3r_clk)
   );
 
+  assign expiry_block = (s2_valid && (!s2_hit || s2_kind == OP_EXPIRY) ? s2_entry : '0)
+                     | (s3_valid && (!s3_hit || s3_kind == OP_EXPIRY) ? s3_entry : '0)
+                     | (s3r_valid && s3r_block ? s3r_entry : '0);
+
   always_ff @(posedge s3r_clk) begin
-    s3r_index <= s3_index;
     s3r_entry <= s3_entry;
+    s3r_block <= !s3_hit || s3_kind == OP_EXPIRY;
     s3r_state <= new_state;
   end
 
@@ -630,6 +659,7 @@ module ula_slice
   logic        s4_release_marker;
   logic [6:0]  s4_release_bearer;
   logic [17:0] s4_release_sn;
+  logic [7:0]  s4_release_select;
   logic        s4_release_from_store;
   logic [63:0] release_data;
 
@@ -650,7 +680,7 @@ module ula_slice
     .held_valid(held_valid),
     .held_bearer(held_bearer),
     .held_sn(held_sn),
-    .capture_bank(s4_release_sn[2:0]),
+    .capture_select(s4_release_select),
     .capture_from_store(s4_release_from_store),
     .capture_data(release_data)
   );
@@ -727,14 +757,23 @@ module ula_slice
     s4_release_from_store <= engine_from_store;
   end
 
+  // The bank select of the release data is kept one-hot in S4, because the
+  // data reaches the output queue late from the macros. A marker selects no
+  // bank, so its data is zero.
+  always_ff @(posedge s4_release_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      s4_release_select[b] <= engine_read && !engine_from_store && engine_bank == 3'(b);
+    end
+  end
+
   // output queue and S5
   logic [ITEM_W-1:0] release_item;
   logic [ITEM_W-1:0] deliver_item;
   logic [ITEM_W-1:0] out_item;
   logic [2:0]        queue_count;
 
-  assign release_item = s4_release_marker ? {1'b1, s4_release_bearer, 18'd0, 64'd0}
-                                          : {1'b0, s4_release_bearer, s4_release_sn, release_data};
+  assign release_item = {s4_release_marker, s4_release_bearer, s4_release_marker ? 18'd0 : s4_release_sn,
+                         release_data};
   assign deliver_item = {1'b0, s4_deliver_bearer, s4_deliver_sn, s4_deliver_data};
 
   ula_slice_outq u_outq (

@@ -1,15 +1,15 @@
 // Active-bearer state cache, fully associative on the local bearer. On a
 // miss in S1 the least recently used entry that is not pinned is taken, one
-// with an empty window first, and its old state is handed out for
-// write-back. Every entry compares its deadline with the tick count, and the
-// lowest expired entry that is not pinned is offered for an expiry
-// operation. The age order is updated one cycle after a use, which only
-// affects the choice among unpinned entries.
+// with an empty window first. Its old state stays in the entry until the new
+// bearer's state is written, so the write-back reads it there in the next
+// cycle through the S2 read. Every entry compares its deadline with the tick count, and the
+// lowest expired entry that expiry_block leaves free is offered for an
+// expiry operation. The age order is updated one cycle after a use, which
+// only affects the choice among unpinned entries.
 module ula_slice_cache
   import ula_slice_pkg::*;
 #(
-  parameter  int ENTRIES = 16,
-  localparam int INDEX_W = $clog2(ENTRIES)
+  parameter int ENTRIES = 16
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -18,23 +18,23 @@ module ula_slice_cache
   input  logic               lookup_valid,
   input  logic [6:0]         lookup_bearer,
   output logic               hit,
-  output logic [INDEX_W-1:0] hit_index,
   output logic [ENTRIES-1:0] hit_vector,
 
   input  logic [ENTRIES-1:0] pinned,
-  output logic [INDEX_W-1:0] victim_index,
+  input  logic [ENTRIES-1:0] expiry_block,
+  input  logic               expiry_pending,
+  input  logic               expiry_scan,
   output logic [ENTRIES-1:0] victim_vector,
   output logic               victim_valid,
   output logic [6:0]         victim_bearer,
-  output state_t             victim_state,
 
   input  logic               advance,
 
-  input  logic [INDEX_W-1:0] read_index,
+  input  logic [ENTRIES-1:0] read_vector,
   output state_t             read_state,
 
   input  logic               write,
-  input  logic [INDEX_W-1:0] write_index,
+  input  logic [ENTRIES-1:0] write_vector,
   input  state_t             write_state,
 
   input  logic [15:0]        tick,
@@ -50,12 +50,8 @@ module ula_slice_cache
 
   // lookup
   always_comb begin
-    hit_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       hit_vector[i] = valid[i] && tag[i] == lookup_bearer;
-      if (hit_vector[i]) begin
-        hit_index = INDEX_W'(i);
-      end
     end
   end
 
@@ -126,16 +122,12 @@ module ula_slice_cache
   assign candidate = empty_candidate != '0 ? empty_candidate : any_candidate;
 
   always_comb begin
-    victim_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       oldest[i] = candidate[i];
       for (int j = 0; j < ENTRIES; j++) begin
         if (j != i && candidate[j] && !is_older(i, j)) begin
           oldest[i] = 1'b0;
         end
-      end
-      if (oldest[i]) begin
-        victim_index = INDEX_W'(i);
       end
     end
   end
@@ -145,12 +137,10 @@ module ula_slice_cache
   always_comb begin
     victim_valid = 1'b0;
     victim_bearer = 7'd0;
-    victim_state = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (oldest[i]) begin
         victim_valid = victim_valid | valid[i];
         victim_bearer = victim_bearer | tag[i];
-        victim_state = victim_state | state[i];
       end
     end
   end
@@ -175,7 +165,7 @@ module ula_slice_cache
     logic tag_clk;
     logic state_clk;
 
-    assign update = write && write_index == INDEX_W'(e);
+    assign update = write && write_vector[e];
 
     ula_clock_gate u_tag_gate (
       .clk(clk),
@@ -209,29 +199,51 @@ module ula_slice_cache
     assign timer_due[e] = state_q.active && 16'(tick - state_q.deadline) < 16'h8000;
   end
 
-  // read
-  assign read_state = state[read_index];
+  // read, an AND-OR on the one-hot entry of S2
+  always_comb begin
+    read_state = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_vector[i]) begin
+        read_state = read_state | state[i];
+      end
+    end
+  end
 
-  // expiry
+  // Expiry. The compare result is registered, so an entry must not be
+  // offered again in the cycle after its expiry left the pending register,
+  // nor in the cycle after it was retagged. The first is covered by blocking
+  // the pending entry in the compare, the second by the retag of the cycle
+  // before, which keeps expiry_block off the offer.
   logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] expired_q;
+  logic [ENTRIES-1:0] retag_q;
+  logic [ENTRIES-1:0] pending_vector;
   logic [ENTRIES-1:0] expiry_candidate;
+  logic [ENTRIES-1:0] expiry_first;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      expired[i] = valid[i] && stored[i] && timer_due[i] && !pinned[i];
+      expired[i] = valid[i] && stored[i] && timer_due[i] && !expiry_block[i]
+                && !(expiry_pending && pending_vector[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       expired_q <= '0;
+      retag_q <= '0;
+      pending_vector <= '0;
     end else begin
       expired_q <= expired;
+      retag_q <= retag;
+      if (!expiry_pending) begin
+        pending_vector <= expiry_scan ? '0 : expiry_first;
+      end
     end
   end
 
-  assign expiry_candidate = expired_q & ~pinned;
+  assign expiry_candidate = expired_q & ~retag_q;
+  assign expiry_first = expiry_candidate & (~expiry_candidate + 1'b1);
 
   always_comb begin
     expiry_bearer = '0;

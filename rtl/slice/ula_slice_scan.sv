@@ -28,6 +28,9 @@ module ula_slice_scan (
 );
 
   logic [127:0] parked;
+  logic         park_q;
+  logic [6:0]   park_bearer_q;
+  logic [15:0]  park_deadline_q;
   logic         early_valid;
   logic [15:0]  early_deadline;
   logic         sweep;
@@ -65,6 +68,23 @@ module ula_slice_scan (
     fill_bearer_q <= fill_bearer;
   end
 
+  // The park is registered before it is used, since its state comes
+  // straight from the cache read. The bit is then set one cycle after the
+  // write-back, which keeps the first scan read of the row two cycles behind
+  // the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_q <= 1'b0;
+    end else begin
+      park_q <= park;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_bearer_q <= park_bearer;
+    park_deadline_q <= park_deadline;
+  end
+
   // parked vector, a fill clears before a park sets
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,7 +93,7 @@ module ula_slice_scan (
       for (int b = 0; b < 128; b++) begin
         if (fill_q && fill_bearer_q == 7'(b)) begin
           parked[b] <= 1'b0;
-        end else if (park && park_bearer == 7'(b)) begin
+        end else if (park_q && park_bearer_q == 7'(b)) begin
           parked[b] <= 1'b1;
         end
       end
@@ -132,22 +152,22 @@ module ula_slice_scan (
   logic park_before_check;
 
   assign check_first = !sweep_min_valid || earlier(check_deadline, sweep_min);
-  assign park_first = !sweep_min_valid || earlier(park_deadline, sweep_min);
-  assign park_before_check = earlier(park_deadline, check_deadline);
+  assign park_first = !sweep_min_valid || earlier(park_deadline_q, sweep_min);
+  assign park_before_check = earlier(park_deadline_q, check_deadline);
 
   always_comb begin
-    min_valid_after = sweep_min_valid || keep || park;
+    min_valid_after = sweep_min_valid || keep || park_q;
     min_after = sweep_min;
-    if (keep && park) begin
+    if (keep && park_q) begin
       if (park_before_check && park_first) begin
-        min_after = park_deadline;
+        min_after = park_deadline_q;
       end else if (!park_before_check && check_first) begin
         min_after = check_deadline;
       end
     end else if (keep && check_first) begin
       min_after = check_deadline;
-    end else if (park && park_first) begin
-      min_after = park_deadline;
+    end else if (park_q && park_first) begin
+      min_after = park_deadline_q;
     end
   end
 
@@ -172,9 +192,9 @@ module ula_slice_scan (
 
       // sweep start and end
       if (!sweep) begin
-        if (park && (!early_valid || earlier(park_deadline, early_deadline))) begin
+        if (park_q && (!early_valid || earlier(park_deadline_q, early_deadline))) begin
           early_valid <= 1'b1;
-          early_deadline <= park_deadline;
+          early_deadline <= park_deadline_q;
         end
         if (early_valid && passed(early_deadline, tick)) begin
           sweep <= 1'b1;

@@ -25,7 +25,7 @@ module ula_slice_window (
   output logic [6:0]  held_bearer,
   output logic [17:0] held_sn,
 
-  input  logic [2:0]  capture_bank,
+  input  logic [7:0]  capture_select,
   input  logic        capture_from_store,
   output logic [63:0] capture_data
 );
@@ -89,7 +89,15 @@ module ula_slice_window (
 
   // The data of a read comes from the deferred-write register when the
   // packet had not been written yet. The register cannot change in that
-  // cycle, because its bank was busy with the read one cycle earlier.
-  assign capture_data = capture_from_store ? held_data : bank_data[capture_bank];
+  // cycle, because its bank was busy with the read one cycle earlier. The
+  // select is one-hot and all zero for a marker.
+  always_comb begin
+    capture_data = capture_from_store ? held_data : 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      if (capture_select[b]) begin
+        capture_data = capture_data | bank_data[b];
+      end
+    end
+  end
 
 endmodule
