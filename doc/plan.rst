@@ -50,12 +50,12 @@ The estimates before synthesis were 22,000 cells per slice, 19,000 for the encap
 ============== ========== ==================== ================ ==============
 Level          Estimate   First synthesis      Placed           Planned now
 ============== ========== ==================== ================ ==============
-``ula_slice``  22,000     21,483 (24 entries)  21,422           22,000
+``ula_slice``  22,000     21,115 (32 entries)  20,937           22,000
 ``ula_encap``  19,000     8,736                9,639            9,600
 ``ula_top``    12,000     10,435               11,685           11,700
 ============== ========== ==================== ================ ==============
 
-With four slices the block has about 107,000 placed cells. The run records in ``runs/`` give the commit of each figure.
+With four slices the block has about 105,000 placed cells. The run records in ``runs/`` give the commit of each figure.
 
 Data path and latency
 ---------------------
@@ -116,7 +116,7 @@ The timer runs exactly while the bitmap is non-zero, so the state word needs no 
 State cache
 ~~~~~~~~~~~
 
-The active-bearer state cache holds ``CACHE_ENTRIES`` state words in flops, fully associative on the local bearer. It was 16 entries in the first plan, with 8 to 32 allowed, and is set to 24, the size whose first synthesis (21,483 cells) comes nearest the slice's 22,000-cell estimate. 16 entries gave 18,398 cells and 32 gave 25,375. It writes an entry back to the state SRAM when the entry is evicted.
+The active-bearer state cache holds ``CACHE_ENTRIES`` state words in flops, fully associative on the local bearer. It was 16 entries in the first plan, with 8 to 32 allowed. The first synthesis gave 18,398 cells at 16 entries, 21,483 at 24 and 25,375 at 32, so it was set to 24. A later rework made the entry select one-hot and removed a 64-bit entry multiplexer, after which 24 entries gave 18,023 cells and 32 gave 21,115. It is now 32, the size nearest the slice's 22,000-cell estimate. It writes an entry back to the state SRAM when the entry is evicted.
 
 An entry is pinned while a packet or command of its bearer is in S1 to S3, while its bearer is releasing, and while the timer scanner fills it, so at most five entries are pinned and a victim always exists. The victim is the least recently used unpinned entry with an empty window, or else the least recently used unpinned entry. One miss read and one write-back a cycle fit the two ports of the state SRAM. A read and a write of one row in the same cycle return the old word, so S2 takes the write-back data when the row it reads was written in the same cycle.
 

@@ -37,3 +37,5 @@ ula_slice_place_9,ula_slice,ea7c126+dirty,3_place,0.016,0.000,,,,3408,21468,chan
 ula_slice_groute_2,ula_slice,ea7c126+dirty,global route (scratch),-0.345,-23.008,,362,,3408,21468,window read data over bank 3 to the queue in the south-east corner
 ula_slice_place_10,ula_slice,ea7c126+dirty,3_place,-0.036,-1.018,,,,3395,21422,south row split around a middle gap; SLVT 2.2%; early PARTIAL with no failing item
 ula_slice_groute_3,ula_slice,ea7c126+dirty,global route (scratch),-0.370,,,15,,3395,21422,read-mux cells pulled to the read-data pins 20-40 um down the channels
+ula_slice_place_11,ula_slice,d3491b3,3_place,0.029,0.000,,,,3073,17922,clean checkout; one-hot bank and entry selects and write-back through S2; SLVT 1.3%; utilization 57.8%; core 130.6 x 118.8 um
+ula_slice_place_12,ula_slice,d3491b3+dirty,3_place,0.022,0.000,,,,3643,20937,CACHE_ENTRIES 32 (21115 cells at synthesis); SLVT 0.9%; utilization 57.9%; core 134.4 x 122.6 um

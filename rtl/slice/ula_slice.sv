@@ -7,7 +7,7 @@
 module ula_slice
   import ula_slice_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 24
+  parameter int CACHE_ENTRIES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
