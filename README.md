@@ -4,7 +4,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Placed top level](doc/images/ula_top_placed.png)
 
-The design is **not signed off**. Every level is synthesized and placed on its floorplan. Clock trees, routing, GDS and the full `signoff run` are the next work.
+The design is **not signed off**: no level has a SIGNOFF PASS. Every level is synthesized and placed on its floorplan at 1.111 ns. Clock trees, routing, GDS and the full `signoff run` are the next work.
 
 ## Targets and results
 
@@ -15,19 +15,19 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`FIGURE throughput_ppc`) | bench `+test=workload`, ea7c126 |
 | Latency, in-order packet | at most 17 cycles | 13 (`FIGURE latency_cycles`) | bench `+test=latency`, ea7c126 |
-| Placed WNS, slice | within 5% (-0.056 ns) | -0.036 ns, TNS -1.018 ns | ula_slice_place_10, ea7c126+dirty |
+| Placed WNS, slice | within 5% (-0.056 ns) | +0.022 ns, TNS 0 | ula_slice_place_12, RTL of e3a032d |
 | Placed WNS, encapsulator | within 5% | +0.028 ns | ula_encap_place_4, 8099afa+dirty |
-| Placed WNS, top | within 5% | +0.148 ns | ula_top_views_4, 91be82c+ |
-| Cells, slice | estimate 22,000 | 21,483 synthesized, 21,422 placed | ula_slice_place_10 |
+| Placed WNS, top | within 5% | +0.148 ns, on the partition views of before the slice's select rework | ula_top_views_4, 91be82c+ |
+| Cells, slice | estimate 22,000 | 21,115 synthesized, 20,937 placed (32 cache entries) | ula_slice_place_12 |
 | Cells, encapsulator | estimate 19,000 | 8,736 synthesized, 9,639 placed | ula_encap_place_4 |
 | Cells, top's own logic | estimate 12,000 | 10,435 synthesized, 11,685 placed | ula_top_views_4 |
-| Cells, whole block | about 119,000 | about 107,000 placed (four slices) | the three rows above |
+| Cells, whole block | about 119,000 | about 105,000 placed (four slices) | the three rows above |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | 58.0% slice, 57.5% encapsulator (cells, taps and macros over the core) | ula_slice_place_10, ula_encap_place_4 |
+| Partition utilization | 56% | 57.9% slice, 57.5% encapsulator (cells, taps and macros over the core; the cores are sized at 56% before scan and repair) | ula_slice_place_12, ula_encap_place_4 |
 | Channels between partitions | at most 10 um | 9.96 to 10.00 um | ula_top_views_4 |
 | Outline | about 1.5:1 | 402.9 x 258.9 um (1.56:1) | ula_top_views_4 |
-| SLVT share | at most 25% of cells | 2.2% slice, 0.3% encapsulator, 0% top | placed runs above |
-| Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,013 (slice), 469 (encapsulator), 788 (top) | floorplan check on ula_slice_place_10, runs/checks_scan_shift.rst |
+| SLVT share | at most 25% of cells | 0.9% slice, 0.3% encapsulator, 0% top | placed runs above |
+| Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,221 (slice), 469 (encapsulator), 788 (top) | floorplan check on ula_slice_place_12, runs/checks_scan_shift.rst |
 | Setup and hold uncertainty | 33 ps and 8 ps | in the SDC of every level | constraints/ |
 | Port budgets | legs 500 ps, egress 610 ps, register port 555 ps | in the SDC; worst placed interface slack 234 ps (egress out) | ula_top_views_3 |
 | Skew 100 ps, insertion 595 ps, tap spread 20 ps | | not measured yet: no clock tree | |
@@ -37,7 +37,26 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 
 ## Status
 
-STATUS_TEXT
+What is closed:
+
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the review table (`doc/design_review.rst`, findings DR-1 to DR-18, each with its covering run).
+- The Python reference model, with 64 pytest cases (`make ci-model`).
+- The Murphi models of the reorder rules and of the slice pipeline pass (`make model`, `doc/model_checking.rst`).
+- The full-size RTL of all three levels, with all 46 macros. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap` (`signoff run --only design,bench`), with throughput 1.000 and latency 13 cycles.
+- Every level is placed on its floorplan within 5% of the period at SS, and `signoff run --early` gives SIGNOFF PARTIAL with no failing item at every level.
+- The project's floorplan and scan check passes on every placed level, and the four-state reset, scan shift and SLVT checks pass on the placed netlists.
+
+What is open, each listed in `signoff/pending` or below:
+
+- Mutants: the top catches 25 of 30 (bar 26) and the encapsulator 23 of 30. The survivors are in the slice's parked-bearer scanner, the encapsulator's input-buffer spare-entry lookup and its counter read port, and the 40-bit octet count (bit 20 needs about a million packets of one bearer).
+- `make model` exits non-zero. Four of the thirteen planted faults of the pipeline model need a deeper run than the five-minute cut allows (`doc/model_checking.rst`).
+- Clock trees, routing, GDS, views of the routed partitions, flat timing and the full `signoff run` of each level have not been done. Skew, insertion, tap spread, hold-buffer area and IR drop are therefore not measured, and the IR-sum check fails for want of sign-off reports.
+- The slice read 0.37 ns short at a scratch global route of an earlier netlist, on the window read data that run down the macro pin channels (`runs/slice_place_channels.rst`).
+- The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
+- A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
+- The four-state reset check reads the synthesized and placed netlists. Its run on the RTL of the whole top fails because Icarus 13 cannot compile the top's round-robin arbiter (a variable index into a two-dimensional packed array).
+- Coverage is not yet part of CI (it comes at RTL freeze), and gate-level simulation has not been run.
+
 
 ## Layout of the repository
 
