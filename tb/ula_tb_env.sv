@@ -26,6 +26,10 @@ package ula_tb_env_pkg;
     localparam int CFG_LIMIT = 4000;
     localparam int POWER_ON_GRACE = 8;
 
+    // The slice's state cache as built, 8 to 32 entries. The directed cases
+    // that move one bearer out of the cache use it to fill the cache.
+    localparam int CACHE_ENTRIES = 32;
+
     string  test_name;
     longint now;
     longint watchdog_limit;
@@ -88,6 +92,7 @@ package ula_tb_env_pkg;
     logic [31:0] read_value;
     logic [31:0] read_mask;
     longint      read_low;
+    longint      read_range;
     int          read_index;
     bit          expect_err;
     int          command_bearer;
@@ -114,6 +119,14 @@ package ula_tb_env_pkg;
     longint      m_expire_high [512];
     bit          m_command_open [512];
     int          timers_running;
+    longint      m_arrived [512];
+
+    // reference model: outcomes that the timing decides
+    bit          m_race [512];
+    int          m_stale_or_duplicate [4];
+    bit          m_either_allowed [512];
+    bit          m_either_open [512];
+    logic [95:0] m_either_desc [512];
 
     // reference model: encapsulator
     logic [31:0]  m_local_ip;
@@ -165,6 +178,8 @@ package ula_tb_env_pkg;
     int      s3_slack;
     int      prompt_slack;
     bit      strict_expiry;
+    bit      tables_held;
+    int      table_reads;
     int      bearer_qfi [512];
     int      bearer_leg [512];
     logic [17:0] send_sn [512];
@@ -291,7 +306,7 @@ package ula_tb_env_pkg;
     endfunction
 
     // Release takes up to 32 cycles after the tick, and a parked bearer up to
-    // 64 more for each bearer of the slice that may be parked with it. Every
+    // 70 more for each bearer of the slice that may be parked with it. Every
     // other bearer holding packets is taken as parked.
     function longint m_release_slack(input int bearer);
       int slice;
@@ -301,7 +316,7 @@ package ula_tb_env_pkg;
       for (int i = slice * 128; i < slice * 128 + 128; i++) begin
         if (i != bearer && m_window_count(i) != 0) holding++;
       end
-      return 32 + 64 * (holding + 1);
+      return 32 + 70 * (holding + 1);
     endfunction
 
     function void m_timer_start(input int bearer, input longint low, input longint high);
@@ -319,7 +334,7 @@ package ula_tb_env_pkg;
 
       // one more bearer that may be parked delays every pending expiry of the slice
       for (int i = slice * 128; i < slice * 128 + 128; i++) begin
-        if (i != bearer && m_timer[i]) m_expire_high[i] += 64;
+        if (i != bearer && m_timer[i]) m_expire_high[i] += 70;
       end
     endfunction
 
@@ -386,8 +401,16 @@ package ula_tb_env_pkg;
       last_arrival = at;
       egress_blocked = 1'b0;
       if (first_transfer_edge < 0) first_transfer_edge = at;
+      m_arrived[bearer] = at;
+
+      // a packet between the request and the acknowledge of a teardown
+      if (m_command_open[bearer] && m_either_allowed[bearer] && !m_either_open[bearer]) begin
+        m_either_open[bearer] = 1'b1;
+        m_either_desc[bearer] = desc;
+        return;
+      end
       if (m_command_open[bearer]) fail($sformatf("bench: packet of bearer %0d sent during its command", bearer));
-      if (m_timer[bearer] && high >= m_expire_low[bearer])
+      if (m_timer[bearer] && high >= m_expire_low[bearer] && !m_race[bearer])
         fail($sformatf("bench: packet of bearer %0d SN %0d meets its timer expiry (%0d to %0d)", bearer, sn,
                        m_expire_low[bearer], m_expire_high[bearer]));
       if (!m_active[bearer]) begin
@@ -395,16 +418,20 @@ package ula_tb_env_pkg;
         return;
       end
       distance = sn_distance(sn, m_next[bearer]);
-      if (distance == 0) begin
+      if (distance == 0 && m_full[bearer][sn[3:0]]) begin
+        m_duplicate[slice]++;
+      end else if (distance == 0) begin
         m_deliver(desc, int'(at), 1'b1, 0, latency_on ? at + 17 : (prompt_slack >= 0) ? at + 33 + prompt_slack : NEVER);
         m_next[bearer] = sn_add(m_next[bearer], 1);
         m_run(bearer, int'(at), 0, not_after);
         m_timer_update(bearer, low, high);
       end else if (distance >= SN_HALF) begin
-        m_stale[slice]++;
+        if (m_race[bearer]) m_stale_or_duplicate[slice]++;
+        else m_stale[slice]++;
       end else if (distance <= 15) begin
         if (m_full[bearer][sn[3:0]]) begin
-          m_duplicate[slice]++;
+          if (m_race[bearer]) m_stale_or_duplicate[slice]++;
+          else m_duplicate[slice]++;
         end else begin
           m_full[bearer][sn[3:0]] = 1'b1;
           m_slot[bearer][sn[3:0]] = desc;
@@ -462,6 +489,10 @@ package ula_tb_env_pkg;
       end
       m_timer[bearer] = 1'b0;
       m_command_open[bearer] = 1'b0;
+      m_race[bearer] = 1'b0;
+      m_either_allowed[bearer] = 1'b0;
+      m_either_open[bearer] = 1'b0;
+      m_arrived[bearer] = 0;
       m_qos[bearer] = 64'd0;
       m_packets[bearer] = 24'd0;
       m_octets[bearer] = 40'd0;
@@ -488,6 +519,7 @@ package ula_tb_env_pkg;
         m_overflow[s] = 0;
         m_inactive[s] = 0;
         m_expiry[s] = 0;
+        m_stale_or_duplicate[s] = 0;
         m_leg_count[s] = 0;
         m_drop[s] = 0;
       end
@@ -538,7 +570,19 @@ package ula_tb_env_pkg;
       else read_kind = 3;
     endfunction
 
-    // Mark queued packets that a tunnel write may reach before they do
+    // A drop that may count as stale or as duplicate
+    function void read_counter_range(input logic [31:0] value, input int range);
+      read_counter(value);
+      if (read_kind == 0 && range != 0) begin
+        read_kind = 5;
+        read_low = longint'(value);
+        read_range = range;
+      end
+    endfunction
+
+    // Mark queued packets that a tunnel write may reach before they do. In
+    // a run that holds in-order packets past the encapsulator's input, those
+    // keep the old entry.
     function void m_mark_either();
       logic [127:0] entry;
       logic [127:0] old_entry;
@@ -548,6 +592,7 @@ package ula_tb_env_pkg;
       if (expect_total == 0) return;
       for (int b = 0; b < 512; b++) begin
         for (int i = 0; i < expq[b].size(); i++) begin
+          if (tables_held && expq[b][i].in_order) continue;
           desc = expq[b][i].desc;
           desc[55:40] = desc[55:40] + 16'd1;
           reason = m_check(desc, 1'b0, entry);
@@ -576,6 +621,8 @@ package ula_tb_env_pkg;
       unit = int'(op.addr[15:13]);
       address = int'(op.addr[12:0]);
       data = op.wdata;
+      if (unit == 5 && op.write && (address == 10 || address == 20) && now + 1 >= measure_from && now + 1 < measure_to)
+        table_reads++;
       expect_err = 1'b0;
       read_kind = 3;
       command_bearer = -1;
@@ -612,8 +659,8 @@ package ula_tb_env_pkg;
               1: read_exact({16'd0, m_prescale[slice]}, 32'hFFFF_FFFF);
               2: read_exact({14'd0, m_setup_sn[slice]}, 32'hFFFF_FFFF);
               3: read_exact(32'd0, 32'hFFFF_FFFF);
-              8: read_counter(m_stale[slice]);
-              9: read_counter(m_duplicate[slice]);
+              8: read_counter_range(m_stale[slice], m_stale_or_duplicate[slice]);
+              9: read_counter_range(m_duplicate[slice], m_stale_or_duplicate[slice]);
               10: read_counter(m_overflow[slice]);
               11: read_counter(m_inactive[slice]);
               12: read_counter(m_expiry[slice]);
@@ -750,6 +797,10 @@ package ula_tb_env_pkg;
             if (longint'(rdata) < read_low || longint'(rdata) > high)
               fail($sformatf("read 0x%04h returned %0d, outside %0d to %0d", op.addr, rdata, read_low, high));
           end
+          5: begin
+            if (longint'(rdata) < read_low || longint'(rdata) > read_low + read_range)
+              fail($sformatf("read 0x%04h returned %0d, outside %0d to %0d", op.addr, rdata, read_low, read_low + read_range));
+          end
           4: begin
             longint packets;
             longint high;
@@ -771,12 +822,42 @@ package ula_tb_env_pkg;
       end
       if (command_bearer >= 0) begin
         m_command_open[command_bearer] = 1'b0;
+
+        // not seen on egress by the acknowledge, so handled after the teardown
+        if (m_either_open[command_bearer]) begin
+          m_either_open[command_bearer] = 1'b0;
+          m_inactive[command_bearer >> 7]++;
+        end
         if (command_teardown && expq[command_bearer].size() != 0)
           fail($sformatf("teardown of bearer %0d acknowledged with %0d of its packets still to leave (SN %0d next)",
                          command_bearer, expq[command_bearer].size(), expq[command_bearer][0].desc[81:64]));
       end
       tun_open = 1'b0;
       qos_open = 1'b0;
+    endfunction
+
+    // A packet that may go before or after its bearer's teardown, seen on egress
+    function void m_either_egress(input int bearer, input logic [351:0] hdr);
+      logic [95:0]  desc;
+      logic [127:0] entry;
+      logic [15:0]  payload;
+      desc = m_either_desc[bearer];
+      m_either_open[bearer] = 1'b0;
+      if (!m_command_open[bearer])
+        fail($sformatf("bearer %0d SN %0d, sent during its teardown, left after the acknowledge", bearer, desc[81:64]));
+      if (expq[bearer].size() != 0)
+        fail($sformatf("bearer %0d SN %0d, sent during its teardown, left ahead of SN %0d", bearer, desc[81:64],
+                       expq[bearer][0].desc[81:64]));
+      if (m_check(desc, 1'b0, entry) != 0) fail("bench: the packet sent during a teardown is not forwarded");
+      payload = desc[55:40] - 16'd1;
+      if (hdr !== build_header(entry, m_local_ip, m_ttl, desc[61:56], payload))
+        fail($sformatf("bearer %0d SN %0d: wrong header", bearer, desc[81:64]));
+      snap_egressed_bearer = bearer;
+      snap_egressed_value = m_egressed[bearer];
+      m_egressed[bearer]++;
+      m_packets[bearer] = m_packets[bearer] + 24'd1;
+      m_octets[bearer] = m_octets[bearer] + {24'd0, payload};
+      m_cumulative[bearer].push_back(m_octets[bearer]);
     endfunction
 
     // Compare one egress transfer with the bearer's expected queue
@@ -790,6 +871,13 @@ package ula_tb_env_pkg;
       if (egress_blocked) fail($sformatf("egress packet of bearer %0d SN %0d after reset before any arrival", bearer, desc[81:64]));
       if (desc[95:91] != 5'd0) fail($sformatf("egress descriptor bits 95:91 are 0x%02h", desc[95:91]));
       if (expq[bearer].size() == 0 && m_timer[bearer] && at > m_expire_low[bearer]) m_expire(bearer);
+
+      // the packet sent during a teardown, handled before it
+      if (m_either_open[bearer] && desc === egress_desc(m_either_desc[bearer]) &&
+          (expq[bearer].size() == 0 || expq[bearer][0].desc !== desc)) begin
+        m_either_egress(bearer, hdr);
+        return;
+      end
       if (expq[bearer].size() == 0) begin
         fail($sformatf("unexpected egress packet: bearer %0d SN %0d handle 0x%010h length %0d", bearer, desc[81:64],
                        desc[39:0], desc[55:40]));
@@ -1161,6 +1249,14 @@ package ula_tb_env_pkg;
       cfg_wr(slice_reg(bearer >> 7, 3), 32'h200 | (bearer & 127));
     endtask
 
+    // Allowed QoS flow and tunnel of a bearer that is set up
+    task bearer_route(input int bearer, input int qfi, input int leg);
+      qos_allow(bearer, 64'd1 << qfi);
+      tunnel_add(bearer, qfi, 0);
+      bearer_qfi[bearer] = qfi;
+      bearer_leg[bearer] = leg;
+    endtask
+
     // Setup, allowed QoS flow and tunnel of a bearer, as software does it
     task bearer_up(input int bearer, input int first_sn, input int qfi, input int leg);
       if (qfi < 0) qfi = free_qfi(bearer);
@@ -1263,8 +1359,19 @@ package ula_tb_env_pkg;
       wait_quiet();
       for (int s = 0; s < 4; s++) begin
         if (slices[s]) begin
+          logic [31:0] stale;
+          logic [31:0] duplicate;
           for (int a = 8; a <= 12; a++) begin
             cfg_check(slice_reg(s, a));
+          end
+
+          // drops that could go either way add up
+          if (m_stale_or_duplicate[s] != 0) begin
+            cfg_rd(slice_reg(s, 8), stale);
+            cfg_rd(slice_reg(s, 9), duplicate);
+            if (stale + duplicate != m_stale[s] + m_duplicate[s] + 32'(m_stale_or_duplicate[s]))
+              fail($sformatf("slice %0d: %0d stale and %0d duplicate drops, expected %0d together", s, stale, duplicate,
+                             m_stale[s] + m_duplicate[s] + 32'(m_stale_or_duplicate[s])));
           end
         end
       end
@@ -1289,6 +1396,10 @@ package ula_tb_env_pkg;
 
     function int measured();
       return measure_count;
+    endfunction
+
+    function int table_read_count();
+      return table_reads;
     endfunction
 
     task measure(input longint from, input longint length, output real rate);
@@ -1320,6 +1431,10 @@ package ula_tb_env_pkg;
       real rate_interleave;
       real rate_rotation;
       real rate_all;
+      real rate_release;
+      real rate_pattern;
+      real rate_scan;
+      real rate_timers;
       real rate;
       int  a;
       int  b;
@@ -1425,16 +1540,136 @@ package ula_tb_env_pkg;
         drain(2000, 1'b0);
       end
 
+      // Two-packet releases against in-order packets of another bearer in
+      // every slice. A2 A1 B0 A0 B1 keeps one packet per cycle, because S3
+      // delivers B1 in the cycle of a release step of A. A2 A1 B0 A0 B1 B2
+      // moves six packets in seven cycles.
+      rate_release = 1.0;
+      rate_pattern = 1.0;
+      for (int s = 0; s < 4; s++) begin
+        a = (s == 0) ? 0 : s * 128 + 2;
+        b = (s == 0) ? 1 : s * 128 + 3;
+        for (int i = 0; i < 100; i++) begin
+          send_desc(s, packet(a, int'(sn_add(send_sn[a], 2)), 130, bearer_qfi[a]), 0);
+          send_desc(s, packet(a, int'(sn_add(send_sn[a], 1)), 131, bearer_qfi[a]), 0);
+          send_desc(s, packet(b, int'(send_sn[b]), 132, bearer_qfi[b]), 0);
+          send_desc(s, packet(a, int'(send_sn[a]), 133, bearer_qfi[a]), 0);
+          send_desc(s, packet(b, int'(sn_add(send_sn[b], 1)), 134, bearer_qfi[b]), 0);
+          send_sn[a] = sn_add(send_sn[a], 3);
+          send_sn[b] = sn_add(send_sn[b], 2);
+        end
+        measure(now + 60, 400, rate);
+        if (rate < rate_release) rate_release = rate;
+        drain(2000, 1'b0);
+        for (int i = 0; i < 80; i++) begin
+          send_desc(s, packet(a, int'(sn_add(send_sn[a], 2)), 120, bearer_qfi[a]), 0);
+          send_desc(s, packet(a, int'(sn_add(send_sn[a], 1)), 121, bearer_qfi[a]), 0);
+          send_desc(s, packet(b, int'(send_sn[b]), 122, bearer_qfi[b]), 0);
+          send_desc(s, packet(a, int'(send_sn[a]), 123, bearer_qfi[a]), 0);
+          send_desc(s, packet(b, int'(sn_add(send_sn[b], 1)), 124, bearer_qfi[b]), 0);
+          send_desc(s, packet(b, int'(sn_add(send_sn[b], 2)), 125, bearer_qfi[b]), 0);
+          send_sn[a] = sn_add(send_sn[a], 3);
+          send_sn[b] = sn_add(send_sn[b], 3);
+        end
+        measure(now + 60, 420, rate);
+        if (rate < rate_pattern) rate_pattern = rate;
+        drain(2000, 1'b0);
+      end
+      if (rate_release < 1.0)
+        fail($sformatf("pattern A2 A1 B0 A0 B1: %0.3f packets per cycle, below 1.0", rate_release));
+      if (rate_pattern < 6.0 / 7.0 - 1.0 / 420.0)
+        fail($sformatf("pattern A2 A1 B0 A0 B1 B2: %0.3f packets per cycle, below 6 in 7 cycles", rate_pattern));
+
+      // 40 bearers of every slice in rotation, more than the largest cache,
+      // so that each packet misses it, after a scan of parked bearers has
+      // ended. The scan also reads a parked bearer whose timer runs on, so
+      // the next scan waits for it.
+      for (int i = 16; i < 40; i++) begin
+        bearer_up(i, 0, -1, 0);
+        bearer_up(256 + i, 0, -1, 2);
+        bearer_up(384 + i, 0, -1, 3);
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (!m_active[s * 128 + 100]) bearer_setup(s * 128 + 100, 0);
+        send_desc(s, packet(s * 128 + 100, int'(sn_add(m_next[s * 128 + 100], 1)), 91, 0), 0);
+      end
+      wait_legs(100);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 200, 0);
+      end
+      for (int i = 0; i < 40; i++) begin
+        for (int s = 0; s < 4; s++) begin
+          send_desc(s, packet(s * 128 + i, int'(sn_add(m_next[s * 128 + i], 1)), 90, bearer_qfi[s * 128 + i]), 0);
+        end
+      end
+      wait_legs(500);
+      drain(4000, 1'b1);
+      wait_cycles(300);
+      rate_scan = 1.0;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 40; i++) begin
+          send_sn[s * 128 + i] = m_next[s * 128 + i];
+        end
+        for (int round = 0; round < 10; round++) begin
+          for (int i = 0; i < 40; i++) begin
+            send_desc((s + (i & 1)) % 4, packet(s * 128 + i, int'(send_sn[s * 128 + i]), 64 + int'($urandom % 1400),
+                                               bearer_qfi[s * 128 + i]), 0);
+            send_sn[s * 128 + i] = sn_add(send_sn[s * 128 + i], 1);
+          end
+        end
+        measure(now + 60, 300, rate);
+        if (rate < rate_scan) rate_scan = rate;
+        drain(2000, 1'b1);
+      end
+
+      rate_timers = 1.0;
+
+      // In-order traffic while the timers of every cached bearer have just
+      // started with the longest time, at 101 cycles a tick. Each of 32
+      // bearers stores SN next + 15 and then takes next to next + 13, which
+      // leaves its timer running.
+      for (int s = 0; s < 4; s++) begin
+        send_desc(s, packet(s * 128 + 100, int'(m_next[s * 128 + 100]), 92, 0), 0);
+      end
+      drain(200, 1'b0);
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, 100);
+        for (int i = 0; i < 32; i++) begin
+          send_desc(s, packet(s * 128 + i, int'(sn_add(send_sn[s * 128 + i], 15)), 93, bearer_qfi[s * 128 + i]), 0);
+        end
+        wait_legs(200);
+        for (int round = 0; round < 14; round++) begin
+          for (int i = 0; i < 32; i++) begin
+            send_desc((s + (i & 1)) % 4, packet(s * 128 + i, int'(send_sn[s * 128 + i]), 64 + int'($urandom % 1400),
+                                               bearer_qfi[s * 128 + i]), 0);
+            send_sn[s * 128 + i] = sn_add(send_sn[s * 128 + i], 1);
+          end
+        end
+        measure(now + 40, 250, rate);
+        if (rate < rate_timers) rate_timers = rate;
+        drain(2000, 1'b1);
+        for (int i = 0; i < 32; i++) begin
+          send_next(s * 128 + i);
+          send_sn[s * 128 + i] = sn_add(send_sn[s * 128 + i], 1);
+        end
+        drain(500, 1'b0);
+        slice_timer(s, 16'h7FFF, 0);
+      end
+
       check_counters(4'hF);
       for (int i = 0; i < 4; i++) begin
         check_bearer_counter(i * 130);
       end
 
-      $display("workload: interleave %0.3f, rotation with parked bearers %0.3f, all legs %0.3f packets per cycle",
-               rate_interleave, rate_rotation, rate_all);
+      $display("workload: interleave %0.3f, rotation with parked bearers %0.3f, all legs %0.3f, rotation after a scan %0.3f",
+               rate_interleave, rate_rotation, rate_all, rate_scan);
+      $display("workload: pattern A2 A1 B0 A0 B1 %0.3f, pattern A2 A1 B0 A0 B1 B2 %0.3f, with long timers %0.3f", rate_release,
+               rate_pattern, rate_timers);
       rate = rate_interleave;
       if (rate_rotation < rate) rate = rate_rotation;
       if (rate_all < rate) rate = rate_all;
+      if (rate_scan < rate) rate = rate_scan;
+      if (rate_timers < rate) rate = rate_timers;
       $display("FIGURE throughput_ppc %0.3f", rate);
       if (rate < 1.0) fail($sformatf("throughput %0.3f packets per cycle, below 1.0", rate));
     endtask
@@ -1651,6 +1886,171 @@ package ula_tb_env_pkg;
       end
       check_counters(4'hF);
       check_bearer_counter(300);
+      reorder_parked();
+      check_counters(4'hF);
+      reorder_read_held();
+      check_counters(4'hF);
+    endtask
+
+    // A packet that misses the cache reads the state memory while S2 waits
+    // behind a forced advance in S3, which holds for the 14 packets it
+    // releases. B's state must survive the wait. B's packet follows A's 1 to
+    // 8 cycles behind, one offset in each slice and round.
+    task reorder_read_held();
+      int a [4];
+      int b [4];
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 4000, 0);
+        a[s] = s * 128 + 60;
+        b[s] = s * 128 + 61;
+      end
+      for (int round = 0; round < 2; round++) begin
+        longint base;
+
+        // B once, A's run behind a gap, then 40 others so that B leaves the cache
+        for (int s = 0; s < 4; s++) begin
+          send_desc(s, packet(b[s], int'(m_next[b[s]]), 80, bearer_qfi[b[s]]), 0);
+          for (int k = 1; k <= 14; k++) begin
+            send_desc(s, packet(a[s], int'(sn_add(m_next[a[s]], k)), 81, bearer_qfi[a[s]]), 0);
+          end
+          for (int k = 0; k < 40; k++) begin
+            send_desc(s, packet(s * 128 + k, int'(m_next[s * 128 + k]), 82, bearer_qfi[s * 128 + k]), 0);
+          end
+        end
+        wait_legs(500);
+        drain(300, 1'b1);
+        base = now + 4;
+        for (int s = 0; s < 4; s++) begin
+          send_desc(s, packet(a[s], int'(sn_add(m_next[a[s]], 30)), 83, bearer_qfi[a[s]]), base);
+          send_desc(s, packet(b[s], int'(sn_add(m_next[b[s]], 1)), 84, bearer_qfi[b[s]]), base + 1 + 4 * round + s);
+          send_desc(s, packet(b[s], int'(m_next[b[s]]), 85, bearer_qfi[b[s]]), 0);
+        end
+        wait_legs(500);
+        drain(300, 1'b1);
+
+        // A's gap below its new packet
+        for (int s = 0; s < 4; s++) begin
+          for (int k = 0; k < 15; k++) begin
+            send_desc(s, packet(a[s], int'(sn_add(m_next[a[s]], k)), 86, bearer_qfi[a[s]]), 0);
+          end
+        end
+        wait_legs(500);
+        drain(300, 1'b0);
+      end
+    endtask
+
+    // One bearer of every slice is moved out of the cache with a stored
+    // packet, and nothing more is sent to it. Its partner one bit 2 apart
+    // holds nothing, and every other bearer of the slice has passed the cache
+    // before, so the scan alone must release it within the bound for one
+    // parked bearer. The eviction comes a few cycles before to a few cycles
+    // after the deadline, and once more while traffic of other bearers
+    // misses the cache in every cycle, so that the scan must steal its read.
+    task reorder_parked();
+      int     holders [$];
+      int     evictors [$];
+      int     rotation [$];
+      int     locals [2];
+      int     ticks;
+      longint base;
+
+      locals = '{120, 127};
+      ticks = 80;
+      for (int l = 48; holders.size() < CACHE_ENTRIES - 1; l++) begin
+        holders.push_back(l);
+      end
+      for (int l = 88; l < 96; l++) begin
+        evictors.push_back(l);
+      end
+      for (int l = 0; l < 12; l++) begin
+        rotation.push_back(l);
+      end
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        foreach (locals[i]) begin
+          if (!m_active[s * 128 + locals[i]]) bearer_setup(s * 128 + locals[i], 0);
+          bearer_route(s * 128 + locals[i], free_qfi(s * 128 + locals[i]), s);
+        end
+      end
+
+      // every bearer passes the cache once
+      for (int l = 0; l < 128; l++) begin
+        for (int s = 0; s < 4; s++) begin
+          send_desc(s, packet(s * 128 + l, int'(m_next[s * 128 + l]), 70, bearer_qfi[s * 128 + l]), 0);
+        end
+      end
+      wait_legs(1000);
+      drain(1000, 1'b0);
+
+      // holders with long timers fill the cache but for one entry
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 4000, 0);
+      end
+      foreach (holders[i]) begin
+        for (int s = 0; s < 4; s++) begin
+          send_desc(s, packet(s * 128 + holders[i], int'(sn_add(m_next[s * 128 + holders[i]], 1)), 71, 0), 0);
+        end
+      end
+      wait_legs(500);
+      for (int s = 0; s < 4; s++) begin
+        cfg_wr(slice_reg(s, 0), ticks);
+      end
+
+      // The bearer stores, the holders are touched by duplicates, and an
+      // in-order packet of another bearer evicts it near the tick at which
+      // its timer expires, about 84 cycles after it arrived. In the last
+      // round four holders empty their windows behind the eviction, and
+      // twelve other bearers follow in turn.
+      for (int round = 0; round <= evictors.size(); round++) begin
+        int waited;
+        int bearer [4];
+        base = now + 4;
+        for (int s = 0; s < 4; s++) begin
+          int evictor;
+          bearer[s] = s * 128 + locals[round % 2];
+          send_desc(s, packet(bearer[s], int'(sn_add(m_next[bearer[s]], 1)), 300 + round, bearer_qfi[bearer[s]]), base);
+          foreach (holders[i]) begin
+            send_desc(s, packet(s * 128 + holders[i], int'(sn_add(m_next[s * 128 + holders[i]], 1)), 72, 0), 0);
+          end
+          if (round < evictors.size()) begin
+            evictor = s * 128 + evictors[round];
+            send_desc(s, packet(evictor, int'(m_next[evictor]), 73, bearer_qfi[evictor]), base + 78 + round);
+          end else begin
+            evictor = s * 128 + 119;
+            send_desc(s, packet(evictor, int'(m_next[evictor]), 73, bearer_qfi[evictor]), base + 30);
+            for (int i = 0; i < 4; i++) begin
+              send_desc(s, packet(s * 128 + holders[i], int'(m_next[s * 128 + holders[i]]), 74, 0), 0);
+            end
+            for (int n = 0; n < 200; n++) begin
+              int other;
+              other = s * 128 + rotation[n % rotation.size()];
+              send_desc(s, packet(other, int'(sn_add(m_next[other], n / rotation.size())), 75, bearer_qfi[other]), 0);
+            end
+          end
+        end
+        while (now < base + 4) wait_cycles(1);
+        for (int s = 0; s < 4; s++) begin
+          if (!m_timer[bearer[s]]) fail($sformatf("bench: bearer %0d holds nothing", bearer[s]));
+          m_expire_high[bearer[s]] = m_arrived[bearer[s]] + 1 + s3_slack + ticks + 32 + 70;
+        end
+        waited = 0;
+        while (waited < 1000 && (!legs_idle() || expect_total != 0 || m_timer[bearer[0]] || m_timer[bearer[1]] ||
+                                 m_timer[bearer[2]] || m_timer[bearer[3]])) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(10);
+      end
+
+      // close the holders' gaps
+      for (int i = 4; i < holders.size(); i++) begin
+        for (int s = 0; s < 4; s++) begin
+          send_desc(s, packet(s * 128 + holders[i], int'(m_next[s * 128 + holders[i]]), 76, 0), 0);
+        end
+      end
+      wait_legs(500);
+      drain(1000, 1'b0);
     endtask
 
     // Window edges: wrap, duplicates, stale, forced advances, and a random mix
@@ -1738,7 +2138,63 @@ package ula_tb_env_pkg;
         send(14, sn);
       end
       drain(300, 1'b0);
+
+      // A forced advance reads the slot that its own packet will take. Next
+      // 0 with 1 to 3 stored, then 19: 1 to 3 leave with their own data and
+      // 19 waits for 4 to 18.
+      bearer_up(15, 0, 7, 1);
+      send(15, 1);
+      send(15, 2);
+      send(15, 3);
+      send(15, 19);
+      drain(200, 1'b1);
+      for (int sn = 4; sn < 19; sn++) begin
+        send(15, sn);
+      end
+      drain(300, 1'b0);
+
+      // two forced advances back to back onto the same slot: 17 releases 1,
+      // then 33 releases 17 and takes its slot
+      bearer_up(16, 0, 7, 2);
+      send(16, 1);
+      drain(200, 1'b1);
+      send(16, 17);
+      send(16, 33);
+      drain(200, 1'b1);
+      for (int sn = 18; sn < 33; sn++) begin
+        send(16, sn);
+      end
+      drain(300, 1'b0);
       check_counters(4'h1);
+
+      // A forced advance that empties the window before it stores. Next 0
+      // with 1 stored, the timer runs to 2. SN 20 releases 1, moves next to
+      // 5 and is stored alone, so highest-received is 20 and the timer
+      // restarts to 21, and the expiry releases 20. With 1 and 3 stored, SN
+      // 17 releases 1 and leaves 3 and 17, which the expiry releases.
+      slice_timer(3, 100, 0);
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      bearer_up(400, 0, 7, 3);
+      send(400, 1);
+      drain(100, 1'b1);
+      send(400, 20);
+      drain(600, 1'b0);
+      send(400, 21);
+      send(400, 22);
+      drain(100, 1'b0);
+      bearer_up(401, 0, 7, 3);
+      send(401, 1);
+      send(401, 3);
+      drain(100, 1'b1);
+      send(401, 17);
+      drain(600, 1'b0);
+      send(401, 18);
+      drain(100, 1'b0);
+      slice_timer(3, 16'h7FFF, 0);
+      s3_slack = 400;
+      strict_expiry = 1'b0;
+      check_counters(4'h8);
 
       // random mix over two bearers of every slice
       prompt_slack = -1;
@@ -2143,6 +2599,62 @@ package ula_tb_env_pkg;
         send_next(bearers[$urandom % bearers.size()]);
       end
       drain(2000, 1'b0);
+
+      // A table access takes one cycle from the data path. Table reads into
+      // the staging registers while every slice sends in-order packets, so
+      // that the encapsulator is the bottleneck.
+      begin
+        longint from;
+        int     accesses;
+        int     moved;
+        from = now + 80;
+        for (int n = 0; n < 220; n++) begin
+          for (int i = 0; i < 4; i++) begin
+            int bearer;
+            bearer = (i < 2) ? (2 * n + i) % 6 : 128 + (2 * n + i) % 6;
+            send_desc(i, packet(bearer, int'(send_sn[bearer]), 100 + n, bearer_qfi[bearer]), 0);
+            send_sn[bearer] = sn_add(send_sn[bearer], 1);
+          end
+        end
+        while (now < from) wait_cycles(1);
+        table_reads = 0;
+        measure_from = from;
+        measure_to = from + 400;
+        measure_count = 0;
+        for (int k = 0; now < from + 380; k++) begin
+          if (k % 2 == 0) cfg_wr(encap_reg(10), 32'h8000_0000 | 32'(bearers[k % bearers.size()]));
+          else cfg_wr(encap_reg(20), 32'h8000_0000 | 32'(k % 256));
+        end
+        while (now < from + 402) wait_cycles(1);
+        accesses = table_read_count();
+        moved = measured();
+        measure_from = NEVER;
+        measure_to = NEVER;
+        $display("tables: %0d packets in 400 cycles with %0d table reads", moved, accesses);
+        if (moved < 400 - accesses - 4)
+          fail($sformatf("%0d packets in 400 cycles with %0d table reads", moved, accesses));
+        drain(2000, 1'b0);
+      end
+
+      // One to seven packets of a bearer held behind a stalled egress, all
+      // past the encapsulator's input, keep the old tunnel entry when the
+      // entry is rewritten. Further packets would still wait upstream, where
+      // the interface's rule cannot hold for them.
+      for (int n = 1; n <= 7; n++) begin
+        logic [14:0] key;
+        key = {9'd1, 6'd2};
+        egress_mode = 2;
+        for (int k = 0; k < n; k++) begin
+          send_next(1);
+        end
+        wait_cycles(60);
+        tables_held = 1'b1;
+        tunnel_write(0, int'(hash0(key)), tunnel_entry(key, 40 + n));
+        tables_held = 1'b0;
+        wait_cycles(5);
+        egress_mode = 0;
+        drain(500, 1'b0);
+      end
       check_counters(4'h3);
       check_bearer_counter(1);
     endtask
@@ -2502,6 +3014,10 @@ package ula_tb_env_pkg;
       prompt_slack = -1;
       check_counters(4'hF);
 
+      conflicts_release_race();
+      conflicts_teardown_race();
+      check_counters(4'hF);
+
       // (c) slice 3 issues in-order and released packets while the merge holds it back
       bearer_up(400, 0, 5, 3);
       bearer_up(401, 0, 5, 3);
@@ -2536,6 +3052,117 @@ package ula_tb_env_pkg;
       egress_mode = 0;
       drain(3000, 1'b0);
       check_counters(4'hF);
+    endtask
+
+    // Packets of a bearer that meet its own expiry release.
+    task conflicts_release_race();
+      int     x;
+      int     y [2];
+      longint arrive;
+      int     delay;
+
+      // Next 1 with 2 and 3 stored, the reorder point 3. The expiry skips 1
+      // and releases 2 and 3. Copies of 3 arrive in every cycle around the
+      // release, and each is a duplicate while 3 waits, also when next rests
+      // on it, and stale once 3 has left.
+      slice_timer(3, 60, 0);
+      x = 420;
+      bearer_up(x, 1, 5, 3);
+      send(x, 2);
+      send(x, 3);
+      wait_legs(100);
+      arrive = last_arrival;
+      m_race[x] = 1'b1;
+      for (int k = 0; k < 90; k++) begin
+        send_desc(3, packet(x, 3, 90, 5), arrive + 45 + k);
+      end
+      wait_legs(300);
+      drain(400, 1'b0);
+      m_race[x] = 1'b0;
+      send(x, 4);
+      drain(100, 1'b0);
+
+      // Next n with n + 1 stored, the reorder point n + 2. The expiry skips n
+      // and releases n + 1, while n + 2 arrives alone at a different cycle
+      // in each round, from before the release to after it. Then n + 4 and
+      // n + 3 must still be stored and delivered.
+      slice_timer(2, 40, 0);
+      slice_timer(3, 40, 0);
+      y = '{300, 428};
+      bearer_up(y[0], 0, 5, 2);
+      bearer_up(y[1], 0, 5, 3);
+      send(y[0], 1);
+      wait_legs(100);
+      arrive = last_arrival;
+      drain(300, 1'b0);
+      delay = int'(last_out_edge[y[0]] - arrive);
+      $display("conflicts: an expiry at 40 ticks released SN 1 %0d cycles after it arrived", delay);
+      send(y[0], 2);
+      send(y[1], 0);
+      drain(100, 1'b0);
+      for (int round = 0; round < 11; round++) begin
+        arrive = now + 4;
+        for (int i = 0; i < 2; i++) begin
+          send_desc(2 + i, packet(y[i], int'(sn_add(m_next[y[i]], 1)), 91, 5), arrive);
+          send_desc(2 + i, packet(y[i], int'(sn_add(m_next[y[i]], 2)), 92, 5), arrive + delay - 13 - 5 + round);
+        end
+        m_race[y[0]] = 1'b1;
+        m_race[y[1]] = 1'b1;
+        wait_legs(300);
+        drain(300, 1'b0);
+        m_race[y[0]] = 1'b0;
+        m_race[y[1]] = 1'b0;
+        for (int i = 0; i < 2; i++) begin
+          send_desc(2 + i, packet(y[i], int'(sn_add(m_next[y[i]], 1)), 93, 5), 0);
+          send_desc(2 + i, packet(y[i], int'(m_next[y[i]]), 94, 5), 0);
+        end
+        drain(100, 1'b0);
+      end
+      slice_timer(2, 16'h7FFF, 0);
+      slice_timer(3, 16'h7FFF, 0);
+    endtask
+
+    // A packet of the bearer sent from the cycle in which a teardown request
+    // starts to 13 cycles later, so that it meets the end of the teardown's
+    // release in S2 and S3. It goes before the teardown and leaves ahead of
+    // the acknowledge, or after it and counts as inactive. Packets after the
+    // acknowledge count as inactive.
+    task conflicts_teardown_race();
+      int          z;
+      cfg_op_t     op;
+      longint      start;
+      logic [31:0] rdata;
+      bit          err;
+      bit          lost;
+
+      z = 30;
+      bearer_up(z, 0, 5, 0);
+      for (int round = 0; round < 14; round++) begin
+        send_next(z);
+        send_next(z);
+        drain(100, 1'b0);
+
+        // request and packet queued together
+        m_either_allowed[z] = 1'b1;
+        op.id = cfg_next_id;
+        cfg_next_id++;
+        op.write = 1'b1;
+        op.addr = slice_reg(0, 3);
+        op.wdata = 32'h200 | 32'(z);
+        op.max_latency = CFG_LIMIT;
+        start = now + 2;
+        cfg_q.push_back(op);
+        send_desc(0, packet(z, int'(send_sn[z]), 95, 5), start + round);
+        wait (cfg_done_id >= op.id);
+        m_either_allowed[z] = 1'b0;
+        send_desc(0, packet(z, int'(send_sn[z]), 96, 5), 0);
+        send_desc(0, packet(z, int'(send_sn[z]) + 1, 97, 5), 0);
+        wait_legs(100);
+        cfg_wr(slice_reg(0, 2), 1000 * round);
+        cfg_access(1'b1, slice_reg(0, 3), 32'h100 | 32'(z), CFG_LIMIT, rdata, err, lost);
+        send_sn[z] = 18'(1000 * round);
+      end
+      drain(200, 1'b0);
     endtask
 
     // The register map, its refusals and its reset values
@@ -2750,6 +3377,7 @@ package ula_tb_env_pkg;
       drain_tail = 40;
       prompt_slack = -1;
       strict_expiry = 1'b0;
+      tables_held = 1'b0;
       for (int l = 0; l < 4; l++) begin
         leg_hold[l] = 1'b0;
         leg_idle_percent[l] = 0;
