@@ -39,3 +39,14 @@ ula_slice_place_10,ula_slice,ea7c126+dirty,3_place,-0.036,-1.018,,,,3395,21422,s
 ula_slice_groute_3,ula_slice,ea7c126+dirty,global route (scratch),-0.370,,,15,,3395,21422,read-mux cells pulled to the read-data pins 20-40 um down the channels
 ula_slice_place_11,ula_slice,d3491b3,3_place,0.029,0.000,,,,3073,17922,clean checkout; one-hot bank and entry selects and write-back through S2; SLVT 1.3%; utilization 57.8%; core 130.6 x 118.8 um
 ula_slice_place_12,ula_slice,d3491b3+dirty,3_place,0.022,0.000,,,,3643,20937,CACHE_ENTRIES 32 (21115 cells at synthesis); SLVT 0.9%; utilization 57.9%; core 134.4 x 122.6 um
+ula_slice_cts_1,ula_slice,b088c56+dirty,4_cts (scratch),0.000,,-0.015,,,,,SRAM clock pins on the nearest leaf net; hold repair stopped by its buffer limit (RSZ-0060) after 2425 buffers
+ula_encap_cts_1,ula_encap,b088c56+dirty,4_cts,0.001,,-0.086,,,,,SRAM clock pins on the nearest leaf net (202 fF and 109 ps slew); hold -118 ps at the tunnel tables before repair; RSZ-0060 after 1094 buffers
+ula_encap_cts_2,ula_encap,b088c56+dirty,4_cts,-0.001,-0.001,-0.001,,,,,a leaf buffer per SRAM; two pad buffers to a 300 ps target gave 292.7 ps at SS
+ula_encap_cts_3,ula_encap,b088c56+dirty,4_cts,0.010,0.000,0.005,,,1623,10932,insertion 266.9 ps SS and 153.2 ps FF; one pad buffer; one delay buffer off the free tree; hold buffers 5.1%
+ula_slice_cts_2,ula_slice,b088c56+dirty,4_cts,0.000,0.000,0.005,,,3727,23739,insertion 271.7 ps SS and 155.2 ps FF; no pad; hold buffers 3.4%; placement came in at -0.036
+ula_encap_grt_1,ula_encap,b088c56+dirty,5_1_grt,0.016,0.000,0.007,0,,1676,11655,BUFx2 hold repair at a 10 ps margin; hold buffers 8.1%
+ula_encap_route_1,ula_encap,b088c56+dirty,5_route,,,,,0,1676,11655,detailed route 42.7 min at 4 threads; 147629 um and 121566 vias; no antenna rule in the kit
+ula_encap_final_1,ula_encap,b088c56+dirty,6_final,-0.002,-0.002,0.006,,0,1653,,extracted; hold SS +0.011 FF +0.006; 36 pins over the 320 ps slew limit; GDS streamed in 6 s
+ula_encap_signoff_1,ula_encap,b088c56+dirty,signoff,-0.002,,0.006,,0,1653,,FAIL; drc lvs routing placement clocks pass; macro_tie_N nets named as their tie cells stop the netlist readers; 11 supply pins cut off; 36 slew misses; setup -2 ps in_desc[90] to u_qos0 ce_in
+ula_slice_grt_1,ula_slice,b088c56+dirty,5_1_grt,-0.317,-42.269,-0.015,0,,,,before repair; repair_design stopped with DPL-0036 on two NAND2 in the row stub at the foot of the register file's pin channel
+ula_slice_grt_2,ula_slice,b088c56+dirty,5_1_grt (scratch),-0.218,-15.411,0.004,0,,3755,23998,repair_design left out; setup repair reached about 0 before hold repair and the last incremental route

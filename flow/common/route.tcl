@@ -1,0 +1,97 @@
+# Routing on M2 to M5: global route with repair, or detailed route
+
+source flow/common/open.tcl
+set reports [file dirname $::env(STAGE_OUTPUT)]/reports
+file mkdir $reports
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
+  source $platform/setRC.tcl
+  source flow/common/cell_use.tcl
+
+  # Legalization may move a cell as far as in placement.
+  set legalize_reach {30 60}
+
+  # Global route
+  # Without -allow_congestion the router stops on any overflow that is left,
+  # and the congestion report then shows where.
+  set_global_routing_layer_adjustment M2-M5 0.25
+  pin_access
+  global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1 > $reports/5_1_grt_before_repair.txt
+  report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
+  report_tns -digits 1 >> $reports/5_1_grt_before_repair.txt
+
+  # Repair with the routes' parasitics
+  # Hold is repaired as after the tree, with the kit's hold buffers. Each
+  # round legalizes the changed cells and reroutes only their nets. Slew and
+  # capacitance keep a 10% margin, since extraction after detailed routing
+  # read a fanout of 32 on the encapsulator 15 ps over the 320 ps limit. The
+  # setup margin is kept from the tree stage, since a 10 ps margin here
+  # ended 2 ps short once extracted.
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_reach
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+  estimate_parasitics -global_routing
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  set_dont_use $slvt_cells
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 5
+  set_dont_use $hold_cells
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_reach
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+
+  # Antennas
+  # The kit's technology LEF has no antenna rules, so this is expected to find
+  # nothing, and the diode repair runs only if it does.
+  if {[check_antennas -report_file $reports/5_1_grt_antennas.txt]} {
+    repair_antennas -iterations 5
+    check_placement -verbose
+  }
+
+  report_worst_slack -min -digits 1 > [file rootname $::env(STAGE_OUTPUT)]_hold.txt
+  source flow/common/report.tcl
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
+
+# Detailed route
+# The guides of the global route are in the database.
+if {![grt::have_routes]} {
+  error "$::env(STAGE_INPUT) has no global routes"
+}
+set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# Antennas, as after the global route
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_route_antennas.txt] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+
+# Verdict
+# A database with router violations is kept under another name, so that the
+# stage fails and its target is never taken as done.
+set violations [drt::detailed_route_num_drvs]
+set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
+puts $out "router_violations $violations"
+puts $out "antenna_rounds    $antenna_rounds"
+close $out
+puts "figure router_violations $violations"
+if {$violations} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_violations.odb
+  error "$violations router violations, see $reports/5_route_drc.rpt"
+}
+write_db $::env(STAGE_OUTPUT)
