@@ -30,8 +30,8 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,221 (slice), 469 (encapsulator), 788 (top) | floorplan check on ula_slice_place_12, runs/checks_scan_shift.rst |
 | Setup and hold uncertainty | 33 ps and 8 ps | in the SDC of every level | constraints/ |
 | Port budgets | legs 500 ps, egress 610 ps, register port 555 ps | in the SDC; worst placed interface slack 234 ps (egress out) | ula_top_views_3 |
-| Skew 100 ps, insertion 595 ps, tap spread 20 ps | | not measured yet: no clock tree | |
-| Hold buffers under 10% of cell area | | not measured yet: no hold repair | |
+| Skew 100 ps, insertion 595 ps, tap spread 20 ps | | partition trees only: 272 ps (slice), 267 ps (encapsulator) at SS; no top tree yet | runs/partition_clock_tree.rst |
+| Hold buffers under 10% of cell area | | 3.4% slice, 5.1% encapsulator after the partition trees; top not yet | runs/partition_clock_tree.rst |
 | Static IR drop within 3% per rail | 2.5% top, 0.5% each partition | not measured by sign-off yet; estimates in runs/ula_top_views_place.rst | |
 
 
@@ -50,7 +50,7 @@ What is open, each listed in `signoff/pending` or below:
 
 - Mutants: the top catches 25 of 30 (bar 26) and the encapsulator 23 of 30. The survivors are in the slice's parked-bearer scanner, the encapsulator's input-buffer spare-entry lookup and its counter read port, and the 40-bit octet count (bit 20 needs about a million packets of one bearer).
 - `make model` exits non-zero. Four of the thirteen planted faults of the pipeline model need a deeper run than the five-minute cut allows (`doc/model_checking.rst`).
-- Clock trees, routing, GDS, views of the routed partitions, flat timing and the full `signoff run` of each level have not been done. Skew, insertion, tap spread, hold-buffer area and IR drop are therefore not measured, and the IR-sum check fails for want of sign-off reports.
+- The back end has only begun. Both partitions have clock trees (insertion 272 ps in the slice and 267 ps in the encapsulator at SS, `runs/partition_clock_tree.rst`). The encapsulator has been routed to GDS once, and its first full `signoff run` fails gatesim, equiv, rtl, structure, crossings, grid, power, ir, parasitics, slack, electrical and record while drc, lvs, routing and placement pass (run ula_encap_signoff_1 in `runs/runs.csv`). The slice reads -0.218 ns at global route. The top has no clock tree or routing, and flat timing has not run. Skew across both levels, tap spread and IR drop are therefore not measured, and the IR-sum check fails for want of sign-off reports.
 - The slice read 0.37 ns short at a scratch global route of an earlier netlist, on the window read data that run down the macro pin channels (`runs/slice_place_channels.rst`).
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
