@@ -60,7 +60,7 @@ Each accepted descriptor is steered to the slice of its bearer. The slice delive
 * bits 95:91 zero,
 * the outer header in ``egr_hdr``.
 
-Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which single-packet releases of one bearer meet in-order packets of another in the same slice. Longer releases that meet in-order packets of another bearer in consecutive cycles can hold a slice below that rate for a while: the pattern A2 A1 B0 A0 B1 B2 moves six packets in seven cycles.
+Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which single-packet releases of one bearer meet in-order packets of another in the same slice. A slice also sends A2 A1 B0 A0 B1 (bearers A and B, numbers from 0) at one packet per cycle. Longer releases that meet in-order packets of another bearer in consecutive cycles can hold a slice below that rate for a while: the pattern A2 A1 B0 A0 B1 B2 moves six packets in seven cycles.
 
 Reorder rules
 -------------
@@ -90,7 +90,7 @@ Whenever ``next`` passes a slot, by delivery, release or skip, that slot is empt
 
 A packet that reaches the slice while its own bearer's run is being released is classified against the state that the release steps taken so far have left. A copy of a packet still waiting in the run can therefore count as DUPLICATE, or as STALE once the run has passed it, and a packet far ahead can count as OVERFLOW where it would be stored after the run. The packets that leave are the same in every case.
 
-The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. A bearer that has been moved out of the cache is found by a scan of the state memory, which can take up to 70 cycles for each such bearer of the slice.
+The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. Each slice caches the states of 32 bearers, and a bearer that has been moved out of the cache is found by a scan of the state memory. The scan adds up to 70 cycles to that bound for each bearer of the slice that is out of the cache with packets stored.
 
 A bearer is set up and torn down with the slice's COMMAND register:
 
@@ -228,8 +228,8 @@ Where requests meet
 Requests                                        Outcome
 =============================================== ================================================================================
 QOS_CMD or TUN_CMD against packets in flight    The table access takes one cycle from the encapsulator's input. A packet that
-                                                transfers on its leg before the request starts uses the old contents, and one
-                                                that transfers after ``cfg_ack`` the new. Packets in between may see either. A
+                                                has passed the encapsulator's input before the request starts uses the old
+                                                contents, and one that reaches it after ``cfg_ack`` the new. Packets in between may see either. A
                                                 packet waiting in the encapsulator during a stall keeps the table data it was
                                                 looked up with.
 counter read against the bearer's packets       The value counts every packet of the bearer that left egress before the request
