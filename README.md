@@ -48,7 +48,7 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- Mutants: the encapsulator's run catches 25 of 30 (bar 26). The survivors are in its input buffer's spare-entry lookup, the register port's error response and the counter read port. The top's run caught 29 of 30 and the slice's 28 of 30 on the bench of the day (`build` runs, not yet in CI's record).
+- Mutants: the encapsulator's run catches 25 of 30 (bar 26). The survivors are in its input buffer's spare-entry lookup, the register port's error response and the counter read port. With the final bench the top's run catches 29 of 30 and the slice's 30 of 30, and coverage is 99.8% of lines and 99.2% of branches at the top (runs outside CI; coverage joins CI at RTL freeze).
 - `make model` exits non-zero. Four of the thirteen planted faults of the pipeline model need a deeper run than the five-minute cut allows (`doc/model_checking.rst`).
 - The back end has only begun. Both partitions have clock trees (insertion 272 ps in the slice and 267 ps in the encapsulator at SS, `runs/partition_clock_tree.rst`). The encapsulator has been routed to GDS once, and its first full `signoff run` fails gatesim, equiv, rtl, structure, crossings, grid, power, ir, parasitics, slack, electrical and record while drc, lvs, routing and placement pass (run ula_encap_signoff_1 in `runs/runs.csv`). The slice reads -0.218 ns at global route. The top has no clock tree or routing, and flat timing has not run. Skew across both levels, tap spread and IR drop are therefore not measured, and the IR-sum check fails for want of sign-off reports.
 - The slice read 0.37 ns short at a scratch global route of an earlier netlist, on the window read data that run down the macro pin channels (`runs/slice_place_channels.rst`).
