@@ -41,6 +41,8 @@ ula_encap          266.9        153.2        1            +10.0       +4.9      
 
 Hold is with the 5 ps margin of repair, and the hold buffer share is of the standard-cell area. The slice's placement had come in at -36 ps, so the setup repair after the tree also closed that.
 
+On the routed encapsulator, with extracted parasitics, sign-off read an insertion of 258.0 ps at SS, 188.7 ps at TT and 149.6 ps at FF, 34.5 ps of clock skew, port registers within 18.6 ps of the mean (the limit is 55.6 ps), and a clock-pin slew of 25.9 ps at TT.
+
 Open points
 -----------
 

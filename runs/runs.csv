@@ -50,3 +50,12 @@ ula_encap_final_1,ula_encap,b088c56+dirty,6_final,-0.002,-0.002,0.006,,0,1653,,e
 ula_encap_signoff_1,ula_encap,b088c56+dirty,signoff,-0.002,,0.006,,0,1653,,FAIL; drc lvs routing placement clocks pass; macro_tie_N nets named as their tie cells stop the netlist readers; 11 supply pins cut off; 36 slew misses; setup -2 ps in_desc[90] to u_qos0 ce_in
 ula_slice_grt_1,ula_slice,b088c56+dirty,5_1_grt,-0.317,-42.269,-0.015,0,,,,before repair; repair_design stopped with DPL-0036 on two NAND2 in the row stub at the foot of the register file's pin channel
 ula_slice_grt_2,ula_slice,b088c56+dirty,5_1_grt (scratch),-0.218,-15.411,0.004,0,,3755,23998,repair_design left out; setup repair reached about 0 before hold repair and the last incremental route
+ula_encap_grt_2,ula_encap,b088c56+dirty,5_1_grt,0.007,0.000,-0.014,0,,1646,11151,10% slew margin and HB hold cells; hold repair stopped at -3.4 ps on u_qos1 ce_in
+ula_encap_route_2,ula_encap,b088c56+dirty,5_route,,,,,0,1646,11151,detailed route 39.2 min; 147348 um and 119566 vias
+ula_encap_final_2,ula_encap,b088c56+dirty,6_final,-0.006,-0.011,0.003,,0,,,extracted; hold SS +0.009 FF +0.003; 3 slew misses up to 327 ps
+ula_encap_signoff_2,ula_encap,b088c56+dirty,signoff,-0.006,,0.002,,0,1622,,FAIL structure slack electrical grid ir; drc lvs routing equiv gatesim power clocks pass; 15 min; recorded in runs/signoff.csv
+ula_encap_cts_5,ula_encap,b088c56+dirty,4_cts,0.021,0.000,,,,1625,10946,hold repair keeps 20 ps of setup
+ula_encap_grt_3,ula_encap,b088c56+dirty,5_1_grt,0.021,0.000,-0.007,0,,1649,11186,20% slew margin; hold repair keeps 20 ps of setup and stops at -6.8 ps on the SRAM enables and addresses
+ula_encap_route_3,ula_encap,b088c56+dirty,5_route,,,,,0,1649,11186,detailed route 41.2 min; 147169 um and 120057 vias
+ula_encap_final_3,ula_encap,b088c56+dirty,6_final,0.006,0.000,0.002,,0,1626,11186,extracted; hold SS +0.008 FF +0.002; no slew miss; hold buffers 6.1%; placed to GDS in 47 min
+ula_encap_signoff_3,ula_encap,b088c56+dirty,signoff,0.007,0.000,0.002,,0,1626,11186,FAIL grid and ir only (11 cells in a 1.9 um row that no strap crosses); mutants open; 24 checks pass; skew 34 ps; insertion 257 ps SS

@@ -6,9 +6,9 @@ source $platform/setRC.tcl
 source flow/common/cell_use.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# The platform's clock wire (51 ohm/um) is the M1 to M3 mix. The tree is
-# routed on M4 and M5, so it is estimated on M5 (19 ohm/um), which keeps the
-# tree builder from adding levels that the routed tree does not need.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and M5, so it is estimated on M5 (19 ohm/um), which keeps the tree builder
+# from adding levels that the routed tree does not need.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -33,8 +33,9 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins held back: [llength $sram_clock_pins]"
 
 # Tree
-# Gated branches are balanced against the free ones by level.
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+# The builder balances the free register tree against the gated branches
+# with delay buffers, which are trimmed below.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Leaf nets under a net
@@ -255,15 +256,15 @@ report_clock_skew -hold -digits 1 >> $tree_report
 # need 50 ps of hold at every corner, so the kit's hold buffers (HB, barred
 # with the other small cells) are opened to hold repair alone: they give more
 # delay on less area than a BUFx2. The hold margin covers the few ps that flat
-# timing of the top reads worse. Slew and capacitance keep 10% for the
-# routed wires.
+# timing of the top reads worse, and hold buffers leave setup its margin.
+# Slew and capacitance keep 10% for the routed wires.
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 20 -repair_tns 100
 set_dont_use $slvt_cells
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 20
 set_dont_use $hold_cells
 
 # Legalization

@@ -28,11 +28,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Repair with the routes' parasitics
   # Hold is repaired as after the tree, with the kit's hold buffers. Each
   # round legalizes the changed cells and reroutes only their nets. Slew and
-  # capacitance keep a 10% margin, since extraction after detailed routing
-  # read a fanout of 32 on the encapsulator 15 ps over the 320 ps limit. The
-  # setup margin is kept from the tree stage, since a 10 ps margin here
-  # ended 2 ps short once extracted.
-  repair_design -slew_margin 10 -cap_margin 10
+  # capacitance keep a 20% margin, since extraction after detailed routing
+  # read up to 15 ps over the 320 ps limit with no margin and up to 7 ps
+  # with 10%. Setup keeps 20 ps through hold repair too: at a 10 ps margin
+  # a hold buffer on in_desc[90] left its path to u_qos0's ce_in 2 to 6 ps
+  # short once extracted.
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
@@ -42,7 +43,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_dont_use $slvt_cells
   set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -setup_margin 20
   set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
