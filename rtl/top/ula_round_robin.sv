@@ -18,11 +18,9 @@ module ula_round_robin #(
   // Port j is ahead of port i when it comes earlier in the order that starts
   // at the pointer. The table depends on the pointer flops only, so a late
   // request passes through one AND-OR level to the grant.
-  always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      for (int j = 0; j < PORTS; j++) begin
-        ahead[i][j] = ((j - int'(first) + PORTS) % PORTS) < ((i - int'(first) + PORTS) % PORTS);
-      end
+  for (genvar i = 0; i < PORTS; i++) begin : g_ahead
+    for (genvar j = 0; j < PORTS; j++) begin : g_port
+      assign ahead[i][j] = ((j - int'(first) + PORTS) % PORTS) < ((i - int'(first) + PORTS) % PORTS);
     end
   end
 
