@@ -1402,6 +1402,10 @@ package ula_tb_env_pkg;
       return table_reads;
     endfunction
 
+    function longint last_egress_edge();
+      return last_egress;
+    endfunction
+
     task measure(input longint from, input longint length, output real rate);
       measure_from = from;
       measure_to = from + length;
@@ -2488,6 +2492,29 @@ package ula_tb_env_pkg;
       end
     endtask
 
+    // Cycles from the start of a burst of 40 in-order packets on every leg
+    // to its last egress, with a QoS table read that starts offset cycles
+    // after the burst, or none for a negative offset
+    task burst_span(input int offset, output longint span);
+      longint start;
+      wait_cycles(10);
+      start = now;
+      for (int n = 0; n < 10; n++) begin
+        for (int i = 0; i < 4; i++) begin
+          int bearer;
+          bearer = (i < 2) ? (2 * n + i) % 6 : 128 + (2 * n + i) % 6;
+          send_desc(i, packet(bearer, int'(send_sn[bearer]), 200 + n, bearer_qfi[bearer]), 0);
+          send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        end
+      end
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        cfg_wr(encap_reg(10), 32'h8000_0000 | 32'(offset % 6));
+      end
+      drain(500, 1'b0);
+      span = last_egress_edge() - start;
+    endtask
+
     // Table accesses during long egress stalls
     task run_tables();
       int          bearers [$];
@@ -2634,6 +2661,21 @@ package ula_tb_env_pkg;
         if (moved < 400 - accesses - 4)
           fail($sformatf("%0d packets in 400 cycles with %0d table reads", moved, accesses));
         drain(2000, 1'b0);
+      end
+
+      // The same one cycle when the table read meets the head of a burst
+      // after a quiet input, where the input buffer's spare entry fills from
+      // empty. The read starts at each offset from the burst in turn.
+      begin
+        longint quiet_span;
+        longint span;
+        burst_span(-1, quiet_span);
+        for (int offset = 0; offset < 16; offset++) begin
+          burst_span(offset, span);
+          if (span > quiet_span + 1)
+            fail($sformatf("burst with a table read at offset %0d took %0d cycles, %0d without one", offset, span,
+                           quiet_span));
+        end
       end
 
       // One to seven packets of a bearer held behind a stalled egress, all
