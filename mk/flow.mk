@@ -2,8 +2,12 @@
 # own Tcl stages, each reading the database of the stage before it
 
 PARTITIONS := ula_slice ula_encap
+# Threads are pinned per level, since a run repeats exactly only at a fixed
+# thread count. The slice, the larger partition, gets eight.
 PARTITION_THREADS ?= 4
-PARTITION_OPENROAD = openroad -no_init -no_splash -threads $(PARTITION_THREADS) -exit
+THREADS_ula_slice ?= 8
+THREADS_ula_encap ?= 4
+partition_openroad = openroad -no_init -no_splash -threads $(or $(THREADS_$(1)),$(PARTITION_THREADS)) -exit
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, and SLVT is left to timing repair.
@@ -24,7 +28,7 @@ define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "$(1) $(3): $(2)"
 	@$(4) LEVEL=$(1) /usr/bin/time -f 'elapsed %e s, peak %M kB' -o build/$(1)/logs/$(3).time \
-	  $(PARTITION_OPENROAD) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	  $(call partition_openroad,$(1)) $(2) > build/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
 endef
 

@@ -204,20 +204,26 @@ check pin-sides {
   set failures
 }
 
-# Macro orientation: the north row mirrored about the x axis, the south row
-# upright
+# Macro orientation: in a partition, each row as its settings give it; at the
+# top, the north row of slices mirrored about the x axis and the rest upright
 check macro-orientation {
   set failures {}
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set row_orientation {south R0 north MX}
+  if {$kind ne "top"} {
+    foreach {row orientation items} $macro_rows {
+      dict set row_orientation $row $orientation
+    }
+  }
   foreach macro $macros {
     set box [$macro getBBox]
     set master [[$macro getMaster] getName]
     if {$kind eq "top" && $master ne $::top(slice_master)} {
       set wanted R0
     } elseif {([$box yMin] + [$box yMax]) / 2 > $middle} {
-      set wanted MX
+      set wanted [dict get $row_orientation north]
     } else {
-      set wanted R0
+      set wanted [dict get $row_orientation south]
     }
     if {[$macro getOrient] ne $wanted} {
       lappend failures "[$macro getName] ($master) is [$macro getOrient], not $wanted"

@@ -34,9 +34,14 @@ puts "SRAM clock pins held back: [llength $sram_clock_pins]"
 
 # Tree
 # The builder balances the free register tree against the gated branches
-# with delay buffers, which are trimmed below.
+# with delay buffers, which are trimmed below. The tree is built of SLVT
+# buffers: in LVT the slice's tree came to 272 ps at SS, over the plan's
+# 250 ps insertion target.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffer_cells [get_lib_cells [lmap cell $clock_buffers {string cat */ $cell}]]
+unset_dont_use $clock_buffer_cells
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers
 
 # Leaf nets under a net
 # A leaf net drives flop clock pins. The walk goes through the tree's buffers
@@ -206,13 +211,11 @@ while {$free_arrival - $gated_arrival > $step / 2} {
 # Both partitions come out at one insertion delay at the slow corner, so that
 # the top's taps see alike trees and boundary hold rests on the H-tree alone.
 # The shorter tree is padded with buffers between the clock port and its root.
-# The slice's own tree comes to about 270 ps, over the plan's 250, so that is
-# the common target. The padding is done before the SDC is read again,
-# because OpenSTA can't replace an input delay that already has a reference
-# pin.
+# The padding is done before the SDC is read again, because OpenSTA can't
+# replace an input delay that already has a reference pin.
 set slow_corner [lindex $corners 0]
-set insertion_target 270
-set pad_cell BUFx4_ASAP7_75t_L
+set insertion_target 250
+set pad_cell BUFx4_ASAP7_75t_SL
 set clock_port [$block findBTerm clk]
 set insertion [mean_clock_arrival clk $slow_corner]
 puts [format "insertion before padding: %.1f ps" $insertion]
@@ -230,6 +233,7 @@ while {$insertion_target - $insertion > $pad_delay / 2 && $pads < 20} {
   set insertion $padded
 }
 puts [format "insertion after %d pad buffers: %.1f ps" $pads $insertion]
+set_dont_use $clock_buffer_cells
 detailed_placement
 
 # Port budgets follow the tree

@@ -148,17 +148,19 @@ make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 # Each macro is preceded on its west (pin) side by the pin channel. Rows sit
 # at the core's south and north edges, moved inwards by the few nm that put
 # the macro pins on M4 tracks. Pins stand 0.06 um from a macro's lower edge
-# (upper edge when mirrored) at a multiple of the track pitch.
-proc macro_row_y {row height} {
+# at a multiple of the track pitch, which is its upper edge when the macro is
+# mirrored (MX).
+proc macro_row_y {row height orientation} {
   upvar core_y0 core_y0 core_y1 core_y1
   set pitch 0.048
   set offset 0.012
+  set pin_offset [expr {$orientation eq "MX" ? $height - 0.06 : 0.06}]
   if {$row eq "south"} {
-    set pin [expr {ceil(($core_y0 + 0.06 - $offset) / $pitch) * $pitch + $offset}]
-    return [expr {$pin - 0.06}]
+    set pin [expr {ceil(($core_y0 + $pin_offset - $offset) / $pitch) * $pitch + $offset}]
+  } else {
+    set pin [expr {floor(($core_y1 - $height + $pin_offset - $offset) / $pitch) * $pitch + $offset}]
   }
-  set pin [expr {floor(($core_y1 - 0.06 - $offset) / $pitch) * $pitch + $offset}]
-  return [expr {$pin + 0.06 - $height}]
+  return [expr {$pin - $pin_offset}]
 }
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -216,7 +218,7 @@ foreach {row orientation items} $macro_rows {
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set x [expr {ceil(($x + $channel) / $site_width) * $site_width}]
-    set y [macro_row_y $row $height]
+    set y [macro_row_y $row $height $orientation]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     lappend channel_boxes [list [expr {round(($x - $channel) * $dbu)}] [expr {round($y * $dbu)}] \
       [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
@@ -240,9 +242,18 @@ foreach inst $macros {
 # channels stay free for routing. The channel at the core's west edge has a
 # halo on one side only. Taps every 25 um in a checkerboard leave every cell
 # within 13 um of a tap.
+#
+# A row shorter than the M5 strap pitch may lie between two straps and keep
+# rails that reach no strap, as a 1.9 um row at the foot of a macro did on
+# the encapsulator, so rows under min_row_width go too.
+set min_row_width 6.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box dx] < round($min_row_width * $dbu)} {
+    odb::dbRow_destroy $row
+    continue
+  }
   foreach channel $channel_boxes {
     lassign $channel x0 y0 x1 y1
     set reach [expr {round($macro_halo * $dbu)}]

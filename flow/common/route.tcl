@@ -13,6 +13,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Legalization may move a cell as far as in placement.
   set legalize_reach {30 60}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
   # Global route
   # Without -allow_congestion the router stops on any overflow that is left,
@@ -48,6 +49,53 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+  estimate_parasitics -global_routing
+
+  # Hold endpoints that repair leaves
+  # repair_timing gave up (RSZ-0064) on SRAM address pins 13 ps short at FF
+  # with 189 ps of setup slack at SS. Each endpoint still short of the
+  # margin gets a buffer of its own in front of its pin, for a few rounds. An
+  # HB1xp67 gave 35 ps at FF for 106 ps at SS, so it goes only where setup
+  # has 130 ps, and a BUFx2 where it has 50. The buffer stands at the pin:
+  # placed at the driver, an HB1xp67 drove the long wire at 520 ps of slew.
+  set hold_rounds 0
+  set hold_inserted 0
+  while {$hold_rounds < 4} {
+    set endpoints {}
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 5] {
+        dict set endpoints [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+    set round 0
+    foreach name [dict keys $endpoints] {
+      set pin [get_pins $name]
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack >= 130} {
+        set cell HB1xp67_ASAP7_75t_R
+      } elseif {$setup_slack >= 50} {
+        set cell BUFx2_ASAP7_75t_R
+      } else {
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
+        -buffer_name hold_eco_$hold_inserted -net_name hold_eco_net_$hold_inserted
+      incr hold_inserted
+      incr round
+    }
+    puts "hold round $hold_rounds: [dict size $endpoints] endpoints short, $round buffers"
+    if {$round == 0} break
+    global_route -start_incremental
+    detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    incr hold_rounds
+  }
+  puts "figure hold_eco_buffers $hold_inserted"
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing

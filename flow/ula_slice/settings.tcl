@@ -7,20 +7,25 @@ set core_aspect 0.91
 set core_margin 1.08
 
 # Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
-# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
-# global routing, so it gets 6 um.
-set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
+# against 139 on 42 um for a fakeram. With channels of 6 and 4 um, the read
+# and write data of the south row, 128 nets along most of the channel, filled
+# its vertical tracks, and global routing overflowed over the macros beside
+# it, so the channels are 9 and 7 um.
+set pin_channels {fakeram_256x64 7.0 fakeregfile_128x64 9.0}
 set macro_halo 2.0
 
 # Macro rows along the south and north edges, listed west to east
 # An item is an instance pattern or a master name, taken in name order, and a
 # "|" sends the rest of the row to the east edge. The south row stands upright
 # and the north row is mirrored (MX), so the address, control and write-data
-# pins at the top of each macro face the logic band. The state register file
-# leads the south row, next to the input edge where S1 reads it. The north
-# row is split around the middle of the edge, where the control pins come in.
-# The south row is split too: unsplit, it left a free corner east of bank 3
-# where the output queue went, and the banks' read data overflowed over it.
+# pins at the top of each macro face the logic band. Turned the other way,
+# with the read data facing the band, the write data, addresses and SRAM
+# clocks ran down the pin channels, and global routing overflowed in 650
+# GCells at the macro edges. The state register file leads the south row,
+# next to the input edge where S1 reads it. The north row is split around
+# the middle of the edge, where the control pins come in. The south row is
+# split too: unsplit, it left a free corner east of bank 3 where the output
+# queue went, and the banks' read data overflowed over it.
 set macro_rows {
   south R0 {fakeregfile_128x64 fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
   north MX {fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
