@@ -17,7 +17,7 @@ checks_find_database = database=$$(for stage in $(CHECKS_STAGES); do test -f bui
 CHECKS_RTL := rtl/ula_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv)) \
               $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/slice/*.sv rtl/encap/*.sv)))
 
-.PHONY: checks-all checks-netlists checks-reset-x checks-scan-shift checks-slvt-share checks-hold-buffers checks-ir-drop
+.PHONY: checks-all checks-netlists checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers checks-ir-sum
 
 $(CHECKS_CELLS): checks/cell_models.py
 	$(CHECKS_PYTHON) checks/cell_models.py $@
@@ -61,29 +61,28 @@ checks-scan-shift: $(CHECKS_CELLS) checks-netlists
 	done; \
 	exit $$status
 
-checks-slvt-share: checks-netlists
-	@$(CHECKS_PYTHON) checks/slvt_share/slvt_share.py $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_netlist,$(level)))
+# Targets of the specification on each level's final database
+CHECKS_FINAL := $(foreach level,$(CHECKS_LEVELS),$(level)=build/$(level)/6_final.odb)
+checks_final = CHECK_DATABASES="$(CHECKS_FINAL)" $(CHECKS_OPENROAD) $(1)
+
+checks-utilization:
+	@$(call checks_final,checks/utilization/utilization.tcl)
+
+checks-channels:
+	@$(call checks_final,checks/channels/channels.tcl)
+
+checks-slvt-share:
+	@$(call checks_final,checks/slvt_share/slvt_share.tcl)
 
 checks-hold-buffers:
-	@status=0; \
-	for level in $(CHECKS_LEVELS); do \
-	  $(checks_find_database); \
-	  if [ -z "$$database" ]; then \
-	    echo "hold_buffers: FAIL $$level has no database"; status=1; continue; \
-	  fi; \
-	  mkdir -p $(CHECKS_BUILD)/hold_buffers; \
-	  CHECK_ODB=$$database $(CHECKS_OPENROAD) checks/hold_buffers/hold_buffers.tcl \
-	    > $(CHECKS_BUILD)/hold_buffers/$$level.log 2>&1 || status=1; \
-	  grep '^hold_buffers:' $(CHECKS_BUILD)/hold_buffers/$$level.log || { tail -5 $(CHECKS_BUILD)/hold_buffers/$$level.log; status=1; }; \
-	done; \
-	exit $$status
+	@$(call checks_final,checks/hold_buffers/hold_buffers.tcl)
 
-# Needs a sign-off run with the ir check at every level
-checks-ir-drop:
+# Sum of the drops that sign-off's ir check gives at each level
+checks-ir-sum:
 	@$(CHECKS_PYTHON) checks/ir_drop/ir_drop.py
 
 # Every check, each run even when one before it fails
-CHECKS_TARGETS := checks-reset-x checks-scan-shift checks-slvt-share checks-hold-buffers checks-ir-drop
+CHECKS_TARGETS := checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers checks-ir-sum
 checks-all:
 	@status=0; \
 	for target in $(CHECKS_TARGETS); do \
