@@ -2,7 +2,7 @@
 
 CI_BUILD := build/ci
 CI_LEVELS := ula_top ula_slice ula_encap
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 
 .PHONY: ci ci-model ci-function ci-function-% ci-flow ci-early
@@ -13,7 +13,7 @@ ci: ci-model ci-function ci-flow ci-early
 ci-model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
-# Bench, lock and mutants at every level, one sign-off run each
+# Lock, bench, coverage and mutants at every level, one sign-off run each
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
 ci-function-%:
@@ -28,9 +28,12 @@ ci-flow:
 	$(MAKE) --no-print-directory partition-views
 
 # Sign-off's early checks: the partitions on their placed databases, the top
-# on its netlist synthesized against the partitions' views
+# on its netlist synthesized against the partitions' placed views
+CI_TOP_VIEWS := SLICE_VIEWS=build/ula_slice/views ENCAP_VIEWS=build/ula_encap/views
+
 ci-early: ci-flow
 	$(MAKE) --no-print-directory early-ula_slice
 	$(MAKE) --no-print-directory early-ula_encap
-	$(MAKE) --no-print-directory top-synth
-	signoff run signoff/ula_top.toml --early build/ula_top/1_synth.v --out $(CI_BUILD)/early-ula_top
+	$(MAKE) --no-print-directory top-synth $(CI_TOP_VIEWS)
+	signoff run signoff/ula_top.toml --early build/ula_top/1_synth.v --out $(CI_BUILD)/early-ula_top \
+	  -D slice_views=build/ula_slice/views -D encap_views=build/ula_encap/views

@@ -7,12 +7,13 @@
 
 TOP_BUILD    := build/ula_top
 TOP_FLOW_DIR := flow/ula_top
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Partition views, from the partitions' placed layouts
-SLICE_VIEWS ?= build/ula_slice/views
-ENCAP_VIEWS ?= build/ula_encap/views
+# Partition views, from the partitions' routed layouts. CI synthesizes the
+# top early against the placed views (build/NAME/views).
+SLICE_VIEWS ?= build/ula_slice/views_routed
+ENCAP_VIEWS ?= build/ula_encap/views_routed
 TOP_VIEW_LEFS := $(SLICE_VIEWS)/ula_slice.lef $(ENCAP_VIEWS)/ula_encap.lef
 TOP_VIEW_LIBS := $(SLICE_VIEWS)/ula_slice_slow.lib $(ENCAP_VIEWS)/ula_encap_slow.lib
 
@@ -40,6 +41,8 @@ export TOP_SDC
 export TOP_LEFS
 export TOP_LIBS
 export PLATFORM_DIR
+export SLICE_VIEWS
+export ENCAP_VIEWS
 
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
@@ -51,6 +54,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-floorplan top-place top-image top-bumps top-check top-early top-clean check-floorplan check-floorplan-ci FORCE
+.PHONY: top-cts top-grt top-route top-final top-gds top-final-image
 FORCE:
 
 # Synthesis
@@ -95,6 +99,84 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW_DIR)/image.py
 	  -rd partition_lefs="$(TOP_VIEW_LEFS)" -r $(TOP_FLOW_DIR)/image.py
 
 top-image: $(TOP_BUILD)/3_place.png
+
+# Back end
+# Each stage hashes the stage before it, its scripts and the views at every
+# corner. Repair after the tree and at global route covers setup at SS and
+# hold at SS and FF, and the tree is balanced over all three corners.
+TOP_CORNER_LIBS := $(foreach role,slow typical fast,$(SLICE_VIEWS)/ula_slice_$(role).lib $(ENCAP_VIEWS)/ula_encap_$(role).lib)
+TOP_BACKEND_INPUTS := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/corners.tcl $(TOP_SDC) /opt/signoff/sdc.tcl \
+  flow/common/cell_use.tcl flow/common/report.tcl $(TOP_VIEW_LEFS) $(TOP_CORNER_LIBS)
+TOP_TIME = /usr/bin/time -f 'elapsed %e s, peak %M kB' -o
+
+# One openroad session: stage, script, environment
+define top_session
+	@echo "ula_top $(1): $(2)"
+	@$(3) $(TOP_TIME) $(TOP_BUILD)/$(1).time $(TOP_OPENROAD) $(2) > $(TOP_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+# Tap and register arrivals of a database, one session a corner
+define top_clock_report
+	$(foreach corner,ss tt ff,$(call top_session,$(1)_clock_$(corner),$(TOP_FLOW_DIR)/clock_report.tcl,CORNERS=$(corner) STAGE_INPUT=$(2) STAGE_OUTPUT=$(TOP_BUILD)/reports/$(1)_clock_$(corner).txt $(3))
+)
+endef
+
+# Clock tree: register tree, H-tree, repair and legalization
+$(TOP_BUILD)/4_cts.hash: $(TOP_BUILD)/3_place.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/3_place.hash $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/htree.tcl $(TOP_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.hash | $(TOP_BUILD)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	$(call top_session,4_cts,$(TOP_FLOW_DIR)/cts.tcl,CORNERS="ss tt ff" STAGE_OUTPUT=$@)
+	$(call top_clock_report,4_cts,$@)
+
+# Global route and repair
+$(TOP_BUILD)/5_1_grt.hash: $(TOP_BUILD)/4_cts.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/4_cts.hash $(TOP_FLOW_DIR)/route.tcl $(TOP_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.hash | $(TOP_BUILD)/4_cts.odb
+	$(call top_session,5_1_grt,$(TOP_FLOW_DIR)/route.tcl,CORNERS="ss ff" ROUTE_STEP=global STAGE_INPUT=$(TOP_BUILD)/4_cts.odb STAGE_OUTPUT=$@)
+	$(call top_clock_report,5_1_grt,$@)
+
+# Detailed route
+$(TOP_BUILD)/5_route.hash: $(TOP_BUILD)/5_1_grt.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_1_grt.hash $(TOP_FLOW_DIR)/route.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.hash | $(TOP_BUILD)/5_1_grt.odb
+	$(call top_session,5_route,$(TOP_FLOW_DIR)/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$(TOP_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@)
+
+# Fill, final checks, DEF, netlist and extracted timing
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_route.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_route.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_route.odb
+	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_route.odb STAGE_OUTPUT=$@)
+	$(call top_clock_report,6_final,$@,STAGE_SPEF=$(TOP_BUILD)/6_final.spef)
+
+# GDS from the final DEF, with the partitions' GDS merged in
+TOP_PARTITION_GDS := build/ula_slice/6_final.gds build/ula_encap/6_final.gds
+$(TOP_BUILD)/6_final_gds.hash: $(TOP_BUILD)/6_final.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/6_final.hash $(TOP_FLOW_DIR)/stream_gds.py $(TOP_VIEW_LEFS) $(TOP_PARTITION_GDS))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.hash | $(TOP_BUILD)/6_final.odb
+	@echo "ula_top 6_final_gds: $(TOP_FLOW_DIR)/stream_gds.py"
+	@$(TOP_TIME) $(TOP_BUILD)/6_final_gds.time klayout -zz -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd partition_lefs="$(TOP_VIEW_LEFS)" -rd partition_gds="$(TOP_PARTITION_GDS)" -rd out_file=$@ \
+	  -r $(TOP_FLOW_DIR)/stream_gds.py > $(TOP_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/6_final_gds.log; exit 1; }
+
+# Picture of the routed top
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/image.py
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd image_file=$@ -rd width=1000 -rd routing=1 \
+	  -rd partition_lefs="$(TOP_VIEW_LEFS)" -r $(TOP_FLOW_DIR)/image.py
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-final-image: $(TOP_BUILD)/6_final.png
 
 # Bump sites for sign-off's power sources, from the grid. The file is
 # committed, so it is written only on request after a change of the outline.

@@ -2,10 +2,11 @@
 include = ["signoff/ula_top.limits.toml", "signoff/ula_top.bumps.toml"]
 design = "design.json"
 
-# The partitions' views; -D points them elsewhere for an early run
+# The partitions' routed views; -D points them at the placed views for an
+# early run
 [vars]
-slice_views = "build/ula_slice/views"
-encap_views = "build/ula_encap/views"
+slice_views = "build/ula_slice/views_routed"
+encap_views = "build/ula_encap/views_routed"
 
 [files]
 synth = "build/ula_top/1_synth.v"

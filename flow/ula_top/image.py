@@ -1,5 +1,5 @@
-# Picture of the placed top, in klayout batch mode: partitions grey and
-# labelled, the top's own cells blue
+# Picture of the top, in klayout batch mode: partitions grey and labelled,
+# the top's own cells blue, and with routing=1 the signal wires on M6 and M7
 import os
 import pya
 
@@ -20,7 +20,10 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (300/0)"
 config.produce_placement_blockages = False
-config.produce_routing = False
+show_routing = globals().get("routing", "0") == "1"
+config.produce_routing = show_routing
+config.produce_special_routing = False
+config.produce_via_geometry = False
 config.instance_property_name = 1
 
 view = pya.LayoutView()
@@ -48,10 +51,18 @@ for inst in top.each_inst():
         centre = inst.bbox().center()
         top.shapes(label).insert(pya.Text(str(inst.property(1)), pya.Trans(centre)))
 
-for layer, fill, frame, pattern in ((301, 0xffffff, 0x000000, 1), (302, 0xd8d8d8, 0x606060, 0),
-                                    (300, 0x2050b0, 0x2050b0, 0), (303, 0x000000, 0x000000, 0)):
+styles = [("%d/0@1" % layer, fill, frame, pattern) for layer, fill, frame, pattern in (
+    (301, 0xffffff, 0x000000, 1), (302, 0xd8d8d8, 0x606060, 0), (300, 0x2050b0, 0x2050b0, 0))]
+if show_routing:
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.name in ("M6", "M7") and info.datatype == 0:
+            colour = 0xd2691e if info.name == "M6" else 0x2e8b57
+            styles.append(("%s@1" % info.to_s(), colour, colour, 0))
+styles.append(("303/0@1", 0x000000, 0x000000, 0))
+for source, fill, frame, pattern in styles:
     node = pya.LayerPropertiesNode()
-    node.source = "%d/0@1" % layer
+    node.source = source
     node.fill_color = fill
     node.frame_color = frame
     node.dither_pattern = pattern
