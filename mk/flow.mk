@@ -84,22 +84,31 @@ build/$(1)/stamps/views.hash: build/$(1)/3_place.odb FORCE
 	$$(call content_stamp,build/$(1)/3_place.odb flow/common/views.tcl $$($(1)_settings))
 
 build/$(1)/views/$(1).lef: build/$(1)/stamps/views.hash
-	@mkdir -p build/$(1)/views
-	$$(call run_stage,$(1),flow/common/views.tcl,views_slow,STAGE_INPUT=build/$(1)/3_place.odb CORNERS=ss VIEW_ROLE=slow)
-	$$(call run_stage,$(1),flow/common/views.tcl,views_typical,STAGE_INPUT=build/$(1)/3_place.odb CORNERS=tt VIEW_ROLE=typical)
-	$$(call run_stage,$(1),flow/common/views.tcl,views_fast,STAGE_INPUT=build/$(1)/3_place.odb CORNERS=ff VIEW_ROLE=fast)
+	$$(call run_stage,$(1),flow/common/views.tcl,views_slow,STAGE_INPUT=build/$(1)/3_place.odb CORNERS=ss VIEW_ROLE=slow VIEW_FOLDER=views)
+	$$(call run_stage,$(1),flow/common/views.tcl,views_typical,STAGE_INPUT=build/$(1)/3_place.odb CORNERS=tt VIEW_ROLE=typical VIEW_FOLDER=views)
+	$$(call run_stage,$(1),flow/common/views.tcl,views_fast,STAGE_INPUT=build/$(1)/3_place.odb CORNERS=ff VIEW_ROLE=fast VIEW_FOLDER=views)
+
+# Views of the clock tree's database, with the partition's own tree
+build/$(1)/stamps/views_cts.hash: build/$(1)/4_cts.odb FORCE
+	$$(call content_stamp,build/$(1)/4_cts.odb flow/common/views.tcl $$($(1)_settings))
+
+build/$(1)/views_cts/$(1).lef: build/$(1)/stamps/views_cts.hash
+	$$(call run_stage,$(1),flow/common/views.tcl,views_cts_slow,STAGE_INPUT=build/$(1)/4_cts.odb CORNERS=ss VIEW_ROLE=slow VIEW_FOLDER=views_cts VIEW_CLOCK_TREE=1)
+	$$(call run_stage,$(1),flow/common/views.tcl,views_cts_typical,STAGE_INPUT=build/$(1)/4_cts.odb CORNERS=tt VIEW_ROLE=typical VIEW_FOLDER=views_cts VIEW_CLOCK_TREE=1)
+	$$(call run_stage,$(1),flow/common/views.tcl,views_cts_fast,STAGE_INPUT=build/$(1)/4_cts.odb CORNERS=ff VIEW_ROLE=fast VIEW_FOLDER=views_cts VIEW_CLOCK_TREE=1)
 
 # Layout picture
 build/$(1)/3_place.png: build/$(1)/3_place.odb
 	$$(call run_stage,$(1),flow/common/write_def.tcl,3_place_def,STAGE_INPUT=build/$(1)/3_place.odb STAGE_OUTPUT=build/$(1)/3_place.def)
 	klayout -zz -rd def_file=build/$(1)/3_place.def -rd image_file=$$@ -rd width=1200 -r flow/common/layout_image.py
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) image-$(1) early-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) views-cts-$(1) image-$(1) early-$(1) check-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 global-place-$(1): build/$(1)/3_1_global_place.odb
 place-$(1): build/$(1)/3_place.odb
 views-$(1): build/$(1)/views/$(1).lef
+views-cts-$(1): build/$(1)/views_cts/$(1).lef
 image-$(1): build/$(1)/3_place.png
 
 # Flow checks on the globally placed database: unconstrained endpoints,

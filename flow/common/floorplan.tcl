@@ -113,6 +113,7 @@ set row_width 0.0
 foreach {row orientation items} $macro_rows {
   set width 0.0
   foreach item $items {
+    set item [lindex [split $item :] 0]
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] && ([$master getName] eq $item || [string match $item [$inst getName]])} {
@@ -145,16 +146,17 @@ make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
 make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 
 # Macro rows
-# Each macro is preceded on its west (pin) side by the pin channel. Rows sit
-# at the core's south and north edges, moved inwards by the few nm that put
-# the macro pins on M4 tracks. Pins stand 0.06 um from a macro's lower edge
-# at a multiple of the track pitch, which is its upper edge when the macro is
-# mirrored (MX).
+# Each macro has its pin channel on its pin side, the west side unless it is
+# mirrored about the y axis (MY or R180). Rows sit at the core's south and
+# north edges, moved inwards by the few nm that put the macro pins on M4
+# tracks. Pins stand 0.06 um from a macro's lower edge at a multiple of the
+# track pitch, which is its upper edge when the macro is mirrored about the
+# x axis (MX or R180).
 proc macro_row_y {row height orientation} {
   upvar core_y0 core_y0 core_y1 core_y1
   set pitch 0.048
   set offset 0.012
-  set pin_offset [expr {$orientation eq "MX" ? $height - 0.06 : 0.06}]
+  set pin_offset [expr {$orientation in {MX R180} ? $height - 0.06 : 0.06}]
   if {$row eq "south"} {
     set pin [expr {ceil(($core_y0 + $pin_offset - $offset) / $pitch) * $pitch + $offset}]
   } else {
@@ -178,53 +180,91 @@ set row_depth {south 0.0 north 0.0}
 set row_gap {}
 foreach {row orientation items} $macro_rows {
 
-  # Items before a "|" are placed from the west edge, those after it end at
-  # the east edge, and the gap between them is left to logic and pins.
-  set split [lsearch -exact $items |]
-  set west_items [expr {$split < 0 ? $items : [lrange $items 0 $split-1]}]
-  set east_items [expr {$split < 0 ? {} : [lrange $items $split+1 end]}]
+  # A "|" splits a row into groups. The first group starts at the west edge,
+  # the last ends at the east edge, and the free width is shared equally by
+  # the gaps between groups, which are left to logic and pins.
+  set groups {{}}
+  foreach entry $items {
+    if {$entry eq "|"} {
+      lappend groups {}
+    } else {
+      lset groups end [concat [lindex $groups end] [list $entry]]
+    }
+  }
   set row_macros {}
-  foreach item [concat $west_items $east_items] {
-    set found ""
-    foreach inst $macros {
-      if {$inst in $placed} continue
-      if {[[$inst getMaster] getName] eq $item || [string match $item [$inst getName]]} {
-        set found $inst
-        break
+  set row_orientations {}
+  set row_groups {}
+  set group_index 0
+  foreach group $groups {
+    foreach entry $group {
+      lassign [split $entry :] item item_orientation
+      lappend row_orientations [expr {$item_orientation eq "" ? $orientation : $item_orientation}]
+      lappend row_groups $group_index
+      set found ""
+      foreach inst $macros {
+        if {$inst in $placed} continue
+        if {[[$inst getMaster] getName] eq $item || [string match $item [$inst getName]]} {
+          set found $inst
+          break
+        }
       }
+      if {$found eq ""} {
+        error "macro row $row: nothing left for $item"
+      }
+      lappend placed $found
+      lappend row_macros $found
     }
-    if {$found eq ""} {
-      error "macro row $row: nothing left for $item"
-    }
-    lappend placed $found
-    lappend row_macros $found
+    incr group_index
   }
-  set east_width 0.0
-  foreach inst [lrange $row_macros [llength $west_items] end] {
-    set east_width [expr {$east_width + [dict get $pin_channels [[$inst getMaster] getName]] + double([[$inst getMaster] getWidth]) / $dbu}]
+  set group_widths [lrepeat [llength $groups] 0.0]
+  foreach inst $row_macros group $row_groups {
+    set master [$inst getMaster]
+    lset group_widths $group [expr {[lindex $group_widths $group] + [dict get $pin_channels [$master getName]] \
+      + double([$master getWidth]) / $dbu + $site_width}]
   }
-  set east_count [expr {[llength $row_macros] - [llength $west_items]}]
-  set east_start [expr {(floor(($core_x0 + $core_width - $east_width) / $site_width) - $east_count) * $site_width}]
+  set free [expr {$core_width - [tcl::mathop::+ {*}$group_widths]}]
+  set gap [expr {[llength $groups] > 1 ? $free / ([llength $groups] - 1) : 0.0}]
+
+  # With spread_channels set, a row of one group shares its free width among
+  # its pin channels instead of leaving it at the east end.
+  set widening 0.0
+  if {[info exists spread_channels] && $spread_channels && [llength $groups] == 1} {
+    set widening [expr {floor($free / [llength $row_macros] / $site_width) * $site_width}]
+  }
 
   set x $core_x0
-  set index 0
-  foreach inst $row_macros {
+  set group_start $core_x0
+  set current_group 0
+  foreach inst $row_macros macro_orientation $row_orientations group $row_groups {
     set master [$inst getMaster]
-    set channel [dict get $pin_channels [$master getName]]
-    if {$index == [llength $west_items]} {
-      dict set row_gap $row [list $x [expr {$east_start + $channel}]]
-      set x $east_start
+    set channel [expr {[dict get $pin_channels [$master getName]] + $widening}]
+    if {$group != $current_group} {
+      set group_start [expr {$group_start + [lindex $group_widths $current_group] + $gap}]
+      set next_start [expr {floor($group_start / $site_width) * $site_width}]
+      if {$current_group == 0} {
+        set high [expr {$macro_orientation in {MY R180} ? $next_start : $next_start + $channel}]
+        dict set row_gap $row [list $x $high]
+      }
+      set x $next_start
+      set current_group $group
     }
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set x [expr {ceil(($x + $channel) / $site_width) * $site_width}]
-    set y [macro_row_y $row $height $orientation]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    lappend channel_boxes [list [expr {round(($x - $channel) * $dbu)}] [expr {round($y * $dbu)}] \
-      [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+    set y [macro_row_y $row $height $macro_orientation]
+    if {$macro_orientation in {MY R180}} {
+      set x [expr {ceil($x / $site_width) * $site_width}]
+      set channel_x0 [expr {$x + $width}]
+      set next_x [expr {$x + $width + $channel}]
+    } else {
+      set x [expr {ceil(($x + $channel) / $site_width) * $site_width}]
+      set channel_x0 [expr {$x - $channel}]
+      set next_x [expr {$x + $width}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orientation -exact
+    lappend channel_boxes [list [expr {round($channel_x0 * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($channel_x0 + $channel) * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
     dict set row_depth $row [expr {max([dict get $row_depth $row], $height)}]
-    set x [expr {$x + $width}]
-    incr index
+    set x $next_x
   }
   if {$x > $core_x0 + $core_width + 0.001} {
     error [format "macro row %s needs %.2f um of %.2f" $row [expr {$x - $core_x0}] $core_width]

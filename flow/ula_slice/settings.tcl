@@ -1,34 +1,36 @@
 # Reorder slice floorplan and placement
 
 # Core
-# Height over width follows the top's 2 x 2 block of slices in its outline.
-set core_utilization 0.56
-set core_aspect 0.91
+# The core is sized so that cells, macros and taps come to about 56% of it
+# once scan, the clock tree and repair have added their area (some 20% over
+# the synthesized cells). All cells stand in the band between the macro rows,
+# so the core is as high as it is wide.
+set core_utilization 0.52
+set core_aspect 1.0
 set core_margin 1.08
 
 # Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
-# against 139 on 42 um for a fakeram. With channels of 6 and 4 um, the read
-# and write data of the south row, 128 nets along most of the channel, filled
-# its vertical tracks, and global routing overflowed over the macros beside
-# it, so the channels are 9 and 7 um.
+# against 139 on 42 um for a fakeram. These are the least widths; the rows
+# share their free width among the channels.
 set pin_channels {fakeram_256x64 7.0 fakeregfile_128x64 9.0}
+set spread_channels 1
 set macro_halo 2.0
 
 # Macro rows along the south and north edges, listed west to east
-# An item is an instance pattern or a master name, taken in name order, and a
-# "|" sends the rest of the row to the east edge. The south row stands upright
-# and the north row is mirrored (MX), so the address, control and write-data
-# pins at the top of each macro face the logic band. Turned the other way,
-# with the read data facing the band, the write data, addresses and SRAM
-# clocks ran down the pin channels, and global routing overflowed in 650
-# GCells at the macro edges. The state register file leads the south row,
-# next to the input edge where S1 reads it. The north row is split around
-# the middle of the edge, where the control pins come in. The south row is
-# split too: unsplit, it left a free corner east of bank 3 where the output
-# queue went, and the banks' read data overflowed over it.
+# An item is an instance pattern or a master name, taken in name order, with
+# an orientation of its own after a colon, and a "|" splits a row into groups
+# with gaps between them. The south row stands upright and the north row is
+# mirrored (MX), so the address, control and write-data pins at the top of
+# each macro face the logic band. The rows have no gaps. The window's read
+# mux takes every bit from all eight banks, and when it stood in gaps between
+# the macros, read data ran across the macros in between, where M2 and M4
+# are blocked, and global routing overflowed in 1,400 to 2,500 GCells
+# (runs/slice_route_floorplan.rst). Without gaps it stands in the band, which
+# every bank reaches up or down its own channel. The state register file
+# leads the south row, next to the input edge where S1 reads it.
 set macro_rows {
-  south R0 {fakeregfile_128x64 fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
-  north MX {fakeram_256x64 fakeram_256x64 | fakeram_256x64 fakeram_256x64}
+  south R0 {fakeregfile_128x64 fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram_256x64}
+  north MX {fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram_256x64}
 }
 
 # Pins by interface
@@ -41,7 +43,7 @@ set macro_rows {
 set pin_groups {
   west  {0 1}     {in_valid in_ready in_desc*}
   east  {0 1}     {out_valid out_ready out_desc*}
-  north gap       {cfg_req cfg_write cfg_addr* cfg_wdata* rst_n scan_en scan_in* scan_out* out_init_done cfg_ack cfg_err cfg_rdata*}
+  north {0.3 0.7} {cfg_req cfg_write cfg_addr* cfg_wdata* rst_n scan_en scan_in* scan_out* out_init_done cfg_ack cfg_err cfg_rdata*}
 }
 set clock_pin {north 0.5}
 

@@ -1,0 +1,18 @@
+Slice floorplan for global routing
+==================================
+
+The slice was rebuilt from its current RTL (one-hot bank and entry selects, 32 cache entries) with the partitions' new clock trees of SLVT buffers. Each floorplan below went through placement and the clock tree, and its global route was judged. The routes ran with a 0.25 layer adjustment on M2 to M5 and 50 congestion iterations. The probes ran three iterations with ``-allow_congestion`` to read the overflow.
+
+================================================ ============ ============================================
+Floorplan                                        GRT overflow Where
+================================================ ============ ============================================
+south row R0, north MX, channels 4 and 6 um       1,566        over bank 1 and the north-west banks, M2 and M4
+read data facing the band (south MX, north R0)    1,312 (5 it.) channel mouths and pins at the core edges
+channels 7 and 9 um                               1,591        over bank 1, M2 and M4
+west banks mirrored to face the middle gap        1,437        over banks 1 and 5, M2 and M4
+the same, layer adjustment 0.05                   669          over banks 1 and 5
+================================================ ============ ============================================
+
+In every run the overflowing GCells had no horizontal capacity at all: they lie over a fakeram, which blocks M1 to M4 whole. Their nets were the banks' read data and the state register file's read data. The window's read mux combines bit k of all eight banks and is placed in the gaps between the macro groups, so a bank whose pins faced another macro sent its read data straight across that macro. The router did not find the way round by the logic band, which lies outside the nets' bounding boxes, and it did not converge in 50 iterations or after dropping the clock nets' non-default rules.
+
+The floorplan now gives each bank a gap of its own to face. Each row has three groups: the register file and bank 0 mirrored about the y axis, banks 1 and 2 back to back, and bank 3 in the south, and the same without the register file in the north. The free width is shared by the two gaps of each row.
