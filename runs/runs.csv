@@ -59,3 +59,21 @@ ula_encap_grt_3,ula_encap,b088c56+dirty,5_1_grt,0.021,0.000,-0.007,0,,1649,11186
 ula_encap_route_3,ula_encap,b088c56+dirty,5_route,,,,,0,1649,11186,detailed route 41.2 min; 147169 um and 120057 vias
 ula_encap_final_3,ula_encap,b088c56+dirty,6_final,0.006,0.000,0.002,,0,1626,11186,extracted; hold SS +0.008 FF +0.002; no slew miss; hold buffers 6.1%; placed to GDS in 47 min
 ula_encap_signoff_3,ula_encap,b088c56+dirty,signoff,0.007,0.000,0.002,,0,1626,11186,FAIL grid and ir only (11 cells in a 1.9 um row that no strap crosses); mutants open; 24 checks pass; skew 34 ps; insertion 257 ps SS
+ula_encap_cts_6,ula_encap,3d830da+dirty,4_cts,0.023,0.000,,,,1622,10938,SLVT clock buffers to a 250 ps target: 215 ps unpadded and 255.6 ps SS (158.5 FF) with two pads; rows under 6 um gone
+ula_encap_grt_4,ula_encap,3d830da+dirty,5_1_grt,0.022,0.000,-0.013,0,,1645,11174,hold repair stopped (RSZ-0064) 12.9 ps short at SRAM address pins with 189 ps of setup slack
+ula_encap_grt_5,ula_encap,3d830da+dirty,5_1_grt,-0.009,-0.017,0.005,0,,1647,11197,23 buffers at the hold endpoints placed at the driver
+ula_encap_final_4,ula_encap,3d830da+dirty,6_final,-0.027,-0.035,0.003,,0,,,HB1xp67 at the driver drove the long wire at 520 ps slew; grid and ir pass (VDD 0.35% VSS 0.35%)
+ula_encap_grt_6,ula_encap,3d830da+dirty,5_1_grt,0.022,0.000,0.005,0,,,,hold buffers at the pin
+ula_encap_route_4,ula_encap,3d830da+dirty,5_route,,,,,2,,,a short between a write-data net and the edge of u_qos1 1.3 um from its pin; the router now reroutes the nets of its report
+ula_slice_cts_3,ula_slice,3d830da+dirty,4_cts,0.016,0.000,0.005,,,4027,23727,SLVT tree 248.3 ps SS 151.7 ps FF unpadded; 1534 hold buffers
+ula_slice_grt_3,ula_slice,3d830da+dirty,global route probe,,,,1312,,,,read data facing the band (south MX north R0); 5 iterations; overflow at channel mouths
+ula_slice_grt_4,ula_slice,73c1bb1,global route probe,,,,1566,,,,south R0 north MX; 4 and 6 um channels; overflow over bank 1 and the north-west banks
+ula_slice_grt_5,ula_slice,73c1bb1,global route probe,,,,1591,,,,channels 7 and 9 um
+ula_slice_grt_6,ula_slice,73c1bb1+dirty,global route probe,,,,1437,,,,west banks mirrored to face the middle gap; 669 at layer adjustment 0.05
+ula_slice_grt_7,ula_slice,73c1bb1+dirty,global route probe,,,,2506,,,,three groups with two gaps; read data crossed the middle pair towards the other gap
+ula_encap_route_5,ula_encap,73c1bb1,5_route,,,,,4,,,the short at u_qos1 stayed after two reroutes of the nets in the report (4 violations); stopped
+ula_encap_signoff_4,ula_encap,47c1f1d,signoff,-0.027,-0.035,0.003,,0,1626,11186,on ula_encap_final_4; FAIL slack and electrical only; 25 checks pass; 17.7 min at -j 4; recorded
+ula_slice_place_13,ula_slice,47c1f1d,3_place,0.023,0.000,,,,3606,20831,rows without gaps and channels spread; core 133.1 x 133.4 um at 52%; utilization 53.6%; early PARTIAL with no failing item
+ula_slice_cts_4,ula_slice,47c1f1d,4_cts,0.018,0.000,0.004,,,3999,23615,SLVT tree 240.4 ps SS 147.4 ps FF unpadded; utilization 55.8%
+ula_slice_grt_8,ula_slice,47c1f1d,5_1_grt,,,,0,,,,global route converged after 10 extra iterations; before repair setup -49.6 ps hold -10.3 ps
+ula_top_grt_1,ula_top,47c1f1d+dirty,5_1_grt,0.031,0.000,,0,,2517,14785,slice clock-tree views and encapsulator views of final_4; die 403.9 x 283.8 um; taps 22.9/13.7/8.5 ps SS/TT/FF; insertion 584.9 ps SS; skew 105.7 ps SS

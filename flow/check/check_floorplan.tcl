@@ -215,6 +215,7 @@ check macro-orientation {
       dict set row_orientation $row $orientation
     }
   }
+  set mirrored_y {R0 MY MX R180}
   foreach macro $macros {
     set box [$macro getBBox]
     set master [[$macro getMaster] getName]
@@ -225,7 +226,7 @@ check macro-orientation {
     } else {
       set wanted [dict get $row_orientation south]
     }
-    if {[$macro getOrient] ne $wanted} {
+    if {[$macro getOrient] ne $wanted && ($kind eq "top" || [$macro getOrient] ne [dict get $mirrored_y $wanted])} {
       lappend failures "[$macro getName] ($master) is [$macro getOrient], not $wanted"
     }
     if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {

@@ -122,6 +122,36 @@ if {![grt::have_routes]} {
 set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
+# Violations that the router leaves
+# On the encapsulator the router ended with a short between a write-data net
+# and the edge of its SRAM, 1.3 um from the pin. The nets named in the report
+# lose their wires and the router runs again, at most twice.
+proc violation_nets {report} {
+  set names {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+set block [ord::get_db_block]
+set reroute_rounds 0
+while {[drt::detailed_route_num_drvs] && $reroute_rounds < 2} {
+  foreach name [violation_nets $reports/5_route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+  incr reroute_rounds
+}
+
 # Antennas, as after the global route
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_route_antennas.txt] && $antenna_rounds < 3} {
@@ -137,6 +167,7 @@ set violations [drt::detailed_route_num_drvs]
 set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
 puts $out "router_violations $violations"
 puts $out "antenna_rounds    $antenna_rounds"
+puts $out "reroute_rounds    $reroute_rounds"
 close $out
 puts "figure router_violations $violations"
 if {$violations} {

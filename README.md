@@ -4,36 +4,44 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Placed top level](doc/images/ula_top_placed.png)
 
-The design is **not signed off**: no level has a SIGNOFF PASS. Every level is synthesized and placed on its floorplan at 1.111 ns. Clock trees, routing, GDS and the full `signoff run` are the next work.
+The picture is the placed top at the outline of the RTL freeze (run ula_top_grt_1, with the slices' clock-tree views); no routed top picture has been committed yet.
+
+The design is **not signed off**: no level has a SIGNOFF PASS. The encapsulator has been routed to GDS and run through the full `signoff run` in both modes. The slice and the top have been taken to global and detailed routing on their current floorplans, but neither has a final database, GDS or full sign-off run yet, and flat timing across both levels has run only on development inputs.
+
+## RTL freeze
+
+The RTL is frozen at commit 94e0340 (the last RTL change, the round-robin arbiter's order table written as generate loops so that Icarus can run the four-state reset check). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The outline at this freeze comes from the top floorplan of run ula_top_grt_1 (commit 47c1f1d+dirty): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 131.8 um. The slice's core is sized at 52% before scan and repair so that it comes to 56% once placed, clocked and repaired (53.6% placed and 55.8% after the clock tree, runs ula_slice_place_13 and ula_slice_cts_4). The encapsulator's core is still sized at 56% before scan and repair and came to 59.1% routed; at 56% routed it would need about 5% more area, some 250 um2 of core, which adds nothing to the die, whose height the slices set.
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/runs.csv`, at the commit named there (a `+dirty` commit had uncommitted flow settings that the next commit took in). Placed timing is at SS in `func` with ideal clocks, 5% OCV (10% on the SRAMs), 33 ps setup uncertainty and `estimate_parasitics -placement`. Only the encapsulator has been routed, and no figure here is a sign-off figure.
+Figures come from the runs listed in `runs/runs.csv`, at the commit named there (a `+dirty` commit had uncommitted flow settings that the next commit took in). Sign-off figures are from `signoff run`; the others are the flow's own reports at the stage named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
-| Throughput | 1.0 packet per cycle | 1.000 (`FIGURE throughput_ppc`) | bench `+test=workload`, ea7c126 |
-| Latency, in-order packet | at most 17 cycles | 13 (`FIGURE latency_cycles`) | bench `+test=latency`, ea7c126 |
-| Placed WNS, slice | within 5% (-0.056 ns) | +0.022 ns, TNS 0 | ula_slice_place_12, RTL of e3a032d |
-| Placed WNS, encapsulator | within 5% | +0.028 ns | ula_encap_place_4, 8099afa+dirty |
-| Placed WNS, top | within 5% | +0.148 ns, on the partition views of before the slice's select rework | ula_top_views_4, 91be82c+ |
-| Cells, slice | estimate 22,000 | 21,115 synthesized, 20,937 placed (32 cache entries) | ula_slice_place_12 |
-| Cells, encapsulator | estimate 19,000 | 8,736 synthesized, 9,639 placed | ula_encap_place_4 |
-| Cells, top's own logic | estimate 12,000 | 10,435 synthesized, 11,685 placed | ula_top_views_4 |
-| Cells, whole block | about 119,000 | about 105,000 placed (four slices) | the three rows above |
+| Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`) | sign-off bench at every level, 94e0340 |
+| Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
+| Setup, encapsulator | WNS at least 0 at SS | -27.2 ps, 3 endpoints (in_desc[90] to a tunnel-table address, through a hold buffer) | ula_encap_signoff_4 |
+| Hold, encapsulator | at least 0 at SS and FF | +10.1 ps SS, +2.7 ps FF | ula_encap_signoff_4 |
+| Setup and hold, slice | | +0.023 ns placed; -49.6 ps setup and -10.3 ps hold at global route before repair | ula_slice_place_13, ula_slice_grt_8 |
+| Setup and hold, top | | +31 ps setup at global route on the slice's clock-tree views | ula_top_grt_1 |
+| Cells, slice | estimate 22,000 | 20,831 placed, 23,615 after the clock tree | ula_slice_place_13, ula_slice_cts_4 |
+| Cells, encapsulator | estimate 19,000 | 8,067 logic cells (sign-off's count), 11,186 with taps, clock and hold buffers | ula_encap_signoff_4 |
+| Cells, top's own logic | estimate 12,000 | 12,226 placed, 14,785 at global route | ula_top_grt_1 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | 57.9% slice, 57.5% encapsulator (cells, taps and macros over the core; the cores are sized at 56% before scan and repair) | ula_slice_place_12, ula_encap_place_4 |
-| Channels between partitions | at most 10 um | 9.96 to 10.00 um | ula_top_views_4 |
-| Outline | about 1.5:1 | 402.9 x 258.9 um (1.56:1) | ula_top_views_4 |
-| SLVT share | at most 25% of cells | 0.9% slice, 0.3% encapsulator, 0% top | placed runs above |
-| Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,221 (slice), 469 (encapsulator), 788 (top) | floorplan check on ula_slice_place_12, runs/checks_scan_shift.rst |
-| Setup and hold uncertainty | 33 ps and 8 ps | in the SDC of every level | constraints/ |
-| Port budgets | legs 500 ps, egress 610 ps, register port 555 ps | in the SDC; worst placed interface slack 234 ps (egress out) | ula_top_views_3 |
-| Skew 100 ps, insertion 595 ps, tap spread 20 ps | | partition trees only: 272 ps (slice), 267 ps (encapsulator) at SS; no top tree yet | runs/partition_clock_tree.rst |
-| Hold buffers under 10% of cell area | | 3.4% slice, 5.1% encapsulator after the partition trees; top not yet | runs/partition_clock_tree.rst |
-| Static IR drop within 3% per rail | 2.5% top, 0.5% each partition | not measured by sign-off yet; estimates in runs/ula_top_views_place.rst | |
-
+| Partition utilization | 56% | slice 53.6% placed and 55.8% after the clock tree; encapsulator 59.1% routed | ula_slice_place_13, ula_slice_cts_4, ula_encap_final_4 |
+| Channels between partitions | at most 10 um | at most 9.98 um (project check on an earlier top) | `make checks-channels` |
+| Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_grt_1 |
+| SLVT share | under 25% per level and in all | slice 5.8% after the clock tree, encapsulator 4.2% routed, top 4.6% at global route | ula_slice_cts_4, ula_encap_final_4, ula_top_grt_1 |
+| Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,221 (slice), 469 (encapsulator), 788 (top) | floorplan check, runs/checks_scan_shift.rst |
+| Partition clock trees | one insertion target, 250 ps at SS | slice 240.4 ps unpadded, encapsulator 248.6 ps routed with two pad buffers | ula_slice_cts_4, ula_encap_final_4 |
+| Insertion, both levels | at most 595 ps at SS | 584.9 ps at the top's global route (estimate) | ula_top_grt_1 |
+| Skew, both levels | at most 100 ps | 105.7 ps SS, 92.7 ps TT, 92.1 ps FF at the top's global route (estimate) | ula_top_grt_1 |
+| Tap spread | at most 20 ps at every corner | 22.9 ps SS, 13.7 ps TT, 8.5 ps FF at the top's global route (estimate) | ula_top_grt_1 |
+| Hold buffers | under 10% of standard-cell area | slice 3.9% (clock tree of an earlier floorplan), encapsulator 6.1% routed, top 6.6% (global route on development views) | project check on those databases |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | encapsulator 0.35% VDD, 0.35% VSS; slice and top not run | ula_encap_signoff_4 |
 
 ## Status
 
@@ -41,22 +49,22 @@ What is closed:
 
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the review table (`doc/design_review.rst`, findings DR-1 to DR-18, each with its covering run).
 - The Python reference model, with 64 pytest cases (`make ci-model`).
-- The Murphi models of the reorder rules and of the slice pipeline pass (`make model`, `doc/model_checking.rst`).
-- The full-size RTL of all three levels, with all 46 macros. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap` (`signoff run --only design,bench`), with throughput 1.000 and latency 13 cycles.
-- Every level is placed on its floorplan within 5% of the period at SS, and `signoff run --early` gives SIGNOFF PARTIAL with no failing item at every level.
-- The project's floorplan and scan check passes on every placed level, and the four-state reset, scan shift and SLVT checks pass on the placed netlists.
+- The full-size RTL of all three levels, with all 46 macros, frozen at 94e0340. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles.
+- Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` now runs it at every level.
+- The encapsulator is routed to GDS with no router violation, and its full `signoff run` (both modes) fails only slack and electrical: 25 checks pass, among them drc, lvs, routing, grid, ir, gatesim, equiv, rtl, crossings, coverage and mutants (ula_encap_signoff_4, 17.7 minutes at four jobs, recorded in `runs/signoff.csv`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- Mutants: the encapsulator's run catches 25 of 30 (bar 26). The survivors are in its input buffer's spare-entry lookup, the register port's error response and the counter read port. With the final bench the top's run catches 29 of 30 and the slice's 30 of 30, and coverage is 99.8% of lines and 99.2% of branches at the top (runs outside CI; coverage joins CI at RTL freeze).
-- `make model` exits non-zero. Four of the thirteen planted faults of the pipeline model need a deeper run than the five-minute cut allows (`doc/model_checking.rst`).
-- The back end has only begun. Both partitions have clock trees (insertion 272 ps in the slice and 267 ps in the encapsulator at SS, `runs/partition_clock_tree.rst`). The encapsulator has been routed to GDS once, and its first full `signoff run` fails gatesim, equiv, rtl, structure, crossings, grid, power, ir, parasitics, slack, electrical and record while drc, lvs, routing and placement pass (run ula_encap_signoff_1 in `runs/runs.csv`). The slice reads -0.218 ns at global route. The top has no clock tree or routing, and flat timing has not run. Skew across both levels, tap spread and IR drop are therefore not measured, and the IR-sum check fails for want of sign-off reports.
-- The slice read 0.37 ns short at a scratch global route of an earlier netlist, on the window read data that run down the macro pin channels (`runs/slice_place_channels.rst`).
+- Encapsulator: setup misses by 27.2 ps on three endpoints and eleven pins are over the 320 ps slew limit. Both come from two hold buffers (HB1xp67) that the global-route stage placed at the driver, where they drove the long wire to the SRAM. The stage now places such a buffer at the pin, and that run reached +22 ps setup and +5 ps hold at global route, but its detailed route ended with a short between a write-data net and the edge of u_qos1, 1.3 um from its pin, which two reroutes of the net did not clear (ula_encap_route_5). Its sign-off figures are therefore from the earlier database.
+- Slice: the floorplan was changed to one without gaps between the macros, after five floorplans whose global routes overflowed in 1,300 to 2,500 GCells over the macros (`runs/slice_route_floorplan.rst`). On it the global route converged, and its repair and the detailed route had not finished when this state was landed. The slice has no final database, GDS or sign-off run.
+- Top: built on the slice's clock-tree views and the encapsulator's routed views of ula_encap_final_4. The H-tree and the top's register tree are built and its global route has no overflow; its detailed route had not finished when this state was landed. Skew across both levels (105.7 ps) and tap spread at SS (22.9 ps) are over their limits in the global-route estimate. No final database, GDS, full sign-off run or routed picture yet.
+- Flat timing across both levels (`make flat-timing`) runs, but only on development inputs: the routed encapsulator with the slice and top from their clock-tree stages on estimated parasitics. Its figures are not sign-off figures and are not quoted here.
+- `make signoff` and its own checks (utilization, channels, SLVT share, hold buffers, IR sum, flat timing with insertion, skew and tap spread, scan shift and four-state reset) are written and each was seen to fail on a bad input, but `make signoff` has not run end to end. The utilization check fails on the encapsulator (59.1%).
+- `make model` exits non-zero. Four of the thirteen planted faults of the pipeline model need a deeper run than the five-minute cut allows (`doc/model_checking.rst`). The models themselves pass.
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
-- The four-state reset check reads the synthesized and placed netlists. Its run on the RTL of the whole top fails because Icarus 13 cannot compile the top's round-robin arbiter (a variable index into a two-dimensional packed array).
-- Coverage is not yet part of CI (it comes at RTL freeze), and gate-level simulation has not been run.
-
+- The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
+- Four of the encapsulator's mutants cannot be reached from the top's ports (a spare table re-read, unused counter bank reads, an error response during the reset walk); catching them would need a bench at the encapsulator's own ports. The top's surviving mutant needs over a million packets of one bearer.
 
 ## Layout of the repository
 
@@ -80,9 +88,12 @@ The build needs the tools installed on the chip-design machine: `signoff` (the p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench and mutants at every level, the slice through placement with the flow's checks and the floorplan check, and `signoff run --early` at every level |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at every level, the slice through placement with the flow's checks and the floorplan check, and `signoff run --early` at every level |
 | `make model` | the Murphi models and their mutants (outside CI, about 12 minutes) |
 | `make place-ula_slice place-ula_encap top-place` | the flow to placement at every level |
-| `make checks-all` | the project's own checks on the newest database of each level |
+| `make gds-ula_slice gds-ula_encap top-gds` | every level to GDS (the top reads the partitions' routed views) |
+| `make signoff` | every level rebuilt to GDS, `signoff run` in full at every level, then the project's own checks, judged against `signoff/pending` |
+| `make flat-timing` | flat timing across both levels in sta at SS and FF, with clock insertion, skew, tap spread and boundary hold |
+| `make checks-all` | the project's own checks on the final database of each level |
 
 Make `build/` a link to a folder outside the checkout before building. Every stage redoes its work only when the content of its inputs changes.
