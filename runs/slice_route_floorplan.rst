@@ -19,3 +19,5 @@ In every run the overflowing GCells had no horizontal capacity at all: they lie 
 Giving each bank a gap of its own to face did not help: the mux for a bit takes banks that face different gaps, and its cells in one gap drew the read data of the other banks across the macros beside them.
 
 The floorplan now has no gaps. Each row spreads its free width over its pin channels, so no cell stands between two macros, and the mux sits in the band, which every bank reaches up or down its own channel. The band must then hold every cell, so the core is square and sized at 52% before scan and repair (133.1 x 133.4 um).
+
+On this floorplan the global route converged after 10 extra iterations with no overflow. Repair on its parasitics took setup from -49.6 to +21 ps and hold from -10.3 to +5.0 ps, with 24,020 cells at 56.1% utilization (run ula_slice_grt_8).

@@ -12,7 +12,7 @@ The design is **not signed off**: no level has a SIGNOFF PASS. The encapsulator 
 
 The RTL is frozen at commit 94e0340 (the last RTL change, the round-robin arbiter's order table written as generate loops so that Icarus can run the four-state reset check). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The outline at this freeze comes from the top floorplan of run ula_top_grt_1 (commit 47c1f1d+dirty): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 131.8 um. The slice's core is sized at 52% before scan and repair so that it comes to 56% once placed, clocked and repaired (53.6% placed and 55.8% after the clock tree, runs ula_slice_place_13 and ula_slice_cts_4). The encapsulator's core is still sized at 56% before scan and repair and came to 59.1% routed; at 56% routed it would need about 5% more area, some 250 um2 of core, which adds nothing to the die, whose height the slices set.
+The outline at this freeze comes from the top floorplan of run ula_top_grt_1 (commit 47c1f1d+dirty): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 131.8 um. The slice's core is sized at 52% before scan and repair so that it comes to 56% once placed, clocked and repaired (53.6% placed and 56.1% at global route, runs ula_slice_place_13 and ula_slice_grt_8). The encapsulator's core is still sized at 56% before scan and repair and came to 59.1% routed; at 56% routed it would need about 5% more area, some 250 um2 of core, which adds nothing to the die, whose height the slices set.
 
 ## Targets and results
 
@@ -25,16 +25,16 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
 | Setup, encapsulator | WNS at least 0 at SS | -27.2 ps, 3 endpoints (in_desc[90] to a tunnel-table address, through a hold buffer) | ula_encap_signoff_4 |
 | Hold, encapsulator | at least 0 at SS and FF | +10.1 ps SS, +2.7 ps FF | ula_encap_signoff_4 |
-| Setup and hold, slice | | +0.023 ns placed; -49.6 ps setup and -10.3 ps hold at global route before repair | ula_slice_place_13, ula_slice_grt_8 |
+| Setup and hold, slice | WNS at least 0 at SS, hold at SS and FF | +21 ps setup and +5.0 ps hold at global route, no overflow (-49.6 ps and -10.3 ps before its repair) | ula_slice_grt_8 |
 | Setup and hold, top | | +31 ps setup at global route on the slice's clock-tree views | ula_top_grt_1 |
-| Cells, slice | estimate 22,000 | 20,831 placed, 23,615 after the clock tree | ula_slice_place_13, ula_slice_cts_4 |
+| Cells, slice | estimate 22,000 | 20,831 placed, 24,020 at global route | ula_slice_place_13, ula_slice_grt_8 |
 | Cells, encapsulator | estimate 19,000 | 8,067 logic cells (sign-off's count), 11,186 with taps, clock and hold buffers | ula_encap_signoff_4 |
 | Cells, top's own logic | estimate 12,000 | 12,226 placed, 14,785 at global route | ula_top_grt_1 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | slice 53.6% placed and 55.8% after the clock tree; encapsulator 59.1% routed | ula_slice_place_13, ula_slice_cts_4, ula_encap_final_4 |
+| Partition utilization | 56% | slice 56.1% at global route (53.6% placed); encapsulator 59.1% routed | ula_slice_grt_8, ula_encap_final_4 |
 | Channels between partitions | at most 10 um | at most 9.98 um (project check on an earlier top) | `make checks-channels` |
 | Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_grt_1 |
-| SLVT share | under 25% per level and in all | slice 5.8% after the clock tree, encapsulator 4.2% routed, top 4.6% at global route | ula_slice_cts_4, ula_encap_final_4, ula_top_grt_1 |
+| SLVT share | under 25% per level and in all | slice 6.3% at global route, encapsulator 4.2% routed, top 4.6% at global route | ula_slice_cts_4, ula_encap_final_4, ula_top_grt_1 |
 | Scan chains | at most 1,500 flops, inside each level | 4 per level; longest 1,221 (slice), 469 (encapsulator), 788 (top) | floorplan check, runs/checks_scan_shift.rst |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 240.4 ps unpadded, encapsulator 248.6 ps routed with two pad buffers | ula_slice_cts_4, ula_encap_final_4 |
 | Insertion, both levels | at most 595 ps at SS | 584.9 ps at the top's global route (estimate) | ula_top_grt_1 |
@@ -56,7 +56,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - Encapsulator: setup misses by 27.2 ps on three endpoints and eleven pins are over the 320 ps slew limit. Both come from two hold buffers (HB1xp67) that the global-route stage placed at the driver, where they drove the long wire to the SRAM. The stage now places such a buffer at the pin, and that run reached +22 ps setup and +5 ps hold at global route, but its detailed route ended with a short between a write-data net and the edge of u_qos1, 1.3 um from its pin, which two reroutes of the net did not clear (ula_encap_route_5). Its sign-off figures are therefore from the earlier database.
-- Slice: the floorplan was changed to one without gaps between the macros, after five floorplans whose global routes overflowed in 1,300 to 2,500 GCells over the macros (`runs/slice_route_floorplan.rst`). On it the global route converged, and its repair and the detailed route had not finished when this state was landed. The slice has no final database, GDS or sign-off run.
+- Slice: the floorplan was changed to one without gaps between the macros, after five floorplans whose global routes overflowed in 1,300 to 2,500 GCells over the macros (`runs/slice_route_floorplan.rst`). On it the global route converged with no overflow and its repair reached +21 ps setup and +5.0 ps hold (ula_slice_grt_8); the detailed route had not finished when this state was landed. The slice has no final database, GDS or sign-off run.
 - Top: built on the slice's clock-tree views and the encapsulator's routed views of ula_encap_final_4. The H-tree and the top's register tree are built and its global route has no overflow; its detailed route had not finished when this state was landed. Skew across both levels (105.7 ps) and tap spread at SS (22.9 ps) are over their limits in the global-route estimate. No final database, GDS, full sign-off run or routed picture yet.
 - Flat timing across both levels (`make flat-timing`) runs, but only on development inputs: the routed encapsulator with the slice and top from their clock-tree stages on estimated parasitics. Its figures are not sign-off figures and are not quoted here.
 - `make signoff` and its own checks (utilization, channels, SLVT share, hold buffers, IR sum, flat timing with insertion, skew and tap spread, scan shift and four-state reset) are written and each was seen to fail on a bad input, but `make signoff` has not run end to end. The utilization check fails on the encapsulator (59.1%).
