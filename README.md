@@ -51,6 +51,7 @@ What is closed:
 - The Python reference model, with 64 pytest cases (`make ci-model`).
 - The full-size RTL of all three levels, with all 46 macros, frozen at 94e0340. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles.
 - Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` now runs it at every level.
+- The four-state reset check passes on the RTL of the whole top: no control output is X or Z in 400 cycles after a 16-cycle reset (`checks/reset_x`, run by hand at 94e0340; the netlist runs wait for the final netlists).
 - The encapsulator is routed to GDS with no router violation, and its full `signoff run` (both modes) fails only slack and electrical: 25 checks pass, among them drc, lvs, routing, grid, ir, gatesim, equiv, rtl, crossings, coverage and mutants (ula_encap_signoff_4, 17.7 minutes at four jobs, recorded in `runs/signoff.csv`).
 
 What is open, each listed in `signoff/pending` or below:
