@@ -12,7 +12,7 @@ The design is **not signed off**: no level has a SIGNOFF PASS. The encapsulator 
 
 The RTL is frozen at commit 94e0340 (the last RTL change, the round-robin arbiter's order table written as generate loops so that Icarus can run the four-state reset check). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The outline at this freeze comes from the top floorplan of run ula_top_grt_1 (commit 47c1f1d+dirty): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 131.8 um. The slice's core is sized at 52% before scan and repair so that it comes to 56% once placed, clocked and repaired (53.6% placed and 56.1% at global route, runs ula_slice_place_13 and ula_slice_grt_8). The encapsulator's core is still sized at 56% before scan and repair and came to 59.1% routed; at 56% routed it would need about 5% more area, some 250 um2 of core, which adds nothing to the die, whose height the slices set.
+The outline at this freeze comes from the top floorplan of run ula_top_grt_1 (commit 47c1f1d+dirty): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 131.8 um. The slice's core is sized at 52% before scan and repair so that it comes to 56% once placed, clocked and repaired (53.6% placed and 56.1% at global route, runs ula_slice_place_13 and ula_slice_grt_8). The encapsulator's core is still sized at 56% before scan and repair and came to 59.1% routed; at 56% routed its core would be about 650 um2 larger, which at its height is about 5 um of width and would widen the die to about 409 um.
 
 ## Targets and results
 
