@@ -71,7 +71,7 @@ ula_slice_grt_4,ula_slice,73c1bb1,global route probe,,,,1566,,,,south R0 north M
 ula_slice_grt_5,ula_slice,73c1bb1,global route probe,,,,1591,,,,channels 7 and 9 um
 ula_slice_grt_6,ula_slice,73c1bb1+dirty,global route probe,,,,1437,,,,west banks mirrored to face the middle gap; 669 at layer adjustment 0.05
 ula_slice_grt_7,ula_slice,73c1bb1+dirty,global route probe,,,,2506,,,,three groups with two gaps; read data crossed the middle pair towards the other gap
-ula_encap_route_5,ula_encap,73c1bb1,5_route,,,,,4,,,the short at u_qos1 stayed after two reroutes of the nets in the report (4 violations); stopped
+ula_encap_route_5,ula_encap,73c1bb1,5_route,,,,,4,,,2 violations (a short at u_qos1); one reroute of the nets in the report left 4; the second was stopped
 ula_encap_signoff_4,ula_encap,47c1f1d,signoff,-0.027,-0.035,0.003,,0,1626,11186,on ula_encap_final_4; FAIL slack and electrical only; 25 checks pass; 17.7 min at -j 4; recorded
 ula_slice_place_13,ula_slice,47c1f1d,3_place,0.023,0.000,,,,3606,20831,rows without gaps and channels spread; core 133.1 x 133.4 um at 52%; utilization 53.6%; early PARTIAL with no failing item
 ula_slice_cts_4,ula_slice,47c1f1d,4_cts,0.018,0.000,0.004,,,3999,23615,SLVT tree 240.4 ps SS 147.4 ps FF unpadded; utilization 55.8%

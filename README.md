@@ -26,7 +26,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Setup, encapsulator | WNS at least 0 at SS | -27.2 ps, 3 endpoints (in_desc[90] to a tunnel-table address, through a hold buffer) | ula_encap_signoff_4 |
 | Hold, encapsulator | at least 0 at SS and FF | +10.1 ps SS, +2.7 ps FF | ula_encap_signoff_4 |
 | Setup and hold, slice | WNS at least 0 at SS, hold at SS and FF | +21 ps setup and +5.0 ps hold at global route, no overflow (-49.6 ps and -10.3 ps before its repair) | ula_slice_grt_8 |
-| Setup and hold, top | | +31 ps setup at global route on the slice's clock-tree views | ula_top_grt_1 |
+| Setup and hold, top | WNS at least 0 at SS, hold at SS and FF | +31 ps setup at global route on the slice's clock-tree views | ula_top_grt_1 |
 | Cells, slice | estimate 22,000 | 20,831 placed, 24,020 at global route | ula_slice_place_13, ula_slice_grt_8 |
 | Cells, encapsulator | estimate 19,000 | 8,067 logic cells (sign-off's count), 11,186 with taps, clock and hold buffers | ula_encap_signoff_4 |
 | Cells, top's own logic | estimate 12,000 | 12,226 placed, 14,785 at global route | ula_top_grt_1 |
@@ -56,11 +56,12 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- Encapsulator: setup misses by 27.2 ps on three endpoints and eleven pins are over the 320 ps slew limit. Both come from two hold buffers (HB1xp67) that the global-route stage placed at the driver, where they drove the long wire to the SRAM. The stage now places such a buffer at the pin, and that run reached +22 ps setup and +5 ps hold at global route, but its detailed route ended with a short between a write-data net and the edge of u_qos1, 1.3 um from its pin, which two reroutes of the net did not clear (ula_encap_route_5). Its sign-off figures are therefore from the earlier database.
+- Encapsulator: setup misses by 27.2 ps on three endpoints and eleven pins are over the 320 ps slew limit. Both come from two hold buffers (HB1xp67) that the global-route stage placed at the driver, where they drove the long wire to the SRAM. The stage now places such a buffer at the pin, and that run reached +22 ps setup and +5 ps hold at global route, but its detailed route ended with a short between a write-data net and the edge of u_qos1, 1.3 um from its pin, which one reroute of the nets in the router's report did not clear (four violations after it; the second was stopped, ula_encap_route_5). Its sign-off figures are therefore from the earlier database.
 - Slice: the floorplan was changed to one without gaps between the macros, after five floorplans whose global routes overflowed in 1,300 to 2,500 GCells over the macros (`runs/slice_route_floorplan.rst`). On it the global route converged with no overflow and its repair reached +21 ps setup and +5.0 ps hold (ula_slice_grt_8); the detailed route had not finished when this state was landed. The slice has no final database, GDS or sign-off run.
 - Top: built on the slice's clock-tree views and the encapsulator's routed views of ula_encap_final_4. The H-tree and the top's register tree are built and its global route has no overflow; its detailed route had not finished when this state was landed. Skew across both levels (105.7 ps) and tap spread at SS (22.9 ps) are over their limits in the global-route estimate. No final database, GDS, full sign-off run or routed picture yet.
 - Flat timing across both levels (`make flat-timing`) runs, but only on development inputs: the routed encapsulator with the slice and top from their clock-tree stages on estimated parasitics. Its figures are not sign-off figures and are not quoted here.
 - `make signoff` and its own checks (utilization, channels, SLVT share, hold buffers, IR sum, flat timing with insertion, skew and tap spread, scan shift and four-state reset) are written and each was seen to fail on a bad input, but `make signoff` has not run end to end. The utilization check fails on the encapsulator (59.1%).
+- The ECO stage on the routed database (`flow/common/eco.tcl`, between detailed route and final) has not yet been seen to finish a reroute: on a copy of the encapsulator, the router given only the changed nets' wires to redo started from 500,000 violations, so the stage now reroutes the whole block on its guides, which has not been run.
 - `make model` exits non-zero. Four of the thirteen planted faults of the pipeline model need a deeper run than the five-minute cut allows (`doc/model_checking.rst`). The models themselves pass.
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
