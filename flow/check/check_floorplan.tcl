@@ -74,7 +74,9 @@ set core [$block getCoreArea]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]
 
-# Utilization of a partition: cells, taps and macros over the core
+# Utilization of a partition: cells, taps and macros over the core. The
+# measured figure is judged, not the flow's core_utilization setting, which
+# the slice sets below the target so that it reaches it after repair.
 check utilization {
   set failures {}
   if {$kind eq "partition"} {
@@ -91,9 +93,6 @@ check utilization {
     if {abs($utilization - $target_utilization) > $utilization_tolerance} {
       lappend failures [format "utilization %.1f%% is not within %.1f of %.1f%%" \
         $utilization $utilization_tolerance $target_utilization]
-    }
-    if {abs(100 * $core_utilization - $target_utilization) > 0.01} {
-      lappend failures "settings: core_utilization $core_utilization"
     }
   }
   set failures
