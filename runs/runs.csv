@@ -77,3 +77,4 @@ ula_slice_place_13,ula_slice,47c1f1d,3_place,0.023,0.000,,,,3606,20831,rows with
 ula_slice_cts_4,ula_slice,47c1f1d,4_cts,0.018,0.000,0.004,,,3999,23615,SLVT tree 240.4 ps SS 147.4 ps FF unpadded; utilization 55.8%
 ula_slice_grt_8,ula_slice,47c1f1d,5_1_grt,0.021,0.000,0.005,0,,4049,24020,global route converged after 10 extra iterations (setup -49.6 ps hold -10.3 ps before repair); utilization 56.1%; SLVT 6.3%
 ula_top_grt_1,ula_top,47c1f1d+dirty,5_1_grt,0.031,0.000,,0,,2517,14785,slice clock-tree views and encapsulator views of final_4; die 403.9 x 283.8 um; taps 22.9/13.7/8.5 ps SS/TT/FF; insertion 584.9 ps SS; skew 105.7 ps SS
+ula_top_route_1,ula_top,93a4b0c,5_route,,,,,7,,,detailed route stopped after 25 iterations at 8 threads (about 57 min) with 7 violations; routed picture committed

@@ -58,7 +58,7 @@ if show_routing:
         info = layout.get_info(index)
         if info.name in ("M6", "M7") and info.datatype == 0:
             colour = 0xd2691e if info.name == "M6" else 0x2e8b57
-            styles.append(("%s@1" % info.to_s(), colour, colour, 0))
+            styles.append(("%d/%d@1" % (info.layer, info.datatype), colour, colour, 0))
 styles.append(("303/0@1", 0x000000, 0x000000, 0))
 for source, fill, frame, pattern in styles:
     node = pya.LayerPropertiesNode()

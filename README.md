@@ -2,9 +2,9 @@
 
 Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-unit user-plane SoC. It takes packet descriptors from four F1-U legs, puts each bearer's packets back into PDCP order in one of four reorder slices, adds the outer IPv4, UDP and GTP-U header of the bearer's N3 tunnel in the encapsulator, and sends one packet per cycle on its egress port. It is written in SystemVerilog and implemented in ASAP7 at 900 MHz as a top level (`ula_top`) with two hardened partitions, the reorder slice (`ula_slice`, placed four times) and the encapsulator (`ula_encap`), holding 46 SRAM macros in all.
 
-![Placed top level](doc/images/ula_top_placed.png)
+![Routed top level](doc/images/ula_top_routed.png)
 
-The picture is the placed top at the outline of the RTL freeze (run ula_top_grt_1, with the slices' clock-tree views); no routed top picture has been committed yet.
+The picture is the top after detailed routing (run ula_top_route_1, on the slices' clock-tree views), with its M6 wires in orange and M7 in green; `doc/images/ula_top_placed.png` is its placement. The router left 7 violations.
 
 The design is **not signed off**: no level has a SIGNOFF PASS. The encapsulator has been routed to GDS and run through the full `signoff run` in both modes. The slice and the top have been taken to global and detailed routing on their current floorplans, but neither has a final database, GDS or full sign-off run yet, and flat timing across both levels has run only on development inputs.
 
@@ -58,7 +58,7 @@ What is open, each listed in `signoff/pending` or below:
 
 - Encapsulator: setup misses by 27.2 ps on three endpoints and eleven pins are over the 320 ps slew limit. Both come from two hold buffers (HB1xp67) that the global-route stage placed at the driver, where they drove the long wire to the SRAM. The stage now places such a buffer at the pin, and that run reached +22 ps setup and +5 ps hold at global route, but its detailed route ended with a short between a write-data net and the edge of u_qos1, 1.3 um from its pin, which one reroute of the nets in the router's report did not clear (four violations after it; the second was stopped, ula_encap_route_5). Its sign-off figures are therefore from the earlier database.
 - Slice: the floorplan was changed to one without gaps between the macros, after five floorplans whose global routes overflowed in 1,300 to 2,500 GCells over the macros (`runs/slice_route_floorplan.rst`). On it the global route converged with no overflow and its repair reached +21 ps setup and +5.0 ps hold (ula_slice_grt_8); the detailed route had not finished when this state was landed. The slice has no final database, GDS or sign-off run.
-- Top: built on the slice's clock-tree views and the encapsulator's routed views of ula_encap_final_4. The H-tree and the top's register tree are built and its global route has no overflow; its detailed route had not finished when this state was landed. Skew across both levels (105.7 ps) and tap spread at SS (22.9 ps) are over their limits in the global-route estimate. No final database, GDS, full sign-off run or routed picture yet.
+- Top: built on the slice's clock-tree views and the encapsulator's routed views of ula_encap_final_4. The H-tree and the top's register tree are built, its global route has no overflow, and its detailed route stopped after 25 iterations with 7 violations (ula_top_route_1); the final stage had not finished when this state was landed. Skew across both levels (105.7 ps) and tap spread at SS (22.9 ps) are over their limits in the global-route estimate. No final database, GDS or full sign-off run yet.
 - Flat timing across both levels (`make flat-timing`) runs, but only on development inputs: the routed encapsulator with the slice and top from their clock-tree stages on estimated parasitics. Its figures are not sign-off figures and are not quoted here.
 - `make signoff` and its own checks (utilization, channels, SLVT share, hold buffers, IR sum, flat timing with insertion, skew and tap spread, scan shift and four-state reset) are written and each was seen to fail on a bad input, but `make signoff` has not run end to end. The utilization check fails on the encapsulator (59.1%).
 - The ECO stage on the routed database (`flow/common/eco.tcl`, between detailed route and final) has not yet been seen to finish a reroute: on a copy of the encapsulator, the router given only the changed nets' wires to redo started from 500,000 violations, so the stage now reroutes the whole block on its guides, which has not been run.
