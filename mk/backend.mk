@@ -20,17 +20,17 @@ build/$(1)/4_cts.odb: build/$(1)/stamps/4_cts.hash
 
 # Global route and repair
 build/$(1)/stamps/5_1_grt.hash: build/$(1)/4_cts.odb FORCE
-	$$(call content_stamp,build/$(1)/4_cts.odb flow/common/route.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/4_cts.odb flow/common/global_route.tcl $(call backend_settings,$(1)))
 
 build/$(1)/5_1_grt.odb: build/$(1)/stamps/5_1_grt.hash
-	$$(call run_stage,$(1),flow/common/route.tcl,5_1_grt,STAGE_INPUT=build/$(1)/4_cts.odb STAGE_OUTPUT=$$@ ROUTE_STEP=global CORNERS="$(BACKEND_CORNERS)")
+	$$(call run_stage,$(1),flow/common/global_route.tcl,5_1_grt,STAGE_INPUT=build/$(1)/4_cts.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
 
 # Detailed route
 build/$(1)/stamps/5_route.hash: build/$(1)/5_1_grt.odb FORCE
-	$$(call content_stamp,build/$(1)/5_1_grt.odb flow/common/route.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/5_1_grt.odb flow/common/detailed_route.tcl $(call backend_settings,$(1)))
 
 build/$(1)/5_route.odb: build/$(1)/stamps/5_route.hash
-	$$(call run_stage,$(1),flow/common/route.tcl,5_route,STAGE_INPUT=build/$(1)/5_1_grt.odb STAGE_OUTPUT=$$@ ROUTE_STEP=detailed)
+	$$(call run_stage,$(1),flow/common/detailed_route.tcl,5_route,STAGE_INPUT=build/$(1)/5_1_grt.odb STAGE_OUTPUT=$$@)
 
 # ECO on extracted wires: the last slew, setup and hold misses, with a new
 # detailed route only where something changed
