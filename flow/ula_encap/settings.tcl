@@ -2,7 +2,10 @@
 
 # Core
 # The width follows the macro rows, one at each end, and the height the area.
-set core_utilization 0.56
+# Sized at 56% of the synthesized cells and macros, the core came to 59.1%
+# once scan, the clock tree, repair and hold buffers were in (run
+# ula_encap_final_4), so it is sized at 53% to end near 56%.
+set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 1.08
 
