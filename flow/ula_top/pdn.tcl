@@ -39,7 +39,33 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells [list $::top(slice_master) $::top(encap_master)] -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4 -max_columns 2
 
+# Keep-out for the straps at the partitions' pin edges
+# The partitions' pins on M5 stand on every track of their north and south
+# edges, and the top's M5 straps ran down to those edges over them: the
+# first full route of the top ended with 7 shorts and spacing violations
+# between such pins and a VSS strap 0.1 um away. While the grid is built, an
+# M5 obstruction lies along each of those edges, so that the straps end
+# strap_keepout away and the router has room to turn the pins' wires onto
+# M4. The rows start a partition halo (1 um) away, so each strap still
+# reaches the first row's rails. The obstructions go once the grid is built.
+set strap_keepout 0.6
+set block [ord::get_db_block]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set keepout [ord::microns_to_dbu $strap_keepout]
+set strap_obstructions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach {y0 y1} [list [expr {[$box yMin] - $keepout}] [$box yMin] [$box yMax] [expr {[$box yMax] + $keepout}]] {
+    lappend strap_obstructions [odb::dbObstruction_create $block $m5 [$box xMin] $y0 [$box xMax] $y1]
+  }
+}
+
 pdngen
+
+foreach obstruction $strap_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # The top's cells are not placed yet
 check_power_grid -net VDD -floorplanning
