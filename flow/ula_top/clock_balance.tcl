@@ -1,18 +1,55 @@
 # Clock balance after the tree and again on the routes: the register tree's
-# branches among themselves, and the taps against the top's registers
+# branches among themselves, the taps among themselves, and the taps against
+# the top's registers
 #
-# Each partition's own tree takes about 250 ps at SS from its clock pin to
-# its registers, so the top's registers are set that much after the taps'
-# mean. Pads go in at the crossing, ahead of the register tree's root
-# buffer or ahead of the two centre buffers.
+# The taps are set against the top's registers by the limits of both levels
+# together (the specification's insertion of 595 ps and skew of 100 ps at
+# SS), with the partitions' own trees from their views at the late derate
+# (view_tree.tcl). With the taps set a fixed 250 ps before the top's
+# registers' mean, the top's registers on the global routes of ula_top_grt_1
+# ended 31 ps after the slices' latest. Pads go in at the crossing, ahead of
+# the register tree's root buffer or ahead of the two centre buffers.
 
-set partition_insertion 250.0
 set pad_delay 16.0
 set pad_cell BUFx2_ASAP7_75t_SL
 set leaf_buffers 0
+set insertion_limit 595.0
+set skew_limit 100.0
+source $::env(TOP_FLOW)/view_tree.tcl
+set partition_trees [view_trees slow]
 
-# Clock arrival at a pin, late, in ps by corner. Arrivals alone are
-# updated, since a slack query computes every required time.
+# Tap offsets
+# The partitions' trees are not alike once routed: the slice's tree came
+# out 36 ps under its clock-tree estimate and the encapsulator's at it, so
+# their registers' middles stood some 60 ps apart at SS, more than skew
+# across both levels allows. The taps therefore aim at arrivals that bring
+# the partitions' middles together, scaled so that they stay within
+# tap_offset_range of each other, inside the 20 ps tap spread. Offsets are
+# by partition instance, in ps, later positive.
+set tap_offset_range 15.0
+proc tap_offsets {} {
+  global partition_trees tap_offset_range
+  set middles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $partition_trees $master]} {
+      lassign [dict get $partition_trees $master] tree_min tree_max
+      dict set middles [$inst getName]/clk [expr {($tree_min + $tree_max) / 2.0}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles]}]
+  set offsets [dict map {pin middle} $middles {expr {$mean - $middle}}]
+  set range [expr {[tcl::mathfunc::max {*}[dict values $offsets]] - [tcl::mathfunc::min {*}[dict values $offsets]]}]
+  if {$range > $tap_offset_range} {
+    set offsets [dict map {pin offset} $offsets {expr {$offset * $tap_offset_range / $range}}]
+  }
+  return $offsets
+}
+set tap_offset [tap_offsets]
+dict for {pin offset} $tap_offset {
+  puts [format "tap offset %s %+.1f ps" $pin $offset]
+}
+
 proc late_arrival {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set found {}
@@ -44,12 +81,14 @@ proc tap_arrivals {} {
   return $found
 }
 
-# Tap spread, worst over the corners, and the mean at the first corner
+# Tap spread about the offsets, worst over the corners, and the mean at the
+# first corner
 proc tap_figures {} {
+  global tap_offset
   set worst 0.0
   set mean ""
   dict for {corner taps} [tap_arrivals] {
-    set times [dict values $taps]
+    set times [dict values [dict map {pin time} $taps {expr {$time - [dict get $tap_offset $pin]}}]]
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     set worst [expr {max($worst, $spread)}]
     if {$mean eq ""} {
@@ -185,22 +224,49 @@ proc balance_branches {corner rounds prefix} {
   return $pads
 }
 
-# The top's registers' mean less the taps' and the partitions' insertion
+# The taps' place against the top's registers, in ps: the middle of the
+# window that the limits leave for a shift of every tap. Insertion bounds it
+# from above by the partitions' latest register; skew bounds it from below by
+# the top's latest register against the partitions' earliest, and from above
+# by the partitions' latest against the top's earliest. A positive offset
+# asks for later taps.
+proc top_register_range {corner} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell_name [[[$pin instance] cell] name]
+    if {$cell_name in [list $::top(slice_master) $::top(encap_master)] || [string match ICG* $cell_name]} continue
+    lappend times [corner_arrival [get_full_name $pin] $corner]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
 proc crossing_offset {corner} {
-  global partition_insertion
-  lassign [tap_figures] spread tap_mean
-  set insertion [mean_clock_arrival clk $corner]
-  puts [format "top registers at %.1f ps, taps at %.1f ps" $insertion $tap_mean]
-  return [expr {$insertion - $tap_mean - $partition_insertion}]
+  global partition_trees insertion_limit skew_limit
+  set block [ord::get_db_block]
+  set earliest {}
+  set latest {}
+  dict for {pin time} [dict get [tap_arrivals] $corner] {
+    set master [[[$block findInst [file dirname $pin]] getMaster] getName]
+    lassign [dict get $partition_trees $master] tree_min tree_max
+    lappend earliest [expr {$time + $tree_min}]
+    lappend latest [expr {$time + $tree_max}]
+  }
+  set earliest [tcl::mathfunc::min {*}$earliest]
+  set latest [tcl::mathfunc::max {*}$latest]
+  lassign [top_register_range $corner] top_min top_max top_mean
+  set low [expr {$top_max - $earliest - $skew_limit}]
+  set high [expr {min($insertion_limit - $latest, $top_min + $skew_limit - $latest)}]
+  puts [format "top registers %.1f to %.1f ps, partitions' registers %.1f to %.1f ps, shift window %.1f to %.1f ps" \
+    $top_min $top_max $earliest $latest $low $high]
+  return [expr {($low + $high) / 2.0}]
 }
 
-# One pad at the crossing, on the side that is early. The buffers and nets
-# around it are released from dont_touch for the change and held again
-# after it, since insert_buffer refuses to touch them.
-proc add_crossing_pad {side} {
+# One pad ahead of a set of tree buffers. The buffers and nets around it are
+# released from dont_touch for the change and held again after it, since
+# insert_buffer refuses to touch them.
+proc add_tree_pad {heads prefix} {
   global pad_cell
   set block [ord::get_db_block]
-  set heads [dict get {tap {clock_htree_arms clock_htree_branch} register {clock_register_root}} $side]
   set loads [lmap name $heads {[$block findInst $name] findITerm A}]
   set input [[lindex $loads 0] getNet]
   unset_dont_touch [get_nets [$input getName]]
@@ -208,14 +274,14 @@ proc add_crossing_pad {side} {
     unset_dont_touch [get_cells $name]
   }
   set index 0
-  while {[$block findInst clock_${side}_pad_$index] ne "NULL"} {
+  while {[$block findInst ${prefix}_pad_$index] ne "NULL"} {
     incr index
   }
   lassign [[$block findInst [lindex $heads 0]] getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $pad_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -load_pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-    -buffer_name clock_${side}_pad_$index -net_name clock_${side}_pad_net_$index
+    -buffer_name ${prefix}_pad_$index -net_name ${prefix}_pad_net_$index
   set pad ""
   foreach iterm [[[lindex $loads 0] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -229,4 +295,83 @@ proc add_crossing_pad {side} {
     set_dont_touch [get_cells $name]
   }
   return $pad
+}
+
+# One pad at the crossing, on the side that is early
+proc add_crossing_pad {side} {
+  set heads [dict get {tap {clock_htree_arms clock_htree_branch} register {clock_register_root}} $side]
+  return [add_tree_pad $heads clock_$side]
+}
+
+# Tap pads on the routes
+# Sizes can't change on the routes, where a swapped buffer left the
+# parasitics inconsistent for the next insertion (EST-0104). The tap buffer
+# whose partitions come earliest at the first corner, against their offsets,
+# gets a pad ahead of it,
+# while the taps spread over three quarters of a pad, at most max_pads
+# times. Each pad is legalized and routed before the next measurement.
+proc balance_tap_pads {corner max_pads legalize_reach} {
+  global pad_delay
+  set block [ord::get_db_block]
+  set pads {}
+  while {[llength $pads] < $max_pads} {
+    set groups {}
+    dict for {pin time} [dict get [tap_arrivals] $corner] {
+      set driver ""
+      foreach iterm [[[[$block findInst [file dirname $pin]] findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      dict lappend groups $driver [expr {$time - [dict get $::tap_offset $pin]}]
+    }
+    set means [dict map {driver times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+    set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    if {$spread <= 0.75 * $pad_delay} break
+    puts [format "taps %.1f ps apart at %s, a pad ahead of %s" $spread $corner $earliest]
+    global_route -start_incremental
+    set pad [add_tree_pad [list $earliest] clock_tap_balance]
+    detailed_placement -max_displacement $legalize_reach
+    $pad setPlacementStatus FIRM
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lappend pads $pad
+  }
+  return $pads
+}
+
+# Tap balance
+# Each H-tree buffer below the root in turn takes the size that gives the
+# least spread of the tap arrivals over every corner loaded. 20 ps less
+# insertion at the first corner weighs as much as 1 ps of spread. Returns the
+# buffers whose size changed.
+set tap_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+proc tap_score {} {
+  lassign [tap_figures] spread mean
+  return [expr {$spread + $mean / 20.0}]
+}
+proc balance_tap_sizes {buffers} {
+  global tap_sizes
+  set changed {}
+  foreach buffer $buffers {
+    if {[$buffer getName] in {clock_htree_root clock_register_root}} continue
+    set before [[$buffer getMaster] getName]
+    set best $before
+    set best_score [tap_score]
+    foreach size $tap_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set score [tap_score]
+      if {$score < $best_score} {
+        set best $size
+        set best_score $score
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $before} {
+      lappend changed $buffer
+      puts "[$buffer getName]: $before to $best"
+    }
+  }
+  return $changed
 }

@@ -2,8 +2,9 @@
 #
 # One corner is loaded, so every arrival carries the SDC's late derate alone
 # and the tap spread compares like with like. A partition's own tree comes
-# from the clock tree path arcs of its view: the earliest and latest of its
-# registers after its clock pin.
+# from the clock tree path arcs of its view, both read at the late derate
+# (view_tree.tcl): the earliest and latest of its registers after its clock
+# pin.
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/corners.tcl
 read_db $::env(STAGE_INPUT)
@@ -35,22 +36,8 @@ proc arrival {pin side} {
   return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
 }
 
-# Clock tree path of a partition's view, in ps: min and max, rising
-proc view_tree {liberty} {
-  set text [read [open $liberty]]
-  set found {}
-  set pattern {pin\("clk"\).*?timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)}
-  foreach type {min max} {
-    if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
-      error "no ${type}_clock_tree_path in $liberty"
-    }
-    lappend found $value
-  }
-  return $found
-}
-set views [dict create \
-  $::top(slice_master) [view_tree $::env(SLICE_VIEWS)/$::top(slice_master)_$role.lib] \
-  $::top(encap_master) [view_tree $::env(ENCAP_VIEWS)/$::top(encap_master)_$role.lib]]
+source $::env(TOP_FLOW)/view_tree.tcl
+set views [view_trees $role]
 
 set block [ord::get_db_block]
 set lines {}

@@ -61,27 +61,9 @@ estimate_parasitics -placement
 # spread of the tap arrivals over every corner. 20 ps less insertion at the
 # slow corner weighs as much as 1 ps of spread. The wires' parasitics stay
 # as estimated, so that each trial updates the timing only around the buffer.
-set tap_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-proc tap_score {} {
-  lassign [tap_figures] spread mean
-  return [expr {$spread + $mean / 20.0}]
-}
 lassign [tap_figures] spread mean
 puts [format "taps as built: spread %.1f ps, mean %.1f ps at %s" $spread $mean $slow_corner]
-foreach buffer [lrange $htree_buffers 1 end] {
-  if {[$buffer getName] eq "clock_register_root"} continue
-  set best [[$buffer getMaster] getName]
-  set best_score [tap_score]
-  foreach size $tap_sizes {
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    set score [tap_score]
-    if {$score < $best_score} {
-      set best $size
-      set best_score $score
-    }
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $best]
-}
+balance_tap_sizes [lrange $htree_buffers 1 end]
 estimate_parasitics -placement
 lassign [tap_figures] spread tap_mean
 puts [format "taps balanced: spread %.1f ps, mean %.1f ps at %s" $spread $tap_mean $slow_corner]

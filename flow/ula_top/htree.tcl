@@ -138,5 +138,37 @@ foreach iterm [$port_net getITerms] {
   $iterm connect $register_net
 }
 
+# Repeaters of the pin's wire
+# The register tree was built from the clock pin on the south edge, so the
+# builder put repeaters on the long wire from the pin to the tree's first
+# buffer. From the crossing they are a detour: on a trial of the first full
+# pass one stood 65 um south of the crossing and cost some 55 ps. A buffer
+# on the register root's net that drives one load goes, and its load moves
+# onto that net.
+set repeaters 0
+while 1 {
+  set repeater ""
+  foreach iterm [$register_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $register_root || [$iterm isOutputSignal]} continue
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap load [[$output getNet] getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+    if {[llength $loads] == 1 && [[$output getNet] getBTerms] eq ""} {
+      set repeater $inst
+      break
+    }
+  }
+  if {$repeater eq ""} break
+  set output_net [[$repeater findITerm Y] getNet]
+  set load [lindex [lmap load [$output_net getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}] 0]
+  $load disconnect
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output_net
+  $load connect $register_net
+  incr repeaters
+}
+puts "repeaters taken off the register root's net: $repeaters"
+
 puts [format "H-tree: root at %.1f %.1f um, crossing at %.1f %.1f um, encapsulator tap at %.1f %.1f um" \
   $channel_x $core_bottom $channel_x $channel_y $merge_x $pin_y]

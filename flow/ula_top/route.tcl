@@ -38,6 +38,16 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source $::env(TOP_FLOW)/clock_balance.tcl
   set pads [balance_branches [lindex $corners 0] 2 clock_route_balance]
   puts "branch pads on the routes: $pads"
+
+  # Tap balance on the routes
+  # The sizes chosen on the placement's estimate left the encapsulator's tap
+  # 22.9 ps ahead of the slices' at SS on the first full pass's global
+  # routes, so the early tap gets pads on the routes.
+  lassign [tap_figures] spread mean
+  puts [format "taps on the routes: spread %.1f ps, mean %.1f ps" $spread $mean]
+  set tap_pads [balance_tap_pads [lindex $corners 0] 3 $legalize_reach]
+  lassign [tap_figures] spread mean
+  puts [format "taps balanced on the routes: spread %.1f ps, mean %.1f ps, %d pads" $spread $mean [llength $tap_pads]]
   set last_side ""
   for {set pads 0} {$pads < 10} {incr pads} {
     set offset [crossing_offset [lindex $corners 0]]
@@ -101,9 +111,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
 if {![grt::have_routes]} {
   error "$::env(STAGE_INPUT) has no global routes"
 }
-# The first full route of the top left 11 violations after 22 iterations
-# and 70 minutes, against the M5 straps of the horizontal channel, so the
-# router stops after 25 iterations.
+# The first full routes of the top left 11 and then 7 violations after 22
+# and 25 iterations (70 and 57 minutes), all between the partitions' M5 pins
+# and the top's M5 straps at their edges, which the grid now keeps clear.
+# The router stops after 25 iterations.
 set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 25]
 detailed_route {*}$route_args
 
