@@ -108,10 +108,11 @@ check_placement -verbose
 global_connect
 
 # Reroute
-# The changed nets get new guides. The detailed router, given a routed block
-# with the wires of only those nets taken off, started from 500,000
-# violations on the encapsulator, against 2,800 for a fresh route, so every
-# wire goes and the whole block is routed again on the guides.
+# The changed nets get new guides, and then every wire goes and the whole
+# block is routed again on the guides. Given the routed block with only the
+# changed nets' wires taken off, the router started from 180,000 violations
+# on the encapsulator (300,000 by 60%) and stopped on broken connections
+# (run ula_encap_eco_1), as it had from 500,000 on an earlier try.
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -127,7 +128,55 @@ if {[dict size $changed_nets]} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -verbose 1 -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10
+}
+set route_args [list -verbose 1 -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10]
+
+# The router can stop with DRT-1231, a pin without an access point, as it
+# did on the encapsulator's routed block read back from its database. That
+# pin's net loses its wires and the router runs again, for at most five
+# such pins.
+proc route_around_access {route_args} {
+  set block [ord::get_db_block]
+  for {set tries 0} {$tries < 5} {incr tries} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ ""} $pin_name]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "no instance for $pin_name"
+    }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    puts "no access point at $pin_name: net [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "five pins without an access point"
+}
+
+set reroute_rounds 0
+if {[dict size $changed_nets]} {
+  route_around_access $route_args
+  while {[drt::detailed_route_num_drvs] && $reroute_rounds < 2} {
+    set handle [open $reports/5_2_eco_drc.rpt]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
+    close $handle
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_around_access $route_args
+    incr reroute_rounds
+  }
 }
 
 # Verdict
@@ -139,6 +188,7 @@ puts $out "before the ECO\n$before"
 puts $out "after the edits, on extracted and estimated wires\n$after_placement"
 puts $out "new cells [llength $new_insts], resized [llength $resized], nets rerouted [dict size $changed_nets]"
 puts $out "router_violations $violations"
+puts $out "reroute_rounds    $reroute_rounds"
 close $out
 if {$violations} {
   write_db [file rootname $::env(STAGE_OUTPUT)]_violations.odb
