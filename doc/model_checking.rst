@@ -1,7 +1,7 @@
 Model checking of the reorder protocol
 ======================================
 
-The per-bearer reorder rules and the slice pipeline that carries them out are checked with two Murphi models under ``model/murphi``. ``make model`` generates each verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it on four threads and fails on any error, on a time-out of 300 s, and on a mutant that its check does not catch. Logs and traces go to ``build/murphi``. The runs are not part of CI.
+The per-bearer reorder rules and the slice pipeline that carries them out are checked with two Murphi models under ``model/murphi``. ``make model`` generates each verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it on ``THREADS`` threads (4 by default) and fails on any error, on a time-out of 300 s, and on a mutant that its check does not catch. Logs and traces go to ``build/murphi``. The runs are not part of CI.
 
 The reorder model (``reorder.m``) states the rules of the interface specification, section Reorder rules, as messages between a sender, a channel and one receiver. The pipeline model (``pipeline.m``) follows the architecture plan, section Reorder slice, one clock cycle per rule firing, with every table the pipeline reads and writes.
 
@@ -34,7 +34,7 @@ The model holds three bearers and a state cache of two entries, so an eviction c
 * S1 with the cache compare, the victim choice and the state memory read on a miss,
 * the write-back of the victim in the cycle after the miss, so that the read of a row can meet its write, and the memory then returns the old word,
 * S2 with the S3 forward, the release register forward and the write-back bypass, and the memory data captured in S2 and held while S2 waits,
-* S3 with its working state, one release step for one bearer at a time, and the hold rules below,
+* S3 with its working state, one release step for one bearer at a time, and the hold rules below, where an item held in S3 takes the final state of its bearer's release when that release ends,
 * the window in two banks with one slot per bearer each (slot SN[0] in bank SN[0]), and the deferred-write register that later reads bypass,
 * S4 with the release read and the in-order packet side by side, the four-entry output queue, S5, and an egress that may refuse any cycle,
 * the timer as a deadline that can pass at any cycle while the timer runs, the deadline compare of cached bearers, the parked vector, and the scan of parked bearers on free read cycles with a stall of S1 after one cycle of waiting,
@@ -61,48 +61,75 @@ The model checks:
 
 * ownership: a bearer has at most one cache entry, its word in the state memory is valid exactly while it is not cached or its write-back is on its way, and a valid word equals the last state written,
 * data: the state that S3 works on, a written-back state and the state that the scan reads all equal the last state written, and the window data that a release reads belongs to the SN it is released as,
-* order and loss: every packet that S3 issues is the packet of that SN from the input's current range, never a second copy, and a stored packet is never overwritten,
+* order and loss: every packet that S3 issues is the packet of that SN from the input's current range, and a stored packet is never overwritten (the directed runs below also rule out a second copy),
 * the output queue never overflows, a marker leaves only when its bearer holds no packets, and no packet of a torn-down bearer follows its marker,
 * no stored packet is left at next-to-deliver unless its bearer is releasing, and the window holds exactly the stored packets,
 * no state is stuck.
 
 S4, the queue and S5 carry only packet or marker, because the model checks the order where S3 issues the packets and these stages keep it.
 
+Directed runs
+-------------
+
+The full run of the pipeline model holds the window at 2 slots and stops at 36 firings, which leaves out every case that needs two stored packets behind next-to-deliver. Two directed runs check the same model at window 4 in a smaller environment. They run beside the full run and do not replace it. A sed script in ``model/murphi/directed`` sets the model's constants for each, so the rules are those of the full run.
+
+Both directed runs use 4 slots in the two banks and 4-bit numbers, so a packet is stored at a distance of 1 to 3 and forces the window forward at a distance of 4 to 7. Both begin with every bearer set up at next-to-deliver 0, and neither sends setup or teardown commands. With one or two bearers the two-entry cache never evicts, so neither run reaches the write-back, the parked scan, the stall on a pinned cache, a teardown's release and marker, or the drop of an inactive bearer. The full run covers those.
+
+=============== ========================================== ===================
+Run             Restriction                                Depth
+=============== ========================================== ===================
+one-bearer      one bearer                                 every state
+two-bearers     two bearers, no deadline ever passes,      22 firings
+                so no expiry
+=============== ========================================== ===================
+
+The directed runs also check that each packet S3 issues is later than the last packet issued for its bearer. The full run leaves this check out because it adds a number per bearer to the state. Its range check cannot see a second copy of the latest packet, since that copy still lies in the input's current range.
+
 Results
 -------
 
-=========== ============ ================ ====== =================================
-Model       States       Rules fired      Time   Result
-=========== ============ ================ ====== =================================
-reorder     4,469,672    28,671,309       114 s  no error
-pipeline    6,227,061    34,653,833       104 s  no error in runs of 36 firings
-=========== ============ ================ ====== =================================
+The runs below were made with ``THREADS=2`` on a machine busy with other jobs.
 
-Each mutant below is a model with one rule changed back to a weaker form. Its run must fail with the error named.
+==================== ====== ===== ============ ============= ====== ==========================
+Run                  Window Bound States       Rules fired   Time   Result
+==================== ====== ===== ============ ============= ====== ==========================
+reorder              4      none  4,469,672    28,671,309    175 s  no error
+pipeline             2      36    not finished               300 s  time limit
+pipeline-one-bearer  4      none  751,667      2,425,065     12 s   no error
+pipeline-two-bearers 4      22    3,381,487    12,875,416    90 s   no error
+==================== ====== ===== ============ ============= ====== ==========================
 
-=============================== ================================================== =================================================
-Mutant                          Change                                             Error found
-=============================== ================================================== =================================================
-reorder-late                    LATENESS equal to REORDER_TICKS                    expiry skipped a packet on its way
-reorder-timer-restart           the rules before DR-1, timer runs until the        expiry skipped a packet on its way
+The full pipeline run does not finish within 300 s on two threads. A run of it on two threads without the time limit, and with rumur's state packing off, checked 14,170,160 states and 79,808,219 rule firings in 542 s and found no error. An earlier run on four threads, before the rule for a packet held in S3 at the end of a release was added, checked 6,227,061 states in 104 s.
+
+Each mutant below is a model with one rule changed back to a weaker form. Its run must fail with the error named. A mutant runs either in the full model or in one directed run, as listed.
+
+=============================== ================================================== ============= ===============================================
+Mutant                          Change                                             Run           Error found
+=============================== ================================================== ============= ===============================================
+reorder-late                    LATENESS equal to REORDER_TICKS                    reorder       expiry skipped a packet on its way
+reorder-timer-restart           the rules before DR-1, timer runs until the        reorder       expiry skipped a packet on its way
                                 window empties, expiry skips to the first stored
-reorder-forced-run              forced advance without the run release (DR-6)      stored packet at next-to-deliver
-pipeline-release-forward        S2 without the release register forward            state in S3 differs from the last written
-pipeline-write-back-bypass      S2 without the write-back bypass                   state in S3 differs from the last written
-pipeline-read-capture           S2 takes the memory output without a capture       state in S3 differs from the last written
-pipeline-parked-early           parked bit set at eviction                         scan read differs from the last written
-pipeline-credit                 issue with one free queue entry                    output queue overflow
-pipeline-forced-store           forced-advance packet stored at once               window data does not match its sequence number
-pipeline-duplicate-at-next      packet at next-to-deliver delivered with its slot  not found within 36 firings
+reorder-forced-run              forced advance without the run release (DR-6)      reorder       stored packet at next-to-deliver
+pipeline-release-forward        S2 without the release register forward            pipeline      state in S3 differs from the last written
+pipeline-write-back-bypass      S2 without the write-back bypass                   pipeline      state in S3 differs from the last written
+pipeline-read-capture           S2 takes the memory output without a capture       pipeline      state in S3 differs from the last written
+pipeline-parked-early           parked bit set at eviction                         pipeline      scan read differs from the last written
+pipeline-credit                 issue with one free queue entry                    pipeline      output queue overflow
+pipeline-forced-store           forced-advance packet stored at once               pipeline      window data does not match its sequence number
+pipeline-duplicate-at-next      packet at next-to-deliver delivered with its slot  one-bearer    packet delivered twice or out of order
                                 full
-pipeline-limit-equal            skip limit ends only when next equals it           not found within 36 firings
-pipeline-deferred-hold          no hold when the deferred entry cannot drain       not found within 36 firings
-pipeline-deferred-kept          a bypassed deferred entry is left to drain         not found within 36 firings
-=============================== ================================================== =================================================
+pipeline-limit-equal            skip limit ends only when next equals it           one-bearer    packet delivered twice or out of order
+pipeline-deferred-kept          a bypassed deferred entry is left to drain         one-bearer    stored packets are in the window
+pipeline-deferred-hold          no hold when the deferred entry cannot drain       two-bearers   two accesses to one window bank
+pipeline-held-release-state     a packet held in S3 keeps its own state when its   two-bearers   state in S3 differs from the last written
+                                bearer's release ends
+=============================== ================================================== ============= ===============================================
+
+Every mutant was caught in the runs of the first table. The caught mutants stop at their first error within 23 s.
 
 The reorder-late trace shows where the bound lies. SN 0 and 1 are sent at tick 0 and 1 arrives at once, so the timer starts with 2 ticks. At tick 2 the timer expires and skips 0, which may still arrive at tick 2. A packet that is exactly T_REORDER ticks late can therefore be lost, and the no-loss claim holds for lateness below the timer.
 
-The four mutants that survive are misses of the cut. Their cases need a release of three or more cycles with a second bearer storing into the same bank, which lies beyond 36 firings. The duplicate case was found by a run without the depth bound at window 4, and the skip-limit case by one at window 2, before the cut. Both are written out below.
+The last five mutants run in a directed run only, and the full run did not catch the first four of them. At window 2 a release never runs over two stored packets, so the duplicate case, both deferred-write cases and the held packet cannot occur there. Runs at window 2 with the restrictions of each directed run and without a depth bound reached exactly the states of the unchanged model for the duplicate and both deferred-write mutants. The skip-limit case does occur at window 2. Next-to-deliver then goes once round the number space, and the second copy that follows lies in the input's current range, which is all the full run checks. The directed runs catch the duplicate and skip-limit cases through their order check.
 
 Counterexamples and fixes
 -------------------------
@@ -130,7 +157,7 @@ Memory data lost while S2 waits
     Fix: the plan's rule that every SRAM read is captured in a flop in the cycle its data is valid. The capture register holds while S2 waits.
 
 Duplicate of the packet at next-to-deliver during a release
-    At window 4, next-to-deliver is 1 with 2 and 3 stored and the reorder point 3. The timer expires, and the release skips 1 and releases 2 in cycle n, so next-to-deliver rests on the full slot 3. A second copy of 3 reaches S3 in the same cycle. It is 0 ahead, so the rule for the in-order packet delivers it, and the release then delivers 3 again.
+    At window 4, next-to-deliver is 1 with 2 and 3 stored and the reorder point 3. The timer expires, and the release skips 1 and releases 2 in cycle n, so next-to-deliver rests on the full slot 3. A second copy of 3 reaches S3 in the same cycle. It is 0 ahead, so the rule for the in-order packet delivers it, and the stored 3 stays in its slot. When next-to-deliver reaches 7, which shares the slot, the release delivers the old 3 a second time.
 
     Fix: a packet whose slot is full is a duplicate also at a distance of 0. This happens only while the bearer releases.
 
@@ -138,6 +165,11 @@ In-order packet passes the skip limit
     At window 2 with 3-bit numbers, next-to-deliver is 6 with 7 stored, and the timer expires with the reorder point 0. The release skips 6 and releases 7, so next-to-deliver is 0 and the skip limit 0 is reached. In the same cycle a packet with SN 0 in S3 is delivered and moves next-to-deliver to 1. If the limit is compared for equality only at the start of a release step, it stays at 0, and the next step skips from 1 all the way round to 0. A second copy of 0 is then delivered.
 
     Fix: the skip limit ends when next-to-deliver reaches or passes it.
+
+Packet held in S3 when its bearer's release ends
+    At window 4, bearer 1 releases 2, 3 and 4 after a forced advance, one per cycle on banks 0, 1 and 0. Its packet 6 is stored in the cycle that reads 2, so it goes to the deferred register, and a packet of bearer 0 stored directly on bank 0 in the next cycle keeps it from draining. Bearer 1's packet 8 reaches S3 in the cycle that reads 4. It must wait, because bank 0 then has the release read and the deferred entry. The release ends in that cycle. In the next cycle the waiting packet no longer belongs to a release, so S3 works on its own copy of the state, which it took from the release register before 4 was delivered.
+
+    Fix: when a release ends, a packet or command of the same bearer held in S3 takes the final state of the release register.
 
 Forced advance over a stored packet
     At window 2, next-to-deliver is 6 with 7 stored. SN 1 arrives, 3 ahead, and forces the window to 0. If the packet is stored at once, it goes to slot 1, which still holds 7, and the release below 0 then reads SN 1's data as 7.
@@ -162,4 +194,8 @@ What the models leave out
 
 The reorder model checks window 4 with 4-bit numbers, three packets in the channel, and a lateness of one tick against a timer of two. Longer timers and more packets in flight are not checked.
 
-The pipeline model is cut twice, because the full model did not finish in 300 s. First, the window is 2 slots in 2 banks with 3-bit numbers, so a run behind a delivered packet is at most one packet long and the forced advance starts at a distance of 2. Second, rumur stops at 36 rule firings, which is about 15 to 20 cycles with traffic. Longer releases that overlap stores of a second bearer into the same bank are therefore not reached, which is why four mutants survive. At most two bearers are active at once. The timer is a deadline that can pass at any time, so its length, the prescaler and the 64-cycle scan wait (reduced to one cycle) are not checked. The merge and the encapsulator, which pass packets and markers in order, are not modelled.
+The full run of the pipeline model is cut twice, because the full model did not finish in 300 s. First, the window is 2 slots in 2 banks with 3-bit numbers, so a run behind a delivered packet is at most one packet long and the forced advance starts at a distance of 2. Second, rumur stops at 36 rule firings, which is about 15 to 20 cycles with traffic. At most two bearers are active at once. With a depth bound, rumur gives each state the depth at which a thread first reaches it, so the number of states checked depends on the number of threads and their timing.
+
+The directed runs reach window 4 only in a smaller environment. Neither has a third bearer, an eviction, the parked scan or a command, so a long release that meets a write-back, a refill or a teardown is checked at window 2 only. The two-bearer run has no expiry and stops at 22 firings, so a release of two bearers' packets after an expiry, and any case deeper than 22 firings, is not checked at window 4. The one-bearer run covers expiry, but only for a single bearer.
+
+The timer is a deadline that can pass at any time, so its length, the prescaler and the 64-cycle scan wait (reduced to one cycle) are not checked. The merge and the encapsulator, which pass packets and markers in order, are not modelled.

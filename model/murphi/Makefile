@@ -6,18 +6,34 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= $(abspath ../../build/murphi)
 
-MODELS := reorder pipeline
+# The directed runs check the pipeline model at window 4 in a restricted
+# environment, each set by its script in directed/. They run beside the
+# full runs and do not replace them.
+DIRECTED := one-bearer two-bearers
 
-# The pipeline model is cut to runs of at most 36 rule firings to stay
-# within the time limit.
+MODELS := reorder pipeline $(addprefix pipeline-,$(DIRECTED))
+
+# The full pipeline model is cut to runs of at most 36 rule firings and the
+# two-bearer run to 22, to stay within the time limit.
 reorder_FLAGS :=
 pipeline_FLAGS := --bound 36
-flags = $($(firstword $(subst -, ,$(patsubst mutant-%,%,$(1))))_FLAGS)
+one-bearer_FLAGS :=
+two-bearers_FLAGS := --bound 22
+
+# Mutants whose cases lie beyond the full run are checked in a directed run
+# only.
+one-bearer_MUTANTS := pipeline-duplicate-at-next pipeline-limit-equal pipeline-deferred-kept
+two-bearers_MUTANTS := pipeline-deferred-hold pipeline-held-release-state
+
+configuration = $(or $(strip $(foreach d,$(DIRECTED),$(if $(filter %-$(d),$(1)),$(d)))),$(firstword $(subst -, ,$(patsubst mutant-%,%,$(1)))))
+flags = $($(call configuration,$(1))_FLAGS)
+mutant_model = $(BUILD)/mutant-$(1)$(strip $(foreach d,$(DIRECTED),$(if $(filter $(1),$($(d)_MUTANTS)),-$(d))))
 
 MUTANTS := $(basename $(notdir $(wildcard mutants/*.sed)))
 
 .PHONY: all models mutants clean $(MODELS) $(MUTANTS)
 .SECONDARY:
+.SECONDEXPANSION:
 
 all: models mutants
 
@@ -37,6 +53,12 @@ $(BUILD)/%.c: $(BUILD)/%.m
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
+# Each substitution of a directed script must change exactly one line of
+# the model.
+$(BUILD)/pipeline-%.m: directed/%.sed pipeline.m | $(BUILD)
+	sed -f $< pipeline.m > $@
+	test "$$(diff pipeline.m $@ | grep -c '^>')" = "$$(grep -c '^s' $<)"
+
 # A mutant is its model with one rule changed back or left out, and its
 # check must fail with the message on the script's first line.
 $(BUILD)/mutant-reorder-%.m: mutants/reorder-%.sed reorder.m | $(BUILD)
@@ -46,6 +68,14 @@ $(BUILD)/mutant-reorder-%.m: mutants/reorder-%.sed reorder.m | $(BUILD)
 $(BUILD)/mutant-pipeline-%.m: mutants/pipeline-%.sed pipeline.m | $(BUILD)
 	sed -f $< pipeline.m > $@
 	! cmp -s $@ pipeline.m
+
+$(BUILD)/mutant-pipeline-%-one-bearer.m: mutants/pipeline-%.sed directed/one-bearer.sed $(BUILD)/pipeline-one-bearer.m
+	sed -f $< pipeline.m | sed -f directed/one-bearer.sed > $@
+	! cmp -s $@ $(BUILD)/pipeline-one-bearer.m
+
+$(BUILD)/mutant-pipeline-%-two-bearers.m: mutants/pipeline-%.sed directed/two-bearers.sed $(BUILD)/pipeline-two-bearers.m
+	sed -f $< pipeline.m | sed -f directed/two-bearers.sed > $@
+	! cmp -s $@ $(BUILD)/pipeline-two-bearers.m
 
 $(MODELS): %: $(BUILD)/%
 	@echo "model $@"
@@ -59,11 +89,12 @@ $(MODELS): %: $(BUILD)/%
 	fi; \
 	echo "  PASS $@"
 
-$(MUTANTS): %: $(BUILD)/mutant-%
-	@echo "mutant $@"
+$(MUTANTS): %: $$(call mutant_model,$$*)
+	@echo "mutant $@, $(call configuration,$(notdir $<)) run"
 	@expect="$$(sed -n 's/^# expect: //p' mutants/$@.sed)"; \
 	timeout $(TIME_LIMIT) $< > $(BUILD)/mutant-$@.log 2>&1; \
 	status=$$?; \
+	grep -E "states, .* rules fired" $(BUILD)/mutant-$@.log | sed 's/^[[:space:]]*/  /'; \
 	if [ $$status -eq 124 ]; then echo "  FAIL $@: time limit of $(TIME_LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] && grep -q "$$expect" $(BUILD)/mutant-$@.log; then \
 	  echo "  PASS $@: $$expect"; \

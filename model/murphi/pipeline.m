@@ -13,9 +13,18 @@ const
   -- inactive bearer has the number before its sequence, so that it is
   -- stale if a setup overtakes it.
   ACTIVE_BEARERS : 2;
+  BEARERS : 3;
+
+  -- Switches for the directed runs. START_SET_UP begins with every bearer
+  -- set up at next-to-deliver 0 and sends no commands. ORDER_CHECK also
+  -- checks each packet against the last one issued for its bearer, which
+  -- costs a number per bearer in the state.
+  START_SET_UP : false;
+  DEADLINES : true;
+  ORDER_CHECK : false;
 
 type
-  bearer_t : scalarset(3);
+  bearer_t : scalarset(BEARERS);
   entry_t : 0..CACHE_ENTRIES-1;
   sn_t : 0..SN_SPACE-1;
   id_t : 0..ID_SPACE-1;
@@ -114,6 +123,7 @@ var
   -- checker
   truth : array [bearer_t] of state_t;
   marker_bearer : bearer_t;
+  last_issued : array [bearer_t] of id_t;
 
 function sn_of(id : id_t) : sn_t;
 begin
@@ -172,8 +182,8 @@ begin
   return !isundefined(release.bearer) & release.bearer = b;
 end;
 
-function active_count() : 0..3;
-var n : 0..3;
+function active_count() : 0..BEARERS;
+var n : 0..BEARERS;
 begin
   n := 0;
   for b : bearer_t do
@@ -294,9 +304,17 @@ begin
 end;
 
 -- Each packet that S3 issues must be the one the input sent with that
--- SN since the last wrap, which also rules out a second copy.
+-- SN since the last wrap. A second copy of a recent packet passes this,
+-- and only the order check catches it.
 procedure issue(b : bearer_t; id : id_t; sn : sn_t);
 begin
+  if ORDER_CHECK then
+    if !isundefined(last_issued[b]) then
+      assert id_distance(id, last_issued[b]) > 0 & id_distance(id, last_issued[b]) < SN_SPACE
+        "packet delivered twice or out of order";
+    endif;
+    last_issued[b] := id;
+  endif;
   assert isundefined(marker_bearer) | marker_bearer != b
     "packet of a torn-down bearer behind its marker";
   assert sn_of(id) = sn "window data does not match its sequence number";
@@ -407,6 +425,7 @@ begin
     for s : slot_t do
       shift_id(window[b][s], k);
     endfor;
+    shift_id(last_issued[b], k);
     if !isundefined(deferred.bearer) then
       if deferred.bearer = b then
         shift_id(deferred.id, k);
@@ -440,8 +459,12 @@ begin
   undefine expiry_request;
   for b : bearer_t do
     sequence[b] := 0;
-    memory[b].active := false;
-    undefine memory[b].next;
+    memory[b].active := START_SET_UP;
+    if START_SET_UP then
+      memory[b].next := 0;
+    else
+      undefine memory[b].next;
+    endif;
     for s : slot_t do
       memory[b].bitmap[s] := false;
     endfor;
@@ -452,6 +475,7 @@ begin
     parked[b] := false;
   endfor;
   undefine marker_bearer;
+  undefine last_issued;
 end;
 
 -- input
@@ -478,7 +502,8 @@ endruleset;
 
 ruleset b : bearer_t; kind : kind_t do
   rule "offer command"
-    isundefined(s1.kind) & isundefined(expiry_request)
+    !START_SET_UP
+    & isundefined(s1.kind) & isundefined(expiry_request)
     & !command_open
     & (kind = TEARDOWN
        | (kind = SETUP & !truth[b].active & active_count() < ACTIVE_BEARERS))
@@ -493,7 +518,7 @@ endruleset;
 
 ruleset b : bearer_t do
   rule "deadline passes"
-    running(truth[b]) & !expired[b]
+    DEADLINES & running(truth[b]) & !expired[b]
   ==>
   begin
     expired[b] := true;
@@ -775,6 +800,14 @@ ruleset ready : boolean; pick : bearer_t do
           cache[e].state := release.state;
           undefine release;
         endif;
+      endif;
+    endif;
+
+    -- An item of that bearer held in S3 has worked on the release register,
+    -- so it takes the final state too. Its own copy is older.
+    if isundefined(release.bearer) & !isundefined(released.bearer) then
+      if holds(s3, released.bearer) then
+        s3_state := released.state;
       endif;
     endif;
 
