@@ -78,3 +78,12 @@ ula_slice_cts_4,ula_slice,47c1f1d,4_cts,0.018,0.000,0.004,,,3999,23615,SLVT tree
 ula_slice_grt_8,ula_slice,47c1f1d,5_1_grt,0.021,0.000,0.005,0,,4049,24020,global route converged after 10 extra iterations (setup -49.6 ps hold -10.3 ps before repair); utilization 56.1%; SLVT 6.3%
 ula_top_grt_1,ula_top,47c1f1d+dirty,5_1_grt,0.031,0.000,,0,,2517,14785,slice clock-tree views and encapsulator views of final_4; die 403.9 x 283.8 um; taps 22.9/13.7/8.5 ps SS/TT/FF; insertion 584.9 ps SS; skew 105.7 ps SS
 ula_top_route_1,ula_top,93a4b0c,5_route,,,,,7,,,detailed route stopped after 25 iterations at 8 threads (about 57 min) with 7 violations; routed picture committed
+ula_slice_route_9,ula_slice,af32532,5_route,,,,,0,,,detailed route on ula_slice_grt_8 with no violation after 5 iterations; 96 min at 8 threads beside other runs
+ula_encap_grt_7,ula_encap,b680525,5_1_grt,0.020,0.000,-0.003,0,,1638,11038,core sized at 53% (91.2 x 136.6 um); utilization 56.0%; 13 hold buffers at the pin; one FF hold endpoint left 3.3 ps short
+ula_encap_route_6,ula_encap,b680525,5_route,,,,,0,,,detailed route with no violation (50 min at 4 threads)
+ula_encap_eco_1,ula_encap,b680525+dirty,5_2_eco,,,,,,,,3 hold buffers; reroute of only the 6 changed nets on the routed block read back from its database started from 180354 violations and stopped on broken connections (checkConnectivity)
+ula_encap_eco_2,ula_encap,c18161b,5_2_eco,0.010,0.000,0.002,,0,,,3 hold buffers (FF hold -0.6 to +2.3 ps); full reroute on the new guides with no violation (48 min at 4 threads)
+ula_encap_final_5,ula_encap,c18161b,6_final,0.0075,0.000,0.0018,,0,,,insertion 246.0 ps SS 154.2 ps FF; views one corner a session
+ula_top_grt_2,ula_top,1472b7d,5_1_grt,0.017,0.000,0.003,0,,,,trial folder on the slice's clock-tree views and the encapsulator's views of final_4; strap keep-out and tap pads on the routes; taps 7.1/2.1/1.3 ps; skew 90.0/81.2/78.4 ps; insertion 605.9 ps SS
+ula_top_grt_3,ula_top,1472b7d,5_1_grt,0.023,0.000,0.005,0,,,,trial folder on the slice's routed views before its ECO; repeaters off the register root and tap offsets; taps 15.5/8.0/3.8 ps; skew 93.7/72.9/65.5 ps; insertion 597.7 ps SS
+ula_encap_signoff_5,ula_encap,c18161b,signoff,0.0071,0.000,0.0018,,0,1616,,on ula_encap_final_5; SIGNOFF PASS; 27 checks pass in both modes; 28.4 min at -j 3 beside other runs; recorded
