@@ -42,6 +42,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement"
 
+# Ports that the interface reserves
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
+  "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+  "in_desc[91]", "in_desc[92]", "in_desc[93]", "in_desc[94]", "in_desc[95]",
+]
+reason = "the slice's registers take write data bits 17:0 and bits 31:18 are reserved; descriptor bits 95:91 are reserved and ignored on input"
+
+[[allow]]
+what = "constant_output"
+names = ["out_desc[92]", "out_desc[93]", "out_desc[94]", "out_desc[95]"]
+reason = "reserved descriptor bits, zero towards the merge"
+
 [power]
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeregfile_128x64 = 3.0

@@ -71,3 +71,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops and chains are added after synthesis"
+
+# Descriptor bits that the interface reserves
+[[allow]]
+what = "unread_input"
+names = ["leg0_desc[91]", "leg0_desc[92]", "leg0_desc[93]", "leg0_desc[94]", "leg0_desc[95]", "leg1_desc[91]", "leg1_desc[92]", "leg1_desc[93]", "leg1_desc[94]", "leg1_desc[95]", "leg2_desc[91]", "leg2_desc[92]", "leg2_desc[93]", "leg2_desc[94]", "leg2_desc[95]", "leg3_desc[91]", "leg3_desc[92]", "leg3_desc[93]", "leg3_desc[94]", "leg3_desc[95]"]
+reason = "descriptor bits 95:91 are reserved and ignored on input"
+
+[[allow]]
+what = "constant_output"
+names = ["egr_desc[91]", "egr_desc[92]", "egr_desc[93]", "egr_desc[94]", "egr_desc[95]"]
+reason = "descriptor bits 95:91 are reserved and zero on egress"
