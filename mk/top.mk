@@ -54,7 +54,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-floorplan top-place top-image top-bumps top-check top-early top-clean check-floorplan check-floorplan-ci FORCE
-.PHONY: top-cts top-grt top-route top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-final-image
 FORCE:
 
 # Synthesis
@@ -146,12 +146,20 @@ $(TOP_BUILD)/5_route.hash: $(TOP_BUILD)/5_1_grt.hash FORCE
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.hash | $(TOP_BUILD)/5_1_grt.odb
 	$(call top_session,5_route,$(TOP_FLOW_DIR)/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$(TOP_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@)
 
-# Fill, final checks, DEF, netlist and extracted timing
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_route.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/5_route.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+# ECO on extracted wires: the last setup, hold and slew misses, then a full
+# reroute where anything changed
+$(TOP_BUILD)/5_2_eco.hash: $(TOP_BUILD)/5_route.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_route.hash $(TOP_FLOW_DIR)/eco.tcl flow/common/eco_steps.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_route.odb
-	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_route.odb STAGE_OUTPUT=$@)
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.hash | $(TOP_BUILD)/5_route.odb
+	$(call top_session,5_2_eco,$(TOP_FLOW_DIR)/eco.tcl,CORNERS="ss ff" STAGE_INPUT=$(TOP_BUILD)/5_route.odb STAGE_OUTPUT=$@)
+
+# Fill, final checks, DEF, netlist and extracted timing
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_2_eco.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_2_eco.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_2_eco.odb
+	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
 	$(call top_clock_report,6_final,$@,STAGE_SPEF=$(TOP_BUILD)/6_final.spef)
 
 # GDS from the final DEF, with the partitions' GDS merged in
@@ -174,6 +182,7 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW_DIR)/image.py
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_2_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final-image: $(TOP_BUILD)/6_final.png

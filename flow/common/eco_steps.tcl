@@ -1,0 +1,190 @@
+# ECO steps on a routed database, for a partition or the top: slew, setup
+# and hold misses on extracted wires. The caller has read the database, the
+# SDC and the wire RC, and sets block, reports, corners, slvt_cells,
+# eco_platform and eco_route_args.
+
+# Extracted parasitics, read for each corner as in the final stage
+set spef $reports/5_2_eco_input.spef
+extract_parasitics -ext_model_file $eco_platform/rcx_patterns.rules
+write_spef $spef
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $spef
+}
+
+proc timing_summary {} {
+  set lines {}
+  foreach corner $::corners {
+    set setup [get_property [lindex [find_timing_paths -corner $corner -path_delay max -group_path_count 1] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -corner $corner -path_delay min -group_path_count 1] 0] slack]
+    lappend lines [format "%-4s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  }
+  lappend lines "slew violations [sta::max_slew_violation_count]"
+  lappend lines "capacitance violations [sta::max_capacitance_violation_count]"
+  return [join $lines \n]
+}
+set before [timing_summary]
+puts "before the ECO\n$before"
+
+# Netlist before the edits
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+# Repairs
+# The wires are extracted, so the margins are only the few ps by which
+# sign-off's own extraction may differ, and a block that meets them comes
+# through unchanged. SLVT and the hold cells are opened as in the stages
+# before.
+global_route -start_incremental
+repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 2 -repair_tns 100
+set_dont_use $slvt_cells
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 2 -setup_margin 2
+set_dont_use $hold_cells
+
+# Cells and nets that changed
+set new_insts {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend new_insts $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  set pins [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins} {
+    dict set changed_nets [$net getName] $net
+  }
+}
+foreach inst [concat $new_insts $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "ECO: [llength $new_insts] new cells, [llength $resized] resized, [dict size $changed_nets] nets to reroute"
+
+# Legalization of the changed cells only
+# Unchanged cells are locked, so that only new and resized cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts || $inst in $resized || [$inst isFixed]} continue
+  if {[[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus LOCKED
+  lappend unchanged $inst
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Reroute
+# The changed nets get new guides, and then every wire goes and the whole
+# block is routed again on the guides. Given the routed block with only the
+# changed nets' wires taken off, the router started from 180,000 violations
+# on the encapsulator (300,000 by 60%) and stopped on broken connections
+# (run ula_encap_eco_1), as it had from 500,000 on an earlier try.
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set after_placement [timing_summary]
+if {[dict size $changed_nets]} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set route_args [concat [list -verbose 1 -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10] $eco_route_args]
+
+# The router can stop with DRT-1231, a pin without an access point, as it
+# did on the encapsulator's routed block read back from its database. That
+# pin's net loses its wires and the router runs again, for at most five
+# such pins.
+proc route_around_access {route_args} {
+  set block [ord::get_db_block]
+  for {set tries 0} {$tries < 5} {incr tries} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ ""} $pin_name]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "no instance for $pin_name"
+    }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    puts "no access point at $pin_name: net [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "five pins without an access point"
+}
+
+set reroute_rounds 0
+if {[dict size $changed_nets]} {
+  route_around_access $route_args
+  while {[drt::detailed_route_num_drvs] && $reroute_rounds < 2} {
+    set handle [open $reports/5_2_eco_drc.rpt]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
+    close $handle
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_around_access $route_args
+    incr reroute_rounds
+  }
+}
+
+# Verdict
+# As after detailed routing, a database with router violations is kept under
+# another name, so that the stage fails.
+set violations [expr {[dict size $changed_nets] ? [drt::detailed_route_num_drvs] : 0}]
+set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
+puts $out "before the ECO\n$before"
+puts $out "after the edits, on extracted and estimated wires\n$after_placement"
+puts $out "new cells [llength $new_insts], resized [llength $resized], nets rerouted [dict size $changed_nets]"
+puts $out "router_violations $violations"
+puts $out "reroute_rounds    $reroute_rounds"
+close $out
+if {$violations} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_violations.odb
+  error "$violations router violations, see $reports/5_2_eco_drc.rpt"
+}
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,19 @@
+# Top ECO on the routed database: slew, setup and hold misses on extracted wires
+source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_FLOW)/corners.tcl
+read_db $::env(STAGE_INPUT)
+set reports $::env(TOP_RESULTS)/reports
+file mkdir $reports
+set_routing_layers -signal M2-$::top(signal_top_layer) -clock M6-$::top(signal_top_layer)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/cell_use.tcl
+set block [ord::get_db_block]
+
+# scan_en is held low, as for the repair at global route. The clock tree's
+# buffers and pads keep the dont_touch that the tree stage gave them.
+set_case_analysis 0 [get_ports scan_en]
+set eco_platform $::env(PLATFORM_DIR)
+set eco_route_args {-droute_end_iter 25}
+source flow/common/eco_steps.tcl
