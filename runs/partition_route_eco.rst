@@ -20,15 +20,17 @@ ECO on the routed database
 
 The ECO stage found three FF hold endpoints on the encapsulator's routed database (worst -0.6 ps) and inserted three hold buffers. With only the six changed nets' wires taken off, the router, reading the routed block back from its database, started from 180,354 violations, rose to 294,664 by 60% of its first pass, and stopped on broken connections (``checkConnectivity break``, ula_encap_eco_1). An earlier try had started from 500,000. The stage now takes every signal wire off after the edits and routes the block again on the new guides: ula_encap_eco_2 routed with no violation in 48 minutes at 4 threads, and hold at FF went from -0.6 to +2.3 ps on the extracted wires before the reroute.
 
-On the slice the ECO stage found setup +1.9 ps at SS, hold -0.1 ps at FF and 20 slew violations, and put in 8 buffers, one resize, one Vt swap and 2 hold buffers (10 new cells, 28 nets). Its full reroute is the slice's longest stage after the detailed route.
+On the slice the ECO stage found setup +1.9 ps at SS, hold -0.1 ps at FF and 20 slew violations, and put in 8 buffers, one resize, one Vt swap and 2 hold buffers (10 new cells, 28 nets). Its full reroute fell to 9 violations by its 7th iteration and stayed there; its 9th (stubborn tiles) iteration ran over 25 minutes with no progress line, and the stage was stopped after 105 minutes (ula_slice_eco_1) so that the top could be signed off in the session. The final stage was then run by hand on the detailed route's database (ula_slice_final_1), and its GDS and routed views written by the stage scripts. The build's stamps therefore still ask for the ECO stage.
 
 Final figures
 -------------
 
-================= ======================= =======================
+================= ======================= =============================
 Figure            ula_encap_final_5       ula_slice_final_1
-================= ======================= =======================
-Setup at SS       +7.5 ps                 see runs.csv
-Hold at SS / FF   +11.4 / +1.8 ps         see runs.csv
-Clock insertion   246.0 ps SS, 154.2 FF   see runs.csv
-================= ======================= =======================
+================= ======================= =============================
+Setup at SS       +7.5 ps                 +1.9 ps
+Hold at SS / FF   +11.4 / +1.8 ps         +16.8 / -0.1 ps
+Clock insertion   246.0 ps SS, 154.2 FF   203.6 ps SS, 133.0 FF (views)
+Utilization       56.01%                  56.06%
+Sign-off          SIGNOFF PASS            FAIL slack and electrical only
+================= ======================= =============================

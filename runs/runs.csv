@@ -87,3 +87,13 @@ ula_encap_final_5,ula_encap,c18161b,6_final,0.0075,0.000,0.0018,,0,,,insertion 2
 ula_top_grt_2,ula_top,1472b7d,5_1_grt,0.017,0.000,0.003,0,,,,trial folder on the slice's clock-tree views and the encapsulator's views of final_4; strap keep-out and tap pads on the routes; taps 7.1/2.1/1.3 ps; skew 90.0/81.2/78.4 ps; insertion 605.9 ps SS
 ula_top_grt_3,ula_top,1472b7d,5_1_grt,0.023,0.000,0.005,0,,,,trial folder on the slice's routed views before its ECO; repeaters off the register root and tap offsets; taps 15.5/8.0/3.8 ps; skew 93.7/72.9/65.5 ps; insertion 597.7 ps SS
 ula_encap_signoff_5,ula_encap,c18161b,signoff,0.0071,0.000,0.0018,,0,1616,,on ula_encap_final_5; SIGNOFF PASS; 27 checks pass in both modes; 28.4 min at -j 3 beside other runs; recorded
+ula_slice_eco_1,ula_slice,c18161b,5_2_eco,,,,,,,,10 new cells and 2 resized for setup +1.9 ps, hold -0.1 ps and 20 slew pins; the full reroute stood at 9 violations in its 9th iteration after 105 minutes and was stopped
+ula_slice_final_1,ula_slice,c18161b,6_final,0.0019,0.000,-0.0001,,0,,,final stage run by hand on ula_slice_route_9 (the ECO stopped); insertion 203.6 ps SS 133.0 ps FF in the routed views; utilization 56.06%
+ula_top_final_1,ula_top,c18161b,6_final,-0.0224,-0.028,-0.0033,0,0,2611,15212,slice views of ula_slice_final_1 and encapsulator views of ula_encap_final_5; route 0 violations in 42 min; taps 7.9/3.4/6.7 ps; insertion 558.0 ps SS; skew 82.9/72.6/67.7 ps (flow report)
+ula_top_eco_1,ula_top,c973bb0,5_2_eco,0.003,0.000,0.0027,,0,,,3 new cells and 2 resized (estimate after the edits); full reroute with no violation in 38 min
+ula_top_final_2,ula_top,c973bb0,6_final,-0.0107,-0.0107,0.0017,,0,,,final stage on ula_top_eco_1 in a separate folder; setup -10.7 ps SS, hold +1.7 ps FF
+flat_timing_1,ula_top,c973bb0,flat timing,-0.0224,-0.028,-0.0048,,,,,ula_top_final_1 with ula_slice_final_1 and ula_encap_final_5; insertion 575.3 ps SS; skew 96.5 ps SS 78.7 ps FF; tap spread 12.2 ps SS 3.2 ps FF; hold -4.8 ps FF at the encapsulator's inputs
+ula_slice_signoff_1,ula_slice,4a5b3d0,signoff,0.0019,0.000,-0.0001,,0,,19519,on ula_slice_final_1; FAIL slack (hold -0.09 ps FF one scan path) and electrical (20 slew pins) only; 25 checks pass; 28.8 min at -j 4 beside other runs; recorded
+flat_timing_2,ula_top,c973bb0+dirty,flat timing,-0.0107,-0.0107,-0.0052,,,,,ula_top_final_2 with ula_slice_final_1 and ula_encap_final_5; insertion 575.4 ps SS; skew 97.5 ps SS 78.8 ps FF; tap spread 11.6 ps SS 3.0 ps FF; hold -5.2 ps FF at the encapsulator's inputs
+ula_top_signoff_1,ula_top,4a5b3d0,signoff,-0.0224,-0.028,-0.0033,,,,,on ula_top_final_1 at -j 4; stopped when the machine ran out of memory after 17 passing checks; FAIL grid and ir (H-tree buffers' supplies on no net) clocks (slew 125 ps TT) slack electrical
+ula_top_signoff_2,ula_top,c973bb0+dirty,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 4; stopped when the machine ran out of memory after 12 passing checks (grid passes); FAIL slack and electrical (38 slew pins)

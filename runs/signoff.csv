@@ -13,3 +13,17 @@ ula_encap,setup_slack_ns,0.007144
 ula_encap,synth_cells,8736
 ula_encap,timed_endpoints,9728
 ula_encap,wire_length_um,152115
+ula_slice,bench_latency_cycles,13
+ula_slice,bench_throughput_ppc,1
+ula_slice,cell_area_um2,4020.52
+ula_slice,core_area_um2,17747
+ula_slice,die_area_um2,18327.2
+ula_slice,excepted_endpoints,0
+ula_slice,exceptions,1
+ula_slice,hold_slack_ns,-9.3e-05
+ula_slice,period_ns,1.111
+ula_slice,power_mw,65.2507
+ula_slice,setup_slack_ns,0.001925
+ula_slice,synth_cells,21106
+ula_slice,timed_endpoints,21300
+ula_slice,wire_length_um,262669

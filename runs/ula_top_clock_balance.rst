@@ -37,3 +37,8 @@ Setup / hold at SS, hold at FF  +31 ps             +17.2 / +11.8 / +2.7 +22.7 / 
 =============================== ================== ================== ==================
 
 ula_top_grt_3 has a tap spread of 15.5 ps by design (the offsets) and meets skew at every corner, but its insertion is 2.7 ps over 595 ps at SS. What sets it is the top's own register tree: 541 to 592 ps, after 299 pads at the tree and 125 on the routes that hold every branch to the latest one, the far north-west corner of the leg strip. A faster register tree, with roots on the H-tree nearer the strips, is the fix that these runs point to; it has not been built.
+
+Full run
+--------
+
+The top's full run (ula_top_final_1, then its ECO stage and ula_top_final_2) read the routed views of ula_slice_final_1 and ula_encap_final_5. The repeater step found none on the pin's wire there, and the top's registers came to 495 to 540 ps at SS on the global routes, against partitions' registers at 488 to 560 ps once the taps were shifted by three pads. Flat timing on the final netlists and SPEFs of every level (flat_timing_2) reads insertion 575.4 ps at SS (378.9 at FF), skew 97.5 ps at SS (78.8 at FF) and tap spread 11.6 ps at SS (3.0 at FF), each within its limit.
