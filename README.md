@@ -66,7 +66,7 @@ What is open, each listed in `signoff/pending` or below:
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.6 ps and the encapsulator's to 246.0 ps. The top's taps take up 15 ps of the difference (the encapsulator's tap aims 15 ps ahead of the slices'), which keeps skew within 100 ps, but the two trees are not at one target. Padding the slice's root to the encapsulator's routed insertion needs a new slice clock tree and route.
 - The top's own register tree sets the insertion: its registers take 479 to 535 ps at SS, after some 400 pad buffers that hold every branch to the latest one, the north-west corner of the leg strip. Roots on the H-tree nearer the strips would shorten it; they have not been built.
 - `make signoff` has not run end to end from a clean checkout. The sign-off runs above were started by hand on the databases that the make targets wrote, with the exceptions named in this list.
-- `make model` at two threads: the full pipeline run, unchanged, exceeds its 300 s limit (14.2 million states; the search's state count depends on the thread count). Its default of four threads has not been run since the directed runs were added.
+- `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
 - The pipeline model's case of a packet held in S3 as its bearer's release ends has not been checked against the slice's RTL, which is built differently; no bench test covers it yet.
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
