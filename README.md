@@ -61,7 +61,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - Slice: its ECO stage put in a hold buffer, 8 slew buffers, a resize and a Vt swap, but its full reroute stood at 9 violations in its 9th iteration after 105 minutes and was stopped (ula_slice_eco_1). The final stage was run by hand on the detailed route's database (ula_slice_final_1), so the slice's sign-off (ula_slice_signoff_1) fails the two items that the ECO had repaired: hold by 0.09 ps at FF on one scan path, and slew on 20 pins (worst 522 ps at SS). 25 checks pass, drc, lvs and ir among them. `make gds-ula_slice` runs the ECO stage again.
-- Top: two full `signoff run`s at four jobs were each stopped when the machine ran out of its 47 GB (the kernel killed the command's main process at 18 and 21 GB while two of its synthesis steps held 14 GB each). On ula_top_final_1 (before the ECO stage) 17 checks had passed and grid, ir, clocks, slack and electrical failed; grid and ir failed because the H-tree's buffers and pads had their supply pins on no net (global_connect skips dont_touch cells), which the final stage now connects, and clocks failed on clock slew at TT (125 ps on 103 of 3,150 top registers, limit 60 ps), which is not repaired. On ula_top_final_2 (after it) 12 checks passed, grid among them, and slack (-10.7 ps setup, one endpoint inside u_merge) and electrical (38 slew pins at SS, worst 358 ps, more than before the ECO stage's reroute) failed; drc, lvs, routing, ir, clocks, gatesim, rtl, macros and mutants had not run. A third run at one job was started after this state was written. Without the top's ir report the IR sum of the levels is not measured (`make checks-ir-sum` fails on the missing report). Summaries: `runs/excerpts/ula_top_signoff_1.txt`, `runs/excerpts/ula_top_signoff_2.txt`.
+- Top: two full `signoff run`s at four jobs were each stopped when the machine ran out of its 47 GB (the kernel killed the command's main process at 18 and 21 GB while two of its synthesis steps held 14 GB each). On ula_top_final_1 (before the ECO stage) 17 checks had passed and grid, ir, clocks, slack and electrical failed; grid and ir failed because the H-tree's buffers and pads had their supply pins on no net (global_connect skips dont_touch cells), which the final stage now connects, and clocks failed on clock slew at TT (125 ps on 103 of 3,150 top registers, limit 60 ps), which is not repaired. On ula_top_final_2 (after it) 12 checks passed, grid among them, and slack (-10.7 ps setup, one endpoint inside u_merge) and electrical (38 slew pins at SS, worst 358 ps, more than before the ECO stage's reroute) failed; drc, lvs, routing, ir, clocks, gatesim, rtl, macros and mutants had not run. A third run at one job (ula_top_signoff_3, `runs/excerpts/ula_top_signoff_3.txt`) had, after 65 minutes, passed 16 checks and failed lvs (6 shorts between constant outputs of the partitions, which one tie cell inside each partition drives together), slack and electrical as above, and clocks (clock slew 133.5 ps at TT on 102 top registers); routing, bench, coverage, ir, macros, gatesim, drc and mutants were still to run when this state was written. Without the top's ir report the IR sum of the levels is not measured (`make checks-ir-sum` fails on the missing report). Summaries: `runs/excerpts/ula_top_signoff_1.txt`, `runs/excerpts/ula_top_signoff_2.txt`.
 - Flat timing misses setup by 10.7 ps inside the top (the path above) and hold by 5.2 ps at FF at the encapsulator's inputs (tns -59.0 ps). The top's repair reads the partitions' views, in which that hold is met: hold at the partition edge reads worse flat than through the views.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.6 ps and the encapsulator's to 246.0 ps. The top's taps take up 15 ps of the difference (the encapsulator's tap aims 15 ps ahead of the slices'), which keeps skew within 100 ps, but the two trees are not at one target. Padding the slice's root to the encapsulator's routed insertion needs a new slice clock tree and route.
 - The top's own register tree sets the insertion: its registers take 479 to 535 ps at SS, after some 400 pad buffers that hold every branch to the latest one, the north-west corner of the leg strip. Roots on the H-tree nearer the strips would shorten it; they have not been built.
