@@ -97,4 +97,4 @@ ula_slice_signoff_1,ula_slice,4a5b3d0,signoff,0.0019,0.000,-0.0001,,0,,19519,on 
 flat_timing_2,ula_top,c973bb0+dirty,flat timing,-0.0107,-0.0107,-0.0052,,,,,ula_top_final_2 with ula_slice_final_1 and ula_encap_final_5; insertion 575.4 ps SS; skew 97.5 ps SS 78.8 ps FF; tap spread 11.6 ps SS 3.0 ps FF; hold -5.2 ps FF at the encapsulator's inputs
 ula_top_signoff_1,ula_top,4a5b3d0,signoff,-0.0224,-0.028,-0.0033,,,,,on ula_top_final_1 at -j 4; stopped when the machine ran out of memory after 17 passing checks; FAIL grid and ir (H-tree buffers' supplies on no net) clocks (slew 125 ps TT) slack electrical
 ula_top_signoff_2,ula_top,c973bb0+dirty,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 4; stopped when the machine ran out of memory after 12 passing checks (grid passes); FAIL slack and electrical (38 slew pins)
-ula_top_signoff_3,ula_top,4bc531d,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 1; after 65 min 16 checks pass; FAIL lvs (6 shorts of partition constant outputs) slack electrical clocks; the rest still running
+ula_top_signoff_3,ula_top,4bc531d,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 1; after 90 min 18 checks pass; FAIL lvs (6 shorts of partition constant outputs) slack electrical clocks and ir (9.47% VDD 6.49% VSS at the encapsulator); routing coverage gatesim drc mutants not finished

@@ -42,7 +42,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Skew, both levels | at most 100 ps | 97.5 ps at SS, 78.8 ps at FF | flat_timing_2 |
 | Tap spread | at most 20 ps at every corner | 11.6 ps at SS, 3.0 ps at FF (the taps aim 15 ps apart, see below); 7.3 ps at SS in the top's own report | flat_timing_2, ula_top_final_2 |
 | Hold buffers | under 10% of standard-cell area | top 7.32%, slice 4.18%, encapsulator 5.23% | `make checks-hold-buffers` on the final databases |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | slice 0.458% VDD, 0.436% VSS; encapsulator 0.346% VDD, 0.349% VSS; top not measured, so no sum | ula_slice_signoff_1, ula_encap_signoff_5 |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (worst at the encapsulator, over its 2.5%); slice 0.458% VDD, 0.436% VSS; encapsulator 0.346% VDD, 0.349% VSS | ula_top_signoff_3 (not finished), ula_slice_signoff_1, ula_encap_signoff_5 |
 
 ## Status
 
@@ -61,7 +61,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - Slice: its ECO stage put in a hold buffer, 8 slew buffers, a resize and a Vt swap, but its full reroute stood at 9 violations in its 9th iteration after 105 minutes and was stopped (ula_slice_eco_1). The final stage was run by hand on the detailed route's database (ula_slice_final_1), so the slice's sign-off (ula_slice_signoff_1) fails the two items that the ECO had repaired: hold by 0.09 ps at FF on one scan path, and slew on 20 pins (worst 522 ps at SS). 25 checks pass, drc, lvs and ir among them. `make gds-ula_slice` runs the ECO stage again.
-- Top: two full `signoff run`s at four jobs were each stopped when the machine ran out of its 47 GB (the kernel killed the command's main process at 18 and 21 GB while two of its synthesis steps held 14 GB each). On ula_top_final_1 (before the ECO stage) 17 checks had passed and grid, ir, clocks, slack and electrical failed; grid and ir failed because the H-tree's buffers and pads had their supply pins on no net (global_connect skips dont_touch cells), which the final stage now connects, and clocks failed on clock slew at TT (125 ps on 103 of 3,150 top registers, limit 60 ps), which is not repaired. On ula_top_final_2 (after it) 12 checks passed, grid among them, and slack (-10.7 ps setup, one endpoint inside u_merge) and electrical (38 slew pins at SS, worst 358 ps, more than before the ECO stage's reroute) failed; drc, lvs, routing, ir, clocks, gatesim, rtl, macros and mutants had not run. A third run at one job (ula_top_signoff_3, `runs/excerpts/ula_top_signoff_3.txt`) had, after 65 minutes, passed 16 checks and failed lvs (6 shorts between constant outputs of the partitions, which one tie cell inside each partition drives together), slack and electrical as above, and clocks (clock slew 133.5 ps at TT on 102 top registers); routing, bench, coverage, ir, macros, gatesim, drc and mutants were still to run when this state was written. Without the top's ir report the IR sum of the levels is not measured (`make checks-ir-sum` fails on the missing report). Summaries: `runs/excerpts/ula_top_signoff_1.txt`, `runs/excerpts/ula_top_signoff_2.txt`.
+- Top: two full `signoff run`s at four jobs were each stopped when the machine ran out of its 47 GB (the kernel killed the command's main process at 18 and 21 GB while two of its synthesis steps held 14 GB each). On ula_top_final_1 (before the ECO stage) 17 checks had passed and grid, ir, clocks, slack and electrical failed; grid and ir failed because the H-tree's buffers and pads had their supply pins on no net (global_connect skips dont_touch cells), which the final stage now connects, and clocks failed on clock slew at TT (125 ps on 103 of 3,150 top registers, limit 60 ps), which is not repaired. On ula_top_final_2 (after it) 12 checks passed, grid among them, and slack (-10.7 ps setup, one endpoint inside u_merge) and electrical (38 slew pins at SS, worst 358 ps, more than before the ECO stage's reroute) failed; drc, lvs, routing, ir, clocks, gatesim, rtl, macros and mutants had not run. A third run at one job (ula_top_signoff_3, `runs/excerpts/ula_top_signoff_3.txt`) had, after 65 minutes, passed 16 checks and failed lvs (6 shorts between constant outputs of the partitions, which one tie cell inside each partition drives together), slack and electrical as above, and clocks (clock slew 133.5 ps at TT on 102 top registers). After 90 minutes it had also passed macros and bench and failed ir: the top alone drops 9.47% on VDD and 6.49% on VSS, worst at the encapsulator, against its 2.5% share. routing, coverage, gatesim, drc and mutants were still to run when this state was written. `make checks-ir-sum` has not run on the top's drop, since the unfinished run wrote no report. Summaries: `runs/excerpts/ula_top_signoff_1.txt`, `runs/excerpts/ula_top_signoff_2.txt`.
 - Flat timing misses setup by 10.7 ps inside the top (the path above) and hold by 5.2 ps at FF at the encapsulator's inputs (tns -59.0 ps). The top's repair reads the partitions' views, in which that hold is met: hold at the partition edge reads worse flat than through the views.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.6 ps and the encapsulator's to 246.0 ps. The top's taps take up 15 ps of the difference (the encapsulator's tap aims 15 ps ahead of the slices'), which keeps skew within 100 ps, but the two trees are not at one target. Padding the slice's root to the encapsulator's routed insertion needs a new slice clock tree and route.
 - The top's own register tree sets the insertion: its registers take 479 to 535 ps at SS, after some 400 pad buffers that hold every branch to the latest one, the north-west corner of the leg strip. Roots on the H-tree nearer the strips would shorten it; they have not been built.
