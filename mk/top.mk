@@ -105,7 +105,7 @@ top-image: $(TOP_BUILD)/3_place.png
 # corner. Repair after the tree and at global route covers setup at SS and
 # hold at SS and FF, and the tree is balanced over all three corners.
 TOP_CORNER_LIBS := $(foreach role,slow typical fast,$(SLICE_VIEWS)/ula_slice_$(role).lib $(ENCAP_VIEWS)/ula_encap_$(role).lib)
-TOP_BACKEND_INPUTS := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/corners.tcl $(TOP_FLOW_DIR)/view_tree.tcl $(TOP_SDC) /opt/signoff/sdc.tcl \
+TOP_BACKEND_INPUTS := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/corners.tcl $(TOP_FLOW_DIR)/view_tree.tcl $(TOP_FLOW_DIR)/boundary_margins.tcl $(TOP_SDC) /opt/signoff/sdc.tcl \
   flow/common/cell_use.tcl flow/common/report.tcl $(TOP_VIEW_LEFS) $(TOP_CORNER_LIBS)
 TOP_TIME = /usr/bin/time -f 'elapsed %e s, peak %M kB' -o
 

@@ -98,3 +98,8 @@ flat_timing_2,ula_top,c973bb0+dirty,flat timing,-0.0107,-0.0107,-0.0052,,,,,ula_
 ula_top_signoff_1,ula_top,4a5b3d0,signoff,-0.0224,-0.028,-0.0033,,,,,on ula_top_final_1 at -j 4; stopped when the machine ran out of memory after 17 passing checks; FAIL grid and ir (H-tree buffers' supplies on no net) clocks (slew 125 ps TT) slack electrical
 ula_top_signoff_2,ula_top,c973bb0+dirty,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 4; stopped when the machine ran out of memory after 12 passing checks (grid passes); FAIL slack and electrical (38 slew pins)
 ula_top_signoff_3,ula_top,4bc531d,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 1; after 90 min 18 checks pass; FAIL lvs (6 shorts of partition constant outputs) slack electrical clocks and ir (9.47% VDD 6.49% VSS at the encapsulator); routing coverage gatesim drc mutants not finished
+ula_top_signoff_4,ula_top,c8b701d,signoff,-0.0107,-0.0107,,,,,,on ula_top_final_2 at -j 1; stopped after ir at 98 min when drc had done 38 of 238 windows at -j 1 (5 h to go); every other check ran: FAIL (pending) lvs slack electrical clocks ir; 17 pass; drc gatesim mutants in ula_top_signoff_4b
+ula_top_signoff_4b,ula_top,c8b701d,signoff --only drc gatesim mutants,,,,,,,,on ula_top_final_2 at -j 4; completes ula_top_signoff_4
+ula_encap_final_6,ula_encap,c8b701d+dirty,6_final,0.0052,0.000,0.0005,,0,,,ECO stage on ula_encap_route: 158 tie cells for constant output ports that shared a net; full reroute 0 violations; insertion 245.7 ps SS 153.9 ps FF
+ula_slice_eco_2,ula_slice,c8b701d+dirty,5_2_eco,,,,,,,,3 tie cells and the repairs of ula_slice_eco_1; full reroute reached 8 violations in its 12th iteration after 2 h and was killed by a memory watchdog script that matched the wrong process
+ula_slice_eco_3,ula_slice,c8b701d+dirty,5_2_eco (trial),,,,,,,,as ula_slice_eco_2 with only the changed nets' wires taken off: the router started from 541721 violations; stopped

@@ -10,5 +10,7 @@ source $platform/setRC.tcl
 source flow/common/cell_use.tcl
 set block [ord::get_db_block]
 set eco_platform $platform
-set eco_route_args {}
+set eco_route_args {-droute_end_iter 24}
+set eco_slew_margin 0
+set eco_setup_margin 2
 source flow/common/eco_steps.tcl

@@ -1,7 +1,7 @@
 # ECO steps on a routed database, for a partition or the top: slew, setup
 # and hold misses on extracted wires. The caller has read the database, the
 # SDC and the wire RC, and sets block, reports, corners, slvt_cells,
-# eco_platform and eco_route_args.
+# eco_platform, eco_route_args, eco_slew_margin and eco_setup_margin.
 
 # Extracted parasitics, read for each corner as in the final stage
 set spef $reports/5_2_eco_input.spef
@@ -30,29 +30,79 @@ set before [timing_summary]
 puts "before the ECO\n$before"
 
 # Netlist before the edits
+proc net_connections {net} {
+  set pins [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set net_pins {}
 foreach net [$block getNets] {
-  dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  dict set net_pins [$net getName] [net_connections $net]
+}
+
+# One tie cell per constant output port
+# Synthesis drives every constant output of a group from one tie cell, so
+# the ports share a net. The level above keeps those ports on separate nets,
+# and the shared net would join them in its layout (a short in lvs). Each
+# port but the first gets a tie cell of the driver's kind, placed at the
+# pin and legalized with the other new cells. It runs inside the
+# incremental global route, so that the new nets get guides.
+proc split_port_nets {block} {
+  set core [$block getCoreArea]
+  set count 0
+  foreach net [$block getNets] {
+    set names {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend names [$bterm getName]
+      }
+    }
+    if {[llength $names] < 2} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      error "output ports $names share net [$net getName], which no tie cell drives"
+    }
+    set master [[$driver getInst] getMaster]
+    set output [$driver getMTerm]
+    foreach name [lrange [lsort -dictionary $names] 1 end] {
+      set bterm [$block findBTerm $name]
+      set port_net [odb::dbNet_create $block "port_tie_net_$count"]
+      $bterm connect $port_net
+      set inst [odb::dbInst_create $block $master "port_tie_$count"]
+      [$inst getITerm $output] connect $port_net
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  return $count
 }
 
 # Repairs
-# The wires are extracted, so the margins are only the few ps by which
-# sign-off's own extraction may differ, and a block that meets them comes
-# through unchanged. SLVT and the hold cells are opened as in the stages
-# before.
+# The wires are extracted. The caller's margins cover what the reroute of
+# every net below moves, and a block that meets them comes through
+# unchanged. SLVT and the hold cells are opened as in the stages before.
 global_route -start_incremental
-repair_design
+puts "ECO: [split_port_nets $block] tie cells for output ports that shared a net"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 2 -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 set_dont_use $slvt_cells
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2 -setup_margin 2
+repair_timing -hold -hold_margin 2 -setup_margin $eco_setup_margin
 set_dont_use $hold_cells
 
 # Cells and nets that changed
@@ -68,8 +118,7 @@ foreach inst [$block getInsts] {
 }
 set changed_nets {}
 foreach net [$block getNets] {
-  set pins [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  set pins [net_connections $net]
   if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins} {
     dict set changed_nets [$net getName] $net
   }
@@ -105,7 +154,8 @@ global_connect
 # block is routed again on the guides. Given the routed block with only the
 # changed nets' wires taken off, the router started from 180,000 violations
 # on the encapsulator (300,000 by 60%) and stopped on broken connections
-# (run ula_encap_eco_1), as it had from 500,000 on an earlier try.
+# (run ula_encap_eco_1), as it had from 500,000 on an earlier try, and the
+# slice from 542,000 (ula_slice_eco_3).
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -154,22 +204,10 @@ proc route_around_access {route_args} {
   error "five pins without an access point"
 }
 
-set reroute_rounds 0
+# The router's own iterations must clear its violations: a second call
+# would start again from the routed block.
 if {[dict size $changed_nets]} {
   route_around_access $route_args
-  while {[drt::detailed_route_num_drvs] && $reroute_rounds < 2} {
-    set handle [open $reports/5_2_eco_drc.rpt]
-    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
-    close $handle
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    route_around_access $route_args
-    incr reroute_rounds
-  }
 }
 
 # Verdict
@@ -181,7 +219,6 @@ puts $out "before the ECO\n$before"
 puts $out "after the edits, on extracted and estimated wires\n$after_placement"
 puts $out "new cells [llength $new_insts], resized [llength $resized], nets rerouted [dict size $changed_nets]"
 puts $out "router_violations $violations"
-puts $out "reroute_rounds    $reroute_rounds"
 close $out
 if {$violations} {
   write_db [file rootname $::env(STAGE_OUTPUT)]_violations.odb

@@ -47,6 +47,169 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(TOP_FLOW)/clock_balance.tcl
 
+# Leaf groups
+# The top's registers sit in the strips and channels around the partitions,
+# so the builder's H-tree, which divides the box of each net's registers,
+# puts leaf buffers over the partitions, and they land in the nearest free
+# rows, up to 70 um from their registers. Other leaf buffers, and the
+# balance's own, drove registers over 120 um. Leaf nets route on M2 and M3,
+# since the clock layers hold only between buffers, and on ula_top_signoff_3
+# such nets gave 134 ps at clock pins at TT. So the registers of a leaf net
+# slower than leaf_slew_limit at TT, and the free registers beside clock
+# gates or buffers, are cut at the widest gap across their longer side until
+# each group spans leaf_span_um or less. A slow leaf's buffer drives its
+# first group, and a copy of it on the same input each other group. Free
+# registers get a leaf buffer for each group, which the balance then takes
+# as a branch. Each buffer stands at the register nearest its group's middle.
+set leaf_slew_limit 35.0
+set leaf_span_um 30.0
+set leaf_corner tt
+set leaf_cell BUFx4_ASAP7_75t_SL
+
+proc clock_pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene $corner]]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
+}
+
+# Nets of the top's register clock pins, with their slowest pin at a corner
+proc register_clock_nets {corner} {
+  sta::find_timing
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell_name [[[$pin instance] cell] name]
+    if {$cell_name in [list $::top(slice_master) $::top(encap_master)] || [string match ICG* $cell_name]} continue
+    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    set slew [clock_pin_slew $pin $corner]
+    if {![dict exists $found $name] || $slew > [dict get $found $name]} {
+      dict set found $name $slew
+    }
+  }
+  return $found
+}
+
+# Groups of {iterm x y}, cut at the widest gap across the longer side
+proc register_groups {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [register_groups [lrange $sorted 0 $cut-1] $span] [register_groups [lrange $sorted $cut end] $span]]
+}
+
+# A buffer on a net, driving a group of its loads, at the load nearest the
+# group's middle
+proc group_buffer {master input group} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst clock_leaf_group_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master clock_leaf_group_$index]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block clock_leaf_group_${index}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach load $group {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  place_at_group $buffer $group
+  return $buffer
+}
+
+proc place_at_group {buffer group} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap load $group {lindex $load 1}]
+  set ys [lmap load $group {lindex $load 2}]
+  set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  set nearest [lindex [lsort -real -index 3 [lmap load $group {
+    list {*}$load [expr {abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y)}]
+  }]] 0]
+  $buffer setLocation [expr {round([lindex $nearest 1] * $dbu)}] [expr {round([lindex $nearest 2] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Registers of one net into groups, giving the number of buffers added
+proc group_leaf {net_name slow span} {
+  global leaf_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  set driver ""
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set load [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set master_name [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+      lappend registers $load
+    } elseif {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      # The builder's dummy loads go with their nearest registers
+      lappend registers $load
+    } else {
+      incr others
+    }
+  }
+  set groups [register_groups $registers $span]
+  if {$others} {
+    foreach group $groups {
+      group_buffer [[ord::get_db] findMaster $leaf_cell] $net $group
+    }
+    return [llength $groups]
+  }
+  if {!$slow} {
+    return 0
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts "leaf groups: $net_name has no buffer as its driver, left as it is"
+    return 0
+  }
+  place_at_group $driver [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    group_buffer [$driver getMaster] [[$driver findITerm A] getNet] $group
+  }
+  return [expr {[llength $groups] - 1}]
+}
+
+# The leaf nets are judged with their wires on M3, where they route
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+set group_buffers 0
+set grouped_nets 0
+dict for {net_name slew} [register_clock_nets $leaf_corner] {
+  set added [group_leaf $net_name [expr {$slew > $leaf_slew_limit}] $leaf_span_um]
+  if {$added} {
+    incr grouped_nets
+    incr group_buffers $added
+  }
+}
+puts [format "leaf groups: %d nets regrouped, %d buffers added" $grouped_nets $group_buffers]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
 # Clock gates against free registers
 set balance_pads [balance_branches $slow_corner 3 clock_balance]
 puts "balance pads: $balance_pads"
@@ -113,6 +276,7 @@ foreach pad $crossing_pads {
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source $::env(TOP_FLOW)/boundary_margins.tcl
 estimate_parasitics -placement
 
 # Tree figures before repair
@@ -161,6 +325,8 @@ set out [open $tree_report a]
 foreach corner $corners {
   puts $out [format "after repair, top registers, mean insertion %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
+set worst_slew [tcl::mathfunc::max {*}[dict values [register_clock_nets $leaf_corner]]]
+puts $out [format "after repair, top registers, worst clock pin slew %s: %.1f ps" $leaf_corner $worst_slew]
 close $out
 report_clock_skew -setup -digits 1 >> $tree_report
 report_clock_skew -hold -digits 1 >> $tree_report

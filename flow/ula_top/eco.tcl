@@ -14,6 +14,16 @@ set block [ord::get_db_block]
 # scan_en is held low, as for the repair at global route. The clock tree's
 # buffers and pads keep the dont_touch that the tree stage gave them.
 set_case_analysis 0 [get_ports scan_en]
+source $::env(TOP_FLOW)/boundary_margins.tcl
 set eco_platform $::env(PLATFORM_DIR)
 set eco_route_args {-droute_end_iter 25}
+
+# Without estimates the repairs would time the nets they change on wire
+# load models (EST-0027). The SPEF read next still times every other net.
+estimate_parasitics -global_routing
+
+# Every net is rerouted after the repairs. On the first full pass that
+# moved setup by up to 28 ps and slew by up to 16%.
+set eco_slew_margin 20
+set eco_setup_margin 30
 source flow/common/eco_steps.tcl

@@ -11,6 +11,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_sdc $::env(TOP_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   source flow/common/cell_use.tcl
+  source $::env(TOP_FLOW)/boundary_margins.tcl
   set legalize_reach {30 60}
 
   # The legalizer's grid is set up here, since insert_buffer legalizes
@@ -72,11 +73,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   unset_dont_use $slvt_cells
-  repair_timing -setup -setup_margin 20 -repair_tns 100
+  # Extraction read the merge strip's paths up to 51 ps slower than the
+  # estimate on the first full pass's routes, from coupling on M4 to M7 and
+  # the tree of a 92-load net, so setup is repaired to 55 ps.
+  repair_timing -setup -setup_margin 55 -repair_tns 100
   set_dont_use $slvt_cells
   set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5 -setup_margin 20
+  repair_timing -hold -hold_margin 5 -setup_margin 55
   set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
