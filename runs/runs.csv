@@ -103,3 +103,13 @@ ula_top_signoff_4b,ula_top,c8b701d,signoff --only drc gatesim mutants,,,,,,,,on 
 ula_encap_final_6,ula_encap,c8b701d+dirty,6_final,0.0052,0.000,0.0005,,0,,,ECO stage on ula_encap_route: 158 tie cells for constant output ports that shared a net; full reroute 0 violations; insertion 245.7 ps SS 153.9 ps FF
 ula_slice_eco_2,ula_slice,c8b701d+dirty,5_2_eco,,,,,,,,3 tie cells and the repairs of ula_slice_eco_1; full reroute reached 8 violations in its 12th iteration after 2 h and was killed by a memory watchdog script that matched the wrong process
 ula_slice_eco_3,ula_slice,c8b701d+dirty,5_2_eco (trial),,,,,,,,as ula_slice_eco_2 with only the changed nets' wires taken off: the router started from 541721 violations; stopped
+ula_encap_signoff_6,ula_encap,406d475,signoff,0.0047,0.000,0.0005,,0,1622,8736,on ula_encap_final_6; SIGNOFF PASS; 28 checks pass in both modes; 28 min at -j 2 beside other runs; not recorded (runs/signoff.csv holds ula_encap_signoff_5)
+ula_top_ir_study,ula_top,406d475,study,,,,,,,,analyze_power_grid on copies of ula_top_final_2 with sign-off's resistances powers and bumps; see runs/ula_top_ir_partitions.rst
+ula_top_leaf_study,ula_top,406d475,study,,,,,,,,tree and global route stages on a copy of ula_top_final_2's placement with leaf groups; see runs/ula_top_clock_leaves.rst
+ula_top_timing_study,ula_top,406d475,study,,,,,,,,sta on ula_top_final_2's stages; see runs/ula_top_timing_study.rst
+ula_top_final_3,ula_top,406d475,6_final,0.0572,0.000,0.0004,0,0,2397,15500,slice views of ula_slice_final_1 and encapsulator views of ula_encap_final_6; global route +55.6 ps; route 0 violations; ECO 51 new cells 15 resized full reroute 0 violations; insertion 559.7 ps SS; skew 94.6 ps SS; taps 3.5/7.2/10.5 ps (flow report)
+ula_slice_eco_4,ula_slice,406d475,5_2_eco,0.0053,0.000,0.0001,,0,,,3 tie cells 13 new cells 2 resized; full reroute 0 violations in 12 iterations (about 2 h beside other runs)
+ula_slice_final_2,ula_slice,406d475,6_final,0.0053,0.000,0.0001,,0,,,on ula_slice_eco_4; insertion 203.5 ps SS 133.0 ps FF in the routed views
+ula_top_signoff_5,ula_top,406d475,signoff --only (all but rtl bench coverage mutants drc),0.0574,0.000,0.0004,,,2397,10713,on ula_top_final_3 at -j 2; slack and clocks pass (their pending rows were stale); OPEN electrical (1 pin 338.2 ps) lvs (4 slice shorts with ula_slice_final_1's GDS) ir (9.47% VDD 6.48% VSS at the encapsulator; slices counted at 0 mW)
+ula_top_signoff_6,ula_top,406d475,signoff --only lvs,,,,,,,,on ula_top_final_3 with its GDS streamed again with ula_slice_final_2's GDS; lvs passes (its pending row was stale)
+flat_timing_3,ula_top,406d475,flat timing,0.0019,0.000,-0.0001,,,,,ula_top_final_3 with ula_slice_final_1 and ula_encap_final_6; insertion 577.1 ps SS; skew 112.1 ps SS 82.1 ps FF (over 100); tap spread 7.2 ps SS 6.3 ps FF; hold -0.1 ps FF inside the slice; encapsulator inputs +11.6 ps hold

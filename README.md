@@ -4,9 +4,9 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Routed top level](doc/images/ula_top_routed.png)
 
-The picture is the routed top of run ula_top_final_2 (after its ECO stage), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation.
+The picture is the routed top of run ula_top_final_3 (after its ECO stage), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation.
 
-The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_5). The slice is routed to GDS and has run the full `signoff run` in both modes, which fails only slack (0.09 ps of hold) and electrical (slew). The top is routed to GDS, but both of its full `signoff run`s were stopped by the machine running out of memory part way (below), so the top has no complete sign-off run yet. Flat timing across both levels has run on the final netlists and parasitics of every level.
+The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_6). The slice is routed to GDS through its ECO stage (ula_slice_final_2); its full `signoff run` in both modes (ula_slice_signoff_2, still running when this was written) has failed slack by 0.023 ps of hold and electrical on 7 slew pins. The top is rebuilt (ula_top_final_3) and routed to GDS; its sign-off without drc and the RTL checks passes slack, clocks and, on the slice's new GDS, lvs, and fails electrical (one pin) and ir (9.47% at the encapsulator). The last complete sign-off of the top is of the earlier build ula_top_final_2. Flat timing across both levels has run on the final netlists and parasitics of every level.
 
 ## RTL freeze
 
@@ -23,26 +23,26 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`) | sign-off bench at every level, 94e0340 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +7.1 ps setup, +1.8 ps hold; SIGNOFF PASS | ula_encap_signoff_5, c18161b |
-| Setup and hold, slice | as above | +1.9 ps setup; hold -0.09 ps at FF on one scan path; 20 pins over the 320 ps slew limit (worst 522 ps) | ula_slice_signoff_1, 4a5b3d0 |
-| Setup and hold, top | as above | before the ECO stage: -22.4 ps setup (2 endpoints inside u_merge), -3.3 ps hold at FF (1 endpoint), 6 pins over the slew limit; after it, in the final stage's report: -10.7 ps setup, +1.7 ps hold at FF; sign-off on ula_top_final_2: -10.7 ps setup (1 endpoint), hold met, 38 pins over the slew limit at SS (worst 358 ps) | ula_top_signoff_1 and ula_top_signoff_2 (both stopped, below), ula_top_final_2 |
-| Flat timing, both levels | as above, every partition boundary | setup -10.7 ps at SS (the top's own path above), hold -5.2 ps at FF at the encapsulator's inputs, every other boundary met | flat_timing_2: `make flat-timing` on ula_top_final_2, ula_slice_final_1, ula_encap_final_5 |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_6 on ula_encap_final_6, 406d475 |
+| Setup and hold, slice | as above | setup met; hold -0.023 ps at FF on one input path; 7 pins over the 320 ps slew limit (worst 332.3 ps) | ula_slice_signoff_2 on ula_slice_final_2, 406d475 |
+| Setup and hold, top | as above | slack passes every item in both modes (setup +57.2 ps at SS and hold +0.4 ps at FF in the final stage's report); 1 pin over the 320 ps slew limit at SS (338.2 ps) | ula_top_signoff_5 on ula_top_final_3, 406d475 |
+| Flat timing, both levels | as above, every partition boundary | setup +1.9 ps at SS, hold -0.1 ps at FF inside the slice (the miss of ula_slice_final_1); every boundary met, the worst 0.6 ps of hold at u_slice0's outputs at FF, the encapsulator's inputs +11.6 ps | flat_timing_3: `make flat-timing` on ula_top_final_3, ula_slice_final_1, ula_encap_final_6 |
 | Cells, slice | estimate 22,000 | 19,519 logic cells (sign-off's count) | ula_slice_signoff_1 |
-| Cells, encapsulator | estimate 19,000 | 8,736 logic cells (sign-off's count) | ula_encap_signoff_5 |
-| Cells, top's own logic | estimate 12,000 | 12,226 placed, 14,785 at global route | ula_top_grt_1 |
+| Cells, encapsulator | estimate 19,000 | 8,736 logic cells (sign-off's count) | ula_encap_signoff_6 |
+| Cells, top's own logic | estimate 12,000 | 15,500 at global route | ula_top_final_3 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
 | Partition utilization | 56% | slice 56.06%, encapsulator 56.01% (final databases) | `make checks-utilization`, ula_slice_final_1, ula_encap_final_5 |
-| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | `make checks-channels`, ula_top_final_2 |
-| Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_2 |
-| SLVT share | under 25% per level and in all | top 5.11%, slice 6.26%, encapsulator 4.18%, all 5.93% | `make checks-slvt-share` on the final databases |
-| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | `make checks-scan-shift` on the final netlists |
+| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | `make checks-channels`, ula_top_final_3 |
+| Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_3 |
+| SLVT share | under 25% per level and in all | top 5.63%, slice 6.26%, encapsulator 4.12%, all 5.99% | `make checks-slvt-share` on ula_top_final_3, ula_slice_final_2, ula_encap_final_6 |
+| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | `make checks-scan-shift` on the final netlists of ula_top_final_3, ula_slice_final_1, ula_encap_final_6 |
 | Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | `make checks-reset-x` |
-| Partition clock trees | one insertion target, 250 ps at SS | slice 203.6 ps routed (240.4 ps at its tree's estimate, unpadded), encapsulator 246.0 ps routed with two pad buffers | ula_slice_final_1, ula_encap_final_5 |
-| Insertion, both levels | at most 595 ps at SS | 575.4 ps at SS, 378.9 ps at FF | flat_timing_2 |
-| Skew, both levels | at most 100 ps | 97.5 ps at SS, 78.8 ps at FF | flat_timing_2 |
-| Tap spread | at most 20 ps at every corner | 11.6 ps at SS, 3.0 ps at FF (the taps aim 15 ps apart, see below); 7.3 ps at SS in the top's own report | flat_timing_2, ula_top_final_2 |
-| Hold buffers | under 10% of standard-cell area | top 7.32%, slice 4.18%, encapsulator 5.23% | `make checks-hold-buffers` on the final databases |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (worst at the encapsulator, over its 2.5%); slice 0.458% VDD, 0.436% VSS; encapsulator 0.346% VDD, 0.349% VSS | ula_top_signoff_3 (not finished), ula_slice_signoff_1, ula_encap_signoff_5 |
+| Partition clock trees | one insertion target, 250 ps at SS | slice 203.5 ps routed (unpadded), encapsulator 245.7 ps routed with two pad buffers | ula_slice_final_2, ula_encap_final_6 |
+| Insertion, both levels | at most 595 ps at SS | 577.1 ps at SS, 380.0 ps at FF | flat_timing_3 |
+| Skew, both levels | at most 100 ps | 112.1 ps at SS (missed), 82.1 ps at FF; 94.6 ps at SS in the top's own report | flat_timing_3, ula_top_final_3 |
+| Tap spread | at most 20 ps at every corner | 7.2 ps at SS, 6.3 ps at FF; 3.5, 7.2 and 10.5 ps at SS, TT and FF in the top's own report | flat_timing_3, ula_top_final_3 |
+| Hold buffers | under 10% of standard-cell area | top 8.28%, slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on the same databases |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.48% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.458% VDD, 0.436% VSS on ula_slice_final_1 | ula_top_signoff_5, ula_encap_signoff_6, ula_slice_signoff_1 |
 
 ## Status
 
@@ -52,27 +52,31 @@ What is closed:
 - The Python reference model, with 64 pytest cases (`make ci-model`).
 - The full-size RTL of all three levels, with all 46 macros, frozen at 94e0340. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles.
 - Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` runs it at every level.
-- The encapsulator: rebuilt with its core at 53%, routed with no violation, repaired by the ECO stage (three hold buffers and a full reroute), and signed off in both modes with 27 checks passing (ula_encap_signoff_5, recorded in `runs/signoff.csv`; `runs/excerpts/ula_encap_signoff_5.txt`).
-- Every level is routed to GDS with no router violation. The top's M5 straps now end 0.6 um short of the partitions' pin edges, which cleared the 7 violations of ula_top_route_1 (`runs/partition_route_eco.rst`).
-- The clock across both levels meets insertion, skew and tap spread in flat timing on the final netlists (`runs/ula_top_clock_balance.rst`).
-- The project's own checks pass on the final databases and netlists: utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist. A second scan-shift run, on the top's ECO'd netlist, passed at the top and the encapsulator and failed at the slice on its 120 s simulation limit while the top's sign-off loaded the machine; the slice's netlist was the one that had passed in the first run.
+- The encapsulator: its ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own and rerouted the block with no violation (ula_encap_final_6). It is signed off in both modes with 28 checks passing (ula_encap_signoff_6, `runs/excerpts/ula_encap_signoff_6.txt`). `runs/signoff.csv` still holds the figures of ula_encap_signoff_5, the last run made with `--record`.
+- Every level is routed to GDS with no router violation, the ECO stages included.
+- The top (ula_top_final_3): setup is repaired to 55 ps at global route, since extraction read the merge strip up to 51 ps slower than the estimate, and its slack now passes in sign-off. The tree stage splits slow or spread register leaves into groups of 30 um, which brought clock-pin slew at TT from 120.1 to 43.5 ps on the global routes of a trial (`runs/ula_top_clock_leaves.rst`). The repairs give the partitions' clock pins 24 ps of hold uncertainty and their outputs an early derate of 0.90, for what the partitions' views leave out (`runs/ula_top_timing_study.rst`), and flat hold at the encapsulator's inputs went from -5.2 to +11.6 ps.
+- The top's complete sign-off on ula_top_final_2: ula_top_signoff_4 ran every check at one job up to ir and was then stopped, with drc at 38 of 238 windows after 1 hour; ula_top_signoff_4b ran drc, gatesim and mutants at four jobs on the same database. The drc deck passed on its 238 windows; the item that compares the GDS's cells failed, since the encapsulator's GDS had been replaced by that of ula_encap_final_6 after the top's was streamed. The other misses were lvs, slack, electrical, clocks and ir. Results in `runs/excerpts/ula_top_signoff_4.txt`.
+- The project's own checks on the final databases and netlists: utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist (`make checks-all` on ula_top_final_3, ula_slice_final_2 and ula_encap_final_6), except the scan shift of the slice (below).
 - The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- Slice: its ECO stage put in a hold buffer, 8 slew buffers, a resize and a Vt swap, but its full reroute stood at 9 violations in its 9th iteration after 105 minutes and was stopped (ula_slice_eco_1). The final stage was run by hand on the detailed route's database (ula_slice_final_1), so the slice's sign-off (ula_slice_signoff_1) fails the two items that the ECO had repaired: hold by 0.09 ps at FF on one scan path, and slew on 20 pins (worst 522 ps at SS). 25 checks pass, drc, lvs and ir among them. `make gds-ula_slice` runs the ECO stage again.
-- Top: two full `signoff run`s at four jobs were each stopped when the machine ran out of its 47 GB (the kernel killed the command's main process at 18 and 21 GB while two of its synthesis steps held 14 GB each). On ula_top_final_1 (before the ECO stage) 17 checks had passed and grid, ir, clocks, slack and electrical failed; grid and ir failed because the H-tree's buffers and pads had their supply pins on no net (global_connect skips dont_touch cells), which the final stage now connects, and clocks failed on clock slew at TT (125 ps on 103 of 3,150 top registers, limit 60 ps), which is not repaired. On ula_top_final_2 (after it) 12 checks passed, grid among them, and slack (-10.7 ps setup, one endpoint inside u_merge) and electrical (38 slew pins at SS, worst 358 ps, more than before the ECO stage's reroute) failed; drc, lvs, routing, ir, clocks, gatesim, rtl, macros and mutants had not run. A third run at one job (ula_top_signoff_3, `runs/excerpts/ula_top_signoff_3.txt`) had, after 65 minutes, passed 16 checks and failed lvs (6 shorts between constant outputs of the partitions, which one tie cell inside each partition drives together), slack and electrical as above, and clocks (clock slew 133.5 ps at TT on 102 top registers). After 90 minutes it had also passed macros and bench and failed ir: the top alone drops 9.47% on VDD and 6.49% on VSS, worst at the encapsulator, against its 2.5% share. routing, coverage, gatesim, drc and mutants were still to run when this state was written. `make checks-ir-sum` has not run on the top's drop, since the unfinished run wrote no report. Summaries: `runs/excerpts/ula_top_signoff_1.txt`, `runs/excerpts/ula_top_signoff_2.txt`.
-- Flat timing misses setup by 10.7 ps inside the top (the path above) and hold by 5.2 ps at FF at the encapsulator's inputs (tns -59.0 ps). The top's repair reads the partitions' views, in which that hold is met: hold at the partition edge reads worse flat than through the views.
-- The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.6 ps and the encapsulator's to 246.0 ps. The top's taps take up 15 ps of the difference (the encapsulator's tap aims 15 ps ahead of the slices'), which keeps skew within 100 ps, but the two trees are not at one target. Padding the slice's root to the encapsulator's routed insertion needs a new slice clock tree and route.
-- The top's own register tree sets the insertion: its registers take 479 to 535 ps at SS, after some 400 pad buffers that hold every branch to the latest one, the north-west corner of the leg strip. Roots on the H-tree nearer the strips would shorten it; they have not been built.
-- `make signoff` has not run end to end from a clean checkout. The sign-off runs above were started by hand on the databases that the make targets wrote, with the exceptions named in this list.
+- Slice (ula_slice_final_2): its ECO stage gave the 3 constant output ports that shared a net their own tie cells, put in a hold buffer and 8 slew buffers, and rerouted the block with no violation in about two hours (ula_slice_eco_4). Its sign-off (ula_slice_signoff_2) then fails hold by 0.023 ps at FF on one input path (rst_n to reset_n_q) and slew on 7 pins (worst 332.3 ps at SS, against 20 pins and 522 ps before): the reroute moved what the repair had left on its estimate, with 2 ps of hold margin and no slew margin.
+- The slice's scan shift on the netlist of ula_slice_final_2 ran past the check's 120 s simulation limit in two runs on a loaded machine; the same image took 71 s when run alone, and the netlist of ula_slice_final_1 had passed.
+- Top (ula_top_final_3, ula_top_signoff_5, which ran every check but rtl, bench, coverage, mutants and drc, at two jobs): electrical fails on one pin (338.2 ps at SS against 320 ps, the INVx4 that drives part_cfg_addr[11] over 264 um of M6 to the five partitions); ir fails (below). slack and clocks pass (clock-pin slew at TT was 133.5 ps on ula_top_final_2), and so does lvs once the top's GDS merges ula_slice_final_2 (ula_top_signoff_6, lvs alone); with ula_slice_final_1 it had 4 shorts, the slices' constant outputs. The slices' power in ula_top_signoff_5 was 0, since the slice's own sign-off did not match its new database then, so its IR figures at the slices do not count. drc did not run on ula_top_final_3. Excerpt: `runs/excerpts/ula_top_signoff_5.txt`.
+- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built. `make checks-ir-sum` finds no sum without the top's report under `build/signoff`.
+- Clock skew across both levels reads 112.1 ps at SS in flat timing (flat_timing_3), from a top register of the leg strip at 465.1 ps to an SRAM clock pin of the encapsulator at 577.1 ps, while the top's own report, on the partitions' views, reads 94.6 ps. The leaf groups made some top registers earlier; this was found at the end of the run and is not analysed.
+- The top was built against the slice's views of ula_slice_final_1 (the slice's ECO stage was still running), while ula_top_signoff_5 read the slice's views of ula_slice_final_2, which were written during that run.
+- The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
+- The partitions' ECO stage reroutes every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The detailed-route stage's rounds after its first call would do the same; they have not run on a case. The slice's reroute took about two hours (ula_slice_eco_4). An earlier try, ula_slice_eco_2, was killed after two hours by a memory watchdog script of this session that matched the wrong process.
+- The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (above); a consumer of the views for hand-off would need the same.
+- `make signoff` has not run end to end from a clean checkout. The sign-off runs above were started by hand on the databases that the make targets wrote; the top's stages ran with the partitions' views and GDS copied aside (SLICE_VIEWS, ENCAP_VIEWS and TOP_PARTITION_GDS pointed at them), so that a make of the top did not rebuild a partition under a running make.
 - `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
 - The pipeline model's case of a packet held in S3 as its bearer's release ends has not been checked against the slice's RTL, which is built differently; no bench test covers it yet.
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
 - The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
 - Four of the encapsulator's mutants cannot be reached from the top's ports (a spare table re-read, unused counter bank reads, an error response during the reset walk); catching them would need a bench at the encapsulator's own ports. The top's surviving mutant needs over a million packets of one bearer.
-- The detailed-route stage's step that moves a cell clear of a macro edge before a reroute has not run on a case: the next routes of both partitions had no violation.
 
 
 ## Layout of the repository
