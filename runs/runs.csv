@@ -113,3 +113,5 @@ ula_slice_final_2,ula_slice,406d475,6_final,0.0053,0.000,0.0001,,0,,,on ula_slic
 ula_top_signoff_5,ula_top,406d475,signoff --only (all but rtl bench coverage mutants drc),0.0574,0.000,0.0004,,,2397,10713,on ula_top_final_3 at -j 2; slack and clocks pass (their pending rows were stale); OPEN electrical (1 pin 338.2 ps) lvs (4 slice shorts with ula_slice_final_1's GDS) ir (9.47% VDD 6.48% VSS at the encapsulator; slices counted at 0 mW)
 ula_top_signoff_6,ula_top,406d475,signoff --only lvs,,,,,,,,on ula_top_final_3 with its GDS streamed again with ula_slice_final_2's GDS; lvs passes (its pending row was stale)
 flat_timing_3,ula_top,406d475,flat timing,0.0019,0.000,-0.0001,,,,,ula_top_final_3 with ula_slice_final_1 and ula_encap_final_6; insertion 577.1 ps SS; skew 112.1 ps SS 82.1 ps FF (over 100); tap spread 7.2 ps SS 6.3 ps FF; hold -0.1 ps FF inside the slice; encapsulator inputs +11.6 ps hold
+flat_timing_4,ula_top,8f28456,flat timing,0.0053,0.000,0.0001,,,,,ula_top_final_3 with ula_slice_final_2 and ula_encap_final_6; setup and hold met; worst boundary hold 0.1 ps at u_slice0's outputs FF; insertion 577.1 ps SS; skew 112.1 ps SS 82.3 ps FF (over 100); tap spread 7.2 ps SS 6.3 ps FF
+ula_slice_signoff_2,ula_slice,8f28456,signoff,0.0053,0.000,-0.00002,,0,4022,19519,on ula_slice_final_2 at -j 4; SIGNOFF OPEN: 26 checks pass; open slack (hold -0.023 ps FF rst_n to reset_n_q) and electrical (7 slew pins worst 332.3 ps); ir 0.46% VDD 0.44% VSS

@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_3 (after its ECO stage), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation.
 
-The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_6). The slice is routed to GDS through its ECO stage (ula_slice_final_2); its full `signoff run` in both modes (ula_slice_signoff_2, still running when this was written) has failed slack by 0.023 ps of hold and electrical on 7 slew pins. The top is rebuilt (ula_top_final_3) and routed to GDS; its sign-off without drc and the RTL checks passes slack, clocks and, on the slice's new GDS, lvs, and fails electrical (one pin) and ir (9.47% at the encapsulator). The last complete sign-off of the top is of the earlier build ula_top_final_2. Flat timing across both levels has run on the final netlists and parasitics of every level.
+The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_6). The slice is routed to GDS through its ECO stage (ula_slice_final_2); its full `signoff run` in both modes (ula_slice_signoff_2) passes 26 checks and fails only slack, by 0.023 ps of hold, and electrical, on 7 slew pins. The top is rebuilt (ula_top_final_3) and routed to GDS; its sign-off without drc and the RTL checks passes slack, clocks and, on the slice's new GDS, lvs, and fails electrical (one pin) and ir (9.47% at the encapsulator). The last complete sign-off of the top is of the earlier build ula_top_final_2. Flat timing across both levels has run on the final netlists and parasitics of every level.
 
 ## RTL freeze
 
@@ -26,8 +26,8 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_6 on ula_encap_final_6, 406d475 |
 | Setup and hold, slice | as above | setup met; hold -0.023 ps at FF on one input path; 7 pins over the 320 ps slew limit (worst 332.3 ps) | ula_slice_signoff_2 on ula_slice_final_2, 406d475 |
 | Setup and hold, top | as above | slack passes every item in both modes (setup +57.2 ps at SS and hold +0.4 ps at FF in the final stage's report); 1 pin over the 320 ps slew limit at SS (338.2 ps) | ula_top_signoff_5 on ula_top_final_3, 406d475 |
-| Flat timing, both levels | as above, every partition boundary | setup +1.9 ps at SS, hold -0.1 ps at FF inside the slice (the miss of ula_slice_final_1); every boundary met, the worst 0.6 ps of hold at u_slice0's outputs at FF, the encapsulator's inputs +11.6 ps | flat_timing_3: `make flat-timing` on ula_top_final_3, ula_slice_final_1, ula_encap_final_6 |
-| Cells, slice | estimate 22,000 | 19,519 logic cells (sign-off's count) | ula_slice_signoff_1 |
+| Flat timing, both levels | as above, every partition boundary | met: setup +5.3 ps at SS, hold +0.1 ps at FF, every boundary met, the worst 0.1 ps of hold at u_slice0's outputs at FF and the encapsulator's inputs at +11.6 ps | flat_timing_4: `make flat-timing` on ula_top_final_3, ula_slice_final_2, ula_encap_final_6 |
+| Cells, slice | estimate 22,000 | 19,519 logic cells (sign-off's count) | ula_slice_signoff_2 |
 | Cells, encapsulator | estimate 19,000 | 8,736 logic cells (sign-off's count) | ula_encap_signoff_6 |
 | Cells, top's own logic | estimate 12,000 | 15,500 at global route | ula_top_final_3 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
@@ -38,11 +38,11 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | `make checks-scan-shift` on the final netlists of ula_top_final_3, ula_slice_final_1, ula_encap_final_6 |
 | Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | `make checks-reset-x` |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 203.5 ps routed (unpadded), encapsulator 245.7 ps routed with two pad buffers | ula_slice_final_2, ula_encap_final_6 |
-| Insertion, both levels | at most 595 ps at SS | 577.1 ps at SS, 380.0 ps at FF | flat_timing_3 |
-| Skew, both levels | at most 100 ps | 112.1 ps at SS (missed), 82.1 ps at FF; 94.6 ps at SS in the top's own report | flat_timing_3, ula_top_final_3 |
-| Tap spread | at most 20 ps at every corner | 7.2 ps at SS, 6.3 ps at FF; 3.5, 7.2 and 10.5 ps at SS, TT and FF in the top's own report | flat_timing_3, ula_top_final_3 |
+| Insertion, both levels | at most 595 ps at SS | 577.1 ps at SS, 380.0 ps at FF | flat_timing_4 |
+| Skew, both levels | at most 100 ps | 112.1 ps at SS (missed), 82.3 ps at FF; 94.6 ps at SS in the top's own report | flat_timing_4, ula_top_final_3 |
+| Tap spread | at most 20 ps at every corner | 7.2 ps at SS, 6.3 ps at FF; 3.5, 7.2 and 10.5 ps at SS, TT and FF in the top's own report | flat_timing_4, ula_top_final_3 |
 | Hold buffers | under 10% of standard-cell area | top 8.28%, slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on the same databases |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.48% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.458% VDD, 0.436% VSS on ula_slice_final_1 | ula_top_signoff_5, ula_encap_signoff_6, ula_slice_signoff_1 |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.48% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS | ula_top_signoff_5, ula_encap_signoff_6, ula_slice_signoff_2 |
 
 ## Status
 
@@ -54,18 +54,18 @@ What is closed:
 - Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` runs it at every level.
 - The encapsulator: its ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own and rerouted the block with no violation (ula_encap_final_6). It is signed off in both modes with 28 checks passing (ula_encap_signoff_6, `runs/excerpts/ula_encap_signoff_6.txt`). `runs/signoff.csv` still holds the figures of ula_encap_signoff_5, the last run made with `--record`.
 - Every level is routed to GDS with no router violation, the ECO stages included.
-- The top (ula_top_final_3): setup is repaired to 55 ps at global route, since extraction read the merge strip up to 51 ps slower than the estimate, and its slack now passes in sign-off. The tree stage splits slow or spread register leaves into groups of 30 um, which brought clock-pin slew at TT from 120.1 to 43.5 ps on the global routes of a trial (`runs/ula_top_clock_leaves.rst`). The repairs give the partitions' clock pins 24 ps of hold uncertainty and their outputs an early derate of 0.90, for what the partitions' views leave out (`runs/ula_top_timing_study.rst`), and flat hold at the encapsulator's inputs went from -5.2 to +11.6 ps.
+- The top (ula_top_final_3): setup is repaired to 55 ps at global route, since extraction read the merge strip up to 51 ps slower than the estimate, and its slack now passes in sign-off. The tree stage splits slow or spread register leaves into groups of 30 um, which brought clock-pin slew at TT from 120.1 to 43.5 ps on the global routes of a trial (`runs/ula_top_clock_leaves.rst`). The repairs give the partitions' clock pins 24 ps of hold uncertainty and their outputs an early derate of 0.90, for what the partitions' views leave out (`runs/ula_top_timing_study.rst`), and flat hold at the encapsulator's inputs went from -5.2 to +11.6 ps. Flat timing now meets setup and hold across both levels (flat_timing_4).
 - The top's complete sign-off on ula_top_final_2: ula_top_signoff_4 ran every check at one job up to ir and was then stopped, with drc at 38 of 238 windows after 1 hour; ula_top_signoff_4b ran drc, gatesim and mutants at four jobs on the same database. The drc deck passed on its 238 windows; the item that compares the GDS's cells failed, since the encapsulator's GDS had been replaced by that of ula_encap_final_6 after the top's was streamed. The other misses were lvs, slack, electrical, clocks and ir. Results in `runs/excerpts/ula_top_signoff_4.txt`.
 - The project's own checks on the final databases and netlists: utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist (`make checks-all` on ula_top_final_3, ula_slice_final_2 and ula_encap_final_6), except the scan shift of the slice (below).
 - The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- Slice (ula_slice_final_2): its ECO stage gave the 3 constant output ports that shared a net their own tie cells, put in a hold buffer and 8 slew buffers, and rerouted the block with no violation in about two hours (ula_slice_eco_4). Its sign-off (ula_slice_signoff_2) then fails hold by 0.023 ps at FF on one input path (rst_n to reset_n_q) and slew on 7 pins (worst 332.3 ps at SS, against 20 pins and 522 ps before): the reroute moved what the repair had left on its estimate, with 2 ps of hold margin and no slew margin.
+- Slice (ula_slice_final_2): its ECO stage gave the 3 constant output ports that shared a net their own tie cells, put in a hold buffer and 8 slew buffers, and rerouted the block with no violation in about two hours (ula_slice_eco_4). Its sign-off (ula_slice_signoff_2, `runs/excerpts/ula_slice_signoff_2.txt`) passes 26 checks, drc, lvs and ir among them, and fails hold by 0.023 ps at FF on one input path (rst_n to reset_n_q) and slew on 7 pins (worst 332.3 ps at SS, against 20 pins and 522 ps before): the reroute moved what the repair had left on its estimate, with 2 ps of hold margin and no slew margin.
 - The slice's scan shift on the netlist of ula_slice_final_2 ran past the check's 120 s simulation limit in two runs on a loaded machine; the same image took 71 s when run alone, and the netlist of ula_slice_final_1 had passed.
 - Top (ula_top_final_3, ula_top_signoff_5, which ran every check but rtl, bench, coverage, mutants and drc, at two jobs): electrical fails on one pin (338.2 ps at SS against 320 ps, the INVx4 that drives part_cfg_addr[11] over 264 um of M6 to the five partitions); ir fails (below). slack and clocks pass (clock-pin slew at TT was 133.5 ps on ula_top_final_2), and so does lvs once the top's GDS merges ula_slice_final_2 (ula_top_signoff_6, lvs alone); with ula_slice_final_1 it had 4 shorts, the slices' constant outputs. The slices' power in ula_top_signoff_5 was 0, since the slice's own sign-off did not match its new database then, so its IR figures at the slices do not count. drc did not run on ula_top_final_3. Excerpt: `runs/excerpts/ula_top_signoff_5.txt`.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built. `make checks-ir-sum` finds no sum without the top's report under `build/signoff`.
-- Clock skew across both levels reads 112.1 ps at SS in flat timing (flat_timing_3), from a top register of the leg strip at 465.1 ps to an SRAM clock pin of the encapsulator at 577.1 ps, while the top's own report, on the partitions' views, reads 94.6 ps. The leaf groups made some top registers earlier; this was found at the end of the run and is not analysed.
+- Clock skew across both levels reads 112.1 ps at SS in flat timing (flat_timing_3 and flat_timing_4), from a top register of the leg strip at 465.1 ps to an SRAM clock pin of the encapsulator at 577.1 ps, while the top's own report, on the partitions' views, reads 94.6 ps. The leaf groups made some top registers earlier; this was found at the end of the run and is not analysed.
 - The top was built against the slice's views of ula_slice_final_1 (the slice's ECO stage was still running), while ula_top_signoff_5 read the slice's views of ula_slice_final_2, which were written during that run.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
 - The partitions' ECO stage reroutes every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The detailed-route stage's rounds after its first call would do the same; they have not run on a case. The slice's reroute took about two hours (ula_slice_eco_4). An earlier try, ula_slice_eco_2, was killed after two hours by a memory watchdog script of this session that matched the wrong process.
