@@ -229,10 +229,12 @@ if result.returncode != 0:
     fail(f"netlist does not compile in Icarus (see {log})")
 if any("will not be driven" in line for line in messages):
     fail("this Icarus leaves the kit's delayed timing-check signals undriven, so its flops never clock")
+# The slice's 4,884 flops took 151 s on a loaded machine.
+sim_limit = 600
 try:
-    result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=120)
+    result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=sim_limit)
 except subprocess.TimeoutExpired:
-    fail("simulation ran past 120 s")
+    fail(f"simulation ran past {sim_limit} s")
 with open(log, "a") as handle:
     handle.write(result.stdout + result.stderr)
 with open(os.path.join(scratch, "scan_out.txt")) as handle:

@@ -12,7 +12,7 @@ The encapsulator is **signed off**: `signoff run` in full, both modes, ends in S
 
 The RTL is frozen at commit 94e0340 (the last RTL change, the round-robin arbiter's order table written as generate loops so that Icarus can run the four-state reset check). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. No RTL has changed since.
 
-The outline comes from the top floorplan of runs ula_top_final_1 and ula_top_final_2 (commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired: the slice at 52% before scan and repair (56.06% final), the encapsulator at 53% (56.01% final). The encapsulator grew in height only, so the die is unchanged.
+The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_3 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired: the slice at 52% before scan and repair (56.06% final), the encapsulator at 53% (56.01% final). The encapsulator grew in height only, so the die is unchanged.
 
 ## Targets and results
 
@@ -31,11 +31,11 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Cells, encapsulator | estimate 19,000 | 8,736 logic cells (sign-off's count) | ula_encap_signoff_6 |
 | Cells, top's own logic | estimate 12,000 | 15,500 at global route | ula_top_final_3 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | slice 56.06%, encapsulator 56.01% (final databases) | `make checks-utilization`, ula_slice_final_1, ula_encap_final_5 |
+| Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | `make checks-utilization`, ula_slice_final_2, ula_encap_final_6 |
 | Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | `make checks-channels`, ula_top_final_3 |
 | Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_3 |
 | SLVT share | under 25% per level and in all | top 5.63%, slice 6.26%, encapsulator 4.12%, all 5.99% | `make checks-slvt-share` on ula_top_final_3, ula_slice_final_2, ula_encap_final_6 |
-| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | `make checks-scan-shift` on the final netlists of ula_top_final_3, ula_slice_final_1, ula_encap_final_6 |
+| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | `make checks-scan-shift` on the final netlists of ula_top_final_3, ula_slice_final_2, ula_encap_final_6 |
 | Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | `make checks-reset-x` |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 203.5 ps routed (unpadded), encapsulator 245.7 ps routed with two pad buffers | ula_slice_final_2, ula_encap_final_6 |
 | Insertion, both levels | at most 595 ps at SS | 577.1 ps at SS, 380.0 ps at FF | flat_timing_4 |
@@ -52,17 +52,16 @@ What is closed:
 - The Python reference model, with 64 pytest cases (`make ci-model`).
 - The full-size RTL of all three levels, with all 46 macros, frozen at 94e0340. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles.
 - Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` runs it at every level.
-- The encapsulator: its ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own and rerouted the block with no violation (ula_encap_final_6). It is signed off in both modes with 28 checks passing (ula_encap_signoff_6, `runs/excerpts/ula_encap_signoff_6.txt`). `runs/signoff.csv` still holds the figures of ula_encap_signoff_5, the last run made with `--record`.
+- The encapsulator: its ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own and rerouted the block with no violation (ula_encap_final_6). It is signed off in both modes with 28 checks passing (ula_encap_signoff_6, `runs/excerpts/ula_encap_signoff_6.txt`). A second run with `--record` (ula_encap_signoff_7, SIGNOFF PASS, 27 checks, since its record step writes instead of comparing) wrote its figures to `runs/signoff.csv`.
 - Every level is routed to GDS with no router violation, the ECO stages included.
 - The top (ula_top_final_3): setup is repaired to 55 ps at global route, since extraction read the merge strip up to 51 ps slower than the estimate, and its slack now passes in sign-off. The tree stage splits slow or spread register leaves into groups of 30 um, which brought clock-pin slew at TT from 120.1 to 43.5 ps on the global routes of a trial (`runs/ula_top_clock_leaves.rst`). The repairs give the partitions' clock pins 24 ps of hold uncertainty and their outputs an early derate of 0.90, for what the partitions' views leave out (`runs/ula_top_timing_study.rst`), and flat hold at the encapsulator's inputs went from -5.2 to +11.6 ps. Flat timing now meets setup and hold across both levels (flat_timing_4).
 - The top's complete sign-off on ula_top_final_2: ula_top_signoff_4 ran every check at one job up to ir and was then stopped, with drc at 38 of 238 windows after 1 hour; ula_top_signoff_4b ran drc, gatesim and mutants at four jobs on the same database. The drc deck passed on its 238 windows; the item that compares the GDS's cells failed, since the encapsulator's GDS had been replaced by that of ula_encap_final_6 after the top's was streamed. The other misses were lvs, slack, electrical, clocks and ir. Results in `runs/excerpts/ula_top_signoff_4.txt`.
-- The project's own checks on the final databases and netlists: utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist (`make checks-all` on ula_top_final_3, ula_slice_final_2 and ula_encap_final_6), except the scan shift of the slice (below).
+- The project's own checks on the final databases and netlists: utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist (`make checks-all` on ula_top_final_3, ula_slice_final_2 and ula_encap_final_6). The scan shift's simulation limit is now 600 s: the slice's chains took 151 s on the loaded machine and ran past the former 120 s three times.
 - The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
 
 What is open, each listed in `signoff/pending` or below:
 
 - Slice (ula_slice_final_2): its ECO stage gave the 3 constant output ports that shared a net their own tie cells, put in a hold buffer and 8 slew buffers, and rerouted the block with no violation in about two hours (ula_slice_eco_4). Its sign-off (ula_slice_signoff_2, `runs/excerpts/ula_slice_signoff_2.txt`) passes 26 checks, drc, lvs and ir among them, and fails hold by 0.023 ps at FF on one input path (rst_n to reset_n_q) and slew on 7 pins (worst 332.3 ps at SS, against 20 pins and 522 ps before): the reroute moved what the repair had left on its estimate, with 2 ps of hold margin and no slew margin.
-- The slice's scan shift on the netlist of ula_slice_final_2 ran past the check's 120 s simulation limit in two runs on a loaded machine; the same image took 71 s when run alone, and the netlist of ula_slice_final_1 had passed.
 - Top (ula_top_final_3, ula_top_signoff_5, which ran every check but rtl, bench, coverage, mutants and drc, at two jobs): electrical fails on one pin (338.2 ps at SS against 320 ps, the INVx4 that drives part_cfg_addr[11] over 264 um of M6 to the five partitions); ir fails (below). slack and clocks pass (clock-pin slew at TT was 133.5 ps on ula_top_final_2), and so does lvs once the top's GDS merges ula_slice_final_2 (ula_top_signoff_6, lvs alone); with ula_slice_final_1 it had 4 shorts, the slices' constant outputs. The slices' power in ula_top_signoff_5 was 0, since the slice's own sign-off did not match its new database then, so its IR figures at the slices do not count. drc did not run on ula_top_final_3. Excerpt: `runs/excerpts/ula_top_signoff_5.txt`.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built. `make checks-ir-sum` finds no sum without the top's report under `build/signoff`.
 - Clock skew across both levels reads 112.1 ps at SS in flat timing (flat_timing_3 and flat_timing_4), from a top register of the leg strip at 465.1 ps to an SRAM clock pin of the encapsulator at 577.1 ps, while the top's own report, on the partitions' views, reads 94.6 ps. The leaf groups made some top registers earlier; this was found at the end of the run and is not analysed.
