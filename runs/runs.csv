@@ -116,3 +116,4 @@ flat_timing_3,ula_top,406d475,flat timing,0.0019,0.000,-0.0001,,,,,ula_top_final
 flat_timing_4,ula_top,8f28456,flat timing,0.0053,0.000,0.0001,,,,,ula_top_final_3 with ula_slice_final_2 and ula_encap_final_6; setup and hold met; worst boundary hold 0.1 ps at u_slice0's outputs FF; insertion 577.1 ps SS; skew 112.1 ps SS 82.3 ps FF (over 100); tap spread 7.2 ps SS 6.3 ps FF
 ula_slice_signoff_2,ula_slice,8f28456,signoff,0.0053,0.000,-0.00002,,0,4022,19519,on ula_slice_final_2 at -j 4; SIGNOFF OPEN: 26 checks pass; open slack (hold -0.023 ps FF rst_n to reset_n_q) and electrical (7 slew pins worst 332.3 ps); ir 0.46% VDD 0.44% VSS
 ula_encap_signoff_7,ula_encap,e477849,signoff --record,0.0047,0.000,0.0005,,0,1622,8736,on ula_encap_final_6 at -j 3; SIGNOFF PASS; 27 checks; figures written to runs/signoff.csv
+ula_top_signoff_7,ula_top,e477849,signoff --only drc,,,,,,,,on ula_top_final_3 (GDS with ula_slice_final_2 and ula_encap_final_6) at -j 6; drc passes (deck on 238 of 1189 windows; GDS cells match)

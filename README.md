@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_3 (after its ECO stage), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation.
 
-The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_6). The slice is routed to GDS through its ECO stage (ula_slice_final_2); its full `signoff run` in both modes (ula_slice_signoff_2) passes 26 checks and fails only slack, by 0.023 ps of hold, and electrical, on 7 slew pins. The top is rebuilt (ula_top_final_3) and routed to GDS; its sign-off without drc and the RTL checks passes slack, clocks and, on the slice's new GDS, lvs, and fails electrical (one pin) and ir (9.47% at the encapsulator). The last complete sign-off of the top is of the earlier build ula_top_final_2. Flat timing across both levels has run on the final netlists and parasitics of every level.
+The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_6). The slice is routed to GDS through its ECO stage (ula_slice_final_2); its full `signoff run` in both modes (ula_slice_signoff_2) passes 26 checks and fails only slack, by 0.023 ps of hold, and electrical, on 7 slew pins. The top is rebuilt (ula_top_final_3) and routed to GDS. Three `signoff run --only` runs on it cover every check but the four that read only the RTL (rtl, bench, coverage, mutants, which passed on the same RTL for the earlier build): slack, clocks, lvs (on the slice's new GDS) and drc pass, and electrical (one pin) and ir (9.47% at the encapsulator) fail. The last single run of every check is of the earlier build ula_top_final_2. Flat timing across both levels has run on the final netlists and parasitics of every level.
 
 ## RTL freeze
 
@@ -62,7 +62,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - Slice (ula_slice_final_2): its ECO stage gave the 3 constant output ports that shared a net their own tie cells, put in a hold buffer and 8 slew buffers, and rerouted the block with no violation in about two hours (ula_slice_eco_4). Its sign-off (ula_slice_signoff_2, `runs/excerpts/ula_slice_signoff_2.txt`) passes 26 checks, drc, lvs and ir among them, and fails hold by 0.023 ps at FF on one input path (rst_n to reset_n_q) and slew on 7 pins (worst 332.3 ps at SS, against 20 pins and 522 ps before): the reroute moved what the repair had left on its estimate, with 2 ps of hold margin and no slew margin.
-- Top (ula_top_final_3, ula_top_signoff_5, which ran every check but rtl, bench, coverage, mutants and drc, at two jobs): electrical fails on one pin (338.2 ps at SS against 320 ps, the INVx4 that drives part_cfg_addr[11] over 264 um of M6 to the five partitions); ir fails (below). slack and clocks pass (clock-pin slew at TT was 133.5 ps on ula_top_final_2), and so does lvs once the top's GDS merges ula_slice_final_2 (ula_top_signoff_6, lvs alone); with ula_slice_final_1 it had 4 shorts, the slices' constant outputs. The slices' power in ula_top_signoff_5 was 0, since the slice's own sign-off did not match its new database then, so its IR figures at the slices do not count. drc did not run on ula_top_final_3. Excerpt: `runs/excerpts/ula_top_signoff_5.txt`.
+- Top (ula_top_final_3, ula_top_signoff_5, which ran every check but rtl, bench, coverage, mutants and drc, at two jobs): electrical fails on one pin (338.2 ps at SS against 320 ps, the INVx4 that drives part_cfg_addr[11] over 264 um of M6 to the five partitions); ir fails (below). slack and clocks pass (clock-pin slew at TT was 133.5 ps on ula_top_final_2), and so does lvs once the top's GDS merges ula_slice_final_2 (ula_top_signoff_6, lvs alone); with ula_slice_final_1 it had 4 shorts, the slices' constant outputs. The slices' power in ula_top_signoff_5 was 0, since the slice's own sign-off did not match its new database then, so its IR figures at the slices do not count. drc passes on it (ula_top_signoff_7, on the GDS with both partitions' new GDS). Excerpts: `runs/excerpts/ula_top_signoff_5.txt`, `runs/excerpts/ula_top_signoff_6_7.txt`.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built. `make checks-ir-sum` finds no sum without the top's report under `build/signoff`.
 - Clock skew across both levels reads 112.1 ps at SS in flat timing (flat_timing_3 and flat_timing_4), from a top register of the leg strip at 465.1 ps to an SRAM clock pin of the encapsulator at 577.1 ps, while the top's own report, on the partitions' views, reads 94.6 ps. The leaf groups made some top registers earlier; this was found at the end of the run and is not analysed.
 - The top was built against the slice's views of ula_slice_final_1 (the slice's ECO stage was still running), while ula_top_signoff_5 read the slice's views of ula_slice_final_2, which were written during that run.
