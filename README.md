@@ -67,7 +67,7 @@ What is open, each listed in `signoff/pending` or below:
 - Clock skew across both levels reads 112.1 ps at SS in flat timing (flat_timing_3 and flat_timing_4), from a top register of the leg strip at 465.1 ps to an SRAM clock pin of the encapsulator at 577.1 ps, while the top's own report, on the partitions' views, reads 94.6 ps. The leaf groups made some top registers earlier; this was found at the end of the run and is not analysed.
 - The top was built against the slice's views of ula_slice_final_1 (the slice's ECO stage was still running), while ula_top_signoff_5 read the slice's views of ula_slice_final_2, which were written during that run.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
-- The partitions' ECO stage reroutes every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The detailed-route stage's rounds after its first call would do the same; they have not run on a case. The slice's reroute took about two hours (ula_slice_eco_4). An earlier try, ula_slice_eco_2, was killed after two hours by a memory watchdog script of this session that matched the wrong process.
+- The partitions' ECO stage reroutes every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The detailed-route stage's rounds after its first call would do the same; they have not run on a case. The slice's reroute took about two hours (ula_slice_eco_4). An earlier try, ula_slice_eco_2, was killed after two hours by a memory watchdog script outside the flow that matched the wrong process.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (above); a consumer of the views for hand-off would need the same.
 - `make signoff` has not run end to end from a clean checkout. The sign-off runs above were started by hand on the databases that the make targets wrote; the top's stages ran with the partitions' views and GDS copied aside (SLICE_VIEWS, ENCAP_VIEWS and TOP_PARTITION_GDS pointed at them), so that a make of the top did not rebuild a partition under a running make.
 - `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
