@@ -24,6 +24,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew into the partitions
+# The partitions' views give their input pins no slew limit, so without a
+# limit here the nets that reach only partitions went unrepaired: up to
+# 595 ps at SS on the configuration bus of ula_top_final_3, while each
+# partition is timed with its inputs driven by a BUFx4. The kit's cell limit
+# of 320 ps is set on the whole design.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 # Both partitions come with slow, typical and fast views, so no instance at
 # this level needs the larger derate of a typical-only view.

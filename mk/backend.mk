@@ -40,12 +40,21 @@ build/$(1)/stamps/5_2_eco.hash: build/$(1)/5_route.odb FORCE
 build/$(1)/5_2_eco.odb: build/$(1)/stamps/5_2_eco.hash
 	$$(call run_stage,$(1),flow/common/eco.tcl,5_2_eco,STAGE_INPUT=build/$(1)/5_route.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
 
+# Threshold swaps on extracted wires: the last slew and hold misses, with no
+# new route. One session finds the swaps, a second one makes them.
+build/$(1)/stamps/5_3_vt.hash: build/$(1)/5_2_eco.odb FORCE
+	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(call backend_settings,$(1)))
+
+build/$(1)/5_3_vt.odb: build/$(1)/stamps/5_3_vt.hash
+	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_find,VT_STEP=find STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
+	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_apply,VT_STEP=apply STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
+
 # Fill, final checks, DEF, netlist and extracted timing
-build/$(1)/stamps/6_final.hash: build/$(1)/5_2_eco.odb FORCE
-	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/final.tcl $(call backend_settings,$(1)))
+build/$(1)/stamps/6_final.hash: build/$(1)/5_3_vt.odb FORCE
+	$$(call content_stamp,build/$(1)/5_3_vt.odb flow/common/final.tcl $(call backend_settings,$(1)))
 
 build/$(1)/6_final.odb: build/$(1)/stamps/6_final.hash
-	$$(call run_stage,$(1),flow/common/final.tcl,6_final,STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
+	$$(call run_stage,$(1),flow/common/final.tcl,6_final,STAGE_INPUT=build/$(1)/5_3_vt.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
 
 # GDS from the final DEF
 build/$(1)/stamps/6_final_gds.hash: build/$(1)/6_final.odb FORCE
@@ -67,11 +76,12 @@ build/$(1)/views_routed/$(1).lef: build/$(1)/stamps/views_routed.hash
 	$$(call run_stage,$(1),flow/common/routed_views.tcl,views_routed_typical,STAGE_INPUT=build/$(1)/6_final.odb CORNERS=tt VIEW_ROLE=typical)
 	$$(call run_stage,$(1),flow/common/routed_views.tcl,views_routed_fast,STAGE_INPUT=build/$(1)/6_final.odb CORNERS=ff VIEW_ROLE=fast)
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-routed-$(1) signoff-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) vt-$(1) final-$(1) gds-$(1) views-routed-$(1) signoff-$(1)
 cts-$(1): build/$(1)/4_cts.odb
 grt-$(1): build/$(1)/5_1_grt.odb
 route-$(1): build/$(1)/5_route.odb
 eco-$(1): build/$(1)/5_2_eco.odb
+vt-$(1): build/$(1)/5_3_vt.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 views-routed-$(1): build/$(1)/views_routed/$(1).lef

@@ -54,7 +54,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-floorplan top-place top-image top-bumps top-check top-early top-clean check-floorplan check-floorplan-ci FORCE
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-eco top-vt top-final top-gds top-final-image
 FORCE:
 
 # Synthesis
@@ -154,12 +154,21 @@ $(TOP_BUILD)/5_2_eco.hash: $(TOP_BUILD)/5_route.hash FORCE
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.hash | $(TOP_BUILD)/5_route.odb
 	$(call top_session,5_2_eco,$(TOP_FLOW_DIR)/eco.tcl,CORNERS="ss ff" STAGE_INPUT=$(TOP_BUILD)/5_route.odb STAGE_OUTPUT=$@)
 
-# Fill, final checks, DEF, netlist and extracted timing
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_2_eco.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/5_2_eco.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+# Threshold swaps on extracted wires: the last slew and hold misses, with no
+# new route. One session finds the swaps, a second one makes them.
+$(TOP_BUILD)/5_3_vt.hash: $(TOP_BUILD)/5_2_eco.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_2_eco.hash $(TOP_FLOW_DIR)/vt_swap.tcl flow/common/vt_swap_steps.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_2_eco.odb
-	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
+$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_vt.hash | $(TOP_BUILD)/5_2_eco.odb
+	$(call top_session,5_3_vt_find,$(TOP_FLOW_DIR)/vt_swap.tcl,CORNERS="ss ff" VT_STEP=find STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
+	$(call top_session,5_3_vt_apply,$(TOP_FLOW_DIR)/vt_swap.tcl,CORNERS="ss ff" VT_STEP=apply STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
+
+# Fill, final checks, DEF, netlist and extracted timing
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_3_vt.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_3_vt.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_3_vt.odb
+	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_3_vt.odb STAGE_OUTPUT=$@)
 	$(call top_clock_report,6_final,$@,STAGE_SPEF=$(TOP_BUILD)/6_final.spef)
 
 # GDS from the final DEF, with the partitions' GDS merged in
@@ -183,6 +192,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_2_eco.odb
+top-vt: $(TOP_BUILD)/5_3_vt.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final-image: $(TOP_BUILD)/6_final.png

@@ -117,3 +117,8 @@ flat_timing_4,ula_top,8f28456,flat timing,0.0053,0.000,0.0001,,,,,ula_top_final_
 ula_slice_signoff_2,ula_slice,8f28456,signoff,0.0053,0.000,-0.00002,,0,4022,19519,on ula_slice_final_2 at -j 4; SIGNOFF OPEN: 26 checks pass; open slack (hold -0.023 ps FF rst_n to reset_n_q) and electrical (7 slew pins worst 332.3 ps); ir 0.46% VDD 0.44% VSS
 ula_encap_signoff_7,ula_encap,e477849,signoff --record,0.0047,0.000,0.0005,,0,1622,8736,on ula_encap_final_6 at -j 3; SIGNOFF PASS; 27 checks; figures written to runs/signoff.csv
 ula_top_signoff_7,ula_top,e477849,signoff --only drc,,,,,,,,on ula_top_final_3 (GDS with ula_slice_final_2 and ula_encap_final_6) at -j 6; drc passes (deck on 238 of 1189 windows; GDS cells match)
+ula_encap_eco_5,ula_encap,7e4f7f5+dirty,5_2_eco,0.0047,0.000,0.0005,,0,,,ECO stage again from ula_encap's routed database under the committed scripts at 4 threads (2063 s); full reroute 0 violations; its database came out byte for byte as the one ula_encap_final_6 was made from (the final stage's input stamp unchanged); threshold stage 0 swaps
+ula_slice_final_3,ula_slice,7e4f7f5+dirty,6_final,0.0053,0.000,0.0019,,0,,,threshold stage 5_3_vt on ula_slice_final_2's ECO database: 9 swaps (6 input buffers and 1 scan flop LVT to SLVT and 1 AO22 RVT to LVT for slew; input127 LVT to RVT for hold); worst slew 332.3 to 311.9 ps SS; hold 0.1 to 1.9 ps FF; no new route
+ula_slice_signoff_3,ula_slice,7e4f7f5+dirty,signoff,0.0053,0.000,0.0019,,0,4021,21106,on ula_slice_final_3 at -j 4; SIGNOFF FAIL only on the stale pending rows ula_slice:slack and ula_slice:electrical (nothing failed under them); rows removed
+ula_slice_signoff_4,ula_slice,7e4f7f5+dirty,signoff --record,0.0053,0.000,0.0019,,0,4021,21106,on ula_slice_final_3 at -j 4 into build/signoff/ula_slice; SIGNOFF PASS; 27 checks; setup +5.26 ps hold +1.87 ps; figures written to runs/signoff.csv
+ula_encap_signoff_8,ula_encap,7e4f7f5+dirty,signoff,0.0047,0.000,0.0005,,0,1622,8736,on ula_encap_final_6 at -j 3 into build/signoff/ula_encap (read by the top's levels check); SIGNOFF PASS; 28 checks

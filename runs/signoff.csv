@@ -15,15 +15,15 @@ ula_encap,timed_endpoints,9728
 ula_encap,wire_length_um,152406
 ula_slice,bench_latency_cycles,13
 ula_slice,bench_throughput_ppc,1
-ula_slice,cell_area_um2,4020.52
+ula_slice,cell_area_um2,4021.46
 ula_slice,core_area_um2,17747
 ula_slice,die_area_um2,18327.2
 ula_slice,excepted_endpoints,0
 ula_slice,exceptions,1
-ula_slice,hold_slack_ns,-9.3e-05
+ula_slice,hold_slack_ns,0.001866
 ula_slice,period_ns,1.111
-ula_slice,power_mw,65.2507
-ula_slice,setup_slack_ns,0.001925
+ula_slice,power_mw,65.2511
+ula_slice,setup_slack_ns,0.005258
 ula_slice,synth_cells,21106
 ula_slice,timed_endpoints,21300
-ula_slice,wire_length_um,262669
+ula_slice,wire_length_um,262585
