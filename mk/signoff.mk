@@ -2,6 +2,9 @@
 
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_JOBS ?= 4
+# The top's run holds its flat layout and, in mutants, proofs of 15 to 16 GB
+# each, so it runs at three jobs on a machine of 47 GB
+SIGNOFF_JOBS_ula_top ?= 3
 
 # The partitions first, then their routed views, then the top on them
 SIGNOFF_BUILD := gds-ula_slice gds-ula_encap views-routed-ula_slice views-routed-ula_encap top-gds
@@ -25,7 +28,7 @@ endef
 .PHONY: signoff $(SIGNOFF_LEVELS:%=signoff-run-%)
 
 $(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$*
 
 # Every step runs even when one before it fails. A build step or a sign-off
 # run fails the target on any error, and sign-off's OPEN exits 0. The own

@@ -122,3 +122,8 @@ ula_slice_final_3,ula_slice,7e4f7f5+dirty,6_final,0.0053,0.000,0.0019,,0,,,thres
 ula_slice_signoff_3,ula_slice,7e4f7f5+dirty,signoff,0.0053,0.000,0.0019,,0,4021,21106,on ula_slice_final_3 at -j 4; SIGNOFF FAIL only on the stale pending rows ula_slice:slack and ula_slice:electrical (nothing failed under them); rows removed
 ula_slice_signoff_4,ula_slice,7e4f7f5+dirty,signoff --record,0.0053,0.000,0.0019,,0,4021,21106,on ula_slice_final_3 at -j 4 into build/signoff/ula_slice; SIGNOFF PASS; 27 checks; setup +5.26 ps hold +1.87 ps; figures written to runs/signoff.csv
 ula_encap_signoff_8,ula_encap,7e4f7f5+dirty,signoff,0.0047,0.000,0.0005,,0,1622,8736,on ula_encap_final_6 at -j 3 into build/signoff/ula_encap (read by the top's levels check); SIGNOFF PASS; 28 checks
+ula_top_final_4,ula_top,ee1c664,6_final,0.0394,0.000,-0.0087,0,0,,15692,top rebuilt from synthesis on the views of ula_slice_final_3 and ula_encap_final_6 with the SDC's 320 ps slew limit; global route +13.5 ps setup and -33.8 ps hold at FF on its estimate (a balance pad on a 130 um leaf net); route 0 violations; ECO before +16.7 / -2.8 ps, 40 slew buffers 11 hold buffers, full reroute; threshold stage 26 swaps; final setup +39.4 ps SS, hold -8.7 ps FF on the leg inputs, which the reroute moved from +2.7 ps; skew 87.4 ps SS on the views; not signed off (superseded by ula_top_final_5)
+ula_top_final_5,ula_top,ee1c664+dirty,6_final,0.0334,0.000,-0.0000,0,0,2493,16447,as ula_top_final_4 from its ECO stage with hold repaired 12 ps over the clock's uncertainty: 726 endpoints 289 hold buffers; full reroute 0 violations; threshold stage 12 swaps (input buffers LVT to RVT); final setup +33.4 ps SS hold about -0.05 ps FF (leg1_desc[71]); no slew violation; skew 87.0 ps SS on the views; hold buffers 10.82% of cell area
+flat_timing_5,ula_top,ee1c664+dirty,flat timing,0.0053,0.000,-0.0003,,,,,ula_top_final_5 with ula_slice_final_3 and ula_encap_final_6; setup met; hold -0.3 ps FF on leg1_desc[71] to g_leg[1] skid; every partition boundary met (worst 10.5 ps hold at u_slice3's outputs FF); insertion 561.2 ps SS; skew 98.3 ps SS 80.9 ps FF (met); tap spread 8.9 ps SS 4.9 ps FF
+checks_all_5,all,ee1c664+dirty,own checks,,,,,,,,make checks-all on ula_top_final_5 ula_slice_final_3 ula_encap_final_6: utilization slice 56.06% encap 56.07%; channels 9.984 um; SLVT top 5.10% slice 6.29% encap 4.12% all 5.94%; hold buffers top 10.82% (FAIL) slice 4.18% encap 5.20%; scan shift all levels pass; reset_x pass; ir_sum found no top report yet
+ula_top_signoff_8,ula_top,ee1c664+dirty,signoff (stopped),,,-0.000218,,,,,on ula_top_final_5 at -j 3; stopped after 12 minutes since signoff/pending had a stale electrical row and no slack row when it started; electrical passed (nothing under the row) and slack read hold -0.218 ps at FF in func and shift on leg1_desc[71]

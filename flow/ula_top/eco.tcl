@@ -15,6 +15,14 @@ set block [ord::get_db_block]
 # buffers and pads keep the dont_touch that the tree stage gave them.
 set_case_analysis 0 [get_ports scan_en]
 source $::env(TOP_FLOW)/boundary_margins.tcl
+
+# Hold margin for the reroute
+# eco_steps.tcl repairs hold to 2 ps, which covers sign-off's extraction but
+# not the full reroute after the repairs, which routes the tree's wires
+# again: on ula_top_final_4 it took the leg inputs' hold at FF from over
+# +2.7 ps to -8.6 ps. The clock's hold uncertainty is raised by 12 ps for
+# this stage's repairs; the partitions' clock pins keep their own.
+set_clock_uncertainty -hold [expr {8 + 12}] [get_clocks clk]
 set eco_platform $::env(PLATFORM_DIR)
 set eco_route_args {-droute_end_iter 25}
 

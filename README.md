@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_3 (after its ECO stage), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation.
 
-The encapsulator is **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS (ula_encap_signoff_6). The slice is routed to GDS through its ECO stage (ula_slice_final_2); its full `signoff run` in both modes (ula_slice_signoff_2) passes 26 checks and fails only slack, by 0.023 ps of hold, and electrical, on 7 slew pins. The top is rebuilt (ula_top_final_3) and routed to GDS. Three `signoff run --only` runs on it cover every check but the four that read only the RTL (rtl, bench, coverage, mutants, which passed on the same RTL for the earlier build): slack, clocks, lvs (on the slice's new GDS) and drc pass, and electrical (one pin) and ir (9.47% at the encapsulator) fail. The last single run of every check is of the earlier build ula_top_final_2. Flat timing across both levels has run on the final netlists and parasitics of every level.
+Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). TOP_STATUS_PLACEHOLDER
 
 ## RTL freeze
 
@@ -23,12 +23,12 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`) | sign-off bench at every level, 94e0340 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_6 on ula_encap_final_6, 406d475 |
-| Setup and hold, slice | as above | setup met; hold -0.023 ps at FF on one input path; 7 pins over the 320 ps slew limit (worst 332.3 ps) | ula_slice_signoff_2 on ula_slice_final_2, 406d475 |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_8 on ula_encap_final_6, ee1c664 |
+| Setup and hold, slice | as above | +5.26 ps setup, +1.87 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_4 on ula_slice_final_3, ee1c664 |
 | Setup and hold, top | as above | slack passes every item in both modes (setup +57.2 ps at SS and hold +0.4 ps at FF in the final stage's report); 1 pin over the 320 ps slew limit at SS (338.2 ps) | ula_top_signoff_5 on ula_top_final_3, 406d475 |
 | Flat timing, both levels | as above, every partition boundary | met: setup +5.3 ps at SS, hold +0.1 ps at FF, every boundary met, the worst 0.1 ps of hold at u_slice0's outputs at FF and the encapsulator's inputs at +11.6 ps | flat_timing_4: `make flat-timing` on ula_top_final_3, ula_slice_final_2, ula_encap_final_6 |
-| Cells, slice | estimate 22,000 | 19,519 logic cells (sign-off's count) | ula_slice_signoff_2 |
-| Cells, encapsulator | estimate 19,000 | 8,736 logic cells (sign-off's count) | ula_encap_signoff_6 |
+| Cells, slice | estimate 22,000 | 21,106 cells in the synthesized netlist (sign-off's count) | ula_slice_signoff_4 |
+| Cells, encapsulator | estimate 19,000 | 8,736 cells in the synthesized netlist (sign-off's count) | ula_encap_signoff_8 |
 | Cells, top's own logic | estimate 12,000 | 15,500 at global route | ula_top_final_3 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
 | Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | `make checks-utilization`, ula_slice_final_2, ula_encap_final_6 |
