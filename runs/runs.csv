@@ -127,3 +127,5 @@ ula_top_final_5,ula_top,ee1c664+dirty,6_final,0.0334,0.000,-0.0000,0,0,2493,1644
 flat_timing_5,ula_top,ee1c664+dirty,flat timing,0.0053,0.000,-0.0003,,,,,ula_top_final_5 with ula_slice_final_3 and ula_encap_final_6; setup met; hold -0.3 ps FF on leg1_desc[71] to g_leg[1] skid; every partition boundary met (worst 10.5 ps hold at u_slice3's outputs FF); insertion 561.2 ps SS; skew 98.3 ps SS 80.9 ps FF (met); tap spread 8.9 ps SS 4.9 ps FF
 checks_all_5,all,ee1c664+dirty,own checks,,,,,,,,make checks-all on ula_top_final_5 ula_slice_final_3 ula_encap_final_6: utilization slice 56.06% encap 56.07%; channels 9.984 um; SLVT top 5.10% slice 6.29% encap 4.12% all 5.94%; hold buffers top 10.82% (FAIL) slice 4.18% encap 5.20%; scan shift all levels pass; reset_x pass; ir_sum found no top report yet
 ula_top_signoff_8,ula_top,ee1c664+dirty,signoff (stopped),,,-0.000218,,,,,on ula_top_final_5 at -j 3; stopped after 12 minutes since signoff/pending had a stale electrical row and no slack row when it started; electrical passed (nothing under the row) and slack read hold -0.218 ps at FF in func and shift on leg1_desc[71]
+ula_top_signoff_9,ula_top,a05ad6b+dirty,signoff,0.0334,0.000,-0.000218,,10,2493,10713,make signoff-run-ula_top (-j 3) on ula_top_final_5 into build/signoff/ula_top; full run 76 minutes; SIGNOFF FAIL: 26 checks pass (electrical lvs clocks levels mutants among them); open slack (hold -0.218 ps FF on leg1_desc[71]) and ir (9.47% VDD 6.49% VSS at the encapsulator; slices at 65.25 mW each); failed drc (10 markers M6.W.3 M7.W.3 at the H-tree centre) and record (no top row in runs/signoff.csv); both then listed in signoff/pending
+ir_sum_5,all,a05ad6b+dirty,own check,,,,,,,,make checks-ir-sum on build/signoff reports of ula_top_signoff_9 ula_slice_signoff_4 ula_encap_signoff_8: VDD 9.932% VSS 6.923% in all (FAIL against 3%)
