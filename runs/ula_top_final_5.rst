@@ -31,6 +31,8 @@ The global route's -33.8 ps came from a balance pad of the register tree (clock_
 
 The paths that stay short run from the leg input ports through the input buffer to the skid registers of g_leg[0] and g_leg[1]. Their input delay is referred to the top register nearest the mean clock arrival (the port budgets of the SDC), and the skid registers are among the latest top registers at FF (336.0 ps against a reference of 277.1 ps on the worst path). The ECO stage's full reroute routes the tree's wires again, and in both builds it moved these paths by 11 to 16 ps after their repair. In ula_top_final_5 the threshold stage slowed 12 input buffers from LVT to RVT; the last path (leg1_desc[71] to g_leg[1].u_leg.u_skid.out_data[71]) has an HB4xp67, its input buffer and an AO21 left, all RVT already.
 
+At FF on the final database the leg strip's 744 registers are clocked 308.9 to 340.1 ps (mean 325.5), the distributor's 376 at 308.9 to 343.4 ps, and the egress, merge and register hub's at 300 to 322 ps. A leg input's hold is checked from the reference register's early arrival to the skid register's late one, with no reconvergence credit since the launch is a port, so the 5% early and late derates on some 300 ps of tree add about 30 ps to the skew of the registers themselves (277.1 against 336.0 ps on the worst path).
+
 Clock
 -----
 

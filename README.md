@@ -72,7 +72,7 @@ What is open, each listed in `signoff/pending` or below:
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
 - The ECO stage reroutes every net at every level: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4), the encapsulator's 34 minutes and the top's 34 minutes.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
-- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make gds-ula_slice views-routed-ula_slice`, `make eco-ula_encap gds-ula_encap views-routed-ula_encap`, `make top-gds`, `make signoff-run-LEVEL`, `make flat-timing`, `make checks-all`), and each level's stage stamps match the committed files; a make of both partitions in a fresh clone of a05ad6b with an empty build folder gave the same synthesized netlists and the same placed and clock-tree databases, byte for byte. Its global-route databases differ in their bytes while their DEF, their route guides and their stage reports are the same, so every later stage runs again there; the encapsulator's detailed route from that clone had not ended when these records were written.
+- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make gds-ula_slice views-routed-ula_slice`, `make eco-ula_encap gds-ula_encap views-routed-ula_encap`, `make top-gds`, `make signoff-run-LEVEL`, `make flat-timing`, `make checks-all`), and each level's stage stamps match the committed files; a make of both partitions in a fresh clone of a05ad6b with an empty build folder gave the same synthesized netlists and the same placed and clock-tree databases, byte for byte. Its global-route databases differ in their bytes while their DEF, their route guides and their stage reports are the same, so every later stage runs again there. The encapsulator's detailed route in that clone (0 violations, 37 minutes at 4 threads) gave the same DEF as the signed-off build's, byte for byte. Its ECO stage was stopped to free memory for the top's recorded run, so the clone's final database and GDS were not compared.
 - `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
 - The pipeline model's case of a packet held in S3 as its bearer's release ends has not been checked against the slice's RTL, which is built differently; no bench test covers it yet.
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
