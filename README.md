@@ -65,7 +65,7 @@ What is open, each listed in `signoff/pending` or below:
 - Top hold: -0.22 ps at FF, in both modes, on one input path (leg1_desc[71] to a skid register of g_leg[1]) in sign-off, and -0.3 ps in flat timing. The skid registers of the leg inputs are clocked about 59 ps at FF after the register to which the port budgets refer, so each leg input path needs that much hold delay. The ECO stage's full reroute routes the tree's wires again and moved these paths by 11 to 16 ps after their repair, in both builds; with 2 ps of hold margin the top ended at -8.7 ps (ula_top_final_4), with 12 ps at -0.05 ps in its own report (ula_top_final_5).
 - Top hold buffers: 10.82% of the top's standard-cell area (2,642 HB4xp67), over 10%, for the same cause; the partitions are at 4.18% and 5.20%. Clocking the input-capturing registers no later than the reference register, and an ECO stage that keeps the tree's wires, are the next steps.
 - Top drc: 10 markers of M6.W.3 and M7.W.3 (a wire whose width is an even multiple of the minimum) at the H-tree's centre near (151.4, 141.9) um, where the ECO stage's full reroute routes the trunk, branch and register-root nets again under their double-width rule and left 20 nm jogs; every other rule passes on the deck's 238 windows. ula_top_final_3, routed the same way, passed drc on 238 windows drawn with the same default seed (ula_top_signoff_7).
-- Top record: `runs/signoff.csv` holds no figures of the top, since no run of the top has had `--record`; the record check fails until one that passes does.
+- The top's figures were written to `runs/signoff.csv` by a second full run with `--record` at four jobs (ula_top_signoff_10, `runs/excerpts/ula_top_signoff_10.txt`), which read the same slack, ir and drc and passed 25 checks; its rtl check ended in an error, since its yosys was killed (exit -9) when two yosys runs of 13 to 14 GB ran at once. rtl passed in ula_top_signoff_9 at three jobs, the top's count in `make signoff`. No run of the top has yet ended with every miss on the pending list.
 - IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum`), from the top's own drop below.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
