@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_5 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation; sign-off's drc found 10 markers of one width rule at the H-tree's centre (below).
 
-Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top (ula_top_final_5) is rebuilt by `make top-gds` from synthesis on those views and routed to GDS. Its full `signoff run` in both modes (ula_top_signoff_9, `make signoff-run-ula_top`) passes 26 checks, electrical, lvs, clocks, levels and mutants among them, and is not signed off: slack misses hold by 0.22 ps at FF on one input path and ir reads 9.47% at the encapsulator (both listed in `signoff/pending`), while drc (10 markers of one width rule at the clock H-tree's centre) and record (no recorded figures of the top) failed and were listed after the run. Flat timing across both levels meets setup, insertion, skew and tap spread, and misses hold by 0.3 ps on the same path (flat_timing_5).
+Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top (ula_top_final_5) is rebuilt by `make top-gds` from synthesis on those views and routed to GDS. Its full `signoff run` in both modes (ula_top_signoff_9, `make signoff-run-ula_top`) passes 26 checks, electrical, lvs, clocks, levels and mutants among them, and is not signed off: slack misses hold by 0.22 ps at FF on one input path and ir reads 9.47% at the encapsulator (both listed in `signoff/pending`), while drc (10 markers of one width rule at the clock H-tree's centre) failed and was listed after the run, and record failed until a second run (ula_top_signoff_10) wrote the top's figures. Flat timing across both levels meets setup, insertion, skew and tap spread, and misses hold by 0.3 ps on the same path (flat_timing_5).
 
 ## RTL freeze
 
