@@ -130,3 +130,4 @@ ula_top_signoff_8,ula_top,ee1c664+dirty,signoff (stopped),,,-0.000218,,,,,on ula
 ula_top_signoff_9,ula_top,a05ad6b+dirty,signoff,0.0334,0.000,-0.000218,,10,2493,10713,make signoff-run-ula_top (-j 3) on ula_top_final_5 into build/signoff/ula_top; full run 76 minutes; SIGNOFF FAIL: 26 checks pass (electrical lvs clocks levels mutants among them); open slack (hold -0.218 ps FF on leg1_desc[71]) and ir (9.47% VDD 6.49% VSS at the encapsulator; slices at 65.25 mW each); failed drc (10 markers M6.W.3 M7.W.3 at the H-tree centre) and record (no top row in runs/signoff.csv); both then listed in signoff/pending
 ir_sum_5,all,a05ad6b+dirty,own check,,,,,,,,make checks-ir-sum on build/signoff reports of ula_top_signoff_9 ula_slice_signoff_4 ula_encap_signoff_8: VDD 9.932% VSS 6.923% in all (FAIL against 3%)
 ula_top_signoff_10,ula_top,842441e,signoff --record,0.0334,0.000,-0.000218,,10,2493,10713,on ula_top_final_5 at -j 4 with --record into build/signoff/ula_top; 14 figures written to runs/signoff.csv (the same as ula_top_signoff_9's); SIGNOFF FAIL: 25 pass; open slack ir drc; rtl ended in an error since its yosys was killed (exit -9) when four jobs ran two 13 to 14 GB yosys at once (9.7 GB left); rtl passed in ula_top_signoff_9 at three jobs
+ula_top_signoff_11,ula_top,6010723,signoff,0.0334,0.000,-0.000218,,10,2493,10713,make signoff-run-ula_top (-j 3) on ula_top_final_5 into build/signoff/ula_top; 82 minutes; SIGNOFF OPEN: 27 checks pass with record; open ir drc slack as listed in signoff/pending (the first top run with every miss on the list)
