@@ -1,7 +1,9 @@
 # ECO steps on a routed database, for a partition or the top: slew, setup
 # and hold misses on extracted wires. The caller has read the database, the
 # SDC and the wire RC, and sets block, reports, corners, slvt_cells,
-# eco_platform, eco_route_args, eco_slew_margin and eco_setup_margin.
+# eco_platform, eco_route_args, eco_slew_margin and eco_setup_margin; to
+# route only the changed nets, eco_route_changed_only, eco_lefs and
+# eco_routing_layers as well.
 
 # Extracted parasitics, read for each corner as in the final stage
 set spef $reports/5_2_eco_input.spef
@@ -150,12 +152,15 @@ check_placement -verbose
 global_connect
 
 # Reroute
-# The changed nets get new guides, and then every wire goes and the whole
-# block is routed again on the guides. Given the routed block with only the
-# changed nets' wires taken off, the router started from 180,000 violations
-# on the encapsulator (300,000 by 60%) and stopped on broken connections
-# (run ula_encap_eco_1), as it had from 500,000 on an earlier try, and the
-# slice from 542,000 (ula_slice_eco_3).
+# The changed nets get new guides. Given the routed block with only the
+# changed nets' wires taken off, the router routes every regular net again:
+# it started from 180,000 violations on the encapsulator (300,000 by 60%)
+# and stopped on broken connections (run ula_encap_eco_1), as it had from
+# 500,000 on an earlier try, and the slice from 542,000 (ula_slice_eco_3).
+# So either every wire goes and the whole block is routed again on the
+# guides (the partitions), or, where the caller sets eco_route_changed_only,
+# every unchanged net is held as fixed metal and only the changed nets are
+# routed (held_wires.tcl; the top).
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -164,14 +169,6 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 set after_placement [timing_summary]
-if {[dict size $changed_nets]} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 set route_args [concat [list -verbose 1 -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10] $eco_route_args]
 
 # The router can stop with DRT-1231, a pin without an access point, as it
@@ -204,16 +201,33 @@ proc route_around_access {route_args} {
   error "five pins without an access point"
 }
 
-# The router's own iterations must clear its violations: a second call
-# would start again from the routed block.
-if {[dict size $changed_nets]} {
+set violations 0
+if {![dict size $changed_nets]} {
+  # Nothing to route
+} elseif {[info exists eco_route_changed_only] && $eco_route_changed_only} {
+  # Only the changed nets are routed, every other wire held as it is
+  # (held_wires.tcl), so that the tree's wires and the paths that met
+  # their margins keep their extraction.
+  source flow/common/held_wires.tcl
+  set violations [route_changed_nets $changed_nets [concat $new_insts $resized] $eco_lefs $eco_routing_layers \
+    [concat [list -verbose 1 -drc_report_iter_step 10] $eco_route_args] $reports]
+} else {
+  # Every wire goes and the whole block is routed again on the guides.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  # The router's own iterations must clear its violations: a second call
+  # would start again from the routed block.
   route_around_access $route_args
+  set violations [drt::detailed_route_num_drvs]
 }
 
 # Verdict
 # As after detailed routing, a database with router violations is kept under
 # another name, so that the stage fails.
-set violations [expr {[dict size $changed_nets] ? [drt::detailed_route_num_drvs] : 0}]
 set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
 puts $out "before the ECO\n$before"
 puts $out "after the edits, on extracted and estimated wires\n$after_placement"
