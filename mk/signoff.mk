@@ -2,9 +2,11 @@
 
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_JOBS ?= 4
-# The top's run holds its flat layout and, in mutants, proofs of 15 to 16 GB
-# each, so it runs at three jobs on a machine of 47 GB
-SIGNOFF_JOBS_ula_top ?= 3
+# The top's run holds its flat layout (21 GB in its main process) and runs
+# yosys jobs of 10 to 16 GB, so it runs at two jobs on a machine of 47 GB:
+# at three, two yosys jobs of 13 and 10 GB ran together and the main
+# process was killed for memory (ula_top_signoff_13)
+SIGNOFF_JOBS_ula_top ?= 2
 
 # The partitions first, then their routed views, then the top on them
 SIGNOFF_BUILD := gds-ula_slice gds-ula_encap views-routed-ula_slice views-routed-ula_encap top-gds
