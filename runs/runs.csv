@@ -133,7 +133,8 @@ ula_top_signoff_10,ula_top,842441e,signoff --record,0.0334,0.000,-0.000218,,10,2
 ula_top_signoff_11,ula_top,6010723,signoff,0.0334,0.000,-0.000218,,10,2493,10713,make signoff-run-ula_top (-j 3) on ula_top_final_5 into build/signoff/ula_top; 82 minutes; SIGNOFF OPEN: 27 checks pass with record; open ir drc slack as listed in signoff/pending (the first top run with every miss on the list)
 ula_top_final_6,ula_top,21bb1b1+dirty,6_final,0.0410,0.000,-0.0095,,,,,make top-gds from ula_top_final_5's routed database with the held-wire ECO and hold-buffer recovery (439 removed) but the SDC read before extraction in the ECO sessions; threshold stage input -12.0 ps FF; 201 swaps; final hold -9.5 ps FF (own report); superseded (its ECO timing set-up was never committed)
 ula_top_drc_12,ula_top,21bb1b1+dirty,signoff --only drc,,,,,10,,,on ula_top_final_6; stopped after 111 of 238 windows; the same 10 M6.W.3/M7.W.3 markers at the H-tree centre (window 66): they come from the detailed route stage
-ula_top_final_7,ula_top,21bb1b1+dirty,6_final,0.0408,0.000,0.0047,,0,2403,,make top-gds from ula_top_final_5's routed database: recovery 217 hold buffers removed; ECO 90 new cells 2 resized; 1102 nets routed with every other wire held; 0 router violations; 2 threshold swaps; final hold SS 18.9 TT 9.5 FF 4.7 ps (own report); flow files as committed in c80e01d
+ula_top_final_7,ula_top,21bb1b1+dirty,6_final,0.0408,0.000,0.0047,,0,2403,,make top-gds from ula_top_final_5's routed database: recovery 217 hold buffers removed; ECO 90 new cells 2 resized; 1102 nets routed with every other wire held; 0 router violations; 2 threshold swaps; final hold SS 18.9 TT 9.5 FF 4.7 ps (own report); flow files as committed in c80e01d; superseded: its held wires kept the in-session extraction's rewrite of some wire ends, and 3 M2 pieces were missing from its GDS (ula_top_signoff_14)
 checks_hb_7,ula_top,21bb1b1+dirty,own check,,,,,,,,make checks-hold-buffers: top 7.48% (179.73 of 2403.44 um2; 1760 HB4xp67 and one BUFx4) PASS; slice 4.18% encap 5.20%
 flat_timing_7,ula_top,21bb1b1+dirty,flat timing,0.0053,0.000,0.0005,,,,,ula_top_final_7 with ula_slice_final_3 and ula_encap_final_6: setup +5.3 ps SS; hold +9.6 SS +0.5 FF; insertion 561.4 ps; skew 99.3 SS 81.7 FF; tap spread 7.9 SS 5.7 FF; worst boundary hold 7.7 ps (u_slice3 out FF); all PASS
 ula_top_signoff_13,ula_top,c80e01d,signoff --record,,,,,,,,on ula_top_final_7 at -j 3; killed for memory (main process 21 GB beside two yosys of 13 and 10 GB) after 15 checks passed (slack 30 of 30 and electrical among them); no verdict and no record written
+ula_top_signoff_14,ula_top,c80e01d,signoff --record,,,,,,,,on ula_top_final_7 at -j 2; stopped after lvs failed (gds/wires: 3 M2 wire pieces of the database missing from the GDS: ends of held wires that the ECO sessions' own extraction had rewritten as zero-extension stubs); 9 checks passed before it; no record written

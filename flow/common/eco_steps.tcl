@@ -5,10 +5,16 @@
 # route only the changed nets, eco_route_changed_only, eco_lefs and
 # eco_routing_layers as well.
 
-# Extracted parasitics, read for each corner as in the final stage
-set spef $reports/5_2_eco_input.spef
-extract_parasitics -ext_model_file $eco_platform/rcx_patterns.rules
-write_spef $spef
+# Extracted parasitics, read for each corner as in the final stage. A
+# caller that keeps wires as routed extracts in a session of its own and
+# gives the SPEF as eco_input_spef (extract_spef.tcl).
+if {[info exists eco_input_spef]} {
+  set spef $eco_input_spef
+} else {
+  set spef $reports/5_2_eco_input.spef
+  extract_parasitics -ext_model_file $eco_platform/rcx_patterns.rules
+  write_spef $spef
+}
 if {[llength $corners] > 1} {
   foreach corner $corners {
     read_spef -corner $corner $spef

@@ -19,9 +19,19 @@ set eco_platform $::env(PLATFORM_DIR)
 # routes, on which its increments build. Extracted parasitics read after
 # it time every net with a wire.
 estimate_parasitics -global_routing
+# The wires are extracted in a session of its own (extract_spef.tcl), since
+# these sessions write databases that keep the wires as they are.
 set eco_timing_spef $reports/[file rootname [file tail $::env(STAGE_OUTPUT)]]_timing.spef
-extract_parasitics -ext_model_file $eco_platform/rcx_patterns.rules
-write_spef $eco_timing_spef
+file delete $eco_timing_spef
+set ::env(EXTRACT_DB) $::env(STAGE_INPUT)
+set ::env(EXTRACT_RULES) $eco_platform/rcx_patterns.rules
+set ::env(EXTRACT_SPEF) $eco_timing_spef
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/common/extract_spef.tcl \
+  > $reports/[file rootname [file tail $::env(STAGE_OUTPUT)]]_extract.log 2>@1
+if {![file exists $eco_timing_spef]} {
+  error "extraction of $::env(STAGE_INPUT) wrote no SPEF"
+}
+set eco_input_spef $eco_timing_spef
 proc read_eco_spef {spef} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
