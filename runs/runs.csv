@@ -138,3 +138,8 @@ checks_hb_7,ula_top,21bb1b1+dirty,own check,,,,,,,,make checks-hold-buffers: top
 flat_timing_7,ula_top,21bb1b1+dirty,flat timing,0.0053,0.000,0.0005,,,,,ula_top_final_7 with ula_slice_final_3 and ula_encap_final_6: setup +5.3 ps SS; hold +9.6 SS +0.5 FF; insertion 561.4 ps; skew 99.3 SS 81.7 FF; tap spread 7.9 SS 5.7 FF; worst boundary hold 7.7 ps (u_slice3 out FF); all PASS
 ula_top_signoff_13,ula_top,c80e01d,signoff --record,,,,,,,,on ula_top_final_7 at -j 3; killed for memory (main process 21 GB beside two yosys of 13 and 10 GB) after 15 checks passed (slack 30 of 30 and electrical among them); no verdict and no record written
 ula_top_signoff_14,ula_top,c80e01d,signoff --record,,,,,,,,on ula_top_final_7 at -j 2; stopped after lvs failed (gds/wires: 3 M2 wire pieces of the database missing from the GDS: ends of held wires that the ECO sessions' own extraction had rewritten as zero-extension stubs); 9 checks passed before it; no record written
+ula_top_final_8,ula_top,edd5949,6_final,0.0417,0.000,0.0044,,,2403,,make top-gds from ula_top_final_5's routed database with the ECO sessions' extraction in a child session: recovery 217 hold buffers removed; ECO 90 new cells 2 resized; 1102 nets routed (0 violations); 2 threshold swaps; final hold SS 18.9 TT 9.5 FF 4.4 ps (own report and sign-off's alike)
+checks_hb_8,ula_top,edd5949,own check,,,,,,,,make checks-hold-buffers on ula_top_final_8: top 7.48% PASS
+flat_timing_8,ula_top,edd5949,flat timing,0.0053,0.000,0.0005,,,,,ula_top_final_8 with ula_slice_final_3 and ula_encap_final_6: setup +5.3 SS; hold +9.6 SS +0.5 FF; insertion 561.4; skew 99.3 SS 81.7 FF; tap spread 7.9 SS 5.7 FF; worst boundary hold 7.7 ps; all PASS
+checks_all_8,all,edd5949,own checks,,,,,,,,make checks-all on ula_top_final_8 ula_slice_final_3 ula_encap_final_6: utilization channels SLVT (top 5.38% all 5.98%) hold buffers scan shift reset PASS; ir_sum FAIL (no top report: build/signoff/ula_top holds the stopped ula_top_signoff_14)
+ula_top_check_15,ula_top,edd5949,signoff --only,0.0417,0.000,0.004407,,227,,,lvs slack electrical clocks drc on ula_top_final_8 at -j 3 (56 minutes); slack 30 of 30 electrical clocks lvs PASS; drc OPEN: the 10 H-tree markers and 217 spacing markers (M2.S.6 63 M3.S.6 134 M4.S.2 16 M5.S.2 4) along the ECO-routed nets; SIGNOFF PARTIAL
