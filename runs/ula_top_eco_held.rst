@@ -47,12 +47,12 @@ A ``signoff run --only drc`` on ula_top_final_6 (ula_top_drc_12) was stopped aft
 Sign-off checks on ula_top_final_8
 ----------------------------------
 
-``signoff run --only lvs,slack,electrical,clocks,drc`` at three jobs (ula_top_check_15, ``runs/excerpts/ula_top_check_15.txt``; no sign-off, since a part of the checks ran): slack passes all 30 items (setup +41.7 ps at SS, hold +4.4 ps at FF, +9.5 ps at TT and +18.9 ps at SS, in func and shift alike), and electrical, clocks and lvs pass. drc is open: besides the 10 markers of M6.W.3 and M7.W.3 at the H-tree's centre, it finds 217 spacing markers that ula_top_final_5 did not have (M2.S.6 63, M3.S.6 134, M4.S.2 16 and M5.S.2 4; corner-to-corner and line spacing), in the leg strip near (10 to 30, 139 to 146) um, where the ECO stage routed the leg inputs' merged and freed nets, and elsewhere along its routed nets. The router reported none: it judged the routed nets against the held wires as special metal, and seems not to apply these rules between the two the way it does between routed wires. This was not analysed further in this session; the drc row of ``signoff/pending`` now names them.
+``signoff run --only lvs,slack,electrical,clocks,drc`` at three jobs (ula_top_check_15, ``runs/excerpts/ula_top_check_15.txt``; no sign-off, since a part of the checks ran): slack passes all 30 items (setup +41.7 ps at SS, hold +4.4 ps at FF, +9.5 ps at TT and +18.9 ps at SS, in func and shift alike), and electrical, clocks and lvs pass. drc is open: besides the 10 markers of M6.W.3 and M7.W.3 at the H-tree's centre, it finds 217 spacing markers that ula_top_final_5 did not have (M2.S.6 63, M3.S.6 134, M4.S.2 16 and M5.S.2 4; corner-to-corner and line spacing), in the leg strip near (10 to 30, 139 to 146) um, where the ECO stage routed the leg inputs' merged and freed nets, and elsewhere along its routed nets. The router reported none: it judged the routed nets against the held wires as special metal, and seems not to apply these rules between the two the way it does between routed wires. This was not analysed further; the drc row of ``signoff/pending`` now names them.
 
 Not done
 --------
 
-- A full ``signoff run`` of ula_top_final_8: at two jobs it takes about two hours, more than this session had left.
+- A full ``signoff run`` of ula_top_final_8 (about two hours at two jobs) was not started.
 - The spacing markers of the held-wire route (above): the next step is to read which pairs of shapes they join (routed against held, or routed against routed) and to route or free those nets accordingly.
 
 - The partitions' ECO stage reads the changed ``eco_steps.tcl``. Their own path through it (every wire rerouted) is the same as before, but their ECO stages have not run again under it, so a make would run them again.

@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_8 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation; sign-off's drc finds 10 markers of one width rule at the H-tree's centre and 217 spacing markers along the nets that the ECO stage routed (below).
 
-Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top (ula_top_final_8) is rebuilt by `make top-gds` on those views: from synthesis to detailed route in ula_top_final_5, and from that routed database on by an ECO stage that now takes out the hold buffers that the routed block does not need and routes only the nets that it changes, every other wire held as routed (`runs/ula_top_eco_held.rst`). The top is not signed off. Its last full `signoff run` in both modes, on ula_top_final_5 (ula_top_signoff_11, `make signoff-run-ula_top`), ended in SIGNOFF OPEN: 27 checks passed, and slack (hold -0.22 ps at FF), ir (9.47% at the encapsulator) and drc (10 markers of one width rule at the clock H-tree's centre) stood open as listed in `signoff/pending`. ula_top_final_8 closes that hold miss and the hold-buffer share; a run of sign-off's lvs, slack, electrical, clocks and drc checks on it (ula_top_check_15, `--only`, so no sign-off) passed slack (30 of 30), electrical, clocks and lvs, and found drc open: the 10 known markers at the H-tree's centre and 217 spacing markers where the ECO stage routed its nets around the held wires (listed in `signoff/pending`). Its full run has not been made: at two jobs it takes longer than this session had left. Flat timing across both levels meets setup, hold, insertion, skew and tap spread (flat_timing_8).
+Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top (ula_top_final_8) is rebuilt by `make top-gds` on those views: from synthesis to detailed route in ula_top_final_5, and from that routed database on by an ECO stage that now takes out the hold buffers that the routed block does not need and routes only the nets that it changes, every other wire held as routed (`runs/ula_top_eco_held.rst`). The top is not signed off. Its last full `signoff run` in both modes, on ula_top_final_5 (ula_top_signoff_11, `make signoff-run-ula_top`), ended in SIGNOFF OPEN: 27 checks passed, and slack (hold -0.22 ps at FF), ir (9.47% at the encapsulator) and drc (10 markers of one width rule at the clock H-tree's centre) stood open as listed in `signoff/pending`. ula_top_final_8 closes that hold miss and the hold-buffer share; a run of sign-off's lvs, slack, electrical, clocks and drc checks on it (ula_top_check_15, `--only`, so no sign-off) passed slack (30 of 30), electrical, clocks and lvs, and found drc open: the 10 known markers at the H-tree's centre and 217 spacing markers where the ECO stage routed its nets around the held wires (listed in `signoff/pending`). Its full run (about two hours at two jobs) has not been made. Flat timing across both levels meets setup, hold, insertion, skew and tap spread (flat_timing_8).
 
 ## RTL freeze
 
