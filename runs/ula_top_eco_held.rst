@@ -47,13 +47,13 @@ A ``signoff run --only drc`` on ula_top_final_6 (ula_top_drc_12) was stopped aft
 Sign-off checks on ula_top_final_8
 ----------------------------------
 
-``signoff run --only lvs,slack,electrical,clocks,drc`` at three jobs (ula_top_check_15, ``runs/excerpts/ula_top_check_15.txt``; no sign-off, since a part of the checks ran): slack passes all 30 items (setup +41.7 ps at SS, hold +4.4 ps at FF, +9.5 ps at TT and +18.9 ps at SS, in func and shift alike), and electrical, clocks and lvs pass. drc is open: besides the 10 markers of M6.W.3 and M7.W.3 at the H-tree's centre, it finds 217 spacing markers that ula_top_final_5 did not have (M2.S.6 63, M3.S.6 134, M4.S.2 16 and M5.S.2 4; corner-to-corner and line spacing), in the leg strip near (10 to 30, 139 to 146) um, where the ECO stage routed the leg inputs' merged and freed nets, and elsewhere along its routed nets. The router reported none: it judged the routed nets against the held wires as special metal, and seems not to apply these rules between the two the way it does between routed wires. This was not analysed further; the drc row of ``signoff/pending`` now names them.
+``signoff run --only lvs,slack,electrical,clocks,drc`` at three jobs (ula_top_check_15, ``runs/excerpts/ula_top_check_15.txt``; no sign-off, since a part of the checks ran): slack passes all 30 items (setup +41.7 ps at SS, hold +4.4 ps at FF, +9.5 ps at TT and +18.9 ps at SS, in func and shift alike), and electrical, clocks and lvs pass. drc is open: besides the 10 markers of M6.W.3 and M7.W.3 at the H-tree's centre, it finds 217 spacing markers that ula_top_final_5 did not have (M2.S.6 63, M3.S.6 134, M4.S.2 16 and M5.S.2 4; corner-to-corner and line spacing), in the leg strip near (10 to 30, 139 to 146) um, where the ECO stage routed the leg inputs' merged and freed nets, and elsewhere along its routed nets. The router reported none. At four of the markers (17.09, 139.92 and 14.96, 141.07 on M2; 12.02, 144.89 on M3; 150.76, 86.76 on M2) the final database has one net that the ECO routed and one that it held, so the router does not apply these spacing rules between a routed wire and a held wire taken as special metal as it does between routed wires. The drc row of ``signoff/pending`` names them. Holding only the clock tree's nets and routing every other net again, or freeing the held nets next to each routed one, are the ways to try.
 
 Not done
 --------
 
 - A full ``signoff run`` of ula_top_final_8 (about two hours at two jobs) was not started.
-- The spacing markers of the held-wire route (above): the next step is to read which pairs of shapes they join (routed against held, or routed against routed) and to route or free those nets accordingly.
+- The spacing markers of the held-wire route (above): the four read join a routed and a held net; the other 213 were not read.
 
 - The partitions' ECO stage reads the changed ``eco_steps.tcl``. Their own path through it (every wire rerouted) is the same as before, but their ECO stages have not run again under it, so a make would run them again.
 - The recovery's prediction was not checked path by path: on ula_top_final_6 it was made against the wrong reference register and so overestimated the leg inputs' slack; on ula_top_final_7 the ECO's hold repair after it added 90 cells.

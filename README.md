@@ -63,7 +63,7 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- Top drc: 10 markers of M6.W.3 and M7.W.3 (a wire whose width is an even multiple of the minimum) at the H-tree's centre near (151.4, 141.9) um: 20 nm jogs of the double-width trunk, branch and register-root nets. Since the ECO stage now keeps those wires as routed, they come from the detailed route stage, not from the ECO stage's reroute as recorded before; a drc run on ula_top_final_6 found them there (ula_top_drc_12). Every other rule passes on the deck's 238 windows. Clearing them needs the tree's non-default rule or its route changed, and a new route from the tree stage. On ula_top_final_8, drc also finds 217 spacing markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2) along the nets that the ECO stage routed around the held wires, which the router did not report (`runs/ula_top_eco_held.rst`); they are listed in the same pending row and were not analysed further.
+- Top drc: 10 markers of M6.W.3 and M7.W.3 (a wire whose width is an even multiple of the minimum) at the H-tree's centre near (151.4, 141.9) um: 20 nm jogs of the double-width trunk, branch and register-root nets. Since the ECO stage now keeps those wires as routed, they come from the detailed route stage, not from the ECO stage's reroute as recorded before; a drc run on ula_top_final_6 found them there (ula_top_drc_12). Every other rule passes on the deck's 238 windows. Clearing them needs the tree's non-default rule or its route changed, and a new route from the tree stage. On ula_top_final_8, drc also finds 217 spacing markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2) along the nets that the ECO stage routed around the held wires, which the router did not report (`runs/ula_top_eco_held.rst`): each of the four read joins a routed wire and a held one, which the router takes as special metal. They are listed in the same pending row.
 - The top's run at three jobs on ula_top_final_7 (ula_top_signoff_13) was killed for memory when two yosys jobs of 13 and 10 GB ran beside its 21 GB main process, after slack and electrical had passed; `make signoff` now runs the top at two jobs. A full run of ula_top_final_8, with `--record`, is the next step: the top's row in `runs/signoff.csv` is still ula_top_final_5's.
 - IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on ula_top_signoff_9's reports), from the top's own drop below. In checks_all_8 the sum could not be formed: `build/signoff/ula_top` holds ula_top_signoff_14, stopped before its report.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built.
