@@ -2,8 +2,8 @@
 #
 # Given regular nets with wires, the detailed router routes them again as
 # well, and moves wires that no edit touched, the clock tree's among them.
-# A held net is made special for the route, with each shape of its wire
-# copied to a special wire, so that the router takes it as fixed metal and
+# A held net is made special for the route, with each shape of its wire,
+# its patches included, copied to a special wire, so that the router takes it as fixed metal and
 # routes only the nets left regular. Its own wire waits in a copy that
 # belongs to the block, and goes back on the net after the route, so that
 # its routing and its extraction are as before. The router also checks
@@ -39,6 +39,50 @@ proc keepout_hit {keepout x1 y1 x2 y2} {
     }
   }
   return 0
+}
+
+# The patches of a wire (its RECT items, which a path iterator leaves
+# out), as {layer x1 y1 x2 y2}. A patch's offsets are the wire's data from
+# its index, taken from the point before it: the last point or via, or the
+# junction that a path starts from.
+proc wire_patches {wire} {
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  set x 0
+  set y 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    switch -- $opcode {
+      1 - 2 - 3 {
+        lassign [dict get $points [$decoder getJunctionValue]] x y
+      }
+      4 {
+        lassign [$decoder getPoint] x y
+        dict set points [$decoder getJunctionId] [list $x $y]
+      }
+      5 {
+        lassign [$decoder getPoint_ext] x y
+        dict set points [$decoder getJunctionId] [list $x $y]
+      }
+      6 - 7 {
+        dict set points [$decoder getJunctionId] [list $x $y]
+      }
+      8 {
+        set index [$decoder getJunctionId]
+        set offsets {}
+        foreach k {0 1 2 3} {
+          lappend offsets [$wire getData [expr {$index + $k}]]
+        }
+        lassign $offsets dx1 dy1 dx2 dy2
+        lappend patches [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+          [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      }
+    }
+  }
+  return $patches
 }
 
 # Holds each net in a list; gives a dict of net to the copy of its wire
@@ -79,6 +123,15 @@ proc hold_wires {nets {keepout {}} {keepout_layers {}} {freed_var ""}} {
             set hit [keepout_hit $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           }
         }
+      }
+    }
+    # Patches too: left out, the router would not see them (corner and
+    # line-end spacing markers beside held wires on ula_top_final_8)
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x1 y1 x2 y2
+      lappend shapes $patch
+      if {$check && !$hit && ([$layer getName] in $keepout_layers)} {
+        set hit [keepout_hit $keepout $x1 $y1 $x2 $y2]
       }
     }
     if {$hit} {
