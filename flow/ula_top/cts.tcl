@@ -251,8 +251,13 @@ foreach buffer [concat $htree_buffers $crossing_pads] {
   $buffer setPlacementStatus FIRM
 }
 
-# Double width and spacing on the H-tree's M6 and M7
-create_ndr -name clock_htree -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Wide wires on the H-tree's M6 and M7. The layers' width table allows 32,
+# 160, 288 nm and up, and the rules forbid an even multiple of the minimum
+# width: double width (64 nm) left M6.W.3 and M7.W.3 markers on the tree's
+# short pieces at its centre (ula_top_check_15). 160 nm is five times the
+# minimum; 96 nm of spacing is above the 72 nm that the layers' spacing table
+# asks beside a wide wire.
+create_ndr -name clock_htree -width {M6:M7 0.16} -spacing {M6:M7 0.096}
 # The clock port's net keeps the default rule: at double width its M7
 # joins the pin in shapes that break the router's rectangle-only rule.
 foreach net $htree_nets {
