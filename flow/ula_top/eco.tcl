@@ -1,11 +1,14 @@
 # Top ECO on the routed database: slew, setup and hold misses on extracted
 # wires, after the hold-buffer recovery (hold_recovery.tcl), whose database
-# it reads. Only the changed nets are routed, and the nets that the
-# recovery left without a wire.
+# it reads. Every signal net is routed again on its guides. Routing only the
+# changed nets, with the others held as special metal (held_wires.tcl), left
+# 274 corner and line-end violations between routed and held nets in the
+# router's own check of ula_top_final_10, since the router keeps no corner
+# spacing against special metal (runs/ula_top_htree_width.rst).
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/corners.tcl
 source $::env(TOP_FLOW)/eco_timing.tcl
-set eco_route_changed_only 1
+set eco_route_changed_only 0
 set eco_lefs $::env(TOP_LEFS)
 set eco_route_args {-droute_end_iter 25}
 
