@@ -143,3 +143,13 @@ checks_hb_8,ula_top,edd5949,own check,,,,,,,,make checks-hold-buffers on ula_top
 flat_timing_8,ula_top,edd5949,flat timing,0.0053,0.000,0.0005,,,,,ula_top_final_8 with ula_slice_final_3 and ula_encap_final_6: setup +5.3 SS; hold +9.6 SS +0.5 FF; insertion 561.4; skew 99.3 SS 81.7 FF; tap spread 7.9 SS 5.7 FF; worst boundary hold 7.7 ps; all PASS
 checks_all_8,all,edd5949,own checks,,,,,,,,make checks-all on ula_top_final_8 ula_slice_final_3 ula_encap_final_6: utilization channels SLVT (top 5.38% all 5.98%) hold buffers scan shift reset PASS; ir_sum FAIL (no top report: build/signoff/ula_top holds the stopped ula_top_signoff_14)
 ula_top_check_15,ula_top,edd5949,signoff --only,0.0417,0.000,0.004407,,227,,,lvs slack electrical clocks drc on ula_top_final_8 at -j 3 (56 minutes); slack 30 of 30 electrical clocks lvs PASS; drc OPEN: the 10 H-tree markers and 217 spacing markers (M2.S.6 63 M3.S.6 134 M4.S.2 16 M5.S.2 4) along the ECO-routed nets; SIGNOFF PARTIAL
+ula_top_final_9,ula_top,ac18069,6_final,0.0412,0.000,0.0045,,,,,make top-gds from ula_top_final_8's routed database with held wires keeping their patches in the route session: recovery 217 hold buffers; ECO 90 new cells 2 resized; 1102 nets routed (0 violations); final hold SS 18.7 TT 9.5 FF 4.5 ps
+ula_top_check_16,ula_top,ac18069,signoff --only,,,,,232,,,drc lvs on ula_top_final_9 at -j 3; lvs PASS; drc OPEN: M4.S.2 and M5.S.2 gone; M2.S.6 79 M3.S.6 143 (corner spacing between ECO-routed and held wires) and the 10 H-tree markers; SIGNOFF PARTIAL
+ula_top_final_10,ula_top,8460e0c,6_final,0.0144,0.000,0.0039,0,,,,make top-gds from the tree stage with the H-tree at 160 nm on M6 and M7: route 0 violations; recovery 429 hold buffers; ECO 58 new cells 2 resized; 1122 nets routed (0 violations); final hold SS 13.7 TT 9.5 FF 3.9 ps; tap spread 7.1/2.4/4.8 ps; skew 82.8/71.3/65.4 ps
+flat_timing_9,ula_top,8460e0c,flat timing,0.0053,0.000,0.0005,,,,,ula_top_final_10 with ula_slice_final_3 and ula_encap_final_6: setup +5.3 SS; hold +9.6 SS +0.5 FF; insertion 556.8; skew 95.2 SS 76.4 FF; tap spread 11.3 SS 2.2 FF; worst boundary hold 8.5 ps; all PASS
+checks_10,all,1624f63,own checks,,,,,,,,reset_x scan_shift utilization channels slvt_share hold_buffers on ula_top_final_10 ula_slice_final_3 ula_encap_final_6: all PASS; hold buffers top 6.49%; SLVT top 5.56% all 6.00%
+ula_top_check_17,ula_top,8460e0c,signoff --only,,,,,,,,drc on ula_top_final_10; stopped after two minutes for the full run
+ula_top_signoff_18,ula_top,1624f63,signoff,,,,,,,,full run at -j 2 on ula_top_final_10; killed for memory after 20 minutes (19 GB main process and two yosys jobs of 13 to 14 GB beside a 6 GB experiment and the own checks); lock size structure design placement equiv crossings had passed
+ula_top_signoff_19,ula_top,1624f63,signoff,,,,,,,,full run at -j 2 with --record on ula_top_final_10 (24 GB swap file on the machine); stopped after 45 minutes when routing FAILED unlisted: 274 corner and line-end violations in the router's own check between ECO-routed and held nets; lock size structure design equiv crossings lvs placement power grid corners clocks constrained sdc had passed
+ula_top_final_11,ula_top,4b5e4eb,6_final,-0.0071,-0.0071,0.0024,,,,,make top-gds from ula_top_final_10's routed database with the ECO stage routing every signal net again: recovery 429 hold buffers; ECO 58 new cells 2 resized; full route 33 minutes 0 violations; setup -7.1 ps at SS (u_merge out_desc[22]) against +40.3 predicted; hold SS 14.0 TT 9.4 FF 2.4 ps; wire6827/A slew as in ula_top_final_10
+ula_top_check_21,ula_top,4b5e4eb,signoff --only,,,,,,,,routing on ula_top_final_11: PASS (no corner or line-end violation in the router's own check); SIGNOFF PARTIAL
