@@ -153,3 +153,5 @@ ula_top_signoff_18,ula_top,1624f63,signoff,,,,,,,,full run at -j 2 on ula_top_fi
 ula_top_signoff_19,ula_top,1624f63,signoff,,,,,,,,full run at -j 2 with --record on ula_top_final_10 (24 GB swap file on the machine); stopped after 45 minutes when routing FAILED unlisted: 274 corner and line-end violations in the router's own check between ECO-routed and held nets; lock size structure design equiv crossings lvs placement power grid corners clocks constrained sdc had passed
 ula_top_final_11,ula_top,4b5e4eb,6_final,-0.0071,-0.0071,0.0024,,,,,make top-gds from ula_top_final_10's routed database with the ECO stage routing every signal net again: recovery 429 hold buffers; ECO 58 new cells 2 resized; full route 33 minutes 0 violations; setup -7.1 ps at SS (u_merge out_desc[22]) against +40.3 predicted; hold SS 14.0 TT 9.4 FF 2.4 ps; wire6827/A slew as in ula_top_final_10
 ula_top_check_21,ula_top,4b5e4eb,signoff --only,,,,,,,,routing on ula_top_final_11: PASS (no corner or line-end violation in the router's own check); SIGNOFF PARTIAL
+ula_top_signoff_20,ula_top,c78bd7e,signoff,0.014369,0.000,0.004175,,243,2380,,full run at -j 2 with --record on ula_top_final_10 (121 minutes; 24 GB swap file on the machine): SIGNOFF FAIL; 25 passed; electrical FAILED unlisted (wire6827/A slew 337.8 ps against 320); routing OPEN (274 corner and line-end faults between ECO-routed and held nets); drc OPEN (M2.S.6 88 M3.S.6 155; no M6.W.3 or M7.W.3 left with the 160 nm H-tree); ir OPEN (9.47% VDD 6.49% VSS at the encapsulator)
+checks_ir_11,all,e4de965,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_20 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%

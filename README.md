@@ -4,9 +4,9 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Routed top level](doc/images/ula_top_routed.png)
 
-The picture is the routed top of run ula_top_final_8 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation; sign-off's drc finds 10 markers of one width rule at the H-tree's centre and 217 spacing markers along the nets that the ECO stage routed (below).
+The picture is the routed top of run ula_top_final_10 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation; sign-off finds corner-spacing faults where the ECO stage routed nets beside held wires (below).
 
-Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top (ula_top_final_8) is rebuilt by `make top-gds` on those views: from synthesis to detailed route in ula_top_final_5, and from that routed database on by an ECO stage that now takes out the hold buffers that the routed block does not need and routes only the nets that it changes, every other wire held as routed (`runs/ula_top_eco_held.rst`). The top is not signed off. Its last full `signoff run` in both modes, on ula_top_final_5 (ula_top_signoff_11, `make signoff-run-ula_top`), ended in SIGNOFF OPEN: 27 checks passed, and slack (hold -0.22 ps at FF), ir (9.47% at the encapsulator) and drc (10 markers of one width rule at the clock H-tree's centre) stood open as listed in `signoff/pending`. ula_top_final_8 closes that hold miss and the hold-buffer share; a run of sign-off's lvs, slack, electrical, clocks and drc checks on it (ula_top_check_15, `--only`, so no sign-off) passed slack (30 of 30), electrical, clocks and lvs, and found drc open: the 10 known markers at the H-tree's centre and 217 spacing markers where the ECO stage routed its nets around the held wires (listed in `signoff/pending`). Its full run (about two hours at two jobs) has not been made. Flat timing across both levels meets setup, hold, insertion, skew and tap spread (flat_timing_8).
+Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top is **not signed off**. Its last full `signoff run` in both modes, ula_top_signoff_20 on ula_top_final_10, ended in SIGNOFF FAIL: 25 checks passed, slack among them (setup +14.4 ps at SS, hold +4.2 ps at FF); electrical failed on one pin 17.8 ps over the slew limit that no pending row named at the run's start (listed now); routing, drc and ir stood open as listed in `signoff/pending`. The 160 nm H-tree cleared the 10 width markers at the tree's centre. ula_top_final_10 is built by `make top-gds` on the partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires (the double width before broke the rule against even multiples of the minimum width) and an ECO stage that routed only the nets that it changed, every other wire held (`runs/ula_top_htree_width.rst`). The held wires cost corner spacing: the router keeps none against metal that it reads as special, so 274 corner and line-end faults between routed and held nets stand in sign-off's routing check and the matching M2.S.6 and M3.S.6 markers in its drc. The committed flow now routes the whole block again in the ECO stage, as the partitions do: its build, ula_top_final_11, passes sign-off's routing check (ula_top_check_21) but misses setup by 7.1 ps at SS in its own final report, and has not had a full run. Flat timing across both levels on ula_top_final_10 meets setup, hold, insertion, skew and tap spread (flat_timing_9).
 
 ## RTL freeze
 
@@ -25,24 +25,24 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_8 on ula_encap_final_6, ee1c664 |
 | Setup and hold, slice | as above | +5.26 ps setup, +1.87 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_4 on ula_slice_final_3, ee1c664 |
-| Setup and hold, top | as above | setup +41.7 ps at SS, hold +4.4 ps at FF (+9.5 at TT, +18.9 at SS), both modes; no pin over the 320 ps slew limit | ula_top_check_15 (`signoff run --only`) on ula_top_final_8, edd5949 |
-| Flat timing, both levels | as above, every partition boundary | setup +5.3 ps at SS; hold +9.6 ps at SS and +0.5 ps at FF; every partition boundary met, the worst at 7.7 ps of hold (u_slice3's outputs at FF) | flat_timing_8: `make flat-timing` on ula_top_final_8, ula_slice_final_3, ula_encap_final_6, edd5949 |
+| Setup and hold, top | as above | setup +14.4 ps at SS, hold +4.2 ps at FF, both modes (slack passes); one pin over the 320 ps slew limit (wire6827/A, 337.8 ps) | ula_top_signoff_20 on ula_top_final_10, c78bd7e |
+| Flat timing, both levels | as above, every partition boundary | setup +5.3 ps at SS; hold +9.6 ps at SS and +0.5 ps at FF; every partition boundary met, the worst at 8.5 ps of hold (u_slice2's outputs at FF) | flat_timing_9: `make flat-timing` on ula_top_final_10, ula_slice_final_3, ula_encap_final_6, 8460e0c |
 | Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_4 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_8 |
 | Cells, top's own logic | estimate 12,000 | 15,692 at global route, 16,447 in the final database | ula_top_final_5 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | `make checks-all` (checks_all_8), ula_slice_final_3, ula_encap_final_6 |
-| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_all_8, ula_top_final_8 |
+| Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | checks_10 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_3, ula_encap_final_6 |
+| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_10, ula_top_final_10 |
 | Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_5 |
-| SLVT share | under 25% per level and in all | top 5.38%, slice 6.29%, encapsulator 4.12%, all 5.98% (cells) | checks_all_8 on ula_top_final_8, ula_slice_final_3, ula_encap_final_6 |
-| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_all_8 on the final netlists of ula_top_final_8, ula_slice_final_3, ula_encap_final_6 |
-| Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_all_8 |
+| SLVT share | under 25% per level and in all | top 5.56%, slice 6.29%, encapsulator 4.12%, all 6.00% (cells) | checks_10 on ula_top_final_10, ula_slice_final_3, ula_encap_final_6 |
+| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_10 on the final netlists of ula_top_final_10, ula_slice_final_3, ula_encap_final_6 |
+| Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_10 |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 203.5 ps routed (unpadded), encapsulator 245.7 ps routed with two pad buffers (not at one target) | routed views of ula_slice_final_3, final stage of ula_encap_final_6 |
-| Insertion, both levels | at most 595 ps at SS | 561.4 ps at SS, 370.6 ps at FF | flat_timing_8 |
-| Skew, both levels | at most 100 ps | 99.3 ps at SS, 81.7 ps at FF; 88.0 ps at SS in the top's own report on the views | flat_timing_8, ula_top_final_8 |
-| Tap spread | at most 20 ps at every corner | 7.9 ps at SS, 5.7 ps at FF; 4.3, 6.8 and 10.0 ps at SS, TT and FF in the top's own report | flat_timing_8, ula_top_final_8 |
-| Hold buffers | under 10% of standard-cell area | top 7.48% (1,760 HB4xp67; 10.82% in ula_top_final_5), slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on ula_top_final_8, ula_slice_final_3, ula_encap_final_6 (checks_hb_8) |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS; in all 9.93% VDD, 6.92% VSS (missed) | ula_top_signoff_11 (the same in ula_top_signoff_9), ula_encap_signoff_8, ula_slice_signoff_4, `make checks-ir-sum` |
+| Insertion, both levels | at most 595 ps at SS | 556.8 ps at SS, 366.0 ps at FF | flat_timing_9 |
+| Skew, both levels | at most 100 ps | 95.2 ps at SS, 76.4 ps at FF (99.3 and 81.7 with the double-width H-tree, flat_timing_8); 82.8 ps at SS in the top's own report on the views | flat_timing_9, ula_top_final_10 |
+| Tap spread | at most 20 ps at every corner | 11.3 ps at SS, 2.2 ps at FF; 7.1, 2.4 and 4.8 ps at SS, TT and FF in the top's own report | flat_timing_9, ula_top_final_10 |
+| Hold buffers | under 10% of standard-cell area | top 6.49% (1,513 HB4xp67; 10.82% in ula_top_final_5), slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on ula_top_final_10, ula_slice_final_3, ula_encap_final_6 (checks_10) |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS; in all 9.93% VDD, 6.92% VSS (missed) | ula_top_signoff_20 (the same in ula_top_signoff_9 and _11), ula_encap_signoff_8, ula_slice_signoff_4, `make checks-ir-sum` (checks_ir_11) |
 
 ## Status
 
@@ -55,21 +55,21 @@ What is closed:
 - Both partitions are signed off in both modes. The encapsulator (ula_encap_final_6, whose ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own) passes 28 checks (ula_encap_signoff_8, `runs/excerpts/ula_encap_signoff_8.txt`). Its ECO stage, run again from its routed database under the committed scripts, gave the same database byte for byte (ula_encap_eco_5). The slice (ula_slice_final_3) passes 27 checks with `--record`, which wrote its figures to `runs/signoff.csv` (ula_slice_signoff_4, `runs/excerpts/ula_slice_signoff_3_4.txt`).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire. On the slice it made 9 swaps, and took the worst slew from 332.3 to 311.9 ps and hold at FF from 0.1 to 1.9 ps, with no new route.
 - Every level is routed to GDS with no router violation, the ECO stages included.
-- The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_5, `runs/ula_top_final_5.rst`, and from its routed database ula_top_final_8). Its SDC now limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs and the configuration bus had reached 595 ps at them; no pin is over the limit in the final stage's report. Flat timing (flat_timing_8) meets setup and hold, insertion (561.4 ps), skew across both levels (99.3 ps at SS; 112.1 ps before the rebuild) and tap spread (7.9 ps), and every partition boundary.
-- The top's ECO stage (`runs/ula_top_eco_held.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (217 on ula_top_final_8). The ECO session then repairs on extracted wires and routes only the nets that it changed, with every other signal net held as special metal in a route session of its own, whose wires are copied back onto the database (`flow/common/held_wires.tcl`); it routed 1,102 nets in 17 to 19 minutes with no router violation, against 34 minutes for the full reroute, though sign-off's drc finds spacing markers along them (below). Its sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. That, rather than the reroute moving the tree's wires, is the likelier cause of the leg-input misses of ula_top_final_4 and ula_top_final_5. Those sessions extract in a child session too, since extraction rewrites wires in memory: three held M2 wire ends rewritten so were lost from ula_top_final_7's GDS (lvs failed in ula_top_signoff_14). The top's hold buffers fell from 10.82% to 7.48% of its cell area, and its hold at FF is +4.4 ps in sign-off's timing and in its own.
-- The top's last full sign-off (ula_top_signoff_11 on ula_top_final_5, 82 minutes at three jobs, `runs/excerpts/ula_top_signoff_11.txt`) ended in SIGNOFF OPEN: 27 checks pass, among them lvs on the GDS that merges both partitions' final GDS, electrical, clocks, bench, coverage, mutants, gatesim, record, and levels, which reads the partitions' own passing runs under `build/signoff`; its slack, ir and drc misses were listed in `signoff/pending`. On ula_top_final_8, ula_top_check_15 (`runs/excerpts/ula_top_check_15.txt`) passed slack (30 of 30), electrical, clocks and lvs, and found drc open: the 10 known markers at the H-tree's centre and 217 spacing markers where the ECO stage routed its nets around the held wires (listed in `signoff/pending`).
-- The project's own checks on the final databases and netlists (checks_all_8: `make checks-all` on ula_top_final_8, ula_slice_final_3 and ula_encap_final_6, `runs/excerpts/checks_all_8.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass; the IR sum fails, since the top's sign-off folder holds a stopped run with no report (below). Flat timing on ula_top_final_8 passes (flat_timing_8).
+- The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_5, `runs/ula_top_final_5.rst`; from its routed database ula_top_final_8 and ula_top_final_9; from the tree stage ula_top_final_10). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels fell from 99.3 to 95.2 ps at SS in flat timing (flat_timing_9), which meets setup and hold, insertion (556.8 ps), tap spread (11.3 ps at SS) and every partition boundary.
+- The top's ECO stage (`runs/ula_top_eco_held.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (217 on ula_top_final_8). The ECO session then repairs on extracted wires and routes only the nets that it changed, with every other signal net held as special metal in a route session of its own, whose wires are copied back onto the database (`flow/common/held_wires.tcl`); it routed 1,102 nets in 17 to 19 minutes with no router violation, against 34 minutes for the full reroute, though the router keeps no corner spacing against the held wires (below); the committed flow has gone back to the full reroute. Its sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. That, rather than the reroute moving the tree's wires, is the likelier cause of the leg-input misses of ula_top_final_4 and ula_top_final_5. Those sessions extract in a child session too, since extraction rewrites wires in memory: three held M2 wire ends rewritten so were lost from ula_top_final_7's GDS (lvs failed in ula_top_signoff_14). The top's hold buffers fell from 10.82% to 7.48% of its cell area on ula_top_final_8 and to 6.49% on ula_top_final_10 (429 taken out).
+- The top's last full sign-off, ula_top_signoff_20 on ula_top_final_10 at two jobs with `--record` (`runs/excerpts/ula_top_signoff_20.txt`), ended in SIGNOFF FAIL in 121 minutes: 25 checks pass (lock, size, structure, design, equiv, crossings, placement, grid, lvs, macros, parasitics, power, slack at +14.4 ps setup and +4.2 ps hold, corners, rtl, bench, coverage, exceptions, clocks, constrained, sdc, gatesim, mutants, levels and goals); electrical failed (wire6827/A, below), and routing, drc (M2.S.6 88, M3.S.6 155 in the 238 windows drawn, no M6.W.3 or M7.W.3 left) and ir stood open with their pending rows. It wrote its figures to `runs/signoff.csv`. The run before it (ula_top_signoff_19) was stopped when routing failed with no pending row, and one before that (ula_top_signoff_18) was killed for memory: at two jobs the run's 19 GB main process and two yosys jobs of 13 to 14 GB come near the machine's 47 GB, and a 6 GB experiment beside them was too much. ula_top_signoff_19 and ula_top_signoff_20 ran with a 24 GB swap file on the machine and nothing heavy beside them. On ula_top_final_9, ula_top_check_16 (`--only drc,lvs`) showed that held wires had lacked their patches in the route session (the M4.S.2 and M5.S.2 markers of ula_top_check_15, now gone).
+- The project's own checks on the final databases and netlists (checks_10: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_10, ula_slice_final_3 and ula_encap_final_6, `runs/excerpts/checks_10.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum fails (checks_ir_11, below).
 - The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- Top drc: 10 markers of M6.W.3 and M7.W.3 (a wire whose width is an even multiple of the minimum) at the H-tree's centre near (151.4, 141.9) um: 20 nm jogs of the double-width trunk, branch and register-root nets. Since the ECO stage now keeps those wires as routed, they come from the detailed route stage, not from the ECO stage's reroute as recorded before; a drc run on ula_top_final_6 found them there (ula_top_drc_12). Every other rule passes on the deck's 238 windows. Clearing them needs the tree's non-default rule or its route changed, and a new route from the tree stage. On ula_top_final_8, drc also finds 217 spacing markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2) along the nets that the ECO stage routed around the held wires, which the router did not report (`runs/ula_top_eco_held.rst`): each of the four read joins a routed wire and a held one, which the router takes as special metal. They are listed in the same pending row.
-- The top's run at three jobs on ula_top_final_7 (ula_top_signoff_13) was killed for memory when two yosys jobs of 13 and 10 GB ran beside its 21 GB main process, after slack and electrical had passed; `make signoff` now runs the top at two jobs. A full run of ula_top_final_8, with `--record`, is the next step: the top's row in `runs/signoff.csv` is still ula_top_final_5's.
-- IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on ula_top_signoff_9's reports), from the top's own drop below. In checks_all_8 the sum could not be formed: `build/signoff/ula_top` holds ula_top_signoff_14, stopped before its report.
+- Top routing and drc on ula_top_final_10: 274 faults in sign-off's routing check (Corner Spacing 101 on M2, 160 on M3, 4 on M4, 1 on M5, and 8 line-end faults) and drc markers (M2.S.6 88, M3.S.6 155 in ula_top_signoff_20's 238 windows), each between a net that the ECO stage routed and one that it held; the route session reads held wires as special metal, against which the router keeps no corner or line-end spacing. Both are listed in `signoff/pending`. The full reroute of the committed flow passes the routing check (ula_top_check_21 on ula_top_final_11); its drc has not run.
+- Top slew: wire6827/A at 337.8 ps against 320 ps in both modes on ula_top_final_10 (`signoff/pending`, ula_top:electrical): its net runs 139 um on M2 and M3, as the ECO stage routed it; the final stage's own report lists it too. ula_top_final_11 routes it the same way, and misses setup by 7.1 ps at SS after its full reroute (+40.3 ps predicted before it). Both need a repair after the route or the net on M6 or M7, and a new full run.
+- IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_20, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_11), from the top's own drop below.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
-- The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route that the top now uses has not been tried on them. Their ECO stages read `eco_steps.tcl`, which changed for the top; their own path through it is unchanged, but they have not run again under it, so `make` would run them again.
+- The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route, which the top used up to ula_top_final_10, was not tried on them. Their ECO stages read `eco_steps.tcl`, which changed for the top; their own path through it is unchanged, but they have not run again under it, so `make` would run them again.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make gds-ula_slice views-routed-ula_slice`, `make eco-ula_encap gds-ula_encap views-routed-ula_encap`, `make top-gds`, `make signoff-run-LEVEL`, `make flat-timing`, `make checks-all`), and each level's stage stamps matched the committed files until the change of `eco_steps.tcl` (c80e01d), which the partitions' ECO stages read (above); a make of both partitions in a fresh clone of a05ad6b with an empty build folder gave the same synthesized netlists and the same placed and clock-tree databases, byte for byte. Its global-route databases differ in their bytes while their DEF, their route guides and their stage reports are the same, so every later stage runs again there. The encapsulator's detailed route in that clone (0 violations, 37 minutes at 4 threads) gave the same DEF as the signed-off build's, byte for byte. Its ECO stage was stopped to free memory for the top's recorded run, so the clone's final database and GDS were not compared.
 - `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
