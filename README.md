@@ -64,6 +64,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - Top routing and drc on ula_top_final_10: 274 faults in sign-off's routing check (Corner Spacing 101 on M2, 160 on M3, 4 on M4, 1 on M5, and 8 line-end faults) and drc markers (M2.S.6 88, M3.S.6 155 in ula_top_signoff_20's 238 windows), each between a net that the ECO stage routed and one that it held; the route session reads held wires as special metal, against which the router keeps no corner or line-end spacing. Both are listed in `signoff/pending`. The full reroute of the committed flow passes the routing check (ula_top_check_21 on ula_top_final_11); its drc has not run.
+- The rows of `signoff/pending` describe ula_top_final_10, the last full run. The committed flow builds ula_top_final_11, whose routing passes, so those rows need revising before its run.
 - Top slew: wire6827/A at 337.8 ps against 320 ps in both modes on ula_top_final_10 (`signoff/pending`, ula_top:electrical): its net runs 139 um on M2 and M3, as the ECO stage routed it; the final stage's own report lists it too. ula_top_final_11 routes it the same way, and misses setup by 7.1 ps at SS after its full reroute (+40.3 ps predicted before it). Both need a repair after the route or the net on M6 or M7, and a new full run.
 - IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_20, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_11), from the top's own drop below.
 - The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built.
