@@ -19,6 +19,10 @@
 # data path one flavour slower (SLVT to LVT, LVT to RVT): the cell whose
 # output has the most setup slack at the slow corner, and at least
 # vt_setup_keep. Cells that are dont_touch, such as a clock tree's, stay.
+# Setup, where the caller sets vt_setup_margin: an endpoint under it at the
+# slow corner gets one cell of its data path one flavour faster (RVT to LVT,
+# LVT to SLVT): the cell with the longest delay on the path among those
+# whose output keeps at least vt_hold_keep of hold at every corner.
 
 set swap_file $reports/5_3_vt_swaps.txt
 set step $::env(VT_STEP)
@@ -29,6 +33,10 @@ set vt_slew_margin 0.05
 set vt_hold_margin 2.0
 set vt_setup_keep 40.0
 set vt_rounds 6
+if {![info exists vt_setup_margin]} {
+  set vt_setup_margin ""
+}
+set vt_hold_keep 10.0
 
 # Masters by flavour: faster and slower twin of a master name
 proc vt_twin {name direction} {
@@ -112,6 +120,34 @@ proc setup_slack_at {pin} {
     return 1e9
   }
   return [get_property [lindex $paths 0] slack]
+}
+
+proc hold_slack_at {pin} {
+  set worst 1e9
+  foreach corner $::corners {
+    set paths [find_timing_paths -through $pin -corner $corner -path_delay min -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Latest arrival at a pin, rising or falling
+proc late_arrival {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  return [expr {max($rise eq "" ? -1e9 : $rise, $fall eq "" ? -1e9 : $fall)}]
+}
+
+# Endpoints under the setup margin at the slow corner
+proc setup_ends {} {
+  set ends {}
+  foreach end [find_timing_paths -corner ss -path_delay max -slack_max $::vt_setup_margin \
+                 -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $end endpoint]]
+  }
+  return $ends
 }
 
 proc summary {} {
@@ -226,6 +262,64 @@ if {$step eq "find"} {
       puts [format "hold at %s %s (%.2f ps): %s %s to %s, setup slack %.1f ps" $end_name $corner \
         $slack_before $best $master $twin $best_slack]
       incr count
+    }
+    # Setup: one cell of each missing path at the slow corner
+    if {$vt_setup_margin ne ""} {
+      foreach end_name [setup_ends] {
+        set to [get_pins -quiet $end_name]
+        if {$to eq ""} {
+          set to [get_ports $end_name]
+        }
+        set end [lindex [find_timing_paths -to $to -corner ss -path_delay max] 0]
+        if {$end eq "" || [get_property $end slack] >= $vt_setup_margin} {
+          continue
+        }
+        set slack_before [get_property $end slack]
+        set start [get_full_name [get_property $end startpoint]]
+        # From the endpoint back to the startpoint: each cell's output pin is
+        # followed by the input pin of its arc.
+        set data_pins {}
+        foreach pin [[$end path] pins] {
+          if {[get_full_name $pin] eq $start} {
+            break
+          }
+          lappend data_pins $pin
+        }
+        set best ""
+        set best_delay 0.0
+        foreach pin $data_pins next [lrange $data_pins 1 end] {
+          if {$next eq "" || [get_property $pin direction] ne "output"} {
+            continue
+          }
+          set inst [get_cells -quiet -of_objects $pin]
+          if {$inst eq ""} {
+            continue
+          }
+          set inst_name [[sta::sta_to_db_inst $inst] getName]
+          set master [get_property $inst ref_name]
+          if {[dict exists $fixed $inst_name] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]
+              || [[sta::sta_to_db_inst $inst] isDoNotTouch] || [vt_twin $master faster] eq ""} {
+            continue
+          }
+          set delay [expr {[late_arrival $pin] - [late_arrival $next]}]
+          if {$delay > $best_delay && [hold_slack_at $pin] >= $vt_hold_keep} {
+            set best $inst_name
+            set best_delay $delay
+          }
+        }
+        if {$best eq ""} {
+          puts "setup at $end_name: no cell on its path can be made faster"
+          continue
+        }
+        set master [[[[ord::get_db_block] findInst $best] getMaster] getName]
+        set twin [vt_twin $master faster]
+        swap_master $best $twin
+        dict set fixed $best 1
+        lappend swaps $best $twin
+        puts [format "setup at %s (%.2f ps): %s %s to %s, arc delay %.1f ps" $end_name $slack_before \
+          $best $master $twin $best_delay]
+        incr count
+      }
     }
     puts "round $round: $count swaps\n[summary]"
     if {!$count} {

@@ -17,4 +17,17 @@ set eco_route_args {-droute_end_iter 25}
 # slew on the first full pass).
 set eco_slew_margin 20
 set eco_setup_margin 30
+
+# The nets that the repairs change are timed on the incremental global
+# route. In ula_top_final_11 one of them, net7058 (new, from wire7066 to
+# wire6827), came out of the detailed route with 137.7 um of M2 and 37.5 um
+# of M3 and 341.7 ps of slew at wire6827/A, where the estimate after the
+# edits read no slew miss at the 20% margin; setup at SS on the path
+# through it fell from +40.3 ps to -16.7 ps. So the estimates take M2's
+# resistance on every signal layer, the worst that the router may give a
+# changed net; the unchanged nets keep their extraction.
+foreach layer {M3 M4 M5 M6 M7} {
+  set_layer_rc -layer $layer -resistance 4.62311E-02 \
+    -capacitance [dict get {M3 1.53955E-01 M4 1.89434E-01 M5 1.71593E-01 M6 1.76146E-01 M7 1.47030E-01} $layer]
+}
 source flow/common/eco_steps.tcl
