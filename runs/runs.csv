@@ -155,3 +155,5 @@ ula_top_final_11,ula_top,4b5e4eb,6_final,-0.0071,-0.0071,0.0024,,,,,make top-gds
 ula_top_check_21,ula_top,4b5e4eb,signoff --only,,,,,,,,routing on ula_top_final_11: PASS (no corner or line-end violation in the router's own check); SIGNOFF PARTIAL
 ula_top_signoff_20,ula_top,c78bd7e,signoff,0.014369,0.000,0.004175,,243,2380,,full run at -j 2 with --record on ula_top_final_10 (121 minutes; 24 GB swap file on the machine): SIGNOFF FAIL; 25 passed; electrical FAILED unlisted (wire6827/A slew 337.8 ps against 320); routing OPEN (274 corner and line-end faults between ECO-routed and held nets); drc OPEN (M2.S.6 88 M3.S.6 155; no M6.W.3 or M7.W.3 left with the 160 nm H-tree); ir OPEN (9.47% VDD 6.49% VSS at the encapsulator)
 checks_ir_11,all,e4de965,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_20 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
+ula_top_vt_probe_1,ula_top,4340921,5_3_vt find,0.0256,0.000,0.0025,,,,,threshold stage's find step with the new setup step on ula_top_final_11's ECO database (scratch folder): one setup swap (_11898_ AO32x1 RVT to LVT) took setup at SS from -7.1 to +25.6 ps; hold FF 2.5 ps; wire6827/A stays at 341.7 ps
+ula_top_final_12,ula_top,4340921,6_final,0.0266,0.000,0.0020,,,,,make top-gds from ula_top_final_11's routed database (ECO estimates with M2's resistance on every layer; setup swaps in the threshold stage): recovery 429 hold buffers; ECO 61 new cells 3 resized 125 nets; full reroute 0 violations (30 minutes); setup +26.6 ps SS; hold SS 12.9 TT 8.8 FF 2.0 ps; tap spread 5.9/1.8/4.7 ps; skew both levels 83.3/71.4/65.3 ps; slew wire6837/A 334.1 ps and wire6833/A 327.7 ps on ECO nets that run 137 um along M2 in the strip above u_slice3
