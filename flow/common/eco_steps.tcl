@@ -3,7 +3,8 @@
 # SDC and the wire RC, and sets block, reports, corners, slvt_cells,
 # eco_platform, eco_route_args, eco_slew_margin and eco_setup_margin; to
 # route only the changed nets, eco_route_changed_only, eco_lefs and
-# eco_routing_layers as well.
+# eco_routing_layers as well. eco_after_global_route, if set, is a script
+# that runs once the changed nets have their global routes.
 
 # Extracted parasitics, read for each corner as in the final stage. A
 # caller that keeps wires as routed extracts in a session of its own and
@@ -174,6 +175,9 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
+if {[info exists eco_after_global_route]} {
+  eval $eco_after_global_route
+}
 set after_placement [timing_summary]
 set route_args [concat [list -verbose 1 -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10] $eco_route_args]
 

@@ -11,6 +11,7 @@ source $::env(TOP_FLOW)/eco_timing.tcl
 set eco_route_changed_only 0
 set eco_lefs $::env(TOP_LEFS)
 set eco_route_args {-droute_end_iter 25}
+set eco_after_global_route open_strips
 
 # Slew and setup margins for the changed nets' routes against their
 # estimates, as when every net was rerouted (up to 28 ps of setup and 16% of

@@ -14,6 +14,9 @@ source flow/common/cell_use.tcl
 set block [ord::get_db_block]
 set eco_platform $::env(PLATFORM_DIR)
 
+source $::env(TOP_FLOW)/strips.tcl
+close_strips
+
 # Without estimates the repairs would time the nets they change on wire
 # load models (EST-0027); this also gives the global router the block's
 # routes, on which its increments build. Extracted parasitics read after

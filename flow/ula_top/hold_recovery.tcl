@@ -123,4 +123,5 @@ global_route -end_incremental
 set out [open $reports/5_2_recovery.txt w]
 puts $out $summary
 close $out
+open_strips
 write_db $::env(STAGE_OUTPUT)
