@@ -159,4 +159,4 @@ ula_top_vt_probe_1,ula_top,4340921,5_3_vt find,0.0256,0.000,0.0025,,,,,threshold
 ula_top_final_12,ula_top,4340921,6_final,0.0266,0.000,0.0020,,,,,make top-gds from ula_top_final_11's routed database (ECO estimates with M2's resistance on every layer; setup swaps in the threshold stage): recovery 429 hold buffers; ECO 61 new cells 3 resized 125 nets; full reroute 0 violations (30 minutes); setup +26.6 ps SS; hold SS 12.9 TT 8.8 FF 2.0 ps; tap spread 5.9/1.8/4.7 ps; skew both levels 83.3/71.4/65.3 ps; slew wire6837/A 334.1 ps and wire6833/A 327.7 ps on ECO nets that run 137 um along M2 in the strip above u_slice3
 ula_top_grt_strips_1,ula_top,16a3a5c+dirty,5_1_grt test,,,,0,,,,three global routes of ula_top_final_12's clock-tree database at 3 threads (scratch): stage settings alone M2 resource 771661 wire 328587 um; region adjustment 100% on M2-M5 over the four strips identical (no effect); M2 and M4 obstructions over u_slice3's strip M2 resource 764761 wire 344786 um; no overflow in any
 ula_top_signoff_21,ula_top,16a3a5c,signoff,,,,,,,,full run at -j 2 with --record on ula_top_final_12; stopped after 54 minutes when ula_top_final_13 was built: 22 passed (routing slack lvs grid among them); electrical OPEN on the two listed slew pins; ir OPEN; drc gatesim mutants levels goals not run
-ula_top_final_13,ula_top,542655b,6_final,0.0340,0.000,0.0021,,,,,make top-gds from ula_top_final_12's routed database with the strips closed during the ECO sessions' global routes: recovery 429; ECO 61 new cells 3 resized; full reroute 0 violations (36.6 minutes); setup +34.0 ps SS; hold SS 12.5 TT 8.5 FF 2.1 ps; no pin over the slew limit; tap spread 5.8/1.8/4.7 ps; skew both levels 83.2/71.4/65.3 ps; insertion both levels 536.7 ps SS
+ula_top_final_13,ula_top,542655b,6_final,0.0340,0.000,0.0021,,,,,make top-gds from ula_top_final_12's routed database with the strips closed during the ECO sessions' global routes: recovery 429; ECO 61 new cells 3 resized; full reroute 0 violations (ECO session 36.6 minutes); setup +34.0 ps SS; hold SS 12.5 TT 8.5 FF 2.1 ps; no pin over the slew limit; tap spread 5.8/1.8/4.7 ps; skew both levels 83.2/71.4/65.3 ps; insertion both levels 536.7 ps SS

@@ -29,7 +29,7 @@ The region adjustment changed nothing. An obstruction works, but over the whole 
 ula_top_final_13
 ----------------
 
-ula_top_final_13 (commit 542655b) was built by ``make top-gds`` in a second work tree from ula_top_final_12's routed database, so only the recovery, ECO, threshold and final stages ran, at 8 threads. The recovery took out the same 429 hold buffers; the ECO made the same 61 new cells and 3 resizes and routed the block again with no violation (36.6 minutes). The three nets from the channel west of u_slice3 now cross it on M6 (net7057 137.5 um, net7058 137.6 um) or on M4 and M6 (net7056), and no pin is within 5% of the slew limit after the route.
+ula_top_final_13 (commit 542655b) was built by ``make top-gds`` in a second work tree from ula_top_final_12's routed database, so only the recovery, ECO, threshold and final stages ran, at 8 threads. The recovery took out the same 429 hold buffers; the ECO made the same 61 new cells and 3 resizes and routed the block again with no violation, in an ECO session of 36.6 minutes. The three nets from the channel west of u_slice3 now cross it on M6 (net7057 137.5 um, net7058 137.6 um) or on M4 and M6 (net7056), and no pin is within 5% of the slew limit after the route.
 
 ============================== ================= ================= =================
 Final stage                    ula_top_final_11  ula_top_final_12  ula_top_final_13
