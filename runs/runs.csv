@@ -160,3 +160,5 @@ ula_top_final_12,ula_top,4340921,6_final,0.0266,0.000,0.0020,,,,,make top-gds fr
 ula_top_grt_strips_1,ula_top,16a3a5c+dirty,5_1_grt test,,,,0,,,,three global routes of ula_top_final_12's clock-tree database at 3 threads (scratch): stage settings alone M2 resource 771661 wire 328587 um; region adjustment 100% on M2-M5 over the four strips identical (no effect); M2 and M4 obstructions over u_slice3's strip M2 resource 764761 wire 344786 um; no overflow in any
 ula_top_signoff_21,ula_top,16a3a5c,signoff,,,,,,,,full run at -j 2 with --record on ula_top_final_12; stopped after 54 minutes when ula_top_final_13 was built: 22 passed (routing slack lvs grid among them); electrical OPEN on the two listed slew pins; ir OPEN; drc gatesim mutants levels goals not run
 ula_top_final_13,ula_top,542655b,6_final,0.0340,0.000,0.0021,,,,,make top-gds from ula_top_final_12's routed database with the strips closed during the ECO sessions' global routes: recovery 429; ECO 61 new cells 3 resized; full reroute 0 violations (ECO session 36.6 minutes); setup +34.0 ps SS; hold SS 12.5 TT 8.5 FF 2.1 ps; no pin over the slew limit; tap spread 5.8/1.8/4.7 ps; skew both levels 83.2/71.4/65.3 ps; insertion both levels 536.7 ps SS
+flat_timing_10,all,11e6785,flat timing,0.0053,0.000,0.0005,,,,,make flat-timing on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: PASS; setup +5.3 ps SS; hold +9.6 SS +0.5 FF; worst boundary hold 8.2 ps (u_slice2 out at FF); insertion 553.8 ps SS 363.5 FF; skew 95.1 SS 76.3 FF; tap spread 10.2 SS 1.5 FF
+checks_12,all,11e6785,own check,,,,,,,,make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: all PASS; SLVT top 5.55% all 6.00%; hold buffers top 6.49%

@@ -4,7 +4,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Routed top level](doc/images/ula_top_routed.png)
 
-The picture is the routed top of run ula_top_final_10 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement. The router left no violation; sign-off finds corner-spacing faults where the ECO stage routed nets beside held wires (below).
+The picture is the routed top of run ula_top_final_13 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
 Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top is **not signed off**. Its last full `signoff run` in both modes, ula_top_signoff_20 on ula_top_final_10, ended in SIGNOFF FAIL: 25 checks passed, slack among them (setup +14.4 ps at SS, hold +4.2 ps at FF); electrical failed on one pin 17.8 ps over the slew limit that no pending row named at the run's start (listed now); routing, drc and ir stood open as listed in `signoff/pending`. The 160 nm H-tree cleared the 10 width markers at the tree's centre. ula_top_final_10 is built by `make top-gds` on the partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires (the double width before broke the rule against even multiples of the minimum width) and an ECO stage that routed only the nets that it changed, every other wire held (`runs/ula_top_htree_width.rst`). The held wires cost corner spacing: the router keeps none against metal that it reads as special, so 274 corner and line-end faults between routed and held nets stand in sign-off's routing check and the matching M2.S.6 and M3.S.6 markers in its drc. The committed flow now routes the whole block again in the ECO stage, as the partitions do: its build, ula_top_final_11, passes sign-off's routing check (ula_top_check_21) but misses setup by 7.1 ps at SS in its own final report, and has not had a full run. Flat timing across both levels on ula_top_final_10 meets setup, hold, insertion, skew and tap spread (flat_timing_9).
 
@@ -26,22 +26,22 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_8 on ula_encap_final_6, ee1c664 |
 | Setup and hold, slice | as above | +5.26 ps setup, +1.87 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_4 on ula_slice_final_3, ee1c664 |
 | Setup and hold, top | as above | setup +14.4 ps at SS, hold +4.2 ps at FF, both modes (slack passes); one pin over the 320 ps slew limit (wire6827/A, 337.8 ps) | ula_top_signoff_20 on ula_top_final_10, c78bd7e |
-| Flat timing, both levels | as above, every partition boundary | setup +5.3 ps at SS; hold +9.6 ps at SS and +0.5 ps at FF; every partition boundary met, the worst at 8.5 ps of hold (u_slice2's outputs at FF) | flat_timing_9: `make flat-timing` on ula_top_final_10, ula_slice_final_3, ula_encap_final_6, 8460e0c |
+| Flat timing, both levels | as above, every partition boundary | setup +5.3 ps at SS; hold +9.6 ps at SS and +0.5 ps at FF; every partition boundary met, the worst at 8.2 ps of hold (u_slice2's outputs at FF) | flat_timing_10: `make flat-timing` on ula_top_final_13, ula_slice_final_3, ula_encap_final_6, 11e6785 |
 | Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_4 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_8 |
 | Cells, top's own logic | estimate 12,000 | 15,692 at global route, 16,447 in the final database | ula_top_final_5 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | checks_10 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_3, ula_encap_final_6 |
-| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_10, ula_top_final_10 |
+| Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | checks_12 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_3, ula_encap_final_6 |
+| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_12, ula_top_final_13 |
 | Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_5 |
-| SLVT share | under 25% per level and in all | top 5.56%, slice 6.29%, encapsulator 4.12%, all 6.00% (cells) | checks_10 on ula_top_final_10, ula_slice_final_3, ula_encap_final_6 |
-| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_10 on the final netlists of ula_top_final_10, ula_slice_final_3, ula_encap_final_6 |
-| Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_10 |
+| SLVT share | under 25% per level and in all | top 5.55%, slice 6.29%, encapsulator 4.12%, all 6.00% (cells) | checks_12 on ula_top_final_13, ula_slice_final_3, ula_encap_final_6 |
+| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_12 on the final netlists of ula_top_final_13, ula_slice_final_3, ula_encap_final_6 |
+| Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_12 |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 203.5 ps routed (unpadded), encapsulator 245.7 ps routed with two pad buffers (not at one target) | routed views of ula_slice_final_3, final stage of ula_encap_final_6 |
-| Insertion, both levels | at most 595 ps at SS | 556.8 ps at SS, 366.0 ps at FF | flat_timing_9 |
-| Skew, both levels | at most 100 ps | 95.2 ps at SS, 76.4 ps at FF (99.3 and 81.7 with the double-width H-tree, flat_timing_8); 82.8 ps at SS in the top's own report on the views | flat_timing_9, ula_top_final_10 |
-| Tap spread | at most 20 ps at every corner | 11.3 ps at SS, 2.2 ps at FF; 7.1, 2.4 and 4.8 ps at SS, TT and FF in the top's own report | flat_timing_9, ula_top_final_10 |
-| Hold buffers | under 10% of standard-cell area | top 6.49% (1,513 HB4xp67; 10.82% in ula_top_final_5), slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on ula_top_final_10, ula_slice_final_3, ula_encap_final_6 (checks_10) |
+| Insertion, both levels | at most 595 ps at SS | 553.8 ps at SS, 363.5 ps at FF | flat_timing_10 |
+| Skew, both levels | at most 100 ps | 95.1 ps at SS, 76.3 ps at FF (99.3 and 81.7 with the double-width H-tree, flat_timing_8); 83.2 ps at SS in the top's own report on the views | flat_timing_10, ula_top_final_13 |
+| Tap spread | at most 20 ps at every corner | 10.2 ps at SS, 1.5 ps at FF; 5.8, 1.8 and 4.7 ps at SS, TT and FF in the top's own report | flat_timing_10, ula_top_final_13 |
+| Hold buffers | under 10% of standard-cell area | top 6.49% (10.82% in ula_top_final_5), slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on ula_top_final_13, ula_slice_final_3, ula_encap_final_6 (checks_12) |
 | Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS; in all 9.93% VDD, 6.92% VSS (missed) | ula_top_signoff_20 (the same in ula_top_signoff_9 and _11), ula_encap_signoff_8, ula_slice_signoff_4, `make checks-ir-sum` (checks_ir_11) |
 
 ## Status
