@@ -162,3 +162,5 @@ ula_top_signoff_21,ula_top,16a3a5c,signoff,,,,,,,,full run at -j 2 with --record
 ula_top_final_13,ula_top,542655b,6_final,0.0340,0.000,0.0021,,,,,make top-gds from ula_top_final_12's routed database with the strips closed during the ECO sessions' global routes: recovery 429; ECO 61 new cells 3 resized; full reroute 0 violations (ECO session 36.6 minutes); setup +34.0 ps SS; hold SS 12.5 TT 8.5 FF 2.1 ps; no pin over the slew limit; tap spread 5.8/1.8/4.7 ps; skew both levels 83.2/71.4/65.3 ps; insertion both levels 536.7 ps SS
 flat_timing_10,all,11e6785,flat timing,0.0053,0.000,0.0005,,,,,make flat-timing on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: PASS; setup +5.3 ps SS; hold +9.6 SS +0.5 FF; worst boundary hold 8.2 ps (u_slice2 out at FF); insertion 553.8 ps SS 363.5 FF; skew 95.1 SS 76.3 FF; tap spread 10.2 SS 1.5 FF
 checks_12,all,11e6785,own check,,,,,,,,make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: all PASS; SLVT top 5.55% all 6.00%; hold buffers top 6.49%
+ula_top_signoff_22,ula_top,11e6785,signoff,0.034045,0.000,0.002029,,0,2379.9,,full run at -j 2 with --record on ula_top_final_13 (about 137 minutes with partition builds beside it; 24 GB swap file on the machine): SIGNOFF OPEN (not signed off); 28 passed (drc routing electrical slack lvs among them; setup +34.0 ps SS, hold +2.0 ps FF at leg3_desc[40]); open: ir (9.47% VDD 6.49% VSS at the encapsulator)
+checks_ir_12,all,11e6785,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_22 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
