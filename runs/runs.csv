@@ -164,3 +164,8 @@ flat_timing_10,all,11e6785,flat timing,0.0053,0.000,0.0005,,,,,make flat-timing 
 checks_12,all,11e6785,own check,,,,,,,,make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: all PASS; SLVT top 5.55% all 6.00%; hold buffers top 6.49%
 ula_top_signoff_22,ula_top,11e6785,signoff,0.034045,0.000,0.002029,,0,2379.9,,full run at -j 2 with --record on ula_top_final_13 (about 137 minutes with partition builds beside it; 24 GB swap file on the machine): SIGNOFF OPEN (not signed off); 28 passed (drc routing electrical slack lvs among them; setup +34.0 ps SS, hold +2.0 ps FF at leg3_desc[40]); open: ir (9.47% VDD 6.49% VSS at the encapsulator)
 checks_ir_12,all,11e6785,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_22 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
+ula_encap_grt_8,ula_encap,4340921+dirty,5_1_grt,,,,451,,,,three 0.408 um strap pairs per 5.4 um laid over the pin channels too: GRT-0116 after 50 iterations (M2 148 M3 247 M5 56); M5 resource 104377 against 189617; 291 of 414 GCells along the SRAM rows' inner edges
+ula_slice_grt_9,ula_slice,4340921+dirty,5_1_grt,0.021,0.000,0.005,0,,4066,24127,two 0.312 um strap pairs per 5.4 um laid over the pin channels too: no overflow only after 50 iterations and a second pass with the clock root's NDR dropped (GRT-0273); route 15 min; setup -34.8 hold -6.7 ps before repair; 4 threads
+ula_encap_grt_9,ula_encap,3d182e7,5_1_grt,0.023,0.000,0.005,0,,1654,11196,straps kept out of the pin channels: no overflow after 11 iterations; M5 usage 38.0%; setup -12.1 hold -11.6 ps before repair; 31 hold buffers at the pin; utilization 56.1%; 4 threads
+ula_slice_grt_10,ula_slice,3d182e7,5_1_grt,0.022,0.000,0.005,0,,4098,24437,straps kept out of the pin channels: no overflow after 22 iterations in 5 min; M5 usage 18.0%; setup -68.0 hold -30.4 ps before repair; 3 hold buffers at the pin; utilization 56.3%; 4 threads; the global-route stage read settings with one comment worded differently
+ula_top_ir_study_2,ula_top,3d182e7,ir estimate,,,,0,,,,partition-only static IR on the pre-grid top with abstracts of the ula_slice_grt_10 and ula_encap_grt_9 floorplans and the committed grid: worst 13.0 mV VDD 12.7 mV VSS at the encapsulator (1.86%) against 66.2 and 45.4; global route of the top's clock-tree database with the new grid: no overflow

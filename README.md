@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_13 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top is **not signed off**. Its last full `signoff run` in both modes, ula_top_signoff_20 on ula_top_final_10, ended in SIGNOFF FAIL: 25 checks passed, slack among them (setup +14.4 ps at SS, hold +4.2 ps at FF); electrical failed on one pin 17.8 ps over the slew limit that no pending row named at the run's start (listed now); routing, drc and ir stood open as listed in `signoff/pending`. The 160 nm H-tree cleared the 10 width markers at the tree's centre. ula_top_final_10 is built by `make top-gds` on the partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires (the double width before broke the rule against even multiples of the minimum width) and an ECO stage that routed only the nets that it changed, every other wire held (`runs/ula_top_htree_width.rst`). The held wires cost corner spacing: the router keeps none against metal that it reads as special, so 274 corner and line-end faults between routed and held nets stand in sign-off's routing check and the matching M2.S.6 and M3.S.6 markers in its drc. The committed flow now routes the whole block again in the ECO stage, as the partitions do: its build, ula_top_final_11, passes sign-off's routing check (ula_top_check_21) but misses setup by 7.1 ps at SS in its own final report, and has not had a full run. Flat timing across both levels on ula_top_final_10 meets setup, hold, insertion, skew and tap spread (flat_timing_9).
+Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top is **not signed off**. Its last full `signoff run` in both modes, ula_top_signoff_22 on ula_top_final_13 (commit 11e6785), ended in SIGNOFF OPEN: 28 checks passed, drc, routing, electrical, lvs and slack among them (setup +34.0 ps at SS, hold +2.0 ps at FF), and ir is the one check open, as listed in `signoff/pending` (9.47% VDD and 6.49% VSS at the encapsulator against 2.5%). ula_top_final_13 is built by `make top-gds` on the partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again. Its ECO times the nets it changes with M2's resistance on every layer and closes the strips between the partitions and the die's north and south edges while it routes globally, so that its new nets cross the partitions on M6 and M7 rather than run 137 um along M2 in a strip, and the threshold stage mends the last setup miss without a new route (`runs/ula_top_eco_slew.rst`). Flat timing across both levels on ula_top_final_13 meets setup, hold, insertion, skew and tap spread (flat_timing_10). A rebuild of both partitions with legal wider supply straps for the IR drop has been studied to global route and is not built (below).
 
 ## RTL freeze
 
@@ -25,7 +25,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_8 on ula_encap_final_6, ee1c664 |
 | Setup and hold, slice | as above | +5.26 ps setup, +1.87 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_4 on ula_slice_final_3, ee1c664 |
-| Setup and hold, top | as above | setup +14.4 ps at SS, hold +4.2 ps at FF, both modes (slack passes); one pin over the 320 ps slew limit (wire6827/A, 337.8 ps) | ula_top_signoff_20 on ula_top_final_10, c78bd7e |
+| Setup and hold, top | as above | setup +34.0 ps at SS, hold +2.0 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_22 on ula_top_final_13, 11e6785 |
 | Flat timing, both levels | as above, every partition boundary | setup +5.3 ps at SS; hold +9.6 ps at SS and +0.5 ps at FF; every partition boundary met, the worst at 8.2 ps of hold (u_slice2's outputs at FF) | flat_timing_10: `make flat-timing` on ula_top_final_13, ula_slice_final_3, ula_encap_final_6, 11e6785 |
 | Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_4 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_8 |
@@ -42,7 +42,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Skew, both levels | at most 100 ps | 95.1 ps at SS, 76.3 ps at FF (99.3 and 81.7 with the double-width H-tree, flat_timing_8); 83.2 ps at SS in the top's own report on the views | flat_timing_10, ula_top_final_13 |
 | Tap spread | at most 20 ps at every corner | 10.2 ps at SS, 1.5 ps at FF; 5.8, 1.8 and 4.7 ps at SS, TT and FF in the top's own report | flat_timing_10, ula_top_final_13 |
 | Hold buffers | under 10% of standard-cell area | top 6.49% (10.82% in ula_top_final_5), slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on ula_top_final_13, ula_slice_final_3, ula_encap_final_6 (checks_12) |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS; in all 9.93% VDD, 6.92% VSS (missed) | ula_top_signoff_20 (the same in ula_top_signoff_9 and _11), ula_encap_signoff_8, ula_slice_signoff_4, `make checks-ir-sum` (checks_ir_11) |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS; in all 9.93% VDD, 6.92% VSS (missed) | ula_top_signoff_22 (the same in ula_top_signoff_9 to _20), ula_encap_signoff_8, ula_slice_signoff_4, `make checks-ir-sum` (checks_ir_12) |
 
 ## Status
 
@@ -55,22 +55,19 @@ What is closed:
 - Both partitions are signed off in both modes. The encapsulator (ula_encap_final_6, whose ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own) passes 28 checks (ula_encap_signoff_8, `runs/excerpts/ula_encap_signoff_8.txt`). Its ECO stage, run again from its routed database under the committed scripts, gave the same database byte for byte (ula_encap_eco_5). The slice (ula_slice_final_3) passes 27 checks with `--record`, which wrote its figures to `runs/signoff.csv` (ula_slice_signoff_4, `runs/excerpts/ula_slice_signoff_3_4.txt`).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire. On the slice it made 9 swaps, and took the worst slew from 332.3 to 311.9 ps and hold at FF from 0.1 to 1.9 ps, with no new route.
 - Every level is routed to GDS with no router violation, the ECO stages included.
-- The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_5, `runs/ula_top_final_5.rst`; from its routed database ula_top_final_8 and ula_top_final_9; from the tree stage ula_top_final_10). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels fell from 99.3 to 95.2 ps at SS in flat timing (flat_timing_9), which meets setup and hold, insertion (556.8 ps), tap spread (11.3 ps at SS) and every partition boundary.
-- The top's ECO stage (`runs/ula_top_eco_held.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (217 on ula_top_final_8). The ECO session then repairs on extracted wires and routes only the nets that it changed, with every other signal net held as special metal in a route session of its own, whose wires are copied back onto the database (`flow/common/held_wires.tcl`); it routed 1,102 nets in 17 to 19 minutes with no router violation, against 34 minutes for the full reroute, though the router keeps no corner spacing against the held wires (below); the committed flow has gone back to the full reroute. Its sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. That, rather than the reroute moving the tree's wires, is the likelier cause of the leg-input misses of ula_top_final_4 and ula_top_final_5. Those sessions extract in a child session too, since extraction rewrites wires in memory: three held M2 wire ends rewritten so were lost from ula_top_final_7's GDS (lvs failed in ula_top_signoff_14). The top's hold buffers fell from 10.82% to 7.48% of its cell area on ula_top_final_8 and to 6.49% on ula_top_final_10 (429 taken out).
-- The top's last full sign-off, ula_top_signoff_20 on ula_top_final_10 at two jobs with `--record` (`runs/excerpts/ula_top_signoff_20.txt`), ended in SIGNOFF FAIL in 121 minutes: 25 checks pass (lock, size, structure, design, equiv, crossings, placement, grid, lvs, macros, parasitics, power, slack at +14.4 ps setup and +4.2 ps hold, corners, rtl, bench, coverage, exceptions, clocks, constrained, sdc, gatesim, mutants, levels and goals); electrical failed (wire6827/A, below), and routing, drc (M2.S.6 88, M3.S.6 155 in the 238 windows drawn, no M6.W.3 or M7.W.3 left) and ir stood open with their pending rows. It wrote its figures to `runs/signoff.csv`. The run before it (ula_top_signoff_19) was stopped when routing failed with no pending row, and one before that (ula_top_signoff_18) was killed for memory: at two jobs the run's 19 GB main process and two yosys jobs of 13 to 14 GB come near the machine's 47 GB, and a 6 GB experiment beside them was too much. ula_top_signoff_19 and ula_top_signoff_20 ran with a 24 GB swap file on the machine and nothing heavy beside them. On ula_top_final_9, ula_top_check_16 (`--only drc,lvs`) showed that held wires had lacked their patches in the route session (the M4.S.2 and M5.S.2 markers of ula_top_check_15, now gone).
-- The project's own checks on the final databases and netlists (checks_10: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_10, ula_slice_final_3 and ula_encap_final_6, `runs/excerpts/checks_10.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum fails (checks_ir_11, below).
+- The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_5, `runs/ula_top_final_5.rst`; from its routed database ula_top_final_8 and ula_top_final_9; from the tree stage ula_top_final_10; from its ECO stage ula_top_final_11 to ula_top_final_13). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels is 95.1 ps at SS in flat timing (flat_timing_10, 99.3 ps with the double-width tree), which meets setup and hold, insertion (553.8 ps), tap spread (10.2 ps at SS) and every partition boundary.
+- The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (429 on ula_top_final_13). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13.
+- The top's last full sign-off, ula_top_signoff_22 on ula_top_final_13 at two jobs with `--record` (`runs/excerpts/ula_top_signoff_22.txt`), ended in SIGNOFF OPEN in about 137 minutes: 28 checks pass (lock, size, design, structure, equiv, placement, crossings, lvs, rtl, grid, power, parasitics, electrical, slack at +34.0 ps setup and +2.0 ps hold, corners, macros, exceptions, clocks, constrained, sdc, routing, coverage, bench, gatesim, mutants, drc, levels and goals), and ir stands open with its pending row. It wrote its figures to `runs/signoff.csv`. The run before it, ula_top_signoff_21 on ula_top_final_12, was stopped after 54 minutes once ula_top_final_13 was built. ula_top_signoff_20 on ula_top_final_10 ended in SIGNOFF FAIL (electrical failed unlisted on wire6827/A; routing and drc open on the held-wire faults). At two jobs the run's main process (about 22 GB) and two yosys jobs of 13 to 14 GB come near the machine's 47 GB: ula_top_signoff_18 was killed for memory beside a 6 GB experiment, and later runs had a 24 GB swap file on the machine (not part of the repository).
+- The project's own checks on the final databases and netlists (checks_12: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_13, ula_slice_final_3 and ula_encap_final_6, `runs/excerpts/checks_12.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum fails (checks_ir_12, below).
 - The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- Top routing and drc on ula_top_final_10: 274 faults in sign-off's routing check (Corner Spacing 101 on M2, 160 on M3, 4 on M4, 1 on M5, and 8 line-end faults) and drc markers (M2.S.6 88, M3.S.6 155 in ula_top_signoff_20's 238 windows), each between a net that the ECO stage routed and one that it held; the route session reads held wires as special metal, against which the router keeps no corner or line-end spacing. Both are listed in `signoff/pending`. The full reroute of the committed flow passes the routing check (ula_top_check_21 on ula_top_final_11); its drc has not run.
-- The rows of `signoff/pending` describe ula_top_final_10, the last full run. The committed flow builds ula_top_final_11, whose routing passes, so those rows need revising before its run.
-- Top slew: wire6827/A at 337.8 ps against 320 ps in both modes on ula_top_final_10 (`signoff/pending`, ula_top:electrical): its net runs 139 um on M2 and M3, as the ECO stage routed it; the final stage's own report lists it too. ula_top_final_11 routes it the same way, and misses setup by 7.1 ps at SS after its full reroute (+40.3 ps predicted before it). Both need a repair after the route or the net on M6 or M7, and a new full run.
-- IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_20, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_11), from the top's own drop below.
-- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. A study on copies of the abstracts with straps of 0.5 um (slice) and 1.0 um (encapsulator), stacks of up to 8 columns and wider M8 and M9 read 12.5 mV at worst (1.8%). That needs both partitions rebuilt with wider straps, the top's grid and the bump file changed, and it has not been built.
+- IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_22, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_12, `runs/excerpts/checks_ir_12.txt`), from the top's own drop below.
+- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. The first study's straps of 0.5 and 1.0 um exceed the 480 nm that the deck allows an M5 shape (M5.W.2). A second study (ula_top_ir_study_2, commits 3d182e7 to a8cf946 on the branch ir-straps, not merged) keeps to the deck's M5 widths with more straps per pitch: two pairs of 0.312 um straps per 5.4 um on the slice and three pairs of 0.408 um on the encapsulator, kept out of the macros' pin channels, with the top's M8 and M9 1.7 um wide, partition stacks of up to four rows and four columns and the bump file rewritten. Both partitions route globally with it without overflow and meet setup and hold after repair there (ula_slice_grt_10, ula_encap_grt_9), and the estimate at the top reads 13.0 mV on VDD and 12.7 mV on VSS at the encapsulator (1.86%). Builds of both partitions to GDS on that branch had not finished when this pass ended (the encapsulator's detailed route had 0 violations), and the top has not been rebuilt on them; sign-off's ir and drc have not read that grid.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
-- The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route, which the top used up to ula_top_final_10, was not tried on them. Their ECO stages read `eco_steps.tcl`, which changed for the top; their own path through it is unchanged, but they have not run again under it, so `make` would run them again.
+- The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route, which the top used up to ula_top_final_10, was not tried on them. Their ECO and threshold stages read `eco_steps.tcl` and `vt_swap_steps.tcl`, which changed for the top (the hook after the global route, and the setup step that only the top turns on); their own path through them is unchanged, but they have not run again under them, so `make` would run them again.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make gds-ula_slice views-routed-ula_slice`, `make eco-ula_encap gds-ula_encap views-routed-ula_encap`, `make top-gds`, `make signoff-run-LEVEL`, `make flat-timing`, `make checks-all`), and each level's stage stamps matched the committed files until the change of `eco_steps.tcl` (c80e01d), which the partitions' ECO stages read (above); a make of both partitions in a fresh clone of a05ad6b with an empty build folder gave the same synthesized netlists and the same placed and clock-tree databases, byte for byte. Its global-route databases differ in their bytes while their DEF, their route guides and their stage reports are the same, so every later stage runs again there. The encapsulator's detailed route in that clone (0 violations, 37 minutes at 4 threads) gave the same DEF as the signed-off build's, byte for byte. Its ECO stage was stopped to free memory for the top's recorded run, so the clone's final database and GDS were not compared.
 - `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
