@@ -122,6 +122,20 @@ proc setup_slack_at {pin} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# The path's pins run from the endpoint back through the clock tree: only
+# those after the startpoint are data path.
+proc data_pins {end} {
+  set start [get_full_name [get_property $end startpoint]]
+  set pins {}
+  foreach pin [[$end path] pins] {
+    if {[get_full_name $pin] eq $start} {
+      break
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
 proc hold_slack_at {pin} {
   set worst 1e9
   foreach corner $::corners {
@@ -215,16 +229,7 @@ if {$step eq "find"} {
         continue
       }
       set slack_before [get_property $end slack]
-      set start [get_full_name [get_property $end startpoint]]
-      # The path's pins run from the endpoint back through the clock tree:
-      # only those after the startpoint are data path.
-      set data_pins {}
-      foreach pin [[$end path] pins] {
-        if {[get_full_name $pin] eq $start} {
-          break
-        }
-        lappend data_pins $pin
-      }
+      set data_pins [data_pins $end]
       set best ""
       set best_slack $vt_setup_keep
       foreach pin $data_pins {
@@ -275,16 +280,8 @@ if {$step eq "find"} {
           continue
         }
         set slack_before [get_property $end slack]
-        set start [get_full_name [get_property $end startpoint]]
-        # From the endpoint back to the startpoint: each cell's output pin is
-        # followed by the input pin of its arc.
-        set data_pins {}
-        foreach pin [[$end path] pins] {
-          if {[get_full_name $pin] eq $start} {
-            break
-          }
-          lappend data_pins $pin
-        }
+        # Each cell's output pin is followed by the input pin of its arc
+        set data_pins [data_pins $end]
         set best ""
         set best_delay 0.0
         foreach pin $data_pins next [lrange $data_pins 1 end] {
