@@ -43,3 +43,5 @@ Skew, both levels SS           (not read)        83.3 ps           83.2 ps
 ============================== ================= ================= =================
 
 The global-route test's sessions ran on the clock-tree database at three threads each and were not kept. ula_top_signoff_21, the full run on ula_top_final_12, was stopped after 54 minutes once ula_top_final_13 was built; by then routing, slack, lvs, grid and 19 more had passed, electrical was open on the two listed pins and ir on its row.
+
+The threshold stage's script was tidied after ula_top_signoff_22 (commit of the data-pin procedure): ``make top-gds`` ran the threshold and final stages again on ula_top_final_13's ECO database, and gave the same swaps, the same threshold and final databases and the same DEF, byte for byte. The GDS differs only in the time stamps of its library and structure headers.
