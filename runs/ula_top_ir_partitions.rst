@@ -106,3 +106,16 @@ The top's settings take H: M8 and M9 straps 1.7 um wide with the M8 offset at 2.
 A global route of the top's clock-tree database with its grid built again (ula_top_ir_study_2) had no overflow on either grid. The new one took M6 demand from 86,317 to 82,055 and M7 demand from 48,277 to 49,355, and the wire grew by 0.9% (328,813 to 331,662 um).
 
 Not run: detailed routing of the partitions, their views, the top's build on them, and sign-off's ir and drc at any level. The stack shapes were checked against the deck's width and spacing rules by reading the grid's vias, not by running the deck. The drops above rest on abstracts of the floorplans and the check's powers, and are estimates.
+
+Builds to GDS
+-------------
+
+Both partitions were then built further from commit a8cf946 at their pinned thread counts (slice 8, encapsulator 4), in a work tree of the branch with its own build folder, beside the top's sign-off run. The slice's global route at 8 threads gave the same figures as ula_slice_grt_10 (setup +22 ps, 24,437 cells, 56.3%).
+
+The encapsulator's detailed route (ula_encap_final_7) ended with no violation in 72 minutes. Its extracted timing before the ECO read -11.4 ps of setup at SS and +1.6 ps of hold at FF, against +12.3 ps and +2.9 ps that the ECO predicted after 159 new cells. The ECO's full reroute then ended with 3 violations, all on one net (net1065), so the stage failed::
+
+    violation type: Metal Spacing   srcs: net:VDD net:net1065   (46.6320, 43.1760) - (46.6560, 43.2350) on Layer M5
+    violation type: Metal Spacing   srcs: net:VSS net:net1065   (46.5840, 43.1760) - (46.6080, 43.2350) on Layer M5
+    violation type: Short           srcs: inst:u_lookup.u_qos0.u_macro net:net1065   (46.6260, 35.1840) - (46.6810, 35.2080) on Layer M4
+
+The net runs in the 72 nm gap between a VDD and a VSS strap over the QoS bank and meets the macro's M4 there; the cause was not looked into further. The slice's detailed route was still running when this pass ended, and neither partition has views, sign-off or a top built on it.
