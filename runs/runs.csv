@@ -170,3 +170,4 @@ ula_encap_grt_9,ula_encap,3d182e7,5_1_grt,0.023,0.000,0.005,0,,1654,11196,straps
 ula_slice_grt_10,ula_slice,3d182e7,5_1_grt,0.022,0.000,0.005,0,,4098,24437,straps kept out of the pin channels: no overflow after 22 iterations in 5 min; M5 usage 18.0%; setup -68.0 hold -30.4 ps before repair; 3 hold buffers at the pin; utilization 56.3%; 4 threads; the global-route stage read settings with one comment worded differently
 ula_top_ir_study_2,ula_top,3d182e7,ir estimate,,,,0,,,,partition-only static IR on the pre-grid top with abstracts of the ula_slice_grt_10 and ula_encap_grt_9 floorplans and the committed grid: worst 13.0 mV VDD 12.7 mV VSS at the encapsulator (1.86%) against 66.2 and 45.4; global route of the top's clock-tree database with the new grid: no overflow
 ula_encap_final_7,ula_encap,a8cf946,5_2_eco,-0.0114,,0.0016,,3,,,make gds-ula_encap views-routed-ula_encap on the branch ir-straps (three 0.408 um strap pairs per 5.4 um) at 4 threads: detailed route 0 violations (72 minutes); before the ECO setup -11.4 ps SS hold +1.6 ps FF; ECO 159 new cells (+12.3 ps predicted); full reroute ended with 3 violations on net1065 (M5 spacing to VDD and VSS straps at (46.6 43.2); M4 short with u_lookup.u_qos0.u_macro at (46.6 35.2)); stage failed
+ula_slice_final_4,ula_slice,a8cf946,5_route,0.022,,,0,9,4098,24437,make gds-ula_slice views-routed-ula_slice on the branch ir-straps (two 0.312 um strap pairs per 5.4 um) at 8 threads: global route as ula_slice_grt_10 (setup +22 ps; 24437 cells; 56.3%); detailed route at 9 violations in its 8th stubborn-tiles iteration (709 144 28 9 9 after the optimization iterations), stopped after about two hours for the end of the pass

@@ -118,4 +118,4 @@ The encapsulator's detailed route (ula_encap_final_7) ended with no violation in
     violation type: Metal Spacing   srcs: net:VSS net:net1065   (46.5840, 43.1760) - (46.6080, 43.2350) on Layer M5
     violation type: Short           srcs: inst:u_lookup.u_qos0.u_macro net:net1065   (46.6260, 35.1840) - (46.6810, 35.2080) on Layer M4
 
-The net runs in the 72 nm gap between a VDD and a VSS strap over the QoS bank and meets the macro's M4 there; the cause was not looked into further. The slice's detailed route was still running when this pass ended, and neither partition has views, sign-off or a top built on it.
+The net runs in the 72 nm gap between a VDD and a VSS strap over the QoS bank and meets the macro's M4 there; the cause was not looked into further. The slice's detailed route (ula_slice_final_4) came down to 9 violations by its eighth stubborn-tiles iteration, where the stock slice had reached 0, and was stopped for the end of this pass after about two hours. Neither partition has views, sign-off or a top built on it.

@@ -64,7 +64,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_22, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_12, `runs/excerpts/checks_ir_12.txt`), from the top's own drop below.
-- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. The first study's straps of 0.5 and 1.0 um exceed the 480 nm that the deck allows an M5 shape (M5.W.2). A second study (ula_top_ir_study_2, commits 3d182e7 to a8cf946 on the branch ir-straps, not merged) keeps to the deck's M5 widths with more straps per pitch: two pairs of 0.312 um straps per 5.4 um on the slice and three pairs of 0.408 um on the encapsulator, kept out of the macros' pin channels, with the top's M8 and M9 1.7 um wide, partition stacks of up to four rows and four columns and the bump file rewritten. Both partitions route globally with it without overflow and meet setup and hold after repair there (ula_slice_grt_10, ula_encap_grt_9), and the estimate at the top reads 13.0 mV on VDD and 12.7 mV on VSS at the encapsulator (1.86%). Builds of both partitions to GDS on that branch did not finish: the encapsulator's detailed route had no violation, but its ECO stage ended with 3 router violations on one net between a strap pair and a macro (ula_encap_final_7), and the slice's detailed route was still running when this pass ended. The top has not been rebuilt on them; sign-off's ir and drc have not read that grid.
+- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. The first study's straps of 0.5 and 1.0 um exceed the 480 nm that the deck allows an M5 shape (M5.W.2). A second study (ula_top_ir_study_2, commits 3d182e7 to a8cf946 on the branch ir-straps, not merged) keeps to the deck's M5 widths with more straps per pitch: two pairs of 0.312 um straps per 5.4 um on the slice and three pairs of 0.408 um on the encapsulator, kept out of the macros' pin channels, with the top's M8 and M9 1.7 um wide, partition stacks of up to four rows and four columns and the bump file rewritten. Both partitions route globally with it without overflow and meet setup and hold after repair there (ula_slice_grt_10, ula_encap_grt_9), and the estimate at the top reads 13.0 mV on VDD and 12.7 mV on VSS at the encapsulator (1.86%). Builds of both partitions to GDS on that branch did not finish: the encapsulator's detailed route had no violation, but its ECO stage ended with 3 router violations on one net between a strap pair and a macro (ula_encap_final_7), and the slice's detailed route was stopped for the end of this pass in its eighth stubborn-tiles iteration, at 9 violations (ula_slice_final_4). The top has not been rebuilt on them; sign-off's ir and drc have not read that grid.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
 - The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route, which the top used up to ula_top_final_10, was not tried on them. Their ECO and threshold stages read `eco_steps.tcl` and `vt_swap_steps.tcl`, which changed for the top (the hook after the global route, and the setup step that only the top turns on); their own path through them is unchanged, but they have not run again under them, so `make` would run them again.
