@@ -64,7 +64,7 @@ What is closed:
 What is open, each listed in `signoff/pending` or below:
 
 - IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_22, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_12, `runs/excerpts/checks_ir_12.txt`), from the top's own drop below.
-- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. The first study's straps of 0.5 and 1.0 um exceed the 480 nm that the deck allows an M5 shape (M5.W.2). A second study (ula_top_ir_study_2, commits 3d182e7 to a8cf946 on the branch ir-straps, not merged) keeps to the deck's M5 widths with more straps per pitch: two pairs of 0.312 um straps per 5.4 um on the slice and three pairs of 0.408 um on the encapsulator, kept out of the macros' pin channels, with the top's M8 and M9 1.7 um wide, partition stacks of up to four rows and four columns and the bump file rewritten. Both partitions route globally with it without overflow and meet setup and hold after repair there (ula_slice_grt_10, ula_encap_grt_9), and the estimate at the top reads 13.0 mV on VDD and 12.7 mV on VSS at the encapsulator (1.86%). On that branch the encapsulator is built to GDS and signed off: its ECO now keeps the router's own limit of 64 iterations, and cleared in the 36th the three faults on one net at an SRAM edge that had stopped it at 24 (ula_encap_final_8); `signoff run` in full ended in SIGNOFF PASS with drc clean on the 0.408 um straps and the encapsulator's own drop at 0.12% against 0.35% before (ula_encap_signoff_9). The slice's route left one M4 spacing fault between a read net and its SRAM's edge through 64 iterations and every round of rerouting after them (ula_slice_final_5 to _7): the net climbs to M5 on the track next to the SRAM's west edge, and the via's M4 pad ends 37 nm from the SRAM's M4 obstruction. A keep-out made between two runs of the router in one session does not bind the second run, so the slice's route stage and ECO now put 70 nm keep-outs on M3 and M5 beside every macro's west and east edge before their first run (the slice's route settings on the branch). With them the slice's route ended with no fault in the router's 11th iteration (ula_slice_final_8, 2 h 41 min at 12 threads). Its ECO's full reroute came to 3 faults in the router's 8th iteration, two shorts and a spacing fault against the supply via pads where an M5 strap crosses an M2 rail, and held them through the 19th at 15 to 33 minutes a stubborn-tiles iteration, so it was stopped as not converging (ula_slice_final_9); why the reroute puts wires on those pads was not found. The slice's ECO router now stops after its 10th iteration and the stage's rounds take over its faults (a per-level ECO setting on the branch, commit ec4e8c2); that ECO (ula_slice_final_10) was running when this pass ended, and the slice's views, GDS and sign-off on the new straps are not done. The encapsulator's route and ECO ran again under the changed scripts and wrote the same databases byte for byte (ula_encap_final_10), and its ECO did again after the settings change (ula_encap_final_11), so its sign-off reads the same final database. A study top built on the new partitions' clock-tree views (ula_top_ir_study_3, not a sign-off) read 1.87% on VDD (13.1 mV) and 1.81% on VSS (12.7 mV) at the encapsulator with sign-off's ir check alone, against 2.5% (ula_top_ir_study_4, `runs/excerpts/ula_top_ir_study_4.txt`), with the old slice's power and GDS standing in for the new slice's. That study's ECO stopped in its incremental global route with congestion, which it passed only with the congestion allowed; the overflow lay at the configuration port's 84 pins on M7 by the north edge, on the old grid too (a full global route of ula_top_final_13's ECO database gave 37 there). The cause was the top's pin script, whose step between pins came out as 0 in integer division, so that all 84 pins asked for one point and stood on adjacent M7 tracks from 267.4 to 272.7 um instead of across 270 to 330 um; ula_top_final_13 has them so. On the branch the step is a real division and the pin stage stops when a pin stands more than 0.5 um from its point (seen to stop on the integer step). A study top built again from its pins with the fix (ula_top_ir_study_5) had no overflow in the pins' GCells and passed its ECO's incremental global route without the congestion allowed, with about half the first study's edits, and was stopped in the ECO's detailed route; run again from its routed database, that ECO's full reroute ended with no violation (ula_top_ir_study_6, `runs/ula_top_ir_partitions.rst`). The top has not been rebuilt on the routed new partitions, and the branch is not merged.
+- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. The first study's straps of 0.5 and 1.0 um exceed the 480 nm that the deck allows an M5 shape (M5.W.2). A second study (ula_top_ir_study_2, commits 3d182e7 to a8cf946 on the branch ir-straps, not merged) keeps to the deck's M5 widths with more straps per pitch: two pairs of 0.312 um straps per 5.4 um on the slice and three pairs of 0.408 um on the encapsulator, kept out of the macros' pin channels, with the top's M8 and M9 1.7 um wide, partition stacks of up to four rows and four columns and the bump file rewritten. Both partitions route globally with it without overflow and meet setup and hold after repair there (ula_slice_grt_10, ula_encap_grt_9), and the estimate at the top reads 13.0 mV on VDD and 12.7 mV on VSS at the encapsulator (1.86%). On that branch the encapsulator is built to GDS and signed off: its ECO now keeps the router's own limit of 64 iterations, and cleared in the 36th the three faults on one net at an SRAM edge that had stopped it at 24 (ula_encap_final_8); `signoff run` in full ended in SIGNOFF PASS with drc clean on the 0.408 um straps and the encapsulator's own drop at 0.12% against 0.35% before (ula_encap_signoff_9). The slice's route left one M4 spacing fault between a read net and its SRAM's edge through 64 iterations and every round of rerouting after them (ula_slice_final_5 to _7): the net climbs to M5 on the track next to the SRAM's west edge, and the via's M4 pad ends 37 nm from the SRAM's M4 obstruction. A keep-out made between two runs of the router in one session does not bind the second run, so the slice's route stage and ECO now put 70 nm keep-outs on M3 and M5 beside every macro's west and east edge before their first run (the slice's route settings on the branch). With them the slice's route ended with no fault in the router's 11th iteration (ula_slice_final_8, 2 h 41 min at 12 threads). Its ECO's full reroute came to 3 faults in the router's 8th iteration, two shorts and a spacing fault against the supply via pads where an M5 strap crosses an M2 rail, and held them through the 19th at 15 to 33 minutes a stubborn-tiles iteration, so it was stopped as not converging (ula_slice_final_9); why the reroute puts wires on those pads was not found. The slice's ECO router now stops after its 11th iteration and the stage's rounds take over its faults (a per-level ECO setting on the branch, commits ec4e8c2 and 7100b10); that ECO (ula_slice_final_10, run under ec4e8c2 with the same setting) repeated the stopped run's iterations to the same 3 faults and was in its first round when this pass ended, and the slice's views, GDS and sign-off on the new straps are not done. The encapsulator's route and ECO ran again under the changed scripts and wrote the same databases byte for byte (ula_encap_final_10), and its ECO did again after the settings change (ula_encap_final_11), so its sign-off reads the same final database. A study top built on the new partitions' clock-tree views (ula_top_ir_study_3, not a sign-off) read 1.87% on VDD (13.1 mV) and 1.81% on VSS (12.7 mV) at the encapsulator with sign-off's ir check alone, against 2.5% (ula_top_ir_study_4, `runs/excerpts/ula_top_ir_study_4.txt`), with the old slice's power and GDS standing in for the new slice's. That study's ECO stopped in its incremental global route with congestion, which it passed only with the congestion allowed; the overflow lay at the configuration port's 84 pins on M7 by the north edge, on the old grid too (a full global route of ula_top_final_13's ECO database gave 37 there). The cause was the top's pin script, whose step between pins came out as 0 in integer division, so that all 84 pins asked for one point and stood on adjacent M7 tracks from 267.4 to 272.7 um instead of across 270 to 330 um; ula_top_final_13 has them so. On the branch the step is a real division and the pin stage stops when a pin stands more than 0.5 um from its point (seen to stop on the integer step). A study top built again from its pins with the fix (ula_top_ir_study_5) had no overflow in the pins' GCells and passed its ECO's incremental global route without the congestion allowed, with about half the first study's edits, and was stopped in the ECO's detailed route; run again from its routed database, that ECO's full reroute ended with no violation (ula_top_ir_study_6, `runs/ula_top_ir_partitions.rst`). The top has not been rebuilt on the routed new partitions, and the branch is not merged.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
 - The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route, which the top used up to ula_top_final_10, was not tried on them. Their ECO and threshold stages read `eco_steps.tcl` and `vt_swap_steps.tcl`, which changed for the top (the hook after the global route, and the setup step that only the top turns on); their own path through them is unchanged, but they have not run again under them, so `make` would run them again.
