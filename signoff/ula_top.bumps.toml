@@ -2,438 +2,438 @@
 # A bump pitch of 50.0 um on each rail, pads of 16.0 um
 [power]
 sources.VDD = [
-  ["M9", 10.080, 10.885],
-  ["M9", 10.080, 16.885],
-  ["M9", 10.080, 22.885],
-  ["M9", 15.480, 10.885],
-  ["M9", 15.480, 16.885],
-  ["M9", 15.480, 22.885],
-  ["M9", 20.880, 10.885],
-  ["M9", 20.880, 16.885],
-  ["M9", 20.880, 22.885],
-  ["M9", 10.080, 60.885],
-  ["M9", 10.080, 66.885],
-  ["M9", 10.080, 72.885],
-  ["M9", 15.480, 60.885],
-  ["M9", 15.480, 66.885],
-  ["M9", 15.480, 72.885],
-  ["M9", 20.880, 60.885],
-  ["M9", 20.880, 66.885],
-  ["M9", 20.880, 72.885],
-  ["M9", 10.080, 110.885],
-  ["M9", 10.080, 116.885],
-  ["M9", 10.080, 122.885],
-  ["M9", 15.480, 110.885],
-  ["M9", 15.480, 116.885],
-  ["M9", 15.480, 122.885],
-  ["M9", 20.880, 110.885],
-  ["M9", 20.880, 116.885],
-  ["M9", 20.880, 122.885],
-  ["M9", 10.080, 160.885],
-  ["M9", 10.080, 166.885],
-  ["M9", 10.080, 172.885],
-  ["M9", 15.480, 160.885],
-  ["M9", 15.480, 166.885],
-  ["M9", 15.480, 172.885],
-  ["M9", 20.880, 160.885],
-  ["M9", 20.880, 166.885],
-  ["M9", 20.880, 172.885],
-  ["M9", 10.080, 210.885],
-  ["M9", 10.080, 216.885],
-  ["M9", 10.080, 222.885],
-  ["M9", 15.480, 210.885],
-  ["M9", 15.480, 216.885],
-  ["M9", 15.480, 222.885],
-  ["M9", 20.880, 210.885],
-  ["M9", 20.880, 216.885],
-  ["M9", 20.880, 222.885],
-  ["M9", 10.080, 260.885],
-  ["M9", 10.080, 266.885],
-  ["M9", 10.080, 272.885],
-  ["M9", 15.480, 260.885],
-  ["M9", 15.480, 266.885],
-  ["M9", 15.480, 272.885],
-  ["M9", 20.880, 260.885],
-  ["M9", 20.880, 266.885],
-  ["M9", 20.880, 272.885],
-  ["M9", 58.680, 10.885],
-  ["M9", 58.680, 16.885],
-  ["M9", 58.680, 22.885],
-  ["M9", 64.080, 10.885],
-  ["M9", 64.080, 16.885],
-  ["M9", 64.080, 22.885],
-  ["M9", 69.480, 10.885],
-  ["M9", 69.480, 16.885],
-  ["M9", 69.480, 22.885],
-  ["M9", 58.680, 60.885],
-  ["M9", 58.680, 66.885],
-  ["M9", 58.680, 72.885],
-  ["M9", 64.080, 60.885],
-  ["M9", 64.080, 66.885],
-  ["M9", 64.080, 72.885],
-  ["M9", 69.480, 60.885],
-  ["M9", 69.480, 66.885],
-  ["M9", 69.480, 72.885],
-  ["M9", 58.680, 110.885],
-  ["M9", 58.680, 116.885],
-  ["M9", 58.680, 122.885],
-  ["M9", 64.080, 110.885],
-  ["M9", 64.080, 116.885],
-  ["M9", 64.080, 122.885],
-  ["M9", 69.480, 110.885],
-  ["M9", 69.480, 116.885],
-  ["M9", 69.480, 122.885],
-  ["M9", 58.680, 160.885],
-  ["M9", 58.680, 166.885],
-  ["M9", 58.680, 172.885],
-  ["M9", 64.080, 160.885],
-  ["M9", 64.080, 166.885],
-  ["M9", 64.080, 172.885],
-  ["M9", 69.480, 160.885],
-  ["M9", 69.480, 166.885],
-  ["M9", 69.480, 172.885],
-  ["M9", 58.680, 210.885],
-  ["M9", 58.680, 216.885],
-  ["M9", 58.680, 222.885],
-  ["M9", 64.080, 210.885],
-  ["M9", 64.080, 216.885],
-  ["M9", 64.080, 222.885],
-  ["M9", 69.480, 210.885],
-  ["M9", 69.480, 216.885],
-  ["M9", 69.480, 222.885],
-  ["M9", 58.680, 260.885],
-  ["M9", 58.680, 266.885],
-  ["M9", 58.680, 272.885],
-  ["M9", 64.080, 260.885],
-  ["M9", 64.080, 266.885],
-  ["M9", 64.080, 272.885],
-  ["M9", 69.480, 260.885],
-  ["M9", 69.480, 266.885],
-  ["M9", 69.480, 272.885],
-  ["M9", 107.280, 10.885],
-  ["M9", 107.280, 16.885],
-  ["M9", 107.280, 22.885],
-  ["M9", 112.680, 10.885],
-  ["M9", 112.680, 16.885],
-  ["M9", 112.680, 22.885],
-  ["M9", 118.080, 10.885],
-  ["M9", 118.080, 16.885],
-  ["M9", 118.080, 22.885],
-  ["M9", 107.280, 60.885],
-  ["M9", 107.280, 66.885],
-  ["M9", 107.280, 72.885],
-  ["M9", 112.680, 60.885],
-  ["M9", 112.680, 66.885],
-  ["M9", 112.680, 72.885],
-  ["M9", 118.080, 60.885],
-  ["M9", 118.080, 66.885],
-  ["M9", 118.080, 72.885],
-  ["M9", 107.280, 110.885],
-  ["M9", 107.280, 116.885],
-  ["M9", 107.280, 122.885],
-  ["M9", 112.680, 110.885],
-  ["M9", 112.680, 116.885],
-  ["M9", 112.680, 122.885],
-  ["M9", 118.080, 110.885],
-  ["M9", 118.080, 116.885],
-  ["M9", 118.080, 122.885],
-  ["M9", 107.280, 160.885],
-  ["M9", 107.280, 166.885],
-  ["M9", 107.280, 172.885],
-  ["M9", 112.680, 160.885],
-  ["M9", 112.680, 166.885],
-  ["M9", 112.680, 172.885],
-  ["M9", 118.080, 160.885],
-  ["M9", 118.080, 166.885],
-  ["M9", 118.080, 172.885],
-  ["M9", 107.280, 210.885],
-  ["M9", 107.280, 216.885],
-  ["M9", 107.280, 222.885],
-  ["M9", 112.680, 210.885],
-  ["M9", 112.680, 216.885],
-  ["M9", 112.680, 222.885],
-  ["M9", 118.080, 210.885],
-  ["M9", 118.080, 216.885],
-  ["M9", 118.080, 222.885],
-  ["M9", 107.280, 260.885],
-  ["M9", 107.280, 266.885],
-  ["M9", 107.280, 272.885],
-  ["M9", 112.680, 260.885],
-  ["M9", 112.680, 266.885],
-  ["M9", 112.680, 272.885],
-  ["M9", 118.080, 260.885],
-  ["M9", 118.080, 266.885],
-  ["M9", 118.080, 272.885],
-  ["M9", 161.280, 10.885],
-  ["M9", 161.280, 16.885],
-  ["M9", 161.280, 22.885],
-  ["M9", 166.680, 10.885],
-  ["M9", 166.680, 16.885],
-  ["M9", 166.680, 22.885],
-  ["M9", 172.080, 10.885],
-  ["M9", 172.080, 16.885],
-  ["M9", 172.080, 22.885],
-  ["M9", 161.280, 60.885],
-  ["M9", 161.280, 66.885],
-  ["M9", 161.280, 72.885],
-  ["M9", 166.680, 60.885],
-  ["M9", 166.680, 66.885],
-  ["M9", 166.680, 72.885],
-  ["M9", 172.080, 60.885],
-  ["M9", 172.080, 66.885],
-  ["M9", 172.080, 72.885],
-  ["M9", 161.280, 110.885],
-  ["M9", 161.280, 116.885],
-  ["M9", 161.280, 122.885],
-  ["M9", 166.680, 110.885],
-  ["M9", 166.680, 116.885],
-  ["M9", 166.680, 122.885],
-  ["M9", 172.080, 110.885],
-  ["M9", 172.080, 116.885],
-  ["M9", 172.080, 122.885],
-  ["M9", 161.280, 160.885],
-  ["M9", 161.280, 166.885],
-  ["M9", 161.280, 172.885],
-  ["M9", 166.680, 160.885],
-  ["M9", 166.680, 166.885],
-  ["M9", 166.680, 172.885],
-  ["M9", 172.080, 160.885],
-  ["M9", 172.080, 166.885],
-  ["M9", 172.080, 172.885],
-  ["M9", 161.280, 210.885],
-  ["M9", 161.280, 216.885],
-  ["M9", 161.280, 222.885],
-  ["M9", 166.680, 210.885],
-  ["M9", 166.680, 216.885],
-  ["M9", 166.680, 222.885],
-  ["M9", 172.080, 210.885],
-  ["M9", 172.080, 216.885],
-  ["M9", 172.080, 222.885],
-  ["M9", 161.280, 260.885],
-  ["M9", 161.280, 266.885],
-  ["M9", 161.280, 272.885],
-  ["M9", 166.680, 260.885],
-  ["M9", 166.680, 266.885],
-  ["M9", 166.680, 272.885],
-  ["M9", 172.080, 260.885],
-  ["M9", 172.080, 266.885],
-  ["M9", 172.080, 272.885],
-  ["M9", 209.880, 10.885],
-  ["M9", 209.880, 16.885],
-  ["M9", 209.880, 22.885],
-  ["M9", 215.280, 10.885],
-  ["M9", 215.280, 16.885],
-  ["M9", 215.280, 22.885],
-  ["M9", 220.680, 10.885],
-  ["M9", 220.680, 16.885],
-  ["M9", 220.680, 22.885],
-  ["M9", 209.880, 60.885],
-  ["M9", 209.880, 66.885],
-  ["M9", 209.880, 72.885],
-  ["M9", 215.280, 60.885],
-  ["M9", 215.280, 66.885],
-  ["M9", 215.280, 72.885],
-  ["M9", 220.680, 60.885],
-  ["M9", 220.680, 66.885],
-  ["M9", 220.680, 72.885],
-  ["M9", 209.880, 110.885],
-  ["M9", 209.880, 116.885],
-  ["M9", 209.880, 122.885],
-  ["M9", 215.280, 110.885],
-  ["M9", 215.280, 116.885],
-  ["M9", 215.280, 122.885],
-  ["M9", 220.680, 110.885],
-  ["M9", 220.680, 116.885],
-  ["M9", 220.680, 122.885],
-  ["M9", 209.880, 160.885],
-  ["M9", 209.880, 166.885],
-  ["M9", 209.880, 172.885],
-  ["M9", 215.280, 160.885],
-  ["M9", 215.280, 166.885],
-  ["M9", 215.280, 172.885],
-  ["M9", 220.680, 160.885],
-  ["M9", 220.680, 166.885],
-  ["M9", 220.680, 172.885],
-  ["M9", 209.880, 210.885],
-  ["M9", 209.880, 216.885],
-  ["M9", 209.880, 222.885],
-  ["M9", 215.280, 210.885],
-  ["M9", 215.280, 216.885],
-  ["M9", 215.280, 222.885],
-  ["M9", 220.680, 210.885],
-  ["M9", 220.680, 216.885],
-  ["M9", 220.680, 222.885],
-  ["M9", 209.880, 260.885],
-  ["M9", 209.880, 266.885],
-  ["M9", 209.880, 272.885],
-  ["M9", 215.280, 260.885],
-  ["M9", 215.280, 266.885],
-  ["M9", 215.280, 272.885],
-  ["M9", 220.680, 260.885],
-  ["M9", 220.680, 266.885],
-  ["M9", 220.680, 272.885],
-  ["M9", 258.480, 10.885],
-  ["M9", 258.480, 16.885],
-  ["M9", 258.480, 22.885],
-  ["M9", 263.880, 10.885],
-  ["M9", 263.880, 16.885],
-  ["M9", 263.880, 22.885],
-  ["M9", 269.280, 10.885],
-  ["M9", 269.280, 16.885],
-  ["M9", 269.280, 22.885],
-  ["M9", 258.480, 60.885],
-  ["M9", 258.480, 66.885],
-  ["M9", 258.480, 72.885],
-  ["M9", 263.880, 60.885],
-  ["M9", 263.880, 66.885],
-  ["M9", 263.880, 72.885],
-  ["M9", 269.280, 60.885],
-  ["M9", 269.280, 66.885],
-  ["M9", 269.280, 72.885],
-  ["M9", 258.480, 110.885],
-  ["M9", 258.480, 116.885],
-  ["M9", 258.480, 122.885],
-  ["M9", 263.880, 110.885],
-  ["M9", 263.880, 116.885],
-  ["M9", 263.880, 122.885],
-  ["M9", 269.280, 110.885],
-  ["M9", 269.280, 116.885],
-  ["M9", 269.280, 122.885],
-  ["M9", 258.480, 160.885],
-  ["M9", 258.480, 166.885],
-  ["M9", 258.480, 172.885],
-  ["M9", 263.880, 160.885],
-  ["M9", 263.880, 166.885],
-  ["M9", 263.880, 172.885],
-  ["M9", 269.280, 160.885],
-  ["M9", 269.280, 166.885],
-  ["M9", 269.280, 172.885],
-  ["M9", 258.480, 210.885],
-  ["M9", 258.480, 216.885],
-  ["M9", 258.480, 222.885],
-  ["M9", 263.880, 210.885],
-  ["M9", 263.880, 216.885],
-  ["M9", 263.880, 222.885],
-  ["M9", 269.280, 210.885],
-  ["M9", 269.280, 216.885],
-  ["M9", 269.280, 222.885],
-  ["M9", 258.480, 260.885],
-  ["M9", 258.480, 266.885],
-  ["M9", 258.480, 272.885],
-  ["M9", 263.880, 260.885],
-  ["M9", 263.880, 266.885],
-  ["M9", 263.880, 272.885],
-  ["M9", 269.280, 260.885],
-  ["M9", 269.280, 266.885],
-  ["M9", 269.280, 272.885],
-  ["M9", 307.080, 10.885],
-  ["M9", 307.080, 16.885],
-  ["M9", 307.080, 22.885],
-  ["M9", 312.480, 10.885],
-  ["M9", 312.480, 16.885],
-  ["M9", 312.480, 22.885],
-  ["M9", 317.880, 10.885],
-  ["M9", 317.880, 16.885],
-  ["M9", 317.880, 22.885],
-  ["M9", 307.080, 60.885],
-  ["M9", 307.080, 66.885],
-  ["M9", 307.080, 72.885],
-  ["M9", 312.480, 60.885],
-  ["M9", 312.480, 66.885],
-  ["M9", 312.480, 72.885],
-  ["M9", 317.880, 60.885],
-  ["M9", 317.880, 66.885],
-  ["M9", 317.880, 72.885],
-  ["M9", 307.080, 110.885],
-  ["M9", 307.080, 116.885],
-  ["M9", 307.080, 122.885],
-  ["M9", 312.480, 110.885],
-  ["M9", 312.480, 116.885],
-  ["M9", 312.480, 122.885],
-  ["M9", 317.880, 110.885],
-  ["M9", 317.880, 116.885],
-  ["M9", 317.880, 122.885],
-  ["M9", 307.080, 160.885],
-  ["M9", 307.080, 166.885],
-  ["M9", 307.080, 172.885],
-  ["M9", 312.480, 160.885],
-  ["M9", 312.480, 166.885],
-  ["M9", 312.480, 172.885],
-  ["M9", 317.880, 160.885],
-  ["M9", 317.880, 166.885],
-  ["M9", 317.880, 172.885],
-  ["M9", 307.080, 210.885],
-  ["M9", 307.080, 216.885],
-  ["M9", 307.080, 222.885],
-  ["M9", 312.480, 210.885],
-  ["M9", 312.480, 216.885],
-  ["M9", 312.480, 222.885],
-  ["M9", 317.880, 210.885],
-  ["M9", 317.880, 216.885],
-  ["M9", 317.880, 222.885],
-  ["M9", 307.080, 260.885],
-  ["M9", 307.080, 266.885],
-  ["M9", 307.080, 272.885],
-  ["M9", 312.480, 260.885],
-  ["M9", 312.480, 266.885],
-  ["M9", 312.480, 272.885],
-  ["M9", 317.880, 260.885],
-  ["M9", 317.880, 266.885],
-  ["M9", 317.880, 272.885],
-  ["M9", 361.080, 10.885],
-  ["M9", 361.080, 16.885],
-  ["M9", 361.080, 22.885],
-  ["M9", 366.480, 10.885],
-  ["M9", 366.480, 16.885],
-  ["M9", 366.480, 22.885],
-  ["M9", 371.880, 10.885],
-  ["M9", 371.880, 16.885],
-  ["M9", 371.880, 22.885],
-  ["M9", 361.080, 60.885],
-  ["M9", 361.080, 66.885],
-  ["M9", 361.080, 72.885],
-  ["M9", 366.480, 60.885],
-  ["M9", 366.480, 66.885],
-  ["M9", 366.480, 72.885],
-  ["M9", 371.880, 60.885],
-  ["M9", 371.880, 66.885],
-  ["M9", 371.880, 72.885],
-  ["M9", 361.080, 110.885],
-  ["M9", 361.080, 116.885],
-  ["M9", 361.080, 122.885],
-  ["M9", 366.480, 110.885],
-  ["M9", 366.480, 116.885],
-  ["M9", 366.480, 122.885],
-  ["M9", 371.880, 110.885],
-  ["M9", 371.880, 116.885],
-  ["M9", 371.880, 122.885],
-  ["M9", 361.080, 160.885],
-  ["M9", 361.080, 166.885],
-  ["M9", 361.080, 172.885],
-  ["M9", 366.480, 160.885],
-  ["M9", 366.480, 166.885],
-  ["M9", 366.480, 172.885],
-  ["M9", 371.880, 160.885],
-  ["M9", 371.880, 166.885],
-  ["M9", 371.880, 172.885],
-  ["M9", 361.080, 210.885],
-  ["M9", 361.080, 216.885],
-  ["M9", 361.080, 222.885],
-  ["M9", 366.480, 210.885],
-  ["M9", 366.480, 216.885],
-  ["M9", 366.480, 222.885],
-  ["M9", 371.880, 210.885],
-  ["M9", 371.880, 216.885],
-  ["M9", 371.880, 222.885],
-  ["M9", 361.080, 260.885],
-  ["M9", 361.080, 266.885],
-  ["M9", 361.080, 272.885],
-  ["M9", 366.480, 260.885],
-  ["M9", 366.480, 266.885],
-  ["M9", 366.480, 272.885],
-  ["M9", 371.880, 260.885],
-  ["M9", 371.880, 266.885],
-  ["M9", 371.880, 272.885],
+  ["M9", 10.180, 10.885],
+  ["M9", 10.180, 16.885],
+  ["M9", 10.180, 22.885],
+  ["M9", 15.580, 10.885],
+  ["M9", 15.580, 16.885],
+  ["M9", 15.580, 22.885],
+  ["M9", 20.980, 10.885],
+  ["M9", 20.980, 16.885],
+  ["M9", 20.980, 22.885],
+  ["M9", 10.180, 60.885],
+  ["M9", 10.180, 66.885],
+  ["M9", 10.180, 72.885],
+  ["M9", 15.580, 60.885],
+  ["M9", 15.580, 66.885],
+  ["M9", 15.580, 72.885],
+  ["M9", 20.980, 60.885],
+  ["M9", 20.980, 66.885],
+  ["M9", 20.980, 72.885],
+  ["M9", 10.180, 110.885],
+  ["M9", 10.180, 116.885],
+  ["M9", 10.180, 122.885],
+  ["M9", 15.580, 110.885],
+  ["M9", 15.580, 116.885],
+  ["M9", 15.580, 122.885],
+  ["M9", 20.980, 110.885],
+  ["M9", 20.980, 116.885],
+  ["M9", 20.980, 122.885],
+  ["M9", 10.180, 160.885],
+  ["M9", 10.180, 166.885],
+  ["M9", 10.180, 172.885],
+  ["M9", 15.580, 160.885],
+  ["M9", 15.580, 166.885],
+  ["M9", 15.580, 172.885],
+  ["M9", 20.980, 160.885],
+  ["M9", 20.980, 166.885],
+  ["M9", 20.980, 172.885],
+  ["M9", 10.180, 210.885],
+  ["M9", 10.180, 216.885],
+  ["M9", 10.180, 222.885],
+  ["M9", 15.580, 210.885],
+  ["M9", 15.580, 216.885],
+  ["M9", 15.580, 222.885],
+  ["M9", 20.980, 210.885],
+  ["M9", 20.980, 216.885],
+  ["M9", 20.980, 222.885],
+  ["M9", 10.180, 260.885],
+  ["M9", 10.180, 266.885],
+  ["M9", 10.180, 272.885],
+  ["M9", 15.580, 260.885],
+  ["M9", 15.580, 266.885],
+  ["M9", 15.580, 272.885],
+  ["M9", 20.980, 260.885],
+  ["M9", 20.980, 266.885],
+  ["M9", 20.980, 272.885],
+  ["M9", 58.780, 10.885],
+  ["M9", 58.780, 16.885],
+  ["M9", 58.780, 22.885],
+  ["M9", 64.180, 10.885],
+  ["M9", 64.180, 16.885],
+  ["M9", 64.180, 22.885],
+  ["M9", 69.580, 10.885],
+  ["M9", 69.580, 16.885],
+  ["M9", 69.580, 22.885],
+  ["M9", 58.780, 60.885],
+  ["M9", 58.780, 66.885],
+  ["M9", 58.780, 72.885],
+  ["M9", 64.180, 60.885],
+  ["M9", 64.180, 66.885],
+  ["M9", 64.180, 72.885],
+  ["M9", 69.580, 60.885],
+  ["M9", 69.580, 66.885],
+  ["M9", 69.580, 72.885],
+  ["M9", 58.780, 110.885],
+  ["M9", 58.780, 116.885],
+  ["M9", 58.780, 122.885],
+  ["M9", 64.180, 110.885],
+  ["M9", 64.180, 116.885],
+  ["M9", 64.180, 122.885],
+  ["M9", 69.580, 110.885],
+  ["M9", 69.580, 116.885],
+  ["M9", 69.580, 122.885],
+  ["M9", 58.780, 160.885],
+  ["M9", 58.780, 166.885],
+  ["M9", 58.780, 172.885],
+  ["M9", 64.180, 160.885],
+  ["M9", 64.180, 166.885],
+  ["M9", 64.180, 172.885],
+  ["M9", 69.580, 160.885],
+  ["M9", 69.580, 166.885],
+  ["M9", 69.580, 172.885],
+  ["M9", 58.780, 210.885],
+  ["M9", 58.780, 216.885],
+  ["M9", 58.780, 222.885],
+  ["M9", 64.180, 210.885],
+  ["M9", 64.180, 216.885],
+  ["M9", 64.180, 222.885],
+  ["M9", 69.580, 210.885],
+  ["M9", 69.580, 216.885],
+  ["M9", 69.580, 222.885],
+  ["M9", 58.780, 260.885],
+  ["M9", 58.780, 266.885],
+  ["M9", 58.780, 272.885],
+  ["M9", 64.180, 260.885],
+  ["M9", 64.180, 266.885],
+  ["M9", 64.180, 272.885],
+  ["M9", 69.580, 260.885],
+  ["M9", 69.580, 266.885],
+  ["M9", 69.580, 272.885],
+  ["M9", 107.380, 10.885],
+  ["M9", 107.380, 16.885],
+  ["M9", 107.380, 22.885],
+  ["M9", 112.780, 10.885],
+  ["M9", 112.780, 16.885],
+  ["M9", 112.780, 22.885],
+  ["M9", 118.180, 10.885],
+  ["M9", 118.180, 16.885],
+  ["M9", 118.180, 22.885],
+  ["M9", 107.380, 60.885],
+  ["M9", 107.380, 66.885],
+  ["M9", 107.380, 72.885],
+  ["M9", 112.780, 60.885],
+  ["M9", 112.780, 66.885],
+  ["M9", 112.780, 72.885],
+  ["M9", 118.180, 60.885],
+  ["M9", 118.180, 66.885],
+  ["M9", 118.180, 72.885],
+  ["M9", 107.380, 110.885],
+  ["M9", 107.380, 116.885],
+  ["M9", 107.380, 122.885],
+  ["M9", 112.780, 110.885],
+  ["M9", 112.780, 116.885],
+  ["M9", 112.780, 122.885],
+  ["M9", 118.180, 110.885],
+  ["M9", 118.180, 116.885],
+  ["M9", 118.180, 122.885],
+  ["M9", 107.380, 160.885],
+  ["M9", 107.380, 166.885],
+  ["M9", 107.380, 172.885],
+  ["M9", 112.780, 160.885],
+  ["M9", 112.780, 166.885],
+  ["M9", 112.780, 172.885],
+  ["M9", 118.180, 160.885],
+  ["M9", 118.180, 166.885],
+  ["M9", 118.180, 172.885],
+  ["M9", 107.380, 210.885],
+  ["M9", 107.380, 216.885],
+  ["M9", 107.380, 222.885],
+  ["M9", 112.780, 210.885],
+  ["M9", 112.780, 216.885],
+  ["M9", 112.780, 222.885],
+  ["M9", 118.180, 210.885],
+  ["M9", 118.180, 216.885],
+  ["M9", 118.180, 222.885],
+  ["M9", 107.380, 260.885],
+  ["M9", 107.380, 266.885],
+  ["M9", 107.380, 272.885],
+  ["M9", 112.780, 260.885],
+  ["M9", 112.780, 266.885],
+  ["M9", 112.780, 272.885],
+  ["M9", 118.180, 260.885],
+  ["M9", 118.180, 266.885],
+  ["M9", 118.180, 272.885],
+  ["M9", 161.380, 10.885],
+  ["M9", 161.380, 16.885],
+  ["M9", 161.380, 22.885],
+  ["M9", 166.780, 10.885],
+  ["M9", 166.780, 16.885],
+  ["M9", 166.780, 22.885],
+  ["M9", 172.180, 10.885],
+  ["M9", 172.180, 16.885],
+  ["M9", 172.180, 22.885],
+  ["M9", 161.380, 60.885],
+  ["M9", 161.380, 66.885],
+  ["M9", 161.380, 72.885],
+  ["M9", 166.780, 60.885],
+  ["M9", 166.780, 66.885],
+  ["M9", 166.780, 72.885],
+  ["M9", 172.180, 60.885],
+  ["M9", 172.180, 66.885],
+  ["M9", 172.180, 72.885],
+  ["M9", 161.380, 110.885],
+  ["M9", 161.380, 116.885],
+  ["M9", 161.380, 122.885],
+  ["M9", 166.780, 110.885],
+  ["M9", 166.780, 116.885],
+  ["M9", 166.780, 122.885],
+  ["M9", 172.180, 110.885],
+  ["M9", 172.180, 116.885],
+  ["M9", 172.180, 122.885],
+  ["M9", 161.380, 160.885],
+  ["M9", 161.380, 166.885],
+  ["M9", 161.380, 172.885],
+  ["M9", 166.780, 160.885],
+  ["M9", 166.780, 166.885],
+  ["M9", 166.780, 172.885],
+  ["M9", 172.180, 160.885],
+  ["M9", 172.180, 166.885],
+  ["M9", 172.180, 172.885],
+  ["M9", 161.380, 210.885],
+  ["M9", 161.380, 216.885],
+  ["M9", 161.380, 222.885],
+  ["M9", 166.780, 210.885],
+  ["M9", 166.780, 216.885],
+  ["M9", 166.780, 222.885],
+  ["M9", 172.180, 210.885],
+  ["M9", 172.180, 216.885],
+  ["M9", 172.180, 222.885],
+  ["M9", 161.380, 260.885],
+  ["M9", 161.380, 266.885],
+  ["M9", 161.380, 272.885],
+  ["M9", 166.780, 260.885],
+  ["M9", 166.780, 266.885],
+  ["M9", 166.780, 272.885],
+  ["M9", 172.180, 260.885],
+  ["M9", 172.180, 266.885],
+  ["M9", 172.180, 272.885],
+  ["M9", 209.980, 10.885],
+  ["M9", 209.980, 16.885],
+  ["M9", 209.980, 22.885],
+  ["M9", 215.380, 10.885],
+  ["M9", 215.380, 16.885],
+  ["M9", 215.380, 22.885],
+  ["M9", 220.780, 10.885],
+  ["M9", 220.780, 16.885],
+  ["M9", 220.780, 22.885],
+  ["M9", 209.980, 60.885],
+  ["M9", 209.980, 66.885],
+  ["M9", 209.980, 72.885],
+  ["M9", 215.380, 60.885],
+  ["M9", 215.380, 66.885],
+  ["M9", 215.380, 72.885],
+  ["M9", 220.780, 60.885],
+  ["M9", 220.780, 66.885],
+  ["M9", 220.780, 72.885],
+  ["M9", 209.980, 110.885],
+  ["M9", 209.980, 116.885],
+  ["M9", 209.980, 122.885],
+  ["M9", 215.380, 110.885],
+  ["M9", 215.380, 116.885],
+  ["M9", 215.380, 122.885],
+  ["M9", 220.780, 110.885],
+  ["M9", 220.780, 116.885],
+  ["M9", 220.780, 122.885],
+  ["M9", 209.980, 160.885],
+  ["M9", 209.980, 166.885],
+  ["M9", 209.980, 172.885],
+  ["M9", 215.380, 160.885],
+  ["M9", 215.380, 166.885],
+  ["M9", 215.380, 172.885],
+  ["M9", 220.780, 160.885],
+  ["M9", 220.780, 166.885],
+  ["M9", 220.780, 172.885],
+  ["M9", 209.980, 210.885],
+  ["M9", 209.980, 216.885],
+  ["M9", 209.980, 222.885],
+  ["M9", 215.380, 210.885],
+  ["M9", 215.380, 216.885],
+  ["M9", 215.380, 222.885],
+  ["M9", 220.780, 210.885],
+  ["M9", 220.780, 216.885],
+  ["M9", 220.780, 222.885],
+  ["M9", 209.980, 260.885],
+  ["M9", 209.980, 266.885],
+  ["M9", 209.980, 272.885],
+  ["M9", 215.380, 260.885],
+  ["M9", 215.380, 266.885],
+  ["M9", 215.380, 272.885],
+  ["M9", 220.780, 260.885],
+  ["M9", 220.780, 266.885],
+  ["M9", 220.780, 272.885],
+  ["M9", 258.580, 10.885],
+  ["M9", 258.580, 16.885],
+  ["M9", 258.580, 22.885],
+  ["M9", 263.980, 10.885],
+  ["M9", 263.980, 16.885],
+  ["M9", 263.980, 22.885],
+  ["M9", 269.380, 10.885],
+  ["M9", 269.380, 16.885],
+  ["M9", 269.380, 22.885],
+  ["M9", 258.580, 60.885],
+  ["M9", 258.580, 66.885],
+  ["M9", 258.580, 72.885],
+  ["M9", 263.980, 60.885],
+  ["M9", 263.980, 66.885],
+  ["M9", 263.980, 72.885],
+  ["M9", 269.380, 60.885],
+  ["M9", 269.380, 66.885],
+  ["M9", 269.380, 72.885],
+  ["M9", 258.580, 110.885],
+  ["M9", 258.580, 116.885],
+  ["M9", 258.580, 122.885],
+  ["M9", 263.980, 110.885],
+  ["M9", 263.980, 116.885],
+  ["M9", 263.980, 122.885],
+  ["M9", 269.380, 110.885],
+  ["M9", 269.380, 116.885],
+  ["M9", 269.380, 122.885],
+  ["M9", 258.580, 160.885],
+  ["M9", 258.580, 166.885],
+  ["M9", 258.580, 172.885],
+  ["M9", 263.980, 160.885],
+  ["M9", 263.980, 166.885],
+  ["M9", 263.980, 172.885],
+  ["M9", 269.380, 160.885],
+  ["M9", 269.380, 166.885],
+  ["M9", 269.380, 172.885],
+  ["M9", 258.580, 210.885],
+  ["M9", 258.580, 216.885],
+  ["M9", 258.580, 222.885],
+  ["M9", 263.980, 210.885],
+  ["M9", 263.980, 216.885],
+  ["M9", 263.980, 222.885],
+  ["M9", 269.380, 210.885],
+  ["M9", 269.380, 216.885],
+  ["M9", 269.380, 222.885],
+  ["M9", 258.580, 260.885],
+  ["M9", 258.580, 266.885],
+  ["M9", 258.580, 272.885],
+  ["M9", 263.980, 260.885],
+  ["M9", 263.980, 266.885],
+  ["M9", 263.980, 272.885],
+  ["M9", 269.380, 260.885],
+  ["M9", 269.380, 266.885],
+  ["M9", 269.380, 272.885],
+  ["M9", 307.180, 10.885],
+  ["M9", 307.180, 16.885],
+  ["M9", 307.180, 22.885],
+  ["M9", 312.580, 10.885],
+  ["M9", 312.580, 16.885],
+  ["M9", 312.580, 22.885],
+  ["M9", 317.980, 10.885],
+  ["M9", 317.980, 16.885],
+  ["M9", 317.980, 22.885],
+  ["M9", 307.180, 60.885],
+  ["M9", 307.180, 66.885],
+  ["M9", 307.180, 72.885],
+  ["M9", 312.580, 60.885],
+  ["M9", 312.580, 66.885],
+  ["M9", 312.580, 72.885],
+  ["M9", 317.980, 60.885],
+  ["M9", 317.980, 66.885],
+  ["M9", 317.980, 72.885],
+  ["M9", 307.180, 110.885],
+  ["M9", 307.180, 116.885],
+  ["M9", 307.180, 122.885],
+  ["M9", 312.580, 110.885],
+  ["M9", 312.580, 116.885],
+  ["M9", 312.580, 122.885],
+  ["M9", 317.980, 110.885],
+  ["M9", 317.980, 116.885],
+  ["M9", 317.980, 122.885],
+  ["M9", 307.180, 160.885],
+  ["M9", 307.180, 166.885],
+  ["M9", 307.180, 172.885],
+  ["M9", 312.580, 160.885],
+  ["M9", 312.580, 166.885],
+  ["M9", 312.580, 172.885],
+  ["M9", 317.980, 160.885],
+  ["M9", 317.980, 166.885],
+  ["M9", 317.980, 172.885],
+  ["M9", 307.180, 210.885],
+  ["M9", 307.180, 216.885],
+  ["M9", 307.180, 222.885],
+  ["M9", 312.580, 210.885],
+  ["M9", 312.580, 216.885],
+  ["M9", 312.580, 222.885],
+  ["M9", 317.980, 210.885],
+  ["M9", 317.980, 216.885],
+  ["M9", 317.980, 222.885],
+  ["M9", 307.180, 260.885],
+  ["M9", 307.180, 266.885],
+  ["M9", 307.180, 272.885],
+  ["M9", 312.580, 260.885],
+  ["M9", 312.580, 266.885],
+  ["M9", 312.580, 272.885],
+  ["M9", 317.980, 260.885],
+  ["M9", 317.980, 266.885],
+  ["M9", 317.980, 272.885],
+  ["M9", 361.180, 10.885],
+  ["M9", 361.180, 16.885],
+  ["M9", 361.180, 22.885],
+  ["M9", 366.580, 10.885],
+  ["M9", 366.580, 16.885],
+  ["M9", 366.580, 22.885],
+  ["M9", 371.980, 10.885],
+  ["M9", 371.980, 16.885],
+  ["M9", 371.980, 22.885],
+  ["M9", 361.180, 60.885],
+  ["M9", 361.180, 66.885],
+  ["M9", 361.180, 72.885],
+  ["M9", 366.580, 60.885],
+  ["M9", 366.580, 66.885],
+  ["M9", 366.580, 72.885],
+  ["M9", 371.980, 60.885],
+  ["M9", 371.980, 66.885],
+  ["M9", 371.980, 72.885],
+  ["M9", 361.180, 110.885],
+  ["M9", 361.180, 116.885],
+  ["M9", 361.180, 122.885],
+  ["M9", 366.580, 110.885],
+  ["M9", 366.580, 116.885],
+  ["M9", 366.580, 122.885],
+  ["M9", 371.980, 110.885],
+  ["M9", 371.980, 116.885],
+  ["M9", 371.980, 122.885],
+  ["M9", 361.180, 160.885],
+  ["M9", 361.180, 166.885],
+  ["M9", 361.180, 172.885],
+  ["M9", 366.580, 160.885],
+  ["M9", 366.580, 166.885],
+  ["M9", 366.580, 172.885],
+  ["M9", 371.980, 160.885],
+  ["M9", 371.980, 166.885],
+  ["M9", 371.980, 172.885],
+  ["M9", 361.180, 210.885],
+  ["M9", 361.180, 216.885],
+  ["M9", 361.180, 222.885],
+  ["M9", 366.580, 210.885],
+  ["M9", 366.580, 216.885],
+  ["M9", 366.580, 222.885],
+  ["M9", 371.980, 210.885],
+  ["M9", 371.980, 216.885],
+  ["M9", 371.980, 222.885],
+  ["M9", 361.180, 260.885],
+  ["M9", 361.180, 266.885],
+  ["M9", 361.180, 272.885],
+  ["M9", 366.580, 260.885],
+  ["M9", 366.580, 266.885],
+  ["M9", 366.580, 272.885],
+  ["M9", 371.980, 260.885],
+  ["M9", 371.980, 266.885],
+  ["M9", 371.980, 272.885],
 ]
 sources.VSS = [
   ["M9", 34.480, 35.885],

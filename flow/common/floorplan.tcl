@@ -286,7 +286,13 @@ foreach inst $macros {
 # A row shorter than the M5 strap pitch may lie between two straps and keep
 # rails that reach no strap, as a 1.9 um row at the foot of a macro did on
 # the encapsulator, so rows under min_row_width go too.
+#
+# Where the straps stay out of the pin channels (clear_pin_channels), a row
+# that only reaches into a channel goes as well, since no strap would feed
+# its rails. Such rows lie at the channel's ends, where a macro moved a few
+# nm onto the M4 tracks.
 set min_row_width 6.0
+set clear_channels [expr {[info exists clear_pin_channels] && $clear_pin_channels}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -297,7 +303,12 @@ foreach row [$block getRows] {
   foreach channel $channel_boxes {
     lassign $channel x0 y0 x1 y1
     set reach [expr {round($macro_halo * $dbu)}]
-    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    if {$clear_channels} {
+      set within_y [expr {[$box yMax] > $y0 && [$box yMin] < $y1}]
+    } else {
+      set within_y [expr {[$box yMin] >= $y0 && [$box yMax] <= $y1}]
+    }
+    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 && $within_y} {
       odb::dbRow_destroy $row
       break
     }
@@ -356,7 +367,15 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 # Power grid
 # M1 and M2 rails under the cells and M5 straps, which are also the supply
 # pins. The straps cross the macros, which block only M1 to M4, and drop onto
-# their M4 supply bars. The M5 pitch matches the straps that the top drops onto.
+# their M4 supply bars. The default pitch matches the straps that the top
+# drops onto, and the pitches that partitions set divide it.
+#
+# A partition may set supply_straps to carry more current up to the top. The
+# deck limits an M5 strap to 0.48 um and bars even multiples of 24 nm, so
+# more metal comes from more straps per pitch, not from wider ones.
+if {![info exists supply_straps]} {
+  set supply_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -364,15 +383,39 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width [dict get $supply_straps width] \
+  -spacing [dict get $supply_straps spacing] -pitch [dict get $supply_straps pitch] \
+  -offset [dict get $supply_straps offset]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# The rails need no more cuts than a 0.12 um strap takes. Across a wider
+# strap, pdngen fills the whole crossing (11 columns on 0.408 um), and the
+# stacks' M3 pads then cut every M3 track under the strap at each rail.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 
 # With the rows' halo as the grid's halo, the short rows below a register
 # file kept rails that reached no strap (PDN-0179), so the macro grid has no
 # halo.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Straps over the pin channels
+# With clear_pin_channels set, the straps stop at the macros' pin channels.
+# The wires to the macro pins run along a channel on M3 and M5, and dense
+# straps took half of M5 from them. An M5 obstruction covers each channel
+# while the grid is built.
+set channel_obstructions {}
+if {$clear_channels} {
+  set m5 [[$db getTech] findLayer M5]
+  foreach channel $channel_boxes {
+    lappend channel_obstructions [odb::dbObstruction_create $block $m5 {*}$channel]
+  }
+}
+
 pdngen
+
+foreach obstruction $channel_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 write_db $::env(STAGE_OUTPUT)

@@ -27,6 +27,19 @@ set macro_rows {
   north MX {*u_tunnel2.* *u_tunnel3.* *u_qos1.* *u_counter2.* *u_counter3.*}
 }
 
+# Supply straps on M5
+# The top reads its largest drop at the encapsulator, which draws the most
+# current through the smallest outline. Three pairs of 0.408 um straps in
+# each 5.4 um give each rail 1.224 um of M5, and each strap takes three or
+# four columns of cuts from the top. 0.408 um is the widest of the kit's M5
+# widths under the deck's 0.48 um limit.
+#
+# These straps cover half of M5. Laid over the 4 um pin channels too, they
+# left the global route 451 overflows along the inner edges of the SRAM
+# rows, so they stay out of the channels.
+set supply_straps {width 0.408 spacing 0.072 pitch 1.8 offset 0.3}
+set clear_pin_channels 1
+
 # Pins by interface
 # The input link and the control group share the west edge, which faces the
 # merge strip and the register hub at the end of the top's horizontal channel.

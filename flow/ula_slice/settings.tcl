@@ -33,6 +33,17 @@ set macro_rows {
   north MX {fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram_256x64}
 }
 
+# Supply straps on M5
+# The straps are the partition's supply pins, and the top's M8 straps reach
+# them through stacked vias where the two cross. A single 0.12 um pair every
+# 5.4 um left the top 3 to 5% of drop at the slices, most of it along the
+# straps and in the one column of cuts that a 0.12 um strap takes. Two pairs
+# of 0.312 um straps in that pitch give each rail 0.624 um of M5 and room for
+# three columns of cuts on each strap. 0.312 um is an odd multiple of 24 nm
+# and one of the kit's M5 widths.
+set supply_straps {width 0.312 spacing 0.072 pitch 2.7 offset 0.3}
+set clear_pin_channels 1
+
 # Pins by interface
 # The input link enters on the west edge and the output link leaves on the
 # east, each over the logic band. Clock, reset, register port, scan and the

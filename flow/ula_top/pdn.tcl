@@ -37,7 +37,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch
 # the rows beside a partition, whose rails then hung on M1 and M2 alone.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells [list $::top(slice_master) $::top(encap_master)] -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4 -max_columns 2
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch \
+  -max_rows [dict get $::top(partition_stack) rows] -max_columns [dict get $::top(partition_stack) columns]
 
 # Keep-out for the straps at the partitions' pin edges
 # The partitions' pins on M5 stand on every track of their north and south

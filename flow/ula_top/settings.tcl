@@ -55,9 +55,21 @@ set ::top(supply_top_layer) M9
 # The M8 and M9 straps are sized for the 3 W/mm2 of the facing SRAM rows with
 # bumps 50 um apart on each rail. Each rail's bumps sit on a 50 um lattice,
 # with the two rails offset by half a pitch in both directions.
-set ::top(m9_strap) {width 1.6 spacing 1.0 pitch 5.4 offset 1.0}
-set ::top(m8_strap) {width 1.2 spacing 1.0 pitch 5.4 offset 1.0}
+#
+# M8 and M9 are 1.7 um wide, the most that the deck's 1 um spacing for long
+# edges leaves in a pitch of 5.4 um. Sign-off joins a partition's current to
+# the middle of its straps, and the M8 offset of 2.67 um puts a VDD strap
+# 0.42 um from that point on the encapsulator, which draws the most current.
+set ::top(m9_strap) {width 1.7 spacing 1.0 pitch 5.4 offset 1.0}
+set ::top(m8_strap) {width 1.7 spacing 1.0 pitch 5.4 offset 2.67}
 set ::top(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+# Stacks from the partitions' straps to M8
+# Four rows of cuts at the 0.12 um cut pitch make an M6 pad 0.414 um high.
+# A fifth row would make it 0.512 um, an even multiple of M6's minimum width,
+# which the deck bars. Across a strap, V5 takes up to four columns; V6 and V7
+# take three, since their pads need 11 nm of enclosure.
+set ::top(partition_stack) {rows 4 columns 4}
 set ::top(bump_pitch_um) 50.0
 set ::top(bump_pad_um) 16.0
 
