@@ -155,3 +155,8 @@ ula_top_final_11,ula_top,4b5e4eb,6_final,-0.0071,-0.0071,0.0024,,,,,make top-gds
 ula_top_check_21,ula_top,4b5e4eb,signoff --only,,,,,,,,routing on ula_top_final_11: PASS (no corner or line-end violation in the router's own check); SIGNOFF PARTIAL
 ula_top_signoff_20,ula_top,c78bd7e,signoff,0.014369,0.000,0.004175,,243,2380,,full run at -j 2 with --record on ula_top_final_10 (121 minutes; 24 GB swap file on the machine): SIGNOFF FAIL; 25 passed; electrical FAILED unlisted (wire6827/A slew 337.8 ps against 320); routing OPEN (274 corner and line-end faults between ECO-routed and held nets); drc OPEN (M2.S.6 88 M3.S.6 155; no M6.W.3 or M7.W.3 left with the 160 nm H-tree); ir OPEN (9.47% VDD 6.49% VSS at the encapsulator)
 checks_ir_11,all,e4de965,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_20 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
+ula_encap_grt_8,ula_encap,4340921+dirty,5_1_grt,,,,451,,,,three 0.408 um strap pairs per 5.4 um laid over the pin channels too: GRT-0116 after 50 iterations (M2 148 M3 247 M5 56); M5 resource 104377 against 189617; 291 of 414 GCells along the SRAM rows' inner edges
+ula_slice_grt_9,ula_slice,4340921+dirty,5_1_grt,0.021,0.000,0.005,0,,4066,24127,two 0.312 um strap pairs per 5.4 um laid over the pin channels too: no overflow only after 50 iterations and a second pass with the clock root's NDR dropped (GRT-0273); route 15 min; setup -34.8 hold -6.7 ps before repair; 4 threads
+ula_encap_grt_9,ula_encap,3d182e7,5_1_grt,0.023,0.000,0.005,0,,1654,11196,straps kept out of the pin channels: no overflow after 11 iterations; M5 usage 38.0%; setup -12.1 hold -11.6 ps before repair; 31 hold buffers at the pin; utilization 56.1%; 4 threads
+ula_slice_grt_10,ula_slice,3d182e7,5_1_grt,0.022,0.000,0.005,0,,4098,24437,straps kept out of the pin channels: no overflow after 22 iterations in 5 min; M5 usage 18.0%; setup -68.0 hold -30.4 ps before repair; 3 hold buffers at the pin; utilization 56.3%; 4 threads; the global-route stage read settings with one comment worded differently
+ula_top_ir_study_2,ula_top,3d182e7,ir estimate,,,,0,,,,partition-only static IR on the pre-grid top with abstracts of the ula_slice_grt_10 and ula_encap_grt_9 floorplans and the committed grid: worst 13.0 mV VDD 12.7 mV VSS at the encapsulator (1.86%) against 66.2 and 45.4; global route of the top's clock-tree database with the new grid: no overflow

@@ -27,4 +27,82 @@ No change to the top's grid alone brought the encapsulator under 50 mV, since it
 Outcome
 -------
 
-The fix needs the partitions rebuilt with wider M5 supply straps (the floorplan's strap width becomes a setting of each partition) and the top's grid changed with them, and the bump file regenerated for the wider M9. It has not been built, so ula_top:ir stays in ``signoff/pending``. The check charges the partitions' own strap metal to the top's share, at one attach point a strap; the drop along the straps is a real one, which neither level's analysis places where the current is drawn.
+The fix needs the partitions rebuilt with more M5 supply metal (the floorplan's straps become a setting of each partition) and the top's grid changed with them, and the bump file regenerated for the wider M9. The partitions are built with it up to global route below. The top has not been rebuilt on them, so ula_top:ir stays in ``signoff/pending``. The check charges the partitions' own strap metal to the top's share, at one attach point a strap; the drop along the straps is a real one, which neither level's analysis places where the current is drawn.
+
+Straps within the deck's rules
+------------------------------
+
+Variant D cannot be built. The kit's deck allows an M5 shape at most 0.48 um across (M5.W.2) and bars widths that are even multiples of 24 nm (M5.W.3). It has no wide-metal spacing for M5, whose shapes need 24 nm side by side at any width (M5.S.1), and V4 and V5 need 33 nm between cuts. The technology LEF lists the M5 widths that the kit uses (0.024, 0.12, 0.216, 0.312 and 0.408 um below the limit) and asks 0.072 um beside any shape wider than 0.025 um. We therefore keep at least the metal of variant D with more straps in each 5.4 um, at the kit's widths and 0.072 um apart.
+
+=============== ============= ============ ==================== ==================
+Partition       Straps a rail Width (um)   M5 a rail per 5.4 um Variant D
+=============== ============= ============ ==================== ==================
+ula_slice       2             0.312        0.624 um             0.504 um
+ula_encap       3             0.408        1.224 um             0.984 um
+=============== ============= ============ ==================== ==================
+
+Each partition sets them as pairs at a pitch of 2.7 or 1.8 um (``supply_straps``), and the floorplan keeps one 0.12 um pair per 5.4 um as its default. The rails join the straps with at most three columns of cuts, as on a 0.12 um strap. Left to itself, pdngen filled the wider crossings with 8 to 11 columns, whose M3 pads would have cut every M3 track under the straps.
+
+Global route
+------------
+
+The first encapsulator build with these straps (ula_encap_grt_8) stopped in global route after 50 iterations::
+
+    M2              205971         63672           30.91%             1 /  0 / 148
+    M3              238679        132122           55.36%             0 /  2 / 247
+    M5              104377         37278           35.71%             0 /  2 / 56
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The straps took 45% of the M5 resource (189,617 to 104,377). Of the 414 GCells in the congestion report, 291 lay in the bands 40 to 50 um and 90 to 100 um high, along the inner edges of the two SRAM rows. 142 were horizontal GCells over an SRAM, which have no capacity at all, and 159 were vertical ones over an SRAM, where M5 is the only vertical layer and the straps covered half of it. Another 89 lay in the pin channels, along which the wires to the macro pins run on M3 and M5.
+
+The straps now stay out of the pin channels (``clear_pin_channels``), since an M5 obstruction covers each channel while pdngen runs. The first slice floorplan with it stopped in pdngen (``PDN-0179``). Single rows at the ends of some channels stood partly outside them, so they had been kept, and their rails now had no strap. Those rows go now, as the other rows in a channel did already. The encapsulator then routed without overflow after 11 iterations (ula_encap_grt_9). The slice, whose channels are 7 to 9 um wide, had routed without overflow even with straps over them (ula_slice_grt_9), but only after 50 iterations, a second pass with the clock root's non-default rule dropped (``GRT-0273``), and 15 minutes. With its channels clear it needed 22 iterations and 5 minutes (ula_slice_grt_10).
+
+Both partitions' signal pins stand exactly where they did (all 289 and 641 pins of the abstracts compared), and the flow checks pass on both (constraints, macros, and both supplies connected by check_power_grid). On the encapsulator, 35 of the 51 VDD straps and 37 of the 51 VSS straps still run the full height, and the rest stop at the channels.
+
+Figures at global route, against the current builds:
+
+========================== ================ ================ ================ ================
+Figure                     ula_slice_grt_8  ula_slice_grt_10 ula_encap_grt_7  ula_encap_grt_9
+========================== ================ ================ ================ ================
+Straps a rail per 5.4 um   1 x 0.12 um      2 x 0.312 um     1 x 0.12 um      3 x 0.408 um
+Overflow                   0                0                0                0
+Extra iterations           9                22               6                11
+M5 resource                311,770          280,705          189,617          127,520
+M5 usage                   17.2%            18.0%            28.2%            38.0%
+M3 usage                   41.3%            43.7%            42.0%            48.7%
+Wire length (um)           314,614          320,060          172,049          178,150
+Setup before repair (ps)   -49.6            -68.0            -7.7             -12.1
+Hold before repair (ps)    -10.3            -30.4            -5.1             -11.6
+Setup after repair (ps)    +21              +22              +20              +23
+Hold after repair (ps)     +5.0             +5.0             -3.3             +5.1
+Hold buffers at the pin    1                3                13               31
+Cells                      24,020           24,437           11,038           11,196
+Cell area (um2)            4,049.4          4,097.5          1,638.2          1,654.2
+Utilization                56.1%            56.3%            56.0%            56.1%
+Stage time (threads)       14.5 min (8)     48 min (4)       5.6 min (4)      18.5 min (4)
+========================== ================ ================ ================ ================
+
+Both new builds end with setup and hold met, with 1.7% (slice) and 1.4% (encapsulator) more cells and 0.2 and 0.1 points more utilization. Before repair, setup was 18 and 4 ps worse and hold 20 and 7 ps worse. The new builds ran at 4 threads and the current slice at 8, so the slice's figures also differ by the thread count. ula_slice_grt_10 ran from the committed scripts, except that its global-route stage read the slice's settings with one comment worded differently.
+
+Estimated drop at the top
+-------------------------
+
+The estimate (ula_top_ir_study_2) repeats the method of ula_top_ir_study. The top's grid is built by its pdn script on the pre-grid database, with the partitions' abstracts written from the new floorplans. The bump points come from the bump script on that grid, and the check's resistances and the partitions' powers are solved one rail a run. On the current abstracts and grid it gave variant A again (66.2 and 45.4 mV at the encapsulator). Drops in mV at the encapsulator and the four slices, where 17.5 mV is the top's 2.5%:
+
+======= ====================================================== ================================ ================================
+Variant Grid                                                   VDD                              VSS
+======= ====================================================== ================================ ================================
+E       new straps over the channels, stacks up to 4 columns   20.3 / 6.5 / 6.3 / 6.9 / 6.6     8.0 / 13.2 / 12.7 / 13.3 / 12.9
+F       E, M8 offset 2.67 um                                   15.7 / 8.6 / 8.3 / 7.8 / 7.6     14.0 / 10.3 / 10.0 / 11.7 / 11.2
+G       E, M8 and M9 straps 1.7 um wide                        17.2 / 7.0 / 6.8 / 6.5 / 6.2     7.3 / 12.0 / 11.8 / 11.2 / 11.0
+H       E with both                                            13.0 / 8.1 / 7.9 / 7.5 / 7.3     12.9 / 9.3 / 9.2 / 10.5 / 10.3
+final   H on the built floorplans, channels clear              13.0 / 7.9 / 7.7 / 7.6 / 7.4     12.7 / 6.6 / 6.6 / 6.7 / 6.6
+======= ====================================================== ================================ ================================
+
+The final grid reads at most 13.0 mV (1.86%), at least 4.5 mV under the top's share on both rails. On H, the encapsulator's VDD read 3.7 mV with M8, M9 and V8 ideal and 10.1 mV with M5 ideal, so most of what is left lies in the M8 and M9 mesh. Sign-off joins a partition's current to the middle of each strap, and the M8 offset puts a VDD strap 0.42 um from that point on the encapsulator. The slices' VSS figure fell from H to the final grid, most likely because the straps in their channel columns are now shorter and have their middles elsewhere.
+
+The top's settings take H: M8 and M9 straps 1.7 um wide with the M8 offset at 2.67 um, and stacks onto the partitions of up to four rows and four columns. A 1.7 um strap is the widest that leaves the 1 um that the deck asks between long M8 or M9 edges (M8.S.8, M9.S.8) in a 5.4 um pitch. The stacks keep the 0.12 um cut pitch, above the V5, V6 and V7 spacing (33, 45 and 45 nm). Four rows make an M6 pad 0.414 um high, and five would make it 0.512 um, an even multiple of 32 nm, which M6.W.3 bars. V5 takes four columns on a 0.408 um strap, while V6 and V7 take three, since their pads need 11 nm of enclosure. Where an M8 strap overlaps the end of a partition strap, pdngen dropped 135 stacks (``PDN-0195``) and found 50 crossings of no height (``PDN-0110``), and the estimate counts without them. The bump file was written again by the bump script from this grid. Its VDD points move 0.1 um east with the wider M9, and its VSS points stay.
+
+A global route of the top's clock-tree database with its grid built again (ula_top_ir_study_2) had no overflow on either grid. The new one took M6 demand from 86,317 to 82,055 and M7 demand from 48,277 to 49,355, and the wire grew by 0.9% (328,813 to 331,662 um).
+
+Not run: detailed routing of the partitions, their views, the top's build on them, and sign-off's ir and drc at any level. The stack shapes were checked against the deck's width and spacing rules by reading the grid's vias, not by running the deck. The drops above rest on abstracts of the floorplans and the check's powers, and are estimates.
