@@ -67,8 +67,8 @@ set ::top(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 # Stacks from the partitions' straps to M8
 # Four rows of cuts at the 0.12 um cut pitch make an M6 pad 0.414 um high.
 # A fifth row would make it 0.512 um, an even multiple of M6's minimum width,
-# which the deck bars. Across a strap, V5 takes up to four columns; V6 and V7
-# take three, since their pads need 11 nm of enclosure.
+# which the deck bars. Across a 0.408 um strap V5 takes four columns, and V6
+# and V7 take three, since their pads need 11 nm of enclosure.
 set ::top(partition_stack) {rows 4 columns 4}
 set ::top(bump_pitch_um) 50.0
 set ::top(bump_pad_um) 16.0
