@@ -155,8 +155,19 @@ ula_top_final_11,ula_top,4b5e4eb,6_final,-0.0071,-0.0071,0.0024,,,,,make top-gds
 ula_top_check_21,ula_top,4b5e4eb,signoff --only,,,,,,,,routing on ula_top_final_11: PASS (no corner or line-end violation in the router's own check); SIGNOFF PARTIAL
 ula_top_signoff_20,ula_top,c78bd7e,signoff,0.014369,0.000,0.004175,,243,2380,,full run at -j 2 with --record on ula_top_final_10 (121 minutes; 24 GB swap file on the machine): SIGNOFF FAIL; 25 passed; electrical FAILED unlisted (wire6827/A slew 337.8 ps against 320); routing OPEN (274 corner and line-end faults between ECO-routed and held nets); drc OPEN (M2.S.6 88 M3.S.6 155; no M6.W.3 or M7.W.3 left with the 160 nm H-tree); ir OPEN (9.47% VDD 6.49% VSS at the encapsulator)
 checks_ir_11,all,e4de965,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_20 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
+ula_top_vt_probe_1,ula_top,4340921,5_3_vt find,0.0256,0.000,0.0025,,,,,threshold stage's find step with the new setup step on ula_top_final_11's ECO database (scratch folder): one setup swap (_11898_ AO32x1 RVT to LVT) took setup at SS from -7.1 to +25.6 ps; hold FF 2.5 ps; wire6827/A stays at 341.7 ps
+ula_top_final_12,ula_top,4340921,6_final,0.0266,0.000,0.0020,,,,,make top-gds from ula_top_final_11's routed database (ECO estimates with M2's resistance on every layer; setup swaps in the threshold stage): recovery 429 hold buffers; ECO 61 new cells 3 resized 125 nets; full reroute 0 violations (30 minutes); setup +26.6 ps SS; hold SS 12.9 TT 8.8 FF 2.0 ps; tap spread 5.9/1.8/4.7 ps; skew both levels 83.3/71.4/65.3 ps; slew wire6837/A 334.1 ps and wire6833/A 327.7 ps on ECO nets that run 137 um along M2 in the strip above u_slice3
+ula_top_grt_strips_1,ula_top,16a3a5c+dirty,5_1_grt test,,,,0,,,,three global routes of ula_top_final_12's clock-tree database at 3 threads (scratch): stage settings alone M2 resource 771661 wire 328587 um; region adjustment 100% on M2-M5 over the four strips identical (no effect); M2 and M4 obstructions over u_slice3's strip M2 resource 764761 wire 344786 um; no overflow in any
+ula_top_signoff_21,ula_top,16a3a5c,signoff,,,,,,,,full run at -j 2 with --record on ula_top_final_12; stopped after 54 minutes when ula_top_final_13 was built: 22 passed (routing slack lvs grid among them); electrical OPEN on the two listed slew pins; ir OPEN; drc gatesim mutants levels goals not run
+ula_top_final_13,ula_top,542655b,6_final,0.0340,0.000,0.0021,,,,,make top-gds from ula_top_final_12's routed database with the strips closed during the ECO sessions' global routes: recovery 429; ECO 61 new cells 3 resized; full reroute 0 violations (ECO session 36.6 minutes); setup +34.0 ps SS; hold SS 12.5 TT 8.5 FF 2.1 ps; no pin over the slew limit; tap spread 5.8/1.8/4.7 ps; skew both levels 83.2/71.4/65.3 ps; insertion both levels 536.7 ps SS
+flat_timing_10,all,11e6785,flat timing,0.0053,0.000,0.0005,,,,,make flat-timing on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: PASS; setup +5.3 ps SS; hold +9.6 SS +0.5 FF; worst boundary hold 8.2 ps (u_slice2 out at FF); insertion 553.8 ps SS 363.5 FF; skew 95.1 SS 76.3 FF; tap spread 10.2 SS 1.5 FF
+checks_12,all,11e6785,own check,,,,,,,,make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: all PASS; SLVT top 5.55% all 6.00%; hold buffers top 6.49%
+ula_top_signoff_22,ula_top,11e6785,signoff,0.034045,0.000,0.002029,,0,2379.9,,full run at -j 2 with --record on ula_top_final_13 (about 137 minutes with partition builds beside it; 24 GB swap file on the machine): SIGNOFF OPEN (not signed off); 28 passed (drc routing electrical slack lvs among them; setup +34.0 ps SS, hold +2.0 ps FF at leg3_desc[40]); open: ir (9.47% VDD 6.49% VSS at the encapsulator)
+checks_ir_12,all,11e6785,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_22 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
 ula_encap_grt_8,ula_encap,4340921+dirty,5_1_grt,,,,451,,,,three 0.408 um strap pairs per 5.4 um laid over the pin channels too: GRT-0116 after 50 iterations (M2 148 M3 247 M5 56); M5 resource 104377 against 189617; 291 of 414 GCells along the SRAM rows' inner edges
 ula_slice_grt_9,ula_slice,4340921+dirty,5_1_grt,0.021,0.000,0.005,0,,4066,24127,two 0.312 um strap pairs per 5.4 um laid over the pin channels too: no overflow only after 50 iterations and a second pass with the clock root's NDR dropped (GRT-0273); route 15 min; setup -34.8 hold -6.7 ps before repair; 4 threads
 ula_encap_grt_9,ula_encap,3d182e7,5_1_grt,0.023,0.000,0.005,0,,1654,11196,straps kept out of the pin channels: no overflow after 11 iterations; M5 usage 38.0%; setup -12.1 hold -11.6 ps before repair; 31 hold buffers at the pin; utilization 56.1%; 4 threads
 ula_slice_grt_10,ula_slice,3d182e7,5_1_grt,0.022,0.000,0.005,0,,4098,24437,straps kept out of the pin channels: no overflow after 22 iterations in 5 min; M5 usage 18.0%; setup -68.0 hold -30.4 ps before repair; 3 hold buffers at the pin; utilization 56.3%; 4 threads; the global-route stage read settings with one comment worded differently
 ula_top_ir_study_2,ula_top,3d182e7,ir estimate,,,,0,,,,partition-only static IR on the pre-grid top with abstracts of the ula_slice_grt_10 and ula_encap_grt_9 floorplans and the committed grid: worst 13.0 mV VDD 12.7 mV VSS at the encapsulator (1.86%) against 66.2 and 45.4; global route of the top's clock-tree database with the new grid: no overflow
+ula_encap_final_7,ula_encap,a8cf946,5_2_eco,-0.0114,,0.0016,,3,,,make gds-ula_encap views-routed-ula_encap on the branch ir-straps (three 0.408 um strap pairs per 5.4 um) at 4 threads: detailed route 0 violations (72 minutes); before the ECO setup -11.4 ps SS hold +1.6 ps FF; ECO 159 new cells (+12.3 ps predicted); full reroute ended with 3 violations on net1065 (M5 spacing to VDD and VSS straps at (46.6 43.2); M4 short with u_lookup.u_qos0.u_macro at (46.6 35.2)); stage failed
+ula_slice_final_4,ula_slice,a8cf946,5_route,0.022,,,0,9,4098,24437,make gds-ula_slice views-routed-ula_slice on the branch ir-straps (two 0.312 um strap pairs per 5.4 um) at 8 threads: global route as ula_slice_grt_10 (setup +22 ps; 24437 cells; 56.3%); detailed route at 9 violations in its 8th stubborn-tiles iteration (709 144 28 9 9 after the optimization iterations), stopped after about two hours for the end of the pass
