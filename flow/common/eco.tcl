@@ -10,7 +10,11 @@ source $platform/setRC.tcl
 source flow/common/cell_use.tcl
 set block [ord::get_db_block]
 set eco_platform $platform
-set eco_route_args {-droute_end_iter 24}
+# The router's own limit of 64 iterations. On the legal straps the
+# encapsulator's route held 3 violations on one net beside an SRAM edge from
+# the 8th to the 34th iteration and cleared them in the 36th (ula_encap_final_7);
+# the ECO's full reroute of the same block, stopped at 24, failed on that net.
+set eco_route_args {-droute_end_iter 64}
 set eco_slew_margin 0
 set eco_setup_margin 2
 source flow/common/eco_steps.tcl
