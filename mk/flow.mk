@@ -3,9 +3,10 @@
 
 PARTITIONS := ula_slice ula_encap
 # Threads are pinned per level, since a run repeats exactly only at a fixed
-# thread count. The slice, the larger partition, gets eight.
+# thread count. The slice, the larger partition, gets twelve: on the legal
+# straps its detailed route took 2 h 16 min at eight (ula_slice_final_5).
 PARTITION_THREADS ?= 4
-THREADS_ula_slice ?= 8
+THREADS_ula_slice ?= 12
 THREADS_ula_encap ?= 4
 partition_openroad = openroad -no_init -no_splash -threads $(or $(THREADS_$(1)),$(PARTITION_THREADS)) -exit
 

@@ -150,7 +150,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.hash | $(TOP_BUILD)/5_1_grt.odb
 # come out (a session of its own), then the last setup, hold and slew
 # misses, with only the changed nets routed again
 $(TOP_BUILD)/5_2_eco.hash: $(TOP_BUILD)/5_route.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/5_route.hash $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_timing.tcl $(TOP_FLOW_DIR)/strips.tcl $(TOP_FLOW_DIR)/hold_recovery.tcl flow/common/extract_spef.tcl flow/common/eco_steps.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+	$(call top_hash,$(TOP_BUILD)/5_route.hash $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_timing.tcl $(TOP_FLOW_DIR)/strips.tcl $(TOP_FLOW_DIR)/hold_recovery.tcl flow/common/extract_spef.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.hash | $(TOP_BUILD)/5_route.odb
 	$(call top_session,5_2_recovery,$(TOP_FLOW_DIR)/hold_recovery.tcl,CORNERS="ss ff" STAGE_INPUT=$(TOP_BUILD)/5_route.odb STAGE_OUTPUT=$(TOP_BUILD)/5_2_recovery.odb)

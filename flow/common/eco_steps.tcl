@@ -229,9 +229,13 @@ if {![dict size $changed_nets]} {
       odb::dbWire_destroy $wire
     }
   }
-  # The router's own iterations must clear its violations: a second call
-  # would start again from the routed block.
+  # The router's own iterations come first. Faults that they leave get the
+  # route stage's rounds (route_rounds.tcl), each of which starts the router
+  # again on the routed block with the wires near the faults taken off.
   route_around_access $route_args
+  source flow/common/route_rounds.tcl
+  lassign [reroute_rounds $block $reports/5_2_eco_drc.rpt $route_args 3] eco_rounds eco_moved_cells
+  puts "ECO: $eco_rounds reroute rounds, $eco_moved_cells cells moved from macro edges"
   set violations [drt::detailed_route_num_drvs]
 }
 

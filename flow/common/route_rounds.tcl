@@ -1,0 +1,175 @@
+# Rounds against the violations that the detailed router leaves, for the
+# route stage and the partitions' ECO reroute
+#
+# On the encapsulator the router ended with a short between a write-data net
+# and the edge of its SRAM. The net's driver, a repair buffer, stood in the
+# row below the SRAM, flush with the SRAM's pin edge, so the wire came up
+# along that edge and had no room to turn onto the pin; two reroutes of the
+# net alone left the same short. On the slice with the legal straps the
+# router ended its 64 iterations with one M4 spacing fault between a read
+# net (u_window.g_bank[1].u_bank.rdata[10]) and its SRAM's pin edge, 7 um
+# above the pin, in the channel where the bank's read nets run north, and a
+# round that rerouted that net alone left the same fault (ula_slice_final_5).
+#
+# In a round, a cell of a net that the report pairs with a macro is moved
+# out of reach of that macro's edge (macro_clearance), the moved cells are
+# legalized with every other cell locked, and their nets get new guides.
+# Then the nets named in the report lose their wires, and so does every
+# signal net whose guides pass within violation_reach of a fault on its
+# layer or the layers next to it, so that the neighbours of a faulty wire
+# can move as well. The clock nets keep their wires. The router then runs
+# again, for at most max_rounds rounds.
+
+set macro_clearance 2.5
+set violation_reach 1.0
+
+# Nets, macro and net pairs, and fault boxes of a router report
+proc violation_sources {report} {
+  set nets {}
+  set pairs {}
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend boxes [list $x1 $y1 $x2 $y2 $layer]
+      continue
+    }
+    if {![regexp {srcs:(.*)} $line -> srcs]} continue
+    set line_nets {}
+    set line_insts {}
+    foreach source $srcs {
+      if {[regexp {^net:(\S+)} $source -> name] && $name ni {VDD VSS}} {
+        lappend line_nets $name
+        dict set nets $name 1
+      } elseif {[regexp {^inst:(\S+)} $source -> name]} {
+        lappend line_insts $name
+      }
+    }
+    foreach inst $line_insts {
+      foreach name $line_nets {
+        dict set pairs "$inst $name" 1
+      }
+    }
+  }
+  close $handle
+  return [list [dict keys $nets] [dict keys $pairs] $boxes]
+}
+
+proc clear_macro_edges {block pairs clearance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($clearance * $dbu)}]
+  set moved {}
+  foreach pair $pairs {
+    lassign $pair inst_name net_name
+    set macro [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$macro eq "NULL" || $net eq "NULL" || ![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set cell [$inst getBBox]
+      # Only a cell beside the macro's west or east edge, within reach in x
+      # and level with the macro or within reach above or below it, moves.
+      if {[$cell yMax] < [$box yMin] - $reach || [$cell yMin] > [$box yMax] + $reach} continue
+      lassign [$inst getLocation] x y
+      if {[$cell xMax] > [$box xMin] - $reach && [$cell xMin] <= [$box xMin]} {
+        set x [expr {[$box xMin] - $reach - [$cell dx]}]
+      } elseif {[$cell xMin] < [$box xMax] + $reach && [$cell xMax] >= [$box xMax]} {
+        set x [expr {[$box xMax] + $reach}]
+      } else {
+        continue
+      }
+      $inst setLocation $x $y
+      lappend moved $inst
+      puts [format "moved %s to %.3f um from %s" [$inst getName] $clearance $inst_name]
+    }
+  }
+  return $moved
+}
+
+# Signal nets other than clock nets whose guides pass within reach (um) of a
+# fault box, on the box's layer or one routing layer above or below it
+proc nets_near_faults {block boxes reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set windows {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 layer_name
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+    lappend windows [list \
+      [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+      [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}] \
+      [$layer getRoutingLevel]]
+  }
+  set names {}
+  if {![llength $windows]} {
+    return $names
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      set level [[$guide getLayer] getRoutingLevel]
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2 wlevel
+        if {abs($level - $wlevel) <= 1 && [$g xMin] < $wx2 && [$g xMax] > $wx1 \
+              && [$g yMin] < $wy2 && [$g yMax] > $wy1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The rounds; returns the number of rounds and of moved cells
+proc reroute_rounds {block report route_args max_rounds} {
+  set rounds 0
+  set moved_cells 0
+  while {[drt::detailed_route_num_drvs] && $rounds < $max_rounds} {
+    lassign [violation_sources $report] names pairs boxes
+    global_route -start_incremental
+    set moved [clear_macro_edges $block $pairs $::macro_clearance]
+    if {[llength $moved]} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {$inst in $moved || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+          }
+        }
+      }
+      incr moved_cells [llength $moved]
+    }
+    set near [nets_near_faults $block $boxes $::violation_reach]
+    puts "round [expr {$rounds + 1}]: [llength [lsort -unique $names]] nets named or moved, [llength $near] nets within $::violation_reach um of a fault"
+    foreach name [lsort -unique [concat $names $near]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  return [list $rounds $moved_cells]
+}
