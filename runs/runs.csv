@@ -171,3 +171,6 @@ ula_slice_grt_10,ula_slice,3d182e7,5_1_grt,0.022,0.000,0.005,0,,4098,24437,strap
 ula_top_ir_study_2,ula_top,3d182e7,ir estimate,,,,0,,,,partition-only static IR on the pre-grid top with abstracts of the ula_slice_grt_10 and ula_encap_grt_9 floorplans and the committed grid: worst 13.0 mV VDD 12.7 mV VSS at the encapsulator (1.86%) against 66.2 and 45.4; global route of the top's clock-tree database with the new grid: no overflow
 ula_encap_final_7,ula_encap,a8cf946,5_2_eco,-0.0114,,0.0016,,3,,,make gds-ula_encap views-routed-ula_encap on the branch ir-straps (three 0.408 um strap pairs per 5.4 um) at 4 threads: detailed route 0 violations (72 minutes); before the ECO setup -11.4 ps SS hold +1.6 ps FF; ECO 159 new cells (+12.3 ps predicted); full reroute ended with 3 violations on net1065 (M5 spacing to VDD and VSS straps at (46.6 43.2); M4 short with u_lookup.u_qos0.u_macro at (46.6 35.2)); stage failed
 ula_slice_final_4,ula_slice,a8cf946,5_route,0.022,,,0,9,4098,24437,make gds-ula_slice views-routed-ula_slice on the branch ir-straps (two 0.312 um strap pairs per 5.4 um) at 8 threads: global route as ula_slice_grt_10 (setup +22 ps; 24437 cells; 56.3%); detailed route at 9 violations in its 8th stubborn-tiles iteration (709 144 28 9 9 after the optimization iterations), stopped after about two hours for the end of the pass
+ula_encap_final_8,ula_encap,5fe54ef,6_final,0.0052,0.000,0.0010,0,0,1638,,make views-routed-ula_encap gds-ula_encap on the branch ir-straps at 4 threads from the routed database of ula_encap_final_7: ECO reroute at the router's own 64-iteration limit held 3 violations on net1065 from the 8th iteration and cleared them in the 36th as the route stage had; 159 new cells 1 resized; 83 minutes; after the threshold stage setup +5.2 ps SS hold +1.0 ps FF insertion 249.0 ps SS (flow figures)
+ula_encap_signoff_9,ula_encap,5fe54ef,signoff,0.004822,0.000,0.000977,,0,1638.3,8736,signoff run signoff/ula_encap.toml -j 3 --record on ula_encap_final_8 (19 minutes): SIGNOFF PASS; 27 passed; drc 258 rules clean on the 0.408 um straps; ir VDD 0.122% (0.856 mV) VSS 0.106% against 0.35% on the 0.12 um straps (ula_encap_signoff_8); setup +4.8 ps at in_desc[87] to u_lookup.u_qos1.u_macro; hold +1.0 ps
+ula_slice_final_5,ula_slice,5fe54ef,5_route,,,,0,1,,,make views-routed-ula_slice gds-ula_slice on the branch ir-straps at 8 threads: detailed route's 64 iterations in 2 h 16 min ended with 1 M4 spacing fault between u_window.g_bank[1].u_bank.rdata[10] and its SRAM's west edge at (61.52 11.33); a round that rerouted that net alone left the same fault (29 minutes); stopped in the second round

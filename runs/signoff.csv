@@ -1,18 +1,18 @@
 name,figure,value
 ula_encap,bench_latency_cycles,13
 ula_encap,bench_throughput_ppc,1
-ula_encap,cell_area_um2,1622.48
+ula_encap,cell_area_um2,1638.31
 ula_encap,core_area_um2,12453.2
 ula_encap,die_area_um2,12949.8
 ula_encap,excepted_endpoints,0
 ula_encap,exceptions,1
-ula_encap,hold_slack_ns,0.00046
+ula_encap,hold_slack_ns,0.000977
 ula_encap,period_ns,1.111
-ula_encap,power_mw,74.8555
-ula_encap,setup_slack_ns,0.004694
+ula_encap,power_mw,74.9169
+ula_encap,setup_slack_ns,0.004822
 ula_encap,synth_cells,8736
 ula_encap,timed_endpoints,9728
-ula_encap,wire_length_um,152406
+ula_encap,wire_length_um,156538
 ula_slice,bench_latency_cycles,13
 ula_slice,bench_throughput_ppc,1
 ula_slice,cell_area_um2,4021.46
