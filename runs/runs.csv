@@ -174,3 +174,5 @@ ula_slice_final_4,ula_slice,a8cf946,5_route,0.022,,,0,9,4098,24437,make gds-ula_
 ula_encap_final_8,ula_encap,5fe54ef,6_final,0.0052,0.000,0.0010,0,0,1638,,make views-routed-ula_encap gds-ula_encap on the branch ir-straps at 4 threads from the routed database of ula_encap_final_7: ECO reroute at the router's own 64-iteration limit held 3 violations on net1065 from the 8th iteration and cleared them in the 36th as the route stage had; 159 new cells 1 resized; 83 minutes; after the threshold stage setup +5.2 ps SS hold +1.0 ps FF insertion 249.0 ps SS (flow figures)
 ula_encap_signoff_9,ula_encap,5fe54ef,signoff,0.004822,0.000,0.000977,,0,1638.3,8736,signoff run signoff/ula_encap.toml -j 3 --record on ula_encap_final_8 (19 minutes): SIGNOFF PASS; 27 passed; drc 258 rules clean on the 0.408 um straps; ir VDD 0.122% (0.856 mV) VSS 0.106% against 0.35% on the 0.12 um straps (ula_encap_signoff_8); setup +4.8 ps at in_desc[87] to u_lookup.u_qos1.u_macro; hold +1.0 ps
 ula_slice_final_5,ula_slice,5fe54ef,5_route,,,,0,1,,,make views-routed-ula_slice gds-ula_slice on the branch ir-straps at 8 threads: detailed route's 64 iterations in 2 h 16 min ended with 1 M4 spacing fault between u_window.g_bank[1].u_bank.rdata[10] and its SRAM's west edge at (61.52 11.33); a round that rerouted that net alone left the same fault (29 minutes); stopped in the second round
+ula_top_ir_study_3,ula_top,5fe54ef+dirty,6_final,0.0669,0.000,0.0020,0,0,,,study: make top-final at 3 threads in a work tree of 5fe54ef on the partitions' clock-tree views of the legal-strap builds: global route no overflow (setup +56.6 ps SS hold -5.7 ps FF after repair); route 0 violations; ECO stopped in its incremental global route with GRT-0116 (171 new cells 3 resized 342 nets; hold before it -20.4 ps FF) and went on only with -allow_congestion added for the study (dirty); ECO route 0 violations; sign-off's ir check alone without the partitions' sign-off folders gave the partitions no power (0.33% VDD 0.36% VSS from the top's own cells only)
+ula_top_ir_study_4,ula_top,5fe54ef+dirty,ir check,,,,,,,,study: signoff run signoff/ula_top.toml --only ir on ula_top_ir_study_3 with the partitions' GDS and sign-off folders from ula_encap_final_8/ula_encap_signoff_9 and the old-strap ula_slice_final_3/ula_slice_signoff_4 (65.25 mW): VDD 1.87% (13.1 mV) VSS 1.81% (12.7 mV) at u_encap against 2.5% (no sign-off; the pending row's item fails as no miss is left); 855 s

@@ -131,3 +131,21 @@ Slice route
 -----------
 
 The slice was built again from its global route (ula_slice_final_5, at 8 threads). The router's 64 iterations took 2 h 16 min and left one fault, an M4 spacing fault at (61.52, 11.33) between the read net u_window.g_bank[1].u_bank.rdata[10] and the west edge of its SRAM, 7 um above the pin, in the channel where that bank's read nets run north to loads above the bank. The route stage's round, which reroutes the nets that the report names, took 29 minutes and left the same fault; the run was stopped in the second round. The rounds are now shared by the route stage and the partitions' ECO reroute (``flow/common/route_rounds.tcl``), and a round also takes the wires off every signal net other than a clock net whose guides pass within 1 um of a fault on its layer or the next one, so that the faulty wire's neighbours can move too (55 nets around the encapsulator's three faults of ula_encap_final_7, counted on its database). The slice is pinned at 12 threads from commit b40f7cf.
+
+The top on the new partitions, a study
+--------------------------------------
+
+Study ula_top_ir_study_3 built the top from synthesis to its final database on the new grid in a work tree of commit 5fe54ef with its own build folder, at 3 threads (the top's flow pins 8), on the partitions' clock-tree views (``make views-cts-ula_slice views-cts-ula_encap``, from the 4_cts databases of the legal-strap builds) instead of their routed views. Placement, the tree and the global route ran as on the old grid: global route without overflow, setup +56.6 ps at SS, and hold -5.7 ps at FF after repair, against +3.8 ps on the old grid with the routed views. The detailed route ended with no violation. The ECO then stopped in its incremental global route with congestion (``GRT-0116``) after 171 new cells and 3 resized ones on 342 nets, for 137 hold endpoints at FF (hold before the ECO -20.4 ps at FF, against -8.3 ps at SS). The incremental route writes no congestion report, and the overflow was not located. For the study only, that call was given ``-allow_congestion``; the detailed route of the ECO then ended with no violation, and the study went on to its final database (setup +66.9 ps at SS, hold +2.0 ps at FF in the flow's figures, on clock-tree views).
+
+Sign-off's ir check alone (``signoff run signoff/ula_top.toml --only ir -D slice_views=... -D encap_views=...``, no sign-off) then read that database. The check needs each partition's GDS file and takes a partition's power from the partition's own sign-off run; in the study's build folder, the encapsulator's files came from ula_encap_final_8 and ula_encap_signoff_9, and the slice's from the old-strap slice (ula_slice_final_3, ula_slice_signoff_4, 65.25 mW), since the legal-strap slice has neither yet. A first run without the partitions' sign-off folders gave them no power and read only the top's own cells (0.33% VDD, 0.36% VSS; ir_study_3), which says nothing of the partitions. With them (ula_top_ir_study_4, 855 s):
+
+======== ==================================== ======================
+Rail     Worst drop                           Old grid (signoff_22)
+======== ==================================== ======================
+VDD      1.87% (13.1 mV) at u_encap           9.47% (66.3 mV)
+VSS      1.81% (12.7 mV) at u_encap           6.49% (45.4 mV)
+======== ==================================== ======================
+
+Both pass the top's 2.5%, and they agree with the estimate of ula_top_ir_study_2 (13.0 and 12.7 mV). At the slices the check read 7.4 to 7.9 mV on VDD and 6.3 to 6.7 mV on VSS. The check's third item fails, as it should for a study on this tree: the pending row ``ula_top:ir`` lists a miss that the study no longer shows. With the encapsulator's own 0.12% and the old slice's 0.46%, the levels would add to about 2.45% on VDD against 3%; the IR sum check has not run on these figures, since the top and the slice have not been built and signed off on the new grid.
+
+Not shown by this study: the top's timing, drc and every other check on routed views; the ECO's congestion on routed views, which give other hold repairs (the congestion must be located and cleared, not allowed, in the top's own flow); and the slice's own drop on its new straps.
