@@ -123,14 +123,14 @@ The net runs in the 72 nm gap between a VDD and a VSS strap over the QoS bank an
 Encapsulator ECO and sign-off
 -----------------------------
 
-The same net had held the route stage at 3 violations from its 8th to its 34th iteration, and the route cleared them in its 36th (the reports at iterations 10, 20 and 30 name the same three faults). The ECO reroutes the whole block on the guides, and its limit of 24 iterations stopped it inside that stretch. The ECO now keeps the router's own limit of 64 (commit 5fe54ef). Run again from the routed database of ula_encap_final_7, the ECO held the same 3 faults from its 8th iteration and cleared them in its 36th (ula_encap_final_8, 83 minutes at 4 threads), with 159 new cells and one resized. After the threshold stage the flow read setup +5.2 ps at SS and hold +1.0 ps at FF, with 249.0 ps of insertion at SS.
+The same net had held the route stage at 3 violations from its 8th to its 34th iteration, and the route cleared them in its 36th (the reports at iterations 10, 20 and 30 name the same three faults). The ECO reroutes the whole block on the guides, and its limit of 24 iterations stopped it inside that stretch. The ECO now keeps the router's own limit of 64 (commit 5fe54ef on the branch ir-straps). Run again from the routed database of ula_encap_final_7, the ECO held the same 3 faults from its 8th iteration and cleared them in its 36th (ula_encap_final_8, 83 minutes at 4 threads), with 159 new cells and one resized. After the threshold stage the flow read setup +5.2 ps at SS and hold +1.0 ps at FF, with 249.0 ps of insertion at SS.
 
 ``signoff run signoff/ula_encap.toml -j 3 --record`` on it (ula_encap_signoff_9, 19 minutes) ended in SIGNOFF PASS with 27 checks passed (``runs/excerpts/ula_encap_signoff_9.txt``). drc ran the deck's 258 rules on the 0.408 um straps with no marker. The encapsulator's own static drop fell from 0.351% to 0.122% on VDD (0.856 mV) and from 0.349% to 0.106% on VSS, against 0.5%. Setup read +4.8 ps (in_desc[87] to the address pins of the QoS1 bank) and hold +1.0 ps, against +4.7 and +0.5 ps on the 0.12 um straps (ula_encap_signoff_8). The cell area grew from 1,622.5 to 1,638.3 um2 and the wire from 152,406 to 156,538 um.
 
 Slice route
 -----------
 
-The slice was built again from its global route (ula_slice_final_5, at 8 threads). The router's 64 iterations took 2 h 16 min and left one fault, an M4 spacing fault at (61.52, 11.33) between the read net u_window.g_bank[1].u_bank.rdata[10] and the west edge of its SRAM, 7 um above the pin, in the channel where that bank's read nets run north to loads above the bank. The route stage's round, which reroutes the nets that the report names, took 29 minutes and left the same fault; the run was stopped in the second round. The rounds are now shared by the route stage and the partitions' ECO reroute (``flow/common/route_rounds.tcl``), and a round also takes the wires off every signal net other than a clock net whose guides pass within 1 um of a fault on its layer or the next one, so that the faulty wire's neighbours can move too (55 nets around the encapsulator's three faults of ula_encap_final_7, counted on its database). The slice is pinned at 12 threads from commit b40f7cf.
+The slice was built again from its global route (ula_slice_final_5, at 8 threads). The router's 64 iterations took 2 h 16 min and left one fault, an M4 spacing fault at (61.52, 11.33) between the read net u_window.g_bank[1].u_bank.rdata[10] and the west edge of its SRAM, 7 um above the pin, in the channel where that bank's read nets run north to loads above the bank. The route stage's round, which reroutes the nets that the report names, took 29 minutes and left the same fault; the run was stopped in the second round. The rounds are now shared by the route stage and the partitions' ECO reroute (``flow/common/route_rounds.tcl``), and a round also takes the wires off every signal net other than a clock net whose guides pass within 1 um of a fault on its layer or the next one, so that the faulty wire's neighbours can move too (55 nets around the encapsulator's three faults of ula_encap_final_7, counted on its database). The slice is pinned at 12 threads from commit b40f7cf on that branch. The encapsulator's route and ECO stamps predate b40f7cf; its rounds do not run on a route without faults, but the stages have not run again under it, so `make` would run them again.
 
 The top on the new partitions, a study
 --------------------------------------
