@@ -176,3 +176,4 @@ ula_encap_signoff_9,ula_encap,5fe54ef,signoff,0.004822,0.000,0.000977,,0,1638.3,
 ula_slice_final_5,ula_slice,5fe54ef,5_route,,,,0,1,,,make views-routed-ula_slice gds-ula_slice on the branch ir-straps at 8 threads: detailed route's 64 iterations in 2 h 16 min ended with 1 M4 spacing fault between u_window.g_bank[1].u_bank.rdata[10] and its SRAM's west edge at (61.52 11.33); a round that rerouted that net alone left the same fault (29 minutes); stopped in the second round
 ula_top_ir_study_3,ula_top,5fe54ef+dirty,6_final,0.0669,0.000,0.0020,0,0,,,study: make top-final at 3 threads in a work tree of 5fe54ef on the partitions' clock-tree views of the legal-strap builds: global route no overflow (setup +56.6 ps SS hold -5.7 ps FF after repair); route 0 violations; ECO stopped in its incremental global route with GRT-0116 (171 new cells 3 resized 342 nets; hold before it -20.4 ps FF) and went on only with -allow_congestion added for the study (dirty); ECO route 0 violations; sign-off's ir check alone without the partitions' sign-off folders gave the partitions no power (0.33% VDD 0.36% VSS from the top's own cells only)
 ula_top_ir_study_4,ula_top,5fe54ef+dirty,ir check,,,,,,,,study: signoff run signoff/ula_top.toml --only ir on ula_top_ir_study_3 with the partitions' GDS and sign-off folders from ula_encap_final_8/ula_encap_signoff_9 and the old-strap ula_slice_final_3/ula_slice_signoff_4 (65.25 mW): VDD 1.87% (13.1 mV) VSS 1.81% (12.7 mV) at u_encap against 2.5% (no sign-off; the pending row's item fails as no miss is left); 855 s
+ula_top_eco_congestion_1,ula_top,5fe54ef+dirty,grt diagnosis,,,,,,,,study: full global route of the signal nets with the clock nets kept as routed (10 congestion iterations; -allow_congestion) on ula_top_final_13's ECO database: overflow 37; on ula_top_ir_study_3's routed database: 17; on its ECO edits: 20 with the strips closed or open; every overflow in the GCells of the 84 cfg_* pins on M7 at 264 to 276 um on the north edge; the strips opened within 3 um of signal port pins left the ECO's GRT-0116 (not kept)

@@ -149,3 +149,18 @@ VSS      1.81% (12.7 mV) at u_encap           6.49% (45.4 mV)
 Both pass the top's 2.5%, and they agree with the estimate of ula_top_ir_study_2 (13.0 and 12.7 mV). At the slices the check read 7.4 to 7.9 mV on VDD and 6.3 to 6.7 mV on VSS. The check's third item fails, as it should for a study on this tree: the pending row ``ula_top:ir`` lists a miss that the study no longer shows. With the encapsulator's own 0.12% and the old slice's 0.46%, the levels would add to about 2.45% on VDD against 3%; the IR sum check has not run on these figures, since the top and the slice have not been built and signed off on the new grid.
 
 Not shown by this study: the top's timing, drc and every other check on routed views; the ECO's congestion on routed views, which give other hold repairs (the congestion must be located and cleared, not allowed, in the top's own flow); and the slice's own drop on its new straps.
+
+Where the study's ECO congestion lies
+-------------------------------------
+
+A full global route of the signal nets (clock nets kept as routed, 10 congestion iterations, ``-allow_congestion``, the flow's own layer adjustments read from the database) was run on three routed databases to find the overflow that the incremental route does not report. Each gave its overflow in the GCells of the configuration port, whose 84 north pins stand on M7 within 264 to 276 um of the north edge above the fourth slice, with the cfg_wdata, cfg_rdata and cfg_addr nets as the sources:
+
+================================================= ==================== ================
+Database                                          Grid                 Overflow
+================================================= ==================== ================
+ula_top_final_13's ECO database (main)            0.12 um straps       37
+ula_top_ir_study_3's routed database, before ECO  legal straps         17
+ula_top_ir_study_3's ECO edits (after the edits)  legal straps         20 (strips closed or open alike)
+================================================= ==================== ================
+
+So the hot spot is the port's pin cluster, on either grid, and not the strips: the stage's own global route clears it only with its extra iterations (10 to 12), and an ECO whose repairs change the cfg nets meets it again in its incremental route, as the study's did with its hold repairs on clock-tree views. Opening the strips within 3 um of the signal port pins left the same GRT-0116 in the study's ECO, so that change was not kept. The fix lies in the port's pin placement (spreading the 84 pins along the edge) or in the ECO's repair of those nets, and is not made.
