@@ -13,7 +13,11 @@ set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report
 detailed_route {*}$route_args
 
 # Violations that the router leaves, cleared in at most three rounds
-# (route_rounds.tcl)
+# (route_rounds.tcl). The router's own result is kept first, so that the
+# rounds can be studied without routing again.
+if {[drt::detailed_route_num_drvs]} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_router.odb
+}
 source flow/common/route_rounds.tcl
 set block [ord::get_db_block]
 lassign [reroute_rounds $block $reports/5_route_drc.rpt $route_args 3] reroute_rounds moved_cells

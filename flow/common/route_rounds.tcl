@@ -17,8 +17,17 @@
 # Then the nets named in the report lose their wires, and so does every
 # signal net whose guides pass within violation_reach of a fault on its
 # layer or the layers next to it, so that the neighbours of a faulty wire
-# can move as well. The clock nets keep their wires. The router then runs
-# again, for at most max_rounds rounds.
+# can move as well. The clock nets keep their wires.
+#
+# The rerouted nets took their old guides and the router put the same wire
+# end at the same place in three rounds (ula_slice_final_6), 37 nm from the
+# SRAM's M4 obstruction. So each fault also gets a keep-out: an obstruction
+# on the fault's own layer over the fault box grown by one wire width, which
+# keeps both the wire end and any via landing on that layer out of the gap.
+# A keep-out that would touch a pin shape on its layer is not made, since it
+# would close that pin's access. The keep-outs build up over the rounds and
+# are removed after the last one; the wires that the router left clean stay
+# as they are. The router then runs again, for at most max_rounds rounds.
 
 set macro_clearance 2.5
 set violation_reach 1.0
@@ -37,7 +46,10 @@ proc violation_sources {report} {
     if {![regexp {srcs:(.*)} $line -> srcs]} continue
     set line_nets {}
     set line_insts {}
-    foreach source $srcs {
+    # The sources are split on white space, not read as a Tcl list, so that
+    # the backslashes before the brackets of a bus bit stay in the name as
+    # the database holds it.
+    foreach source [regexp -all -inline {\S+} $srcs] {
       if {[regexp {^net:(\S+)} $source -> name] && $name ni {VDD VSS}} {
         lappend line_nets $name
         dict set nets $name 1
@@ -47,7 +59,7 @@ proc violation_sources {report} {
     }
     foreach inst $line_insts {
       foreach name $line_nets {
-        dict set pairs "$inst $name" 1
+        dict set pairs [list $inst $name] 1
       }
     }
   }
@@ -130,12 +142,67 @@ proc nets_near_faults {block boxes reach} {
   return $names
 }
 
+# Obstructions over the fault boxes, each grown by its layer's wire width,
+# that touch no pin shape on their layer; returns the obstructions made
+proc fault_keepouts {block boxes} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set made {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 layer_name
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+    set grow [$layer getWidth]
+    set kx1 [expr {round($x1 * $dbu) - $grow}]
+    set ky1 [expr {round($y1 * $dbu) - $grow}]
+    set kx2 [expr {round($x2 * $dbu) + $grow}]
+    set ky2 [expr {round($y2 * $dbu) + $grow}]
+    # Pin shapes on the layer, within one spacing of the keep-out
+    set space [$layer getSpacing]
+    set blocked 0
+    foreach inst [$block getInsts] {
+      set ib [$inst getBBox]
+      if {[$ib xMin] > $kx2 + $space || [$ib xMax] < $kx1 - $space \
+            || [$ib yMin] > $ky2 + $space || [$ib yMax] < $ky1 - $space} continue
+      # A pin with a shape on the layer counts with the box of all its
+      # shapes, which is at least as large as any one of them.
+      foreach iterm [$inst getITerms] {
+        set on_layer 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] eq $layer} {
+              set on_layer 1
+            }
+          }
+        }
+        if {!$on_layer} continue
+        set shape [$iterm getBBox]
+        if {[$shape xMin] < $kx2 + $space && [$shape xMax] > $kx1 - $space \
+              && [$shape yMin] < $ky2 + $space && [$shape yMax] > $ky1 - $space} {
+          set blocked 1
+        }
+      }
+    }
+    if {$blocked} {
+      puts "no keep-out at ($x1, $y1) on $layer_name: a pin shape is within reach"
+      continue
+    }
+    lappend made [odb::dbObstruction_create $block $layer $kx1 $ky1 $kx2 $ky2]
+    puts [format "keep-out (%.3f, %.3f) - (%.3f, %.3f) on %s" \
+      [expr {$kx1 / double($dbu)}] [expr {$ky1 / double($dbu)}] \
+      [expr {$kx2 / double($dbu)}] [expr {$ky2 / double($dbu)}] $layer_name]
+  }
+  return $made
+}
+
 # The rounds; returns the number of rounds and of moved cells
 proc reroute_rounds {block report route_args max_rounds} {
   set rounds 0
   set moved_cells 0
+  set keepouts {}
   while {[drt::detailed_route_num_drvs] && $rounds < $max_rounds} {
     lassign [violation_sources $report] names pairs boxes
+    lappend keepouts {*}[fault_keepouts $block $boxes]
     global_route -start_incremental
     set moved [clear_macro_edges $block $pairs $::macro_clearance]
     if {[llength $moved]} {
@@ -170,6 +237,9 @@ proc reroute_rounds {block report route_args max_rounds} {
     global_route -end_incremental
     detailed_route {*}$route_args
     incr rounds
+  }
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
   }
   return [list $rounds $moved_cells]
 }
