@@ -43,7 +43,7 @@ proc place_along {names from to} {
   set layer_name [expr {$horizontal ? $::top(pin_layer_horizontal) : $::top(pin_layer_vertical)}]
   set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer_name] getWidth]]
   set count [llength $names]
-  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set step [expr {$count > 1 ? double($to - $from) / ($count - 1) : 0}]
   set index 0
   foreach name $names {
     if {[edge_of $name] ne $side} {
@@ -59,6 +59,15 @@ proc place_along {names from to} {
     set size [expr {$horizontal ? [list 0.4 $width] : [list $width 0.4]}]
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
       -force_to_die_boundary -placed_status
+    # place_pin snaps a pin to a track and the die edge, a fraction of a
+    # micron. A pin further along the edge than that was pushed aside by
+    # another pin at the same place, as when the step above came out as 0
+    # in integer division and all 84 register port pins asked for one point.
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    set placed [ord::dbu_to_microns [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]]
+    if {abs($placed - $along) > 0.5} {
+      error [format "pin %s stands at %.3f um along the %s edge, not at %.3f um" $name $placed $side $along]
+    }
     incr index
   }
 }
