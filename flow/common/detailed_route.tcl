@@ -10,6 +10,12 @@ if {![grt::have_routes]} {
   error "$::env(STAGE_INPUT) has no global routes"
 }
 set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10]
+
+# Keep-outs beside the macros' edges, where the level asks for them, made
+# before the session's first run of the router (route_rounds.tcl)
+source flow/common/route_rounds.tcl
+set block [ord::get_db_block]
+set keepouts [macro_edge_keepouts $block]
 detailed_route {*}$route_args
 
 # Violations that the router leaves, cleared in at most three rounds
@@ -18,8 +24,6 @@ detailed_route {*}$route_args
 if {[drt::detailed_route_num_drvs]} {
   write_db [file rootname $::env(STAGE_OUTPUT)]_router.odb
 }
-source flow/common/route_rounds.tcl
-set block [ord::get_db_block]
 lassign [reroute_rounds $block $reports/5_route_drc.rpt $route_args 3] reroute_rounds moved_cells
 check_placement -verbose
 
@@ -30,6 +34,8 @@ while {[check_antennas -report_file $reports/5_route_antennas.txt] && $antenna_r
   detailed_route {*}$route_args
   incr antenna_rounds
 }
+
+remove_keepouts $keepouts
 
 # Verdict
 # A database with router violations is kept under another name, so that the

@@ -232,9 +232,13 @@ if {![dict size $changed_nets]} {
   # The router's own iterations come first. Faults that they leave get the
   # route stage's rounds (route_rounds.tcl), each of which starts the router
   # again on the routed block with the wires near the faults taken off.
-  route_around_access $route_args
+  # Keep-outs beside the macros' edges, as in the route stage, go in
+  # before the first run of the router.
   source flow/common/route_rounds.tcl
+  set keepouts [macro_edge_keepouts $block]
+  route_around_access $route_args
   lassign [reroute_rounds $block $reports/5_2_eco_drc.rpt $route_args 3] eco_rounds eco_moved_cells
+  remove_keepouts $keepouts
   puts "ECO: $eco_rounds reroute rounds, $eco_moved_cells cells moved from macro edges"
   set violations [drt::detailed_route_num_drvs]
 }

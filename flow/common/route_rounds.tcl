@@ -17,17 +17,88 @@
 # Then the nets named in the report lose their wires, and so does every
 # signal net whose guides pass within violation_reach of a fault on its
 # layer or the layers next to it, so that the neighbours of a faulty wire
-# can move as well. The clock nets keep their wires.
+# can move as well. The clock nets keep their wires. The router then runs
+# again, for at most max_rounds rounds.
 #
-# The rerouted nets took their old guides and the router put the same wire
-# end at the same place in three rounds (ula_slice_final_6), 37 nm from the
-# SRAM's M4 obstruction. So each fault also gets a keep-out: an obstruction
-# on the fault's own layer over the fault box grown by one wire width, which
-# keeps both the wire end and any via landing on that layer out of the gap.
-# A keep-out that would touch a pin shape on its layer is not made, since it
-# would close that pin's access. The keep-outs build up over the rounds and
-# are removed after the last one; the wires that the router left clean stay
-# as they are. The router then runs again, for at most max_rounds rounds.
+# An obstruction made between two runs of the router in one session does not
+# bind the second run: a keep-out over the slice's fault, made in each round,
+# was found with the fault inside it after the round (ula_slice_final_7).
+# Keep-outs therefore go in before a session's first run of the router
+# (macro_edge_keepouts below).
+
+# Keep-outs beside the macros' west and east edges
+# On the slice the fault was a via from a vertical M5 wire on the track next
+# to an SRAM's west edge: the via's M4 pad ended 37 nm from the SRAM's M4
+# obstruction, which the router's checks count as a spacing fault and its
+# search went back to in every iteration and round (ula_slice_final_5 to
+# _7). The level's macro_edge_keepout setting lists the layers whose vias
+# land on the macros' obstructed layer, and the width of a strip on each,
+# outside the edge and as long as the macro, that takes the tracks next to
+# the edge away from the router. The strips leave the macros' pins, which
+# are on the obstructed layer, to their access on that layer. A strip that
+# a supply strap on its layer overlaps is not made, since the strap already
+# holds those tracks. Returns the obstructions made; a level without the
+# setting gets none.
+proc macro_edge_keepouts {block} {
+  if {![info exists ::macro_edge_keepout]} {
+    return {}
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set width [expr {round([dict get $::macro_edge_keepout width] * $dbu)}]
+  set layers {}
+  foreach layer_name [dict get $::macro_edge_keepout layers] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "macro_edge_keepout: no layer $layer_name"
+    }
+    lappend layers $layer
+  }
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] in $layers} {
+          lappend straps [list [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set made {}
+  set skipped 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer $layers {
+      foreach {x1 x2} [list [expr {[$box xMin] - $width}] [$box xMin] [$box xMax] [expr {[$box xMax] + $width}]] {
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        set covered 0
+        foreach strap $straps {
+          lassign $strap slayer sx1 sy1 sx2 sy2
+          if {$slayer eq $layer && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+            set covered 1
+            break
+          }
+        }
+        if {$covered} {
+          incr skipped
+          continue
+        }
+        lappend made [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  puts "[llength $made] keep-outs beside the macros' edges, $skipped left out under supply straps"
+  return $made
+}
+
+proc remove_keepouts {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 
 set macro_clearance 2.5
 set violation_reach 1.0
@@ -142,67 +213,12 @@ proc nets_near_faults {block boxes reach} {
   return $names
 }
 
-# Obstructions over the fault boxes, each grown by its layer's wire width,
-# that touch no pin shape on their layer; returns the obstructions made
-proc fault_keepouts {block boxes} {
-  set dbu [$block getDbUnitsPerMicron]
-  set tech [[ord::get_db] getTech]
-  set made {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2 layer_name
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
-    set grow [$layer getWidth]
-    set kx1 [expr {round($x1 * $dbu) - $grow}]
-    set ky1 [expr {round($y1 * $dbu) - $grow}]
-    set kx2 [expr {round($x2 * $dbu) + $grow}]
-    set ky2 [expr {round($y2 * $dbu) + $grow}]
-    # Pin shapes on the layer, within one spacing of the keep-out
-    set space [$layer getSpacing]
-    set blocked 0
-    foreach inst [$block getInsts] {
-      set ib [$inst getBBox]
-      if {[$ib xMin] > $kx2 + $space || [$ib xMax] < $kx1 - $space \
-            || [$ib yMin] > $ky2 + $space || [$ib yMax] < $ky1 - $space} continue
-      # A pin with a shape on the layer counts with the box of all its
-      # shapes, which is at least as large as any one of them.
-      foreach iterm [$inst getITerms] {
-        set on_layer 0
-        foreach mpin [[$iterm getMTerm] getMPins] {
-          foreach geometry [$mpin getGeometry] {
-            if {[$geometry getTechLayer] eq $layer} {
-              set on_layer 1
-            }
-          }
-        }
-        if {!$on_layer} continue
-        set shape [$iterm getBBox]
-        if {[$shape xMin] < $kx2 + $space && [$shape xMax] > $kx1 - $space \
-              && [$shape yMin] < $ky2 + $space && [$shape yMax] > $ky1 - $space} {
-          set blocked 1
-        }
-      }
-    }
-    if {$blocked} {
-      puts "no keep-out at ($x1, $y1) on $layer_name: a pin shape is within reach"
-      continue
-    }
-    lappend made [odb::dbObstruction_create $block $layer $kx1 $ky1 $kx2 $ky2]
-    puts [format "keep-out (%.3f, %.3f) - (%.3f, %.3f) on %s" \
-      [expr {$kx1 / double($dbu)}] [expr {$ky1 / double($dbu)}] \
-      [expr {$kx2 / double($dbu)}] [expr {$ky2 / double($dbu)}] $layer_name]
-  }
-  return $made
-}
-
 # The rounds; returns the number of rounds and of moved cells
 proc reroute_rounds {block report route_args max_rounds} {
   set rounds 0
   set moved_cells 0
-  set keepouts {}
   while {[drt::detailed_route_num_drvs] && $rounds < $max_rounds} {
     lassign [violation_sources $report] names pairs boxes
-    lappend keepouts {*}[fault_keepouts $block $boxes]
     global_route -start_incremental
     set moved [clear_macro_edges $block $pairs $::macro_clearance]
     if {[llength $moved]} {
@@ -237,9 +253,6 @@ proc reroute_rounds {block report route_args max_rounds} {
     global_route -end_incremental
     detailed_route {*}$route_args
     incr rounds
-  }
-  foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
   }
   return [list $rounds $moved_cells]
 }
