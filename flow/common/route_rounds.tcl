@@ -31,15 +31,21 @@
 # to an SRAM's west edge: the via's M4 pad ended 37 nm from the SRAM's M4
 # obstruction, which the router's checks count as a spacing fault and its
 # search went back to in every iteration and round (ula_slice_final_5 to
-# _7). The level's macro_edge_keepout setting lists the layers whose vias
-# land on the macros' obstructed layer, and the width of a strip on each,
-# outside the edge and as long as the macro, that takes the tracks next to
-# the edge away from the router. The strips leave the macros' pins, which
+# _7). The level's macro_edge_keepout setting, in its route settings
+# (flow/LEVEL/route_settings.tcl), lists the layers whose vias land on the
+# macros' obstructed layer, and the width of a strip on each, outside the
+# edge and as long as the macro, that takes the tracks next to the edge
+# away from the router. The strips leave the macros' pins, which
 # are on the obstructed layer, to their access on that layer. A strip that
 # a supply strap on its layer overlaps is not made, since the strap already
 # holds those tracks. Returns the obstructions made; a level without the
 # setting gets none.
 proc macro_edge_keepouts {block} {
+  # The setting is in the level's route settings, which only the route
+  # stage and the ECO read.
+  if {[file exists flow/$::level/route_settings.tcl]} {
+    uplevel #0 [list source flow/$::level/route_settings.tcl]
+  }
   if {![info exists ::macro_edge_keepout]} {
     return {}
   }
