@@ -177,3 +177,7 @@ ula_slice_final_5,ula_slice,5fe54ef,5_route,,,,0,1,,,make views-routed-ula_slice
 ula_top_ir_study_3,ula_top,5fe54ef+dirty,6_final,0.0669,0.000,0.0020,0,0,,,study: make top-final at 3 threads in a work tree of 5fe54ef on the partitions' clock-tree views of the legal-strap builds: global route no overflow (setup +56.6 ps SS hold -5.7 ps FF after repair); route 0 violations; ECO stopped in its incremental global route with GRT-0116 (171 new cells 3 resized 342 nets; hold before it -20.4 ps FF) and went on only with -allow_congestion added for the study (dirty); ECO route 0 violations; sign-off's ir check alone without the partitions' sign-off folders gave the partitions no power (0.33% VDD 0.36% VSS from the top's own cells only)
 ula_top_ir_study_4,ula_top,5fe54ef+dirty,ir check,,,,,,,,study: signoff run signoff/ula_top.toml --only ir on ula_top_ir_study_3 with the partitions' GDS and sign-off folders from ula_encap_final_8/ula_encap_signoff_9 and the old-strap ula_slice_final_3/ula_slice_signoff_4 (65.25 mW): VDD 1.87% (13.1 mV) VSS 1.81% (12.7 mV) at u_encap against 2.5% (no sign-off; the pending row's item fails as no miss is left); 855 s
 ula_top_eco_congestion_1,ula_top,5fe54ef+dirty,grt diagnosis,,,,,,,,study: full global route of the signal nets with the clock nets kept as routed (10 congestion iterations; -allow_congestion) on ula_top_final_13's ECO database: overflow 37; on ula_top_ir_study_3's routed database: 17; on its ECO edits: 20 with the strips closed or open; every overflow in the GCells of the 84 cfg_* pins on M7 at 264 to 276 um on the north edge; the strips opened within 3 um of signal port pins left the ECO's GRT-0116 (not kept)
+ula_slice_final_6,ula_slice,b40f7cf,5_route,,,,0,1,,,make final-ula_slice on the branch ir-straps at 12 threads from the global route of ula_slice_final_5: router 64 iterations in 1 h 48 min to the same 1 M4 spacing fault (rdata[10] at bank 1's west edge); 3 rounds of 13 nets each left it; the session ended in round 3; the named net was missed by name (bus-bit backslashes dropped) and rerouted only as a neighbour
+ula_slice_final_7,ula_slice,bcb3216,5_route,,,,0,1,,,make final-ula_slice at 12 threads: router result saved before the rounds; the fault is a VIA45 on the M5 track at x 61.500 um whose M4 pad ends 37 nm from the SRAM's M4 obstruction; round 1 with a keep-out over the fault box moved the via to y 37.44 and back and ended with the fault inside the keep-out (obstructions made between router runs in one session are not read); stopped in round 2
+ula_top_ir_study_5,ula_top,5fe54ef+dirty,5_2_eco,,,,0,0,,,study: the study work tree with the pin step fix of 97d10b6 from the pins stage on the partitions' clock-tree views at 3 threads: global route no overflow after 11 extra iterations; route 0 violations; ECO incremental global route passed without -allow_congestion (83 new cells 1 resized 163 nets; hold -10.2 ps at FF before); stopped in the ECO's detailed route
+ula_top_grt_diag_2,ula_top,5fe54ef+dirty,grt diagnosis,,,,1460,,,,study: global route of ula_top_ir_study_5's clock-tree database with no extra iterations and -allow_congestion: first-pass overflow 1460 (M6 1386 M4 43 M2 31) in GCells over the slices; none within the cfg pins' span

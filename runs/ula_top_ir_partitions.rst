@@ -164,3 +164,20 @@ ula_top_ir_study_3's ECO edits (after the edits)  legal straps         20 (strip
 ================================================= ==================== ================
 
 So the hot spot is the port's pin cluster, on either grid, and not the strips: the stage's own global route clears it only with its extra iterations (10 to 12), and an ECO whose repairs change the cfg nets meets it again in its incremental route, as the study's did with its hold repairs on clock-tree views. Opening the strips within 3 um of the signal port pins left the same GRT-0116 in the study's ECO, so that change was not kept. The fix lies in the port's pin placement (spreading the 84 pins along the edge) or in the ECO's repair of those nets, and is not made.
+
+The slice's fault, found
+------------------------
+
+ula_slice_final_6 (commit b40f7cf, 12 threads) ran the route stage again: the router's 64 iterations took 1 h 48 min to the same single fault, and its three rounds, each rerouting 13 nets, left it each time; the session ended in the third. Two faults in the rounds came to light afterwards. The report's sources had been read as a Tcl list, which drops the backslashes of bus-bit names, so the named net was not found by name (it was rerouted only as one of the 12 neighbours) and the pair with its SRAM was skipped. And the nets took their old guides.
+
+ula_slice_final_7 (commit bcb3216) kept the router's own result before the rounds (``5_route_router.odb``) and gave each fault a keep-out, an obstruction on its layer over the fault box grown by one wire width. The saved database shows the fault: rdata[10] runs on M3 from its pin to y = 11.34 um, on M4 east to x = 61.500 um, and climbs to M5 there, on the M5 track 60 nm from bank 1's west edge at 61.560 um, to run 33 um north along the edge. The via's M4 pad ends at 61.523 um, 37 nm from the SRAM's M4 obstruction. In round 1 the router moved the via along that track to y = 37.44 um and back, and ended with the fault inside the keep-out that the round had made: an obstruction made between two runs of the router in one session does not bind the second, which takes in changed nets and cells but not new obstructions. The run was stopped in round 2.
+
+Since commit 1121635 (moved into the slice's route settings by c57b0e2), the slice's route stage and its ECO put 70 nm strips on M3 and M5 outside every macro's west and east edge before their first run of the router, which take the track next to each edge away, and remove them before writing the database; 34 are made on the slice and 2 left out where a supply strap already holds the tracks. The rounds' keep-outs were taken out; the name fix stays. The encapsulator sets no strips. Its route and ECO run again under the changed scripts (ula_encap_final_10), and the slice's route (ula_slice_final_8) runs from its unchanged global route.
+
+The configuration port's pins
+-----------------------------
+
+The study's ECO congestion at the configuration port had a plain cause in the top's pin script: the step between pins along an edge was computed in integer division, and with the port's span given in whole microns (270 to 330 um) it came out as 60 / 83 = 0. All 84 cfg pins asked for x = 270 um, and place_pin pushed them onto the free M7 tracks from 267.4 to 272.7 um. The step is now a real division and the stage stops when a pin stands more than 0.5 um from its point (commit 97d10b6); run on the partitions' database with the integer step, it stopped at cfg_addr[13].
+
+Study ula_top_ir_study_5 built the top again from its pins (the study work tree of 5fe54ef with the step fixed, the partitions' clock-tree views, 3 threads). Its global route had no overflow after 11 extra iterations, as before. A diagnostic global route of its clock-tree database with no extra iterations (ula_top_grt_diag_2) put the first-pass overflow (1,460, of which 1,386 on M6) in GCells over the slices, many of them with no capacity at all beside the grid's stacks, and none within the cfg pins' span. The detailed route ended with no violation. The ECO's incremental global route passed without ``-allow_congestion`` (83 new cells, 1 resized, 163 nets; 56 hold buffers for -10.2 ps at FF), and the study was stopped in the ECO's detailed route, which routes the whole block again, to free its threads. Its ECO had about half the edits of ula_top_ir_study_3's, so the two ECOs are not the same test.
+
