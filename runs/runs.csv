@@ -87,11 +87,11 @@ ula_encap_final_5,ula_encap,c18161b,6_final,0.0075,0.000,0.0018,,0,,,insertion 2
 ula_top_grt_2,ula_top,1472b7d,5_1_grt,0.017,0.000,0.003,0,,,,trial folder on the slice's clock-tree views and the encapsulator's views of final_4; strap keep-out and tap pads on the routes; taps 7.1/2.1/1.3 ps; skew 90.0/81.2/78.4 ps; insertion 605.9 ps SS
 ula_top_grt_3,ula_top,1472b7d,5_1_grt,0.023,0.000,0.005,0,,,,trial folder on the slice's routed views before its ECO; repeaters off the register root and tap offsets; taps 15.5/8.0/3.8 ps; skew 93.7/72.9/65.5 ps; insertion 597.7 ps SS
 ula_encap_signoff_5,ula_encap,c18161b,signoff,0.0071,0.000,0.0018,,0,1616,,on ula_encap_final_5; SIGNOFF PASS; 27 checks pass in both modes; 28.4 min at -j 3 beside other runs; recorded
-ula_slice_eco_1,ula_slice,c18161b,5_2_eco,,,,,,,,10 new cells and 2 resized for setup +1.9 ps, hold -0.1 ps and 20 slew pins; the full reroute stood at 9 violations in its 9th iteration after 105 minutes and was stopped
+ula_slice_eco_1,ula_slice,c18161b,5_2_eco,,,,,,,,"10 new cells and 2 resized for setup +1.9 ps, hold -0.1 ps and 20 slew pins; the full reroute stood at 9 violations in its 9th iteration after 105 minutes and was stopped"
 ula_slice_final_1,ula_slice,c18161b,6_final,0.0019,0.000,-0.0001,,0,,,final stage run by hand on ula_slice_route_9 (the ECO stopped); insertion 203.6 ps SS 133.0 ps FF in the routed views; utilization 56.06%
 ula_top_final_1,ula_top,c18161b,6_final,-0.0224,-0.028,-0.0033,0,0,2611,15212,slice views of ula_slice_final_1 and encapsulator views of ula_encap_final_5; route 0 violations in 42 min; taps 7.9/3.4/6.7 ps; insertion 558.0 ps SS; skew 82.9/72.6/67.7 ps (flow report)
 ula_top_eco_1,ula_top,c973bb0,5_2_eco,0.003,0.000,0.0027,,0,,,3 new cells and 2 resized (estimate after the edits); full reroute with no violation in 38 min
-ula_top_final_2,ula_top,c973bb0,6_final,-0.0107,-0.0107,0.0017,,0,,,final stage on ula_top_eco_1 in a separate folder; setup -10.7 ps SS, hold +1.7 ps FF
+ula_top_final_2,ula_top,c973bb0,6_final,-0.0107,-0.0107,0.0017,,0,,,"final stage on ula_top_eco_1 in a separate folder; setup -10.7 ps SS, hold +1.7 ps FF"
 flat_timing_1,ula_top,c973bb0,flat timing,-0.0224,-0.028,-0.0048,,,,,ula_top_final_1 with ula_slice_final_1 and ula_encap_final_5; insertion 575.3 ps SS; skew 96.5 ps SS 78.7 ps FF; tap spread 12.2 ps SS 3.2 ps FF; hold -4.8 ps FF at the encapsulator's inputs
 ula_slice_signoff_1,ula_slice,4a5b3d0,signoff,0.0019,0.000,-0.0001,,0,,19519,on ula_slice_final_1; FAIL slack (hold -0.09 ps FF one scan path) and electrical (20 slew pins) only; 25 checks pass; 28.8 min at -j 4 beside other runs; recorded
 flat_timing_2,ula_top,c973bb0+dirty,flat timing,-0.0107,-0.0107,-0.0052,,,,,ula_top_final_2 with ula_slice_final_1 and ula_encap_final_5; insertion 575.4 ps SS; skew 97.5 ps SS 78.8 ps FF; tap spread 11.6 ps SS 3.0 ps FF; hold -5.2 ps FF at the encapsulator's inputs
@@ -122,7 +122,7 @@ ula_slice_final_3,ula_slice,7e4f7f5+dirty,6_final,0.0053,0.000,0.0019,,0,,,thres
 ula_slice_signoff_3,ula_slice,7e4f7f5+dirty,signoff,0.0053,0.000,0.0019,,0,4021,21106,on ula_slice_final_3 at -j 4; SIGNOFF FAIL only on the stale pending rows ula_slice:slack and ula_slice:electrical (nothing failed under them); rows removed
 ula_slice_signoff_4,ula_slice,7e4f7f5+dirty,signoff --record,0.0053,0.000,0.0019,,0,4021,21106,on ula_slice_final_3 at -j 4 into build/signoff/ula_slice; SIGNOFF PASS; 27 checks; setup +5.26 ps hold +1.87 ps; figures written to runs/signoff.csv
 ula_encap_signoff_8,ula_encap,7e4f7f5+dirty,signoff,0.0047,0.000,0.0005,,0,1622,8736,on ula_encap_final_6 at -j 3 into build/signoff/ula_encap (read by the top's levels check); SIGNOFF PASS; 28 checks
-ula_top_final_4,ula_top,ee1c664,6_final,0.0394,0.000,-0.0087,0,0,,15692,top rebuilt from synthesis on the views of ula_slice_final_3 and ula_encap_final_6 with the SDC's 320 ps slew limit; global route +13.5 ps setup and -33.8 ps hold at FF on its estimate (a balance pad on a 130 um leaf net); route 0 violations; ECO before +16.7 / -2.8 ps, 40 slew buffers 11 hold buffers, full reroute; threshold stage 26 swaps; final setup +39.4 ps SS, hold -8.7 ps FF on the leg inputs, which the reroute moved from +2.7 ps; skew 87.4 ps SS on the views; not signed off (superseded by ula_top_final_5)
+ula_top_final_4,ula_top,ee1c664,6_final,0.0394,0.000,-0.0087,0,0,,15692,"top rebuilt from synthesis on the views of ula_slice_final_3 and ula_encap_final_6 with the SDC's 320 ps slew limit; global route +13.5 ps setup and -33.8 ps hold at FF on its estimate (a balance pad on a 130 um leaf net); route 0 violations; ECO before +16.7 / -2.8 ps, 40 slew buffers 11 hold buffers, full reroute; threshold stage 26 swaps; final setup +39.4 ps SS, hold -8.7 ps FF on the leg inputs, which the reroute moved from +2.7 ps; skew 87.4 ps SS on the views; not signed off (superseded by ula_top_final_5)"
 ula_top_final_5,ula_top,ee1c664+dirty,6_final,0.0334,0.000,-0.0000,0,0,2493,16447,as ula_top_final_4 from its ECO stage with hold repaired 12 ps over the clock's uncertainty: 726 endpoints 289 hold buffers; full reroute 0 violations; threshold stage 12 swaps (input buffers LVT to RVT); final setup +33.4 ps SS hold about -0.05 ps FF (leg1_desc[71]); no slew violation; skew 87.0 ps SS on the views; hold buffers 10.82% of cell area
 flat_timing_5,ula_top,ee1c664+dirty,flat timing,0.0053,0.000,-0.0003,,,,,ula_top_final_5 with ula_slice_final_3 and ula_encap_final_6; setup met; hold -0.3 ps FF on leg1_desc[71] to g_leg[1] skid; every partition boundary met (worst 10.5 ps hold at u_slice3's outputs FF); insertion 561.2 ps SS; skew 98.3 ps SS 80.9 ps FF (met); tap spread 8.9 ps SS 4.9 ps FF
 checks_all_5,all,ee1c664+dirty,own checks,,,,,,,,make checks-all on ula_top_final_5 ula_slice_final_3 ula_encap_final_6: utilization slice 56.06% encap 56.07%; channels 9.984 um; SLVT top 5.10% slice 6.29% encap 4.12% all 5.94%; hold buffers top 10.82% (FAIL) slice 4.18% encap 5.20%; scan shift all levels pass; reset_x pass; ir_sum found no top report yet
@@ -133,7 +133,7 @@ ula_top_signoff_10,ula_top,842441e,signoff --record,0.0334,0.000,-0.000218,,10,2
 ula_top_signoff_11,ula_top,6010723,signoff,0.0334,0.000,-0.000218,,10,2493,10713,make signoff-run-ula_top (-j 3) on ula_top_final_5 into build/signoff/ula_top; 82 minutes; SIGNOFF OPEN: 27 checks pass with record; open ir drc slack as listed in signoff/pending (the first top run with every miss on the list)
 ula_top_final_6,ula_top,21bb1b1+dirty,6_final,0.0410,0.000,-0.0095,,,,,make top-gds from ula_top_final_5's routed database with the held-wire ECO and hold-buffer recovery (439 removed) but the SDC read before extraction in the ECO sessions; threshold stage input -12.0 ps FF; 201 swaps; final hold -9.5 ps FF (own report); superseded (its ECO timing set-up was never committed)
 ula_top_drc_12,ula_top,21bb1b1+dirty,signoff --only drc,,,,,10,,,on ula_top_final_6; stopped after 111 of 238 windows; the same 10 M6.W.3/M7.W.3 markers at the H-tree centre (window 66): they come from the detailed route stage
-ula_top_final_7,ula_top,21bb1b1+dirty,6_final,0.0408,0.000,0.0047,,0,2403,,make top-gds from ula_top_final_5's routed database: recovery 217 hold buffers removed; ECO 90 new cells 2 resized; 1102 nets routed with every other wire held; 0 router violations; 2 threshold swaps; final hold SS 18.9 TT 9.5 FF 4.7 ps (own report); flow files as committed in c80e01d; superseded: its held wires kept the in-session extraction's rewrite of some wire ends, and 3 M2 pieces were missing from its GDS (ula_top_signoff_14)
+ula_top_final_7,ula_top,21bb1b1+dirty,6_final,0.0408,0.000,0.0047,,0,2403,,"make top-gds from ula_top_final_5's routed database: recovery 217 hold buffers removed; ECO 90 new cells 2 resized; 1102 nets routed with every other wire held; 0 router violations; 2 threshold swaps; final hold SS 18.9 TT 9.5 FF 4.7 ps (own report); flow files as committed in c80e01d; superseded: its held wires kept the in-session extraction's rewrite of some wire ends, and 3 M2 pieces were missing from its GDS (ula_top_signoff_14)"
 checks_hb_7,ula_top,21bb1b1+dirty,own check,,,,,,,,make checks-hold-buffers: top 7.48% (179.73 of 2403.44 um2; 1760 HB4xp67 and one BUFx4) PASS; slice 4.18% encap 5.20%
 flat_timing_7,ula_top,21bb1b1+dirty,flat timing,0.0053,0.000,0.0005,,,,,ula_top_final_7 with ula_slice_final_3 and ula_encap_final_6: setup +5.3 ps SS; hold +9.6 SS +0.5 FF; insertion 561.4 ps; skew 99.3 SS 81.7 FF; tap spread 7.9 SS 5.7 FF; worst boundary hold 7.7 ps (u_slice3 out FF); all PASS
 ula_top_signoff_13,ula_top,c80e01d,signoff --record,,,,,,,,on ula_top_final_7 at -j 3; killed for memory (main process 21 GB beside two yosys of 13 and 10 GB) after 15 checks passed (slack 30 of 30 and electrical among them); no verdict and no record written
@@ -162,7 +162,7 @@ ula_top_signoff_21,ula_top,16a3a5c,signoff,,,,,,,,full run at -j 2 with --record
 ula_top_final_13,ula_top,542655b,6_final,0.0340,0.000,0.0021,,,,,make top-gds from ula_top_final_12's routed database with the strips closed during the ECO sessions' global routes: recovery 429; ECO 61 new cells 3 resized; full reroute 0 violations (ECO session 36.6 minutes); setup +34.0 ps SS; hold SS 12.5 TT 8.5 FF 2.1 ps; no pin over the slew limit; tap spread 5.8/1.8/4.7 ps; skew both levels 83.2/71.4/65.3 ps; insertion both levels 536.7 ps SS
 flat_timing_10,all,11e6785,flat timing,0.0053,0.000,0.0005,,,,,make flat-timing on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: PASS; setup +5.3 ps SS; hold +9.6 SS +0.5 FF; worst boundary hold 8.2 ps (u_slice2 out at FF); insertion 553.8 ps SS 363.5 FF; skew 95.1 SS 76.3 FF; tap spread 10.2 SS 1.5 FF
 checks_12,all,11e6785,own check,,,,,,,,make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers on ula_top_final_13 ula_slice_final_3 ula_encap_final_6: all PASS; SLVT top 5.55% all 6.00%; hold buffers top 6.49%
-ula_top_signoff_22,ula_top,11e6785,signoff,0.034045,0.000,0.002029,,0,2379.9,,full run at -j 2 with --record on ula_top_final_13 (about 137 minutes with partition builds beside it; 24 GB swap file on the machine): SIGNOFF OPEN (not signed off); 28 passed (drc routing electrical slack lvs among them; setup +34.0 ps SS, hold +2.0 ps FF at leg3_desc[40]); open: ir (9.47% VDD 6.49% VSS at the encapsulator)
+ula_top_signoff_22,ula_top,11e6785,signoff,0.034045,0.000,0.002029,,0,2379.9,,"full run at -j 2 with --record on ula_top_final_13 (about 137 minutes with partition builds beside it; 24 GB swap file on the machine): SIGNOFF OPEN (not signed off); 28 passed (drc routing electrical slack lvs among them; setup +34.0 ps SS, hold +2.0 ps FF at leg3_desc[40]); open: ir (9.47% VDD 6.49% VSS at the encapsulator)"
 checks_ir_12,all,11e6785,own check,,,,,,,,make checks-ir-sum on ula_top_signoff_22 ula_slice_signoff_4 ula_encap_signoff_8: FAIL 9.93% VDD 6.92% VSS against 3%
 ula_encap_grt_8,ula_encap,4340921+dirty,5_1_grt,,,,451,,,,three 0.408 um strap pairs per 5.4 um laid over the pin channels too: GRT-0116 after 50 iterations (M2 148 M3 247 M5 56); M5 resource 104377 against 189617; 291 of 414 GCells along the SRAM rows' inner edges
 ula_slice_grt_9,ula_slice,4340921+dirty,5_1_grt,0.021,0.000,0.005,0,,4066,24127,two 0.312 um strap pairs per 5.4 um laid over the pin channels too: no overflow only after 50 iterations and a second pass with the clock root's NDR dropped (GRT-0273); route 15 min; setup -34.8 hold -6.7 ps before repair; 4 threads
@@ -170,7 +170,7 @@ ula_encap_grt_9,ula_encap,3d182e7,5_1_grt,0.023,0.000,0.005,0,,1654,11196,straps
 ula_slice_grt_10,ula_slice,3d182e7,5_1_grt,0.022,0.000,0.005,0,,4098,24437,straps kept out of the pin channels: no overflow after 22 iterations in 5 min; M5 usage 18.0%; setup -68.0 hold -30.4 ps before repair; 3 hold buffers at the pin; utilization 56.3%; 4 threads; the global-route stage read settings with one comment worded differently
 ula_top_ir_study_2,ula_top,3d182e7,ir estimate,,,,0,,,,partition-only static IR on the pre-grid top with abstracts of the ula_slice_grt_10 and ula_encap_grt_9 floorplans and the committed grid: worst 13.0 mV VDD 12.7 mV VSS at the encapsulator (1.86%) against 66.2 and 45.4; global route of the top's clock-tree database with the new grid: no overflow
 ula_encap_final_7,ula_encap,a8cf946,5_2_eco,-0.0114,,0.0016,,3,,,make gds-ula_encap views-routed-ula_encap on the branch ir-straps (three 0.408 um strap pairs per 5.4 um) at 4 threads: detailed route 0 violations (72 minutes); before the ECO setup -11.4 ps SS hold +1.6 ps FF; ECO 159 new cells (+12.3 ps predicted); full reroute ended with 3 violations on net1065 (M5 spacing to VDD and VSS straps at (46.6 43.2); M4 short with u_lookup.u_qos0.u_macro at (46.6 35.2)); stage failed
-ula_slice_final_4,ula_slice,a8cf946,5_route,0.022,,,0,9,4098,24437,make gds-ula_slice views-routed-ula_slice on the branch ir-straps (two 0.312 um strap pairs per 5.4 um) at 8 threads: global route as ula_slice_grt_10 (setup +22 ps; 24437 cells; 56.3%); detailed route at 9 violations in its 8th stubborn-tiles iteration (709 144 28 9 9 after the optimization iterations), stopped after about two hours for the end of the pass
+ula_slice_final_4,ula_slice,a8cf946,5_route,0.022,,,0,9,4098,24437,"make gds-ula_slice views-routed-ula_slice on the branch ir-straps (two 0.312 um strap pairs per 5.4 um) at 8 threads: global route as ula_slice_grt_10 (setup +22 ps; 24437 cells; 56.3%); detailed route at 9 violations in its 8th stubborn-tiles iteration (709 144 28 9 9 after the optimization iterations), stopped after about two hours for the end of the pass"
 ula_encap_final_8,ula_encap,5fe54ef,6_final,0.0052,0.000,0.0010,0,0,1638,,make views-routed-ula_encap gds-ula_encap on the branch ir-straps at 4 threads from the routed database of ula_encap_final_7: ECO reroute at the router's own 64-iteration limit held 3 violations on net1065 from the 8th iteration and cleared them in the 36th as the route stage had; 159 new cells 1 resized; 83 minutes; after the threshold stage setup +5.2 ps SS hold +1.0 ps FF insertion 249.0 ps SS (flow figures)
 ula_encap_signoff_9,ula_encap,5fe54ef,signoff,0.004822,0.000,0.000977,,0,1638.3,8736,signoff run signoff/ula_encap.toml -j 3 --record on ula_encap_final_8 (19 minutes): SIGNOFF PASS; 27 passed; drc 258 rules clean on the 0.408 um straps; ir VDD 0.122% (0.856 mV) VSS 0.106% against 0.35% on the 0.12 um straps (ula_encap_signoff_8); setup +4.8 ps at in_desc[87] to u_lookup.u_qos1.u_macro; hold +1.0 ps
 ula_slice_final_5,ula_slice,5fe54ef,5_route,,,,0,1,,,make views-routed-ula_slice gds-ula_slice on the branch ir-straps at 8 threads: detailed route's 64 iterations in 2 h 16 min ended with 1 M4 spacing fault between u_window.g_bank[1].u_bank.rdata[10] and its SRAM's west edge at (61.52 11.33); a round that rerouted that net alone left the same fault (29 minutes); stopped in the second round
