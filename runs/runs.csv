@@ -182,4 +182,4 @@ ula_slice_final_7,ula_slice,bcb3216,5_route,,,,0,1,,,make final-ula_slice at 12 
 ula_top_ir_study_5,ula_top,5fe54ef+dirty,5_2_eco,,,,0,0,,,study: the study work tree with the pin step fix of 97d10b6 from the pins stage on the partitions' clock-tree views at 3 threads: global route no overflow after 11 extra iterations; route 0 violations; ECO incremental global route passed without -allow_congestion (83 new cells 1 resized 163 nets; hold -10.2 ps at FF before); stopped in the ECO's detailed route
 ula_top_grt_diag_2,ula_top,5fe54ef+dirty,grt diagnosis,,,,1460,,,,study: global route of ula_top_ir_study_5's clock-tree database with no extra iterations and -allow_congestion: first-pass overflow 1460 (M6 1386 M4 43 M2 31) in GCells over the slices; none within the cfg pins' span
 ula_slice_final_8,ula_slice,c57b0e2,5_route,,,,0,0,,,make final-ula_slice gds-ula_slice views-routed-ula_slice at 12 threads from the unchanged global route: 34 keep-outs on M3 and M5 beside the macros' west and east edges (2 left out under straps); router 0 violations in its 11th iteration (51 after the 8th; 2 h 38 min in the router; 2 h 41 min the stage; peak 15.3 GB); no rounds; no antenna repair; 260 mm of wire; ECO started at the end of the pass
-ula_encap_final_10,ula_encap,c57b0e2,5_route,,,,0,0,,,make final-ula_encap gds-ula_encap views-routed-ula_encap at 4 threads under the changed route and ECO scripts (no keep-outs on the encapsulator): 5_route.odb byte for byte the same as ula_encap_final_8's (sha256 compared); ECO running at the end of the pass
+ula_encap_final_10,ula_encap,c57b0e2,5_2_eco,,,,0,0,,,make final-ula_encap gds-ula_encap views-routed-ula_encap at 4 threads under the changed route and ECO scripts (no keep-outs on the encapsulator): 5_route.odb and 5_2_eco.odb byte for byte the same as ula_encap_final_8's (sha256 compared; ECO 0 rounds); the threshold; final; GDS and view stages found their inputs unchanged and did not run; so ula_encap_signoff_9 reads the same final database

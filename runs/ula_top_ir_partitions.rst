@@ -181,5 +181,5 @@ The study's ECO congestion at the configuration port had a plain cause in the to
 
 Study ula_top_ir_study_5 built the top again from its pins (the study work tree of 5fe54ef with the step fixed, the partitions' clock-tree views, 3 threads). Its global route had no overflow after 11 extra iterations, as before. A diagnostic global route of its clock-tree database with no extra iterations (ula_top_grt_diag_2) put the first-pass overflow (1,460, of which 1,386 on M6) in GCells over the slices, many of them with no capacity at all beside the grid's stacks, and none within the cfg pins' span. The detailed route ended with no violation. The ECO's incremental global route passed without ``-allow_congestion`` (83 new cells, 1 resized, 163 nets; 56 hold buffers for -10.2 ps at FF), and the study was stopped in the ECO's detailed route, which routes the whole block again, to free its threads. Its ECO had about half the edits of ula_top_ir_study_3's, so the two ECOs are not the same test.
 
-With the strips the slice's route stage ended with no fault (ula_slice_final_8, from the unchanged global route at 12 threads): the router reached 0 in its 11th iteration, after 51 at its 8th, and the stage needed no round and no antenna repair, in 2 h 41 min with a peak of 15.3 GB. Its ECO was running when this pass ended; its views, GDS and sign-off are not done. The encapsulator's route stage under the changed scripts wrote a database byte for byte the same as before (ula_encap_final_10, sha256 compared), and its ECO was running too.
+With the strips the slice's route stage ended with no fault (ula_slice_final_8, from the unchanged global route at 12 threads): the router reached 0 in its 11th iteration, after 51 at its 8th, and the stage needed no round and no antenna repair, in 2 h 41 min with a peak of 15.3 GB. Its ECO was running when this pass ended; its views, GDS and sign-off are not done. The encapsulator's route and ECO stages under the changed scripts wrote databases byte for byte the same as before (ula_encap_final_10, sha256 compared), and the stages after them found their inputs unchanged, so ula_encap_signoff_9 reads the same final database.
 
