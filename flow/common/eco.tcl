@@ -15,6 +15,10 @@ set eco_platform $platform
 # the 8th to the 34th iteration and cleared them in the 36th (ula_encap_final_7);
 # the ECO's full reroute of the same block, stopped at 24, failed on that net.
 set eco_route_args {-droute_end_iter 64}
+# A level may set its own limit (flow/LEVEL/eco_settings.tcl).
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
 set eco_slew_margin 0
 set eco_setup_margin 2
 source flow/common/eco_steps.tcl
