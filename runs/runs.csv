@@ -183,3 +183,5 @@ ula_top_ir_study_5,ula_top,5fe54ef+dirty,5_2_eco,,,,0,0,,,study: the study work 
 ula_top_grt_diag_2,ula_top,5fe54ef+dirty,grt diagnosis,,,,1460,,,,study: global route of ula_top_ir_study_5's clock-tree database with no extra iterations and -allow_congestion: first-pass overflow 1460 (M6 1386 M4 43 M2 31) in GCells over the slices; none within the cfg pins' span
 ula_slice_final_8,ula_slice,c57b0e2,5_route,,,,0,0,,,make final-ula_slice gds-ula_slice views-routed-ula_slice at 12 threads from the unchanged global route: 34 keep-outs on M3 and M5 beside the macros' west and east edges (2 left out under straps); router 0 violations in its 11th iteration (51 after the 8th; 2 h 38 min in the router; 2 h 41 min the stage; peak 15.3 GB); no rounds; no antenna repair; 260 mm of wire; ECO started at the end of the pass
 ula_encap_final_10,ula_encap,c57b0e2,5_2_eco,,,,0,0,,,make final-ula_encap gds-ula_encap views-routed-ula_encap at 4 threads under the changed route and ECO scripts (no keep-outs on the encapsulator): 5_route.odb and 5_2_eco.odb byte for byte the same as ula_encap_final_8's (sha256 compared; ECO 0 rounds); the threshold; final; GDS and view stages found their inputs unchanged and did not run; so ula_encap_signoff_9 reads the same final database
+ula_slice_final_9,ula_slice,c57b0e2,5_2_eco,,,,0,3,,,"make final-ula_slice gds-ula_slice views-routed-ula_slice at 12 threads from ula_slice_final_8's routed database: before the ECO setup -20.0 ps at SS, hold -0.3 ps at FF, 20 slew misses; 3 tie cells; full reroute: 18017 violations after iteration 0, 49 after the 5th, 3 after the 8th (stubborn tiles, 33 min), still 3 through the 19th (two shorts with VDD and VSS via pads on M3 at strap and rail crossings, one M4 spacing); stubborn-tiles iterations every third at 15 to 33 min; stopped in the 19th (3 h 10 min) as not converging; the run of session 10 was stopped in its 6th iteration"
+ula_top_ir_study_6,ula_top,5fe54ef+dirty,5_2_eco,,,,0,0,,,"study: make top-eco at 3 threads in the study work tree on ula_top_ir_study_5's routed database (partitions' clock-tree views): recovery removed 233 hold buffers (1548 kept); ECO 83 new cells 1 resized 163 nets; full reroute 0 violations after its 3rd iteration; ECO session 79 min (peak 6.9 GB); hold at FF -10.2 ps before and +2.0 ps after the edits on extracted and estimated wires; setup +36.3 ps at SS"
