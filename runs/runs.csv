@@ -185,3 +185,4 @@ ula_slice_final_8,ula_slice,c57b0e2,5_route,,,,0,0,,,make final-ula_slice gds-ul
 ula_encap_final_10,ula_encap,c57b0e2,5_2_eco,,,,0,0,,,make final-ula_encap gds-ula_encap views-routed-ula_encap at 4 threads under the changed route and ECO scripts (no keep-outs on the encapsulator): 5_route.odb and 5_2_eco.odb byte for byte the same as ula_encap_final_8's (sha256 compared; ECO 0 rounds); the threshold; final; GDS and view stages found their inputs unchanged and did not run; so ula_encap_signoff_9 reads the same final database
 ula_slice_final_9,ula_slice,c57b0e2,5_2_eco,,,,0,3,,,"make final-ula_slice gds-ula_slice views-routed-ula_slice at 12 threads from ula_slice_final_8's routed database: before the ECO setup -20.0 ps at SS, hold -0.3 ps at FF, 20 slew misses; 3 tie cells; full reroute: 18017 violations after iteration 0, 49 after the 5th, 3 after the 8th (stubborn tiles, 33 min), still 3 through the 19th (two shorts with VDD and VSS via pads on M3 at strap and rail crossings, one M4 spacing); stubborn-tiles iterations every third at 15 to 33 min; stopped in the 19th (3 h 10 min) as not converging; the run of session 10 was stopped in its 6th iteration"
 ula_top_ir_study_6,ula_top,5fe54ef+dirty,5_2_eco,,,,0,0,,,"study: make top-eco at 3 threads in the study work tree on ula_top_ir_study_5's routed database (partitions' clock-tree views): recovery removed 233 hold buffers (1548 kept); ECO 83 new cells 1 resized 163 nets; full reroute 0 violations after its 3rd iteration; ECO session 79 min (peak 6.9 GB); hold at FF -10.2 ps before and +2.0 ps after the edits on extracted and estimated wires; setup +36.3 ps at SS"
+ula_encap_final_11,ula_encap,ec4e8c2,5_2_eco,,,,0,0,,,"make final-ula_encap gds-ula_encap views-routed-ula_encap at 4 threads after the ECO script's change (a level's own ECO settings file; the encapsulator has none): the ECO ran again (159 new cells 1 resized 164 nets; router 0 violations; 99.5 min beside the slice's 12-thread ECO; peak 12.5 GB) and wrote 5_2_eco.odb byte for byte the same as before (sha256); the later stages found their inputs unchanged; ula_encap_signoff_9 reads the same final database"
