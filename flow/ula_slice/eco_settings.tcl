@@ -7,7 +7,7 @@
 # M2 rail, and held them through the 19th; each stubborn-tiles iteration
 # (every third) took 15 to 33 minutes at 12 threads, so the 64 of the shared
 # setting would have run about four hours more before the first round
-# (ula_slice_final_9, stopped). The limit ends the
-# router's run after its 10th iteration (0 to 10), the last quick one after
-# the 8th.
+# (ula_slice_final_9, stopped). With the limit at 11 the router runs its
+# iterations 0 to 11, the 11th a stubborn-tiles one, and then hands its
+# faults to the rounds (ula_slice_final_10).
 set eco_route_args {-droute_end_iter 11}
