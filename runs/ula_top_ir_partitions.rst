@@ -189,6 +189,6 @@ The slice's ECO, and the study top's ECO route
 
 The slice's ECO on ula_slice_final_8's routed database (ula_slice_final_9, commit c57b0e2, 12 threads) found setup at -20.0 ps at SS, hold at -0.3 ps at FF and 20 slew misses before its edits, added 3 tie cells for output ports that shared a net, and routed the whole block again on its guides. The router went from 18,017 violations after its first iteration to 49 after its 5th and 3 after its 8th, a stubborn-tiles iteration of 33 minutes, and held those 3 through its 19th: two shorts on M3, between a signal wire and the VDD or VSS via pad where an M5 strap crosses an M2 rail (at 42.2, 56.4 um on clknet_0_u_cache.g_entry[1].state_clk, and at 31.1, 62.6 um on net278), and one M4 spacing fault between that clock net and a VDD via pad at 44.9, 56.4 um. Every third iteration was a stubborn-tiles one of 15 to 33 minutes, so the shared limit of 64 iterations would have run about four hours more before the stage's rounds could take over; the run was stopped in its 19th iteration as not converging. The route stage's own run on the same grid ended with no such fault, and why the ECO's reroute puts wires on those pads was not found.
 
-Since commit ec4e8c2 a level may set its ECO router's limit in a settings file of its own, read by the ECO stage alone; the slice's limit is 11 iterations (0 to 10), which ends the router after the quick iterations that follow its 8th, and the rounds (at most 3, each rerouting the named nets and their neighbours with the same limit) take over the faults. The encapsulator keeps the shared 64: its ECO ran again under the changed script and wrote the same database byte for byte (ula_encap_final_11). The slice's ECO under the new limit (ula_slice_final_10) repeats the stopped run's iterations, at the same thread count, up to its 10th.
+Since commit ec4e8c2 a level may set its ECO router's limit in a settings file of its own, read by the ECO stage alone; the slice's limit is 11, with which the router runs its iterations 0 to 11 (the 11th a stubborn-tiles one; the comment first said 0 to 10 and was corrected in commit 7100b10), and the rounds (at most 3, each rerouting the named nets and their neighbours with the same limit) take over the faults. The encapsulator keeps the shared 64: its ECO ran again under the changed script and wrote the same database byte for byte (ula_encap_final_11). The slice's ECO under the new limit (ula_slice_final_10) repeated the stopped run's iterations, at the same thread count and with the same counts of violations, up to its 11th (3 left), and began its first round with 2 named nets and 252 nets within 1 um of a fault.
 
 The study top's ECO (ula_top_ir_study_6, the study work tree, partitions' clock-tree views, 3 threads) was run again from ula_top_ir_study_5's routed database: the hold recovery took out 233 hold buffers, the ECO made 83 new cells and resized 1 (163 nets), and its full reroute ended with no violation after its 3rd iteration, in a session of 79 minutes; hold at FF went from -10.2 ps to +2.0 ps on extracted and estimated wires. So on the fixed pins the top's ECO routes clean on clock-tree views; the top built on the routed partitions has still to show it.
