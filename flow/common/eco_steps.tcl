@@ -3,14 +3,31 @@
 # SDC and the wire RC, and sets block, reports, corners, slvt_cells,
 # eco_platform, eco_route_args, eco_slew_margin and eco_setup_margin; to
 # route only the changed nets, eco_route_changed_only, eco_lefs and
-# eco_routing_layers as well. eco_after_global_route, if set, is a script
-# that runs once the changed nets have their global routes.
+# eco_routing_layers as well; to keep every unchanged wire as routed and
+# route only the changed nets among them, eco_keep_wires.
+# eco_after_global_route, if set, is a script that runs once the changed
+# nets have their global routes.
 
 # Extracted parasitics, read for each corner as in the final stage. A
 # caller that keeps wires as routed extracts in a session of its own and
 # gives the SPEF as eco_input_spef (extract_spef.tcl).
 if {[info exists eco_input_spef]} {
   set spef $eco_input_spef
+} elseif {[info exists eco_keep_wires] && $eco_keep_wires} {
+  # extract_parasitics rewrites the wires in memory and drops the router's
+  # patches (extract_spef.tcl), which a route that keeps the unchanged
+  # wires would then take as faults. The database is extracted in a session
+  # of its own.
+  set spef $reports/5_2_eco_input.spef
+  file delete $spef
+  set ::env(EXTRACT_DB) $::env(STAGE_INPUT)
+  set ::env(EXTRACT_RULES) $eco_platform/rcx_patterns.rules
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/common/extract_spef.tcl \
+    > $reports/5_2_eco_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction of $::env(STAGE_INPUT) wrote no SPEF"
+  }
 } else {
   set spef $reports/5_2_eco_input.spef
   extract_parasitics -ext_model_file $eco_platform/rcx_patterns.rules
@@ -221,6 +238,18 @@ if {![dict size $changed_nets]} {
   source flow/common/held_wires.tcl
   set violations [route_changed_nets $changed_nets [concat $new_insts $resized] $eco_lefs $eco_routing_layers \
     [concat [list -verbose 1 -drc_report_iter_step 10] $eco_route_args] $reports]
+} elseif {[info exists eco_keep_wires] && $eco_keep_wires} {
+  # Only the changed nets lost their wires (above). The router routes them
+  # on their new guides among the wires that the route stage left, and
+  # may move a neighbour's wire where it must. Faults that it leaves get
+  # the route stage's rounds.
+  source flow/common/route_rounds.tcl
+  set keepouts [macro_edge_keepouts $block]
+  route_around_access $route_args
+  lassign [reroute_rounds $block $reports/5_2_eco_drc.rpt $route_args 3] eco_rounds eco_moved_cells
+  remove_keepouts $keepouts
+  puts "ECO: $eco_rounds reroute rounds, $eco_moved_cells cells moved from macro edges"
+  set violations [drt::detailed_route_num_drvs]
 } else {
   # Every wire goes and the whole block is routed again on the guides.
   foreach net [$block getNets] {

@@ -11,3 +11,11 @@
 # iterations 0 to 11, the 11th a stubborn-tiles one, and then hands its
 # faults to the rounds (ula_slice_final_10).
 set eco_route_args {-droute_end_iter 11}
+
+# The unchanged wires stay as the route stage left them, and the router
+# routes the changed nets among them (eco_steps.tcl). Started so on the
+# routed database of ula_slice_final_8, the router came to 1,508 violations
+# after its first iteration and 664 after its second, against 18,017 and
+# 5,680 for the full reroute (ula_slice_final_10); that try was stopped there, to run in the
+# flow.
+set eco_keep_wires 1
