@@ -43,7 +43,7 @@ build/$(1)/5_2_eco.odb: build/$(1)/stamps/5_2_eco.hash
 # Threshold swaps on extracted wires: the last slew and hold misses, with no
 # new route. One session finds the swaps, a second one makes them.
 build/$(1)/stamps/5_3_vt.hash: build/$(1)/5_2_eco.odb FORCE
-	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(wildcard flow/$(1)/vt_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_3_vt.odb: build/$(1)/stamps/5_3_vt.hash
 	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_find,VT_STEP=find STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")

@@ -186,3 +186,5 @@ ula_encap_final_10,ula_encap,c57b0e2,5_2_eco,,,,0,0,,,make final-ula_encap gds-u
 ula_slice_final_9,ula_slice,c57b0e2,5_2_eco,,,,0,3,,,"make final-ula_slice gds-ula_slice views-routed-ula_slice at 12 threads from ula_slice_final_8's routed database: before the ECO setup -20.0 ps at SS, hold -0.3 ps at FF, 20 slew misses; 3 tie cells; full reroute: 18017 violations after iteration 0, 49 after the 5th, 3 after the 8th (stubborn tiles, 33 min), still 3 through the 19th (two shorts with VDD and VSS via pads on M3 at strap and rail crossings, one M4 spacing); stubborn-tiles iterations every third at 15 to 33 min; stopped in the 19th (3 h 10 min) as not converging; the run of session 10 was stopped in its 6th iteration"
 ula_top_ir_study_6,ula_top,5fe54ef+dirty,5_2_eco,,,,0,0,,,"study: make top-eco at 3 threads in the study work tree on ula_top_ir_study_5's routed database (partitions' clock-tree views): recovery removed 233 hold buffers (1548 kept); ECO 83 new cells 1 resized 163 nets; full reroute 0 violations after its 3rd iteration; ECO session 79 min (peak 6.9 GB); hold at FF -10.2 ps before and +2.0 ps after the edits on extracted and estimated wires; setup +36.3 ps at SS"
 ula_encap_final_11,ula_encap,ec4e8c2,5_2_eco,,,,0,0,,,"make final-ula_encap gds-ula_encap views-routed-ula_encap at 4 threads after the ECO script's change (a level's own ECO settings file; the encapsulator has none): the ECO ran again (159 new cells 1 resized 164 nets; router 0 violations; 99.5 min beside the slice's 12-thread ECO; peak 12.5 GB) and wrote 5_2_eco.odb byte for byte the same as before (sha256); the later stages found their inputs unchanged; ula_encap_signoff_9 reads the same final database"
+ula_slice_final_10,ula_slice,ec4e8c2,5_2_eco,,,,0,,,,"make final-ula_slice gds-ula_slice views-routed-ula_slice at 12 threads from ula_slice_final_8's routed database under the ECO limit of 11: the same iterations as ula_slice_final_9 to 3 violations after the 11th; first round with 2 named nets and 252 nets within 1 um: 2968 violations after its iteration 0, 86 after its 4th, 85 after its 5th; the run ended with the session in that round's later iterations (no database written; the ECO stage's stamp changed with commit 7100b10)"
+ula_encap_final_12,ula_encap,7a6e888,5_2_eco,,,,0,0,,,make eco-ula_encap at 4 threads after the ECO script gained the kept-wire route (the encapsulator does not use it): the ECO ran again (158 tie cells; 159 new cells 1 resized 164 nets; router 0 violations; 78 min beside the slice's 12-thread ECO; peak 12.5 GB) and wrote 5_2_eco.odb byte for byte the same as before (sha256); make final-ula_encap gds-ula_encap views-routed-ula_encap then ran nothing; ula_encap_signoff_9 reads the same final database
