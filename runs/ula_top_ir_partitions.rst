@@ -192,3 +192,16 @@ The slice's ECO on ula_slice_final_8's routed database (ula_slice_final_9, commi
 Since commit ec4e8c2 a level may set its ECO router's limit in a settings file of its own, read by the ECO stage alone; the slice's limit is 11, with which the router runs its iterations 0 to 11 (the 11th a stubborn-tiles one; the comment first said 0 to 10 and was corrected in commit 7100b10), and the rounds (at most 3, each rerouting the named nets and their neighbours with the same limit) take over the faults. The encapsulator keeps the shared 64: its ECO ran again under the changed script and wrote the same database byte for byte (ula_encap_final_11). The slice's ECO under the new limit (ula_slice_final_10) repeated the stopped run's iterations, at the same thread count and with the same counts of violations, up to its 11th (3 left), and began its first round with 2 named nets and 252 nets within 1 um of a fault.
 
 The study top's ECO (ula_top_ir_study_6, the study work tree, partitions' clock-tree views, 3 threads) was run again from ula_top_ir_study_5's routed database: the hold recovery took out 233 hold buffers, the ECO made 83 new cells and resized 1 (163 nets), and its full reroute ended with no violation after its 3rd iteration, in a session of 79 minutes; hold at FF went from -10.2 ps to +2.0 ps on extracted and estimated wires. So on the fixed pins the top's ECO routes clean on clock-tree views; the top built on the routed partitions has still to show it.
+
+The slice's ECO on kept wires
+-----------------------------
+
+The ECO stage may now keep every wire that its edits do not touch (``eco_keep_wires``, set in the slice's ECO settings since commit 7a6e888). The database is then extracted in a session of its own, as at the top, since extraction rewrites the wires in memory and drops the router's patches; only the changed nets lose their wires, and the router routes them among the kept ones, with the route stage's rounds for what it leaves. An earlier try of routing on the kept wires (ula_slice_eco_3) extracted in the ECO's own session and started from 541,721 violations; the extraction's session is the difference between the two, and whether it is the whole cause was not tested on its own.
+
+On ula_slice_final_8's routed database the ECO (ula_slice_final_11, commit 7a6e888, 12 threads) made the same edits as before: 3 tie cells, 9 new cells and 13 resized, 76 nets, with setup at SS from -20.0 ps to +2.4 ps and hold at FF from -0.3 ps to +2.3 ps on extracted and estimated wires, and no slew miss. The router went from 1,508 violations after its first iteration to 105 after its 4th and 0 after its 9th (a stubborn-tiles one), and the stage needed no round; it took 89 minutes with a peak of 14.1 GB, against the full reroute's 3 faults after over three hours. A first try of the same script outside the flow, stopped after two iterations to run it in the flow, had the same counts.
+
+The final stage then read setup at -1.3 ps at SS on extracted wires, at the enable of a clock gate in the tag cache (u_cache.g_entry[18].u_tag_gate.u_icg/ENA), through a chain of AND5x1 cells. The threshold stage now reads a level's own settings file (``flow/LEVEL/vt_settings.tcl``, commit b3b6ab4), and the slice's asks it to swap one cell faster on each path under 3 ps of setup at SS, as the top's does. It made 12 swaps in its 6 rounds, six of them AND5x1 cells from RVT to LVT on parallel paths to that enable, and the final stage read +2.1 ps at SS and +1.7 ps of hold at FF, with 236.4 ps of insertion at SS (ula_slice_final_12).
+
+The encapsulator, which keeps the full reroute and sets no threshold settings, ran its ECO and threshold stages again under the changed scripts and wrote the same databases byte for byte (ula_encap_final_12, 78 minutes for the ECO at 4 threads); its later stages did not run, and ula_encap_signoff_9 reads the same final database.
+
+The comment over the ECO's reroute in ``eco_steps.tcl`` still says that a route on the kept wires starts again from the whole block; it predates this run and was left, since any change to that file runs both partitions' ECO stages again.
