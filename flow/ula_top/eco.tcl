@@ -6,6 +6,9 @@
 # router's own check of ula_top_final_10, since the router keeps no corner
 # spacing against special metal (runs/ula_top_htree_width.rst).
 source $::env(TOP_FLOW)/settings.tcl
+# The full reroute's keep-outs (route_rounds.tcl) look for the level's route
+# settings by this name; the top has none, so it gets no keep-out.
+set ::level ula_top
 source $::env(TOP_FLOW)/corners.tcl
 source $::env(TOP_FLOW)/eco_timing.tcl
 set eco_route_changed_only 0
