@@ -27,7 +27,7 @@ build/$(1)/5_1_grt.odb: build/$(1)/stamps/5_1_grt.hash
 
 # Detailed route
 build/$(1)/stamps/5_route.hash: build/$(1)/5_1_grt.odb FORCE
-	$$(call content_stamp,build/$(1)/5_1_grt.odb flow/common/detailed_route.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/5_1_grt.odb flow/common/detailed_route.tcl flow/common/route_rounds.tcl $(wildcard flow/$(1)/route_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_route.odb: build/$(1)/stamps/5_route.hash
 	$$(call run_stage,$(1),flow/common/detailed_route.tcl,5_route,STAGE_INPUT=build/$(1)/5_1_grt.odb STAGE_OUTPUT=$$@)
@@ -35,7 +35,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/5_route.hash
 # ECO on extracted wires: the last slew, setup and hold misses, with a new
 # detailed route only where something changed
 build/$(1)/stamps/5_2_eco.hash: build/$(1)/5_route.odb FORCE
-	$$(call content_stamp,build/$(1)/5_route.odb flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/5_route.odb flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(wildcard flow/$(1)/route_settings.tcl) $(wildcard flow/$(1)/eco_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_2_eco.odb: build/$(1)/stamps/5_2_eco.hash
 	$$(call run_stage,$(1),flow/common/eco.tcl,5_2_eco,STAGE_INPUT=build/$(1)/5_route.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
@@ -43,7 +43,7 @@ build/$(1)/5_2_eco.odb: build/$(1)/stamps/5_2_eco.hash
 # Threshold swaps on extracted wires: the last slew and hold misses, with no
 # new route. One session finds the swaps, a second one makes them.
 build/$(1)/stamps/5_3_vt.hash: build/$(1)/5_2_eco.odb FORCE
-	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(wildcard flow/$(1)/vt_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_3_vt.odb: build/$(1)/stamps/5_3_vt.hash
 	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_find,VT_STEP=find STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
