@@ -52,20 +52,35 @@ def shapes_by_layer(cell):
 # Partitions
 # Each partition's own cell replaces the abstract that the DEF placed. Cells
 # that the top already holds are taken from the top: the standard cells are
-# the kit's in both, and a via of the same name must have the same shapes.
+# the kit's in both. A via that the partition's DEF reader made under a name
+# that the top also uses can have other shapes (ula_encap_final_8's
+# VIA_VIA45_1_3_58_58 against the top's, in ula_top_final_14), so such a
+# cell is renamed in the partition, with the partition's name in front,
+# before the merge; a clash of any other cell is an error.
 errors = 0
+scratch = os.path.dirname(os.path.abspath(out_file))
 for path in partition_gds.split():
     partition = pya.Layout()
     partition.read(path)
     name = partition.top_cell().name
+    renamed = 0
     for cell in partition.each_cell():
         if cell.name in standard_cells or not layout.has_cell(cell.name) or cell.name == name:
             continue
         ours = shapes_by_layer(layout.cell(cell.name))
         theirs = shapes_by_layer(cell)
         if ours.keys() != theirs.keys() or any(not (ours[key] ^ theirs[key]).is_empty() for key in ours):
-            print("ERROR %s holds a cell %s unlike the top's" % (path, cell.name))
-            errors += 1
+            new_name = "%s_%s" % (name, cell.name)
+            if not cell.name.startswith("VIA_") or layout.has_cell(new_name) or partition.has_cell(new_name):
+                print("ERROR %s holds a cell %s unlike the top's" % (path, cell.name))
+                errors += 1
+                continue
+            print("%s: via %s differs from the top's and is renamed %s" % (path, cell.name, new_name))
+            cell.name = new_name
+            renamed += 1
+    if renamed:
+        path = os.path.join(scratch, "%s_renamed.gds" % name)
+        partition.write(path)
 
     abstract = layout.cell(name)
     abstract.name = name + "_abstract"
