@@ -192,3 +192,5 @@ ula_slice_final_11,ula_slice,7a6e888,6_final,-0.0013,-0.0013,0.0017,0,0,,,"make 
 ula_slice_final_12,ula_slice,b3b6ab4,6_final,0.0021,0.0,0.0017,0,0,,,"make final-ula_slice gds-ula_slice views-routed-ula_slice final-ula_encap gds-ula_encap views-routed-ula_encap at 12 and 4 threads, with the slice's threshold stage swapping one cell faster on each path under 3 ps of setup at SS: 12 swaps in 6 rounds (6 for slew and hold, 6 AND5x1 RVT to LVT on the paths to u_cache.g_entry[18].u_tag_gate.u_icg/ENA); final stage setup +2.1 ps at SS, hold +1.7 ps at FF, insertion 236.4 ps at SS; the encapsulator's threshold stage ran again and wrote the same database byte for byte, and its later stages did not run"
 ula_slice_signoff_5,ula_slice,7fada34,signoff --record,0.002083,0.000,0.001666,,0,4070.3,21106,signoff run signoff/ula_slice.toml -j 4 --record on ula_slice_final_12 (29 minutes beside the top's build): SIGNOFF PASS; 27 passed; setup +2.08 ps at SS (u_cache.g_entry[2].state_q[14] to u_cache.g_entry[18].u_tag_gate.u_icg/ENA); hold +1.67 ps; drc clean (258 rules) on the 0.312 um straps; ir VSS 0.175% (1.22 mV) VDD 0.151% against 0.5% (0.46% and 0.44% on the 0.12 um straps in ula_slice_signoff_4); figures written to runs/signoff.csv
 ula_top_final_14,ula_top,b48e0c7,6_final,0.0392,0.0,0.0033,0,0,,,"make top-gds at 8 threads from synthesis on the legal-strap partitions' final views (ula_slice_final_12, ula_encap_final_8): global route setup +57 ps at SS after repair, no overflow; detailed route 0 violations (31 min); hold recovery removed 128 hold buffers (1571 kept); ECO (first try stopped on the undefined level in the full reroute's keep-out lookup, fixed in ed420ae) before its edits setup +52.7 ps SS, hold -9.3 ps FF, 5 slew misses; 130 new cells 3 resized 251 nets; full reroute 0 violations after its 6th iteration (39 min); threshold stage 2 swaps; final setup +39.2 ps at SS, hold +3.3 ps at FF (+7.3 TT, +18.8 SS), top registers' insertion 435.8 ps at SS; GDS first stopped on the encapsulator's VIA_VIA45_1_3_58_58 unlike the top's, then written with that via renamed (b48e0c7)"
+flat_timing_11,all,30dabf6,flat timing,0.0021,0.000,0.0010,,,,,make flat-timing on ula_top_final_14 ula_slice_final_12 ula_encap_final_8: PASS; setup +2.1 ps SS (+214.5 FF); hold +10.6 SS +1.0 FF; worst boundary hold 1.6 ps (u_slice3 out at FF); insertion 541.4 ps SS 361.7 FF; skew 99.1 SS 83.8 FF; tap spread 1.9 SS 10.3 FF
+checks_13,all,30dabf6,own check,,,,,,,,make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers on ula_top_final_14 ula_slice_final_12 ula_encap_final_8: all PASS; utilization slice 56.33% encap 56.20%; widest channel 9.984 um; SLVT top 5.33% slice 6.05% encap 4.07% all 5.78%; hold buffers top 7.13% slice 5.00% encap 5.95%; scan chains longest 788 (top) 1221 (slice) 469 (encap); reset: no X or Z on any control output
