@@ -205,3 +205,12 @@ The final stage then read setup at -1.3 ps at SS on extracted wires, at the enab
 The encapsulator, which keeps the full reroute and sets no threshold settings, ran its ECO and threshold stages again under the changed scripts and wrote the same databases byte for byte (ula_encap_final_12, 78 minutes for the ECO at 4 threads); its later stages did not run, and ula_encap_signoff_9 reads the same final database.
 
 The comment over the ECO's reroute in ``eco_steps.tcl`` still says that a route on the kept wires starts again from the whole block; it predates this run and was left, since any change to that file runs both partitions' ECO stages again.
+
+The top on the legal-strap partitions
+-------------------------------------
+
+``make top-gds`` at 8 threads rebuilt the top from synthesis on the final views of ula_slice_final_12 and ula_encap_final_8 (ula_top_final_14). Its global route had no overflow and read setup +57 ps at SS after repair; the detailed route ended with no violation in 31 minutes. The first try of its ECO stopped after the edits, before routing: the full reroute's keep-out lookup (``route_rounds.tcl``, since commit c57b0e2) reads the level's name, which the top's ECO session had not set. The top's ECO now sets it (commit ed420ae); the top has no route settings, so it gets no keep-out. The hold recovery then took out 128 hold buffers (1,571 kept), and the ECO, from setup +52.7 ps at SS and hold -9.3 ps at FF with 5 slew misses, made 130 new cells and resized 3 (251 nets), and its full reroute ended with no violation after its 6th iteration (39 minutes). The threshold stage made 2 swaps, and the final stage read setup +39.2 ps at SS and hold +3.3 ps at FF (+7.3 ps at TT, +18.8 ps at SS), with 435.8 ps of insertion to the top's registers at SS.
+
+The GDS merge then stopped: the encapsulator's GDS holds a via cell, VIA_VIA45_1_3_58_58, under the same name as one of the top's, with other shapes. The merge took same-named cells from the top, which would have put the top's via into the encapsulator. A via of the partition that differs from the top's is now renamed with the partition's name in front before the merge, and any other clash still stops it (commit b48e0c7). The slices' vias matched the top's.
+
+On ula_top_final_14, flat timing across both levels met setup (+2.1 ps at SS), hold (+10.6 ps at SS, +1.0 ps at FF), every partition boundary (the worst 1.6 ps of hold at u_slice3's outputs at FF), insertion (541.4 ps), skew (99.1 ps at SS, 83.8 ps at FF) and tap spread (1.9 ps at SS, 10.3 ps at FF) (flat_timing_11), and the own checks passed (checks_13). Sign-off's ir check alone (ula_top_ir_1, ``runs/excerpts/ula_top_ir_1.txt``) read 1.870% on VDD (13.1 mV) and 1.810% on VSS (12.7 mV), both worst at the encapsulator, against 2.5%: the figures that the study top had estimated (ula_top_ir_study_4). With the slice at 0.175% and the encapsulator at 0.122%, the drops add to 2.021% on VDD and 1.985% on VSS against 3% (checks_ir_13). The pending rows ula_top:ir and ir_sum were removed.
