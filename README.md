@@ -4,9 +4,9 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Routed top level](doc/images/ula_top_routed.png)
 
-The picture is the routed top of run ula_top_final_13 (after its ECO and threshold stages), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
+The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-Both partitions are **signed off**: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_8, on ula_encap_final_6) and for the slice (ula_slice_signoff_4, on ula_slice_final_3, whose threshold-swap stage closed its last hold and slew misses without a new route). The top is **not signed off**. Its last full `signoff run` in both modes, ula_top_signoff_22 on ula_top_final_13 (commit 11e6785), ended in SIGNOFF OPEN: 28 checks passed, drc, routing, electrical, lvs and slack among them (setup +34.0 ps at SS, hold +2.0 ps at FF), and ir is the one check open, as listed in `signoff/pending` (9.47% VDD and 6.49% VSS at the encapsulator against 2.5%). ula_top_final_13 is built by `make top-gds` on the partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again. Its ECO times the nets it changes with M2's resistance on every layer and closes the strips between the partitions and the die's north and south edges while it routes globally, so that its new nets cross the partitions on M6 and M7 rather than run 137 um along M2 in a strip, and the threshold stage mends the last setup miss without a new route (`runs/ula_top_eco_slew.rst`). Flat timing across both levels on ula_top_final_13 meets setup, hold, insertion, skew and tap spread (flat_timing_10). A rebuild of both partitions with legal wider supply straps for the IR drop is under way on the branch ir-straps (below).
+Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not yet signed off**: its full `signoff run` in both modes on ula_top_final_14 (ula_top_signoff_23, two jobs, with `--record`) was still running when this README was written, and every check that it had ended by then passed (lock, size, structure, design, crossings, placement, equiv, lvs, grid, rtl, parasitics, electrical, slack, corners, bench, macros); sign-off's ir check run alone on the same build passes at 1.87% on VDD and 1.81% on VSS against 2.5% (ula_top_ir_1), so `signoff/pending` is empty. ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
 
 ## RTL freeze
 
@@ -23,26 +23,26 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`) | sign-off bench at every level, 94e0340 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.7 ps setup, +0.46 ps hold; SIGNOFF PASS | ula_encap_signoff_8 on ula_encap_final_6, ee1c664 |
-| Setup and hold, slice | as above | +5.26 ps setup, +1.87 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_4 on ula_slice_final_3, ee1c664 |
-| Setup and hold, top | as above | setup +34.0 ps at SS, hold +2.0 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_22 on ula_top_final_13, 11e6785 |
-| Flat timing, both levels | as above, every partition boundary | setup +5.3 ps at SS; hold +9.6 ps at SS and +0.5 ps at FF; every partition boundary met, the worst at 8.2 ps of hold (u_slice2's outputs at FF) | flat_timing_10: `make flat-timing` on ula_top_final_13, ula_slice_final_3, ula_encap_final_6, 11e6785 |
-| Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_4 |
-| Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_8 |
-| Cells, top's own logic | estimate 12,000 | 15,692 at global route, 16,447 in the final database | ula_top_final_5 |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold; SIGNOFF PASS | ula_encap_signoff_9 on ula_encap_final_8, 5fe54ef |
+| Setup and hold, slice | as above | +2.08 ps setup, +1.67 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_5 on ula_slice_final_12, 7fada34 |
+| Setup and hold, top | as above | slack and electrical pass in both modes in the running full sign-off (figures when it ends); setup +39.2 ps at SS, hold +3.3 ps at FF in the flow's final report | ula_top_signoff_23 (running), ula_top_final_14, b48e0c7 |
+| Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
+| Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_5 |
+| Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_9 |
+| Cells, top's own logic | estimate 12,000 | 15,328 at global route, 15,330 in the final database | ula_top_final_14, checks_13 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | slice 56.06%, encapsulator 56.07% (final databases) | checks_12 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_3, ula_encap_final_6 |
-| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_12, ula_top_final_13 |
-| Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_5 |
-| SLVT share | under 25% per level and in all | top 5.55%, slice 6.29%, encapsulator 4.12%, all 6.00% (cells) | checks_12 on ula_top_final_13, ula_slice_final_3, ula_encap_final_6 |
-| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_12 on the final netlists of ula_top_final_13, ula_slice_final_3, ula_encap_final_6 |
-| Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_12 |
-| Partition clock trees | one insertion target, 250 ps at SS | slice 203.5 ps routed (unpadded), encapsulator 245.7 ps routed with two pad buffers (not at one target) | routed views of ula_slice_final_3, final stage of ula_encap_final_6 |
-| Insertion, both levels | at most 595 ps at SS | 553.8 ps at SS, 363.5 ps at FF | flat_timing_10 |
-| Skew, both levels | at most 100 ps | 95.1 ps at SS, 76.3 ps at FF (99.3 and 81.7 with the double-width H-tree, flat_timing_8); 83.2 ps at SS in the top's own report on the views | flat_timing_10, ula_top_final_13 |
-| Tap spread | at most 20 ps at every corner | 10.2 ps at SS, 1.5 ps at FF; 5.8, 1.8 and 4.7 ps at SS, TT and FF in the top's own report | flat_timing_10, ula_top_final_13 |
-| Hold buffers | under 10% of standard-cell area | top 6.49% (10.82% in ula_top_final_5), slice 4.18%, encapsulator 5.20% | `make checks-hold-buffers` on ula_top_final_13, ula_slice_final_3, ula_encap_final_6 (checks_12) |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 9.47% VDD, 6.49% VSS (at the encapsulator, over its 2.5%); encapsulator 0.351% VDD, 0.349% VSS; slice 0.46% VDD, 0.44% VSS; in all 9.93% VDD, 6.92% VSS (missed); on the legal straps of the branch ir-straps, encapsulator 0.122% VDD, 0.106% VSS (signed off) and a study top 1.87% VDD, 1.81% VSS (not a sign-off) | ula_top_signoff_22 (the same in ula_top_signoff_9 to _20), ula_encap_signoff_8, ula_slice_signoff_4, `make checks-ir-sum` (checks_ir_12); ula_encap_signoff_9, ula_top_ir_study_4 |
+| Partition utilization | 56% | slice 56.33%, encapsulator 56.20% (final databases) | checks_13 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_12, ula_encap_final_8 |
+| Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_13, ula_top_final_14 |
+| Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_5 to ula_top_final_14 |
+| SLVT share | under 25% per level and in all | top 5.33%, slice 6.05%, encapsulator 4.07%, all 5.78% (cells) | checks_13 on ula_top_final_14, ula_slice_final_12, ula_encap_final_8 |
+| Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_13 on the final netlists of ula_top_final_14, ula_slice_final_12, ula_encap_final_8 |
+| Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_13 |
+| Partition clock trees | one insertion target, 250 ps at SS | slice 236.4 ps routed (unpadded), encapsulator 249.0 ps routed with two pad buffers (not at one target) | ula_slice_signoff_5, ula_encap_signoff_9 (clock arrival at SS) |
+| Insertion, both levels | at most 595 ps at SS | 541.4 ps at SS, 361.7 ps at FF | flat_timing_11 |
+| Skew, both levels | at most 100 ps | 99.1 ps at SS, 83.8 ps at FF | flat_timing_11 |
+| Tap spread | at most 20 ps at every corner | 1.9 ps at SS, 10.3 ps at FF | flat_timing_11 |
+| Hold buffers | under 10% of standard-cell area | top 7.13%, slice 5.00%, encapsulator 5.95% | `make checks-hold-buffers` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8 (checks_13) |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 1.870% VDD, 1.810% VSS (at the encapsulator); slice 0.151% VDD, 0.175% VSS; encapsulator 0.122% VDD, 0.106% VSS; in all 2.021% VDD, 1.985% VSS (top and worst partition) | ula_top_ir_1 on ula_top_final_14, ula_slice_signoff_5, ula_encap_signoff_9, `make checks-ir-sum`'s script on them (checks_ir_13) |
 
 ## Status
 
@@ -52,24 +52,23 @@ What is closed:
 - The Python reference model, with 64 pytest cases (`make ci-model`).
 - The full-size RTL of all three levels, with all 46 macros, frozen at 94e0340. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles.
 - Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` runs it at every level.
-- Both partitions are signed off in both modes. The encapsulator (ula_encap_final_6, whose ECO stage gave each of its 158 constant output ports that shared a net a tie cell of its own) passes 28 checks (ula_encap_signoff_8, `runs/excerpts/ula_encap_signoff_8.txt`). Its ECO stage, run again from its routed database under the committed scripts, gave the same database byte for byte (ula_encap_eco_5). The slice (ula_slice_final_3) passes 27 checks with `--record`, which wrote its figures to `runs/signoff.csv` (ula_slice_signoff_4, `runs/excerpts/ula_slice_signoff_3_4.txt`).
-- The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire. On the slice it made 9 swaps, and took the worst slew from 332.3 to 311.9 ps and hold at FF from 0.1 to 1.9 ps, with no new route.
-- Every level is routed to GDS with no router violation, the ECO stages included.
-- The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_5, `runs/ula_top_final_5.rst`; from its routed database ula_top_final_8 and ula_top_final_9; from the tree stage ula_top_final_10; from its ECO stage ula_top_final_11 to ula_top_final_13). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels is 95.1 ps at SS in flat timing (flat_timing_10, 99.3 ps with the double-width tree), which meets setup and hold, insertion (553.8 ps), tap spread (10.2 ps at SS) and every partition boundary.
-- The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (429 on ula_top_final_13). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13.
-- The top's last full sign-off, ula_top_signoff_22 on ula_top_final_13 at two jobs with `--record` (`runs/excerpts/ula_top_signoff_22.txt`), ended in SIGNOFF OPEN in about 137 minutes: 28 checks pass (lock, size, design, structure, equiv, placement, crossings, lvs, rtl, grid, power, parasitics, electrical, slack at +34.0 ps setup and +2.0 ps hold, corners, macros, exceptions, clocks, constrained, sdc, routing, coverage, bench, gatesim, mutants, drc, levels and goals), and ir stands open with its pending row. It wrote its figures to `runs/signoff.csv`. The run before it, ula_top_signoff_21 on ula_top_final_12, was stopped after 54 minutes once ula_top_final_13 was built. ula_top_signoff_20 on ula_top_final_10 ended in SIGNOFF FAIL (electrical failed unlisted on wire6827/A; routing and drc open on the held-wire faults). At two jobs the run's main process (about 22 GB) and two yosys jobs of 13 to 14 GB come near the machine's 47 GB: ula_top_signoff_18 was killed for memory beside a 6 GB experiment, and later runs had a 24 GB swap file on the machine (not part of the repository).
-- The project's own checks on the final databases and netlists (checks_12: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_13, ula_slice_final_3 and ula_encap_final_6, `runs/excerpts/checks_12.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum fails (checks_ir_12, below).
+- Both partitions are signed off in both modes on their current layouts, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`).
+- The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire; the top and, since commit b3b6ab4, the slice also swap one cell faster on each path under 3 ps of setup at SS. On ula_slice_final_12 it made 12 swaps and took setup at SS from -1.3 ps to +2.1 ps with no new route.
+- Every level is routed to GDS with no router violation, the ECO stages included. The slice's ECO keeps every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute.
+- The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_14, 8 threads, about 2 hours; `runs/ula_top_ir_partitions.rst`). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels is 99.1 ps at SS in flat timing (flat_timing_11, `runs/excerpts/flat_timing_11.txt`), which meets setup and hold, insertion (541.4 ps), tap spread (1.9 ps at SS, 10.3 ps at FF) and every partition boundary. Two faults in the flow came up in that build and were fixed: the top's ECO stopped on an undefined level name in the full reroute's keep-out lookup (commit ed420ae), and the GDS merge stopped on a via cell of the encapsulator's GDS with the top's name and other shapes, which is now renamed with the partition's name in front (commit b48e0c7).
+- The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (128 on ula_top_final_14). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13, and are 7.13% on ula_top_final_14.
+- The project's own checks on the final databases and netlists (checks_13: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_14, ula_slice_final_12 and ula_encap_final_8, `runs/excerpts/checks_13.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum passes: 2.021% on VDD and 1.985% on VSS against 3% (checks_ir_13, on sign-off's reports of ula_top_ir_1, ula_slice_signoff_5 and ula_encap_signoff_9).
 - The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- IR drops of the levels added: 9.93% on VDD and 6.92% on VSS against 3% per rail (`make checks-ir-sum` on the reports of ula_top_signoff_22, ula_slice_signoff_4 and ula_encap_signoff_8, checks_ir_12, `runs/excerpts/checks_ir_12.txt`), from the top's own drop below.
-- The top's IR drop at the partitions (`runs/ula_top_ir_partitions.rst`): each partition's current enters its 0.12 um M5 supply straps (3.9 ohm/um) at their middles in sign-off's model, and no change to the top's grid alone brought the encapsulator under 50 mV. The first study's straps of 0.5 and 1.0 um exceed the 480 nm that the deck allows an M5 shape (M5.W.2). A second study (ula_top_ir_study_2, commits 3d182e7 to a8cf946 on the branch ir-straps, not merged) keeps to the deck's M5 widths with more straps per pitch: two pairs of 0.312 um straps per 5.4 um on the slice and three pairs of 0.408 um on the encapsulator, kept out of the macros' pin channels, with the top's M8 and M9 1.7 um wide, partition stacks of up to four rows and four columns and the bump file rewritten. Both partitions route globally with it without overflow and meet setup and hold after repair there (ula_slice_grt_10, ula_encap_grt_9), and the estimate at the top reads 13.0 mV on VDD and 12.7 mV on VSS at the encapsulator (1.86%). On that branch the encapsulator is built to GDS and signed off: its ECO now keeps the router's own limit of 64 iterations, and cleared in the 36th the three faults on one net at an SRAM edge that had stopped it at 24 (ula_encap_final_8); `signoff run` in full ended in SIGNOFF PASS with drc clean on the 0.408 um straps and the encapsulator's own drop at 0.12% against 0.35% before (ula_encap_signoff_9). The slice's route left one M4 spacing fault between a read net and its SRAM's edge through 64 iterations and every round of rerouting after them (ula_slice_final_5 to _7): the net climbs to M5 on the track next to the SRAM's west edge, and the via's M4 pad ends 37 nm from the SRAM's M4 obstruction. A keep-out made between two runs of the router in one session does not bind the second run, so the slice's route stage and ECO now put 70 nm keep-outs on M3 and M5 beside every macro's west and east edge before their first run (the slice's route settings on the branch). With them the slice's route ended with no fault in the router's 11th iteration (ula_slice_final_8, 2 h 41 min at 12 threads). Its ECO's full reroute came to 3 faults in the router's 8th iteration, two shorts and a spacing fault against the supply via pads where an M5 strap crosses an M2 rail, and held them through the 19th at 15 to 33 minutes a stubborn-tiles iteration, so it was stopped as not converging (ula_slice_final_9); why the reroute puts wires on those pads was not found. The slice's ECO router now stops after its 11th iteration and the stage's rounds take over its faults (a per-level ECO setting on the branch, commits ec4e8c2 and 7100b10); that ECO (ula_slice_final_10, run under ec4e8c2 with the same setting) repeated the stopped run's iterations to the same 3 faults and was in its first round when this pass ended, and the slice's views, GDS and sign-off on the new straps are not done. The encapsulator's route and ECO ran again under the changed scripts and wrote the same databases byte for byte (ula_encap_final_10), and its ECO did again after the settings change (ula_encap_final_11), so its sign-off reads the same final database. A study top built on the new partitions' clock-tree views (ula_top_ir_study_3, not a sign-off) read 1.87% on VDD (13.1 mV) and 1.81% on VSS (12.7 mV) at the encapsulator with sign-off's ir check alone, against 2.5% (ula_top_ir_study_4, `runs/excerpts/ula_top_ir_study_4.txt`), with the old slice's power and GDS standing in for the new slice's. That study's ECO stopped in its incremental global route with congestion, which it passed only with the congestion allowed; the overflow lay at the configuration port's 84 pins on M7 by the north edge, on the old grid too (a full global route of ula_top_final_13's ECO database gave 37 there). The cause was the top's pin script, whose step between pins came out as 0 in integer division, so that all 84 pins asked for one point and stood on adjacent M7 tracks from 267.4 to 272.7 um instead of across 270 to 330 um; ula_top_final_13 has them so. On the branch the step is a real division and the pin stage stops when a pin stands more than 0.5 um from its point (seen to stop on the integer step). A study top built again from its pins with the fix (ula_top_ir_study_5) had no overflow in the pins' GCells and passed its ECO's incremental global route without the congestion allowed, with about half the first study's edits, and was stopped in the ECO's detailed route; run again from its routed database, that ECO's full reroute ended with no violation (ula_top_ir_study_6, `runs/ula_top_ir_partitions.rst`). The top has not been rebuilt on the routed new partitions, and the branch is not merged.
+- The top's full sign-off on ula_top_final_14 (ula_top_signoff_23, two jobs, `--record`) was running when this was written; the checks that had ended passed (above). The last one that ended, ula_top_signoff_22 on ula_top_final_13 (the old 0.12 um straps), was SIGNOFF OPEN with ir its one open check (9.47% VDD and 6.49% VSS at the encapsulator), and is kept in `runs/excerpts/ula_top_signoff_22.txt`.
+- The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1); its full sign-off is the open item above.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
-- The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 203.5 ps and the encapsulator's to 245.7 ps. The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
-- The partitions' ECO stages reroute every net: with the changed nets' wires alone taken off, the router starts again from the routed block (541,721 violations on the slice, ula_slice_eco_3). The slice's reroute takes about two hours (ula_slice_eco_4) and the encapsulator's 34 minutes. The held-wire route, which the top used up to ula_top_final_10, was not tried on them. Their ECO and threshold stages read `eco_steps.tcl` and `vt_swap_steps.tcl`, which changed for the top (the hook after the global route, and the setup step that only the top turns on); their own path through them is unchanged, but they have not run again under them, so `make` would run them again.
+- The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 236.4 ps and the encapsulator's to 249.0 ps (sign-off's clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
+- The comment over the ECO's reroute in `flow/common/eco_steps.tcl` still says that a route on the kept wires starts again from the whole block (541,721 violations on the slice in ula_slice_eco_3, when the ECO session extracted the wires itself); the slice's kept-wire ECO shows otherwise. It was left, since any change to that file runs both partitions' ECO stages again. The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads).
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
-- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make gds-ula_slice views-routed-ula_slice`, `make eco-ula_encap gds-ula_encap views-routed-ula_encap`, `make top-gds`, `make signoff-run-LEVEL`, `make flat-timing`, `make checks-all`), and each level's stage stamps matched the committed files until the change of `eco_steps.tcl` (c80e01d), which the partitions' ECO stages read (above); a make of both partitions in a fresh clone of a05ad6b with an empty build folder gave the same synthesized netlists and the same placed and clock-tree databases, byte for byte. Its global-route databases differ in their bytes while their DEF, their route guides and their stage reports are the same, so every later stage runs again there. The encapsulator's detailed route in that clone (0 violations, 37 minutes at 4 threads) gave the same DEF as the signed-off build's, byte for byte. Its ECO stage was stopped to free memory for the top's recorded run, so the clone's final database and GDS were not compared.
+- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps match the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared.
 - `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
 - The pipeline model's case of a packet held in S3 as its bearer's release ends has not been checked against the slice's RTL, which is built differently; no bench test covers it yet.
 - The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
