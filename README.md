@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not yet signed off**. Its first full `signoff run` on ula_top_final_14 (ula_top_signoff_23) passed every check that it ended, 23 of them with slack, electrical, lvs and routing among them, but had read `signoff/pending` before the IR rows were removed, so its ir check failed on the stale row alone (its drops passed); it was stopped after 69 minutes, and a new full run on the empty pending list (ula_top_signoff_24, two jobs, `--record`) was running when this README was written. Sign-off's ir check run alone on the same build passes at 1.87% on VDD and 1.81% on VSS against 2.5% (ula_top_ir_1). ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
+Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not yet signed off**. Its first full `signoff run` on ula_top_final_14 (ula_top_signoff_23) passed every check that it ended but ir, 24 of them with slack, electrical, lvs and routing among them, but had read `signoff/pending` before the IR rows were removed, so its ir check failed on the stale row alone (its drops passed); it was stopped after 69 minutes, and a new full run on the empty pending list (ula_top_signoff_24, two jobs, `--record`) was running when this README was written. Sign-off's ir check run alone on the same build passes at 1.87% on VDD and 1.81% on VSS against 2.5% (ula_top_ir_1). ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
 
 ## RTL freeze
 
