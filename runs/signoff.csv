@@ -29,15 +29,15 @@ ula_slice,timed_endpoints,21300
 ula_slice,wire_length_um,260077
 ula_top,bench_latency_cycles,13
 ula_top,bench_throughput_ppc,1
-ula_top,cell_area_um2,2379.89
+ula_top,cell_area_um2,2355.38
 ula_top,core_area_um2,113140
 ula_top,die_area_um2,114620
 ula_top,excepted_endpoints,0
 ula_top,exceptions,2
-ula_top,hold_slack_ns,0.002029
+ula_top,hold_slack_ns,0.003302
 ula_top,period_ns,1.111
-ula_top,power_mw,339.91
-ula_top,setup_slack_ns,0.034045
+ula_top,power_mw,340.039
+ula_top,setup_slack_ns,0.039203
 ula_top,synth_cells,10713
 ula_top,timed_endpoints,14694
-ula_top,wire_length_um,290834
+ula_top,wire_length_um,284155
