@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not yet signed off**. Its first full `signoff run` on ula_top_final_14 (ula_top_signoff_23) passed every check that it ended but ir, 24 of them with slack, electrical, lvs and routing among them, but had read `signoff/pending` before the IR rows were removed, so its ir check failed on the stale row alone (its drops passed); it was stopped after 69 minutes, and a new full run on the empty pending list (ula_top_signoff_24, two jobs, `--record`) was running when this README was written. Sign-off's ir check run alone on the same build passes at 1.87% on VDD and 1.81% on VSS against 2.5% (ula_top_ir_1). ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
+Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not signed off**. Its full `signoff run` in both modes on ula_top_final_14 (ula_top_signoff_24, two jobs, `--record`, `runs/excerpts/ula_top_signoff_24.txt`) ended in SIGNOFF FAIL on drc alone: 28 checks pass, slack (setup +39.2 ps at SS, hold +3.3 ps at FF), electrical, lvs, routing and ir (1.87% on VDD and 1.81% on VSS against 2.5%) among them, and the deck found 8,357 markers of M4.W.3 (an M4 vertical width that is an even multiple of the minimum) in the top's own cell, new with this build's grid; they were not yet read, and stand in `signoff/pending`. ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
 
 ## RTL freeze
 
@@ -25,7 +25,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold; SIGNOFF PASS | ula_encap_signoff_9 on ula_encap_final_8, 5fe54ef |
 | Setup and hold, slice | as above | +2.08 ps setup, +1.67 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_5 on ula_slice_final_12, 7fada34 |
-| Setup and hold, top | as above | slack and electrical pass in both modes (ula_top_signoff_23, stopped before its end; figures from the new full run when it ends); setup +39.2 ps at SS, hold +3.3 ps at FF in the flow's final report | ula_top_signoff_23, ula_top_final_14, b48e0c7 |
+| Setup and hold, top | as above | setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
 | Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_5 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_9 |
@@ -42,7 +42,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Skew, both levels | at most 100 ps | 99.1 ps at SS, 83.8 ps at FF | flat_timing_11 |
 | Tap spread | at most 20 ps at every corner | 1.9 ps at SS, 10.3 ps at FF | flat_timing_11 |
 | Hold buffers | under 10% of standard-cell area | top 7.13%, slice 5.00%, encapsulator 5.95% | `make checks-hold-buffers` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8 (checks_13) |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 1.870% VDD, 1.810% VSS (at the encapsulator); slice 0.151% VDD, 0.175% VSS; encapsulator 0.122% VDD, 0.106% VSS; in all 2.021% VDD, 1.985% VSS (top and worst partition) | ula_top_ir_1 on ula_top_final_14, ula_slice_signoff_5, ula_encap_signoff_9, `make checks-ir-sum`'s script on them (checks_ir_13) |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 1.870% VDD, 1.810% VSS (at the encapsulator; the same in ula_top_signoff_24); slice 0.151% VDD, 0.175% VSS; encapsulator 0.122% VDD, 0.106% VSS; in all 2.021% VDD, 1.985% VSS (top and worst partition) | ula_top_ir_1 on ula_top_final_14, ula_slice_signoff_5, ula_encap_signoff_9, `make checks-ir-sum`'s script on them (checks_ir_13) |
 
 ## Status
 
@@ -62,7 +62,7 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- The top's full sign-off on ula_top_final_14: ula_top_signoff_23 (`runs/excerpts/ula_top_signoff_23.txt`) passed lock, size, structure, design, crossings, placement, equiv, lvs, grid, rtl, parasitics, electrical, slack, corners, bench, macros, power, exceptions, constrained, clocks, sdc, routing, coverage and gatesim, and failed ir only on the stale pending row; drc, mutants, levels and goals had not ended when it was stopped. ula_top_signoff_24 runs on the empty pending list. The last full run that ended, ula_top_signoff_22 on ula_top_final_13 (the old 0.12 um straps), was SIGNOFF OPEN with ir its one open check (9.47% VDD and 6.49% VSS at the encapsulator).
+- The top's drc: ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3 in the top's own cell from (287.45, 102.84) um on, in the 238 of 1,189 windows that the deck ran; ula_top_signoff_22 on the old grid had none, so they come with this build's wider M8 and M9 straps or its partition stacks. Their shapes have not been read. The run before it, ula_top_signoff_23, was stopped after it had read the pending list before the IR rows were removed (`runs/excerpts/ula_top_signoff_23.txt`).
 - The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1); its full sign-off is the open item above.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 236.4 ps and the encapsulator's to 249.0 ps (sign-off's clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
