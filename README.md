@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not signed off**. Its full `signoff run` in both modes on ula_top_final_14 (ula_top_signoff_24, two jobs, `--record`, `runs/excerpts/ula_top_signoff_24.txt`) ended in SIGNOFF FAIL on drc alone: 28 checks pass, slack (setup +39.2 ps at SS, hold +3.3 ps at FF), electrical, lvs, routing and ir (1.87% on VDD and 1.81% on VSS against 2.5%) among them, and the deck found 8,357 markers of M4.W.3 (an M4 vertical width that is an even multiple of the minimum) in the top's own cell, new with this build's grid; they were not yet read, and stand in `signoff/pending`. ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
+Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not signed off**. Its full `signoff run` in both modes on ula_top_final_14 (ula_top_signoff_24, two jobs, `--record`, `runs/excerpts/ula_top_signoff_24.txt`) ended in SIGNOFF FAIL on drc alone: 28 checks pass, slack (setup +39.2 ps at SS, hold +3.3 ps at FF), electrical, lvs, routing and ir (1.87% on VDD and 1.81% on VSS against 2.5%) among them, and the deck found 8,357 markers of M4.W.3 (an M4 vertical width that is an even multiple of the minimum) new with this build; read from the marker file, they lie inside the merged partitions (6,380 in the slices' columns, 1,977 in the encapsulator), as edge pairs 0.312 um apart over 0.096 um of height, likely M4 pads of the vias under the partitions' new supply straps, which the partitions' own sign-offs did not flag on their sampled windows. They stand in `signoff/pending`; their cause in the via cells or the GDS merge has not been found. ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
 
 ## RTL freeze
 
@@ -62,7 +62,7 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- The top's drc: ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3 in the top's own cell from (287.45, 102.84) um on, in the 238 of 1,189 windows that the deck ran; ula_top_signoff_22 on the old grid had none, so they come with this build's wider M8 and M9 straps or its partition stacks. Their shapes have not been read. The run before it, ula_top_signoff_23, was stopped after it had read the pending list before the IR rows were removed (`runs/excerpts/ula_top_signoff_23.txt`).
+- The top's drc: ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3 in the 238 of 1,189 windows that the deck ran, from (287.45, 102.84) um inside u_slice1 on, all inside the merged partitions (above); ula_top_signoff_22 on the old straps had none. The via cells of the partitions' GDS at those points have not been read. The run before it, ula_top_signoff_23, was stopped after it had read the pending list before the IR rows were removed (`runs/excerpts/ula_top_signoff_23.txt`).
 - The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1); its full sign-off is the open item above.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 236.4 ps and the encapsulator's to 249.0 ps (sign-off's clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
