@@ -2,7 +2,8 @@
 
 # Mode
 # Sign-off names the mode. The flow times func with scan_en left free, so that
-# hold repair also covers the scan shift paths.
+# hold repair also covers the scan shift paths. Sign-off holds scan_en low in
+# func and times it as data in shift.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -16,8 +17,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test mode
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # scan_en is a static test control, low in func and high in shift
-  set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+  # scan_en falls for each capture cycle, so only func may hold it
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   # scan_en changes only between shift cycles 10 ns apart, so the flow gives
   # its paths nine functional cycles and keeps their hold check at the edge
