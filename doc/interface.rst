@@ -62,6 +62,8 @@ Each accepted descriptor is steered to the slice of its bearer. The slice delive
 
 Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which single-packet releases of one bearer meet in-order packets of another in the same slice. A slice also sends A2 A1 B0 A0 B1 (bearers A and B, numbers from 0) at one packet per cycle. Longer releases that meet in-order packets of another bearer in consecutive cycles can hold a slice below that rate for a while: the pattern A2 A1 B0 A0 B1 B2 moves six packets in seven cycles.
 
+Each timer expiry can take two cycles of the slice's input, and each parked state word that the scan reads while every cycle has a cache miss can take one.
+
 Reorder rules
 -------------
 
@@ -86,16 +88,16 @@ timer expires               stored packets below the reorder point are released 
                             reorder point; the timer restarts if packets remain; counted in EXPIRY
 =========================== ===============================================================================================
 
-Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once. A late packet is never dropped as stale when it arrives less than T_REORDER ticks after the first packet with a higher SN.
+Whenever ``next`` passes a slot, by delivery, release or skip, that slot is emptied. A stored packet is delivered exactly once. A late packet is never dropped as stale when it arrives less than T_REORDER ticks after the first packet with a higher SN, unless a packet 16 or more ahead of ``next`` has forced the window past it.
 
 A packet that reaches the slice while its own bearer's run is being released is classified against the state that the release steps taken so far have left. A copy of a packet still waiting in the run can therefore count as DUPLICATE, or as STALE once the run has passed it, and a packet far ahead can count as OVERFLOW where it would be stored after the run. The packets that leave are the same in every case.
 
-The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. Each slice caches the states of 32 bearers, and a bearer that has been moved out of the cache is found by a scan of the state memory. The scan adds up to 70 cycles to that bound for each bearer of the slice that is out of the cache with packets stored.
+The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. Here n is the tick count in the cycle in which the slice applies the packet, or the expiry, that starts the timer. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. Each slice caches the states of 32 bearers, and a bearer that has been moved out of the cache is found by a scan of the state memory. The scan adds up to 70 cycles to that bound for each bearer of the slice that is out of the cache with packets stored.
 
 A bearer is set up and torn down with the slice's COMMAND register:
 
 * Setup makes the bearer active with ``next`` = SETUP_SN, an empty window and the timer stopped. Setup of an active bearer is refused with ``cfg_err`` and changes nothing.
-* Teardown releases every stored packet of the bearer in SN order with gaps skipped, sends a marker behind the last one, and makes the bearer inactive. The write is acknowledged when the marker has passed the encapsulator, so every packet of the bearer that reached the slice before the command has then left on egress or been dropped and counted. Teardown of an inactive bearer is acknowledged the same way and releases nothing. The marker never appears on egress.
+* Teardown releases every stored packet of the bearer in SN order with gaps skipped, sends a marker behind the last one, and makes the bearer inactive. The write is acknowledged when the marker has passed the encapsulator. Every packet of the bearer that reached the slice before the command has then been dropped and counted, or has left on egress, or waits in the egress stage's two entries and is one of the next two egress transfers. For example, when a bearer with one packet stored is torn down while ``egr_ready`` is 0 and no other packet is in the block, ``cfg_ack`` comes while that packet is offered on egress. Teardown of an inactive bearer is acknowledged the same way and releases nothing. The marker never appears on egress.
 
 After reset every bearer is inactive.
 
@@ -120,17 +122,17 @@ The tunnel key is 15 bits, ``key = {bearer[8:0], QFI[5:0]}``. Way 0 holds an ent
 
 When both ways hold a matching valid entry, way 0 is used. A tunnel entry is 128 bits:
 
-======== ===================================
+======== =========================================
 Bits     Field
-======== ===================================
+======== =========================================
 127      valid
 126:112  key
 111:80   TEID
 79:48    remote IPv4 address
 47:42    DSCP
 41:26    UDP source port
-25:0     zero, ignored
-======== ===================================
+25:0     stored and read back as written, not used
+======== =========================================
 
 For a forwarded packet with payload length ``P = length - 1`` the header is the following, with multi-octet fields in network order.
 
@@ -181,10 +183,10 @@ Address Name             Kind Reset Meaning
 Slice registers
 ~~~~~~~~~~~~~~~
 
-======= ================ ==== ====== ==============================================================
+======= ================ ==== ====== ================================================================================
 Address Name             Kind Reset  Meaning
-======= ================ ==== ====== ==============================================================
-0x000   T_REORDER        RW   0x0100 reordering time in ticks, bits 14:0; 0 is taken as 1
+======= ================ ==== ====== ================================================================================
+0x000   T_REORDER        RW   0x0100 reordering time in ticks, bits 14:0; 0 is taken as 1 and reads back as 0
 0x001   PRESCALE         RW   0x0000 cycles per tick minus one, bits 15:0
 0x002   SETUP_SN         RW   0      first ``next`` for a setup, bits 17:0
 0x003   COMMAND          WO   —      bits 6:0 local bearer, bit 8 setup, bit 9 teardown
@@ -193,9 +195,9 @@ Address Name             Kind Reset  Meaning
 0x00A   OVERFLOW         RO   0      forced advances, wraps
 0x00B   INACTIVE         RO   0      drops of packets of bearers not set up, wraps
 0x00C   EXPIRY           RO   0      timer expiries, wraps
-======= ================ ==== ====== ==============================================================
+======= ================ ==== ====== ================================================================================
 
-A COMMAND write with both or neither of bits 8 and 9 set is refused. A change of T_REORDER applies to timers started after it, and a change of PRESCALE to every timer from the next tick. After an expiry the timer restarts with the reorder point at highest-received + 1.
+A COMMAND write with both or neither of bits 8 and 9 set is refused. A change of T_REORDER applies to timers started after it. A PRESCALE write restarts the prescaler, so the first tick of the new period comes PRESCALE + 1 cycles after the write, for running timers too. After an expiry the timer restarts with the reorder point at highest-received + 1.
 
 Encapsulator registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +234,10 @@ QOS_CMD or TUN_CMD against packets in flight    The table access takes one cycle
                                                 contents, and one that reaches it after ``cfg_ack`` the new. Packets in between may see either. A
                                                 packet waiting in the encapsulator during a stall keeps the table data it was
                                                 looked up with.
+LOCAL_IP or TTL write against packets in flight A packet that left egress before the request was made carries the old value, and
+                                                one that reaches a leg after ``cfg_ack`` the new. Packets in between may carry
+                                                either, and once a packet carries the new value every later one does. Each
+                                                header is built from one value of each register.
 counter read against the bearer's packets       The value counts every packet of the bearer that left egress before the request
                                                 was made, and none that reached a leg after ``cfg_ack``. Packets in between may
                                                 or may not be counted. The acknowledge comes within 64 cycles of the request
@@ -240,6 +246,8 @@ setup or teardown against the bearer's packets  The command is ordered with the 
                                                 transfers on its leg before the COMMAND request starts is handled before the
                                                 command, and one that transfers after ``cfg_ack`` after it. Packets in between
                                                 are free to go either way.
+teardown against the bearer's timer falling due The same packets leave in the same order whichever comes first. EXPIRY may or
+                                                may not count that expiry.
 two legs with packets of one bearer             The order of the two legs is free. Each packet is handled by the reorder rules
                                                 in the order the slice receives them.
 counter read of a high word                     Returns the half held by the last low-word read of any bearer, including one
