@@ -38,9 +38,9 @@ Every input goes to a flop through at most a small amount of logic, and every ou
 Data links
 ----------
 
-The links are leg register to distributor, distributor to slice, slice to merge, merge to encapsulator and encapsulator to egress. Each is valid/ready. The receiver holds a two-entry buffer (``ula_skid``) whose ready output is a flop that drives the sender's logic directly. A sender may transfer in the cycle after ready falls, and the spare entry takes that transfer. No link has a register stage on the top's wires.
+The links are leg register to distributor, distributor to slice, slice to merge, merge to encapsulator and encapsulator to egress. Each is valid/ready. The receiver holds a two-entry buffer (``ula_skid``) whose ready output is a flop that drives the sender's logic directly. A transfer happens only at an edge where valid and ready are both 1. Because ready comes from a flop, it can still be 1 at the edge where the buffer's output stalls, and the spare entry takes that transfer. No link has a register stage on the top's wires.
 
-The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its bearer in bits 90:82 and zeros elsewhere. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number.
+The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its local bearer in bits 88:82 and zeros in bits 81:0 and 95:92. Its bits 90:89 repeat those of the slice's last packet since reset (0 before the first), and nothing downstream depends on them. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number.
 
 Register link
 -------------
@@ -52,7 +52,7 @@ A COMMAND write is acknowledged by the slice when S3 applies it, because a setup
 Reset and walk
 --------------
 
-The top registers ``rst_n`` through two flops and sends the result to every partition, which registers it once more. The flops behind the top's ready, ``egr_valid`` and ``cfg_ack`` outputs are also cleared by ``rst_n`` as it arrives, so that the ports close at the first edge of reset. Each partition clears its memories in a walk after reset and raises ``out_init_done`` at the end. Its ``in_ready`` stays 0 until then. The top keeps the leg ready outputs at 0 and starts no register access until every partition has raised ``out_init_done``.
+The top registers ``rst_n`` through two flops and sends the result to every partition, which registers it once more. The flops behind the top's ready, ``egr_valid`` and ``cfg_ack`` outputs are also cleared by ``rst_n`` as it arrives, so that the ports close at the first edge of reset. Each partition clears its memories in a walk after reset and raises ``out_init_done`` at the end. Its ``in_ready``, ``out_valid`` and ``cfg_ack`` are 0 from the second edge at which its ``rst_n`` pin is seen at 0, and its ``in_ready`` stays 0 until the walk ends. The top's two flops only delay reset, so the interface's minimum of 16 edges applies at that pin too. The top keeps the leg ready outputs at 0 and starts no register access until every partition has raised ``out_init_done``.
 
 Scan
 ----
