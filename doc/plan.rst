@@ -62,7 +62,7 @@ Data path and latency
 
 A packet is registered at its leg, steered by the distributor, reordered in its slice, picked by the merge, encapsulated and registered at egress. Data crosses every partition boundary from a flop to a flop, and the top-level buses carry no pipeline stage.
 
-Every link is valid/ready with a two-entry skid buffer (``ula_skid``) at the receiver. The receiver's ready flop drives the sender's logic directly and is not registered again at the sender. A sender can therefore make one more transfer in the cycle after ready falls, and the spare entry takes it. Registering ready a second time at the sender would let a second transfer into a full buffer (finding DR-3 of the Rajang-ULA design review, whose findings are cited below as DR-1 to DR-18).
+Every link is valid/ready with a two-entry skid buffer (``ula_skid``) at the receiver. The receiver's ready flop drives the sender's logic directly and is not registered again at the sender. A transfer happens only at an edge where valid and ready are both 1. Ready can therefore still be 1 at the edge where the buffer's output stalls, and the spare entry takes that transfer. Registering ready a second time at the sender would let a second transfer into a full buffer (finding DR-3 of the Rajang-ULA design review, whose findings are cited below as DR-1 to DR-18).
 
 The table counts rising edges from the edge at which a descriptor transfers on its leg.
 
@@ -161,7 +161,7 @@ Deadlines count ticks of the slice's prescaler, one tick every PRESCALE + 1 cycl
 
 Cached bearers compare their deadlines with the tick count every cycle, and an expired entry asks the release engine for its release. A bearer evicted with packets in its window is marked in a 128-bit parked vector, and its deadline waits in the state SRAM. A register holds the earliest parked deadline, lowered on each such eviction.
 
-Only once that deadline has passed does the scanner read the parked bearers' state words. It uses read-port cycles that no miss uses, and when it has waited 64 cycles it takes one by stalling S1 for a cycle. It recomputes the earliest deadline on the way. A parked bearer whose timer has expired is filled back into the cache, unparked and released. Ordinary traffic therefore never loses a cycle to the scanner, and a slice with every bearer in rotation still moves one packet per cycle (DR-5).
+Only once that deadline has passed does the scanner read the parked bearers' state words. It uses read-port cycles that no miss uses, and when it has waited 64 cycles it takes one by stalling S1 for a cycle. It recomputes the earliest deadline on the way. A parked bearer whose timer has expired is filled back into the cache, unparked and released. The scanner therefore costs no cycle until a parked deadline has passed (DR-5). After that, each cycle that it steals is lost to the slice's input. Every expiry, of a cached or a parked bearer, can also cost the input two cycles, because it takes a cycle of S1 and spends two cycles in S3, one to find where its release ends and one to apply it.
 
 Commands and marker
 ~~~~~~~~~~~~~~~~~~~
@@ -318,13 +318,15 @@ Port budgets
 
 The ports are driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF. Port delays count from the mean clock arrival at the port registers, and the return signal of a handshake takes its interface's budget.
 
-=============== ================== ====================================================
-Interface       Delay each way     Left inside the block (1,111 - delay - 33 ps)
-=============== ================== ====================================================
-legs            500 ps             578 ps
-egress          610 ps             468 ps
-register port   555 ps             523 ps
-=============== ================== ====================================================
+=============== ============================================== ====================================================
+Interface       Delay each way                                 Left inside the block (1,111 - delay - 33 ps)
+=============== ============================================== ====================================================
+legs            500 ps                                         578 ps
+egress          610 ps                                         468 ps
+register port   555 ps                                         523 ps
+``rst_n``       input only, 300 ps in func, 4,500 ps in shift  778 ps, and 5,467 ps of the 10 ns period in shift
+scan ports      100 ps in func, 4,500 ps in shift              978 ps, and 5,467 ps of the 10 ns period in shift
+=============== ============================================== ====================================================
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
