@@ -12,7 +12,7 @@ Both partitions are **signed off** on their current layouts, with supply straps 
 
 The RTL is frozen at commit 94e0340 (the last RTL change, the round-robin arbiter's order table written as generate loops so that Icarus can run the four-state reset check). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. No RTL has changed since.
 
-The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired: the slice at 52% before scan and repair (56.06% final), the encapsulator at 53% (56.01% final). The encapsulator grew in height only, so the die is unchanged.
+The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged.
 
 ## Targets and results
 
