@@ -1,8 +1,10 @@
 # Rajang-ULA top constraints, in ps and fF
 
 # Mode
-# Sign-off names the mode. Without one, scan_en is left free, so that the
-# flow's electrical and hold repair also cover the scan paths.
+# Sign-off names the mode, as does the final stage's check of scan_en. func
+# holds scan_en low and shift times it as data. Without a mode scan_en is left
+# free, so that repair_design buffers its net, and each stage of the flow then
+# holds it low for timing repair.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -16,8 +18,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test mode
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # scan_en is a static test control, low in func and high in shift
-  set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+  # scan_en falls for each capture cycle, so only func may hold it
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # Port drivers and loads

@@ -220,8 +220,8 @@ Clocking
 Mode   Period    Corners                                      Notes
 ====== ========= ============================================ ==================================
 func   1.111 ns  setup at SS 0.63 V 100 C, hold at SS and FF  5% OCV, 33 ps setup and 8 ps hold
-                                                              uncertainty
-shift  10 ns     setup at SS, hold at SS and FF               ``scan_en`` held at 1
+                                                              uncertainty, ``scan_en`` held at 0
+shift  10 ns     setup at SS, hold at SS and FF               ``scan_en`` timed as data
 ====== ========= ============================================ ==================================
 
 The top's tree is a scripted, buffered H-tree on M6 and M7. A trunk runs from the clock pin at the middle of the south edge to the crossing of the channels between the four slices. The pin lies south of the east column, so the trunk runs about 50 um west along the south edge and then 125 um north in the vertical channel. Two equal arms of about 71 um run from the crossing along the horizontal channel, each ending at the taps of the two slices on either side of the channel. A branch of about 147 um, matched in delay, runs east to the encapsulator's tap. The tree ends in exactly one tap per partition. The top's own registers hang on branches balanced to the partitions, and tree buffers are placed only in the top's strips and channels. SRAM clock pins join the register tree inside each partition.

@@ -167,7 +167,7 @@ $(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_vt.hash | $(TOP_BUILD)/5_2_eco.odb
 
 # Fill, final checks, DEF, netlist and extracted timing
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_3_vt.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/5_3_vt.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+	$(call top_hash,$(TOP_BUILD)/5_3_vt.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/shift_timing.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_3_vt.odb
 	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_3_vt.odb STAGE_OUTPUT=$@)

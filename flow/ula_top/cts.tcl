@@ -307,8 +307,9 @@ report_clock_skew -setup -digits 1 >> $tree_report
 report_clock_skew -hold -digits 1 >> $tree_report
 
 # Setup and hold after the tree, as in the partitions
-# Setup is repaired with scan_en held low, as in placement, since the
-# partitions' views give its pins setup arcs of nearly a cycle.
+# Both are repaired with scan_en held low, as in placement, since the
+# partitions' views give its pins setup arcs of nearly a func cycle. Hold on
+# its paths is left to the final stage's check in shift.
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt_cells

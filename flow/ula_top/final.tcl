@@ -79,7 +79,7 @@ write_spef $final.spef
 foreach corner $corners {
   read_spef -corner $corner $final.spef
 }
-# Timed in func, with scan_en held low as sign-off holds it
+# Timed in func, with scan_en held low as sign-off's func mode holds it
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_case_analysis 0 [get_ports scan_en]
@@ -100,3 +100,16 @@ report_checks -path_delay max -format full_clock_expanded -digits 1 >> $final.tx
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $final.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $final.txt
 puts [read [open $final.txt]]
+
+# scan_en in shift
+# No stage repairs scan_en's paths, since each holds it low. A session of its
+# own times them in shift, as sign-off does, and a miss keeps the database
+# under another name, so that the stage fails.
+set shift_command [list env SIGNOFF_MODE=shift STAGE_INPUT=$::env(STAGE_OUTPUT) STAGE_SPEF=$final.spef \
+  STAGE_OUTPUT=${final}_shift.txt openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+  $::env(TOP_FLOW)/shift_timing.tcl]
+if {[catch {exec {*}$shift_command > $reports/6_final_shift.log 2>@1}]} {
+  file rename -force $::env(STAGE_OUTPUT) ${final}_scan_en.odb
+  error "scan_en misses in shift, see ${final}_shift.txt and $reports/6_final_shift.log"
+}
+puts [read [open ${final}_shift.txt]]

@@ -29,10 +29,11 @@ detailed_placement
 check_placement
 
 # Timing repair at SS
-# Setup is repaired in func with scan_en held low, as sign-off times it.
-# scan_en is a static control, and the partitions' views give its pins setup
-# arcs of nearly a cycle, which no placement can meet. It is held only after
-# repair_design has buffered it, because repair_design skips a constant net.
+# Setup is repaired in func with scan_en held low, as sign-off's func mode
+# holds it. scan_en changes only between shift cycles 10 ns apart, and the
+# partitions' views give its pins setup arcs of nearly a func cycle. It is
+# held only after repair_design has buffered it, because repair_design skips
+# a constant net. The final stage times it in shift.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

@@ -65,7 +65,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts "crossing pads on the routes: $pads"
 
   # Repair with the routes' parasitics, as in the partitions
-  # scan_en is held low for setup, as in placement and after the tree
+  # scan_en is held low for timing repair, as after the tree
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
