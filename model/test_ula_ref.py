@@ -581,6 +581,20 @@ def test_narrow_fields_keep_their_bits(block):
     assert block.cfg_read(ENCAP | 0x001) == (False, 0xFF)
 
 
+def test_reorder_time_ignores_bit_15(block):
+    """T_REORDER 0x80C8 reads back as 0xC8 and times 200 ticks."""
+    assert not block.cfg_write(slice_addr(0, 0x000), 0x80C8)
+    assert block.cfg_read(slice_addr(0, 0x000)) == (False, 0xC8)
+    reorder = block.slices[0]
+    assert reorder.setup(0)
+    reorder.receive(packet(1))
+    for _ in range(199):
+        reorder.tick()
+    assert released(reorder) == []
+    reorder.tick()
+    assert released(reorder) == [1]
+
+
 def test_top_packet_counters(block):
     """Leg counters count accepted descriptors, egress counts forwarded packets."""
     setup_bearer(block, 0)

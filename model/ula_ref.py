@@ -257,7 +257,7 @@ class ReorderSlice:
 
     def write(self, addr, data):
         if addr == 0x000:
-            self.t_reorder = data & 0xFFFF
+            self.t_reorder = data & 0x7FFF
             return False
         if addr == 0x001:
             self.prescale = data & 0xFFFF

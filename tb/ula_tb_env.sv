@@ -668,7 +668,7 @@ package ula_tb_env_pkg;
             endcase
           end else begin
             case (address)
-              0: m_t_reorder[slice] = data[15:0];
+              0: m_t_reorder[slice] = {1'b0, data[14:0]};
               1: m_prescale[slice] = data[15:0];
               2: m_setup_sn[slice] = data[17:0];
               3: begin
@@ -3295,6 +3295,24 @@ package ula_tb_env_pkg;
         cfg_wr(slice_reg(s, 1), 32'h0000_0000);
         cfg_wr(slice_reg(s, 2), 32'h0000_0000);
       end
+
+      // T_REORDER keeps bits 14:0 alone, so 0x80C8 is 200 ticks. SN 1 waits
+      // behind the gap for SN 0, which comes 150 cycles later, and then SN 3
+      // waits the whole 200 ticks for its expiry.
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      cfg_wr(slice_reg(1, 0), 32'h0000_80C8);
+      cfg_check(slice_reg(1, 0));
+      bearer_up(140, 0, -1, 1);
+      send(140, 1);
+      wait_legs(100);
+      wait_cycles(150);
+      send(140, 0);
+      drain(300, 1'b0);
+      send(140, 3);
+      drain(400, 1'b0);
+      strict_expiry = 1'b0;
+      s3_slack = 400;
 
       // COMMAND: bad encodings, setup of an active bearer
       cfg_wr(slice_reg(2, 3), 32'h0000_0005);

@@ -75,7 +75,7 @@ module ula_slice_regs
   end
 
   // settings
-  logic [15:0] t_reorder;
+  logic [14:0] t_reorder;
   logic [15:0] prescale;
   logic        write_t_reorder;
   logic        write_prescale;
@@ -96,12 +96,12 @@ module ula_slice_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      t_reorder <= 16'h0100;
+      t_reorder <= 15'h0100;
       prescale <= 16'h0000;
       setup_sn <= 18'd0;
     end else begin
       if (write_t_reorder) begin
-        t_reorder <= request_data[15:0];
+        t_reorder <= request_data[14:0];
       end
       if (write_prescale) begin
         prescale <= request_data[15:0];
@@ -168,7 +168,7 @@ module ula_slice_regs
     read_error = 1'b0;
     read_data = 32'd0;
     case (request_addr)
-      ADDR_T_REORDER: read_data = {16'd0, t_reorder};
+      ADDR_T_REORDER: read_data = {17'd0, t_reorder};
       ADDR_PRESCALE:  read_data = {16'd0, prescale};
       ADDR_SETUP_SN:  read_data = {14'd0, setup_sn};
       ADDR_COMMAND:   read_data = 32'd0;
@@ -220,7 +220,7 @@ module ula_slice_regs
   logic [15:0] deadline_same;
   logic [15:0] deadline_after;
 
-  assign t_effective = t_reorder == 16'd0 ? 16'd1 : t_reorder;
+  assign t_effective = t_reorder == 15'd0 ? 16'd1 : {1'b0, t_reorder};
   assign deadline_same = tick + t_effective;
   assign deadline_after = tick + t_effective + 16'd1;
 
