@@ -108,7 +108,8 @@ Bits   Field
 43:39  reorder point (PDCP RX_REORD), as an offset from next-to-deliver (0 to 16)
 59:44  timer deadline in prescaler ticks
 60     active
-63:61  spare, written as 0
+61     due, set once the deadline is seen to have passed, cleared when the timer stops or restarts
+63:62  spare, written as 0
 ====== ===============================================================================
 
 The timer runs exactly while the bitmap is non-zero, so the state word needs no running bit. The reorder point is the number after the highest received when the timer was last started. The timer stops when next-to-deliver reaches it and restarts with a new point if packets remain, so a bearer that keeps a packet in its window all the time still never expires a packet that is later by less than the reordering time (DR-1).
@@ -157,11 +158,13 @@ S3 issues only when the queue's free entries less the packets in S4 are at least
 Timer
 ~~~~~
 
-Deadlines count ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. The tick count and the deadline are 16 bits, and a deadline has passed when the tick count less the deadline is below 2^15 modulo 2^16, which holds because T_REORDER stays below 0x8000.
+Deadlines count ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. The tick count and the deadline are 16 bits, and a deadline has passed when the tick count less the deadline is below 2^15 modulo 2^16. Because T_REORDER stays below 0x8000, a deadline is set at most 2^15 ticks ahead, so this compare is right from the start of a timer until 2^15 ticks after its deadline. Every place that holds a running timer compares it at least once within that span and keeps the result in the state word's due bit, so a passed deadline still counts as passed however long the slice is stalled. The cache entries and the states that S2 and S3 hold compare in every cycle, and the scanner reads every parked bearer within two sweeps of its deadline, which is at most 17,200 cycles and so fewer than 2^15 ticks.
 
 Cached bearers compare their deadlines with the tick count every cycle, and an expired entry asks the release engine for its release. A bearer evicted with packets in its window is marked in a 128-bit parked vector, and its deadline waits in the state SRAM. A register holds the earliest parked deadline, lowered on each such eviction.
 
 Only once that deadline has passed does the scanner read the parked bearers' state words. It uses read-port cycles that no miss uses, and when it has waited 64 cycles it takes one by stalling S1 for a cycle. It recomputes the earliest deadline on the way. A parked bearer whose timer has expired is filled back into the cache, unparked and released. Ordinary traffic therefore never loses a cycle to the scanner, and a slice with every bearer in rotation still moves one packet per cycle (DR-5).
+
+The scanner writes each word back in the cycle after its read, with the due bit. The write port is free then, because the read took a cycle without a miss, so no write-back follows it. While an earlier expiry still waits for S1, as it does while egress is stalled, the sweep goes on reading in stolen cycles, and a due bearer that it cannot offer then starts another sweep at once. A read therefore comes at least every 67 cycles, and a sweep of 128 parked bearers ends within 8,600 cycles.
 
 Commands and marker
 ~~~~~~~~~~~~~~~~~~~

@@ -2443,6 +2443,84 @@ package ula_tb_env_pkg;
       egress_mode = 0;
       check_counters(4'hF);
       check_bearer_counter(bearers[0]);
+      backpressure_long_stall();
+    endtask
+
+    // Egress is held low for 34,000 cycles, more than 2^15 ticks at PRESCALE
+    // 0, while timers fall due. In slice 1 bearer X stays cached while 40
+    // others offer 200 in-order packets. In slice 2 one stored packet of each
+    // of 40 others parks X, and their timers, started at 30 ticks after X's
+    // at 100, release enough to stall the slice before X falls due. Once
+    // egress returns, the packets ahead of the slices' S3 leave first, and
+    // then each stored packet must follow within 32 cycles plus 70 for each
+    // bearer of its slice that holds packets. The two slices share the stall
+    // to keep the run short, on legs of their own, and each may take every
+    // second egress cycle.
+    task backpressure_long_stall();
+      localparam int STALL = 34000;
+      localparam int AHEAD = 24;
+      int     bearer [2];
+      int     others [2][$];
+      int     timed [2][$];
+      longint base;
+      longint stall_end;
+
+      for (int round = 0; round < 2; round++) begin
+        int slice;
+        slice = round + 1;
+        bearer[round] = slice * 128 + 20;
+        slice_timer(slice, 100, 0);
+        for (int l = 40; others[round].size() < 40; l++) begin
+          if (!m_active[slice * 128 + l]) others[round].push_back(slice * 128 + l);
+        end
+        bearer_up(bearer[round], 1000, -1, 2 * round);
+        foreach (others[round][i]) begin
+          bearer_up(others[round][i], 0, -1, 2 * round + i % 2);
+        end
+      end
+
+      // each X stores behind its gap at base, and the others follow
+      base = now + 4;
+      for (int round = 0; round < 2; round++) begin
+        send_desc(2 * round, packet(bearer[round], 1001, 300, bearer_qfi[bearer[round]]), base);
+        timed[round].push_back(bearer[round]);
+      end
+      for (int n = 0; n < 200; n++) begin
+        int other;
+        other = others[0][n % others[0].size()];
+        send_desc(bearer_leg[other], packet(other, int'(send_sn[other]), 90, bearer_qfi[other]), base + 1);
+        send_sn[other] = sn_add(send_sn[other], 1);
+      end
+      while (now < base + 8) wait_cycles(1);
+      cfg_wr(slice_reg(2, 0), 30);
+      foreach (others[1][i]) begin
+        send_desc(bearer_leg[others[1][i]], packet(others[1][i], 1, 91, bearer_qfi[others[1][i]]), 0);
+        timed[1].push_back(others[1][i]);
+      end
+
+      // the stall
+      while (now < base + 10) wait_cycles(1);
+      egress_mode = 2;
+      wait_cycles(STALL);
+      egress_mode = 0;
+      stall_end = now + 1;
+      for (int round = 0; round < 2; round++) begin
+        longint bound;
+        bound = stall_end + 2 * (AHEAD + 32 + 70 * timed[round].size()) + 24;
+        foreach (timed[round][i]) begin
+          if (m_timer[timed[round][i]]) m_expire(timed[round][i]);
+          foreach (expq[timed[round][i]][k]) begin
+            expq[timed[round][i]][k].not_after = bound;
+          end
+        end
+      end
+      wait_legs(2000);
+      drain(6500, 1'b0);
+      for (int round = 0; round < 2; round++) begin
+        $display("long stall, bearer %0d %s: left %0d cycles after egress returned", bearer[round],
+                 (round == 0) ? "cached" : "parked", last_out_edge[bearer[round]] - stall_end);
+      end
+      check_counters(4'hF);
     endtask
 
     // Counter reads under saturated traffic into one slice

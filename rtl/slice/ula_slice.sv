@@ -310,6 +310,10 @@ module ula_slice
   logic        s1_read;
   logic        scan_read;
   logic [6:0]  scan_read_bearer;
+  logic        scan_write;
+  logic [6:0]  scan_write_bearer;
+  logic        scan_write_due;
+  state_t      scan_write_state;
   logic [63:0] state_rdata;
   state_t      sram_state;
 
@@ -320,12 +324,17 @@ module ula_slice
     .read(s1_read || scan_read),
     .raddr(s1_read ? s1_bearer : scan_read_bearer),
     .rdata(state_rdata),
-    .write(walk_write || wb_valid),
-    .waddr(walk_write ? walk_row : wb_bearer),
-    .wdata(walk_write ? 64'd0 : wb_state)
+    .write(walk_write || wb_valid || scan_write),
+    .waddr(walk_write ? walk_row : scan_write ? scan_write_bearer : wb_bearer),
+    .wdata(walk_write ? 64'd0 : scan_write ? scan_write_state : wb_state)
   );
 
   assign sram_state = state_t'(state_rdata);
+
+  always_comb begin
+    scan_write_state = sram_state;
+    scan_write_state.due = scan_write_due;
+  end
 
   // Write-back of the victim. The miss that evicted it is in its first S2
   // cycle, and the entry keeps the old state until S3 has written the new
@@ -367,13 +376,18 @@ module ula_slice
     .park(wb_valid && wb_state.window != 16'd0),
     .park_bearer(wb_bearer),
     .park_deadline(wb_state.deadline),
+    .park_due(wb_state.due),
     .fill(s1_fill),
     .fill_bearer(s1_bearer),
     .port_busy(s1_read),
     .read(scan_read),
     .read_bearer(scan_read_bearer),
     .read_stored(sram_state.window != 16'd0),
+    .read_due(sram_state.due),
     .read_deadline(sram_state.deadline),
+    .write(scan_write),
+    .write_bearer(scan_write_bearer),
+    .write_due(scan_write_due),
     .steal(scan_steal),
     .hit_valid(scan_hit_valid),
     .hit_bearer(scan_hit_bearer),
@@ -457,6 +471,17 @@ module ula_slice
     s2_alternate <= stall ? sram_state : wb_state;
   end
 
+  // The held state's deadline is compared while S2 waits, as in the cache.
+  logic s2_alternate_due;
+
+  always_ff @(posedge clk) begin
+    if (alternate_load) begin
+      s2_alternate_due <= stall ? sram_state.due : wb_state.due;
+    end else if (s2_alternate.window != 16'd0 && 16'(tick - s2_alternate.deadline) < 16'h8000) begin
+      s2_alternate_due <= 1'b1;
+    end
+  end
+
   assign s2_entry_state = s2_forward_s3r ? s3r_state : cache_read_state;
 
   always_comb begin
@@ -464,6 +489,7 @@ module ula_slice
       s2_state = s2_entry_state;
     end else if (s2_from_wb || !s2_first) begin
       s2_state = s2_alternate;
+      s2_state.due = s2_alternate_due;
     end else begin
       s2_state = sram_state;
     end
@@ -476,6 +502,8 @@ module ula_slice
   logic [13:0] s3_sn_high_less;
   logic [63:0] s3_data;
   state_t      s3_state;
+  logic        s3_due;
+  state_t      s3_update_state;
   logic        s3_phase;
   logic [4:0]  s3_jump_shift;
   logic [15:0] s3_jump_window;
@@ -485,6 +513,7 @@ module ula_slice
   logic        s3_clk;
 
   state_t      new_state;
+  logic        update_due;
   logic        jump_hold;
   logic [4:0]  jump_shift_next;
   logic [15:0] jump_window_next;
@@ -508,7 +537,7 @@ module ula_slice
     .kind(s3_kind),
     .sn(s3_sn),
     .sn_high_less(s3_sn_high_less),
-    .state(s3_state),
+    .state(s3_update_state),
     .phase(s3_phase),
     .jump_shift(s3_jump_shift),
     .jump_window(s3_jump_window),
@@ -517,6 +546,7 @@ module ula_slice
     .start_deadline(start_deadline),
     .tick(tick),
     .new_state(new_state),
+    .due(update_due),
     .jump_hold(jump_hold),
     .jump_shift_next(jump_shift_next),
     .jump_window_next(jump_window_next),
@@ -576,6 +606,20 @@ module ula_slice
     s3_entry <= s2_entry;
     s3_hit <= s2_hit;
     s3_state <= s3_forward ? new_state : s2_state;
+  end
+
+  // The due bit follows the compare while S3 holds.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_due <= s3_forward ? new_state.due : s2_state.due;
+    end else begin
+      s3_due <= update_due;
+    end
+  end
+
+  always_comb begin
+    s3_update_state = s3_state;
+    s3_update_state.due = s3_due;
   end
 
   // write-back into the cache one cycle after S3

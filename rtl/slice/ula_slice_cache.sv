@@ -2,7 +2,8 @@
 // miss in S1 the least recently used entry that is not pinned is taken, one
 // with an empty window first. Its old state stays in the entry until the new
 // bearer's state is written, so the write-back reads it there in the next
-// cycle through the S2 read. Every entry compares its deadline with the tick count, and the
+// cycle through the S2 read. Every entry compares its deadline with the
+// tick count in every cycle and keeps the result in its due bit, and the
 // lowest expired entry that expiry_block leaves free is offered for an
 // expiry operation. The age order is updated one cycle after a use, which
 // only affects the choice among unpinned entries.
@@ -176,6 +177,9 @@ module ula_slice_cache
 
     logic [6:0] tag_q;
     state_t     state_q;
+    state_t     state_seen;
+    logic       due_q;
+    logic       passed;
 
     always_ff @(posedge tag_clk) begin
       tag_q <= lookup_bearer;
@@ -194,9 +198,28 @@ module ula_slice_cache
       state_q <= write_state;
     end
 
-    assign state[e] = state_q;
+    // due bit, written with the state and set by the compare in between
+    assign passed = 16'(tick - state_q.deadline) < 16'h8000;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        due_q <= 1'b0;
+      end else if (update) begin
+        due_q <= write_state.due;
+      end else if (valid[e] && stored[e] && passed) begin
+        due_q <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      state_seen = state_q;
+      state_seen.due = due_q;
+    end
+
+    assign state[e] = state_seen;
+
     assign stored[e] = state_q.window != 16'd0;
-    assign timer_due[e] = state_q.active && 16'(tick - state_q.deadline) < 16'h8000;
+    assign timer_due[e] = state_q.active && (due_q || passed);
   end
 
   // read, an AND-OR on the one-hot entry of S2

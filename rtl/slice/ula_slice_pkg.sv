@@ -4,9 +4,13 @@ package ula_slice_pkg;
   // State word of one bearer, as kept in the state memory and in the cache.
   // The window is relative to next: bit i stands for SN next + i. Bit 0 is
   // always clear, because a full slot at next is handed to the release
-  // engine in the same update. Offsets count from next.
+  // engine in the same update. Offsets count from next. Due is set once a
+  // compare has seen the deadline pass and holds until the timer stops or
+  // restarts, because the compare reads a deadline 2^15 or more ticks old
+  // as one in the future.
   typedef struct packed {
-    logic [2:0]  spare;      // 63:61
+    logic [1:0]  spare;      // 63:62
+    logic        due;        // 61
     logic        active;     // 60
     logic [15:0] deadline;   // 59:44
     logic [4:0]  reorder;    // 43:39

@@ -1,9 +1,10 @@
 // Parked-bearer scanner. A bearer written back with packets in its window is
 // marked parked, and the earliest parked deadline is kept. Once that deadline
 // has passed, one sweep reads every parked state on read-port cycles that S1
-// does not use, stealing an S1 cycle after 64 cycles of waiting. An expired
-// bearer is offered for an expiry operation, and the sweep keeps the earliest
-// deadline of the others for the next one.
+// does not use, stealing an S1 cycle after 64 cycles of waiting. Each word
+// read goes back with its due bit, and an expired bearer is offered for an
+// expiry operation. The sweep keeps the earliest deadline of the others for
+// the next one, and a bearer that it could not offer starts the next at once.
 module ula_slice_scan (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +13,7 @@ module ula_slice_scan (
   input  logic        park,
   input  logic [6:0]  park_bearer,
   input  logic [15:0] park_deadline,
+  input  logic        park_due,
   input  logic        fill,
   input  logic [6:0]  fill_bearer,
 
@@ -19,7 +21,11 @@ module ula_slice_scan (
   output logic        read,
   output logic [6:0]  read_bearer,
   input  logic        read_stored,
+  input  logic        read_due,
   input  logic [15:0] read_deadline,
+  output logic        write,
+  output logic [6:0]  write_bearer,
+  output logic        write_due,
   output logic        steal,
 
   output logic        hit_valid,
@@ -31,11 +37,14 @@ module ula_slice_scan (
   logic         park_q;
   logic [6:0]   park_bearer_q;
   logic [15:0]  park_deadline_q;
+  logic         park_due_q;
   logic         early_valid;
+  logic         early_due;
   logic [15:0]  early_deadline;
   logic         sweep;
   logic [7:0]   pointer;
   logic         sweep_min_valid;
+  logic         sweep_min_due;
   logic [15:0]  sweep_min;
   logic [5:0]   wait_count;
   logic         result;
@@ -83,6 +92,7 @@ module ula_slice_scan (
   always_ff @(posedge clk) begin
     park_bearer_q <= park_bearer;
     park_deadline_q <= park_deadline;
+    park_due_q <= park_due;
   end
 
   // parked vector, a fill clears before a park sets
@@ -115,36 +125,59 @@ module ula_slice_scan (
     end
   end
 
-  // read request
+  // A read waits while an offer is pending, but a stolen cycle reads all
+  // the same, so that the sweep still reaches every parked bearer while the
+  // slice is stalled.
+  logic pending;
   logic want;
 
-  assign want = sweep && target_valid && !result && !check && !hit_valid;
+  assign pending = sweep && target_valid && !result && !check;
+  assign want = pending && (!hit_valid || steal);
   assign read = want && !port_busy;
   assign read_bearer = target;
 
-  // The read data and the parked bit are taken into flops first and judged
-  // one cycle later. A bearer filled in between still counts as parked, which
-  // only yields an expiry operation that finds nothing to do.
+  // The deadline is judged as the word arrives, and the word goes back with
+  // its due bit in the same cycle. The write port is free then, because the
+  // read took a cycle in which S1 had no miss and so no write-back follows.
+  logic due_seen;
+
+  assign due_seen = read_stored && (read_due || passed(read_deadline, tick));
+  assign write = result;
+  assign write_bearer = result_bearer;
+  assign write_due = due_seen;
+
+  // The parked bit is taken one cycle after the read data. A bearer filled
+  // in between still counts as parked, which only yields an expiry operation
+  // that finds nothing to do.
   logic        check_stored;
+  logic        check_due;
   logic [15:0] check_deadline;
   logic        still_parked;
   logic        found;
   logic        keep;
+  logic        offer;
+  logic        defer;
 
   always_ff @(posedge clk) begin
     if (result) begin
       check_stored <= read_stored;
+      check_due <= due_seen;
       check_deadline <= read_deadline;
       still_parked <= parked[result_bearer];
     end
   end
 
-  assign found = check && still_parked && check_stored && passed(check_deadline, tick);
-  assign keep = check && still_parked && check_stored && !found;
+  assign found = check && still_parked && check_due;
+  assign keep = check && still_parked && check_stored && !check_due;
+  assign offer = found && (!hit_valid || hit_take);
+  assign defer = found && !offer;
 
-  // earliest deadline, from parks and from the sweep
+  // Earliest deadline, from parks and from the sweep. Its due flag is set
+  // once that deadline has passed, by a park that is due already, and by a
+  // bearer found due while an offer was pending.
   logic        min_valid_after;
   logic [15:0] min_after;
+  logic        min_due_after;
 
   // the three compares run side by side
   logic check_first;
@@ -171,15 +204,22 @@ module ula_slice_scan (
     end
   end
 
+  assign min_due_after = sweep_min_due
+                      || (sweep_min_valid && passed(sweep_min, tick))
+                      || (park_q && park_due_q)
+                      || defer;
+
   logic sweep_end;
 
-  assign sweep_end = sweep && !target_valid && !result && !check && !hit_valid;
+  assign sweep_end = sweep && !target_valid && !result && !check;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       early_valid <= 1'b0;
+      early_due <= 1'b0;
       sweep <= 1'b0;
       sweep_min_valid <= 1'b0;
+      sweep_min_due <= 1'b0;
       wait_count <= 6'd0;
       steal <= 1'b0;
       result <= 1'b0;
@@ -190,23 +230,31 @@ module ula_slice_scan (
       result <= read;
       check <= result;
 
-      // sweep start and end
+      // Sweep start and end. The earliest deadline is compared in every
+      // cycle between sweeps, and a sweep starts in the cycle after it has
+      // passed.
       if (!sweep) begin
         if (park_q && (!early_valid || earlier(park_deadline_q, early_deadline))) begin
           early_valid <= 1'b1;
           early_deadline <= park_deadline_q;
         end
-        if (early_valid && passed(early_deadline, tick)) begin
+        if (park_q && park_due_q) begin
+          early_due <= 1'b1;
+        end
+        if (early_due || (early_valid && passed(early_deadline, tick))) begin
           sweep <= 1'b1;
           pointer <= 8'd0;
           sweep_min_valid <= 1'b0;
+          sweep_min_due <= 1'b0;
         end
       end else if (sweep_end) begin
         sweep <= 1'b0;
         early_valid <= min_valid_after;
+        early_due <= min_due_after;
         early_deadline <= min_after;
       end else begin
         sweep_min_valid <= min_valid_after;
+        sweep_min_due <= min_due_after;
         sweep_min <= min_after;
       end
 
@@ -215,14 +263,14 @@ module ula_slice_scan (
         pointer <= {1'b0, target} + 8'd1;
         wait_count <= 6'd0;
         steal <= 1'b0;
-      end else if (want) begin
+      end else if (pending) begin
         wait_count <= wait_count + 6'd1;
         steal <= wait_count == 6'd63;
       end else begin
         steal <= 1'b0;
       end
 
-      if (found) begin
+      if (offer) begin
         hit_valid <= 1'b1;
       end else if (hit_take) begin
         hit_valid <= 1'b0;
@@ -234,7 +282,7 @@ module ula_slice_scan (
     if (read) begin
       result_bearer <= target;
     end
-    if (found) begin
+    if (offer) begin
       hit_bearer <= result_bearer;
     end
   end

@@ -22,6 +22,7 @@ module ula_slice_update
   input  logic [15:0] tick,
 
   output state_t      new_state,
+  output logic        due,
   output logic        jump_hold,
   output logic [4:0]  jump_shift_next,
   output logic [15:0] jump_window_next,
@@ -55,6 +56,7 @@ module ula_slice_update
   logic [15:0] window_bits;
   logic        slot_full;
   logic        window_empty;
+  logic        passed;
   logic        expired;
   logic        packet_active;
   logic        store_near;
@@ -81,7 +83,11 @@ module ula_slice_update
   assign slot_full = window_bits[slot];
   assign window_empty = state.window == 16'd0;
 
-  assign expired = state.active && !window_empty && 16'(tick - state.deadline) < 16'h8000;
+  // The due bit carries a passed deadline while the state waits, so the
+  // compare only has to hold for 2^15 ticks after the deadline.
+  assign passed = 16'(tick - state.deadline) < 16'h8000;
+  assign due = !window_empty && (state.due || passed);
+  assign expired = state.active && due;
 
   assign packet_active = valid && is_packet && state.active;
   assign store_near = packet_active && near && !slot_full;
@@ -179,6 +185,7 @@ module ula_slice_update
   // new state
   always_comb begin
     new_state = state;
+    new_state.due = due;
     if (store_near) begin
       new_state.window = state.window | (16'd1 << slot);
       new_state.highest = highest_store;
@@ -193,12 +200,14 @@ module ula_slice_update
       if (window_after_empty) begin
         new_state.highest = 5'd0;
         new_state.reorder = 5'd0;
+        new_state.due = 1'b0;
       end else begin
         new_state.highest = highest_after;
         new_state.reorder = reorder_after;
       end
       if (restart) begin
         new_state.deadline = start_deadline;
+        new_state.due = 1'b0;
       end
     end
     if (valid && is_setup && !state.active) begin
@@ -214,8 +223,9 @@ module ula_slice_update
       new_state.window = 16'd0;
       new_state.highest = 5'd0;
       new_state.reorder = 5'd0;
+      new_state.due = 1'b0;
     end
-    new_state.spare = 3'd0;
+    new_state.spare = 2'd0;
   end
 
   // released packets, bit i for SN next + 1 + i
