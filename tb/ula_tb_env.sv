@@ -1428,9 +1428,56 @@ package ula_tb_env_pkg;
       wait (walk_done);
     endtask
 
+    // A pattern such as "A2 A1 A0 A3" of bearers a and b, repeated on one leg
+    // for about 240 packets, with each number counted from the bearer's next
+    // SN at the start of its repetition, and its rate in steady state
+    task send_pattern(input int a, input int b, input int leg, input string pattern, output real rate);
+      int who [$];
+      int offset [$];
+      int span [2];
+      int repeats;
+      int i;
+
+      span[0] = 0;
+      span[1] = 0;
+      i = 0;
+      while (i < pattern.len()) begin
+        if (pattern.getc(i) == "A" || pattern.getc(i) == "B") begin
+          int value;
+          who.push_back((pattern.getc(i) == "B") ? 1 : 0);
+          value = 0;
+          i++;
+          while (i < pattern.len() && pattern.getc(i) >= "0" && pattern.getc(i) <= "9") begin
+            value = value * 10 + int'(pattern.getc(i) - "0");
+            i++;
+          end
+          offset.push_back(value);
+          if (value + 1 > span[who[$]]) span[who[$]] = value + 1;
+        end else begin
+          i++;
+        end
+      end
+
+      repeats = (240 + who.size() - 1) / who.size();
+      for (int r = 0; r < repeats; r++) begin
+        for (int k = 0; k < who.size(); k++) begin
+          int bearer;
+          bearer = (who[k] == 1) ? b : a;
+          send_desc(leg, packet(bearer, int'(sn_add(send_sn[bearer], offset[k])), 100 + k, bearer_qfi[bearer]), 0);
+        end
+        send_sn[a] = sn_add(send_sn[a], span[0]);
+        send_sn[b] = sn_add(send_sn[b], span[1]);
+      end
+      measure(now + 40, 160, rate);
+      drain(2000, 1'b0);
+      $display("workload: pattern %s %0.3f", pattern, rate);
+      if (rate < 1.0) fail($sformatf("pattern %s: %0.3f packets per cycle, below 1.0", pattern, rate));
+    endtask
+
     // ---------------------------------------------------------------- runs
 
-    // Sustained workload: the DR-2 interleave, a 128-bearer rotation with parked bearers, all legs
+    // Sustained workload: the DR-2 interleave, a 128-bearer rotation with parked bearers, all legs,
+    // multi-packet releases against in-order packets
     task run_workload();
       real rate_interleave;
       real rate_rotation;
@@ -1439,7 +1486,9 @@ package ula_tb_env_pkg;
       real rate_pattern;
       real rate_scan;
       real rate_timers;
+      real rate_runs;
       real rate;
+      string patterns [$];
       int  a;
       int  b;
       int  pair;
@@ -1544,10 +1593,7 @@ package ula_tb_env_pkg;
         drain(2000, 1'b0);
       end
 
-      // Two-packet releases against in-order packets of another bearer in
-      // every slice. A2 A1 B0 A0 B1 keeps one packet per cycle, because S3
-      // delivers B1 in the cycle of a release step of A. A2 A1 B0 A0 B1 B2
-      // moves six packets in seven cycles.
+      // two-packet releases against in-order packets of another bearer
       rate_release = 1.0;
       rate_pattern = 1.0;
       for (int s = 0; s < 4; s++) begin
@@ -1581,8 +1627,8 @@ package ula_tb_env_pkg;
       end
       if (rate_release < 1.0)
         fail($sformatf("pattern A2 A1 B0 A0 B1: %0.3f packets per cycle, below 1.0", rate_release));
-      if (rate_pattern < 6.0 / 7.0 - 1.0 / 420.0)
-        fail($sformatf("pattern A2 A1 B0 A0 B1 B2: %0.3f packets per cycle, below 6 in 7 cycles", rate_pattern));
+      if (rate_pattern < 1.0)
+        fail($sformatf("pattern A2 A1 B0 A0 B1 B2: %0.3f packets per cycle, below 1.0", rate_pattern));
 
       // 40 bearers of every slice in rotation, more than the largest cache,
       // so that each packet misses it, after a scan of parked bearers has
@@ -1660,6 +1706,28 @@ package ula_tb_env_pkg;
         slice_timer(s, 16'h7FFF, 0);
       end
 
+      // Longer releases in slice 0, one leg, with the timers out of the way.
+      // Those of A meet in-order packets of B, of A itself, or both, in
+      // consecutive cycles.
+      slice_timer(0, 16'h7FFF, 16'hFFFF);
+      send_sn[0] = m_next[0];
+      send_sn[1] = m_next[1];
+      patterns = '{"A3 A2 A1 B0 A0 B1 B2 B3",
+                   "A4 A3 A2 A1 B0 A0 B1 B2 B3 B4",
+                   "A6 A5 A4 A3 A2 A1 B0 A0 B1 B2 B3 B4 B5 B6",
+                   "A8 A7 A6 A5 A4 A3 A2 A1 B0 A0 B1 B2 B3 B4 B5 B6 B7 B8",
+                   "A5 A4 A3 A2 A1 B0 A0 B1",
+                   "A8 A7 A6 A5 A4 A3 A2 A1 B0 A0",
+                   "A2 A1 A0 A3",
+                   "A4 A3 A2 A1 A0 A5",
+                   "A4 A3 A2 A1 A0 A5 A6 A7 A8",
+                   "A4 A3 A2 A1 B0 A0 A5 B1 A6 B2 B3"};
+      rate_runs = 1.0;
+      foreach (patterns[k]) begin
+        send_pattern(0, 1, 0, patterns[k], rate);
+        if (rate < rate_runs) rate_runs = rate;
+      end
+
       check_counters(4'hF);
       for (int i = 0; i < 4; i++) begin
         check_bearer_counter(i * 130);
@@ -1667,9 +1735,12 @@ package ula_tb_env_pkg;
 
       $display("workload: interleave %0.3f, rotation with parked bearers %0.3f, all legs %0.3f, rotation after a scan %0.3f",
                rate_interleave, rate_rotation, rate_all, rate_scan);
-      $display("workload: pattern A2 A1 B0 A0 B1 %0.3f, pattern A2 A1 B0 A0 B1 B2 %0.3f, with long timers %0.3f", rate_release,
-               rate_pattern, rate_timers);
+      $display("workload: pattern A2 A1 B0 A0 B1 %0.3f, pattern A2 A1 B0 A0 B1 B2 %0.3f, longer releases %0.3f, with long timers %0.3f",
+               rate_release, rate_pattern, rate_runs, rate_timers);
       rate = rate_interleave;
+      if (rate_release < rate) rate = rate_release;
+      if (rate_pattern < rate) rate = rate_pattern;
+      if (rate_runs < rate) rate = rate_runs;
       if (rate_rotation < rate) rate = rate_rotation;
       if (rate_all < rate) rate = rate_all;
       if (rate_scan < rate) rate = rate_scan;

@@ -608,6 +608,7 @@ module ula_slice
 
   // release engine and window
   logic        credit_ok;
+  logic        issue_ok;
   logic        engine_busy;
   logic [6:0]  engine_bearer;
   logic        engine_finishing;
@@ -618,23 +619,38 @@ module ula_slice
   logic        engine_step;
   logic        engine_marker;
   logic [17:0] engine_sn;
-  logic        engine_from_store;
+  logic [1:0]  engine_from_store;
   logic        store_blocked;
-  logic        held_blocked;
+  logic [1:0]  held_blocked;
   logic        store_ready;
-  logic        held_valid;
-  logic [6:0]  held_bearer;
-  logic [17:0] held_sn;
+  logic [1:0]  held_valid;
+  logic [1:0][6:0]  held_bearer;
+  logic [1:0][17:0] held_sn;
+  logic        append;
+  logic        append_fits;
+  logic [15:0] append_run;
+
+  // A delivery of the releasing bearer joins the walk with the run behind
+  // it, taken here from the flops of the working state.
+  always_comb begin
+    append_run[0] = 1'b1;
+    for (int i = 1; i < 16; i++) begin
+      append_run[i] = append_run[i-1] && s3_state.window[i];
+    end
+  end
 
   ula_slice_release u_release (
     .clk(clk),
     .rst(reset),
     .credit_ok(credit_ok),
-    .load(s3_complete && need_engine),
+    .load(s3_complete && need_engine && !append),
     .load_bearer(s3_bearer),
     .load_base(release_base),
     .load_mask(release_mask),
     .load_marker(release_marker),
+    .append(s3_complete && append),
+    .append_run(append_run),
+    .append_fits(append_fits),
     .held_valid(held_valid),
     .held_bearer(held_bearer),
     .held_sn(held_sn),
@@ -660,7 +676,7 @@ module ula_slice
   logic [6:0]  s4_release_bearer;
   logic [17:0] s4_release_sn;
   logic [7:0]  s4_release_select;
-  logic        s4_release_from_store;
+  logic [1:0]  s4_release_from_store;
   logic [63:0] release_data;
 
   ula_slice_window u_window (
@@ -670,7 +686,8 @@ module ula_slice
     .read(engine_read),
     .read_bank(engine_bank),
     .read_row(engine_row),
-    .store(s3_complete && store),
+    .read_take(engine_from_store),
+    .store(s3_complete && (store || append)),
     .store_bearer(s3_bearer),
     .store_sn(s3_sn),
     .store_data(s3_data),
@@ -690,13 +707,14 @@ module ula_slice
   logic s3_hold;
 
   assign engine_same = engine_busy && engine_bearer == s3_bearer;
+  assign append = deliver && engine_same && !engine_finishing && append_fits;
 
   // A packet waits whenever the deferred write cannot take a store, which
   // keeps the full classification out of the hold.
-  assign s3_hold = !credit_ok
+  assign s3_hold = !issue_ok
                 || jump_hold
-                || (need_engine && !engine_free)
-                || (deliver && engine_same && !engine_finishing)
+                || (need_engine && !engine_free && !append)
+                || (deliver && engine_same && !engine_finishing && !append_fits)
                 || (s3_kind == OP_PACKET && !store_ready)
                 || (s3_kind == OP_SETUP && engine_same);
 
@@ -725,7 +743,7 @@ module ula_slice
       s4_deliver_valid <= 1'b0;
       s4_release_valid <= 1'b0;
     end else begin
-      s4_deliver_valid <= s3_complete && deliver;
+      s4_deliver_valid <= s3_complete && deliver && !append;
       s4_release_valid <= engine_step;
     end
   end
@@ -762,7 +780,7 @@ module ula_slice
   // bank, so its data is zero.
   always_ff @(posedge s4_release_clk) begin
     for (int b = 0; b < 8; b++) begin
-      s4_release_select[b] <= engine_read && !engine_from_store && engine_bank == 3'(b);
+      s4_release_select[b] <= engine_read && engine_from_store == 2'b00 && engine_bank == 3'(b);
     end
   end
 
@@ -770,7 +788,7 @@ module ula_slice
   logic [ITEM_W-1:0] release_item;
   logic [ITEM_W-1:0] deliver_item;
   logic [ITEM_W-1:0] out_item;
-  logic [2:0]        queue_count;
+  logic [1:0]        queue_count;
 
   assign release_item = {s4_release_marker, s4_release_bearer, s4_release_marker ? 18'd0 : s4_release_sn,
                          release_data};
@@ -790,10 +808,28 @@ module ula_slice
     .count(queue_count)
   );
 
-  // Each cycle S3 and the engine may put two items into S4, so both wait
-  // until the queue has room for those in S4 and two more.
-  assign credit_ok = {1'b0, queue_count} + {3'd0, s4_release_valid} + {3'd0, s4_deliver_valid}
-                  <= 4'd2;
+  // S3 goes first, and the engine takes a cycle only when the queue has
+  // room for those in S4, its own item and one of S3. A waiting walk keeps
+  // its packets in the window, so the queue never fills while egress is
+  // ready and S3 never waits for it then. Under back-pressure S3 could keep
+  // the queue full for good, so after 15 cycles without a step the engine
+  // gets the last entry instead.
+  logic [2:0] queue_used;
+  logic [3:0] engine_wait;
+  logic       engine_starved;
+
+  always_ff @(posedge clk) begin
+    if (reset || !engine_busy || engine_step) begin
+      engine_wait <= 4'd0;
+    end else if (!engine_starved) begin
+      engine_wait <= engine_wait + 4'd1;
+    end
+  end
+
+  assign engine_starved = engine_wait == 4'd15;
+  assign queue_used = {1'b0, queue_count} + {2'd0, s4_release_valid} + {2'd0, s4_deliver_valid};
+  assign credit_ok = queue_used <= 3'd1;
+  assign issue_ok = queue_used <= (engine_starved ? 3'd1 : 3'd2);
 
   assign out_desc = {4'd0, out_item[89], slice_bits, out_item[88:0]};
 

@@ -1,5 +1,5 @@
 // Output queue and S5 output register. Up to two items arrive per cycle, the
-// release step first, and both are written into the four-entry queue even
+// release step first, and both are written into the three-entry queue even
 // when the output register takes the first of them at once, so out_ready
 // only moves the output register, the head pointer and the count.
 module ula_slice_outq
@@ -15,10 +15,10 @@ module ula_slice_outq
   input  logic              out_ready,
   output logic              out_valid,
   output logic [ITEM_W-1:0] out_item,
-  output logic [2:0]        count
+  output logic [1:0]        count
 );
 
-  logic [ITEM_W-1:0] entry [4];
+  logic [ITEM_W-1:0] entry [3];
   logic [1:0]        head;
   logic [1:0]        tail;
   logic [1:0]        tail_next;
@@ -27,15 +27,19 @@ module ula_slice_outq
   logic              take;
   logic [ITEM_W-1:0] take_item;
 
+  function automatic logic [1:0] following(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
   assign any_in = first_valid || second_valid;
   assign both_in = first_valid && second_valid;
-  assign tail_next = tail + 2'd1;
+  assign tail_next = following(tail);
 
   // output register
-  assign take = (!out_valid || out_ready) && (count != 3'd0 || any_in);
+  assign take = (!out_valid || out_ready) && (count != 2'd0 || any_in);
 
   always_comb begin
-    if (count != 3'd0) begin
+    if (count != 2'd0) begin
       take_item = entry[head];
     end else if (first_valid) begin
       take_item = first_item;
@@ -72,16 +76,22 @@ module ula_slice_outq
     if (rst) begin
       head <= 2'd0;
       tail <= 2'd0;
-      count <= 3'd0;
+      count <= 2'd0;
     end else begin
-      head <= head + {1'b0, take};
-      tail <= tail + {1'b0, first_valid} + {1'b0, second_valid};
-      count <= count + {2'd0, first_valid} + {2'd0, second_valid} - {2'd0, take};
+      if (take) begin
+        head <= following(head);
+      end
+      if (both_in) begin
+        tail <= following(tail_next);
+      end else if (any_in) begin
+        tail <= tail_next;
+      end
+      count <= count + {1'b0, first_valid} + {1'b0, second_valid} - {1'b0, take};
     end
   end
 
   // entries
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < 3; e++) begin : g_entry
     logic write_first;
     logic write_second;
     logic entry_clk;

@@ -1,10 +1,12 @@
 // Descriptor window: eight single-port banks, bank SN[2:0] at row
-// {local bearer, SN[3]}, and the deferred-write register in front of them.
-// Every store enters the register and is written in a later cycle in which
-// the release engine neither reads its bank nor still has to read an older
-// packet in its slot. That wait is kept in a flop, set on entry from the
-// store's own check (always for the packet of a forced advance) and then
-// following the engine one cycle late, which can only delay a drain.
+// {local bearer, SN[3]}, and two deferred-write entries in front of them.
+// Every store enters a free entry, and one entry a cycle is written, the
+// older first, in a cycle in which the release engine neither reads its bank
+// nor still has to read an older packet in its slot. That wait is kept in a
+// flop per entry, set on entry from the store's own check (always for the
+// packet of a forced advance) and then following the engine one cycle late,
+// which can only delay a write. An entry that a release read takes is
+// dropped instead of written.
 module ula_slice_window (
   input  logic        clk,
   input  logic        rst,
@@ -13,86 +15,131 @@ module ula_slice_window (
   input  logic        read,
   input  logic [2:0]  read_bank,
   input  logic [7:0]  read_row,
+  input  logic [1:0]  read_take,
 
   input  logic        store,
   input  logic [6:0]  store_bearer,
   input  logic [17:0] store_sn,
   input  logic [63:0] store_data,
   input  logic        store_blocked,
-  input  logic        held_blocked,
+  input  logic [1:0]  held_blocked,
   output logic        store_ready,
-  output logic        held_valid,
-  output logic [6:0]  held_bearer,
-  output logic [17:0] held_sn,
+  output logic [1:0]  held_valid,
+  output logic [1:0][6:0]  held_bearer,
+  output logic [1:0][17:0] held_sn,
 
   input  logic [7:0]  capture_select,
-  input  logic        capture_from_store,
+  input  logic [1:0]  capture_from_store,
   output logic [63:0] capture_data
 );
 
-  logic [63:0] held_data;
-  logic        held_wait;
-  logic        drain;
-  logic        held_clk;
+  logic [63:0] held_data [2];
+  logic [1:0]  held_wait;
+  logic        held_older;
+  logic [1:0]  ready;
+  logic [1:0]  drain;
+  logic [1:0]  free;
+  logic [1:0]  fill;
+  logic        drain_second;
 
-  assign drain = held_valid && !held_wait && !(read && read_bank == held_sn[2:0]);
-  assign store_ready = !held_valid || drain;
+  // write selection, the older entry first
+  for (genvar e = 0; e < 2; e++) begin : g_ready
+    assign ready[e] = held_valid[e] && !held_wait[e] && !(read && read_bank == held_sn[e][2:0]);
+  end
 
-  // deferred-write register
+  assign drain_second = held_older ? ready[1] : !ready[0];
+  assign drain[0] = ready[0] && !(held_older && ready[1]);
+  assign drain[1] = ready[1] && drain_second;
+
+  // An entry that a read takes stays unused in that cycle, because its
+  // data goes to S4 one cycle later.
+  assign free = ~held_valid | drain;
+  assign store_ready = free != 2'b00;
+  assign fill[0] = store && free[0];
+  assign fill[1] = store && !free[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid <= 1'b0;
-      held_wait <= 1'b0;
-    end else if (store) begin
-      held_valid <= 1'b1;
-      held_wait <= store_blocked;
+      held_valid <= 2'b00;
+      held_wait <= 2'b00;
+      held_older <= 1'b0;
     end else begin
-      if (drain) begin
-        held_valid <= 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (fill[e]) begin
+          held_valid[e] <= 1'b1;
+          held_wait[e] <= store_blocked;
+        end else begin
+          if (drain[e] || read_take[e]) begin
+            held_valid[e] <= 1'b0;
+          end
+          held_wait[e] <= held_blocked[e];
+        end
       end
-      held_wait <= held_blocked;
+      if (fill[0] && held_valid[1] && !drain[1] && !read_take[1]) begin
+        held_older <= 1'b1;
+      end else if (fill[1] && held_valid[0] && !drain[0] && !read_take[0]) begin
+        held_older <= 1'b0;
+      end
     end
   end
 
-  ula_clock_gate u_held_gate (
-    .clk(clk),
-    .enable(store),
-    .scan_en(scan_en),
-    .gated_clk(held_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic held_clk;
 
-  always_ff @(posedge held_clk) begin
-    held_bearer <= store_bearer;
-    held_sn <= store_sn;
-    held_data <= store_data;
+    ula_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(fill[e]),
+      .scan_en(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_bearer[e] <= store_bearer;
+      held_sn[e] <= store_sn;
+      held_data[e] <= store_data;
+    end
   end
 
   // banks
   logic [63:0] bank_data [8];
+  logic [6:0]  write_bearer;
+  logic [17:0] write_sn;
+  logic [63:0] write_data;
+  logic        write;
+
+  assign write = drain != 2'b00;
+  assign write_bearer = drain[1] ? held_bearer[1] : held_bearer[0];
+  assign write_sn = drain[1] ? held_sn[1] : held_sn[0];
+  assign write_data = drain[1] ? held_data[1] : held_data[0];
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic bank_read;
     logic bank_write;
 
     assign bank_read = read && read_bank == 3'(b);
-    assign bank_write = drain && held_sn[2:0] == 3'(b);
+    assign bank_write = write && write_sn[2:0] == 3'(b);
 
     ula_sram_1p256x64 u_bank (
       .clk(clk),
       .enable(bank_read || bank_write),
       .write(bank_write),
-      .addr(bank_read ? read_row : {held_bearer, held_sn[3]}),
-      .wdata(held_data),
+      .addr(bank_read ? read_row : {write_bearer, write_sn[3]}),
+      .wdata(write_data),
       .rdata(bank_data[b])
     );
   end
 
-  // The data of a read comes from the deferred-write register when the
-  // packet had not been written yet. The register cannot change in that
-  // cycle, because its bank was busy with the read one cycle earlier. The
-  // select is one-hot and all zero for a marker.
+  // The data of a read comes from a deferred entry when the packet had not
+  // been written yet. The entry cannot change in that cycle, because a read
+  // that takes it keeps it from being filled again. The selects are one-hot
+  // and all zero for a marker.
   always_comb begin
-    capture_data = capture_from_store ? held_data : 64'd0;
+    capture_data = 64'd0;
+    for (int e = 0; e < 2; e++) begin
+      if (capture_from_store[e]) begin
+        capture_data = capture_data | held_data[e];
+      end
+    end
     for (int b = 0; b < 8; b++) begin
       if (capture_select[b]) begin
         capture_data = capture_data | bank_data[b];
