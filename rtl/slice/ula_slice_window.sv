@@ -33,7 +33,7 @@ module ula_slice_window (
   output logic [63:0] capture_data
 );
 
-  logic [63:0] held_data [2];
+  logic [1:0][63:0] held_data;
   logic [1:0]  held_wait;
   logic        held_older;
   logic [1:0]  ready;
