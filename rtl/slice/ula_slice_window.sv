@@ -1,12 +1,12 @@
 // Descriptor window: eight single-port banks, bank SN[2:0] at row
 // {local bearer, SN[3]}, and two deferred-write entries in front of them.
-// Every store enters a free entry, and one entry a cycle is written, the
-// older first, in a cycle in which the release engine neither reads its bank
-// nor still has to read an older packet in its slot. That wait is kept in a
-// flop per entry, set on entry from the store's own check (always for the
-// packet of a forced advance) and then following the engine one cycle late,
-// which can only delay a write. An entry that a release read takes is
-// dropped instead of written.
+// Every store enters a free entry, and one entry a cycle is written, in a
+// cycle in which the release engine neither reads its bank nor still has to
+// read an older packet in its slot. That wait is kept in a flop per entry,
+// set on entry from the store's own check (always for the packet of a forced
+// advance) and then following the engine one cycle late, which can only
+// delay a write. An entry that a release read takes is dropped instead of
+// written.
 module ula_slice_window (
   input  logic        clk,
   input  logic        rst,
@@ -35,21 +35,19 @@ module ula_slice_window (
 
   logic [1:0][63:0] held_data;
   logic [1:0]  held_wait;
-  logic        held_older;
   logic [1:0]  ready;
   logic [1:0]  drain;
   logic [1:0]  free;
   logic [1:0]  fill;
-  logic        drain_second;
 
-  // write selection, the older entry first
+  // A newer packet of a slot waits until the walk has taken the older one,
+  // so the two entries may be written in either order.
   for (genvar e = 0; e < 2; e++) begin : g_ready
     assign ready[e] = held_valid[e] && !held_wait[e] && !(read && read_bank == held_sn[e][2:0]);
   end
 
-  assign drain_second = held_older ? ready[1] : !ready[0];
-  assign drain[0] = ready[0] && !(held_older && ready[1]);
-  assign drain[1] = ready[1] && drain_second;
+  assign drain[0] = ready[0];
+  assign drain[1] = ready[1] && !ready[0];
 
   // An entry that a read takes stays unused in that cycle, because its
   // data goes to S4 one cycle later.
@@ -62,7 +60,6 @@ module ula_slice_window (
     if (rst) begin
       held_valid <= 2'b00;
       held_wait <= 2'b00;
-      held_older <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         if (fill[e]) begin
@@ -74,11 +71,6 @@ module ula_slice_window (
           end
           held_wait[e] <= held_blocked[e];
         end
-      end
-      if (fill[0] && held_valid[1] && !drain[1] && !read_take[1]) begin
-        held_older <= 1'b1;
-      end else if (fill[1] && held_valid[0] && !drain[0] && !read_take[0]) begin
-        held_older <= 1'b0;
       end
     end
   end
