@@ -30,8 +30,8 @@ distributor           top     steer by bearer[8:7], one round-robin arbiter per 
 state cache           slice   hold the state words of active bearers, write back on eviction
 reorder pipeline      slice   S1 to S5, classify each packet, store, deliver or drop it
 release engine        slice   release one bearer's stored packets at one per cycle
-deferred write        slice   hold a store that meets a release read on its bank
-output queue          slice   four entries ahead of the output register S5
+deferred write        slice   two entries that hold each store until its bank is free
+output queue          slice   three entries ahead of the output register S5
 timer and scanner     slice   prescaler, deadline compare, parked bearers
 slice registers       slice   timer settings, SETUP_SN, COMMAND, drop counters
 merge                 top     take the four slice outputs round robin
@@ -119,41 +119,49 @@ State cache
 
 The active-bearer state cache holds ``CACHE_ENTRIES`` state words in flops, fully associative on the local bearer. It was 16 entries in the first plan, with 8 to 32 allowed. The first synthesis gave 18,398 cells at 16 entries, 21,483 at 24 and 25,375 at 32, so it was set to 24. A later rework made the entry select one-hot and removed a 64-bit entry multiplexer, after which 24 entries gave 18,023 cells and 32 gave 21,115. It is now 32, the size nearest the slice's 22,000-cell estimate. It writes an entry back to the state SRAM when the entry is evicted.
 
-An entry is pinned while a packet or command of its bearer is in S1 to S3, while its bearer is releasing, and while the timer scanner fills it, so at most five entries are pinned and a victim always exists. The victim is the least recently used unpinned entry with an empty window, or else the least recently used unpinned entry. One miss read and one write-back a cycle fit the two ports of the state SRAM. A read and a write of one row in the same cycle return the old word, so S2 takes the write-back data when the row it reads was written in the same cycle.
+An entry is pinned while an operation of its bearer is in S2 or S3, and in the cycle after S3 in which its new state is written, so at most three entries are pinned and a victim always exists. A releasing bearer needs no pin, because the release engine keeps what it reads in a mask of its own. The victim is the least recently used unpinned entry with an empty window, or else the least recently used unpinned entry. One miss read and one write-back a cycle fit the two ports of the state SRAM. A read and a write of one row in the same cycle return the old word, so S2 takes the write-back data when the row it reads was written in the same cycle.
 
 Pipeline
 ~~~~~~~~
 
-S1 compares the local bearer with the cache tags, chooses a victim on a miss and presents the state SRAM address. S2 selects the state from the hit entry or from the SRAM word. S3 holds the working state of its bearer, classifies the packet, updates the state and takes one release step. S4 stores or reads the window, and packets that do not read the window are delayed in flops by the same cycle. S5 is the slice's output register, fed from the output queue.
+S1 compares the local bearer with the cache tags, chooses a victim on a miss and presents the state SRAM address. S2 selects the state from the hit entry or from the SRAM word. S3 holds the working state of its bearer, classifies the packet, updates the state and takes one release step. S4 reads the window and writes the stores waiting in the deferred write, and packets that do not read the window are delayed in flops by the same cycle. S5 is the slice's output register, fed from the output queue.
 
-The bearer release loop must close in one cycle. The loop is S3's working state register through the update logic and back. The cache entry is read in S2 and written after S3, and S2 takes S3's result when the bearers match, so back-to-back packets of one bearer see each other's updates and the 16-way entry multiplexer stays out of the loop (DR-12).
+The bearer release loop must close in one cycle. The loop is S3's working state register through the update logic and back. The cache entry is read in S2 and written after S3, and S2 takes S3's result when the bearers match, so back-to-back packets of one bearer see each other's updates and the cache's entry multiplexer stays out of the loop (DR-12).
 
 Release engine
 ~~~~~~~~~~~~~~
 
-One bearer of a slice releases at a time, at one packet per cycle. S3 works out the bearer's whole state after the release in one update, as if every step had been taken, and forwards it like any other update. The release engine then only walks a mask of the sequence numbers to read, one window read a cycle, so it needs no working state of its own. Slots without a packet are left out of the mask when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared. A packet of the releasing bearer that reaches S3 during the walk waits until its last step.
+One bearer of a slice releases at a time, at one packet per cycle. S3 works out the bearer's whole state after the release in one update, as if every step had been taken, and forwards it like any other update. The release engine then only walks a mask of the sequence numbers to read, one window read a cycle, so it needs no working state of its own. Slots without a packet are left out of the mask when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared.
 
-S3 can deliver an in-order packet of one bearer and take a release step of another in the same cycle, so a slice with one bearer releasing and others arriving in order still moves one packet per cycle (DR-2).
+A packet of the releasing bearer that S3 delivers during the walk is at next-to-deliver after the release, so it and the stored run behind it would leave ahead of the packets that the walk has still to read. S3 therefore stores it instead and adds it, with that run, to the end of the walk's mask, as long as the packet and its run lie within the 16 numbers from the walk's base that the mask covers. Otherwise the packet waits in S3 until the walk's last step and is delivered in that cycle, behind the last released packet.
+
+S3 can deliver an in-order packet of one bearer in the cycle in which the engine takes a release step of another, so a slice with one bearer releasing and others arriving in order still moves one packet per cycle (DR-2).
 
 A release starts when a delivered packet finds the next slot full, on a forced advance, on timer expiry and on teardown. A packet or command that would start a release while another bearer is releasing is held in S3, with S1 and S2 behind it, until the engine is free. Without this hold a bearer whose gap closes during another bearer's release would never be released (DR-16).
 
 A packet of the releasing bearer itself is classified against the state after the release, because S3 has already applied the whole release. A copy of a packet from the run is therefore counted as stale, even while the walk has not read it yet. The interface allows a duplicate count there too, which a design that steps the state with the walk would give. The packets that leave are the same either way.
 
-A forced advance (SN 16 or more ahead) runs in three steps. The engine first releases the stored packets below SN-15 with gaps skipped, and next-to-deliver becomes SN-15. The new packet is then stored. Its slot is the slot of SN-16, which may still hold a packet that the first step has to read, so S3 holds the packet until that slot has been read. Finally the engine releases the run from SN-15, which includes the new packet when the slots before it are full. Storing first would overwrite the packet in that slot, and storing without the last step would leave the new packet at next-to-deliver with no rule to release it (DR-6, DR-15).
+A forced advance (SN 16 or more ahead) takes two cycles in S3 and one walk. The walk first reads the stored packets below SN-15 with gaps skipped and then the run from SN-15, which includes the new packet when the slots before it are full, and next-to-deliver moves past that run. The new packet is stored in the slot of SN-16, which may still hold a packet that the walk has to read, so its deferred-write entry waits until that slot has been read. Writing it at once would overwrite the packet in that slot, and storing it without a walk that covers it would leave it at next-to-deliver with no rule to release it (DR-6, DR-15).
 
 Deferred write
 ~~~~~~~~~~~~~~
 
-A store and a release read can meet on one bank in S4. The store then waits in a one-entry deferred-write register and drains in a later cycle in which its bank is free. A later read of that slot takes its data from the register. Because a release walks the banks in turn, the register usually drains in the next cycle.
+A store and a release read can meet on one bank in S4, so every store enters one of two deferred-write entries and is written to its bank in a later cycle. One entry is written a cycle, in a cycle in which the release engine does not read its bank, and the two go in either order, whichever can go first. Because a release walks the banks in turn, a store is usually written in the cycle after S3. A release read of a packet that is still in an entry takes its data from the entry, and that entry is then dropped instead of written.
 
-A release that skips gaps can read the same bank twice in a row, and the entry cannot drain then. A store that needs the deferred-write register while its entry cannot drain holds S1 to S3, and the release goes on. Without the hold, a second bank conflict in a row would overwrite the entry and lose a stored descriptor (DR-14).
+A store can fall in a slot whose older packet, 16 numbers back, the walk of its bearer has still to read. This is the case for the packet of a forced advance and for a store of the releasing bearer far enough ahead. The newer packet's entry then waits until the walk has read the older one, so the order in which the two entries are written never matters. The wait is kept in a flop per entry that follows the engine one cycle late, which can only delay a write.
+
+A release that skips gaps can read the same bank twice in a row, and an entry can wait for a walk, so both entries can be in use. For the deferred write, a packet in S3 holds S1 to S3 only when neither entry is free, and the release goes on. The hold does not ask whether the packet would be stored, which keeps the classification out of it. Without the hold, a third store would overwrite an entry and lose a descriptor (DR-14). The second entry is there for the rate. With one entry, the stores that meet a long release of their own bearer hold S3 often enough to take the slice below one packet per cycle.
 
 Output queue
 ~~~~~~~~~~~~
 
-Delivered and released packets enter a four-entry output queue ahead of S5, which sends one packet per cycle. In-order packets and released packets enter the queue with the same latency, so the order out of S3 is the order out of the slice.
+Delivered and released packets enter a three-entry output queue ahead of S5, which sends one packet per cycle. In-order packets and released packets enter the queue with the same latency, so the order out of S3 is the order out of the slice.
 
-S3 issues only when the queue's free entries less the packets in S4 are at least two. Otherwise S1 to S3 and the release engine hold. S3 can put two packets into S4 in one cycle, and those in S4 reach the queue one cycle later, so a stall that counted only the free entries would let the queue overflow (DR-18). With four entries the rule still sustains one packet per cycle. While S3 has two packets to issue in every cycle, the queue settles at one or two entries and S3 issues a pair every second cycle. A stream of single packets issues in every cycle.
+S3 goes first. It issues while the queue's used entries plus the packets in S4 are at most two, and the release engine steps only while they are at most one. Otherwise S1 to S3, or the engine, hold. S3 and the engine can put two packets into S4 in one cycle, and those in S4 reach the queue one cycle later, so a rule that counted only the queue's entries would let it overflow (DR-18).
+
+While egress is ready, a step in the same cycle as a delivery leaves one packet more in the queue. From then on the count stays at two while S3 delivers in every cycle, and the engine waits with its packets in the window. It steps again after a cycle in which S3 has sent nothing, such as a store, so the released packets fill the output cycles that the stores of reordered traffic leave free. For example, in A2 A1 B0 A0 B1 B2 repeated (bearers A and B, numbers counted from each bearer's next-to-deliver), A1 and A2 leave in the places of the next round's two stores. S3 then waits for the queue only under the rule below.
+
+Under egress back-pressure, in-order traffic can keep the count at two for good, and the walk would never step. After 15 cycles of a walk without a step, S3 also waits for a count of at most one, which gives the engine the last entry. With egress ready the same rule costs S3 a cycle when a walk waits behind a long run of in-order packets of another bearer, as in A2 A1 B0 A0 B1 ... B20 repeated.
 
 Timer
 ~~~~~
@@ -171,7 +179,7 @@ Commands and marker
 
 Setup and teardown written to COMMAND are inserted into the slice's input stream as commands and pass S1 and S2 like a packet, so at S3 they are in order with the packets of their bearer. Setup writes the state word with the active bit set, next-to-deliver at SETUP_SN, an empty window and the timer stopped. Setup of an active bearer is refused and changes nothing.
 
-Teardown releases the bearer's stored packets through the release engine with gaps skipped, puts a marker into the output queue behind the last of them, and clears the active bit. A marker is a descriptor with bit 91 set and the bearer in bits 90:82. The merge and the encapsulator pass it in order, and the egress stage removes it and reports it to the register hub, which then acknowledges the access (DR-8). Packets of an inactive bearer are dropped in S3 and counted in INACTIVE. Without the active bit, packets that arrive after a teardown would be stored or delivered and leave in the tunnel of the bearer's next session (DR-17).
+Teardown releases the bearer's stored packets through the release engine with gaps skipped, puts a marker into the output queue behind the last of them, and clears the active bit. A marker is a descriptor with bit 91 set and the local bearer in bits 88:82, laid out as the section Data links of the Rajang-ULA integration notes gives it. The merge and the encapsulator pass it in order, and the egress stage removes it and reports it to the register hub, which then acknowledges the access (DR-8). Packets of an inactive bearer are dropped in S3 and counted in INACTIVE. Without the active bit, packets that arrive after a teardown would be stored or delivered and leave in the tunnel of the bearer's next session (DR-17).
 
 Encapsulator
 ------------
