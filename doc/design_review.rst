@@ -22,7 +22,7 @@ Bench runs are named by their ``+test=`` value. The Murphi models run under ``ma
    * - DR-2
      - Bearer A sends swapped pairs and bearer B in-order packets into one slice. B stalls behind A's release, and the slice moves four packets in five cycles.
      - high
-     - S3 delivers an in-order packet and takes a release step of another bearer in the same cycle, into a four-entry output queue.
+     - S3 delivers an in-order packet in the cycle in which the release engine steps for another bearer. The engine steps when S3 leaves room in the three-entry output queue, so its packets fill the cycles that stores leave free.
      - ``+test=workload`` printing throughput_ppc of 1.0, Murphi pipeline model
    * - DR-3
      - A ready registered again at the sender falls one cycle late, and a second packet transfers into a full skid buffer and is lost.
@@ -80,14 +80,14 @@ Bench runs are named by their ``+test=`` value. The Murphi models run under ``ma
      - Tap spread is measured at each corner with one derate.
      - the H-tree script's tap report at every corner, flat timing
    * - DR-14
-     - A release that skips a gap reads one bank twice in a row while a store waits in the deferred-write register, and a second conflicting store overwrites it and loses a descriptor.
+     - A release that skips a gap reads one bank twice in a row while a store waits in the deferred write, and a further conflicting store overwrites it and loses a descriptor.
      - high
-     - A store that needs the register while its entry cannot drain holds S1 to S3, and the release goes on.
+     - The deferred write has two entries. A packet holds S1 to S3 while neither entry is free, and the release goes on.
      - ``+test=conflicts``, Murphi pipeline model, model test of the store during a release
    * - DR-15
      - A forced advance that stores first overwrites the packet still waiting in the slot of SN-16 (slot 1 for SN 17). One that stores without a last release leaves the new packet at next-to-deliver for good.
      - high
-     - Release below SN-15, then store, then release the run from SN-15 including the new packet. S3 holds until the slot has been read.
+     - One walk releases the packets below SN-15 and then the run from SN-15, which includes the new packet when the slots before it are full. The new packet's deferred entry waits until the walk has read its slot.
      - Murphi reorder and pipeline models, ``+test=window``, model tests of both cases
    * - DR-16
      - Bearer B's gap closes while bearer A is releasing, and B's release request is lost, so B's stored packets are never released.
@@ -102,5 +102,5 @@ Bench runs are named by their ``+test=`` value. The Murphi models run under ``ma
    * - DR-18
      - S3 puts two packets a cycle into S4 while the queue has two free entries, and the queue overflows because its stall ignores the packets in S4.
      - high
-     - S3 issues only when the free entries less the packets in S4 are at least two. Otherwise S1 to S3 and the release hold.
+     - S3 issues only while the queue's used entries plus the packets in S4 are at most two, and the release engine steps only while they are at most one.
      - ``+test=backpressure``, ``+test=workload``, Murphi pipeline model
