@@ -133,7 +133,7 @@ Release engine
 
 One bearer of a slice releases at a time, at one packet per cycle. S3 works out the bearer's whole state after the release in one update, as if every step had been taken, and forwards it like any other update. The release engine then only walks a mask of the sequence numbers to read, one window read a cycle, so it needs no working state of its own. Slots without a packet are left out of the mask when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared.
 
-A packet of the releasing bearer that S3 delivers during the walk is at next-to-deliver after the release, so it and the stored run behind it would leave ahead of the packets that the walk has still to read. S3 therefore stores it instead and adds it, with that run, to the end of the walk's mask, as long as the packet and its run lie within the 16 numbers from the walk's base that the mask covers. Otherwise the packet waits in S3 until the walk's last step and is delivered in that cycle, behind the last released packet.
+During a walk, S3 already holds its bearer's state after the release. A packet of that bearer at next-to-deliver would therefore leave, with the stored run behind it, ahead of the packets that the walk has still to read. S3 stores it instead and adds it, with that run, to the end of the walk's mask, as long as the packet and its run lie within the 16 numbers from the walk's base that the mask covers. Otherwise the packet waits in S3 until the walk's last step and is delivered in that cycle, behind the last released packet.
 
 S3 can deliver an in-order packet of one bearer in the cycle in which the engine takes a release step of another, so a slice with one bearer releasing and others arriving in order still moves one packet per cycle (DR-2).
 
