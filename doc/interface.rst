@@ -60,7 +60,9 @@ Each accepted descriptor is steered to the slice of its bearer. The slice delive
 * bits 95:91 zero,
 * the outer header in ``egr_hdr``.
 
-Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles. The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which single-packet releases of one bearer meet in-order packets of another in the same slice. A slice also sends A2 A1 B0 A0 B1 (bearers A and B, numbers from 0) at one packet per cycle. Longer releases that meet in-order packets of another bearer in consecutive cycles can hold a slice below that rate for a while: the pattern A2 A1 B0 A0 B1 B2 moves six packets in seven cycles.
+Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles.
+
+The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which the releases of one bearer meet in-order packets of another bearer, or of the releasing bearer itself, in the same slice. For example, a slice sends each of these patterns, repeated on one leg, at one packet per cycle (bearers A and B, each number counted from the bearer's next-to-deliver at the start of the repetition): A2 A1 B0 A0 B1 B2, A8 A7 A6 A5 A4 A3 A2 A1 B0 A0, and A4 A3 A2 A1 A0 A5 A6 A7 A8. Two kinds of traffic can still hold a slice below that rate: a release that waits behind a long run of in-order packets of another bearer, and two bearers that release in turn. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), A2 A1 B0 A0 B1 ... B20 repeated moves about 0.96 packets per cycle, and A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated about 0.77, as measured in the testbench's workload run.
 
 Each timer expiry can take two cycles of the slice's input, and each parked state word that the scan reads while every cycle has a cache miss can take one.
 
