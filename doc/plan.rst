@@ -137,7 +137,7 @@ During a walk, S3 already holds its bearer's state after the release. A packet o
 
 S3 can deliver an in-order packet of one bearer in the cycle in which the engine takes a release step of another, so a slice with one bearer releasing and others arriving in order still moves one packet per cycle (DR-2).
 
-A release starts when a delivered packet finds the next slot full, on a forced advance, on timer expiry and on teardown. A packet or command that would start a release while another bearer is releasing is held in S3, with S1 and S2 behind it, until the engine is free. Without this hold a bearer whose gap closes during another bearer's release would never be released (DR-16).
+A release starts when a delivered packet finds the next slot full, on a forced advance, on timer expiry and on teardown. A packet or command that would start a release while another bearer is releasing is held in S3, with S1 and S2 behind it, until the engine is free. Without this hold a bearer whose gap closes during another bearer's release would never be released (DR-16). The hold is what keeps two bearers that release in turn below one packet per cycle, as in A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated, where B0 waits in S3 for the walk of A1 to A4.
 
 A packet of the releasing bearer itself is classified against the state after the release, because S3 has already applied the whole release. A copy of a packet from the run is therefore counted as stale, even while the walk has not read it yet. The interface allows a duplicate count there too, which a design that steps the state with the walk would give. The packets that leave are the same either way.
 
