@@ -20,10 +20,14 @@ pipeline_FLAGS := --bound 36
 one-bearer_FLAGS :=
 two-bearers_FLAGS := --bound 22
 
-# Mutants whose cases lie beyond the full run are checked in a directed run
-# only.
-one-bearer_MUTANTS := pipeline-duplicate-at-next pipeline-limit-equal pipeline-deferred-kept
-two-bearers_MUTANTS := pipeline-deferred-hold pipeline-held-release-state
+# Each pipeline mutant runs in one configuration, the full run where none is
+# named. The window, walk and queue mutants fail within seconds at window 4
+# with one bearer, and the starved walk needs a second bearer's delivery.
+one-bearer_MUTANTS := pipeline-credit pipeline-walk-credit pipeline-credit-order \
+	pipeline-deferred-wait pipeline-store-wait pipeline-forced-store \
+	pipeline-deferred-kept pipeline-deferred-hold pipeline-deferred-refill \
+	pipeline-append-fit pipeline-append-last
+two-bearers_MUTANTS := pipeline-starved
 
 configuration = $(or $(strip $(foreach d,$(DIRECTED),$(if $(filter %-$(d),$(1)),$(d)))),$(firstword $(subst -, ,$(patsubst mutant-%,%,$(1)))))
 flags = $($(call configuration,$(1))_FLAGS)

@@ -6,7 +6,11 @@ const
   SN_SPACE : 8;
   HALF : 4;
   ID_SPACE : 16;
-  QUEUE_ENTRIES : 4;
+  QUEUE_ENTRIES : 3;
+
+  -- Cycles without a step after which S3 leaves the last queue entry to
+  -- the walk. The slice waits 15, and the model 2 to keep its states down.
+  STARVE_CYCLES : 2;
 
   -- At most two bearers are set up at once. The third still sends packets,
   -- which take cache entries and are dropped as inactive. A packet of an
@@ -29,9 +33,13 @@ type
   sn_t : 0..SN_SPACE-1;
   id_t : 0..ID_SPACE-1;
   slot_t : 0..WINDOW-1;
+  offset_t : 0..WINDOW-1;
+  run_t : 0..WINDOW;
   bank_t : 0..1;
+  held_index_t : 0..1;
   queue_index_t : 0..QUEUE_ENTRIES-1;
   count_t : 0..QUEUE_ENTRIES+2;
+  wait_t : 0..STARVE_CYCLES;
 
   -- An inactive bearer has next undefined. highest is undefined while the
   -- bitmap is empty and reorder_point while the timer is stopped.
@@ -51,23 +59,25 @@ type
     id : id_t;
   end;
 
-  -- Packets after S3 carry only their kind. S3 checks the order where it
-  -- issues them, and S4, the queue and S5 keep that order.
+  -- Packets after S3 carry only their kind. S3 and the walk check the
+  -- order where they issue them, and S4, the queue and S5 keep that order.
   output_t : enum { DATA, MARKER };
 
-  -- The engine is idle while bearer is undefined. limit is defined while
-  -- the release still skips gaps below it.
-  release_t : record
+  -- The walk is idle while bearer is undefined. Offset i of the mask
+  -- stands for SN base + i, and base is undefined for the marker alone of
+  -- an inactive bearer.
+  walk_t : record
     bearer : bearer_t;
-    state : state_t;
-    limit : sn_t;
-    teardown : boolean;
+    base : sn_t;
+    mask : array [offset_t] of boolean;
+    marker : boolean;
   end;
 
-  slot_data_t : record
+  -- A deferred-write entry is free while bearer is undefined.
+  held_t : record
     bearer : bearer_t;
-    slot : slot_t;
     id : id_t;
+    wait : boolean;
   end;
 
   write_t : record
@@ -92,7 +102,9 @@ var
   s2_miss : boolean;
   s3 : item_t;
   s3_state : state_t;
-  release : release_t;
+  s3_phase : boolean;
+  walk : walk_t;
+  walk_wait : wait_t;
   s4_release : output_t;
   s4_direct : output_t;
   queue : array [queue_index_t] of output_t;
@@ -112,7 +124,7 @@ var
 
   -- window banks, slot s of a bearer in bank s mod 2
   window : array [bearer_t] of array [slot_t] of id_t;
-  deferred : slot_data_t;
+  deferred : array [held_index_t] of held_t;
 
   -- timers
   expired : array [bearer_t] of boolean;
@@ -177,9 +189,77 @@ begin
   error "bearer not cached";
 end;
 
+function walking(w : walk_t; b : bearer_t) : boolean;
+begin
+  return !isundefined(w.bearer) & w.bearer = b;
+end;
+
 function releasing(b : bearer_t) : boolean;
 begin
-  return !isundefined(release.bearer) & release.bearer = b;
+  return walking(walk, b);
+end;
+
+function mask_empty(w : walk_t) : boolean;
+begin
+  return forall i : offset_t do !w.mask[i] endforall;
+end;
+
+-- the walk has still to read a packet of b in slot s
+function walk_holds(w : walk_t; b : bearer_t; s : slot_t) : boolean;
+begin
+  if !walking(w, b) | isundefined(w.base) then
+    return false;
+  endif;
+  return exists i : offset_t do w.mask[i] & slot_of((w.base + i) % SN_SPACE) = s endexists;
+end;
+
+-- The walk has still to read an older packet in the slot of sn, so a store
+-- of sn must wait. As in the slice, an offset of a window or more from the
+-- base is taken modulo the window.
+function walk_blocks(w : walk_t; b : bearer_t; sn : sn_t) : boolean;
+var offset : sn_t;
+begin
+  if !walking(w, b) | isundefined(w.base) then
+    return false;
+  endif;
+  offset := distance(sn, w.base);
+  return offset >= WINDOW & w.mask[offset % WINDOW];
+end;
+
+function held_slot(e : held_index_t) : slot_t;
+begin
+  return slot_of(sn_of(deferred[e].id));
+end;
+
+-- packets of b in slot s, in the bank and in the deferred entries
+function holders(b : bearer_t; s : slot_t) : 0..3;
+var n : 0..3;
+begin
+  n := 0;
+  if !isundefined(window[b][s]) then
+    n := n + 1;
+  endif;
+  for e : held_index_t do
+    if !isundefined(deferred[e].bearer) then
+      if deferred[e].bearer = b & held_slot(e) = s then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function owed(b : bearer_t; s : slot_t) : 0..2;
+var n : 0..2;
+begin
+  n := 0;
+  if truth[b].bitmap[s] then
+    n := n + 1;
+  endif;
+  if walk_holds(walk, b, s) then
+    n := n + 1;
+  endif;
+  return n;
 end;
 
 function active_count() : 0..BEARERS;
@@ -231,6 +311,22 @@ begin
   return n;
 end;
 
+-- Queue room, counted over the used entries and the packets in S4. S3 goes
+-- first and the walk takes only what S3 leaves, except that a starved
+-- walk gets the last entry.
+function s3_credit(used : count_t; starved : boolean) : boolean;
+begin
+  if starved then
+    return used + 2 <= QUEUE_ENTRIES;
+  endif;
+  return used + 1 <= QUEUE_ENTRIES;
+end;
+
+function walk_credit(used : count_t) : boolean;
+begin
+  return used + 2 <= QUEUE_ENTRIES;
+end;
+
 procedure push(out : output_t);
 var placed : boolean;
 begin
@@ -280,34 +376,34 @@ begin
   endif;
 end;
 
--- The skip limit ends when next reaches it or passes it, because an
--- in-order packet in S3 can move next past it in the step's own cycle.
-procedure limit_passed(state : state_t);
+-- Move next up to target, handing the stored packets it passes to the walk.
+procedure skip_to(var state : state_t; var w : walk_t; target : sn_t);
 begin
-  if !isundefined(release.limit) then
-    if distance(release.limit, state.next) = 0 | distance(release.limit, state.next) >= HALF then
-      undefine release.limit;
+  while state.next != target do
+    if state.bitmap[slot_of(state.next)] then
+      w.mask[distance(state.next, w.base)] := true;
+      state.bitmap[slot_of(state.next)] := false;
     endif;
-  endif;
+    state.next := (state.next + 1) % SN_SPACE;
+  endwhile;
 end;
 
--- window read of a release, with the deferred-write bypass
-function window_read(b : bearer_t; slot : slot_t) : id_t;
-var id : id_t;
+-- Move next over the stored run it rests on, handing it to the walk.
+procedure release_run(var state : state_t; var w : walk_t);
 begin
-  if !isundefined(deferred.bearer) & deferred.bearer = b & deferred.slot = slot then
-    id := deferred.id;
-  else
-    id := window[b][slot];
-  endif;
-  return id;
+  while state.bitmap[slot_of(state.next)] do
+    w.mask[distance(state.next, w.base)] := true;
+    state.bitmap[slot_of(state.next)] := false;
+    state.next := (state.next + 1) % SN_SPACE;
+  endwhile;
 end;
 
--- Each packet that S3 issues must be the one the input sent with that
--- SN since the last wrap. A second copy of a recent packet passes this,
--- and only the order check catches it.
+-- Each packet that S3 or the walk issues must be the one the input sent
+-- with that SN since the last wrap. A second copy of a recent packet
+-- passes this, and only the order check catches it.
 procedure issue(b : bearer_t; id : id_t; sn : sn_t);
 begin
+  assert !isundefined(id) "window data does not match its sequence number";
   if ORDER_CHECK then
     if !isundefined(last_issued[b]) then
       assert id_distance(id, last_issued[b]) > 0 & id_distance(id, last_issued[b]) < SN_SPACE
@@ -414,8 +510,7 @@ begin
       shift_state(s3_state, k);
     endif;
     if releasing(b) then
-      shift_state(release.state, k);
-      shift_sn(release.limit, k);
+      shift_sn(walk.base, k);
     endif;
     if !isundefined(write_back.bearer) then
       if write_back.bearer = b then
@@ -425,12 +520,14 @@ begin
     for s : slot_t do
       shift_id(window[b][s], k);
     endfor;
-    shift_id(last_issued[b], k);
-    if !isundefined(deferred.bearer) then
-      if deferred.bearer = b then
-        shift_id(deferred.id, k);
+    for e : held_index_t do
+      if !isundefined(deferred[e].bearer) then
+        if deferred[e].bearer = b then
+          shift_id(deferred[e].id, k);
+        endif;
       endif;
-    endif;
+    endfor;
+    shift_id(last_issued[b], k);
   endif;
 end;
 
@@ -443,7 +540,9 @@ begin
   undefine s2_miss;
   undefine s3;
   undefine s3_state;
-  undefine release;
+  s3_phase := false;
+  undefine walk;
+  walk_wait := 0;
   undefine s4_release;
   undefine s4_direct;
   undefine queue;
@@ -480,12 +579,16 @@ end;
 
 -- input
 
+-- The input stays less than HALF ahead of next-to-deliver and of the base
+-- of its bearer's walk, which stands for the 2^17 range of the slice.
 ruleset b : bearer_t; step : 0..2 do
   rule "offer packet"
     isundefined(s1.kind) & isundefined(expiry_request)
     & (truth[b].active | step = 0)
     & (!truth[b].active
-       | distance(sn_of((sequence[b] + step) % ID_SPACE), truth[b].next) < HALF)
+       | (distance(sn_of((sequence[b] + step) % ID_SPACE), truth[b].next) < HALF
+          & (!releasing(b) | isundefined(walk.base)
+             | distance(sn_of((sequence[b] + step) % ID_SPACE), walk.base) < HALF)))
   ==>
   var id : id_t;
   begin
@@ -535,22 +638,47 @@ ruleset ready : boolean; pick : bearer_t do
     !scan_wanted() | (parked[pick] & expired[pick])
   ==>
   var
-    credit : boolean;
+    used : count_t;
+    starved : boolean;
+    out_free : boolean;
+    engine : walk_t;
+    step : boolean;
+    finishing : boolean;
+    engine_free : boolean;
+    read : boolean;
+    read_sn : sn_t;
+    read_bank : bank_t;
+    read_id : id_t;
+    read_entry : held_index_t;
+    first : offset_t;
+    blocked : array [held_index_t] of boolean;
+    writable : array [held_index_t] of boolean;
+    drain : array [held_index_t] of boolean;
+    free : array [held_index_t] of boolean;
+    store_ready : boolean;
+    fill : held_index_t;
+    store : boolean;
+    store_wait : boolean;
     hold : boolean;
     hold_s1 : boolean;
     before : array [entry_t] of entry_data_t;
-    read_bank : bank_t;
-    store_slot : slot_t;
-    direct_bank : bank_t;
-    deferred_taken : boolean;
     state : state_t;
     b : bearer_t;
     d : sn_t;
-    start : boolean;
-    limit : sn_t;
+    offset : sn_t;
+    run : run_t;
+    deliver : boolean;
+    jump : boolean;
+    need_engine : boolean;
+    engine_same : boolean;
+    fits : boolean;
+    append : boolean;
+    load : walk_t;
+    direct_bearer : bearer_t;
+    direct_id : id_t;
+    direct_sn : sn_t;
     processed : boolean;
     processed_bearer : bearer_t;
-    released : write_t;
     pinned : array [entry_t] of boolean;
     e : entry_t;
     port_used : boolean;
@@ -561,7 +689,10 @@ ruleset ready : boolean; pick : bearer_t do
     scan : boolean;
   begin
     scan := scan_wanted();
-    credit := queue_count() + s4_count() + 2 <= QUEUE_ENTRIES;
+    used := queue_count() + s4_count();
+    starved := walk_wait = STARVE_CYCLES;
+    out_free := isundefined(s5) | ready;
+    engine := walk;
     before := cache;
     if isundefined(expiry_request) then
       undefine request;
@@ -569,7 +700,8 @@ ruleset ready : boolean; pick : bearer_t do
       request := expiry_request;
     endif;
 
-    -- S5 and the output queue
+    -- S5 and the output queue, where S5 takes the head of the queue, or
+    -- the first item from S4 while the queue is empty
     if !isundefined(s5) & ready then
       if s5 = MARKER then
         undefine marker_bearer;
@@ -583,149 +715,201 @@ ruleset ready : boolean; pick : bearer_t do
     endif;
     push(s4_release);
     push(s4_direct);
+    if isundefined(s5) & !isundefined(queue[0]) then
+      s5 := queue[0];
+      pop();
+    endif;
     undefine s4_release;
     undefine s4_direct;
 
-    -- S3 release step, gaps skipped at no cost
+    -- walk step, gaps skipped at no cost
+    step := !isundefined(engine.bearer) & walk_credit(used);
+    read := false;
+    finishing := false;
+    undefine read_sn;
     undefine read_bank;
-    if credit & !isundefined(release.bearer) then
-      b := release.bearer;
-      state := release.state;
-      if !isundefined(state.next) then
-        while !isundefined(release.limit) & state.next != release.limit
-              & !state.bitmap[slot_of(state.next)] do
-          state.bitmap[slot_of(state.next)] := false;
-          state.next := (state.next + 1) % SN_SPACE;
-        endwhile;
-        limit_passed(state);
-      endif;
-
-      if !isundefined(state.next) & state.bitmap[slot_of(state.next)] then
-        s4_release := DATA;
-        issue(b, window_read(b, slot_of(state.next)), state.next);
-        read_bank := bank_of(slot_of(state.next));
-        if !isundefined(deferred.bearer) then
-          if deferred.bearer = b & deferred.slot = slot_of(state.next) then
-            undefine deferred;
+    undefine read_id;
+    undefine read_entry;
+    if step then
+      b := engine.bearer;
+      if !mask_empty(engine) then
+        read := true;
+        undefine first;
+        for i : offset_t do
+          if isundefined(first) & engine.mask[i] then
+            first := i;
           endif;
+        endfor;
+        read_sn := (engine.base + first) % SN_SPACE;
+        read_bank := bank_of(slot_of(read_sn));
+        for h : held_index_t do
+          if !isundefined(deferred[h].bearer) then
+            if deferred[h].bearer = b & sn_of(deferred[h].id) = read_sn then
+              read_entry := h;
+            endif;
+          endif;
+        endfor;
+        if isundefined(read_entry) then
+          if !isundefined(window[b][slot_of(read_sn)]) then
+            read_id := window[b][slot_of(read_sn)];
+          endif;
+          undefine window[b][slot_of(read_sn)];
+        else
+          read_id := deferred[read_entry].id;
         endif;
-        undefine window[b][slot_of(state.next)];
-        state.bitmap[slot_of(state.next)] := false;
-        state.next := (state.next + 1) % SN_SPACE;
-      elsif release.teardown then
-        assert bitmap_empty(state) "marker sent while the bearer keeps packets";
+        walk.mask[first] := false;
+        s4_release := DATA;
+        finishing := mask_empty(walk) & !walk.marker;
+      else
+        assert forall s : slot_t do holders(b, s) = 0 endforall
+          "marker sent while the bearer keeps packets";
         s4_release := MARKER;
         marker_bearer := b;
-        release.teardown := false;
-        undefine state.next;
+        walk.marker := false;
+        finishing := true;
       endif;
-      if state.active then
-        update_timer(state, b);
+      if finishing then
+        undefine walk;
       endif;
-      release.state := state;
-      truth[b] := state;
     endif;
+    engine_free := isundefined(engine.bearer) | finishing;
 
-    -- S3 item
-    hold := !credit;
+    -- Deferred entries. One is written a cycle, on a bank that the walk
+    -- does not read, and an entry that the read takes is not free again
+    -- until the next cycle.
+    for h : held_index_t do
+      blocked[h] := false;
+      writable[h] := false;
+      if !isundefined(deferred[h].bearer) then
+        blocked[h] := walk_blocks(engine, deferred[h].bearer, sn_of(deferred[h].id));
+        writable[h] := !deferred[h].wait & (!read | bank_of(held_slot(h)) != read_bank);
+      endif;
+    endfor;
+    drain[0] := writable[0];
+    drain[1] := writable[1] & !writable[0];
+    for h : held_index_t do
+      free[h] := isundefined(deferred[h].bearer) | drain[h];
+    endfor;
+    store_ready := free[0] | free[1];
+
+    -- S3
+    hold := false;
     processed := false;
     undefine processed_bearer;
-    undefine store_slot;
-    undefine direct_bank;
-    deferred_taken := false;
-    if credit & !isundefined(s3.kind) then
+    undefine direct_bearer;
+    undefine direct_id;
+    undefine direct_sn;
+    undefine load;
+    store := false;
+    store_wait := false;
+    append := false;
+    jump := false;
+    undefine fill;
+    if !isundefined(s3.kind) then
       b := s3.bearer;
-      if releasing(b) then
-        state := release.state;
-      else
-        state := s3_state;
-      endif;
+      state := s3_state;
       assert state = truth[b] "state in S3 differs from the last written";
-      start := false;
-      undefine limit;
+      engine_same := walking(engine, b);
+      deliver := false;
+      jump := false;
+      need_engine := false;
+      fits := false;
+      run := 0;
+      undefine d;
 
       switch s3.kind
       case PACKET:
         if state.active then
-          -- While its bearer releases, next can rest on a full slot, and a
-          -- packet with that SN is then a duplicate.
           d := distance(sn_of(s3.id), state.next);
-          if d < WINDOW & state.bitmap[slot_of(sn_of(s3.id))] then
-            undefine d;
-          elsif d = 0 then
-            start := state.bitmap[slot_of((state.next + 1) % SN_SPACE)];
-          elsif d >= HALF then
-          elsif d < WINDOW then
-            if !state.bitmap[slot_of(sn_of(s3.id))] then
-              store_slot := slot_of(sn_of(s3.id));
-            endif;
-          else
-            start := true;
-            limit := (sn_of(s3.id) + SN_SPACE - (WINDOW - 1)) % SN_SPACE;
+          if d = 0 then
+            deliver := true;
+            run := 1;
+            while run < WINDOW & state.bitmap[slot_of((state.next + run) % SN_SPACE)] do
+              run := run + 1;
+            endwhile;
+            need_engine := run > 1;
+          elsif d >= WINDOW then
+            jump := true;
           endif;
         endif;
-      case TEARDOWN:
-        start := true;
-        if !bitmap_empty(state) then
-          limit := (state.highest + 1) % SN_SPACE;
-        endif;
       case EXPIRY:
-        if state.active & running(state) & expired[b] then
-          start := true;
-          limit := state.reorder_point;
-        endif;
+        jump := true;
+      case TEARDOWN:
+        need_engine := true;
+      case SETUP:
       endswitch;
-
-      if start & !isundefined(release.bearer) then
-        if release.bearer != b then
-          hold := true;
-        endif;
+      if jump & s3_phase then
+        need_engine := true;
       endif;
 
-      -- A store that meets the release read on its bank goes to the
-      -- deferred register, whose old entry must then drain on its own bank.
-      if !hold & !isundefined(store_slot) & !isundefined(read_bank) & !isundefined(deferred.bearer) then
-        if bank_of(store_slot) = read_bank & bank_of(deferred.slot) = read_bank then
-          hold := true;
-        endif;
+      -- A delivery of the walking bearer joins the walk with its run while
+      -- all of them lie within a window of the walk's base.
+      if deliver & engine_same & !finishing then
+        offset := distance(sn_of(s3.id), engine.base);
+        fits := offset < WINDOW & offset + run <= WINDOW;
+        append := fits;
       endif;
+
+      hold := !s3_credit(used, starved)
+              | (jump & !s3_phase)
+              | (need_engine & !engine_free & !append)
+              | (deliver & engine_same & !finishing & !fits)
+              | (s3.kind = PACKET & !store_ready)
+              | (s3.kind = SETUP & engine_same);
 
       if !hold then
         processed := true;
+        load.bearer := b;
+        if !isundefined(state.next) then
+          load.base := (state.next + 1) % SN_SPACE;
+        endif;
+        for i : offset_t do
+          load.mask[i] := false;
+        endfor;
+        load.marker := false;
+
         switch s3.kind
         case PACKET:
           if state.active & !isundefined(d) then
-            if d = 0 then
-              s4_direct := DATA;
-              issue(b, s3.id, state.next);
-              state.next := (state.next + 1) % SN_SPACE;
-            elsif d >= HALF then
-            elsif !isundefined(store_slot) then
-              if isundefined(read_bank) | bank_of(store_slot) != read_bank then
-                assert isundefined(window[b][store_slot]) "store over a stored packet";
-                window[b][store_slot] := s3.id;
-                direct_bank := bank_of(store_slot);
+            if deliver then
+              if append then
+                store := true;
+                for i : offset_t do
+                  if i < run & offset % WINDOW + i < WINDOW then
+                    walk.mask[offset % WINDOW + i] := true;
+                  endif;
+                endfor;
+                for i : offset_t do
+                  if i < run then
+                    state.bitmap[slot_of((state.next + i) % SN_SPACE)] := false;
+                  endif;
+                endfor;
+                state.next := (state.next + run) % SN_SPACE;
               else
-                if !isundefined(deferred.bearer) then
-                  assert bank_of(deferred.slot) != read_bank "two accesses to one window bank";
-                  assert isundefined(window[deferred.bearer][deferred.slot]) "deferred write over a stored packet";
-                  window[deferred.bearer][deferred.slot] := deferred.id;
+                s4_direct := DATA;
+                direct_bearer := b;
+                direct_id := s3.id;
+                direct_sn := state.next;
+                state.next := (state.next + 1) % SN_SPACE;
+                release_run(state, load);
+              endif;
+            elsif d < WINDOW then
+              if !state.bitmap[slot_of(sn_of(s3.id))] then
+                store := true;
+                if bitmap_empty(state) then
+                  state.highest := sn_of(s3.id);
+                elsif d > distance(state.highest, state.next) then
+                  state.highest := sn_of(s3.id);
                 endif;
-                deferred.bearer := b;
-                deferred.slot := store_slot;
-                deferred.id := s3.id;
-                deferred_taken := true;
+                state.bitmap[slot_of(sn_of(s3.id))] := true;
               endif;
-              if bitmap_empty(state) then
-                state.highest := sn_of(s3.id);
-              elsif distance(sn_of(s3.id), state.next) > distance(state.highest, state.next) then
-                state.highest := sn_of(s3.id);
-              endif;
-              state.bitmap[store_slot] := true;
-            else
-              -- The packet waits in S3 until its own release has passed
-              -- SN-(W-1), because its slot still holds SN-W until then.
-              processed := false;
+            elsif d < HALF then
+              -- forced advance, in the second cycle
+              skip_to(state, load, (sn_of(s3.id) + SN_SPACE - (WINDOW - 1)) % SN_SPACE);
+              store := true;
+              state.highest := sn_of(s3.id);
+              state.bitmap[slot_of(sn_of(s3.id))] := true;
+              release_run(state, load);
             endif;
           endif;
         case SETUP:
@@ -735,96 +919,109 @@ ruleset ready : boolean; pick : bearer_t do
           endif;
           command_open := false;
         case TEARDOWN:
+          load.marker := true;
+          if state.active then
+            for i : offset_t do
+              load.mask[i] := state.bitmap[slot_of((load.base + i) % SN_SPACE)] & i < WINDOW - 1;
+            endfor;
+          endif;
           state.active := false;
+          undefine state.next;
+          for s : slot_t do
+            state.bitmap[s] := false;
+          endfor;
+          undefine state.highest;
           undefine state.reorder_point;
           expired[b] := false;
         case EXPIRY:
+          if state.active & running(state) & expired[b] then
+            skip_to(state, load, state.reorder_point);
+            release_run(state, load);
+          endif;
         endswitch;
 
         if state.active then
           update_timer(state, b);
         endif;
 
-        if start then
-          if releasing(b) then
-            if isundefined(release.limit) then
-              if !isundefined(limit) then
-                release.limit := limit;
-              endif;
-            elsif !isundefined(limit) then
-              if distance(limit, state.next) > distance(release.limit, state.next) then
-                release.limit := limit;
-              endif;
-            endif;
-            release.teardown := release.teardown | (s3.kind = TEARDOWN);
-          else
-            release.bearer := b;
-            if isundefined(limit) then
-              undefine release.limit;
-            else
-              release.limit := limit;
-            endif;
-            release.teardown := (s3.kind = TEARDOWN);
+        if store then
+          store_wait := walk_blocks(engine, b, sn_of(s3.id)) | s3_phase;
+        endif;
+
+        -- An empty walk leaves the engine idle.
+        if need_engine & !append then
+          if !mask_empty(load) | load.marker then
+            walk := load;
           endif;
         endif;
 
-        if releasing(b) then
-          limit_passed(state);
-          release.state := state;
-        else
-          e := entry_of(b);
-          cache[e].state := state;
-        endif;
+        e := entry_of(b);
+        cache[e].state := state;
         truth[b] := state;
-        if processed then
-          processed_bearer := b;
+        processed_bearer := b;
+      endif;
+    endif;
+    s3_phase := hold & (s3_phase | jump);
+
+    -- deferred writes, drops and the fill
+    for h : held_index_t do
+      if drain[h] then
+        assert !read | bank_of(held_slot(h)) != read_bank "two accesses to one window bank";
+        assert isundefined(window[deferred[h].bearer][held_slot(h)])
+          "deferred write over a stored packet";
+        window[deferred[h].bearer][held_slot(h)] := deferred[h].id;
+        undefine deferred[h];
+      elsif !isundefined(read_entry) & read_entry = h then
+        undefine deferred[h];
+      elsif !isundefined(deferred[h].bearer) then
+        deferred[h].wait := blocked[h];
+      endif;
+    endfor;
+    if store then
+      if free[0] then
+        fill := 0;
+      else
+        fill := 1;
+      endif;
+      deferred[fill].bearer := s3.bearer;
+      deferred[fill].id := s3.id;
+      deferred[fill].wait := store_wait;
+    endif;
+
+    -- S4 takes the data of a read from an entry one cycle later, so a
+    -- fill of that entry in this cycle would change it.
+    if read then
+      if !isundefined(read_entry) & store then
+        if fill = read_entry then
+          read_id := s3.id;
         endif;
       endif;
+      issue(engine.bearer, read_id, read_sn);
     endif;
-    if !isundefined(s3.kind) & !processed then
-      hold := true;
+    if !isundefined(direct_bearer) then
+      issue(direct_bearer, direct_id, direct_sn);
     endif;
 
-    -- release end, written back to the entry
-    undefine released;
-    if !isundefined(release.bearer) then
-      released.bearer := release.bearer;
-      released.state := release.state;
-      if isundefined(release.limit) & !release.teardown then
-        if isundefined(release.state.next) then
-          e := entry_of(release.bearer);
-          cache[e].state := release.state;
-          undefine release;
-        elsif !release.state.bitmap[slot_of(release.state.next)] then
-          e := entry_of(release.bearer);
-          cache[e].state := release.state;
-          undefine release;
-        endif;
+    -- starvation count
+    if !isundefined(engine.bearer) & !step then
+      if walk_wait < STARVE_CYCLES then
+        walk_wait := walk_wait + 1;
       endif;
+    else
+      walk_wait := 0;
     endif;
 
-    -- An item of that bearer held in S3 has worked on the release register,
-    -- so it takes the final state too. Its own copy is older.
-    if isundefined(release.bearer) & !isundefined(released.bearer) then
-      if holds(s3, released.bearer) then
-        s3_state := released.state;
-      endif;
+    -- While egress takes an item every cycle, the queue never holds S3
+    -- back, and while the walk is starved S3 adds nothing to it.
+    if out_free then
+      assert s3_credit(queue_count() + s4_count(), false)
+        "S3 waits for the output queue while egress is ready";
+    endif;
+    if starved & !step then
+      assert queue_count() + s4_count() <= used "S3 fills the output queue ahead of a starved walk";
     endif;
 
-    -- deferred write drains on a free bank
-    if !deferred_taken & !isundefined(deferred.bearer) then
-      if (isundefined(read_bank) | bank_of(deferred.slot) != read_bank)
-         & (isundefined(direct_bank) | bank_of(deferred.slot) != direct_bank) then
-        assert isundefined(window[deferred.bearer][deferred.slot]) "deferred write over a stored packet";
-        window[deferred.bearer][deferred.slot] := deferred.id;
-        undefine deferred;
-      endif;
-    endif;
-
-    -- S2 to S3, with the S3 forward, the release register forward and
-    -- the write-back bypass. The release register is taken in the cycle
-    -- its release ends too, because the entry gets that state only at the
-    -- end of the cycle.
+    -- S2 to S3, with the S3 forward and the write-back bypass
     if !hold then
       if processed then
         undefine s3;
@@ -834,8 +1031,6 @@ ruleset ready : boolean; pick : bearer_t do
         b := s2.bearer;
         if !isundefined(processed_bearer) & processed_bearer = b then
           state := truth[b];
-        elsif !isundefined(released.bearer) & released.bearer = b then
-          state := released.state;
         elsif s2_miss then
           if !isundefined(read_write.bearer) & read_write.bearer = b then
             state := read_write.state;
@@ -874,7 +1069,7 @@ ruleset ready : boolean; pick : bearer_t do
           if isundefined(cache[i].tag) then
             pinned[i] := false;
           else
-            pinned[i] := holds(s3, cache[i].tag) | releasing(cache[i].tag);
+            pinned[i] := holds(s3, cache[i].tag);
           endif;
         endfor;
         e := victim(pinned);
@@ -942,7 +1137,7 @@ ruleset ready : boolean; pick : bearer_t do
 
     -- cached bearer deadline compare
     if isundefined(expiry_request) & cached(pick) & expired[pick]
-       & !releasing(pick) & !holds(s1, pick) & !holds(s2, pick) & !holds(s3, pick) then
+       & !holds(s1, pick) & !holds(s2, pick) & !holds(s3, pick) then
       expiry_request := pick;
     endif;
   end;
@@ -966,15 +1161,16 @@ invariant "memory holds the last written state"
     isundefined(memory[b].active) | memory[b] = truth[b]
   endforall;
 
+-- A slot holds the stored packet of the state and an older one that the
+-- walk has still to read, in the bank or in a deferred entry.
 invariant "stored packets are in the window"
   forall b : bearer_t do
     forall s : slot_t do
-      truth[b].bitmap[s] = (!isundefined(window[b][s])
-                            | (!isundefined(deferred.bearer) & deferred.bearer = b & deferred.slot = s))
+      holders(b, s) = owed(b, s)
     endforall
   endforall;
 
-invariant "no stored packet at next-to-deliver unless it releases"
+invariant "no stored packet at next-to-deliver"
   forall b : bearer_t do
-    isundefined(truth[b].next) | !truth[b].bitmap[slot_of(truth[b].next)] | releasing(b)
+    isundefined(truth[b].next) | !truth[b].bitmap[slot_of(truth[b].next)]
   endforall;

@@ -1,3 +1,3 @@
 # expect: output queue overflow
-# Issue with one free entry left.
-s/credit := queue_count() + s4_count() + 2 <= QUEUE_ENTRIES;/credit := queue_count() + s4_count() + 1 <= QUEUE_ENTRIES;/
+# S3 issues while the queue and S4 take every entry.
+/^function s3_credit/,/^end;/s/return used + 1 <= QUEUE_ENTRIES/return used <= QUEUE_ENTRIES/

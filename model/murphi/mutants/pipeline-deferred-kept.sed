@@ -1,3 +1,3 @@
 # expect: stored packets are in the window
-# A release read that takes the deferred entry leaves it to drain.
-s/if deferred.bearer = b & deferred.slot = slot_of(state.next) then/if false then/
+# A deferred entry that a read takes is left to be written.
+/^      elsif !isundefined(read_entry) & read_entry = h then/,+1d

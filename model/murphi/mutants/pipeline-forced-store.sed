@@ -1,5 +1,5 @@
-# expect: window data does not match its sequence number
-# Store a forced-advance packet at once, while the release below SN-(W-1)
-# has still to read the slot it shares with SN-W.
-/^            limit := (sn_of(s3.id) + SN_SPACE - (WINDOW - 1)) % SN_SPACE;/a\
-            store_slot := slot_of(sn_of(s3.id));
+# expect: deferred write over a stored packet
+# A forced-advance packet enters its entry without the wait of the second
+# cycle, while the walk loaded in that cycle has still to read SN-W in the
+# same slot.
+s/store_wait := walk_blocks(engine, b, sn_of(s3.id)) | s3_phase;/store_wait := walk_blocks(engine, b, sn_of(s3.id));/
