@@ -18,6 +18,13 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 # Without -allow_congestion the router stops on any overflow that is left,
 # and the congestion report then shows where.
 set_global_routing_layer_adjustment M2-M5 0.25
+
+# Clock nets at default spacing where the level's settings ask for it
+if {[info exists clock_ndr] && !$clock_ndr} {
+  foreach net [[ord::get_db_block] getNets] {
+    $net setNonDefaultRule NULL
+  }
+}
 pin_access
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -58,6 +58,14 @@ set pin_groups {
 }
 set clock_pin {north 0.5}
 
+# Clock wire spacing
+# The tree builder gives the root net of each clock tree double spacing, 171
+# nets here with the cache entries' 64 gates. With them, global routing kept
+# overflow at the mouths of the middle banks' pin channels through 50
+# iterations and went on dropping the rule one net per 50 more (GRT-0273).
+# Without it the route has no overflow after 33 iterations.
+set clock_ndr 0
+
 # Scan
 set scan_chains 4
 set scan_chain_limit 1500
