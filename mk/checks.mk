@@ -17,7 +17,7 @@ checks_find_database = database=$$(for stage in $(CHECKS_STAGES); do test -f bui
 CHECKS_RTL := rtl/ula_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv)) \
               $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/slice/*.sv rtl/encap/*.sv)))
 
-.PHONY: checks-all checks-netlists checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers checks-ir-sum
+.PHONY: checks-all checks-sram-m4 checks-netlists checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers checks-ir-sum
 
 $(CHECKS_CELLS): checks/cell_models.py
 	$(CHECKS_PYTHON) checks/cell_models.py $@
@@ -81,8 +81,19 @@ checks-hold-buffers:
 checks-ir-sum:
 	@$(CHECKS_PYTHON) checks/ir_drop/ir_drop.py
 
+# M4.W.3 on each level's GDS with the kit's SRAMs drawn as their LEF metal
+CHECKS_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+checks-sram-m4:
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  klayout -zz -rd gds=build/$$level/6_final.gds -rd lefs="$(CHECKS_SRAM_LEFS)" -rd top=$$level \
+	    -r checks/nested_macros/m4_width.py || status=1; \
+	done; \
+	exit $$status
+
 # Every check, each run even when one before it fails
-CHECKS_TARGETS := checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers checks-ir-sum
+CHECKS_TARGETS := checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers checks-ir-sum checks-sram-m4
 checks-all:
 	@status=0; \
 	for target in $(CHECKS_TARGETS); do \

@@ -20,7 +20,8 @@ SIGNOFF_OWN := utilization=checks-utilization channels=checks-channels \
                slvt_share=checks-slvt-share hold_buffers=checks-hold-buffers \
                ir_sum=checks-ir-sum \
                flat_timing,clock_insertion,clock_skew,tap_spread=flat-timing \
-               scan_shift=checks-scan-shift reset_x=checks-reset-x
+               scan_shift=checks-scan-shift reset_x=checks-reset-x \
+               m4_width=checks-sram-m4
 
 # One step, with its exit status as the log's last line
 define signoff_step
