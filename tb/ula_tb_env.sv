@@ -1429,9 +1429,11 @@ package ula_tb_env_pkg;
     endtask
 
     // A pattern such as "A2 A1 A0 A3" of bearers a and b, repeated on one leg
-    // for about 240 packets, with each number counted from the bearer's next
-    // SN at the start of its repetition, and its rate in steady state
-    task send_pattern(input int a, input int b, input int leg, input string pattern, output real rate);
+    // for about the given number of packets, with each number counted from
+    // the bearer's next SN at the start of its repetition, and its rate over
+    // a window in steady state. A floor below 1.0 marks a measurement.
+    task send_pattern(input int a, input int b, input int leg, input string pattern, input int packets,
+                      input int window, input real floor, output real rate);
       int who [$];
       int offset [$];
       int span [2];
@@ -1458,7 +1460,7 @@ package ula_tb_env_pkg;
         end
       end
 
-      repeats = (240 + who.size() - 1) / who.size();
+      repeats = (packets + who.size() - 1) / who.size();
       for (int r = 0; r < repeats; r++) begin
         for (int k = 0; k < who.size(); k++) begin
           int bearer;
@@ -1468,10 +1470,11 @@ package ula_tb_env_pkg;
         send_sn[a] = sn_add(send_sn[a], span[0]);
         send_sn[b] = sn_add(send_sn[b], span[1]);
       end
-      measure(now + 40, 160, rate);
-      drain(2000, 1'b0);
-      $display("workload: pattern %s %0.3f", pattern, rate);
-      if (rate < 1.0) fail($sformatf("pattern %s: %0.3f packets per cycle, below 1.0", pattern, rate));
+      measure(now + 40, window, rate);
+      drain(4000, 1'b0);
+      if (floor < 1.0) $display("workload: pattern %s %0.3f, measured, floor %0.3f", pattern, rate, floor);
+      else $display("workload: pattern %s %0.3f", pattern, rate);
+      if (rate < floor) fail($sformatf("pattern %s: %0.3f packets per cycle, below %0.3f", pattern, rate, floor));
     endtask
 
     // ---------------------------------------------------------------- runs
@@ -1724,9 +1727,17 @@ package ula_tb_env_pkg;
                    "A4 A3 A2 A1 B0 A0 A5 B1 A6 B2 B3"};
       rate_runs = 1.0;
       foreach (patterns[k]) begin
-        send_pattern(0, 1, 0, patterns[k], rate);
+        send_pattern(0, 1, 0, patterns[k], 240, 160, 1.0, rate);
         if (rate < rate_runs) rate_runs = rate;
       end
+
+      // Rates for the documents, kept out of the figure. The first two stay
+      // below one packet per cycle, 24 packets in 25 cycles and 10 in 13, so
+      // the window of 975 cycles holds whole repetitions of both.
+      send_pattern(0, 1, 0, "A2 A1 B0 A0 B1 B2 B3 B4 B5 B6 B7 B8 B9 B10 B11 B12 B13 B14 B15 B16 B17 B18 B19 B20",
+                   1200, 975, 0.95, rate);
+      send_pattern(0, 1, 0, "A4 A3 A2 A1 B4 B3 B2 B1 A0 B0", 1350, 975, 0.76, rate);
+      send_pattern(0, 1, 0, "A2 A1 B0 A0 B1 B2", 1200, 975, 1.0, rate);
 
       check_counters(4'hF);
       for (int i = 0; i < 4; i++) begin
