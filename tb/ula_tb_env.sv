@@ -1267,6 +1267,13 @@ package ula_tb_env_pkg;
       bearer_leg[bearer] = leg;
     endtask
 
+    // A bearer set up and routed, whatever an earlier step left
+    task bearer_ready(input int bearer, input int leg);
+      if (!m_active[bearer]) bearer_setup(bearer, 0);
+      if (!m_qos[bearer][bearer_qfi[bearer]]) bearer_route(bearer, free_qfi(bearer), leg);
+      bearer_leg[bearer] = leg;
+    endtask
+
     function logic [95:0] packet(input int bearer, input int sn, input int length, input int qfi);
       logic [95:0] desc;
       desc[39:0] = {8'($urandom), $urandom};
@@ -1826,7 +1833,7 @@ package ula_tb_env_pkg;
       timed_t items [$];
       timed_t one;
 
-      start_run(40000);
+      start_run(60000);
       s3_slack = 24;
       slice_timer(0, 32, 1);
       slice_timer(1, 64, 1);
@@ -1973,6 +1980,8 @@ package ula_tb_env_pkg;
       check_counters(4'hF);
       check_bearer_counter(300);
       reorder_parked();
+      reorder_parked_busy(1, 1'b0);
+      reorder_parked_busy(1, 1'b1);
       check_counters(4'hF);
       reorder_read_held();
       check_counters(4'hF);
@@ -2137,6 +2146,112 @@ package ula_tb_env_pkg;
       end
       wait_legs(500);
       drain(1000, 1'b0);
+    endtask
+
+    // Eight bearers of one slice are parked with 15 packets each, and their
+    // timers expire while 40 others send in-order packets on all four legs,
+    // each of which misses the cache, so every scan read is a stolen cycle.
+    // With others set, the other slices fill egress too. 28 holders with the
+    // longest timer leave four cache entries to the traffic, so that only
+    // the eight are out of the cache with packets stored. Each release must
+    // begin within 32 cycles plus 70 for each of the eight after its tick,
+    // with 12 cycles of the bench's slack before the tick and 24 after for
+    // the way to egress.
+    task reorder_parked_busy(input int slice, input bit others);
+      int     rotation [$];
+      int     parked [$];
+      int     holders [$];
+      longint tick_edge [$];
+      longint first_edge [$];
+      int     egressed [$];
+      int     ticks;
+      longint bound;
+      longint worst;
+
+      ticks = 300;
+      for (int l = 0; l < 40; l++) rotation.push_back(slice * 128 + l);
+      for (int l = 40; l < 48; l++) parked.push_back(slice * 128 + l);
+      for (int l = 127; holders.size() < CACHE_ENTRIES - 4; l--) holders.push_back(slice * 128 + l);
+      foreach (rotation[i]) bearer_ready(rotation[i], i % 4);
+      foreach (parked[i]) bearer_ready(parked[i], i % 4);
+      foreach (holders[i]) bearer_ready(holders[i], i % 4);
+      if (others) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int l = 0; l < 8 && s != slice; l++) bearer_ready(s * 128 + l, 0);
+        end
+      end
+      drain(2000, 1'b0);
+      s3_slack = 12;
+      strict_expiry = 1'b0;
+
+      // holders with the longest timer, then the eight with a short one
+      slice_timer(slice, 16'h7FFF, 0);
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(sn_add(m_next[holders[i]], 1)), 71, bearer_qfi[holders[i]]), 0);
+      end
+      wait_legs(500);
+      wait_cycles(30);
+      cfg_wr(slice_reg(slice, 0), ticks);
+      foreach (parked[i]) begin
+        send_desc(i % 4, packet(parked[i], int'(sn_add(m_next[parked[i]], 1)), 201, bearer_qfi[parked[i]]), 0);
+      end
+      wait_legs(500);
+      foreach (parked[i]) begin
+        tick_edge.push_back(m_arrived[parked[i]] + 1 + ticks);
+        first_edge.push_back(-1);
+        for (int k = 2; k <= 15; k++) begin
+          send_desc(i % 4, packet(parked[i], int'(sn_add(m_next[parked[i]], k)), 200 + k, bearer_qfi[parked[i]]), 0);
+        end
+      end
+      wait_legs(500);
+
+      // duplicates of the holders push the eight out of the cache
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(sn_add(m_next[holders[i]], 1)), 72, bearer_qfi[holders[i]]), 0);
+      end
+      wait_legs(500);
+      foreach (parked[i]) begin
+        egressed.push_back(m_egressed[parked[i]]);
+      end
+
+      // in-order traffic on every leg until well after the last bound
+      foreach (rotation[i]) send_sn[rotation[i]] = m_next[rotation[i]];
+      for (int n = 0; n < ticks + 200 + 80 * parked.size(); n++) begin
+        int bearer;
+        bearer = rotation[n % rotation.size()];
+        send_desc(n % 4, packet(bearer, int'(send_sn[bearer]), 64 + int'($urandom % 1400), bearer_qfi[bearer]), 0);
+        send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        for (int s = 0; s < 4 && others; s++) begin
+          if (s == slice) continue;
+          bearer = s * 128 + (n % 8);
+          if (n < 8) send_sn[bearer] = m_next[bearer];
+          send_desc(n % 4, packet(bearer, int'(send_sn[bearer]), 64 + int'($urandom % 1400), bearer_qfi[bearer]), 0);
+          send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        end
+      end
+      bound = 12 + 32 + 70 * parked.size() + 24;
+      while (!legs_idle() || expect_total != 0) begin
+        wait_cycles(1);
+        foreach (parked[i]) begin
+          if (first_edge[i] < 0 && m_egressed[parked[i]] != egressed[i]) first_edge[i] = now;
+          if (first_edge[i] < 0 && now == tick_edge[i] + bound + 1)
+            fail($sformatf("parked bearer %0d: no release %0d cycles after its tick at %0d", parked[i], bound,
+                           tick_edge[i]));
+        end
+      end
+
+      worst = 0;
+      foreach (parked[i]) begin
+        if (first_edge[i] - tick_edge[i] > worst) worst = first_edge[i] - tick_edge[i];
+      end
+      $display("reorder: eight parked releases under full traffic in %0s, the last %0d cycles after its tick, bound %0d",
+               others ? "every slice" : "one slice", worst, bound);
+
+      // close the holders' gaps
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(m_next[holders[i]]), 73, bearer_qfi[holders[i]]), 0);
+      end
+      drain(3000, 1'b0);
     endtask
 
     // Window edges: wrap, duplicates, stale, forced advances, and a random mix
