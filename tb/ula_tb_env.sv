@@ -2765,6 +2765,30 @@ package ula_tb_env_pkg;
       for (int i = 0; i < 32; i++) begin
         check_bearer_counter(i * 4);
       end
+      counters_random_bearers();
+    endtask
+
+    // In-order packets of 96 bearers of each slice in random order, so that
+    // the cache sees hits and misses in every order. The bearers have no
+    // route, so the counters tell whether every packet was taken in order.
+    task counters_random_bearers();
+      for (int s = 0; s < 4; s++) begin
+        for (int l = 0; l < 96; l++) begin
+          if (!m_active[s * 128 + l]) bearer_setup(s * 128 + l, 0);
+          send_sn[s * 128 + l] = m_next[s * 128 + l];
+        end
+      end
+      for (int n = 0; n < 2000; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          int bearer;
+          bearer = s * 128 + int'($urandom % 96);
+          send_desc(s, packet(bearer, int'(send_sn[bearer]), 80, 0), 0);
+          send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        end
+      end
+      wait_legs(8000);
+      drain(2000, 1'b0);
+      check_counters(4'hF);
     endtask
 
     // Cycles from the start of a burst of 40 in-order packets on every leg
