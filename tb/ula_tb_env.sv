@@ -128,6 +128,11 @@ package ula_tb_env_pkg;
     bit          m_either_open [512];
     logic [95:0] m_either_desc [512];
 
+    // Packets of a torn-down bearer may still wait in the egress stage at the
+    // acknowledge, and must be among the next two egress transfers.
+    int          tail_transfers [512];
+    int          tail_bearers [$];
+
     // reference model: encapsulator
     logic [31:0]  m_local_ip;
     logic [7:0]   m_ttl;
@@ -492,6 +497,7 @@ package ula_tb_env_pkg;
       m_race[bearer] = 1'b0;
       m_either_allowed[bearer] = 1'b0;
       m_either_open[bearer] = 1'b0;
+      tail_transfers[bearer] = 0;
       m_arrived[bearer] = 0;
       m_qos[bearer] = 64'd0;
       m_packets[bearer] = 24'd0;
@@ -510,6 +516,7 @@ package ula_tb_env_pkg;
       end
       timers_running = 0;
       expect_total = 0;
+      tail_bearers.delete();
       for (int s = 0; s < 4; s++) begin
         m_t_reorder[s] = 16'h0100;
         m_prescale[s] = 16'd0;
@@ -718,7 +725,7 @@ package ula_tb_env_pkg;
                 8: read_exact(m_qos_lo, 32'hFFFF_FFFF);
                 9: read_exact(m_qos_hi, 32'hFFFF_FFFF);
                 10: read_exact(32'd0, 32'hFFFF_FFFF);
-                16, 17, 18, 19: read_exact(m_tun_word[address-16], m_tun_word_mask[address-16] & ((address == 16) ? 32'hFC00_0000 : 32'hFFFF_FFFF));
+                16, 17, 18, 19: read_exact(m_tun_word[address-16], m_tun_word_mask[address-16]);
                 20: read_exact(32'd0, 32'hFFFF_FFFF);
                 default: expect_err = 1'b1;
               endcase
@@ -760,7 +767,7 @@ package ula_tb_env_pkg;
                   tun_open_way = way;
                   tun_open_row = row;
                   tun_open_old = m_tun[way][row];
-                  m_tun[way][row] = {m_tun_word[3], m_tun_word[2], m_tun_word[1], m_tun_word[0] & 32'hFC00_0000};
+                  m_tun[way][row] = {m_tun_word[3], m_tun_word[2], m_tun_word[1], m_tun_word[0]};
                   m_tun_known[way][row] = (m_tun_word_mask[0] & m_tun_word_mask[1] & m_tun_word_mask[2] & m_tun_word_mask[3]) == 32'hFFFF_FFFF;
                   m_mark_either();
                 end else begin
@@ -822,15 +829,18 @@ package ula_tb_env_pkg;
       end
       if (command_bearer >= 0) begin
         m_command_open[command_bearer] = 1'b0;
-
-        // not seen on egress by the acknowledge, so handled after the teardown
-        if (m_either_open[command_bearer]) begin
+        if (command_teardown) begin
+          if (expq[command_bearer].size() > 2)
+            fail($sformatf("teardown of bearer %0d acknowledged with %0d of its packets still to leave (SN %0d next)",
+                           command_bearer, expq[command_bearer].size(), expq[command_bearer][0].desc[81:64]));
+          if (expq[command_bearer].size() != 0 || m_either_open[command_bearer]) begin
+            tail_transfers[command_bearer] = 2;
+            tail_bearers.push_back(command_bearer);
+          end
+        end else if (m_either_open[command_bearer]) begin
           m_either_open[command_bearer] = 1'b0;
           m_inactive[command_bearer >> 7]++;
         end
-        if (command_teardown && expq[command_bearer].size() != 0)
-          fail($sformatf("teardown of bearer %0d acknowledged with %0d of its packets still to leave (SN %0d next)",
-                         command_bearer, expq[command_bearer].size(), expq[command_bearer][0].desc[81:64]));
       end
       tun_open = 1'b0;
       qos_open = 1'b0;
@@ -843,7 +853,7 @@ package ula_tb_env_pkg;
       logic [15:0]  payload;
       desc = m_either_desc[bearer];
       m_either_open[bearer] = 1'b0;
-      if (!m_command_open[bearer])
+      if (!m_command_open[bearer] && tail_transfers[bearer] == 0)
         fail($sformatf("bearer %0d SN %0d, sent during its teardown, left after the acknowledge", bearer, desc[81:64]));
       if (expq[bearer].size() != 0)
         fail($sformatf("bearer %0d SN %0d, sent during its teardown, left ahead of SN %0d", bearer, desc[81:64],
@@ -925,6 +935,33 @@ package ula_tb_env_pkg;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
         if (latency > 17) fail($sformatf("bearer %0d SN %0d: latency %0d cycles", bearer, desc[81:64], latency));
+      end
+    endfunction
+
+    // A packet of a torn-down bearer that is not among the two egress
+    // transfers after the acknowledge fails. One sent during the teardown and
+    // not seen by then went after it, and so did one that an empty egress
+    // stage no longer holds.
+    function void tail_close(input int bearer);
+      if (expq[bearer].size() != 0)
+        fail($sformatf("teardown of bearer %0d: SN %0d not among the two egress transfers after the acknowledge", bearer,
+                       expq[bearer][0].desc[81:64]));
+      if (m_either_open[bearer]) begin
+        m_either_open[bearer] = 1'b0;
+        m_inactive[bearer >> 7]++;
+      end
+      tail_transfers[bearer] = 0;
+    endfunction
+
+    function void tail_step(input bit transfer);
+      for (int i = tail_bearers.size() - 1; i >= 0; i--) begin
+        int bearer;
+        bearer = tail_bearers[i];
+        if (transfer) tail_transfers[bearer]--;
+        if (tail_transfers[bearer] == 0 || (!transfer && expq[bearer].size() == 0)) begin
+          tail_close(bearer);
+          tail_bearers.delete(i);
+        end
       end
     endfunction
 
@@ -1014,6 +1051,9 @@ package ula_tb_env_pkg;
       if (checks_on && egr_valid === 1'b1 && ready) begin
         m_egress(egr_desc, egr_hdr, now + 1);
         if (now + 1 >= measure_from && now + 1 < measure_to) measure_count++;
+        tail_step(1'b1);
+      end else if (checks_on && egr_valid !== 1'b1 && tail_bearers.size() != 0) begin
+        tail_step(1'b0);
       end
 
       // timer expiries
@@ -1195,14 +1235,14 @@ package ula_tb_env_pkg;
       logic [31:0] remote;
       teid = {key, 1'b1, 16'(16'h3A00 + variant * 16'h0111)};
       remote = {8'd10, 8'(variant), 16'h0107 + 16'(variant)};
-      return make_entry(1'b1, key, teid, remote, 6'(10 + variant * 7), 16'(16'hC350 + variant * 3));
+      return make_entry(1'b1, key, teid, remote, 6'(10 + variant * 7), 16'(16'hC350 + variant * 3))
+           | {102'd0, 26'h155_5555 ^ 26'({key, 11'(variant)})};
     endfunction
 
     task tunnel_write(input int way, input int row, input logic [127:0] entry);
       for (int i = 0; i < 4; i++) begin
         logic [31:0] word;
         word = entry[32*i +: 32];
-        if (i == 0) word = word & 32'hFC00_0000;
         if (m_tun_word[i] != word || m_tun_word_mask[i] != 32'hFFFF_FFFF) cfg_wr(encap_reg(16 + i), word);
       end
       cfg_wr(encap_reg(20), {23'd0, 1'(way), 8'(row)});
@@ -3088,8 +3128,31 @@ package ula_tb_env_pkg;
         bearer_teardown(targets[t]);
       end
       egress_mode = 0;
-      check_counters(4'h6);
+      teardown_held_egress(50);
+      check_counters(4'h7);
       check_bearer_counter(165);
+    endtask
+
+    // One stored packet and nothing else in the block, torn down while
+    // egr_ready is 0: the acknowledge comes while the packet is offered, and
+    // the packet is the next egress transfer.
+    task teardown_held_egress(input int bearer);
+      logic [95:0] desc;
+
+      bearer_up(bearer, 0, 4, 0);
+      desc = packet(bearer, 1, 150, 4);
+      send_desc(0, desc, 0);
+      wait_legs(100);
+      drain(1000, 1'b1);
+      wait_cycles(20);
+      egress_mode = 2;
+      wait_cycles(4);
+      bearer_teardown(bearer);
+      if (egr_valid !== 1'b1 || egr_desc !== egress_desc(desc))
+        fail($sformatf("teardown of bearer %0d acknowledged while its stored packet is not offered on egress", bearer));
+      wait_cycles(30);
+      egress_mode = 0;
+      drain(200, 1'b0);
     endtask
 
     // An access held through the walk starts at its end
@@ -3656,7 +3719,7 @@ package ula_tb_env_pkg;
       cfg_check(encap_reg(8));
       cfg_check(encap_reg(9));
       for (int w = 16; w < 20; w++) begin
-        cfg_wr(encap_reg(w), 32'h1111_1111 * (w - 14) & ((w == 16) ? 32'hFC00_0000 : 32'hFFFF_FFFF));
+        cfg_wr(encap_reg(w), 32'h1111_1111 * (w - 14));
         cfg_check(encap_reg(w));
       end
       cfg_check(encap_reg(20));
