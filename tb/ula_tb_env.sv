@@ -2481,8 +2481,80 @@ package ula_tb_env_pkg;
         bearer_teardown((i % 4) * 128 + 40 + i);
       end
       drain(500, 1'b0);
+      window_late_at_expiry(1'b0);
       check_counters(4'hF);
       check_bearer_counter(41);
+      window_late_at_expiry(1'b1);
+    endtask
+
+    // A late packet that arrives less than T_REORDER ticks after the first
+    // packet with a higher SN is never stale. Legs 0 to 2 fill slice 2 with
+    // in-order packets of four other bearers, and leg 3 brings SN next + 1
+    // of the bearer and then SN next 1 to 12 cycles before T_REORDER ticks
+    // have passed at PRESCALE 0, with egress ready. With stalled set, the
+    // late packet comes 4 cycles before, and egr_ready is held at 0 from
+    // before it until after the tick. That case fails on the design (the
+    // expiry goes first and the late packet counts as STALE), so it comes
+    // last in the run and has one round.
+    task window_late_at_expiry(input bit stalled);
+      int     bearer;
+      int     others [4];
+      int     ticks;
+      longint first;
+
+      bearer = 2 * 128 + 100;
+      others = '{2 * 128 + 101, 2 * 128 + 102, 2 * 128 + 103, 2 * 128 + 104};
+      ticks = 60;
+      bearer_ready(bearer, 3);
+      foreach (others[i]) bearer_ready(others[i], i % 3);
+      slice_timer(2, ticks, 0);
+      prompt_slack = -1;
+      s3_slack = 0;
+      for (int early = stalled ? 4 : 1; early <= (stalled ? 4 : 12); early++) begin
+        drain(500, 1'b0);
+        send_desc(3, packet(bearer, int'(sn_add(m_next[bearer], 1)), 110, bearer_qfi[bearer]), 0);
+        wait_leg(3, 100);
+        first = m_arrived[bearer];
+        foreach (others[i]) send_sn[others[i]] = m_next[others[i]];
+
+        // Egress ready: the late packet waits on leg 3 behind others, and
+        // each leg takes about one packet in four cycles. Stalled: leg 3
+        // carries the late packet alone.
+        for (int n = 0; n < 4 * (ticks + 40); n++) begin
+          int other;
+          if (stalled && n % 4 == 3) continue;
+          other = others[n % 4];
+          send_desc(n % 4, packet(other, int'(send_sn[other]), 64 + int'($urandom % 1400), bearer_qfi[other]),
+                    first + 10);
+          send_sn[other] = sn_add(send_sn[other], 1);
+          if (!stalled && n == 4 * ((ticks - 10 - early) / 4) + 3)
+            send_desc(3, packet(bearer, int'(m_next[bearer]), 111, bearer_qfi[bearer]), first + ticks - early);
+        end
+        if (stalled) begin
+          while (now < first + 20) wait_cycles(1);
+          egress_mode = 2;
+          send_desc(3, packet(bearer, int'(m_next[bearer]), 111, bearer_qfi[bearer]), first + ticks - early);
+        end
+        while (m_arrived[bearer] == first && now < first + ticks) wait_cycles(1);
+        if (m_arrived[bearer] == first || m_arrived[bearer] >= first + ticks)
+          fail($sformatf("bench: late packet of bearer %0d not sent before edge %0d", bearer, first + ticks));
+        while (now < first + ticks + 40) wait_cycles(1);
+        egress_mode = 0;
+        wait_legs(4000);
+      end
+
+      // a late packet already reported missing on egress is not waited for
+      if (stalled) begin
+        wait_cycles(300);
+        if (expq[bearer].size() != 0) begin
+          expect_total -= expq[bearer].size();
+          expq[bearer].delete();
+        end
+      end
+      drain(1000, 1'b0);
+      s3_slack = 400;
+      prompt_slack = 10;
+      slice_timer(2, 16'h7FFF, 0);
     endtask
 
     // Lengths, control PDUs, QoS flows and both ways of the tunnel table
