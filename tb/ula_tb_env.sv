@@ -2022,6 +2022,7 @@ package ula_tb_env_pkg;
       reorder_parked();
       reorder_parked_busy(1, 1'b0);
       reorder_parked_busy(1, 1'b1);
+      reorder_parked_kept();
       check_counters(4'hF);
       reorder_read_held();
       check_counters(4'hF);
@@ -2292,6 +2293,58 @@ package ula_tb_env_pkg;
         send_desc(i % 4, packet(holders[i], int'(m_next[holders[i]]), 73, bearer_qfi[holders[i]]), 0);
       end
       drain(3000, 1'b0);
+    endtask
+
+    // Two bearers of slice 0 are parked with one packet each, the lower one
+    // with a deadline 60 ticks after the other's. 40 holders with the
+    // longest timer take turns in the cache through duplicates, so that
+    // every packet misses it and every scan read is a stolen cycle. The scan
+    // that the earlier deadline starts reads the later bearer before it is
+    // due, so its deadline must start the next scan, and its release must
+    // come within the bound for the bearers of the slice that hold packets.
+    task reorder_parked_kept();
+      int holders [$];
+      int early;
+      int late;
+
+      early = 70;
+      late = 60;
+      for (int l = 88; l < 128; l++) holders.push_back(l);
+      foreach (holders[i]) bearer_ready(holders[i], i % 4);
+      bearer_ready(early, 0);
+      bearer_ready(late, 1);
+      drain(2000, 1'b0);
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      slice_timer(0, 16'h7FFF, 0);
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(sn_add(m_next[holders[i]], 1)), 71, bearer_qfi[holders[i]]), 0);
+      end
+      wait_legs(500);
+      wait_cycles(30);
+      cfg_wr(slice_reg(0, 0), 150);
+      for (int round = 0; round < 2; round++) begin
+        longint base;
+        base = now + 2;
+        send_desc(0, packet(early, int'(sn_add(m_next[early], 1)), 300 + round, bearer_qfi[early]), base);
+        send_desc(1, packet(late, int'(sn_add(m_next[late], 1)), 310 + round, bearer_qfi[late]), base + 60);
+        for (int n = 0; n < 1000; n++) begin
+          int holder;
+          holder = holders[n % holders.size()];
+          send_desc(n % 4, packet(holder, int'(sn_add(m_next[holder], 1)), 72, bearer_qfi[holder]), base + 64);
+        end
+        wait_legs(3000);
+        while (m_timer[early] || m_timer[late] || expect_total != 0) wait_cycles(1);
+        wait_cycles(10);
+      end
+
+      // close the holders' gaps
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(m_next[holders[i]]), 73, bearer_qfi[holders[i]]), 0);
+      end
+      drain(1000, 1'b0);
+      strict_expiry = 1'b0;
+      slice_timer(0, 32, 1);
     endtask
 
     // Window edges: wrap, duplicates, stale, forced advances, and a random mix
@@ -2880,9 +2933,10 @@ package ula_tb_env_pkg;
       counters_random_bearers();
     endtask
 
-    // In-order packets of 96 bearers of each slice in random order, so that
-    // the cache sees hits and misses in every order. The bearers have no
-    // route, so the counters tell whether every packet was taken in order.
+    // In-order packets of 96 bearers of each slice in random order, then of
+    // all 128 bearers of slice 0 alone, so that the cache sees hits and
+    // misses in every order. The bearers have no route, so the counters tell
+    // whether every packet was taken in order.
     task counters_random_bearers();
       for (int s = 0; s < 4; s++) begin
         for (int l = 0; l < 96; l++) begin
@@ -2901,6 +2955,21 @@ package ula_tb_env_pkg;
       wait_legs(8000);
       drain(2000, 1'b0);
       check_counters(4'hF);
+
+      // slice 0 alone from all four legs, over all its 128 bearers
+      for (int l = 96; l < 128; l++) begin
+        if (!m_active[l]) bearer_setup(l, 0);
+        send_sn[l] = m_next[l];
+      end
+      for (int n = 0; n < 6000; n++) begin
+        int bearer;
+        bearer = int'($urandom % 128);
+        send_desc(n % 4, packet(bearer, int'(send_sn[bearer]), 80, 0), 0);
+        send_sn[bearer] = sn_add(send_sn[bearer], 1);
+      end
+      wait_legs(8000);
+      drain(2000, 1'b0);
+      check_counters(4'h1);
     endtask
 
     // Cycles from the start of a burst of 40 in-order packets on every leg
