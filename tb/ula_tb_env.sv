@@ -128,6 +128,11 @@ package ula_tb_env_pkg;
     bit          m_either_open [512];
     logic [95:0] m_either_desc [512];
 
+    // Packets of a torn-down bearer may still wait in the egress stage at the
+    // acknowledge, and must be among the next two egress transfers.
+    int          tail_transfers [512];
+    int          tail_bearers [$];
+
     // reference model: encapsulator
     logic [31:0]  m_local_ip;
     logic [7:0]   m_ttl;
@@ -492,6 +497,7 @@ package ula_tb_env_pkg;
       m_race[bearer] = 1'b0;
       m_either_allowed[bearer] = 1'b0;
       m_either_open[bearer] = 1'b0;
+      tail_transfers[bearer] = 0;
       m_arrived[bearer] = 0;
       m_qos[bearer] = 64'd0;
       m_packets[bearer] = 24'd0;
@@ -510,6 +516,7 @@ package ula_tb_env_pkg;
       end
       timers_running = 0;
       expect_total = 0;
+      tail_bearers.delete();
       for (int s = 0; s < 4; s++) begin
         m_t_reorder[s] = 16'h0100;
         m_prescale[s] = 16'd0;
@@ -718,7 +725,7 @@ package ula_tb_env_pkg;
                 8: read_exact(m_qos_lo, 32'hFFFF_FFFF);
                 9: read_exact(m_qos_hi, 32'hFFFF_FFFF);
                 10: read_exact(32'd0, 32'hFFFF_FFFF);
-                16, 17, 18, 19: read_exact(m_tun_word[address-16], m_tun_word_mask[address-16] & ((address == 16) ? 32'hFC00_0000 : 32'hFFFF_FFFF));
+                16, 17, 18, 19: read_exact(m_tun_word[address-16], m_tun_word_mask[address-16]);
                 20: read_exact(32'd0, 32'hFFFF_FFFF);
                 default: expect_err = 1'b1;
               endcase
@@ -760,7 +767,7 @@ package ula_tb_env_pkg;
                   tun_open_way = way;
                   tun_open_row = row;
                   tun_open_old = m_tun[way][row];
-                  m_tun[way][row] = {m_tun_word[3], m_tun_word[2], m_tun_word[1], m_tun_word[0] & 32'hFC00_0000};
+                  m_tun[way][row] = {m_tun_word[3], m_tun_word[2], m_tun_word[1], m_tun_word[0]};
                   m_tun_known[way][row] = (m_tun_word_mask[0] & m_tun_word_mask[1] & m_tun_word_mask[2] & m_tun_word_mask[3]) == 32'hFFFF_FFFF;
                   m_mark_either();
                 end else begin
@@ -822,15 +829,18 @@ package ula_tb_env_pkg;
       end
       if (command_bearer >= 0) begin
         m_command_open[command_bearer] = 1'b0;
-
-        // not seen on egress by the acknowledge, so handled after the teardown
-        if (m_either_open[command_bearer]) begin
+        if (command_teardown) begin
+          if (expq[command_bearer].size() > 2)
+            fail($sformatf("teardown of bearer %0d acknowledged with %0d of its packets still to leave (SN %0d next)",
+                           command_bearer, expq[command_bearer].size(), expq[command_bearer][0].desc[81:64]));
+          if (expq[command_bearer].size() != 0 || m_either_open[command_bearer]) begin
+            tail_transfers[command_bearer] = 2;
+            tail_bearers.push_back(command_bearer);
+          end
+        end else if (m_either_open[command_bearer]) begin
           m_either_open[command_bearer] = 1'b0;
           m_inactive[command_bearer >> 7]++;
         end
-        if (command_teardown && expq[command_bearer].size() != 0)
-          fail($sformatf("teardown of bearer %0d acknowledged with %0d of its packets still to leave (SN %0d next)",
-                         command_bearer, expq[command_bearer].size(), expq[command_bearer][0].desc[81:64]));
       end
       tun_open = 1'b0;
       qos_open = 1'b0;
@@ -843,7 +853,7 @@ package ula_tb_env_pkg;
       logic [15:0]  payload;
       desc = m_either_desc[bearer];
       m_either_open[bearer] = 1'b0;
-      if (!m_command_open[bearer])
+      if (!m_command_open[bearer] && tail_transfers[bearer] == 0)
         fail($sformatf("bearer %0d SN %0d, sent during its teardown, left after the acknowledge", bearer, desc[81:64]));
       if (expq[bearer].size() != 0)
         fail($sformatf("bearer %0d SN %0d, sent during its teardown, left ahead of SN %0d", bearer, desc[81:64],
@@ -925,6 +935,33 @@ package ula_tb_env_pkg;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
         if (latency > 17) fail($sformatf("bearer %0d SN %0d: latency %0d cycles", bearer, desc[81:64], latency));
+      end
+    endfunction
+
+    // A packet of a torn-down bearer that is not among the two egress
+    // transfers after the acknowledge fails. One sent during the teardown and
+    // not seen by then went after it, and so did one that an empty egress
+    // stage no longer holds.
+    function void tail_close(input int bearer);
+      if (expq[bearer].size() != 0)
+        fail($sformatf("teardown of bearer %0d: SN %0d not among the two egress transfers after the acknowledge", bearer,
+                       expq[bearer][0].desc[81:64]));
+      if (m_either_open[bearer]) begin
+        m_either_open[bearer] = 1'b0;
+        m_inactive[bearer >> 7]++;
+      end
+      tail_transfers[bearer] = 0;
+    endfunction
+
+    function void tail_step(input bit transfer);
+      for (int i = tail_bearers.size() - 1; i >= 0; i--) begin
+        int bearer;
+        bearer = tail_bearers[i];
+        if (transfer) tail_transfers[bearer]--;
+        if (tail_transfers[bearer] == 0 || (!transfer && expq[bearer].size() == 0)) begin
+          tail_close(bearer);
+          tail_bearers.delete(i);
+        end
       end
     endfunction
 
@@ -1014,6 +1051,9 @@ package ula_tb_env_pkg;
       if (checks_on && egr_valid === 1'b1 && ready) begin
         m_egress(egr_desc, egr_hdr, now + 1);
         if (now + 1 >= measure_from && now + 1 < measure_to) measure_count++;
+        tail_step(1'b1);
+      end else if (checks_on && egr_valid !== 1'b1 && tail_bearers.size() != 0) begin
+        tail_step(1'b0);
       end
 
       // timer expiries
@@ -1195,14 +1235,14 @@ package ula_tb_env_pkg;
       logic [31:0] remote;
       teid = {key, 1'b1, 16'(16'h3A00 + variant * 16'h0111)};
       remote = {8'd10, 8'(variant), 16'h0107 + 16'(variant)};
-      return make_entry(1'b1, key, teid, remote, 6'(10 + variant * 7), 16'(16'hC350 + variant * 3));
+      return make_entry(1'b1, key, teid, remote, 6'(10 + variant * 7), 16'(16'hC350 + variant * 3))
+           | {102'd0, 26'h155_5555 ^ 26'({key, 11'(variant)})};
     endfunction
 
     task tunnel_write(input int way, input int row, input logic [127:0] entry);
       for (int i = 0; i < 4; i++) begin
         logic [31:0] word;
         word = entry[32*i +: 32];
-        if (i == 0) word = word & 32'hFC00_0000;
         if (m_tun_word[i] != word || m_tun_word_mask[i] != 32'hFFFF_FFFF) cfg_wr(encap_reg(16 + i), word);
       end
       cfg_wr(encap_reg(20), {23'd0, 1'(way), 8'(row)});
@@ -1264,6 +1304,13 @@ package ula_tb_env_pkg;
       qos_allow(bearer, 64'd1 << qfi);
       tunnel_add(bearer, qfi, 0);
       bearer_qfi[bearer] = qfi;
+      bearer_leg[bearer] = leg;
+    endtask
+
+    // A bearer set up and routed, whatever an earlier step left
+    task bearer_ready(input int bearer, input int leg);
+      if (!m_active[bearer]) bearer_setup(bearer, 0);
+      if (!m_qos[bearer][bearer_qfi[bearer]]) bearer_route(bearer, free_qfi(bearer), leg);
       bearer_leg[bearer] = leg;
     endtask
 
@@ -1429,9 +1476,11 @@ package ula_tb_env_pkg;
     endtask
 
     // A pattern such as "A2 A1 A0 A3" of bearers a and b, repeated on one leg
-    // for about 240 packets, with each number counted from the bearer's next
-    // SN at the start of its repetition, and its rate in steady state
-    task send_pattern(input int a, input int b, input int leg, input string pattern, output real rate);
+    // for about the given number of packets, with each number counted from
+    // the bearer's next SN at the start of its repetition, and its rate over
+    // a window in steady state. A floor below 1.0 marks a measurement.
+    task send_pattern(input int a, input int b, input int leg, input string pattern, input int packets,
+                      input int window, input real floor, output real rate);
       int who [$];
       int offset [$];
       int span [2];
@@ -1458,7 +1507,7 @@ package ula_tb_env_pkg;
         end
       end
 
-      repeats = (240 + who.size() - 1) / who.size();
+      repeats = (packets + who.size() - 1) / who.size();
       for (int r = 0; r < repeats; r++) begin
         for (int k = 0; k < who.size(); k++) begin
           int bearer;
@@ -1468,10 +1517,11 @@ package ula_tb_env_pkg;
         send_sn[a] = sn_add(send_sn[a], span[0]);
         send_sn[b] = sn_add(send_sn[b], span[1]);
       end
-      measure(now + 40, 160, rate);
-      drain(2000, 1'b0);
-      $display("workload: pattern %s %0.3f", pattern, rate);
-      if (rate < 1.0) fail($sformatf("pattern %s: %0.3f packets per cycle, below 1.0", pattern, rate));
+      measure(now + 40, window, rate);
+      drain(4000, 1'b0);
+      if (floor < 1.0) $display("workload: pattern %s %0.3f, measured, floor %0.3f", pattern, rate, floor);
+      else $display("workload: pattern %s %0.3f", pattern, rate);
+      if (rate < floor) fail($sformatf("pattern %s: %0.3f packets per cycle, below %0.3f", pattern, rate, floor));
     endtask
 
     // ---------------------------------------------------------------- runs
@@ -1724,9 +1774,17 @@ package ula_tb_env_pkg;
                    "A4 A3 A2 A1 B0 A0 A5 B1 A6 B2 B3"};
       rate_runs = 1.0;
       foreach (patterns[k]) begin
-        send_pattern(0, 1, 0, patterns[k], rate);
+        send_pattern(0, 1, 0, patterns[k], 240, 160, 1.0, rate);
         if (rate < rate_runs) rate_runs = rate;
       end
+
+      // Rates for the documents, kept out of the figure. The first two stay
+      // below one packet per cycle, 24 packets in 25 cycles and 10 in 13, so
+      // the window of 975 cycles holds whole repetitions of both.
+      send_pattern(0, 1, 0, "A2 A1 B0 A0 B1 B2 B3 B4 B5 B6 B7 B8 B9 B10 B11 B12 B13 B14 B15 B16 B17 B18 B19 B20",
+                   1200, 975, 0.95, rate);
+      send_pattern(0, 1, 0, "A4 A3 A2 A1 B4 B3 B2 B1 A0 B0", 1350, 975, 0.76, rate);
+      send_pattern(0, 1, 0, "A2 A1 B0 A0 B1 B2", 1200, 975, 1.0, rate);
 
       check_counters(4'hF);
       for (int i = 0; i < 4; i++) begin
@@ -1815,7 +1873,7 @@ package ula_tb_env_pkg;
       timed_t items [$];
       timed_t one;
 
-      start_run(40000);
+      start_run(60000);
       s3_slack = 24;
       slice_timer(0, 32, 1);
       slice_timer(1, 64, 1);
@@ -1962,6 +2020,9 @@ package ula_tb_env_pkg;
       check_counters(4'hF);
       check_bearer_counter(300);
       reorder_parked();
+      reorder_parked_busy(1, 1'b0);
+      reorder_parked_busy(1, 1'b1);
+      reorder_parked_kept();
       check_counters(4'hF);
       reorder_read_held();
       check_counters(4'hF);
@@ -2126,6 +2187,164 @@ package ula_tb_env_pkg;
       end
       wait_legs(500);
       drain(1000, 1'b0);
+    endtask
+
+    // Eight bearers of one slice are parked with 15 packets each, and their
+    // timers expire while 40 others send in-order packets on all four legs,
+    // each of which misses the cache, so every scan read is a stolen cycle.
+    // With others set, the other slices fill egress too. 28 holders with the
+    // longest timer leave four cache entries to the traffic, so that only
+    // the eight are out of the cache with packets stored. Each release must
+    // begin within 32 cycles plus 70 for each of the eight after its tick,
+    // with 12 cycles of the bench's slack before the tick and 24 after for
+    // the way to egress.
+    task reorder_parked_busy(input int slice, input bit others);
+      int     rotation [$];
+      int     parked [$];
+      int     holders [$];
+      longint tick_edge [$];
+      longint first_edge [$];
+      int     egressed [$];
+      int     ticks;
+      longint bound;
+      longint worst;
+
+      ticks = 300;
+      for (int l = 0; l < 40; l++) rotation.push_back(slice * 128 + l);
+      for (int l = 40; l < 48; l++) parked.push_back(slice * 128 + l);
+      for (int l = 127; holders.size() < CACHE_ENTRIES - 4; l--) holders.push_back(slice * 128 + l);
+      foreach (rotation[i]) bearer_ready(rotation[i], i % 4);
+      foreach (parked[i]) bearer_ready(parked[i], i % 4);
+      foreach (holders[i]) bearer_ready(holders[i], i % 4);
+      if (others) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int l = 0; l < 8 && s != slice; l++) bearer_ready(s * 128 + l, 0);
+        end
+      end
+      drain(2000, 1'b0);
+      s3_slack = 12;
+      strict_expiry = 1'b0;
+
+      // holders with the longest timer, then the eight with a short one
+      slice_timer(slice, 16'h7FFF, 0);
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(sn_add(m_next[holders[i]], 1)), 71, bearer_qfi[holders[i]]), 0);
+      end
+      wait_legs(500);
+      wait_cycles(30);
+      cfg_wr(slice_reg(slice, 0), ticks);
+      foreach (parked[i]) begin
+        send_desc(i % 4, packet(parked[i], int'(sn_add(m_next[parked[i]], 1)), 201, bearer_qfi[parked[i]]), 0);
+      end
+      wait_legs(500);
+      foreach (parked[i]) begin
+        tick_edge.push_back(m_arrived[parked[i]] + 1 + ticks);
+        first_edge.push_back(-1);
+        for (int k = 2; k <= 15; k++) begin
+          send_desc(i % 4, packet(parked[i], int'(sn_add(m_next[parked[i]], k)), 200 + k, bearer_qfi[parked[i]]), 0);
+        end
+      end
+      wait_legs(500);
+
+      // duplicates of the holders push the eight out of the cache
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(sn_add(m_next[holders[i]], 1)), 72, bearer_qfi[holders[i]]), 0);
+      end
+      wait_legs(500);
+      foreach (parked[i]) begin
+        egressed.push_back(m_egressed[parked[i]]);
+      end
+
+      // in-order traffic on every leg until well after the last bound
+      foreach (rotation[i]) send_sn[rotation[i]] = m_next[rotation[i]];
+      for (int n = 0; n < ticks + 200 + 80 * parked.size(); n++) begin
+        int bearer;
+        bearer = rotation[n % rotation.size()];
+        send_desc(n % 4, packet(bearer, int'(send_sn[bearer]), 64 + int'($urandom % 1400), bearer_qfi[bearer]), 0);
+        send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        for (int s = 0; s < 4 && others; s++) begin
+          if (s == slice) continue;
+          bearer = s * 128 + (n % 8);
+          if (n < 8) send_sn[bearer] = m_next[bearer];
+          send_desc(n % 4, packet(bearer, int'(send_sn[bearer]), 64 + int'($urandom % 1400), bearer_qfi[bearer]), 0);
+          send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        end
+      end
+      bound = 12 + 32 + 70 * parked.size() + 24;
+      while (!legs_idle() || expect_total != 0) begin
+        wait_cycles(1);
+        foreach (parked[i]) begin
+          if (first_edge[i] < 0 && m_egressed[parked[i]] != egressed[i]) first_edge[i] = now;
+          if (first_edge[i] < 0 && now == tick_edge[i] + bound + 1)
+            fail($sformatf("parked bearer %0d: no release %0d cycles after its tick at %0d", parked[i], bound,
+                           tick_edge[i]));
+        end
+      end
+
+      worst = 0;
+      foreach (parked[i]) begin
+        if (first_edge[i] - tick_edge[i] > worst) worst = first_edge[i] - tick_edge[i];
+      end
+      $display("reorder: eight parked releases under full traffic in %0s, the last %0d cycles after its tick, bound %0d",
+               others ? "every slice" : "one slice", worst, bound);
+
+      // close the holders' gaps
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(m_next[holders[i]]), 73, bearer_qfi[holders[i]]), 0);
+      end
+      drain(3000, 1'b0);
+    endtask
+
+    // Two bearers of slice 0 are parked with one packet each, the lower one
+    // with a deadline 60 ticks after the other's. 40 holders with the
+    // longest timer take turns in the cache through duplicates, so that
+    // every packet misses it and every scan read is a stolen cycle. The scan
+    // that the earlier deadline starts reads the later bearer before it is
+    // due, so its deadline must start the next scan, and its release must
+    // come within the bound for the bearers of the slice that hold packets.
+    task reorder_parked_kept();
+      int holders [$];
+      int early;
+      int late;
+
+      early = 70;
+      late = 60;
+      for (int l = 88; l < 128; l++) holders.push_back(l);
+      foreach (holders[i]) bearer_ready(holders[i], i % 4);
+      bearer_ready(early, 0);
+      bearer_ready(late, 1);
+      drain(2000, 1'b0);
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      slice_timer(0, 16'h7FFF, 0);
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(sn_add(m_next[holders[i]], 1)), 71, bearer_qfi[holders[i]]), 0);
+      end
+      wait_legs(500);
+      wait_cycles(30);
+      cfg_wr(slice_reg(0, 0), 150);
+      for (int round = 0; round < 2; round++) begin
+        longint base;
+        base = now + 2;
+        send_desc(0, packet(early, int'(sn_add(m_next[early], 1)), 300 + round, bearer_qfi[early]), base);
+        send_desc(1, packet(late, int'(sn_add(m_next[late], 1)), 310 + round, bearer_qfi[late]), base + 60);
+        for (int n = 0; n < 1000; n++) begin
+          int holder;
+          holder = holders[n % holders.size()];
+          send_desc(n % 4, packet(holder, int'(sn_add(m_next[holder], 1)), 72, bearer_qfi[holder]), base + 64);
+        end
+        wait_legs(3000);
+        while (m_timer[early] || m_timer[late] || expect_total != 0) wait_cycles(1);
+        wait_cycles(10);
+      end
+
+      // close the holders' gaps
+      foreach (holders[i]) begin
+        send_desc(i % 4, packet(holders[i], int'(m_next[holders[i]]), 73, bearer_qfi[holders[i]]), 0);
+      end
+      drain(1000, 1'b0);
+      strict_expiry = 1'b0;
+      slice_timer(0, 32, 1);
     endtask
 
     // Window edges: wrap, duplicates, stale, forced advances, and a random mix
@@ -2315,8 +2534,80 @@ package ula_tb_env_pkg;
         bearer_teardown((i % 4) * 128 + 40 + i);
       end
       drain(500, 1'b0);
+      window_late_at_expiry(1'b0);
       check_counters(4'hF);
       check_bearer_counter(41);
+      window_late_at_expiry(1'b1);
+    endtask
+
+    // A late packet that arrives less than T_REORDER ticks after the first
+    // packet with a higher SN is never stale. Legs 0 to 2 fill slice 2 with
+    // in-order packets of four other bearers, and leg 3 brings SN next + 1
+    // of the bearer and then SN next 1 to 12 cycles before T_REORDER ticks
+    // have passed at PRESCALE 0, with egress ready. With stalled set, the
+    // late packet comes 4 cycles before, and egr_ready is held at 0 from
+    // before it until after the tick. That case fails on the design (the
+    // expiry goes first and the late packet counts as STALE), so it comes
+    // last in the run and has one round.
+    task window_late_at_expiry(input bit stalled);
+      int     bearer;
+      int     others [4];
+      int     ticks;
+      longint first;
+
+      bearer = 2 * 128 + 100;
+      others = '{2 * 128 + 101, 2 * 128 + 102, 2 * 128 + 103, 2 * 128 + 104};
+      ticks = 60;
+      bearer_ready(bearer, 3);
+      foreach (others[i]) bearer_ready(others[i], i % 3);
+      slice_timer(2, ticks, 0);
+      prompt_slack = -1;
+      s3_slack = 0;
+      for (int early = stalled ? 4 : 1; early <= (stalled ? 4 : 12); early++) begin
+        drain(500, 1'b0);
+        send_desc(3, packet(bearer, int'(sn_add(m_next[bearer], 1)), 110, bearer_qfi[bearer]), 0);
+        wait_leg(3, 100);
+        first = m_arrived[bearer];
+        foreach (others[i]) send_sn[others[i]] = m_next[others[i]];
+
+        // Egress ready: the late packet waits on leg 3 behind others, and
+        // each leg takes about one packet in four cycles. Stalled: leg 3
+        // carries the late packet alone.
+        for (int n = 0; n < 4 * (ticks + 40); n++) begin
+          int other;
+          if (stalled && n % 4 == 3) continue;
+          other = others[n % 4];
+          send_desc(n % 4, packet(other, int'(send_sn[other]), 64 + int'($urandom % 1400), bearer_qfi[other]),
+                    first + 10);
+          send_sn[other] = sn_add(send_sn[other], 1);
+          if (!stalled && n == 4 * ((ticks - 10 - early) / 4) + 3)
+            send_desc(3, packet(bearer, int'(m_next[bearer]), 111, bearer_qfi[bearer]), first + ticks - early);
+        end
+        if (stalled) begin
+          while (now < first + 20) wait_cycles(1);
+          egress_mode = 2;
+          send_desc(3, packet(bearer, int'(m_next[bearer]), 111, bearer_qfi[bearer]), first + ticks - early);
+        end
+        while (m_arrived[bearer] == first && now < first + ticks) wait_cycles(1);
+        if (m_arrived[bearer] == first || m_arrived[bearer] >= first + ticks)
+          fail($sformatf("bench: late packet of bearer %0d not sent before edge %0d", bearer, first + ticks));
+        while (now < first + ticks + 40) wait_cycles(1);
+        egress_mode = 0;
+        wait_legs(4000);
+      end
+
+      // a late packet already reported missing on egress is not waited for
+      if (stalled) begin
+        wait_cycles(300);
+        if (expq[bearer].size() != 0) begin
+          expect_total -= expq[bearer].size();
+          expq[bearer].delete();
+        end
+      end
+      drain(1000, 1'b0);
+      s3_slack = 400;
+      prompt_slack = 10;
+      slice_timer(2, 16'h7FFF, 0);
     endtask
 
     // Lengths, control PDUs, QoS flows and both ways of the tunnel table
@@ -2639,6 +2930,46 @@ package ula_tb_env_pkg;
       for (int i = 0; i < 32; i++) begin
         check_bearer_counter(i * 4);
       end
+      counters_random_bearers();
+    endtask
+
+    // In-order packets of 96 bearers of each slice in random order, then of
+    // all 128 bearers of slice 0 alone, so that the cache sees hits and
+    // misses in every order. The bearers have no route, so the counters tell
+    // whether every packet was taken in order.
+    task counters_random_bearers();
+      for (int s = 0; s < 4; s++) begin
+        for (int l = 0; l < 96; l++) begin
+          if (!m_active[s * 128 + l]) bearer_setup(s * 128 + l, 0);
+          send_sn[s * 128 + l] = m_next[s * 128 + l];
+        end
+      end
+      for (int n = 0; n < 2000; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          int bearer;
+          bearer = s * 128 + int'($urandom % 96);
+          send_desc(s, packet(bearer, int'(send_sn[bearer]), 80, 0), 0);
+          send_sn[bearer] = sn_add(send_sn[bearer], 1);
+        end
+      end
+      wait_legs(8000);
+      drain(2000, 1'b0);
+      check_counters(4'hF);
+
+      // slice 0 alone from all four legs, over all its 128 bearers
+      for (int l = 96; l < 128; l++) begin
+        if (!m_active[l]) bearer_setup(l, 0);
+        send_sn[l] = m_next[l];
+      end
+      for (int n = 0; n < 6000; n++) begin
+        int bearer;
+        bearer = int'($urandom % 128);
+        send_desc(n % 4, packet(bearer, int'(send_sn[bearer]), 80, 0), 0);
+        send_sn[bearer] = sn_add(send_sn[bearer], 1);
+      end
+      wait_legs(8000);
+      drain(2000, 1'b0);
+      check_counters(4'h1);
     endtask
 
     // Cycles from the start of a burst of 40 in-order packets on every leg
@@ -2938,8 +3269,31 @@ package ula_tb_env_pkg;
         bearer_teardown(targets[t]);
       end
       egress_mode = 0;
-      check_counters(4'h6);
+      teardown_held_egress(50);
+      check_counters(4'h7);
       check_bearer_counter(165);
+    endtask
+
+    // One stored packet and nothing else in the block, torn down while
+    // egr_ready is 0: the acknowledge comes while the packet is offered, and
+    // the packet is the next egress transfer.
+    task teardown_held_egress(input int bearer);
+      logic [95:0] desc;
+
+      bearer_up(bearer, 0, 4, 0);
+      desc = packet(bearer, 1, 150, 4);
+      send_desc(0, desc, 0);
+      wait_legs(100);
+      drain(1000, 1'b1);
+      wait_cycles(20);
+      egress_mode = 2;
+      wait_cycles(4);
+      bearer_teardown(bearer);
+      if (egr_valid !== 1'b1 || egr_desc !== egress_desc(desc))
+        fail($sformatf("teardown of bearer %0d acknowledged while its stored packet is not offered on egress", bearer));
+      wait_cycles(30);
+      egress_mode = 0;
+      drain(200, 1'b0);
     endtask
 
     // An access held through the walk starts at its end
@@ -3506,7 +3860,7 @@ package ula_tb_env_pkg;
       cfg_check(encap_reg(8));
       cfg_check(encap_reg(9));
       for (int w = 16; w < 20; w++) begin
-        cfg_wr(encap_reg(w), 32'h1111_1111 * (w - 14) & ((w == 16) ? 32'hFC00_0000 : 32'hFFFF_FFFF));
+        cfg_wr(encap_reg(w), 32'h1111_1111 * (w - 14));
         cfg_check(encap_reg(w));
       end
       cfg_check(encap_reg(20));
