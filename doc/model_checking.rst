@@ -42,7 +42,7 @@ The model holds three bearers and a state cache of two entries, so an eviction c
 * the timer as a deadline that can pass at any cycle while the timer runs, the deadline compare of cached bearers, the parked vector, and the scan of parked bearers on free read cycles with a stall of S1 after one cycle of waiting,
 * setup and teardown commands from a register port with one access open at a time, the teardown's walk and its marker.
 
-Every store enters a free deferred entry, and one entry a cycle is written to its bank, entry 0 first when both can go, on a bank that the walk does not read in that cycle. An entry waits while the walk has still to read an older packet of its bearer in the same slot. The wait is set at the store, always for the packet of a forced advance, and then follows the walk one cycle late. A read of a packet that is still in an entry takes the data from the entry and drops it. That entry is not free again until the next cycle, because S4 takes its data one cycle after the read, so the model checks the data as S4 sees it.
+Every store enters a free deferred entry, and one entry a cycle is written to its bank, on a bank that the walk does not read in that cycle. Entry 1 is written only while entry 0 is empty or waits for the walk. An entry waits while the walk has still to read an older packet of its bearer in the same slot. The wait is set at the store, always for the packet of a forced advance, and then follows the walk one cycle late. A read of a packet that is still in an entry takes the data from the entry and drops it. That entry is not free again until the next cycle, because S4 takes its data one cycle after the read, so the model checks the data as S4 sees it.
 
 The queue count is the number of used queue entries plus the packets in S4. S3 issues while the count is at most 2 and the walk steps while it is at most 1, so that both together never need more than three entries and the walk uses the cycles in which S3 sends nothing. A walk that has been busy for STARVE_CYCLES cycles without a step is starved, and S3 then also waits for a count of at most 1. The slice counts 15 cycles and the model 2, because each count value adds states. A full run with 1 cycle had only 4% fewer states, so the model keeps 2, which lets a trace reach a starved walk within the depth bound.
 

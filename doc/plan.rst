@@ -146,7 +146,7 @@ A forced advance (SN 16 or more ahead) takes two cycles in S3 and one walk. The 
 Deferred write
 ~~~~~~~~~~~~~~
 
-A store and a release read can meet on one bank in S4, so every store enters one of two deferred-write entries and is written to its bank in a later cycle. One entry is written a cycle, in a cycle in which the release engine does not read its bank, and the two go in either order, whichever can go first. Because a release walks the banks in turn, a store is usually written in the cycle after S3. A release read of a packet that is still in an entry takes its data from the entry, and that entry is then dropped instead of written.
+A store and a release read can meet on one bank in S4, so every store enters one of two deferred-write entries and is written to its bank in a later cycle. One entry is written a cycle, in a cycle in which the release engine does not read its bank. The second entry is written only while the first is empty or waits for the walk, so the write bus is chosen from registered flags and the engine's bank compare reaches only the banks' enables. Because a release walks the banks in turn, a store is usually written in the cycle after S3. A release read of a packet that is still in an entry takes its data from the entry, and that entry is then dropped instead of written.
 
 A store can fall in a slot whose older packet, 16 numbers back, the walk of its bearer has still to read. This is the case for the packet of a forced advance and for a store of the releasing bearer far enough ahead. The newer packet's entry then waits until the walk has read the older one, so the order in which the two entries are written never matters. The wait is kept in a flop per entry that follows the engine one cycle late, which can only delay a write.
 

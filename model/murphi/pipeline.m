@@ -776,7 +776,8 @@ ruleset ready : boolean; pick : bearer_t do
 
     -- Deferred entries. One is written a cycle, on a bank that the walk
     -- does not read, and an entry that the read takes is not free again
-    -- until the next cycle.
+    -- until the next cycle. The second is written only while the first is
+    -- empty or waits for the walk.
     for h : held_index_t do
       blocked[h] := false;
       writable[h] := false;
@@ -786,7 +787,7 @@ ruleset ready : boolean; pick : bearer_t do
       endif;
     endfor;
     drain[0] := writable[0];
-    drain[1] := writable[1] & !writable[0];
+    drain[1] := writable[1] & (isundefined(deferred[0].bearer) | deferred[0].wait);
     for h : held_index_t do
       free[h] := isundefined(deferred[h].bearer) | drain[h];
     endfor;

@@ -41,13 +41,16 @@ module ula_slice_window (
   logic [1:0]  fill;
 
   // A newer packet of a slot waits until the walk has taken the older one,
-  // so the two entries may be written in either order.
+  // so the order in which the two entries are written never matters.
   for (genvar e = 0; e < 2; e++) begin : g_ready
     assign ready[e] = held_valid[e] && !held_wait[e] && !(read && read_bank == held_sn[e][2:0]);
   end
 
+  // The second entry drains only while the first is empty or waits, so the
+  // write bus is chosen by flops alone. Chosen by the drain order, it put the
+  // walk's bank compare in front of every write-data pin.
   assign drain[0] = ready[0];
-  assign drain[1] = ready[1] && !ready[0];
+  assign drain[1] = ready[1] && !(held_valid[0] && !held_wait[0]);
 
   // An entry that a read takes stays unused in that cycle, because its
   // data goes to S4 one cycle later.
@@ -100,9 +103,9 @@ module ula_slice_window (
   logic        write;
 
   assign write = drain != 2'b00;
-  assign write_bearer = drain[1] ? held_bearer[1] : held_bearer[0];
-  assign write_sn = drain[1] ? held_sn[1] : held_sn[0];
-  assign write_data = drain[1] ? held_data[1] : held_data[0];
+  assign write_bearer = held_valid[0] && !held_wait[0] ? held_bearer[0] : held_bearer[1];
+  assign write_sn = held_valid[0] && !held_wait[0] ? held_sn[0] : held_sn[1];
+  assign write_data = held_valid[0] && !held_wait[0] ? held_data[0] : held_data[1];
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic bank_read;
