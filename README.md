@@ -6,13 +6,13 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-Both partitions are **signed off** on their current layouts, with supply straps of widths that the M5 rules allow: `signoff run` in full, both modes, ends in SIGNOFF PASS for the encapsulator (ula_encap_signoff_9, on ula_encap_final_8) and for the slice (ula_slice_signoff_5, on ula_slice_final_12). The top is **not signed off**. Its full `signoff run` in both modes on ula_top_final_14 (ula_top_signoff_24, two jobs, `--record`, `runs/excerpts/ula_top_signoff_24.txt`) ended in SIGNOFF FAIL on drc alone: 28 checks pass, slack (setup +39.2 ps at SS, hold +3.3 ps at FF), electrical, lvs, routing and ir (1.87% on VDD and 1.81% on VSS against 2.5%) among them, and the deck found 8,357 markers of M4.W.3 (an M4 vertical width that is an even multiple of the minimum) new with this build; read from the marker file, they lie inside the merged partitions (6,380 in the slices' columns, 1,977 in the encapsulator), as edge pairs 0.312 um apart over 0.096 um of height, likely M4 pads of the vias under the partitions' new supply straps, which the partitions' own sign-offs did not flag on their sampled windows. They stand in `signoff/pending`; their cause in the via cells or the GDS merge has not been found. ula_top_final_14 is built by `make top-gds` on those partitions' final views, with the clock H-tree on 160 nm M6 and M7 wires and an ECO stage that routes the whole block again; it reads setup +39.2 ps at SS and hold +3.3 ps at FF in its own final report. Flat timing across both levels on it meets setup, hold, insertion, skew and tap spread (flat_timing_11), and the project's own checks pass but for the IR sum (checks_13).
+The RTL now holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, was rebuilt from an empty build folder to the same final figures (ula_encap_final_13) and is signed off again, SIGNOFF PASS with scan_en now timed in shift (ula_encap_signoff_10, `runs/excerpts/ula_encap_signoff_10.txt`). That run used the testbench before its new late-packet case; with that case the bench fails at every level (listed below). The slice on the mended RTL has been laid out to global route only: with the clock tree's spacing rule taken off, the route has no overflow, but repair leaves setup at -96 ps at SS on the new deferred write's bus (ula_slice_final_13, `runs/slice_timer_rate_layout.rst`). The write-bus mend that followed (f9ddfdf) overflowed at global route at three pin-channel mouths (ula_slice_grt_13) and has no routed layout. The top has not been rebuilt on any of these. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
 
 ## RTL freeze
 
-The RTL is frozen at commit 94e0340 (the last RTL change, the round-robin arbiter's order table written as generate loops so that Icarus can run the four-state reset check). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. No RTL has changed since.
+The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), and f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13). The RTL is frozen again at f9ddfdf, which no layout has reached beyond placement.
 
-The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged.
+The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the mended RTL the slice's core is 133.4 x 133.9 um (ula_slice_final_13) and 133.8 x 133.9 um (ula_slice_grt_13); the top's die, which follows the slice's size, has not been made again.
 
 ## Targets and results
 
@@ -21,14 +21,14 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
-| Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`) | sign-off bench at every level, 94e0340 |
-| Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | sign-off bench at every level, 94e0340 |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold; SIGNOFF PASS | ula_encap_signoff_9 on ula_encap_final_8, 5fe54ef |
-| Setup and hold, slice | as above | +2.08 ps setup, +1.67 ps hold, no pin over the 320 ps slew limit; SIGNOFF PASS | ula_slice_signoff_5 on ula_slice_final_12, 7fada34 |
-| Setup and hold, top | as above | setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
+| Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with the workload's release patterns at 1.000 and two measured ones below it (0.960 and 0.769, see the list of open items) | sign-off bench at the slice, f9ddfdf (`signoff run signoff/ula_slice.toml --only lock,design,bench`); every level in CI at 2ac1dd7 |
+| Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | as above |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS | ula_encap_signoff_10 on ula_encap_final_13, 5c41601 |
+| Setup and hold, slice | as above | not met on the mended RTL: -96 ps setup at SS after repair at global route (4282ccd); not routed on f9ddfdf. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_13, 5c41601; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
+| Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
-| Cells, slice | estimate 22,000 | 21,106 (sign-off's synth_cells figure) | ula_slice_signoff_5 |
-| Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_9 |
+| Cells, slice | estimate 22,000 | 22,202 placed on f9ddfdf; 21,106 (sign-off's synth_cells figure) on the old RTL | ula_slice_grt_13; ula_slice_signoff_5 |
+| Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_10 |
 | Cells, top's own logic | estimate 12,000 | 15,328 at global route, 15,330 in the final database | ula_top_final_14, checks_13 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
 | Partition utilization | 56% | slice 56.33%, encapsulator 56.20% (final databases) | checks_13 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_12, ula_encap_final_8 |
@@ -41,7 +41,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Insertion, both levels | at most 595 ps at SS | 541.4 ps at SS, 361.7 ps at FF | flat_timing_11 |
 | Skew, both levels | at most 100 ps | 99.1 ps at SS, 83.8 ps at FF | flat_timing_11 |
 | Tap spread | at most 20 ps at every corner | 1.9 ps at SS, 10.3 ps at FF | flat_timing_11 |
-| Hold buffers | under 10% of standard-cell area | top 7.13%, slice 5.00%, encapsulator 5.95% | `make checks-hold-buffers` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8 (checks_13) |
+| Hold buffers | under 10% of standard-cell area | encapsulator 5.96% (972 buffers, the 31 at pins among them) on ula_encap_final_13 with the check that counts every hold_eco buffer; the top's 7.13% and the slice's 5.00% are of the old layouts, counted before that, so the slice's is a lower bound | `make checks-hold-buffers` (checks_14: the encapsulator only; the top and slice have no final database in that build); checks_13 for the old layouts |
 | Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 1.870% VDD, 1.810% VSS (at the encapsulator; the same in ula_top_signoff_24); slice 0.151% VDD, 0.175% VSS; encapsulator 0.122% VDD, 0.106% VSS; in all 2.021% VDD, 1.985% VSS (top and worst partition) | ula_top_ir_1 on ula_top_final_14, ula_slice_signoff_5, ula_encap_signoff_9, `make checks-ir-sum`'s script on them (checks_ir_13) |
 
 ## Status
@@ -50,31 +50,36 @@ What is closed:
 
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the review table (`doc/design_review.rst`, findings DR-1 to DR-18, each with its covering run).
 - The Python reference model, with 64 pytest cases (`make ci-model`).
-- The full-size RTL of all three levels, with all 46 macros, frozen at 94e0340. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles.
-- Mutants: the top's run catches 29 of 30, the slice's 30 of 30 and the encapsulator's 26 of 30, each above its bar. Coverage is 99.8% of lines and 99.4% of branches at the top, 100% and 99.6% at the slice, and 99.4% and 98.9% at the encapsulator, and `make ci` runs it at every level.
-- Both partitions are signed off in both modes on their current layouts, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`).
+- The full-size RTL of all three levels, with all 46 macros, frozen again at f9ddfdf. The testbench has fifteen runs at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles. All pass but the window run's late-packet case under egress back-pressure, which fails on the design and is listed below.
+- Coverage and mutants, measured on 4282ccd with the window run's stalled round left out (an edit that was not committed, since with it in the checks stop): 100% of lines and 99.66% of branches at the slice, 99.83% and 99.44% at the top, 99.44% and 98.85% at the encapsulator; mutants caught 30 of 30 at the slice, 29 of 30 at the top and 26 of 30 at the encapsulator, each above its bar. New bench cases kill the slice's mutant 95 and the top's 103 and 105. With the window case in, sign-off's coverage and mutant checks stop at every level, so they stand in `signoff/pending`.
+- The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire; the top and, since commit b3b6ab4, the slice also swap one cell faster on each path under 3 ps of setup at SS. On ula_slice_final_12 it made 12 swaps and took setup at SS from -1.3 ps to +2.1 ps with no new route.
 - Every level is routed to GDS with no router violation, the ECO stages included. The slice's ECO keeps every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute.
 - The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_14, 8 threads, about 2 hours; `runs/ula_top_ir_partitions.rst`). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels is 99.1 ps at SS in flat timing (flat_timing_11, `runs/excerpts/flat_timing_11.txt`), which meets setup and hold, insertion (541.4 ps), tap spread (1.9 ps at SS, 10.3 ps at FF) and every partition boundary. Two faults in the flow came up in that build and were fixed: the top's ECO stopped on an undefined level name in the full reroute's keep-out lookup (commit ed420ae), and the GDS merge stopped on a via cell of the encapsulator's GDS with the top's name and other shapes, which is now renamed with the partition's name in front (commit b48e0c7).
 - The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (128 on ula_top_final_14). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13, and are 7.13% on ula_top_final_14.
 - The project's own checks on the final databases and netlists (checks_13: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_14, ula_slice_final_12 and ula_encap_final_8, `runs/excerpts/checks_13.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum passes: 2.021% on VDD and 1.985% on VSS against 3% (checks_ir_13, on sign-off's reports of ula_top_ir_1, ula_slice_signoff_5 and ula_encap_signoff_9).
-- The Murphi models: two directed runs of the pipeline model at window 4 catch the four mutants that the full run's depth cut missed, and found a model case, a packet held in S3 in the cycle its bearer's release ends (`doc/model_checking.rst`).
+- The Murphi models follow the slice's walk, its two deferred entries (the second written only while the first is empty or waits), the three-entry queue and the appended deliveries (`doc/model_checking.rst`). On f9ddfdf the reorder run, the one-bearer and two-bearer runs pass and all 18 mutants are caught (`make model THREADS=3`).
 
 What is open, each listed in `signoff/pending` or below:
 
-- The top's drc: ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3 in the 238 of 1,189 windows that the deck ran, from (287.45, 102.84) um inside u_slice1 on, all inside the merged partitions (above); ula_top_signoff_22 on the old straps had none. The via cells of the partitions' GDS at those points have not been read. The run before it, ula_top_signoff_23, was stopped after it had read the pending list before the IR rows were removed (`runs/excerpts/ula_top_signoff_23.txt`).
+- The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Why ula_top_signoff_22 on the old straps had no such marker has not been read.
 - The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1); its full sign-off is the open item above.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 236.4 ps and the encapsulator's to 249.0 ps (sign-off's clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
 - The comment over the ECO's reroute in `flow/common/eco_steps.tcl` still says that a route on the kept wires starts again from the whole block (541,721 violations on the slice in ula_slice_eco_3, when the ECO session extracted the wires itself); the slice's kept-wire ECO shows otherwise. It was left, since any change to that file runs both partitions' ECO stages again; for the same reason the kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in that file instead of sharing them in a procedure. The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads).
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
-- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps match the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared.
-- `make model` passes at its default of four threads (every model, every mutant caught; run at 4bc531d), but the full pipeline run took 210 s of its 300 s limit on a loaded machine. At two threads the full pipeline run exceeds its 300 s limit (14.2 million states), since the bounded search's state count depends on the thread count.
-- The pipeline model's case of a packet held in S3 as its bearer's release ends has not been checked against the slice's RTL, which is built differently; no bench test covers it yet.
-- The one-packet-per-cycle rate holds for the traffic that the interface names. A slice falls to six packets in seven cycles when multi-packet releases of one bearer meet in-order packets of another in consecutive cycles.
+- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps match the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. A rerun of its global route after commit 5c41601, whose change does not apply to it, was stopped, so its stage stamps no longer match the committed flow and its routed views were not written in this build.
+- `make model` fails: its full pipeline run (window 2, 36 firings) stops at the 300 s limit at three and four threads on a loaded machine. Without the limit, at two threads, the same model found no error in 14,175,699 states in 744 s (on 4705e0f, before the second entry's rule changed). The other runs and every mutant pass.
+- The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), the workload run's release patterns move one packet per cycle, but A2 A1 B0 A0 B1 ... B20 repeated moves 0.960 and two bearers that release in turn (A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated) 0.769, as the interface states (workload run on f9ddfdf).
+- The slice on the mended RTL is not laid out. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13); f9ddfdf chooses that bus by flops but its placement overflowed at global route in 63 GCells at the channel mouths of banks 1, 5 and 6 (ula_slice_grt_13). The mouths need cells or wires kept off them, judged at global route, then a route, ECO and sign-off, and then the top again on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
+- A late packet is dropped as stale under egress back-pressure (`signoff/pending`, window run): with egr_ready held low, a packet that reaches its leg 1 to 8 cycles before T_REORDER ticks have passed since the first packet with a higher SN loses to its bearer's expiry, because the pending expiry gives way to four cycles with a packet waiting rather than to four packets taken. Counting packets taken was tried and not kept: at the top the leg buffers hold more than four packets, so the case still failed, and the reorder run's release came 4 cycles late. The interface's rule needs a design change, such as carrying each packet's arrival tick to the slice.
+- The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
+- The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
+- The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
+- Surviving mutants: slice 100 (the expiry gives way to two packets, which only the listed late-packet case tells apart) and 101 (the scanner steals after 48 cycles instead of 64, inside the interface's bounds); top 15 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, four of them unreachable from the top's ports.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
 - The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
-- Four of the encapsulator's mutants cannot be reached from the top's ports (a spare table re-read, unused counter bank reads, an error response during the reset walk); catching them would need a bench at the encapsulator's own ports. The top's surviving mutant needs over a million packets of one bearer.
+- Four of the encapsulator's mutants cannot be reached from the top's ports (a spare table re-read, unused counter bank reads, an error response during the reset walk); catching them would need a bench at the encapsulator's own ports.
 
 
 ## Layout of the repository
