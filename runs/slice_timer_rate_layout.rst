@@ -35,9 +35,18 @@ The 96 ps that repair left are on the new deferred write. The worst path runs fr
 
 Commit f9ddfdf lets the second entry write only while the first is empty or waits for the walk, so the bus is chosen by flops and the bank compare reaches only the eight banks' enables. The bench, with every workload pattern at the same rate, and the pipeline model give the same results as before. A variant that kept the old order, with each bank choosing between two buses, overflowed at global route (ula_slice_grt_12) and was not kept.
 
-The placement of f9ddfdf overflowed in 63 GCells at the same channel mouths (ula_slice_grt_13, 110 in all), so its timing after repair has not been read. A trial that lowered the global router's reserve at the mouths (ula_slice_grt_14) was not read as meant by the router and was not kept. The mouths need a change that keeps cells or wires off them, judged at global route.
+The placement of f9ddfdf overflowed in 63 GCells at the same channel mouths (ula_slice_grt_13, 110 in all), so its timing after repair has not been read. A trial that lowered the global router's reserve at the mouths (ula_slice_grt_14) was not read as meant by the router and was not kept. A study of the same clock-tree database with the global router keeping back a fifth of each layer instead of a quarter (ula_slice_grt_15, the stage's script copied outside the tree) routed with no overflow, and repair then met setup at +18.2 ps at SS with hold at +5.0 ps. The bus was no longer among the worst paths, which are back on the cache's tag-gate enables as in the old layouts. So the write-bus mend holds at global route, and what is left at the channel mouths is one or two tracks in about 60 GCells. Whether a smaller reserve there routes clean in detail, or cells must be kept off the mouths, has not been tried.
+
+=============================== ========= ============ =========
+Global route, RTL and reserve   Overflow  Setup SS     Hold FF
+=============================== ========= ============ =========
+4282ccd, 0.25                   0         -96 ps       none short
+f9ddfdf, 0.25                   110       not reached  
+f9ddfdf, 0.20 (study)           0         +18.2 ps     +5.0 ps
+=============================== ========= ============ =========
+
 
 What was not run
 ----------------
 
-The slice on the RTL of f9ddfdf has no global route, detailed route, ECO or sign-off. The detailed route of ula_slice_final_13 was resumed only for its figures. The top was not rebuilt on either slice, so the top's sign-off, flat timing and the own checks of the top all still read the layouts of ula_top_final_14 and the old RTL.
+The slice on the RTL of f9ddfdf has no committed global route, and no detailed route, ECO or sign-off. The detailed route of ula_slice_final_13 was resumed only for its figures. The top was not rebuilt on either slice, so the top's sign-off, flat timing and the own checks of the top all still read the layouts of ula_top_final_14 and the old RTL.
