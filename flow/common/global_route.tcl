@@ -17,7 +17,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 # Global route
 # Without -allow_congestion the router stops on any overflow that is left,
 # and the congestion report then shows where.
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 [expr {[info exists grt_layer_adjustment] ? $grt_layer_adjustment : 0.25}]
 
 # Clock nets at default spacing where the level's settings ask for it
 if {[info exists clock_ndr] && !$clock_ndr} {

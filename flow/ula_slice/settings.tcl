@@ -66,6 +66,13 @@ set clock_pin {north 0.5}
 # Without it the route has no overflow after 33 iterations.
 set clock_ndr 0
 
+# Global-route reserve
+# With a quarter of each layer held back, the route overflowed by one or two
+# tracks in about 60 GCells at the mouths of the middle banks' pin channels
+# (x 50, 60 and 84 um) while the block stood at 32% use. A fifth routes with
+# no overflow.
+set grt_layer_adjustment 0.20
+
 # Scan
 set scan_chains 4
 set scan_chain_limit 1500
