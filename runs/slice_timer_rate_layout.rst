@@ -35,14 +35,14 @@ The 96 ps that repair left are on the new deferred write. The worst path runs fr
 
 Commit f9ddfdf lets the second entry write only while the first is empty or waits for the walk, so the bus is chosen by flops and the bank compare reaches only the eight banks' enables. The bench, with every workload pattern at the same rate, and the pipeline model give the same results as before. A variant that kept the old order, with each bank choosing between two buses, overflowed at global route (ula_slice_grt_12) and was not kept.
 
-The placement of f9ddfdf overflowed in 63 GCells at the same channel mouths (ula_slice_grt_13, 110 in all), so its timing after repair has not been read. A trial that lowered the global router's reserve at the mouths (ula_slice_grt_14) was not read as meant by the router and was not kept. A study of the same clock-tree database with the global router keeping back a fifth of each layer instead of a quarter (ula_slice_grt_15, the stage's script copied outside the tree) routed with no overflow, and repair then met setup at +18.2 ps at SS with hold at +5.0 ps. The bus was no longer among the worst paths, which are back on the cache's tag-gate enables as in the old layouts. So the write-bus mend holds at global route, and what is left at the channel mouths is one or two tracks in about 60 GCells. Whether a smaller reserve there routes clean in detail, or cells must be kept off the mouths, has not been tried.
+The placement of f9ddfdf overflowed in 63 GCells at the same channel mouths (ula_slice_grt_13, 110 in all), so its timing after repair has not been read. A trial that lowered the global router's reserve at the mouths (ula_slice_grt_14) was not read as meant by the router and was not kept. A study of the same clock-tree database with the global router keeping back a fifth of each layer instead of a quarter (ula_slice_grt_15, the stage's script copied outside the tree) routed with no overflow, and repair then met setup at +18.2 ps at SS with hold at +5.0 ps. The bus was no longer among the worst paths, which are back on the cache's tag-gate enables as in the old layouts. So the write-bus mend holds at global route, and what is left at the channel mouths is one or two tracks in about 60 GCells. Commit 8dd82cd sets the slice's reserve to a fifth, and make grt-ula_slice gives the same figures (ula_slice_grt_16). Whether the detailed router routes the mouths clean with that reserve has not been run.
 
 =============================== ========= ============ =========
 Global route, RTL and reserve   Overflow  Setup SS     Hold FF
 =============================== ========= ============ =========
 4282ccd, 0.25                   0         -96 ps       none short
 f9ddfdf, 0.25                   110       not reached  
-f9ddfdf, 0.20 (study)           0         +18.2 ps     +5.0 ps
+f9ddfdf, 0.20 (study, 8dd82cd)  0         +18.2 ps     +5.0 ps
 =============================== ========= ============ =========
 
 
