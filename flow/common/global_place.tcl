@@ -6,10 +6,41 @@ source $platform/setRC.tcl
 source flow/common/cell_use.tcl
 set_routing_layers -signal M2-M5
 
+# Keep-outs at the macros' pin-channel mouths
+# Where a channel meets the logic band, every net of its macro turns into the
+# band. A partial blockage in front of each mouth thins the cells out there
+# during global placement. It is removed again before the database is
+# written, so that legalization and repair in later stages never read it.
+set mouth_blockages {}
+if {[info exists channel_mouth]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core_middle [expr {[[[ord::get_db_block] getCoreArea] yCenter]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - round([dict get $channel_mouth west] * $dbu)}]
+    set x1 [expr {[$box xMin] + round([dict get $channel_mouth east] * $dbu)}]
+    set depth [expr {round([dict get $channel_mouth depth] * $dbu)}]
+    if {[$box yMin] > $core_middle} {
+      set y0 [expr {[$box yMin] - $depth}]
+      set y1 [$box yMin]
+    } else {
+      set y0 [$box yMax]
+      set y1 [expr {[$box yMax] + $depth}]
+    }
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity [dict get $channel_mouth density]
+    lappend mouth_blockages $blockage
+  }
+}
+
 # Timing-driven global placement
 # Pins are already fixed by the floorplan.
 global_placement -density $place_density -timing_driven -routability_driven -skip_io \
   -pad_left 1 -pad_right 1
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains by location
 # Flops are walked in a serpentine through bands 5.4 um high, west to east in

@@ -66,16 +66,15 @@ set clock_pin {north 0.5}
 # Without it the route has no overflow after 33 iterations.
 set clock_ndr 0
 
-# Global-route reserve
-# With a quarter of each layer held back, the route overflowed by one or two
-# tracks in about 60 GCells at the mouths of the middle banks' pin channels
-# (x 50, 60 and 84 um) while the block stood at 32% use. A fifth routes with
-# no overflow.
-set grt_layer_adjustment 0.20
-
 # Scan
 set scan_chains 4
 set scan_chain_limit 1500
 
 # Placement
+# Cells stand at half the usual density for 10 um in front of each macro's
+# pin-channel mouth, from 8 um west of the macro's pin edge to 6 um east.
+# Without it, global routing overflowed at the mouths of banks 1, 5 and 6
+# with a quarter of each layer held back, and at a fifth the detailed router
+# kept 160 to 330 faults at bank 6's mouth after 40 iterations.
 set place_density 0.60
+set channel_mouth {west 8 east 6 depth 10 density 50}
