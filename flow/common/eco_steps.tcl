@@ -214,8 +214,13 @@ proc route_around_access {route_args} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
-    set pin_name [string map {\\ ""} $pin_name]
+    # The database keeps the escapes of bus bits in some instance names
+    # (s4_deliver_data\[62\]$_DFF_P_ on the slice) and not in others.
     set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      set pin_name [string map {\\ ""} $pin_name]
+      set inst [$block findInst [file dirname $pin_name]]
+    }
     if {$inst eq "NULL"} {
       error "no instance for $pin_name"
     }
