@@ -6,13 +6,13 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-The RTL now holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, was rebuilt from an empty build folder to the same final figures (ula_encap_final_13) and is signed off again, SIGNOFF PASS with scan_en now timed in shift (ula_encap_signoff_10, `runs/excerpts/ula_encap_signoff_10.txt`). That run used the testbench before its new late-packet case; with that case the bench fails at every level (listed below). The slice on the mended RTL has been laid out to global route only: with the clock tree's spacing rule taken off, the route has no overflow, but repair leaves setup at -96 ps at SS on the new deferred write's bus (ula_slice_final_13, `runs/slice_timer_rate_layout.rst`). The write-bus mend that followed (f9ddfdf) overflowed at global route at three pin-channel mouths (ula_slice_grt_13); with a smaller global-route reserve, now in the slice's settings, it routes globally and meets timing after repair (ula_slice_grt_16), but it has no detailed route yet. The top has not been rebuilt on any of these. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
+The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO, final stage and sign-off are the runs in progress (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
 
 ## RTL freeze
 
-The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), and f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13). The RTL is frozen again at f9ddfdf, which no layout has reached beyond placement.
+The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), and f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13). The RTL is frozen again at f9ddfdf. The slice on it is routed in detail (ula_slice_final_15); no level above it is.
 
-The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the mended RTL the slice's core is 133.4 x 133.9 um (ula_slice_final_13) and 133.8 x 133.9 um (ula_slice_grt_13); the top's die, which follows the slice's size, has not been made again.
+The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the mended RTL the slice's core is 133.758 x 133.920 um (ula_slice_final_15); the top's die, which follows the slice's size, has not been made again.
 
 ## Targets and results
 
@@ -23,11 +23,11 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with the workload's release patterns at 1.000 and two measured ones below it (0.960 and 0.769, see the list of open items) | sign-off bench at the slice, f9ddfdf (`signoff run signoff/ula_slice.toml --only lock,design,bench`); every level in CI at 2ac1dd7 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | as above |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS | ula_encap_signoff_10 on ula_encap_final_13, 5c41601 |
-| Setup and hold, slice | as above | not signed off on the mended RTL: -96 ps setup at SS after repair at global route on 4282ccd; +18 ps setup and +5.0 ps hold after repair at global route on f9ddfdf (ula_slice_grt_16), not routed in detail. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_13, 5c41601; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF OPEN, with only the listed late-packet case against it | ula_encap_signoff_12 on ula_encap_final_14, 69c12aa |
+| Setup and hold, slice | as above | not signed off on the mended RTL: routed with no violation; on extracted wires before the ECO -122.0 ps setup at SS and -3.2 ps hold at FF, +2.0 ps and +2.1 ps after the ECO's repair, ahead of its reroute. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_15, 1b245c5; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
 | Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
-| Cells, slice | estimate 22,000 | 22,202 placed on f9ddfdf; 21,106 (sign-off's synth_cells figure) on the old RTL | ula_slice_grt_13; ula_slice_signoff_5 |
+| Cells, slice | estimate 22,000 | 22,267 placed on f9ddfdf; 21,106 (sign-off's synth_cells figure) on the old RTL | ula_slice_final_15; ula_slice_signoff_5 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_10 |
 | Cells, top's own logic | estimate 12,000 | 15,328 at global route, 15,330 in the final database | ula_top_final_14, checks_13 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
@@ -52,9 +52,9 @@ What is closed:
 - The Python reference model, with 64 pytest cases (`make ci-model`).
 - The full-size RTL of all three levels, with all 46 macros, frozen again at f9ddfdf. The testbench has fifteen runs at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles. All pass but the window run's late-packet case under egress back-pressure, which fails on the design and is listed below.
 - Coverage and mutants, measured on 4282ccd with the window run's stalled round left out (an edit that was not committed, since with it in the checks stop): 100% of lines and 99.66% of branches at the slice, 99.83% and 99.44% at the top, 99.44% and 98.85% at the encapsulator; mutants caught 30 of 30 at the slice, 29 of 30 at the top and 26 of 30 at the encapsulator, each above its bar. New bench cases kill the slice's mutant 95 and the top's 103 and 105. With the window case in, sign-off's coverage and mutant checks stop at every level, so they stand in `signoff/pending`.
-- The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10).
+- The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10). Rebuilt once more under the committed flow, it has the same figures again (ula_encap_final_14), and on the current testbench its sign-off is OPEN, with only the listed late-packet case against it (ula_encap_signoff_12).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire; the top and, since commit b3b6ab4, the slice also swap one cell faster on each path under 3 ps of setup at SS. On ula_slice_final_12 it made 12 swaps and took setup at SS from -1.3 ps to +2.1 ps with no new route.
-- Every level is routed to GDS with no router violation, the ECO stages included. The slice's ECO keeps every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute.
+- Every level of the old RTL is routed to GDS with no router violation, the ECO stages included. On the old RTL the slice's ECO kept every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute, and so does the slice since 1b245c5: on the mended slice's layout the kept-wire route met two scan-enable pins without an access point and then held about 25,000 violations after its fifth iteration (ula_slice_final_15, stopped). The retry that clears such a pin's net now finds instance names that keep their escapes (a230223).
 - The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_14, 8 threads, about 2 hours; `runs/ula_top_ir_partitions.rst`). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels is 99.1 ps at SS in flat timing (flat_timing_11, `runs/excerpts/flat_timing_11.txt`), which meets setup and hold, insertion (541.4 ps), tap spread (1.9 ps at SS, 10.3 ps at FF) and every partition boundary. Two faults in the flow came up in that build and were fixed: the top's ECO stopped on an undefined level name in the full reroute's keep-out lookup (commit ed420ae), and the GDS merge stopped on a via cell of the encapsulator's GDS with the top's name and other shapes, which is now renamed with the partition's name in front (commit b48e0c7).
 - The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (128 on ula_top_final_14). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13, and are 7.13% on ula_top_final_14.
 - The project's own checks on the final databases and netlists (checks_13: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_14, ula_slice_final_12 and ula_encap_final_8, `runs/excerpts/checks_13.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum passes: 2.021% on VDD and 1.985% on VSS against 3% (checks_ir_13, on sign-off's reports of ula_top_ir_1, ula_slice_signoff_5 and ula_encap_signoff_9).
@@ -71,15 +71,14 @@ What is open, each listed in `signoff/pending` or below:
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps match the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. A rerun of its global route after commit 5c41601, whose change does not apply to it, was stopped, so its stage stamps no longer match the committed flow and its routed views were not written in this build.
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at the 300 s limit at three and four threads on a loaded machine. Without the limit, at two threads, the same model found no error in 14,175,699 states in 744 s (on 4705e0f, before the second entry's rule changed). The other runs and every mutant pass.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), the workload run's release patterns move one packet per cycle, but A2 A1 B0 A0 B1 ... B20 repeated moves 0.960 and two bearers that release in turn (A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated) 0.769, as the interface states (workload run on f9ddfdf).
-- The slice on the mended RTL is not laid out. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13); f9ddfdf chooses that bus by flops but its placement overflowed at global route in 63 GCells at the channel mouths of banks 1, 5 and 6 (ula_slice_grt_13). With the global router's reserve at 0.20 instead of 0.25, first as a study and then in the slice's settings (8dd82cd), the same database routes with no overflow and meets setup at +18 ps and hold at +5.0 ps after repair (ula_slice_grt_15, ula_slice_grt_16, `runs/excerpts/ula_slice_grt_15.txt`), so the bus is mended at global route. Detailed routing with the smaller reserve, the ECO and sign-off of the slice are still to run, then a route, ECO and sign-off, and then the top again on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
+- The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's full reroute, the final stage, the routed views and the slice's sign-off are the runs in progress, then the top on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
 - A late packet is dropped as stale under egress back-pressure (`signoff/pending`, window run): with egr_ready held low, a packet that reaches its leg 1 to 8 cycles before T_REORDER ticks have passed since the first packet with a higher SN loses to its bearer's expiry, because the pending expiry gives way to four cycles with a packet waiting rather than to four packets taken. Counting packets taken was tried and not kept: at the top the leg buffers hold more than four packets, so the case still failed, and the reorder run's release came 4 cycles late. The interface's rule needs a design change, such as carrying each packet's arrival tick to the slice.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
 - The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
-- Surviving mutants: slice 100 (the expiry gives way to two packets, which only the listed late-packet case tells apart) and 101 (the scanner steals after 48 cycles instead of 64, inside the interface's bounds); top 15 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, four of them unreachable from the top's ports.
+- Surviving mutants: slice 100 (the expiry gives way to two packets, which only the listed late-packet case tells apart) and 101 (the scanner steals after 48 cycles instead of 64, inside the interface's bounds); top 15 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of these, 11, 26 and 24 change the encapsulator's outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
 - The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
-- Four of the encapsulator's mutants cannot be reached from the top's ports (a spare table re-read, unused counter bank reads, an error response during the reset walk); catching them would need a bench at the encapsulator's own ports.
 
 
 ## Layout of the repository
