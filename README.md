@@ -68,7 +68,7 @@ What is open, each listed in `signoff/pending` or below:
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 236.4 ps and the encapsulator's to 249.0 ps (sign-off's clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
 - The comment over the ECO's reroute in `flow/common/eco_steps.tcl` still says that a route on the kept wires starts again from the whole block (541,721 violations on the slice in ula_slice_eco_3, when the ECO session extracted the wires itself); the slice's kept-wire ECO shows otherwise. It was left, since any change to that file runs both partitions' ECO stages again; for the same reason the kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in that file instead of sharing them in a procedure. The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads).
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
-- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps match the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. A rerun of its global route after commit 5c41601, whose change does not apply to it, was stopped, so its stage stamps no longer match the committed flow and its routed views were not written in this build.
+- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps matched the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. Its stages were then run again under each later change of the shared stage scripts (ula_encap_final_14, and under 4976a31 and a230223 its global placement and ECO, which wrote the same databases, so no later stage ran again), and its stage stamps match the committed flow at 1b245c5.
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at the 300 s limit at three and four threads on a loaded machine. Without the limit, at two threads, the same model found no error in 14,175,699 states in 744 s (on 4705e0f, before the second entry's rule changed). The other runs and every mutant pass.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), the workload run's release patterns move one packet per cycle, but A2 A1 B0 A0 B1 ... B20 repeated moves 0.960 and two bearers that release in turn (A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated) 0.769, as the interface states (workload run on f9ddfdf).
 - The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's full reroute, the final stage, the routed views and the slice's sign-off are the runs in progress, then the top on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
