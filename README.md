@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO, final stage and sign-off are the runs in progress (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
+The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO reroute did not converge in this build, so it has no final database or sign-off yet (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
 
 ## RTL freeze
 
@@ -24,7 +24,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with the workload's release patterns at 1.000 and two measured ones below it (0.960 and 0.769, see the list of open items) | sign-off bench at the slice, f9ddfdf (`signoff run signoff/ula_slice.toml --only lock,design,bench`); every level in CI at 2ac1dd7 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | as above |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF OPEN, with only the listed late-packet case against it | ula_encap_signoff_12 on ula_encap_final_14, 69c12aa |
-| Setup and hold, slice | as above | not signed off on the mended RTL: routed with no violation; on extracted wires before the ECO -122.0 ps setup at SS and -3.2 ps hold at FF, +2.0 ps and +2.1 ps after the ECO's repair, ahead of its reroute. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_15, 1b245c5; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
+| Setup and hold, slice | as above | not signed off on the mended RTL: routed with no violation; on extracted wires before the ECO -122.0 ps setup at SS and -3.2 ps hold at FF, +2.0 ps and +2.1 ps after the ECO's repair, whose reroute did not converge. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_15, 1b245c5; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
 | Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
 | Cells, slice | estimate 22,000 | 22,267 placed on f9ddfdf; 21,106 (sign-off's synth_cells figure) on the old RTL | ula_slice_final_15; ula_slice_signoff_5 |
@@ -71,7 +71,7 @@ What is open, each listed in `signoff/pending` or below:
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps matched the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. Its stages were then run again under each later change of the shared stage scripts (ula_encap_final_14, and under 4976a31 and a230223 its global placement and ECO, which wrote the same databases, so no later stage ran again), and its stage stamps match the committed flow at 1b245c5.
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at the 300 s limit at three and four threads on a loaded machine. Without the limit, at two threads, the same model found no error in 14,175,699 states in 744 s (on 4705e0f, before the second entry's rule changed). The other runs and every mutant pass.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), the workload run's release patterns move one packet per cycle, but A2 A1 B0 A0 B1 ... B20 repeated moves 0.960 and two bearers that release in turn (A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated) 0.769, as the interface states (workload run on f9ddfdf).
-- The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's full reroute, the final stage, the routed views and the slice's sign-off are the runs in progress, then the top on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
+- The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's reroute did not converge in this build: routing only the changed nets among the kept wires held about 25,000 violations after five iterations, and the full reroute on the guides was at 1,745 after ten, ten times the route stage's count at that point, when it was stopped (ula_slice_final_15_eco). Why the ECO's route on the same guides fares so much worse than the route stage's has not been read; the ECO's 39 new cells and the 53 resized ones near the channel mouths are the first place to look. The ECO, the final stage, the routed views and the slice's sign-off are still to run, then the top on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
 - A late packet is dropped as stale under egress back-pressure (`signoff/pending`, window run): with egr_ready held low, a packet that reaches its leg 1 to 8 cycles before T_REORDER ticks have passed since the first packet with a higher SN loses to its bearer's expiry, because the pending expiry gives way to four cycles with a packet waiting rather than to four packets taken. Counting packets taken was tried and not kept: at the top the leg buffers hold more than four packets, so the case still failed, and the reorder run's release came 4 cycles late. The interface's rule needs a design change, such as carrying each packet's arrival tick to the slice.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
