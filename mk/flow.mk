@@ -55,7 +55,9 @@ build/$(1)/1_synth.v: build/$(1)/stamps/1_synth.hash
 	  $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$$(CURDIR)/build/$(1)/orfs NUM_CORES=$(PARTITION_THREADS) \
 	  DONT_USE_CELLS="$(PARTITION_DONT_USE)" synth > build/$(1)/logs/1_synth.log 2>&1 \
-	  || { tail -30 build/$(1)/logs/1_synth.log; exit 1; }
+	  || { tail -30 build/$(1)/logs/1_synth.log; cat build/$(1)/logs/1_synth.time; \
+	       for log in build/$(1)/orfs/logs/asap7/$(1)/base/1_synth*.log; do \
+	         [ -f $$$$log ] && { echo "== $$$$log"; tail -20 $$$$log; }; done; exit 1; }
 	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/1_synth_stat.txt
 

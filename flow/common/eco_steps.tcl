@@ -116,6 +116,64 @@ proc split_port_nets {block} {
   return $count
 }
 
+# Route guides of every net as the route stage had them
+# The incremental global route below writes guides for every net, not only
+# for those that the edits change. On the slice's routed block the detailed
+# router then read 322,064 guides where the route stage had read 334,694,
+# and the full reroute on them stood at 1,745 faults after ten iterations,
+# where the route stage's had 125 (ula_slice_final_15_eco against
+# ula_slice_final_15). Where the caller sets
+# eco_restore_guides, each unchanged net therefore gets its guides back as
+# they were read, with their flags. The encapsulator's and the top's full
+# reroutes converged on the incremental route's guides, and keep them.
+proc saved_guides {block} {
+  set saved {}
+  foreach net [$block getNets] {
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }]
+    if {[llength $guides]} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+proc restore_guides {block saved changed_nets} {
+  set restored 0
+  set count 0
+  dict for {name guides} $saved {
+    if {[dict exists $changed_nets $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    # A new guide goes in front of the net's list, so they are made in
+    # reverse to keep the order as read.
+    $net clearGuides
+    foreach guide [lreverse $guides] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $to_term
+      incr count
+    }
+    incr restored
+  }
+  return [list $restored $count]
+}
+proc guide_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    incr count [llength [$net getGuides]]
+  }
+  return $count
+}
+set restore_guides [expr {[info exists eco_restore_guides] && $eco_restore_guides}]
+if {$restore_guides} {
+  set route_stage_guides [saved_guides $block]
+}
+puts "ECO: [guide_count $block] route guides read"
+
 # Repairs
 # The wires are extracted. The caller's margins cover what the reroute of
 # every net below moves, and a block that meets them comes through
@@ -176,15 +234,22 @@ check_placement -verbose
 global_connect
 
 # Reroute
-# The changed nets get new guides. Given the routed block with only the
-# changed nets' wires taken off, the router routes every regular net again:
-# it started from 180,000 violations on the encapsulator (300,000 by 60%)
-# and stopped on broken connections (run ula_encap_eco_1), as it had from
-# 500,000 on an earlier try, and the slice from 542,000 (ula_slice_eco_3).
-# So either every wire goes and the whole block is routed again on the
-# guides (the partitions), or, where the caller sets eco_route_changed_only,
-# every unchanged net is held as fixed metal and only the changed nets are
-# routed (held_wires.tcl; the top).
+# The changed nets get new guides and lose their wires. The caller picks one
+# of three routes:
+# - the default: every wire goes and the whole block is routed again on the
+#   guides (the encapsulator, the top, and the slice since ula_slice_final_15);
+# - eco_keep_wires: the router routes the changed nets among the wires that
+#   the route stage left (the slice's ula_slice_final_11, clean in 89
+#   minutes). On the mended slice's layout it met two pins without an access
+#   point and then held about 25,000 violations after five iterations
+#   (ula_slice_final_15). Earlier tries, with the wires extracted in the
+#   ECO session itself, started from 180,000 violations on the encapsulator
+#   (ula_encap_eco_1) and 542,000 on the slice (ula_slice_eco_3); such a
+#   route now extracts in a session of its own (above);
+# - eco_route_changed_only: every unchanged net is held as fixed metal and
+#   only the changed nets are routed (held_wires.tcl), which the top used up
+#   to ula_top_final_10 and left because the router keeps no corner spacing
+#   against held metal.
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -192,6 +257,13 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
+puts "ECO: [guide_count $block] route guides after the incremental global route"
+if {$restore_guides} {
+  lassign [restore_guides $block $route_stage_guides $changed_nets] restored_nets restored_guides
+  unset route_stage_guides
+  puts "ECO: guides of $restored_nets unchanged nets restored ($restored_guides guides),\
+    [guide_count $block] route guides in all"
+}
 if {[info exists eco_after_global_route]} {
   eval $eco_after_global_route
 }

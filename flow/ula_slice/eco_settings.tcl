@@ -8,3 +8,8 @@
 # fifth iteration (ula_slice_final_15), where the route stage had come from
 # scratch to none in 34 iterations.
 set eco_keep_wires 0
+
+# The unchanged nets keep the route stage's guides (eco_steps.tcl): on the
+# guides that the incremental global route rewrote, the full reroute of
+# ula_slice_final_15 stood at 1,745 faults after ten iterations.
+set eco_restore_guides 1
