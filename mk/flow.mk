@@ -43,7 +43,11 @@ $(1)_rtl := rtl/ula_pkg.sv $$(sort $$(wildcard rtl/lib/*.sv)) $$(sort $$(wildcar
 $(1)_settings := flow/common/open.tcl flow/common/cell_use.tcl flow/common/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
 
 # Synthesis
-# ABC takes its period from synth.mk, so the SDC is no input here.
+# ABC takes its period from synth.mk, so the SDC is no input here. ORFS
+# runs serially (-j1): its rule for 1_2_yosys.v and 1_2_yosys.sdc names
+# both files as targets of one recipe, so a parallel make ran Yosys twice
+# at once, and one run stopped in mem_dump.py on the other's half-written
+# JSON (a local run of make -j4 ci, twice).
 build/$(1)/stamps/1_synth.hash: FORCE
 	$$(call content_stamp,$$($(1)_rtl) flow/$(1)/config.mk flow/common/synth.mk,$(PARTITION_DONT_USE))
 
@@ -52,7 +56,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/1_synth.hash
 	@mkdir -p build/$(1)/logs
 	@echo "1_synth.v: yosys"
 	@/usr/bin/time -f 'elapsed %e s, peak %M kB' -o build/$(1)/logs/1_synth.time \
-	  $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	  $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$$(CURDIR)/build/$(1)/orfs NUM_CORES=$(PARTITION_THREADS) \
 	  DONT_USE_CELLS="$(PARTITION_DONT_USE)" synth > build/$(1)/logs/1_synth.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/1_synth.log; cat build/$(1)/logs/1_synth.time; \
