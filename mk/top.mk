@@ -61,9 +61,11 @@ FORCE:
 $(TOP_BUILD)/1_synth.hash: FORCE
 	$(call top_hash,$(TOP_RTL) $(TOP_FLOW_DIR)/config.mk flow/common/synth.mk $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS),$(TOP_DONT_USE))
 
+# ORFS runs serially, as for the partitions (flow.mk): its two-target Yosys
+# rule runs Yosys twice at once under a parallel make.
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
 	rm -rf $(TOP_ORFS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
 	  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(abspath $(TOP_ORFS)) \
 	  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) ENCAP_VIEWS=$(abspath $(ENCAP_VIEWS)) \
 	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" synth
