@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
 
-The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO reroute did not converge in this build, so it has no final database or sign-off yet (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
+The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO reroute, which now keeps the route stage's guides for the nets that the ECO does not change, had not ended in this build, so it has no final database or sign-off yet (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
 
 ## RTL freeze
 
@@ -59,6 +59,7 @@ What is closed:
 - The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (128 on ula_top_final_14). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13, and are 7.13% on ula_top_final_14.
 - The project's own checks on the final databases and netlists (checks_13: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_14, ula_slice_final_12 and ula_encap_final_8, `runs/excerpts/checks_13.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum passes: 2.021% on VDD and 1.985% on VSS against 3% (checks_ir_13, on sign-off's reports of ula_top_ir_1, ula_slice_signoff_5 and ula_encap_signoff_9).
 - The Murphi models follow the slice's walk, its two deferred entries (the second written only while the first is empty or waits), the three-entry queue and the appended deliveries (`doc/model_checking.rst`). On f9ddfdf the reorder run, the one-bearer and two-bearer runs pass and all 18 mutants are caught (`make model THREADS=3`).
+- CI (`make ci`, run by `.ci/run`). The run on bca7624 stopped in the encapsulator's synthesis with no message from the failing step; a local `make -j4 ci` in a fresh clone stopped there twice, and its full log showed ORFS running its Yosys rule for 1_2_yosys.v and 1_2_yosys.sdc twice at once, one run stopping on the other's half-written JSON. Since 8b9c723 and 62debd0 the partitions' and the top's synthesis make ORFS serially, and with the first of these (the partitions') the same clone's `make -j4 ci` ended with exit 0 (ci_16); the top's, which CI's early check also makes, has not run in CI. A failing synthesis now prints the tails of ORFS's step logs.
 
 What is open, each listed in `signoff/pending` or below:
 
@@ -66,12 +67,12 @@ What is open, each listed in `signoff/pending` or below:
 - The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1); its full sign-off is the open item above.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 236.4 ps and the encapsulator's to 249.0 ps (sign-off's clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target. Padding the slice's root needs a new slice clock tree and route.
-- The comment over the ECO's reroute in `flow/common/eco_steps.tcl` still says that a route on the kept wires starts again from the whole block (541,721 violations on the slice in ula_slice_eco_3, when the ECO session extracted the wires itself); the slice's kept-wire ECO shows otherwise. It was left, since any change to that file runs both partitions' ECO stages again; for the same reason the kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in that file instead of sharing them in a procedure. The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads), and since 1b245c5 so does the slice's.
+- The ECO script's kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in `flow/common/eco_steps.tcl` instead of sharing them in a procedure; the comment over the reroute now states the three routes and their records (0db48fc). The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads), and since 1b245c5 so does the slice's.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps matched the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. Its stages were then run again under each later change of the shared stage scripts (ula_encap_final_14, and under 4976a31 and a230223 its global placement and ECO, which wrote the same databases, so no later stage ran again), and its stage stamps match the committed flow at 1b245c5.
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at the 300 s limit at three and four threads on a loaded machine. Without the limit, at two threads, the same model found no error in 14,175,699 states in 744 s (on 4705e0f, before the second entry's rule changed). The other runs and every mutant pass.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), the workload run's release patterns move one packet per cycle, but A2 A1 B0 A0 B1 ... B20 repeated moves 0.960 and two bearers that release in turn (A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated) 0.769, as the interface states (workload run on f9ddfdf).
-- The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's reroute did not converge in this build: routing only the changed nets among the kept wires held about 25,000 violations after five iterations, and the full reroute on the guides was at 1,745 after ten, ten times the route stage's count at that point, when it was stopped (ula_slice_final_15_eco). Why the ECO's route on the same guides fares so much worse than the route stage's has not been read; where the ECO placed its 39 new cells and moved its 53 resized ones is the first thing to read. The ECO, the final stage, the routed views and the slice's sign-off are still to run, then the top on the new slice: its build, sign-off, flat timing and own checks. The slice's clock nets are routed at default spacing since 5c41601.
+- The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's reroute did not converge in this build: routing only the changed nets among the kept wires held about 25,000 violations after five iterations, and the full reroute on the guides was at 1,745 after ten, ten times the route stage's count at that point, when it was stopped (ula_slice_final_15_eco). The cause was read in the next build: the ECO's incremental global route rewrote the guides of nets that no edit touched, so that the router read 322,064 guides where the route stage had read 334,694. Since 0db48fc the slice's ECO (eco_restore_guides in its ECO settings) gives each unchanged net its guides back as read, and the full reroute then fell from 24,075 faults at iteration 0 to 406 at iteration 10 and 10 at iteration 39, against 1,745 at iteration 9 before (ula_slice_final_16_eco, `runs/runs.csv`). Its faults lay mostly in the dense logic at x 60 to 70 um, y 70 to 90 um between banks 1 and 5 (79% of the area in cells). Its first try was killed by the kernel for memory in its 28th iteration, when a local CI run went beside it, and the second had not ended when this build landed. The ECO, the final stage, the routed views and the slice's sign-off are still to run, then the top on the new slice: its build, sign-off, flat timing and own checks. A probe of the top's floorplan on the slice's placed views passes its floorplan checks with a die of 405.324 x 284.850 um (ula_top_probe_16); the top's scan chains, stitched at placement, were not checked. The slice's clock nets are routed at default spacing since 5c41601.
 - A late packet is dropped as stale under egress back-pressure (`signoff/pending`, window run): with egr_ready held low, a packet that reaches its leg 1 to 8 cycles before T_REORDER ticks have passed since the first packet with a higher SN loses to its bearer's expiry, because the pending expiry gives way to four cycles with a packet waiting rather than to four packets taken. Counting packets taken was tried and not kept: at the top the leg buffers hold more than four packets, so the case still failed, and the reorder run's release came 4 cycles late. The interface's rule needs a design change, such as carrying each packet's arrival tick to the slice.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
