@@ -92,7 +92,7 @@ Bench runs are named by their ``+test=`` value. The Murphi models run under ``ma
    * - DR-16
      - Bearer B's gap closes while bearer A is releasing, and B's release request is lost, so B's stored packets are never released.
      - high
-     - A packet that would start a release while another bearer releases is held in S3 with S1 and S2 behind it.
+     - The release engine has a queued job beside the walking one, and a job that arrives while the walk runs waits there. An operation that would start a release while both are in use, and the walk is not taking its last step, is held in S3 with S1 and S2 behind it.
      - ``+test=conflicts``, Murphi pipeline model, model test of the gap closing
    * - DR-17
      - Packets that arrive after a teardown are stored or delivered as before and leave in the tunnel of the bearer's next session.

@@ -131,13 +131,17 @@ The bearer release loop must close in one cycle. The loop is S3's working state 
 Release engine
 ~~~~~~~~~~~~~~
 
-One bearer of a slice releases at a time, at one packet per cycle. S3 works out the bearer's whole state after the release in one update, as if every step had been taken, and forwards it like any other update. The release engine then only walks a mask of the sequence numbers to read, one window read a cycle, so it needs no working state of its own. Slots without a packet are left out of the mask when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared.
+The engine walks one release at a time, at one packet per cycle, and a second release can wait behind it in a queued slot. S3 works out the bearer's whole state after the release in one update, as if every step had been taken, and forwards it like any other update. The release engine then only walks a mask of the sequence numbers to read, one window read a cycle, so it needs no working state of its own. Slots without a packet are left out of the mask when the release runs up to a target (below SN-15 after a forced advance, below the reorder point on expiry, or up to highest-received on teardown). Without a target the release stops at the first empty slot. Whenever next-to-deliver passes a slot, by delivery, release or skip, that slot's bit is cleared.
 
-During a walk, S3 already holds its bearer's state after the release. A packet of that bearer at next-to-deliver would therefore leave, with the stored run behind it, ahead of the packets that the walk has still to read. S3 stores it instead and adds it, with that run, to the end of the walk's mask, as long as the packet and its run lie within the 16 numbers from the walk's base that the mask covers. Otherwise the packet waits in S3 until the walk's last step and is delivered in that cycle, behind the last released packet.
+Each release is a job of bearer, base, mask and teardown marker. A job that S3 hands over while the engine is idle, or in the cycle of the walk's last step with no job queued, becomes the walk at once. Any other job goes into the queued slot, and the queued job becomes the walk in the cycle of the walk's last step. Both jobs may belong to the same bearer, in which case the queued job holds the numbers after the walk's.
+
+While a job is pending, S3 already holds its bearer's state after the release. A packet of that bearer at next-to-deliver would therefore leave, with the stored run behind it, ahead of the packets that the job has still to read. S3 stores it instead and adds it, with that run, to the end of the mask of the bearer's newest job, as long as the packet and its run lie within the 16 numbers from that job's base that the mask covers. Otherwise the packet waits in S3 until the job's last step and is delivered in that cycle, behind the last released packet. A setup of a bearer with a job pending waits in S3 until no job of that bearer is left.
 
 S3 can deliver an in-order packet of one bearer in the cycle in which the engine takes a release step of another, so a slice with one bearer releasing and others arriving in order still moves one packet per cycle (DR-2).
 
-A release starts when a delivered packet finds the next slot full, on a forced advance, on timer expiry and on teardown. A packet or command that would start a release while another bearer is releasing is held in S3, with S1 and S2 behind it, until the engine is free. Without this hold a bearer whose gap closes during another bearer's release would never be released (DR-16). The hold is what keeps two bearers that release in turn below one packet per cycle, as in A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated, where B0 waits in S3 for the walk of A1 to A4.
+A release starts when a delivered packet finds the next slot full, on a forced advance, on timer expiry and on teardown. An operation that would start a release while both slots are in use, with the walk not taking its last step, is held in S3, with S1 and S2 behind it, so that no release is lost (DR-16). For example, in A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated, A0 hands A1 to A4 to the engine and B0 queues B1 to B4 behind them. The stores of the next round then pass S3 while the two walks fill its output cycles, and the slice moves one packet per cycle.
+
+A queued job must not wait long behind in-order traffic of other bearers, because the timer's release bound counts every expiry of the slice that is ahead of it. While a job is queued, S3 therefore also holds every delivery that does not join a job until the walk's last step, so the walk takes every output cycle. Stores, drops and commands still pass. A job that moves up from the queue counts as starved (see Output queue) until its first step, so it also begins at once.
 
 A packet of the releasing bearer itself is classified against the state after the release, because S3 has already applied the whole release. A copy of a packet from the run is therefore counted as stale, even while the walk has not read it yet. The interface allows a duplicate count there too, which a design that steps the state with the walk would give. The packets that leave are the same either way.
 
@@ -148,7 +152,7 @@ Deferred write
 
 A store and a release read can meet on one bank in S4, so every store enters one of two deferred-write entries and is written to its bank in a later cycle. One entry is written a cycle, in a cycle in which the release engine does not read its bank. The second entry is written only while the first is empty or waits for the walk, so the write bus is chosen from registered flags and the engine's bank compare reaches only the banks' enables. Because a release walks the banks in turn, a store is usually written in the cycle after S3. A release read of a packet that is still in an entry takes its data from the entry, and that entry is then dropped instead of written.
 
-A store can fall in a slot whose older packet, 16 numbers back, the walk of its bearer has still to read. This is the case for the packet of a forced advance and for a store of the releasing bearer far enough ahead. The newer packet's entry then waits until the walk has read the older one, so the order in which the two entries are written never matters. The wait is kept in a flop per entry that follows the engine one cycle late, which can only delay a write.
+A store can fall in a slot whose older packet, 16 numbers back, a job of its bearer has still to read, whether that job is the walk or the queued one. This is the case for the packet of a forced advance and for a store of a releasing bearer far enough ahead. The newer packet's entry then waits until the walk has read the older one, so the order in which the two entries are written never matters. Only the walk takes a read's data from an entry. The wait is kept in a flop per entry that follows the engine one cycle late, which can only delay a write.
 
 A release that skips gaps can read the same bank twice in a row, and an entry can wait for a walk, so both entries can be in use. For the deferred write, a packet in S3 holds S1 to S3 only when neither entry is free, and the release goes on. The hold does not ask whether the packet would be stored, which keeps the classification out of it. Without the hold, a third store would overwrite an entry and lose a descriptor (DR-14). The second entry is there for the rate. With one entry, the stores that meet a long release of their own bearer hold S3 often enough to take the slice below one packet per cycle.
 

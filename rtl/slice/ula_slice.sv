@@ -656,7 +656,9 @@ module ula_slice
   logic        engine_busy;
   logic [6:0]  engine_bearer;
   logic        engine_finishing;
-  logic        engine_free;
+  logic        engine_move;
+  logic        engine_full;
+  logic        engine_pending;
   logic        engine_read;
   logic [2:0]  engine_bank;
   logic [7:0]  engine_row;
@@ -671,11 +673,12 @@ module ula_slice
   logic [1:0][6:0]  held_bearer;
   logic [1:0][17:0] held_sn;
   logic        append;
+  logic        append_join;
   logic        append_fits;
   logic [15:0] append_run;
 
-  // A delivery of the releasing bearer joins the walk with the run behind
-  // it, taken here from the flops of the working state.
+  // A delivery of a bearer with a release pending joins it with the run
+  // behind it, taken here from the flops of the working state.
   always_comb begin
     append_run[0] = 1'b1;
     for (int i = 1; i < 16; i++) begin
@@ -694,6 +697,7 @@ module ula_slice
     .load_marker(release_marker),
     .append(s3_complete && append),
     .append_run(append_run),
+    .append_join(append_join),
     .append_fits(append_fits),
     .held_valid(held_valid),
     .held_bearer(held_bearer),
@@ -702,10 +706,12 @@ module ula_slice
     .store_bearer(s3_bearer),
     .store_sn(s3_sn),
     .store_blocked(store_blocked),
+    .store_pending(engine_pending),
     .busy(engine_busy),
     .bearer(engine_bearer),
     .finishing(engine_finishing),
-    .free(engine_free),
+    .move(engine_move),
+    .full(engine_full),
     .read(engine_read),
     .read_bank(engine_bank),
     .read_row(engine_row),
@@ -747,20 +753,20 @@ module ula_slice
   );
 
   // S3 hold
-  logic engine_same;
   logic s3_hold;
 
-  assign engine_same = engine_busy && engine_bearer == s3_bearer;
-  assign append = deliver && engine_same && !engine_finishing && append_fits;
+  assign append = deliver && append_join && append_fits;
 
   // A packet waits whenever the deferred write cannot take a store, which
-  // keeps the full classification out of the hold.
+  // keeps the full classification out of the hold. While a second release
+  // waits for the engine, deliveries wait for the walk's last step too, so
+  // in-order traffic of other bearers cannot hold that release back.
   assign s3_hold = !issue_ok
                 || jump_hold
-                || (need_engine && !engine_free && !append)
-                || (deliver && engine_same && !engine_finishing && !append_fits)
+                || ((need_engine || deliver) && engine_full && !append)
+                || (deliver && append_join && !append_fits)
                 || (s3_kind == OP_PACKET && !store_ready)
-                || (s3_kind == OP_SETUP && engine_same);
+                || (s3_kind == OP_SETUP && engine_pending);
 
   assign stall = s3_valid && s3_hold;
   assign advance = !stall;
@@ -857,14 +863,17 @@ module ula_slice
   // its packets in the window, so the queue never fills while egress is
   // ready and S3 never waits for it then. Under back-pressure S3 could keep
   // the queue full for good, so after 15 cycles without a step the engine
-  // gets the last entry instead.
+  // gets the last entry instead. A job that moves up from the queue has
+  // waited already and counts as starved until its first step.
   logic [2:0] queue_used;
   logic [3:0] engine_wait;
   logic       engine_starved;
 
   always_ff @(posedge clk) begin
-    if (reset || !engine_busy || engine_step) begin
+    if (reset || !engine_busy) begin
       engine_wait <= 4'd0;
+    end else if (engine_step) begin
+      engine_wait <= engine_move ? 4'd15 : 4'd0;
     end else if (!engine_starved) begin
       engine_wait <= engine_wait + 4'd1;
     end

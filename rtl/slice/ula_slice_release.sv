@@ -1,11 +1,10 @@
-// Release engine. It holds the stored packets of one bearer that an update
-// has released, as a mask of SNs above a base, and reads one of them each
-// cycle in SN order, skipping gaps, with a marker step after the last packet
-// of a teardown. A delivery of the same bearer during the walk, with the run
-// behind it, is stored and added to the mask, so it leaves after the walk.
-// The engine also tells the two deferred-write entries whether they must
-// wait for an older packet in the same slot, and whether a read must take
-// its data from one of them.
+// Release engine. It walks one job at a time, a mask of a bearer's released
+// SNs above a base, reading one packet a cycle in SN order with gaps skipped
+// and a marker step after the last packet of a teardown. A second job waits
+// behind the walk and becomes the walk in the cycle of its last step, and a
+// delivery of a bearer with a job pending is stored and added, with its run,
+// to the newest job of that bearer. The engine also tells the deferred-write
+// entries when to wait and when a read takes its data from one of them.
 module ula_slice_release (
   input  logic        clk,
   input  logic        rst,
@@ -19,6 +18,7 @@ module ula_slice_release (
 
   input  logic        append,
   input  logic [15:0] append_run,
+  output logic        append_join,
   output logic        append_fits,
 
   input  logic [1:0]  held_valid,
@@ -28,11 +28,13 @@ module ula_slice_release (
   input  logic [6:0]  store_bearer,
   input  logic [17:0] store_sn,
   output logic        store_blocked,
+  output logic        store_pending,
 
   output logic        busy,
   output logic [6:0]  bearer,
   output logic        finishing,
-  output logic        free,
+  output logic        move,
+  output logic        full,
 
   output logic        read,
   output logic [2:0]  read_bank,
@@ -43,93 +45,163 @@ module ula_slice_release (
   output logic [1:0]  step_from_store
 );
 
-  logic [17:0] base;
-  logic [15:0] mask;
-  logic        marker;
+  // Job 0 is the walk and job 1 the queued job.
+  logic [1:0]       job_valid;
+  logic [1:0][6:0]  job_bearer;
+  logic [1:0][17:0] job_base;
+  logic [1:0][15:0] job_mask;
+  logic [1:0]       job_marker;
+
+  assign busy = job_valid[0];
+  assign bearer = job_bearer[0];
+
+  // walk step
   logic        has_read;
   logic [3:0]  index;
   logic [15:0] mask_after;
   logic        last;
 
-  assign has_read = mask != 16'd0;
+  assign has_read = job_mask[0] != 16'd0;
 
   always_comb begin
     index = 4'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (mask[i]) begin
+      if (job_mask[0][i]) begin
         index = 4'(i);
       end
     end
   end
 
-  assign mask_after = mask & (mask - 16'd1);
+  assign mask_after = job_mask[0] & (job_mask[0] - 16'd1);
 
-  // step
   assign step = busy && credit_ok;
   assign read = step && has_read;
   assign step_marker = step && !has_read;
-  assign step_sn = base + {14'd0, index};
+  assign step_sn = job_base[0] + {14'd0, index};
   assign read_bank = step_sn[2:0];
   assign read_row = {bearer, step_sn[3]};
-  assign last = has_read ? (mask_after == 16'd0 && !marker) : 1'b1;
+  assign last = has_read ? (mask_after == 16'd0 && !job_marker[0]) : 1'b1;
   assign finishing = step && last;
-  assign free = !busy || finishing;
 
-  // A store waits while the engine still has to read an older packet of
-  // its bearer in the same slot, which is the case when the pending SN of
-  // that slot is not the store's own SN. These checks use flops only.
-  for (genvar e = 0; e < 2; e++) begin : g_held
-    logic [17:0] held_offset;
-    logic        held_same;
+  // A load finds both jobs in use when the queued one cannot move up.
+  assign full = job_valid[1] && !finishing;
 
-    assign held_offset = held_sn[e] - base;
-    assign held_same = busy && held_valid[e] && held_bearer[e] == bearer;
-    assign held_blocked[e] = held_same && held_offset[17:4] != 14'd0 && mask[held_offset[3:0]];
-    assign step_from_store[e] = read && held_same && held_offset[17:4] == 14'd0
-                             && held_offset[3:0] == index;
+  // A store waits while a job still has to read an older packet of its
+  // bearer in the same slot, which is the case when the pending SN of that
+  // slot is not the store's own SN. These checks use flops only.
+  logic [1:0]        store_same;
+  logic [1:0][17:0]  store_offset;
+  logic [1:0]        store_wait;
+  logic [1:0][31:0]  append_shifted;
+  logic [1:0]        job_fits;
+  logic [1:0][1:0][17:0] held_offset;
+  logic [1:0][1:0]       held_same;
+  logic [1:0][1:0]       held_wait;
+
+  for (genvar j = 0; j < 2; j++) begin : g_job
+    assign store_same[j] = job_valid[j] && job_bearer[j] == store_bearer;
+    assign store_offset[j] = store_sn - job_base[j];
+    assign store_wait[j] = store_same[j] && store_offset[j][17:4] != 14'd0
+                        && job_mask[j][store_offset[j][3:0]];
+
+    // The appended packet is the store's own SN, which lies just above the
+    // job, and its run follows it. They must all fit below base + 16.
+    assign append_shifted[j] = {16'd0, append_run} << store_offset[j][3:0];
+    assign job_fits[j] = store_offset[j][17:4] == 14'd0 && append_shifted[j][31:16] == 16'd0;
+
+    for (genvar e = 0; e < 2; e++) begin : g_held
+      assign held_offset[j][e] = held_sn[e] - job_base[j];
+      assign held_same[j][e] = job_valid[j] && held_valid[e] && held_bearer[e] == job_bearer[j];
+      assign held_wait[j][e] = held_same[j][e] && held_offset[j][e][17:4] != 14'd0
+                            && job_mask[j][held_offset[j][e][3:0]];
+    end
   end
 
-  logic [17:0] store_offset;
+  // Only the walk reads, so only it takes data from an entry.
+  for (genvar e = 0; e < 2; e++) begin : g_take
+    assign step_from_store[e] = read && held_same[0][e] && held_offset[0][e][17:4] == 14'd0
+                             && held_offset[0][e][3:0] == index;
+  end
 
-  assign store_offset = store_sn - base;
-  assign store_blocked = busy && store_bearer == bearer && store_offset[17:4] != 14'd0
-                      && mask[store_offset[3:0]];
+  assign held_blocked[0] = held_wait[0][0] || held_wait[1][0];
+  assign held_blocked[1] = held_wait[0][1] || held_wait[1][1];
+  assign store_blocked = store_wait != 2'b00;
+  assign store_pending = store_same != 2'b00;
 
-  // The appended packet is the store's own SN, which lies just above the
-  // walk, and its run follows it. They must all fit below base + 16.
-  logic [31:0] append_shifted;
+  // A delivery joins the newest job of its bearer. The walk takes it only
+  // when this is not its last step, because after that it delivers directly.
+  logic        append_walk;
+  logic        append_queued;
+  logic [15:0] walk_mask;
 
-  assign append_shifted = {16'd0, append_run} << store_offset[3:0];
-  assign append_fits = busy && store_offset[17:4] == 14'd0 && append_shifted[31:16] == 16'd0;
+  assign append_join = store_same[1] || (store_same[0] && !finishing);
+  assign append_fits = store_same[1] ? job_fits[1] : job_fits[0];
+  assign append_walk = append && !store_same[1];
+  assign append_queued = append && store_same[1];
+  assign walk_mask = (read ? mask_after : job_mask[0]) | (append_walk ? append_shifted[0][15:0] : 16'd0);
 
-  logic [15:0] mask_stepped;
+  // job moves
+  logic        load_job;
+  logic        load_walk;
+  logic        load_queued;
+  logic [15:0] queued_mask;
 
-  assign mask_stepped = (step && has_read) ? mask_after : mask;
+  assign load_job = load && (load_mask != 16'd0 || load_marker);
+  assign move = finishing && job_valid[1];
+  assign load_walk = load && (!busy || (finishing && !job_valid[1]));
+  assign load_queued = load_job && busy && !(finishing && !job_valid[1]);
+  assign queued_mask = append_queued ? job_mask[1] | append_shifted[1][15:0] : job_mask[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
-      marker <= 1'b0;
-      mask <= 16'd0;
-    end else if (load) begin
-      busy <= load_mask != 16'd0 || load_marker;
-      marker <= load_marker;
-      mask <= load_mask;
+      job_valid <= 2'b00;
+      job_mask <= '0;
+      job_marker <= 2'b00;
     end else begin
-      mask <= append ? mask_stepped | append_shifted[15:0] : mask_stepped;
-      if (step) begin
-        busy <= !last;
-        if (!has_read) begin
-          marker <= 1'b0;
+      if (load_walk) begin
+        job_valid[0] <= load_job;
+        job_mask[0] <= load_mask;
+        job_marker[0] <= load_marker;
+      end else if (move) begin
+        job_valid[0] <= 1'b1;
+        job_mask[0] <= queued_mask;
+        job_marker[0] <= job_marker[1];
+      end else begin
+        job_mask[0] <= walk_mask;
+        if (step) begin
+          job_valid[0] <= !last;
+          if (!has_read) begin
+            job_marker[0] <= 1'b0;
+          end
         end
+      end
+
+      if (load_queued) begin
+        job_valid[1] <= 1'b1;
+        job_mask[1] <= load_mask;
+        job_marker[1] <= load_marker;
+      end else if (move) begin
+        job_valid[1] <= 1'b0;
+      end else begin
+        job_mask[1] <= queued_mask;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      bearer <= load_bearer;
-      base <= load_base;
+    if (load_walk) begin
+      job_bearer[0] <= load_bearer;
+      job_base[0] <= load_base;
+    end else if (move) begin
+      job_bearer[0] <= job_bearer[1];
+      job_base[0] <= job_base[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_queued) begin
+      job_bearer[1] <= load_bearer;
+      job_base[1] <= load_base;
     end
   end
 
