@@ -16,6 +16,10 @@ Pin                   Dir   Width   Meaning
 ``in_valid``          in    1       input link valid
 ``in_ready``          out   1       input link ready, driven by a flop
 ``in_desc``           in    96      input descriptor
+``mark``              out   1       slice only: expiry mark request, one cycle, driven by a flop
+``mark_bearer``       out   7       slice only: local bearer of the mark request, driven by flops
+``held_upstream``     in    1       slice only: the top holds a packet for the slice
+``marked_upstream``   in    1       slice only: the top holds a marked packet for the slice
 ``out_valid``         out   1       output link valid, driven by a flop
 ``out_ready``         in    1       output link ready
 ``out_desc``          out   96      output descriptor, driven by flops
@@ -40,7 +44,30 @@ Data links
 
 The links are leg register to distributor, distributor to slice, slice to merge, merge to encapsulator and encapsulator to egress. Each is valid/ready. The receiver holds a two-entry buffer (``ula_skid``) whose ready output is a flop that drives the sender's logic directly. A transfer happens only at an edge where valid and ready are both 1. Because ready comes from a flop, it can still be 1 at the edge where the buffer's output stalls, and the spare entry takes that transfer. No link has a register stage on the top's wires.
 
-The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its local bearer in bits 88:82 and zeros in bits 81:0 and 95:92. Its bits 90:89 repeat those of the slice's last packet since reset (0 before the first), and nothing downstream depends on them. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number.
+The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its local bearer in bits 88:82 and zeros in bits 81:0 and 95:92. Its bits 90:89 repeat those of the slice's last packet since reset (0 before the first), and nothing downstream depends on them. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number. On the link from the distributor to a slice, bits 95:92 are zero and bit 91 is the packet's expiry mark.
+
+Expiry marks
+------------
+
+A timer expiry must reach S1 of its slice behind every packet of its bearer that transferred on a leg before the tick at which the timer fell due. Such a packet can still be in a leg buffer, possibly behind a packet for another slice, in the distributor register or in the slice's input buffer, so the slice cannot count its way past them. Instead it has them marked.
+
+When an expiry becomes pending, the slice raises ``mark`` for one cycle with the local bearer on ``mark_bearer``. In that cycle the top sets a mark flop beside every leg buffer entry and distributor register that holds, or is loaded with, a packet of that bearer, and the slice does the same for its input buffer. A mark moves with its packet from the leg buffer to the distributor register, and on ``in_desc[91]`` into the slice. Other packets enter unmarked. The mark flops are on the ungated clock, because the data registers beside them load only when their packet moves.
+
+The top registers, for each slice, whether any of its entries holds a packet for the slice (``held_upstream``) and whether any holds a marked one (``marked_upstream``). The table gives the cycles from the edge at which the expiry becomes pending.
+
+====== =========================================================================================
+Edge   Event
+====== =========================================================================================
+-2     latest edge at which the tick that makes the timer due can come
+0      expiry pending, ``mark`` high for the cycle that follows
+1      marks set in the top and in the slice's input buffer
+2      ``marked_upstream`` shows the top's marks
+3      earliest edge at which the slice's clear flag is set, so the expiry takes S1 after it
+====== =========================================================================================
+
+The clear flag loaded at edge k + 1 is decided from ``marked_upstream``, which shows the top's marks after edge k - 1, and from the marks that the input buffer will hold after edge k + 1. No mark is made after edge 1, so a packet still marked in the top after edge k + 1 was marked there after edge k - 1 too, and the lag can delay an expiry but never lets it pass a marked packet. Until the flag is set, S1 takes packets as usual.
+
+When ``held_upstream`` is low in the cycle before edge 0 and the slice's input buffer is empty after edge 0, every packet from before the tick has already passed S1. The slice then sends no request and the expiry takes S1 in the cycle after edge 0.
 
 Register link
 -------------

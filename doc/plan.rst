@@ -27,6 +27,7 @@ Unit                  Level   Job
 ===================== ======= ==================================================================
 leg registers         top     take the four legs' descriptors, clear bits 95:91, count them
 distributor           top     steer by bearer[8:7], one round-robin arbiter per slice
+expiry marks          top     mark the upstream packets that a pending expiry waits for
 state cache           slice   hold the state words of active bearers, write back on eviction
 reorder pipeline      slice   S1 to S5, classify each packet, store, deliver or drop it
 release engine        slice   release one bearer's stored packets at one per cycle
@@ -173,6 +174,10 @@ Cached bearers compare their deadlines with the tick count every cycle, and an e
 Only once that deadline has passed does the scanner read the parked bearers' state words. It uses read-port cycles that no miss uses, and when it has waited 64 cycles it takes one by stalling S1 for a cycle. It recomputes the earliest deadline on the way. A parked bearer whose timer has expired is filled back into the cache, unparked and released. The scanner therefore costs no cycle until a parked deadline has passed (DR-5). After that, each cycle that it steals is lost to the slice's input. Every expiry, of a cached or a parked bearer, can also cost the input two cycles, because it takes a cycle of S1 and spends two cycles in S3, one to find where its release ends and one to apply it.
 
 The scanner writes each word back in the cycle after its read, with the due bit. The write port is free then, because the read took a cycle without a miss, so no write-back follows it. While an earlier expiry still waits for S1, as it does while egress is stalled, the sweep goes on reading in stolen cycles, and a due bearer that it cannot offer then starts another sweep at once. A read therefore comes at least every 67 cycles, and a sweep of 128 parked bearers ends within 8,600 cycles.
+
+An expiry must not overtake a packet of its bearer that reached a leg before the timer fell due. Such a packet can wait in a leg buffer behind a packet for another slice while later packets of the slice pass on the other legs, so no count of packets taken tells when it has passed. The slice instead has the packets of the expiring bearer marked wherever they wait upstream, and the expiry takes S1 once none of them is left, as the section Expiry marks of the Rajang-ULA integration notes describes. S1 takes packets as usual meanwhile. When the top and the input buffer hold no packet of the slice, the expiry takes S1 in the cycle after it becomes pending and sends no request, so a run of expiries in an idle slice follows at the pace of S3. Otherwise it takes S1 three cycles later at the earliest.
+
+At most eleven packets of the bearer can be marked: two in each leg buffer, one in the distributor register and two in the input buffer. With egress ready and the slice taking a packet a cycle, they pass within about eleven cycles, which keeps the release inside the interface's 32 cycles. When all four slices share egress, each slice takes a packet only every fourth cycle or so, and a marked packet behind another slice's packet waits for that slice as well. An expiry of a bearer with packets on their way can then begin its release later than 32 cycles after the tick. An expiry of a bearer with no packet upstream waits only those three cycles.
 
 Commands and marker
 ~~~~~~~~~~~~~~~~~~~

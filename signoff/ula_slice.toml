@@ -49,9 +49,9 @@ names = [
   "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
   "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
   "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
-  "in_desc[91]", "in_desc[92]", "in_desc[93]", "in_desc[94]", "in_desc[95]",
+  "in_desc[92]", "in_desc[93]", "in_desc[94]", "in_desc[95]",
 ]
-reason = "the slice's registers take write data bits 17:0 and bits 31:18 are reserved; descriptor bits 95:91 are reserved and ignored on input"
+reason = "the slice's registers take write data bits 17:0 and bits 31:18 are reserved; descriptor bits 95:92 are reserved and ignored on input"
 
 [[allow]]
 what = "constant_output"

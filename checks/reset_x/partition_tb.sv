@@ -33,7 +33,13 @@ module reset_x_partition_tb;
   ula_encap dut (
     .out_hdr(out_hdr),
 `else
+  wire          mark;
+  wire  [6:0]   mark_bearer;
   ula_slice dut (
+    .mark(mark),
+    .mark_bearer(mark_bearer),
+    .held_upstream(1'b0),
+    .marked_upstream(1'b0),
 `endif
     .clk(clk),
     .rst_n(rst_n),

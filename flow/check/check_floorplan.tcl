@@ -14,7 +14,7 @@ set clock_tolerance 2.0
 set layers(partition) {signal M5 supply M5}
 set layers(top) {signal M7 supply M9}
 set target_sides(ula_top) {west {leg*} east {egr_*} north {cfg_*} south {clk}}
-set target_sides(ula_slice) {west {in_valid in_ready in_desc*} east {out_valid out_ready out_desc*} north {clk cfg_*}}
+set target_sides(ula_slice) {west {in_valid in_ready in_desc* mark mark_bearer* held_upstream marked_upstream} east {out_valid out_ready out_desc*} north {clk cfg_*}}
 set target_sides(ula_encap) {west {in_valid in_ready in_desc*} east {out_valid out_ready out_desc* out_hdr*}}
 
 set results {}

@@ -45,14 +45,14 @@ set supply_straps {width 0.312 spacing 0.072 pitch 2.7 offset 0.3}
 set clear_pin_channels 1
 
 # Pins by interface
-# The input link enters on the west edge and the output link leaves on the
-# east, each over the logic band. Clock, reset, register port, scan and the
+# The input link and the expiry mark pins enter on the west edge and the
+# output link leaves on the east, each over the logic band. Clock, reset, register port, scan and the
 # walk flag come in at the middle of the north edge, which faces the top's
 # horizontal channel in both rows of slices (the north row is mirrored), and
 # the clock pin stands at the middle so that the top's arms to the west and
 # east slices are equal.
 set pin_groups {
-  west  {0 1}     {in_valid in_ready in_desc*}
+  west  {0 1}     {in_valid in_ready in_desc* mark mark_bearer* held_upstream marked_upstream}
   east  {0 1}     {out_valid out_ready out_desc*}
   north {0.3 0.7} {cfg_req cfg_write cfg_addr* cfg_wdata* rst_n scan_en scan_in* scan_out* out_init_done cfg_ack cfg_err cfg_rdata*}
 }

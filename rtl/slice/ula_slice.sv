@@ -15,6 +15,10 @@ module ula_slice
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [95:0] in_desc,
+  output logic        mark,
+  output logic [6:0]  mark_bearer,
+  input  logic        held_upstream,
+  input  logic        marked_upstream,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -157,9 +161,9 @@ module ula_slice
 
   // pending expiry operation
   logic       expiry_pending;
+  logic       expiry_start;
   logic [6:0] expiry_bearer;
-  logic [1:0] expiry_wait;
-  logic       expiry_due;
+  logic       expiry_clear;
   logic       expiry_take;
   logic       cache_expiry_valid;
   logic [6:0] cache_expiry_bearer;
@@ -168,27 +172,110 @@ module ula_slice
   logic       scan_hit_take;
 
   assign scan_hit_take = !expiry_pending && scan_hit_valid;
+  assign expiry_start = !expiry_pending && (scan_hit_valid || cache_expiry_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       expiry_pending <= 1'b0;
     end else if (expiry_take) begin
       expiry_pending <= 1'b0;
-    end else if (!expiry_pending && (scan_hit_valid || cache_expiry_valid)) begin
+    end else if (expiry_start) begin
       expiry_pending <= 1'b1;
     end
   end
 
-  // A pending expiry gives way to four input packets, then takes S1. The
-  // wait ends in a flop of its own to keep the count off the S1 select.
   always_ff @(posedge clk) begin
     if (!expiry_pending) begin
       expiry_bearer <= scan_hit_valid ? scan_hit_bearer : cache_expiry_bearer;
-      expiry_wait <= 2'd0;
-      expiry_due <= 1'b0;
-    end else if (input_valid && !expiry_due) begin
-      expiry_wait <= expiry_wait + 2'd1;
-      expiry_due <= expiry_wait == 2'd3;
+    end
+  end
+
+  // input buffer marks, beside the two entries of u_input
+  logic       input_accept;
+  logic       input_load_main;
+  logic       input_load_spare;
+  logic       input_valid_next;
+  logic       input_spare_valid;
+  logic       input_spare_valid_next;
+  logic [6:0] input_bearer_next;
+  logic [6:0] input_spare_bearer;
+  logic [6:0] input_spare_bearer_next;
+  logic       input_mark;
+  logic       input_mark_next;
+  logic       input_spare_mark;
+  logic       input_spare_mark_next;
+
+  assign input_accept = in_valid && in_ready;
+  assign input_load_main = (!input_valid || input_pop) && (input_spare_valid || input_accept);
+  assign input_load_spare = input_accept && input_valid && !input_pop;
+  assign input_valid_next = input_load_main || (input_valid && !input_pop);
+  assign input_spare_valid_next = input_load_spare || (input_spare_valid && !input_load_main);
+  assign input_bearer_next = !input_load_main ? input_desc[88:82]
+                           : input_spare_valid ? input_spare_bearer : in_desc[88:82];
+  assign input_spare_bearer_next = input_load_spare ? in_desc[88:82] : input_spare_bearer;
+
+  assign input_mark_next = input_valid_next
+                        && ((mark && input_bearer_next == expiry_bearer)
+                            || (input_load_main ? (input_spare_valid ? input_spare_mark : in_desc[91])
+                                                : input_mark));
+  assign input_spare_mark_next = input_spare_valid_next
+                              && ((mark && input_spare_bearer_next == expiry_bearer)
+                                  || (input_load_spare ? in_desc[91] : input_spare_mark));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_spare_valid <= 1'b0;
+      input_mark <= 1'b0;
+      input_spare_mark <= 1'b0;
+    end else begin
+      input_spare_valid <= input_spare_valid_next;
+      input_mark <= input_mark_next;
+      input_spare_mark <= input_spare_mark_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_spare_bearer <= input_spare_bearer_next;
+  end
+
+  // Mark request, one cycle from the edge at which an expiry becomes
+  // pending. The top marks every packet of the expiring bearer that its leg
+  // buffers and distributor register hold or load in that cycle, and we mark
+  // those in the input buffer. A packet brings its mark on in_desc[91].
+  // The timer falls due at least two edges before the expiry becomes
+  // pending. When the top held no packet of this slice in the cycle before
+  // and the input buffer is empty at that edge, every packet from before
+  // the tick has passed S1, so the expiry goes at once without a request.
+  logic expiry_free;
+  logic mark_wait;
+
+  assign expiry_free = !held_upstream && !input_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark <= 1'b0;
+      mark_wait <= 1'b0;
+    end else begin
+      mark <= expiry_start && !expiry_free;
+      mark_wait <= mark;
+    end
+  end
+
+  assign mark_bearer = expiry_bearer;
+
+  // Otherwise the expiry takes S1 once no marked packet is left ahead of
+  // it, and S1 takes packets as usual until then. The marks are set at the
+  // edge after the request and marked_upstream shows those of the top one
+  // edge later, so the pin is read from the third cycle of the expiry on. A
+  // packet marked in the top then was there a cycle before as well, or has
+  // reached the input buffer, whose next marks are read here.
+  always_ff @(posedge clk) begin
+    if (reset || expiry_take) begin
+      expiry_clear <= 1'b0;
+    end else if (!expiry_clear) begin
+      expiry_clear <= (expiry_start && expiry_free)
+                   || (expiry_pending && !mark && !mark_wait && !marked_upstream
+                       && !input_mark_next && !input_spare_mark_next);
     end
   end
 
@@ -222,7 +309,7 @@ module ula_slice
   op_kind_t   s1_kind;
   logic [6:0] s1_bearer;
 
-  assign select_expiry = !scan_steal && expiry_pending && (!input_valid || expiry_due);
+  assign select_expiry = !scan_steal && expiry_pending && expiry_clear;
   assign select_command = !scan_steal && !select_expiry && command_valid
                        && (!input_valid || command_wait[5]);
   assign select_packet = !scan_steal && !select_expiry && !select_command && input_valid;

@@ -10,9 +10,13 @@ module ula_distributor (
   input  logic [3:0]       leg_valid,
   output logic [3:0]       leg_ready,
   input  logic [3:0][90:0] leg_desc,
+  input  logic [3:0]       leg_mark,
   output logic [3:0]       slice_valid,
   input  logic [3:0]       slice_ready,
-  output logic [3:0][90:0] slice_desc
+  output logic [3:0][90:0] slice_desc,
+  input  logic [3:0]       mark_request,
+  input  logic [3:0][6:0]  mark_bearer,
+  output logic [3:0]       slice_mark
 );
 
   logic [3:0][3:0] request;
@@ -23,6 +27,7 @@ module ula_distributor (
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic        valid;
+    logic        mark;
     logic [90:0] desc;
     logic [90:0] chosen;
     logic        gated_clk;
@@ -75,8 +80,23 @@ module ula_distributor (
       desc <= chosen;
     end
 
+    // The expiry mark moves in with the winner, and the slice's request
+    // marks a packet of its expiring bearer held or loaded in the request
+    // cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark <= 1'b0;
+      end else if (load[s]) begin
+        mark <= fill[s] && ((grant[s] & leg_mark) != 4'b0000
+                            || (mark_request[s] && chosen[88:82] == mark_bearer[s]));
+      end else begin
+        mark <= valid && (mark || (mark_request[s] && desc[88:82] == mark_bearer[s]));
+      end
+    end
+
     assign slice_valid[s] = valid;
     assign slice_desc[s] = desc;
+    assign slice_mark[s] = mark;
 
   end
 

@@ -70,6 +70,11 @@ module ula_top (
   logic [3:0]       head_ready;
   logic [3:0][90:0] head_desc;
   logic [3:0]       leg_accepted;
+  logic [3:0]       head_mark;
+  logic [3:0][3:0]  leg_held;
+  logic [3:0][3:0]  leg_marked;
+  logic [3:0]       slice_mark_request;
+  logic [3:0][6:0]  slice_mark_bearer;
 
   // Bits 95:91 of a leg descriptor are reserved and are dropped here.
   assign leg_valid = {leg3_valid, leg2_valid, leg1_valid, leg0_valid};
@@ -94,7 +99,12 @@ module ula_top (
       .head_valid(head_valid[l]),
       .head_ready(head_ready[l]),
       .head_desc(head_desc[l]),
-      .accepted(leg_accepted[l])
+      .accepted(leg_accepted[l]),
+      .mark_request(slice_mark_request),
+      .mark_bearer(slice_mark_bearer),
+      .head_mark(head_mark[l]),
+      .held(leg_held[l]),
+      .marked(leg_marked[l])
     );
   end
 
@@ -102,6 +112,7 @@ module ula_top (
   logic [3:0]       slice_in_valid;
   logic [3:0]       slice_in_ready;
   logic [3:0][90:0] slice_in_desc;
+  logic [3:0]       slice_in_mark;
 
   ula_distributor u_distributor (
     .clk(clk),
@@ -110,10 +121,33 @@ module ula_top (
     .leg_valid(head_valid),
     .leg_ready(head_ready),
     .leg_desc(head_desc),
+    .leg_mark(head_mark),
     .slice_valid(slice_in_valid),
     .slice_ready(slice_in_ready),
-    .slice_desc(slice_in_desc)
+    .slice_desc(slice_in_desc),
+    .mark_request(slice_mark_request),
+    .mark_bearer(slice_mark_bearer),
+    .slice_mark(slice_in_mark)
   );
+
+  // Packets still in the top, by slice: any packet, and marked ones. A
+  // slice holds back its pending expiry on these flags.
+  logic [3:0] held_upstream;
+  logic [3:0] marked_upstream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_upstream <= 4'b0000;
+      marked_upstream <= 4'b0000;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        held_upstream[s] <= slice_in_valid[s] || leg_held[0][s] || leg_held[1][s]
+                         || leg_held[2][s] || leg_held[3][s];
+        marked_upstream[s] <= slice_in_mark[s] || leg_marked[0][s] || leg_marked[1][s]
+                           || leg_marked[2][s] || leg_marked[3][s];
+      end
+    end
+  end
 
   // register hub
   logic [4:0]       part_cfg_req;
@@ -161,7 +195,11 @@ module ula_top (
     .rst_n(partition_rst_n),
     .in_valid(slice_in_valid[0]),
     .in_ready(slice_in_ready[0]),
-    .in_desc({5'b00000, slice_in_desc[0]}),
+    .in_desc({4'b0000, slice_in_mark[0], slice_in_desc[0]}),
+    .mark(slice_mark_request[0]),
+    .mark_bearer(slice_mark_bearer[0]),
+    .held_upstream(held_upstream[0]),
+    .marked_upstream(marked_upstream[0]),
     .out_valid(slice_out_valid[0]),
     .out_ready(slice_out_ready[0]),
     .out_desc(slice_out_desc[0]),
@@ -183,7 +221,11 @@ module ula_top (
     .rst_n(partition_rst_n),
     .in_valid(slice_in_valid[1]),
     .in_ready(slice_in_ready[1]),
-    .in_desc({5'b00000, slice_in_desc[1]}),
+    .in_desc({4'b0000, slice_in_mark[1], slice_in_desc[1]}),
+    .mark(slice_mark_request[1]),
+    .mark_bearer(slice_mark_bearer[1]),
+    .held_upstream(held_upstream[1]),
+    .marked_upstream(marked_upstream[1]),
     .out_valid(slice_out_valid[1]),
     .out_ready(slice_out_ready[1]),
     .out_desc(slice_out_desc[1]),
@@ -205,7 +247,11 @@ module ula_top (
     .rst_n(partition_rst_n),
     .in_valid(slice_in_valid[2]),
     .in_ready(slice_in_ready[2]),
-    .in_desc({5'b00000, slice_in_desc[2]}),
+    .in_desc({4'b0000, slice_in_mark[2], slice_in_desc[2]}),
+    .mark(slice_mark_request[2]),
+    .mark_bearer(slice_mark_bearer[2]),
+    .held_upstream(held_upstream[2]),
+    .marked_upstream(marked_upstream[2]),
     .out_valid(slice_out_valid[2]),
     .out_ready(slice_out_ready[2]),
     .out_desc(slice_out_desc[2]),
@@ -227,7 +273,11 @@ module ula_top (
     .rst_n(partition_rst_n),
     .in_valid(slice_in_valid[3]),
     .in_ready(slice_in_ready[3]),
-    .in_desc({5'b00000, slice_in_desc[3]}),
+    .in_desc({4'b0000, slice_in_mark[3], slice_in_desc[3]}),
+    .mark(slice_mark_request[3]),
+    .mark_bearer(slice_mark_bearer[3]),
+    .held_upstream(held_upstream[3]),
+    .marked_upstream(marked_upstream[3]),
     .out_valid(slice_out_valid[3]),
     .out_ready(slice_out_ready[3]),
     .out_desc(slice_out_desc[3]),
