@@ -179,6 +179,11 @@ package ula_tb_env_pkg;
     int      total_accesses;
     int      drain_tail;
 
+    // one bearer's egress order, judged by its own case
+    int          watch_bearer;
+    logic [17:0] watch_sn [$];
+    bit          read_unchecked;
+
     // run options
     int      s3_slack;
     int      prompt_slack;
@@ -784,6 +789,7 @@ package ula_tb_env_pkg;
         end
         default: expect_err = 1'b1;
       endcase
+      if (read_unchecked) read_kind = 3;
     endfunction
 
     // Check an access at the edge where its acknowledge is seen
@@ -873,6 +879,7 @@ package ula_tb_env_pkg;
     // Compare one egress transfer with the bearer's expected queue
     function void m_egress(input logic [95:0] desc, input logic [351:0] hdr, input longint at);
       int      bearer;
+      int      index;
       expect_t item;
       bearer = int'(desc[90:82]);
       m_egress_count++;
@@ -893,7 +900,18 @@ package ula_tb_env_pkg;
                        desc[39:0], desc[55:40]));
         return;
       end
-      item = expq[bearer].pop_front();
+      index = 0;
+      if (bearer == watch_bearer) begin
+        watch_sn.push_back(desc[81:64]);
+        foreach (expq[bearer][i]) begin
+          if (expq[bearer][i].desc === desc) begin
+            index = i;
+            break;
+          end
+        end
+      end
+      item = expq[bearer][index];
+      expq[bearer].delete(index);
       expect_total--;
       snap_egressed_bearer = bearer;
       snap_egressed_value = m_egressed[bearer];
@@ -1214,6 +1232,13 @@ package ula_tb_env_pkg;
       cfg_access(1'b0, addr, 32'd0, (addr[15:13] == 3'd5 && addr[12:10] == 3'd1) ? 64 : CFG_LIMIT, rdata, err, lost);
     endtask
 
+    // A read whose value the caller judges
+    task cfg_rd_unchecked(input logic [15:0] addr, output logic [31:0] rdata);
+      read_unchecked = 1'b1;
+      cfg_rd(addr, rdata);
+      read_unchecked = 1'b0;
+    endtask
+
     task cfg_check(input logic [15:0] addr);
       logic [31:0] rdata;
       cfg_rd(addr, rdata);
@@ -1524,6 +1549,17 @@ package ula_tb_env_pkg;
       if (rate < floor) fail($sformatf("pattern %s: %0.3f packets per cycle, below %0.3f", pattern, rate, floor));
     endtask
 
+    // "A4 A3 A2 A1" for name A from 4 to 1, counting up or down
+    function string run_of(input string name, input int from, input int to);
+      string text;
+      text = $sformatf("%s%0d", name, from);
+      for (int n = from; n != to; ) begin
+        n += (to > from) ? 1 : -1;
+        text = {text, $sformatf(" %s%0d", name, n)};
+      end
+      return text;
+    endfunction
+
     // ---------------------------------------------------------------- runs
 
     // Sustained workload: the DR-2 interleave, a 128-bearer rotation with parked bearers, all legs,
@@ -1539,6 +1575,8 @@ package ula_tb_env_pkg;
       real rate_runs;
       real rate;
       string patterns [$];
+      int  turns [5];
+      int  turn_windows [5];
       int  a;
       int  b;
       int  pair;
@@ -1772,19 +1810,46 @@ package ula_tb_env_pkg;
                    "A4 A3 A2 A1 A0 A5",
                    "A4 A3 A2 A1 A0 A5 A6 A7 A8",
                    "A4 A3 A2 A1 B0 A0 A5 B1 A6 B2 B3"};
+      turns = '{2, 3, 4, 6, 8};
+      turn_windows = '{168, 160, 975, 190, 200};
       rate_runs = 1.0;
       foreach (patterns[k]) begin
         send_pattern(0, 1, 0, patterns[k], 240, 160, 1.0, rate);
         if (rate < rate_runs) rate_runs = rate;
       end
 
-      // Rates for the documents, kept out of the figure. The first two stay
-      // below one packet per cycle, 24 packets in 25 cycles and 10 in 13, so
-      // the window of 975 cycles holds whole repetitions of both.
+      // Rates for the documents, kept out of the figure. Each floor lies a
+      // little under the rate that the design moves now, so the run fails if
+      // the rate falls further. A release of k packets followed by 16 or 20
+      // in-order packets of B takes one cycle more than its k + 18 or k + 22
+      // packets (none more for k = 1), and A's run of 16 followed by 1, 4 or
+      // 8 in-order packets of its own moves 17 in 30, 20 in 34 and 24 in 38
+      // cycles. Every window holds whole repetitions.
       send_pattern(0, 1, 0, "A2 A1 B0 A0 B1 B2 B3 B4 B5 B6 B7 B8 B9 B10 B11 B12 B13 B14 B15 B16 B17 B18 B19 B20",
                    1200, 975, 0.95, rate);
-      send_pattern(0, 1, 0, "A4 A3 A2 A1 B4 B3 B2 B1 A0 B0", 1350, 975, 0.76, rate);
       send_pattern(0, 1, 0, "A2 A1 B0 A0 B1 B2", 1200, 975, 1.0, rate);
+      send_pattern(0, 1, 0, {"A1 B0 A0 ", run_of("B", 1, 16)}, 1000, 760, 0.99, rate);
+      send_pattern(0, 1, 0, {"A1 B0 A0 ", run_of("B", 1, 20)}, 1000, 805, 0.99, rate);
+      send_pattern(0, 1, 0, {"A2 A1 B0 A0 ", run_of("B", 1, 16)}, 1000, 840, 0.95, rate);
+      send_pattern(0, 1, 0, {run_of("A", 4, 1), " B0 A0 ", run_of("B", 1, 16)}, 1100, 920, 0.95, rate);
+      send_pattern(0, 1, 0, {run_of("A", 4, 1), " B0 A0 ", run_of("B", 1, 20)}, 1000, 810, 0.96, rate);
+      send_pattern(0, 1, 0, {run_of("A", 8, 1), " B0 A0 ", run_of("B", 1, 16)}, 1000, 810, 0.96, rate);
+      send_pattern(0, 1, 0, {run_of("A", 8, 1), " B0 A0 ", run_of("B", 1, 20)}, 1100, 930, 0.96, rate);
+      send_pattern(0, 1, 0, {run_of("A", 15, 0), " A16"}, 400, 600, 0.56, rate);
+      send_pattern(0, 1, 0, {run_of("A", 15, 0), " ", run_of("A", 16, 19)}, 460, 612, 0.58, rate);
+      send_pattern(0, 1, 0, {run_of("A", 15, 0), " ", run_of("A", 16, 23)}, 480, 608, 0.62, rate);
+
+      // Two bearers that release in turn, A(k) ... A1 B(k) ... B1 A0 B0,
+      // which count in the figure. Each window is a whole number of the
+      // periods in which the design now repeats the pattern (7, 10, 13, 19
+      // and 25 cycles for k = 2, 3, 4, 6 and 8).
+      foreach (turns[i]) begin
+        int k;
+        k = turns[i];
+        send_pattern(0, 1, 0, {run_of("A", k, 1), " ", run_of("B", k, 1), " A0 B0"}, (k == 4) ? 1350 : 240,
+                     turn_windows[i], 1.0, rate);
+        if (rate < rate_runs) rate_runs = rate;
+      end
 
       check_counters(4'hF);
       for (int i = 0; i < 4; i++) begin
@@ -2537,6 +2602,9 @@ package ula_tb_env_pkg;
       window_late_at_expiry(1'b0);
       check_counters(4'hF);
       check_bearer_counter(41);
+      window_late_stalled(1'b0);
+      window_late_stalled(1'b1);
+      check_counters(4'hF);
       window_late_at_expiry(1'b1);
     endtask
 
@@ -2608,6 +2676,200 @@ package ula_tb_env_pkg;
       s3_slack = 400;
       prompt_slack = 10;
       slice_timer(2, 16'h7FFF, 0);
+    endtask
+
+    function int others_egressed(input int others [12]);
+      int sum;
+      sum = 0;
+      foreach (others[i]) sum += m_egressed[others[i]];
+      return sum;
+    endfunction
+
+    function int watched_count();
+      return watch_sn.size();
+    endfunction
+
+    function logic [17:0] watched(input int index);
+      return watch_sn[index];
+    endfunction
+
+    // A late packet that transfers on its leg before T_REORDER ticks have
+    // passed since SN next + 1, with egr_ready held at 0 across the tick, must
+    // leave first, and STALE and EXPIRY must not move. Slice 1 runs at
+    // PRESCALE 0 and T_REORDER 100. Bearer X takes SN next + 1 on leg 3 at
+    // edge t, legs 0 to 2 each offer 40 in-order packets of twelve other
+    // bearers of the slice from t, egr_ready is 0 from t + 20 to t + 139, and
+    // SN next comes alone on leg 3 at t + 100 - early.
+    //
+    // With behind set, legs 0 and 1 alone carry slice 1's traffic. Leg 2
+    // brings slice 0 eight packets from t + 16 that each release a stored run
+    // of 15, and leg 3 takes a slice 0 packet at t + 50. The stalled slice 0
+    // cannot take it, so SN next transfers into the spare entry behind it and
+    // waits there until slice 0 has walked the run it started just before
+    // the stall. That is about 17 packets of slice 1 after egress returns, so
+    // an expiry that gives way to a fixed number of packets taken by the
+    // slice still overtakes it.
+    //
+    // Each round is judged on its own: X's egress order is recorded rather
+    // than failed at once, and the model takes the design's STALE and EXPIRY
+    // after a round, so that every early value is tried and reported.
+    task window_late_stalled(input bit behind);
+      int     bearer;
+      int     others [12];
+      int     runs [8];
+      int     head;
+      int     early [$];
+      string  failed;
+
+      bearer = 128 + 110;
+      foreach (others[i]) others[i] = 128 + 111 + i;
+      foreach (runs[i]) runs[i] = 70 + i;
+      head = 80;
+      bearer_ready(bearer, 3);
+      foreach (others[i]) bearer_ready(others[i], i % 3);
+      if (behind) begin
+        foreach (runs[i]) bearer_ready(runs[i], 2);
+        bearer_ready(head, 3);
+        early = '{1, 4, 8, 12, 15, 23, 31, 47};
+      end else begin
+        for (int e = 1; e <= 15; e++) early.push_back(e);
+        early.push_back(23);
+        early.push_back(31);
+        early.push_back(47);
+        early.push_back(63);
+        early.push_back(75);
+      end
+      slice_timer(1, 100, 0);
+      prompt_slack = -1;
+      s3_slack = 0;
+      failed = "";
+      watch_bearer = bearer;
+
+      foreach (early[k]) begin
+        longint      t;
+        longint      late_edge;
+        longint      freed;
+        logic [17:0] next;
+        logic [31:0] stale [2];
+        logic [31:0] expiry [2];
+        string       order;
+        bit          held;
+        bit          good;
+        int          waited;
+        int          passed;
+        string       where;
+        string       wait_note;
+
+        drain(1000, 1'b0);
+        wait_quiet();
+        cfg_rd_unchecked(slice_reg(1, 8), stale[0]);
+        cfg_rd_unchecked(slice_reg(1, 12), expiry[0]);
+
+        // stored runs of slice 0
+        if (behind) begin
+          foreach (runs[i]) begin
+            for (int sn = 1; sn < 16; sn++) begin
+              send_desc(2, packet(runs[i], int'(sn_add(m_next[runs[i]], sn)), 60 + sn, bearer_qfi[runs[i]]), 0);
+            end
+          end
+          wait_legs(500);
+          drain(500, 1'b1);
+        end
+
+        // the round's traffic, queued ahead
+        next = m_next[bearer];
+        watch_sn.delete();
+        t = now + 4;
+        late_edge = t + 100 - early[k];
+        send_desc(3, packet(bearer, int'(sn_add(next, 1)), 110, bearer_qfi[bearer]), t);
+        foreach (others[i]) send_sn[others[i]] = m_next[others[i]];
+        for (int n = 0; n < 40; n++) begin
+          for (int l = 0; l < 3; l++) begin
+            int other;
+            if (behind && l == 2) continue;
+            other = others[l + 3 * (n % 4)];
+            send_desc(l, packet(other, int'(send_sn[other]), 64 + int'($urandom % 1400), bearer_qfi[other]), t);
+            send_sn[other] = sn_add(send_sn[other], 1);
+          end
+        end
+        if (behind) begin
+          foreach (runs[i]) begin
+            send_desc(2, packet(runs[i], int'(m_next[runs[i]]), 90, bearer_qfi[runs[i]]), t + 16);
+          end
+          send_desc(3, packet(head, int'(m_next[head]), 92, bearer_qfi[head]), t + 50);
+        end
+        send_desc(3, packet(bearer, int'(next), 111, bearer_qfi[bearer]), late_edge);
+
+        // Egress is driven for the edge after the next bench cycle, hence
+        // the changes two cycles ahead of t + 20 and t + 140.
+        while (now < t + 18) wait_cycles(1);
+        egress_mode = 2;
+        held = 1'b1;
+        while (now < t + 138) begin
+          wait_cycles(1);
+          if (behind && now >= late_edge && leg_ready[3] !== 1'b0) held = 1'b0;
+        end
+        egress_mode = 0;
+        if (m_arrived[bearer] != late_edge)
+          fail($sformatf("bench: SN %0d of bearer %0d transferred at %0d, not at %0d", next, bearer, m_arrived[bearer],
+                         late_edge));
+        if (behind && !held)
+          fail($sformatf("bench: SN %0d of bearer %0d did not wait behind the slice 0 head on leg 3", next, bearer));
+
+        // the rest of the traffic, then anything of X still to come
+        freed = -1;
+        passed = others_egressed(others);
+        waited = 0;
+        while (waited < 3000 && !(legs_idle() && expect_total == expq[bearer].size())) begin
+          wait_cycles(1);
+          waited++;
+          if (freed < 0 && leg_ready[3] === 1'b1) begin
+            freed = now;
+            passed = others_egressed(others) - passed;
+          end
+        end
+        wait_cycles(100);
+
+        // verdict of the round
+        order = "";
+        for (int i = 0; i < watched_count(); i++) begin
+          order = {order, (i == 0) ? "" : " ", $sformatf("%0d", watched(i))};
+        end
+        if (watched_count() == 0) order = "nothing";
+        if (expq[bearer].size() != 0) begin
+          expect_total -= expq[bearer].size();
+          expq[bearer].delete();
+        end
+        wait_quiet();
+        cfg_rd_unchecked(slice_reg(1, 8), stale[1]);
+        cfg_rd_unchecked(slice_reg(1, 12), expiry[1]);
+        m_stale[1] = stale[1];
+        m_expiry[1] = expiry[1];
+        good = watched_count() == 2 && watched(0) == next && watched(1) == sn_add(next, 1) && stale[1] == stale[0] &&
+               expiry[1] == expiry[0];
+        where = "";
+        wait_note = "";
+        if (behind) begin
+          where = ", behind a slice 0 head";
+          wait_note = $sformatf(", out of the leg buffer at t + %0d after %0d packets of slice 1 left", freed - t, passed);
+        end
+        $display("window: late SN %0d %0d cycles before the tick, egress stalled%s: egress SN %s, STALE +%0d, EXPIRY +%0d%s%s",
+                 next, early[k], where, order, stale[1] - stale[0], expiry[1] - expiry[0], wait_note,
+                 good ? "" : ", FAILED");
+        if (!good) failed = {failed, $sformatf(" %0d", early[k])};
+      end
+
+      if (failed != "") begin
+        string where;
+        where = behind ? ", behind another slice's head on its leg," : "";
+        fail($sformatf("late packet of bearer %0d under a stalled egress%s not delivered first at%s cycles before the tick",
+                       bearer, where, failed));
+      end
+      watch_bearer = -1;
+      drain(1000, 1'b0);
+      s3_slack = 400;
+      prompt_slack = 10;
+      slice_timer(1, 16'h7FFF, 0);
     endtask
 
     // Lengths, control PDUs, QoS flows and both ways of the tunnel table
@@ -3941,6 +4203,8 @@ package ula_tb_env_pkg;
       prompt_slack = -1;
       strict_expiry = 1'b0;
       tables_held = 1'b0;
+      watch_bearer = -1;
+      read_unchecked = 1'b0;
       for (int l = 0; l < 4; l++) begin
         leg_hold[l] = 1'b0;
         leg_idle_percent[l] = 0;
