@@ -62,7 +62,7 @@ Each accepted descriptor is steered to the slice of its bearer. The slice delive
 
 Packets of one bearer leave in the order in which their slice delivers them. The order between different bearers is free. The handle wraps modulo 2\ :sup:`40`. With egress ready and no other traffic, an in-order packet that transfers on a leg at edge t transfers on egress at edge t + 13. The largest allowed latency of such a packet is 17 cycles.
 
-The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which the releases of one bearer meet in-order packets of another bearer, or of the releasing bearer itself, in the same slice. For example, a slice sends each of these patterns, repeated on one leg, at one packet per cycle (bearers A and B, each number counted from the bearer's next-to-deliver at the start of the repetition): A2 A1 B0 A0 B1 B2, A8 A7 A6 A5 A4 A3 A2 A1 B0 A0, and A4 A3 A2 A1 A0 A5 A6 A7 A8. Two kinds of traffic can still hold a slice below that rate: a release that waits behind a long run of in-order packets of another bearer, and two bearers that release in turn. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), A2 A1 B0 A0 B1 ... B20 repeated moves about 0.96 packets per cycle, and A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated about 0.77, as measured in the testbench's workload run.
+The block sustains one packet per cycle on egress while all legs offer and egress is ready, for in-order traffic and for reordering in which the releases of one bearer meet in-order packets of another bearer, or of the releasing bearer itself, in the same slice, and for two bearers that release in turn. For example, a slice sends each of these patterns, repeated on one leg, at one packet per cycle (bearers A and B, each number counted from the bearer's next-to-deliver at the start of the repetition): A2 A1 B0 A0 B1 B2, A8 A7 A6 A5 A4 A3 A2 A1 B0 A0, A4 A3 A2 A1 A0 A5 A6 A7 A8 and A8 A7 A6 A5 A4 A3 A2 A1 B8 B7 B6 B5 B4 B3 B2 B1 A0 B0. Two kinds of traffic can still hold a slice below that rate. The first is a release of more than one packet that waits behind 16 or more in-order packets of another bearer. The second is a bearer whose next stores fall on slots that its own walk has still to read, so that its store entries wait for the walk (plan, Deferred write). The testbench's workload run measures both on one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF). A2 A1 B0 A0 B1 ... B16 repeated moves 0.95 packets per cycle, A8 A7 ... A1 B0 A0 B1 ... B20 0.97, and A15 A14 ... A1 A0 A16 0.57, or 0.59 and 0.63 with A16 to A19 or A16 to A23 behind A0. A release of a single packet behind the same runs keeps one packet per cycle.
 
 Each timer expiry can take two cycles of the slice's input, and each parked state word that the scan reads while every cycle has a cache miss can take one.
 
@@ -94,7 +94,7 @@ Whenever ``next`` passes a slot, by delivery, release or skip, that slot is empt
 
 A packet that reaches the slice while its own bearer's run is being released is classified against the state that the release steps taken so far have left. A copy of a packet still waiting in the run can therefore count as DUPLICATE, or as STALE once the run has passed it, and a packet far ahead can count as OVERFLOW where it would be stored after the run. The packets that leave are the same in every case.
 
-The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. Here n is the tick count in the cycle in which the slice applies the packet, or the expiry, that starts the timer. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. Each slice caches the states of 32 bearers, and a bearer that has been moved out of the cache is found by a scan of the state memory. The scan adds up to 70 cycles to that bound for each bearer of the slice that is out of the cache with packets stored.
+The timer counts ticks of the slice's prescaler, one tick every PRESCALE + 1 cycles. A timer started at tick n expires when the tick count reaches n + T_REORDER, and never releases anything before that tick. Here n is the tick count in the cycle in which the slice applies the packet, or the expiry, that starts the timer. For a bearer held in the slice's state cache, with no other expiry of the slice pending and egress ready, the release begins within 32 cycles of the tick. Packets of the bearer that transferred on a leg before the tick are applied ahead of the expiry, so one of them that is still held in a leg buffer behind a packet for another slice delays the release until it has entered its slice. Each slice caches the states of 32 bearers, and a bearer that has been moved out of the cache is found by a scan of the state memory. The scan adds up to 70 cycles to that bound for each bearer of the slice that is out of the cache with packets stored.
 
 A bearer is set up and torn down with the slice's COMMAND register:
 
