@@ -35,18 +35,18 @@ The model holds three bearers and a state cache of two entries, so an eviction c
 * the write-back of the victim in the cycle after the miss, so that the read of a row can meet its write, and the memory then returns the old word,
 * S2 with the S3 forward and the write-back bypass, and the memory data captured in S2 and held while S2 waits,
 * S3 with its working state and the hold rules below, where a packet a window or more from next-to-deliver (forced advance or stale) and an expiry take a second cycle,
-* the release engine, which we call the walk. S3 moves the bearer's state on at once and hands the released packets to the walk as a base SN and a mask of one window of offsets. The walk reads one of them a cycle in SN order with gaps skipped at no cost, and a teardown's marker follows the last,
-* the append, in which a delivery of the walking bearer is stored and added to the mask with the stored run behind it while all of them lie within one window of the walk's base (16 numbers in the slice), and otherwise waits in S3 for the walk's last step,
+* the release engine with two jobs, the walk and a queued job behind it. S3 moves the bearer's state on at once and hands the released packets over as a job, a base SN and a mask of one window of offsets. The walk reads one of them a cycle in SN order with gaps skipped at no cost, and a teardown's marker follows the last. A job handed over while the engine is idle, or in the walk's last step with no job queued, becomes the walk, and any other job is queued. The queued job becomes the walk in the cycle of the walk's last step. Both jobs can belong to one bearer,
+* the append, in which a delivery of a bearer with a job is stored and added to the mask of that bearer's newest job with the stored run behind it, while all of them lie within one window of that job's base (16 numbers in the slice). Otherwise it waits in S3 for that job's last step. The walk takes no append in its last step,
 * the window in two banks (slot SN mod W in bank SN mod 2) and two deferred-write entries in front of them, described below,
 * S4 with the walk's read and the in-order packet side by side, the three-entry output queue, S5, and an egress that may refuse any cycle,
 * the timer as a deadline that can pass at any cycle while the timer runs, the deadline compare of cached bearers, the parked vector, and the scan of parked bearers on free read cycles with a stall of S1 after one cycle of waiting,
 * setup and teardown commands from a register port with one access open at a time, the teardown's walk and its marker.
 
-Every store enters a free deferred entry, and one entry a cycle is written to its bank, on a bank that the walk does not read in that cycle. Entry 1 is written only while entry 0 is empty or waits for the walk. An entry waits while the walk has still to read an older packet of its bearer in the same slot. The wait is set at the store, always for the packet of a forced advance, and then follows the walk one cycle late. A read of a packet that is still in an entry takes the data from the entry and drops it. That entry is not free again until the next cycle, because S4 takes its data one cycle after the read, so the model checks the data as S4 sees it.
+Every store enters a free deferred entry, and one entry a cycle is written to its bank, on a bank that the walk does not read in that cycle. Entry 1 is written only while entry 0 is empty or waits for the walk. An entry waits while either job has still to read an older packet of its bearer in the same slot. The wait is set at the store, always for the packet of a forced advance, and then follows the walk one cycle late. A read of a packet that is still in an entry takes the data from the entry and drops it. That entry is not free again until the next cycle, because S4 takes its data one cycle after the read, so the model checks the data as S4 sees it.
 
-The queue count is the number of used queue entries plus the packets in S4. S3 issues while the count is at most 2 and the walk steps while it is at most 1, so that both together never need more than three entries and the walk uses the cycles in which S3 sends nothing. A walk that has been busy for STARVE_CYCLES cycles without a step is starved, and S3 then also waits for a count of at most 1. The slice counts 15 cycles and the model 2, because each count value adds states. A full run with 1 cycle had only 4% fewer states, so the model keeps 2, which lets a trace reach a starved walk within the depth bound.
+The queue count is the number of used queue entries plus the packets in S4. S3 issues while the count is at most 2 and the walk steps while it is at most 1, so that both together never need more than three entries and the walk uses the cycles in which S3 sends nothing. A walk that has been busy for STARVE_CYCLES cycles without a step is starved, and S3 then also waits for a count of at most 1. A job that moves up from the queue counts as starved at once, until its first step. While a job is queued, every delivery that does not join a job waits for the walk's last step, so the walk takes the output cycles. The slice counts 15 cycles and the model 2, because each count value adds states and 2 still lets a trace reach a starved walk within the depth bound.
 
-Bearers begin inactive. At most two bearers are set up at once, and the third still sends packets, which take cache entries and are dropped as inactive. Each active bearer's input sends its next number, skips one, or repeats the one before, so that stores, gap fills, duplicates, stale packets, forced advances and expiries all occur. The input stays less than half the number space ahead of next-to-deliver and of the base of its bearer's walk.
+Bearers begin inactive. At most two bearers are set up at once, and the third still sends packets, which take cache entries and are dropped as inactive. Each active bearer's input sends its next number, skips one, or repeats the one before, so that stores, gap fills, duplicates, stale packets, forced advances and expiries all occur. The input stays less than half the number space ahead of next-to-deliver and of the base of each job of its bearer.
 
 The holds are those of the slice. Only the stall on a fully pinned cache comes from the model, because it has two cache entries.
 
@@ -56,13 +56,13 @@ Condition                                                                     Ef
 queue count above 2, or above 1 while the walk is starved                     S1 to S3 hold
 queue count above 1                                                           the walk holds
 first S3 cycle of a forced-advance or stale packet, or of an expiry           S1 to S3 hold one cycle
-a delivery with a run behind it, a second cycle of a forced advance, stale    S1 to S3 hold
-packet or expiry, or a teardown, while a walk runs that does not end in this
-cycle (a delivery that joins the walk goes on)
-a delivery of the walking bearer whose run does not fit within a window of    S1 to S3 hold until the walk's last step
-the walk's base
+any delivery, a second cycle of a forced advance, stale packet or expiry,     S1 to S3 hold
+or a teardown, while a job is queued and the walk does not end in this cycle
+(a delivery that joins a job goes on)
+a delivery of a bearer with a job whose run does not fit within a window of   S1 to S3 hold until that job's last step
+the base of its newest job
 any packet while neither deferred entry is free                               S1 to S3 hold
-a setup while a walk of its bearer runs                                       S1 to S3 hold
+a setup while its bearer has a job                                            S1 to S3 hold
 a packet of an inactive bearer                                                dropped in S3
 the parked scan has waited one cycle for the read port                        S1 holds one cycle
 every cache entry pinned at a miss                                            S1 holds
@@ -72,9 +72,11 @@ The model checks:
 
 * ownership: a bearer has at most one cache entry, its word in the state memory is valid exactly while it is not cached or its write-back is on its way, and a valid word equals the last state written,
 * data: the state that S3 works on, a written-back state and the state that the scan reads all equal the last state written, and the data of every walk read, from a bank or from an entry, belongs to the SN it is issued as,
+* releases: S3 never hands a job over while both jobs are in use after the cycle, and a job is queued only behind a walk,
 * order and loss: every packet that S3 or the walk issues is the packet of that SN from the input's current range, and a deferred write never lands on a packet in its slot (the directed runs below also rule out a second copy),
-* the window: each slot of a bearer holds, in its bank and the deferred entries, exactly the packet of its bitmap and the older packet that the walk has still to read, no stored packet is left at next-to-deliver, and a deferred write never meets the walk's read on one bank,
+* the window: each slot of a bearer holds, in its bank and the deferred entries, exactly the packet of its bitmap and the older packets that the jobs have still to read, no stored packet is left at next-to-deliver, and a deferred write never meets the walk's read on one bank,
 * the output queue never overflows, after a cycle in which S5 was free the count leaves S3 room (so S3 never waits for the queue while egress is ready), and while a starved walk does not step the count never rises,
+* S3 delivers no packet directly while a job is queued behind a walk that does not end in the cycle, nor while a job that has moved up waits for its first step,
 * a marker leaves only when its bearer has no packet in the window or the entries, and no packet of a torn-down bearer follows its marker,
 * no state is stuck.
 
@@ -83,35 +85,37 @@ S4, the queue and S5 carry only packet or marker, because the model checks the o
 Directed runs
 -------------
 
-The full run of the pipeline model holds the window at 2 slots and stops at 36 firings, which leaves out every case that needs two stored packets behind next-to-deliver. Two directed runs check the same model at window 4 in a smaller environment. They run beside the full run and do not replace it. A sed script in ``model/murphi/directed`` sets the model's constants for each, so the rules are those of the full run.
+The full run of the pipeline model holds the window at 2 slots and stops at 36 firings, which leaves out every case that needs two stored packets behind next-to-deliver. It also sets up at most two bearers, so a delivery never meets two jobs of other bearers. Three directed runs check the same model in a smaller environment. They run beside the full run and do not replace it. A sed script in ``model/murphi/directed`` sets the model's constants for each, so the rules are those of the full run.
 
-Both directed runs use 4 slots in the two banks and 4-bit numbers, so a packet is stored at a distance of 1 to 3 and forces the window forward at a distance of 4 to 7. Both begin with every bearer set up at next-to-deliver 0, and neither sends setup or teardown commands. With one or two bearers the two-entry cache never evicts, so neither run reaches the write-back, the parked scan, the stall on a pinned cache, a teardown's walk and marker, or the drop of an inactive bearer. The full run covers those.
+The one-bearer and two-bearer runs use 4 slots in the two banks and 4-bit numbers, so a packet is stored at a distance of 1 to 3 and forces the window forward at a distance of 4 to 7. The three-bearer run keeps the full run's window of 2 slots and 3-bit numbers. Every directed run begins with every bearer set up at next-to-deliver 0 and sends no setup or teardown commands. With one or two bearers the two-entry cache never evicts, so neither of those runs reaches the write-back, the parked scan or the stall on a pinned cache. No directed run reaches a teardown's walk and marker or the drop of an inactive bearer. The full run covers those.
 
-=============== ========================================== ===================
-Run             Restriction                                Depth
-=============== ========================================== ===================
-one-bearer      one bearer                                 every state
-two-bearers     two bearers, no deadline ever passes,      22 firings
+=============== ========================================== ====== ===================
+Run             Restriction                                Window Depth
+=============== ========================================== ====== ===================
+one-bearer      one bearer                                 4      every state
+two-bearers     two bearers, no deadline ever passes,      4      22 firings
                 so no expiry
-=============== ========================================== ===================
+three-bearers   three bearers, no deadline ever passes     2      20 firings
+=============== ========================================== ====== ===================
 
 The directed runs also check that each packet issued is later than the last packet issued for its bearer. The full run leaves this check out because it adds a number per bearer to the state. Its range check cannot see a second copy of the latest packet, since that copy still lies in the input's current range.
 
 Results
 -------
 
-The runs below come from ``make model`` at commit 4705e0f with ``THREADS=4``, on a machine busy with other jobs.
+The runs below come from ``make model`` with ``THREADS=2``, on a machine busy with other jobs.
 
-==================== ====== ===== ============ ============= ====== ==========================
-Run                  Window Bound States       Rules fired   Time   Result
-==================== ====== ===== ============ ============= ====== ==========================
-reorder              4      none  4,469,672    28,671,309    103 s  no error
-pipeline             2      36    not finished               300 s  time limit
-pipeline-one-bearer  4      none  337,677      1,021,183     4 s    no error
-pipeline-two-bearers 4      22    2,974,029    9,244,072     49 s   no error
-==================== ====== ===== ============ ============= ====== ==========================
+====================== ====== ===== ============ ============= ====== ==========================
+Run                    Window Bound States       Rules fired   Time   Result
+====================== ====== ===== ============ ============= ====== ==========================
+reorder                4      none  4,469,672    28,671,309    129 s  no error
+pipeline               2      36    not finished               300 s  time limit
+pipeline-one-bearer    4      none  425,429      1,271,659     9 s    no error
+pipeline-two-bearers   4      22    5,994,982    18,738,429    198 s  no error
+pipeline-three-bearers 2      20    3,319,777    16,743,595    165 s  no error
+====================== ====== ===== ============ ============= ====== ==========================
 
-The full pipeline run does not finish within 300 s. When the limit stopped it, it had explored about 11.3 million states with some of its threads' queues still holding several hundred thousand. The same model run on two threads without the time limit checked 14,175,699 states and 88,706,662 rule firings in 744 s and found no error. A full run with STARVE_CYCLES at 1 checked 12,038,990 states in 630 s on two threads.
+The full pipeline run does not finish within 300 s. When the limit stopped it, its two threads had explored about 6.05 million states and still held about 1.3 million in their queues. The same model run on two threads under a limit of 1500 s (``make -C model/murphi pipeline THREADS=2 TIME_LIMIT=1500``) checked 19,457,765 states and 124,287,511 rule firings in 1123 s and found no error.
 
 Each mutant below is a model with one rule changed to a wrong form. Its run must fail with the error named. A mutant runs either in the full model or in one directed run, as listed.
 
@@ -131,23 +135,34 @@ pipeline-credit-order           the walk goes first (count 2) and S3 takes what 
                                 it leaves (count 1)
 pipeline-starved                S3 keeps a count of 2 while the walk is starved    two-bearers   S3 fills the output queue ahead of a starved walk
 pipeline-deferred-wait          an entry is written while it waits                 one-bearer    deferred write over a stored packet
-pipeline-store-wait             a store enters without the walk's check of its     one-bearer    deferred write over a stored packet
+pipeline-store-wait             a store enters without the jobs' check of its      one-bearer    deferred write over a stored packet
                                 slot
 pipeline-forced-store           a forced-advance packet enters without the wait    one-bearer    deferred write over a stored packet
                                 of its second cycle
 pipeline-deferred-kept          an entry that a read takes is left to be written   one-bearer    stored packets are in the window
 pipeline-deferred-hold          a store goes on when neither entry is free         one-bearer    stored packets are in the window
 pipeline-deferred-refill        an entry that a read takes is free in that cycle   one-bearer    window data does not match its sequence number
-pipeline-append-fit             a delivery joins the walk whether or not its run   one-bearer    window data does not match its sequence number
-                                fits a window from the base
+pipeline-append-fit             a delivery joins a job whether or not its run      one-bearer    window data does not match its sequence number
+                                fits a window from the job's base
 pipeline-append-last            a delivery joins the walk in its last step         one-bearer    stored packets are in the window
+pipeline-append-base            a delivery that joins the queued job is fitted     one-bearer    stored packets are in the window
+                                against the walk's base
+pipeline-queued-wait            a store and an entry check their slot against the  one-bearer    deferred write over a stored packet
+                                walk only
+pipeline-queued-stuck           the queued job never moves up                      one-bearer    a queued job waits behind a walk
+pipeline-queued-full            S3 hands a release over while both jobs are in     one-bearer    release handed over while both jobs are in use
+                                use (DR-16)
+pipeline-queued-overtake        a delivery joins only the walk, so in the walk's   one-bearer    packet delivered twice or out of order
+                                last step it leaves ahead of its bearer's queued
+                                job
+pipeline-queued-deliver         while a job is queued, only a release waits for    three-bearers a delivery takes an output cycle from a waiting job
+                                the walk's last step
+pipeline-moved-starved          a job that moves up starts its wait count at zero  three-bearers a delivery takes an output cycle from a waiting job
 =============================== ================================================== ============= ===================================================
 
-Every mutant was caught in the ``make model`` run above, each within 9 s. The queue, entry and append mutants need no cache or timer, so the one-bearer run catches all of them but the starved walk, which needs a delivery of a second bearer while the walk waits.
+Every mutant was caught in the ``make model`` run above, each of the full and one-bearer runs within 8 s, pipeline-starved in 19 s, and the two of the three-bearer run in 75 s and 113 s. The queue, entry, append and queued-job mutants need no cache or timer, and one bearer can own both jobs, so the one-bearer run catches most of them. The starved walk needs a delivery of a second bearer while the walk waits. The delivery hold and the starved job that moves up need a delivery of a bearer without a job while both jobs are in use, so they run with three bearers.
 
 The reorder-late trace shows where the bound lies. SN 0 and 1 are sent at tick 0 and 1 arrives at once, so the timer starts with 2 ticks. At tick 2 the timer expires and skips 0, which may still arrive at tick 2. A packet that is exactly T_REORDER ticks late can therefore be lost, and the no-loss claim holds for lateness below the timer.
-
-Earlier versions of the model released packets by stepping the bearer's state in a release register and had four more mutants: release-forward (S2 without the forward from that register), held-release-state (a packet held in S3 keeps its own state when the release ends), limit-equal (the skip limit ends only when next equals it) and duplicate-at-next (a packet at next-to-deliver delivered while its slot is full). The walk now holds no state, has no skip limit, and next-to-deliver never rests on a stored packet, as in the slice, so the rules these mutants changed are gone and the mutants were removed with them.
 
 Counterexamples and fixes
 -------------------------
@@ -172,9 +187,7 @@ Memory data lost while S2 waits
 Forced advance over a stored packet
     At window 2, next-to-deliver is 6 with 7 stored. SN 1 arrives, 3 ahead, and forces the window to 0. The walk is loaded with 7, and SN 1 goes to a deferred entry. Slot 1 of the bank still holds 7, so if the entry is written before the walk has read 7, the write lands on it.
 
-    Fix: the packet of a forced advance enters its entry waiting, because the walk is loaded in the same cycle, and from the next cycle on the entry waits while the walk has still to read the older packet of its slot. The earlier model kept the packet in S3 instead, and the slice's entry wait replaces that hold.
-
-The earlier model also found three cases in the stepping release (a release that ends while a packet of its bearer is in S2, a duplicate of the packet at next-to-deliver during a release, and an in-order packet that passes the skip limit) and one in S3 (a packet held when its bearer's release ends). They belonged to the release register and the skip limit, which the walk does not have.
+    Fix: the packet of a forced advance enters its entry waiting, because its job is loaded in the same cycle, and from the next cycle on the entry waits while a job has still to read the older packet of its slot.
 
 Decisions
 ---------
@@ -183,8 +196,9 @@ The plan leaves the following open, and the model takes them as the slice's RTL 
 
 * The victim's word is written back in the cycle after the miss, from the entry, which keeps its data until the new bearer's state is written after S3.
 * A walk step happens before the S3 item in the same cycle, and its packet enters the queue ahead of the item's packet.
+* S3's checks of the jobs (append, hold, store wait and setup wait) use the jobs as they stand at the start of the cycle. An append to the queued job in the cycle in which it moves up goes with it into the walk.
 * A walk skips gaps at no cost and issues at most one packet a cycle. A teardown's walk reads every stored packet and issues its marker in one more step.
-* A teardown makes the bearer inactive in S3 and hands its stored packets to the walk.
+* A teardown makes the bearer inactive in S3 and hands its stored packets to the engine as a job.
 * Commands and expiry requests enter the pipeline at S1 like packets and take one input cycle each. One expiry request register serves both the cached deadline compare and the parked scan, and S3 checks the deadline again, so a request whose timer has been restarted does nothing.
 * "Next-to-deliver reaches the reorder point" is taken as reaches or passes, because a forced advance and an expiry move next-to-deliver by more than one.
 
@@ -195,8 +209,8 @@ The reorder model checks window 4 with 4-bit numbers, three packets in the chann
 
 The full run of the pipeline model is cut twice, because the full model does not finish in 300 s. First, the window is 2 slots in 2 banks with 3-bit numbers, so a run behind a delivered packet is at most one packet long, the forced advance starts at a distance of 2, and a walk's mask has two offsets. Second, rumur stops at 36 rule firings, which is about 15 to 20 cycles with traffic. At most two bearers are active at once. With a depth bound, rumur gives each state the depth at which a thread first reaches it, so the number of states checked depends on the number of threads and their timing.
 
-The directed runs reach window 4 only in a smaller environment. Neither has a third bearer, an eviction, the parked scan or a command, so a long walk that meets a write-back, a refill or a teardown is checked at window 2 only. The two-bearer run has no expiry and stops at 22 firings, so a walk of two bearers' packets after an expiry, and any case deeper than 22 firings, is not checked at window 4. The one-bearer run covers expiry, but only for a single bearer.
+The one-bearer and two-bearer runs reach window 4 only in a smaller environment. Neither has a third bearer, an eviction, the parked scan or a command, so a long walk that meets a write-back, a refill or a teardown is checked at window 2 only. The two-bearer run has no expiry and stops at 22 firings, so jobs of two bearers after an expiry, and any case deeper than 22 firings, are not checked at window 4. The one-bearer run covers expiry, but only for a single bearer. The three-bearer run, which adds a delivery that meets the jobs of two other bearers, has no expiry and stops at 20 firings.
 
-The checks are of safety only. The starvation rule exists so that a walk steps under egress back-pressure, and the model checks only that S3 gives way to a starved walk, not that every walk ends. The queue check shows that S3 never waits for the queue while egress is ready, but the model does not measure throughput.
+The checks are of safety only. The starvation rules exist so that a walk steps under egress back-pressure and a queued job is not held back by in-order traffic of other bearers. The model checks only that S3 gives way to a starved walk and delivers nothing directly ahead of a waiting job, not that every job ends or how long a queued job waits, so the timer's release bound is not checked. The queue check shows that S3 never waits for the queue while egress is ready, but the model does not measure throughput.
 
 The timer is a deadline that can pass at any time and stays passed until the timer stops or restarts, which is what the slice's due bit now keeps however long the slice is stalled. The model holds this as one flag per bearer, not as a due bit in each copy of the state, so the wrap of the 16-bit compare that the due bit mends, and a due bit lost on its way through the cache, the state memory, S2 or S3, are not checked. The timer's length, the prescaler and the 64-cycle scan wait (reduced to one cycle) are not checked either, and the model's scan reads only while no expiry request is pending, whereas the slice's sweep reads with an offer pending once it has waited. The merge and the encapsulator, which pass packets and markers in order, are not modelled.

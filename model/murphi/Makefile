@@ -6,28 +6,34 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= $(abspath ../../build/murphi)
 
-# The directed runs check the pipeline model at window 4 in a restricted
-# environment, each set by its script in directed/. They run beside the
-# full runs and do not replace them.
-DIRECTED := one-bearer two-bearers
+# The directed runs check the pipeline model in a restricted environment,
+# each set by its script in directed/. They run beside the full runs and
+# do not replace them.
+DIRECTED := one-bearer two-bearers three-bearers
 
 MODELS := reorder pipeline $(addprefix pipeline-,$(DIRECTED))
 
-# The full pipeline model is cut to runs of at most 36 rule firings and the
-# two-bearer run to 22, to stay within the time limit.
+# The full pipeline model is cut to runs of at most 36 rule firings, the
+# two-bearer run to 22 and the three-bearer run to 20, to stay within the
+# time limit.
 reorder_FLAGS :=
 pipeline_FLAGS := --bound 36
 one-bearer_FLAGS :=
 two-bearers_FLAGS := --bound 22
+three-bearers_FLAGS := --bound 20
 
 # Each pipeline mutant runs in one configuration, the full run where none is
-# named. The window, walk and queue mutants fail within seconds at window 4
-# with one bearer, and the starved walk needs a second bearer's delivery.
+# named. The window, walk and queue mutants fail at window 4 with one
+# bearer, whose two jobs can both be its own. The starved walk needs a
+# second bearer's delivery, and the mutants of a delivery that meets both
+# jobs without joining either run with three bearers.
 one-bearer_MUTANTS := pipeline-credit pipeline-walk-credit pipeline-credit-order \
 	pipeline-deferred-wait pipeline-store-wait pipeline-forced-store \
 	pipeline-deferred-kept pipeline-deferred-hold pipeline-deferred-refill \
-	pipeline-append-fit pipeline-append-last
+	pipeline-append-fit pipeline-append-last pipeline-append-base \
+	pipeline-queued-wait pipeline-queued-stuck pipeline-queued-full pipeline-queued-overtake
 two-bearers_MUTANTS := pipeline-starved
+three-bearers_MUTANTS := pipeline-queued-deliver pipeline-moved-starved
 
 configuration = $(or $(strip $(foreach d,$(DIRECTED),$(if $(filter %-$(d),$(1)),$(d)))),$(firstword $(subst -, ,$(patsubst mutant-%,%,$(1)))))
 flags = $($(call configuration,$(1))_FLAGS)
@@ -80,6 +86,10 @@ $(BUILD)/mutant-pipeline-%-one-bearer.m: mutants/pipeline-%.sed directed/one-bea
 $(BUILD)/mutant-pipeline-%-two-bearers.m: mutants/pipeline-%.sed directed/two-bearers.sed $(BUILD)/pipeline-two-bearers.m
 	sed -f $< pipeline.m | sed -f directed/two-bearers.sed > $@
 	! cmp -s $@ $(BUILD)/pipeline-two-bearers.m
+
+$(BUILD)/mutant-pipeline-%-three-bearers.m: mutants/pipeline-%.sed directed/three-bearers.sed $(BUILD)/pipeline-three-bearers.m
+	sed -f $< pipeline.m | sed -f directed/three-bearers.sed > $@
+	! cmp -s $@ $(BUILD)/pipeline-three-bearers.m
 
 $(MODELS): %: $(BUILD)/%
 	@echo "model $@"

@@ -63,9 +63,9 @@ type
   -- order where they issue them, and S4, the queue and S5 keep that order.
   output_t : enum { DATA, MARKER };
 
-  -- The walk is idle while bearer is undefined. Offset i of the mask
-  -- stands for SN base + i, and base is undefined for the marker alone of
-  -- an inactive bearer.
+  -- A release job, idle or empty while bearer is undefined. Offset i of
+  -- the mask stands for SN base + i, and base is undefined for the marker
+  -- alone of an inactive bearer.
   walk_t : record
     bearer : bearer_t;
     base : sn_t;
@@ -104,6 +104,7 @@ var
   s3_state : state_t;
   s3_phase : boolean;
   walk : walk_t;
+  queued : walk_t;
   walk_wait : wait_t;
   s4_release : output_t;
   s4_direct : output_t;
@@ -136,6 +137,7 @@ var
   truth : array [bearer_t] of state_t;
   marker_bearer : bearer_t;
   last_issued : array [bearer_t] of id_t;
+  moved_up : boolean;
 
 function sn_of(id : id_t) : sn_t;
 begin
@@ -194,11 +196,6 @@ begin
   return !isundefined(w.bearer) & w.bearer = b;
 end;
 
-function releasing(b : bearer_t) : boolean;
-begin
-  return walking(walk, b);
-end;
-
 function mask_empty(w : walk_t) : boolean;
 begin
   return forall i : offset_t do !w.mask[i] endforall;
@@ -226,6 +223,17 @@ begin
   return offset >= WINDOW & w.mask[offset % WINDOW];
 end;
 
+function jobs_block(w : walk_t; q : walk_t; b : bearer_t; sn : sn_t) : boolean;
+begin
+  return walk_blocks(w, b, sn) | walk_blocks(q, b, sn);
+end;
+
+-- sn lies less than half the number space above the base of every job of b
+function job_range(w : walk_t; b : bearer_t; sn : sn_t) : boolean;
+begin
+  return !walking(w, b) | isundefined(w.base) | distance(sn, w.base) < HALF;
+end;
+
 function held_slot(e : held_index_t) : slot_t;
 begin
   return slot_of(sn_of(deferred[e].id));
@@ -249,14 +257,17 @@ begin
   return n;
 end;
 
-function owed(b : bearer_t; s : slot_t) : 0..2;
-var n : 0..2;
+function owed(b : bearer_t; s : slot_t) : 0..3;
+var n : 0..3;
 begin
   n := 0;
   if truth[b].bitmap[s] then
     n := n + 1;
   endif;
   if walk_holds(walk, b, s) then
+    n := n + 1;
+  endif;
+  if walk_holds(queued, b, s) then
     n := n + 1;
   endif;
   return n;
@@ -376,7 +387,17 @@ begin
   endif;
 end;
 
--- Move next up to target, handing the stored packets it passes to the walk.
+-- Add a delivery and the run behind it, at offset from the job's base.
+procedure join(var w : walk_t; offset : sn_t; run : run_t);
+begin
+  for i : offset_t do
+    if i < run & offset % WINDOW + i < WINDOW then
+      w.mask[offset % WINDOW + i] := true;
+    endif;
+  endfor;
+end;
+
+-- Move next up to target, handing the stored packets it passes to the job.
 procedure skip_to(var state : state_t; var w : walk_t; target : sn_t);
 begin
   while state.next != target do
@@ -388,7 +409,7 @@ begin
   endwhile;
 end;
 
--- Move next over the stored run it rests on, handing it to the walk.
+-- Move next over the stored run it rests on, handing it to the job.
 procedure release_run(var state : state_t; var w : walk_t);
 begin
   while state.bitmap[slot_of(state.next)] do
@@ -509,8 +530,11 @@ begin
       shift_id(s3.id, k);
       shift_state(s3_state, k);
     endif;
-    if releasing(b) then
+    if walking(walk, b) then
       shift_sn(walk.base, k);
+    endif;
+    if walking(queued, b) then
+      shift_sn(queued.base, k);
     endif;
     if !isundefined(write_back.bearer) then
       if write_back.bearer = b then
@@ -542,6 +566,7 @@ begin
   undefine s3_state;
   s3_phase := false;
   undefine walk;
+  undefine queued;
   walk_wait := 0;
   undefine s4_release;
   undefine s4_direct;
@@ -575,20 +600,22 @@ begin
   endfor;
   undefine marker_bearer;
   undefine last_issued;
+  moved_up := false;
 end;
 
 -- input
 
 -- The input stays less than HALF ahead of next-to-deliver and of the base
--- of its bearer's walk, which stands for the 2^17 range of the slice.
+-- of each release job of its bearer, which stands for the 2^17 range of
+-- the slice.
 ruleset b : bearer_t; step : 0..2 do
   rule "offer packet"
     isundefined(s1.kind) & isundefined(expiry_request)
     & (truth[b].active | step = 0)
     & (!truth[b].active
        | (distance(sn_of((sequence[b] + step) % ID_SPACE), truth[b].next) < HALF
-          & (!releasing(b) | isundefined(walk.base)
-             | distance(sn_of((sequence[b] + step) % ID_SPACE), walk.base) < HALF)))
+          & job_range(walk, b, sn_of((sequence[b] + step) % ID_SPACE))
+          & job_range(queued, b, sn_of((sequence[b] + step) % ID_SPACE))))
   ==>
   var id : id_t;
   begin
@@ -642,9 +669,11 @@ ruleset ready : boolean; pick : bearer_t do
     starved : boolean;
     out_free : boolean;
     engine : walk_t;
+    waiting : walk_t;
     step : boolean;
     finishing : boolean;
-    engine_free : boolean;
+    moved : boolean;
+    full : boolean;
     read : boolean;
     read_sn : sn_t;
     read_bank : bank_t;
@@ -670,7 +699,7 @@ ruleset ready : boolean; pick : bearer_t do
     deliver : boolean;
     jump : boolean;
     need_engine : boolean;
-    engine_same : boolean;
+    joins : boolean;
     fits : boolean;
     append : boolean;
     load : walk_t;
@@ -693,6 +722,7 @@ ruleset ready : boolean; pick : bearer_t do
     starved := walk_wait = STARVE_CYCLES;
     out_free := isundefined(s5) | ready;
     engine := walk;
+    waiting := queued;
     before := cache;
     if isundefined(expiry_request) then
       undefine request;
@@ -772,7 +802,14 @@ ruleset ready : boolean; pick : bearer_t do
         undefine walk;
       endif;
     endif;
-    engine_free := isundefined(engine.bearer) | finishing;
+
+    -- The queued job becomes the walk in the cycle of the walk's last step.
+    moved := finishing & !isundefined(waiting.bearer);
+    if moved then
+      walk := queued;
+      undefine queued;
+    endif;
+    full := !isundefined(waiting.bearer) & !finishing;
 
     -- Deferred entries. One is written a cycle, on a bank that the walk
     -- does not read, and an entry that the read takes is not free again
@@ -782,7 +819,7 @@ ruleset ready : boolean; pick : bearer_t do
       blocked[h] := false;
       writable[h] := false;
       if !isundefined(deferred[h].bearer) then
-        blocked[h] := walk_blocks(engine, deferred[h].bearer, sn_of(deferred[h].id));
+        blocked[h] := jobs_block(engine, waiting, deferred[h].bearer, sn_of(deferred[h].id));
         writable[h] := !deferred[h].wait & (!read | bank_of(held_slot(h)) != read_bank);
       endif;
     endfor;
@@ -810,7 +847,6 @@ ruleset ready : boolean; pick : bearer_t do
       b := s3.bearer;
       state := s3_state;
       assert state = truth[b] "state in S3 differs from the last written";
-      engine_same := walking(engine, b);
       deliver := false;
       jump := false;
       need_engine := false;
@@ -843,20 +879,28 @@ ruleset ready : boolean; pick : bearer_t do
         need_engine := true;
       endif;
 
-      -- A delivery of the walking bearer joins the walk with its run while
-      -- all of them lie within a window of the walk's base.
-      if deliver & engine_same & !finishing then
-        offset := distance(sn_of(s3.id), engine.base);
+      -- A delivery joins the newest job of its bearer with its run while all
+      -- of them lie within a window of that job's base. The walk takes it
+      -- only before its last step.
+      joins := deliver & (walking(waiting, b) | (walking(engine, b) & !finishing));
+      if joins then
+        if walking(waiting, b) then
+          offset := distance(sn_of(s3.id), waiting.base);
+        else
+          offset := distance(sn_of(s3.id), engine.base);
+        endif;
         fits := offset < WINDOW & offset + run <= WINDOW;
         append := fits;
       endif;
 
+      -- While a job is queued, a delivery that does not join waits for the
+      -- walk's last step like a release does.
       hold := !s3_credit(used, starved)
               | (jump & !s3_phase)
-              | (need_engine & !engine_free & !append)
-              | (deliver & engine_same & !finishing & !fits)
+              | ((need_engine | deliver) & full & !append)
+              | (joins & !fits)
               | (s3.kind = PACKET & !store_ready)
-              | (s3.kind = SETUP & engine_same);
+              | (s3.kind = SETUP & (walking(engine, b) | walking(waiting, b)));
 
       if !hold then
         processed := true;
@@ -875,11 +919,11 @@ ruleset ready : boolean; pick : bearer_t do
             if deliver then
               if append then
                 store := true;
-                for i : offset_t do
-                  if i < run & offset % WINDOW + i < WINDOW then
-                    walk.mask[offset % WINDOW + i] := true;
-                  endif;
-                endfor;
+                if walking(waiting, b) & !moved then
+                  join(queued, offset, run);
+                else
+                  join(walk, offset, run);
+                endif;
                 for i : offset_t do
                   if i < run then
                     state.bitmap[slot_of((state.next + i) % SN_SPACE)] := false;
@@ -946,13 +990,19 @@ ruleset ready : boolean; pick : bearer_t do
         endif;
 
         if store then
-          store_wait := walk_blocks(engine, b, sn_of(s3.id)) | s3_phase;
+          store_wait := jobs_block(engine, waiting, b, sn_of(s3.id)) | s3_phase;
         endif;
 
-        -- An empty walk leaves the engine idle.
+        -- A job goes to the walk when the engine is free after this cycle
+        -- and to the queued slot otherwise. An empty job is dropped.
         if need_engine & !append then
           if !mask_empty(load) | load.marker then
-            walk := load;
+            if isundefined(walk.bearer) then
+              walk := load;
+            else
+              assert isundefined(queued.bearer) "release handed over while both jobs are in use";
+              queued := load;
+            endif;
           endif;
         endif;
 
@@ -1003,13 +1053,18 @@ ruleset ready : boolean; pick : bearer_t do
       issue(direct_bearer, direct_id, direct_sn);
     endif;
 
-    -- starvation count
-    if !isundefined(engine.bearer) & !step then
-      if walk_wait < STARVE_CYCLES then
-        walk_wait := walk_wait + 1;
-      endif;
-    else
+    -- Starvation count. A job that moves up has waited already and counts
+    -- as starved until its first step.
+    if isundefined(engine.bearer) then
       walk_wait := 0;
+    elsif step then
+      if moved then
+        walk_wait := STARVE_CYCLES;
+      else
+        walk_wait := 0;
+      endif;
+    elsif walk_wait < STARVE_CYCLES then
+      walk_wait := walk_wait + 1;
     endif;
 
     -- While egress takes an item every cycle, the queue never holds S3
@@ -1021,6 +1076,13 @@ ruleset ready : boolean; pick : bearer_t do
     if starved & !step then
       assert queue_count() + s4_count() <= used "S3 fills the output queue ahead of a starved walk";
     endif;
+
+    -- A queued job, and a job that has moved up until its first step, lose
+    -- no output cycle to a packet that S3 delivers directly.
+    if !isundefined(direct_bearer) then
+      assert !full & !(moved_up & !step) "a delivery takes an output cycle from a waiting job";
+    endif;
+    moved_up := moved | (moved_up & !step);
 
     -- S2 to S3, with the S3 forward and the write-back bypass
     if !hold then
@@ -1170,6 +1232,9 @@ invariant "stored packets are in the window"
       holders(b, s) = owed(b, s)
     endforall
   endforall;
+
+invariant "a queued job waits behind a walk"
+  isundefined(queued.bearer) | !isundefined(walk.bearer);
 
 invariant "no stored packet at next-to-deliver"
   forall b : bearer_t do
