@@ -10,7 +10,7 @@ The RTL holds the slice's timer, register, rate and write-bus mends (below), and
 
 ## RTL freeze
 
-The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), and f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13). The RTL is frozen again at f9ddfdf. The slice on it is routed in detail (ula_slice_final_15); no level above it is.
+The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13), 6276c63 (a queued release job beside the walk, so that two bearers that release in turn move one packet per cycle; test=workload, the pattern A4 A3 A2 A1 B4 B3 B2 B1 A0 B0) and fc8c701 (an expiry waits for the packets of its bearer that reached a leg before its tick, marked in the leg buffers, the distributor and the slice's input buffer, with four new slice ports; test=window, its stalled round). The testbench cases of 407b9c3 (the window run's stalled late packets at 20 distances from the deadline and behind another slice's head packet, and the workload's A(k) ... A1 B(k) ... B1 A0 B0 for k of 2 to 8) fail on the RTL before these two changes and pass after them. The RTL is frozen again at 689031a, where both meet.
 
 The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the mended RTL the slice's core is 133.758 x 133.920 um (ula_slice_final_15); the top's die, which follows the slice's size, has not been made again.
 
@@ -21,8 +21,8 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
-| Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with the workload's release patterns at 1.000 and two measured ones below it (0.960 and 0.769, see the list of open items) | sign-off bench at the slice, f9ddfdf (`signoff run signoff/ula_slice.toml --only lock,design,bench`); every level in CI at 2ac1dd7 |
-| Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | as above |
+| Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with every release pattern of the workload at 1.000, two bearers that release in turn among them, and the two kinds of traffic that the interface names below it measured at 0.952 to 0.968 and 0.567 to 0.632 (see the list of open items) | func_17: sign-off's function checks at every level on b547367 (RTL 689031a) |
+| Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | func_17 |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF OPEN, with only the listed late-packet case against it | ula_encap_signoff_12 on ula_encap_final_14, 69c12aa |
 | Setup and hold, slice | as above | not signed off on the mended RTL: routed with no violation; on extracted wires before the ECO -122.0 ps setup at SS and -3.2 ps hold at FF, +2.0 ps and +2.1 ps after the ECO's repair, whose reroute did not converge. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_15, 1b245c5; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
 | Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
@@ -50,8 +50,8 @@ What is closed:
 
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the review table (`doc/design_review.rst`, findings DR-1 to DR-18, each with its covering run).
 - The Python reference model, with 64 pytest cases (`make ci-model`).
-- The full-size RTL of all three levels, with all 46 macros, frozen again at f9ddfdf. The testbench has fifteen runs at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles. All pass but the window run's late-packet case under egress back-pressure, which fails on the design and is listed below.
-- Coverage and mutants, measured on 4282ccd with the window run's stalled round left out (an edit that was not committed, since with it in the checks stop): 100% of lines and 99.66% of branches at the slice, 99.83% and 99.44% at the top, 99.44% and 98.85% at the encapsulator; mutants caught 30 of 30 at the slice, 29 of 30 at the top and 26 of 30 at the encapsulator, each above its bar. New bench cases kill the slice's mutant 95 and the top's 103 and 105. With the window case in, sign-off's coverage and mutant checks stop at every level, so they stand in `signoff/pending`.
+- The full-size RTL of all three levels, with all 46 macros, frozen again at 689031a. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles (func_17). They include the late packet that reaches its leg before the deadline while egress is stalled, alone on its leg and behind a head packet for another slice, and two bearers that release in turn at a bar of one packet per cycle.
+- Coverage and mutants on the frozen RTL (func_17, `signoff run --only lock,design,bench,coverage,mutants` at each level): 100% of lines and 99.69% of branches at the slice, 99.84% and 99.48% at the top, 99.44% and 98.85% at the encapsulator. Mutants caught: slice 30 of 30 and 19 of 20 in control logic, top 26 of 30 and 20 of 20, encapsulator 26 of 30 and 18 of 20, each at or above its bar. The survivors are listed below.
 - The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10). Rebuilt once more under the committed flow, it has the same figures again (ula_encap_final_14), and on the current testbench its sign-off is OPEN, with only the listed late-packet case against it (ula_encap_signoff_12).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire; the top and, since commit b3b6ab4, the slice also swap one cell faster on each path under 3 ps of setup at SS. On ula_slice_final_12 it made 12 swaps and took setup at SS from -1.3 ps to +2.1 ps with no new route.
 - Every level of the old RTL is routed to GDS with no router violation, the ECO stages included. On the old RTL the slice's ECO kept every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute, and so does the slice since 1b245c5: on the mended slice's layout the kept-wire route met two scan-enable pins without an access point and then held about 25,000 violations after its fifth iteration (ula_slice_final_15, stopped). The retry that clears such a pin's net now finds instance names that keep their escapes (a230223).
@@ -70,14 +70,14 @@ What is open, each listed in `signoff/pending` or below:
 - The ECO script's kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in `flow/common/eco_steps.tcl` instead of sharing them in a procedure; the comment over the reroute now states the three routes and their records (0db48fc). The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads), and since 1b245c5 so does the slice's.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps matched the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. Its stages were then run again under each later change of the shared stage scripts (ula_encap_final_14, and under 4976a31 and a230223 its global placement and ECO, which wrote the same databases, so no later stage ran again), and its stage stamps match the committed flow at 1b245c5.
-- `make model` fails: its full pipeline run (window 2, 36 firings) stops at the 300 s limit at three and four threads on a loaded machine. Without the limit, at two threads, the same model found no error in 14,175,699 states in 744 s (on 4705e0f, before the second entry's rule changed). The other runs and every mutant pass.
-- The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), the workload run's release patterns move one packet per cycle, but A2 A1 B0 A0 B1 ... B20 repeated moves 0.960 and two bearers that release in turn (A4 A3 A2 A1 B4 B3 B2 B1 A0 B0 repeated) 0.769, as the interface states (workload run on f9ddfdf).
+- `make model` fails: its full pipeline run (window 2, 36 firings) stops at its 300 s limit at two threads. Under a limit of 1500 s the same model found no error in 19,457,765 states in 1123 s (on 6276c63's engine). The other runs and every mutant pass. The models do not check how long a queued release job waits, so the timer's release bound is checked by the bench alone.
+- The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), every release pattern of the workload run moves one packet per cycle, two bearers that release in turn among them, but two kinds of traffic that the interface names stay below it (measured in the workload run, func_17): a release of more than one packet behind 16 or more in-order packets of another bearer (A2 A1 B0 A0 B1 ... B16 repeated 0.952, A8 ... A1 B0 A0 B1 ... B20 0.968), and a bearer whose next stores fall on slots that its own walk has still to read (A15 A14 ... A1 A0 A16 repeated 0.567, and 0.588 and 0.632 with A16 to A19 or A16 to A23 behind A0).
 - The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's reroute did not converge in this build: routing only the changed nets among the kept wires held about 25,000 violations after five iterations, and the full reroute on the guides was at 1,745 after ten, ten times the route stage's count at that point, when it was stopped (ula_slice_final_15_eco). The cause was read in the next build: the ECO's incremental global route rewrote the guides of nets that no edit touched, so that the router read 322,064 guides where the route stage had read 334,694. Since 0db48fc the slice's ECO (eco_restore_guides in its ECO settings) gives each unchanged net its guides back as read, and the full reroute then fell from 24,075 faults at iteration 0 to 406 at iteration 10 and 10 at iteration 39, against 1,745 at iteration 9 before (ula_slice_final_16_eco, `runs/runs.csv`). Its faults lay mostly in the dense logic at x 60 to 70 um, y 70 to 90 um between banks 1 and 5 (79% of the area in cells). Its first try was killed by the kernel for memory in its 28th iteration, when a local CI run went beside it, and the second had not ended when this build landed. The ECO, the final stage, the routed views and the slice's sign-off are still to run, then the top on the new slice: its build, sign-off, flat timing and own checks. A probe of the top's floorplan on the slice's placed views passes its floorplan checks with a die of 405.324 x 284.850 um (ula_top_probe_16); the top's scan chains, stitched at placement, were not checked. The slice's clock nets are routed at default spacing since 5c41601.
-- A late packet is dropped as stale under egress back-pressure (`signoff/pending`, window run): with egr_ready held low, a packet that reaches its leg 1 to 8 cycles before T_REORDER ticks have passed since the first packet with a higher SN loses to its bearer's expiry, because the pending expiry gives way to four cycles with a packet waiting rather than to four packets taken. Counting packets taken was tried and not kept: at the top the leg buffers hold more than four packets, so the case still failed, and the reorder run's release came 4 cycles late. The interface's rule needs a design change, such as carrying each packet's arrival tick to the slice.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
 - The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
-- Surviving mutants: slice 100 (the expiry gives way to two packets, which only the listed late-packet case tells apart) and 101 (the scanner steals after 48 cycles instead of 64, inside the interface's bounds); top 15 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of these, 11, 26 and 24 change the encapsulator's outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof.
+- Surviving mutants (func_17): slice 100 (the scanner steals S1 after 48 cycles instead of 64, inside the interface's bounds); top 7 (deadline bit 1 forced on a state read that S2 held), 8 (the leg buffer marks packets of the bearer that its slice last named with no request), 16 (bit 20 of a packet counter, which needs over a million packets of one bearer) and 17 (the top's flag of packets held for a slice stuck at 0, so that an idle slice takes an expiry at once); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of the encapsulator's, 11, 26 and 24 change its outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof. Bench cases for the top's 7, 8 and 17 were still being written when this build landed.
+- An expiry waits for the marked packets of its bearer that reached a leg before its tick. Up to eleven can be upstream of the slice (two in each leg buffer, one in the distributor register and two in the slice's input buffer), and one held in a leg buffer behind a packet for another slice that cannot take it delays the release until that slice moves. The interface states this; the bench does not measure the longest such delay. While a slice holds any packet upstream, an expiry takes S1 no sooner than its third cycle.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
 - The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
 
