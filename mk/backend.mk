@@ -20,7 +20,7 @@ build/$(1)/4_cts.odb: build/$(1)/stamps/4_cts.hash
 
 # Global route and repair
 build/$(1)/stamps/5_1_grt.hash: build/$(1)/4_cts.odb FORCE
-	$$(call content_stamp,build/$(1)/4_cts.odb flow/common/global_route.tcl $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/4_cts.odb flow/common/global_route.tcl flow/common/port_ties.tcl $(wildcard flow/$(1)/grt_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_1_grt.odb: build/$(1)/stamps/5_1_grt.hash
 	$$(call run_stage,$(1),flow/common/global_route.tcl,5_1_grt,STAGE_INPUT=build/$(1)/4_cts.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
@@ -35,7 +35,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/5_route.hash
 # ECO on extracted wires: the last slew, setup and hold misses, with a new
 # detailed route only where something changed
 build/$(1)/stamps/5_2_eco.hash: build/$(1)/5_route.odb FORCE
-	$$(call content_stamp,build/$(1)/5_route.odb flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(wildcard flow/$(1)/route_settings.tcl) $(wildcard flow/$(1)/eco_settings.tcl) $(call backend_settings,$(1)))
+	$$(call content_stamp,build/$(1)/5_route.odb flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/port_ties.tcl flow/common/route_rounds.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(wildcard flow/$(1)/route_settings.tcl) $(wildcard flow/$(1)/eco_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_2_eco.odb: build/$(1)/stamps/5_2_eco.hash
 	$$(call run_stage,$(1),flow/common/eco.tcl,5_2_eco,STAGE_INPUT=build/$(1)/5_route.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")

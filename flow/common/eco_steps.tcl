@@ -7,6 +7,7 @@
 # route only the changed nets among them, eco_keep_wires.
 # eco_after_global_route, if set, is a script that runs once the changed
 # nets have their global routes.
+# eco_repair set to 0 leaves every miss to the threshold stage.
 
 # Extracted parasitics, read for each corner as in the final stage. A
 # caller that keeps wires as routed extracts in a session of its own and
@@ -55,6 +56,24 @@ proc timing_summary {} {
 set before [timing_summary]
 puts "before the ECO\n$before"
 
+# Misses left to the threshold stage
+# A level whose ECO settings clear eco_repair takes no repair here, which
+# would add or move cells and route the block again. Its database passes
+# through as it was read, since the extraction above has rewritten the
+# wires in memory, and the threshold stage then swaps cells in place.
+if {[info exists eco_repair] && !$eco_repair} {
+  if {[split_port_nets $block]} {
+    error "output ports share a net: with eco_repair off, the global-route stage must give them tie cells"
+  }
+  set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
+  puts $out "before the ECO\n$before"
+  puts $out "no repair: the database passes through to the threshold stage"
+  puts $out "router_violations 0"
+  close $out
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  exit
+}
+
 # Netlist before the edits
 proc net_connections {net} {
   set pins [lmap iterm [$net getITerms] {
@@ -70,51 +89,7 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [net_connections $net]
 }
 
-# One tie cell per constant output port
-# Synthesis drives every constant output of a group from one tie cell, so
-# the ports share a net. The level above keeps those ports on separate nets,
-# and the shared net would join them in its layout (a short in lvs). Each
-# port but the first gets a tie cell of the driver's kind, placed at the
-# pin and legalized with the other new cells. It runs inside the
-# incremental global route, so that the new nets get guides.
-proc split_port_nets {block} {
-  set core [$block getCoreArea]
-  set count 0
-  foreach net [$block getNets] {
-    set names {}
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend names [$bterm getName]
-      }
-    }
-    if {[llength $names] < 2} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      error "output ports $names share net [$net getName], which no tie cell drives"
-    }
-    set master [[$driver getInst] getMaster]
-    set output [$driver getMTerm]
-    foreach name [lrange [lsort -dictionary $names] 1 end] {
-      set bterm [$block findBTerm $name]
-      set port_net [odb::dbNet_create $block "port_tie_net_$count"]
-      $bterm connect $port_net
-      set inst [odb::dbInst_create $block $master "port_tie_$count"]
-      [$inst getITerm $output] connect $port_net
-      set box [$bterm getBBox]
-      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr count
-    }
-  }
-  return $count
-}
+source flow/common/port_ties.tcl
 
 # Route guides of every net as the route stage had them
 # The incremental global route below writes guides for every net, not only

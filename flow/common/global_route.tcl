@@ -42,6 +42,15 @@ report_tns -digits 1 >> $reports/5_1_grt_before_repair.txt
 # short once extracted.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
+# A level may give its constant output ports their tie cells here rather
+# than in the ECO (flow/LEVEL/grt_settings.tcl, read by this stage alone).
+if {[file exists flow/$level/grt_settings.tcl]} {
+  source flow/$level/grt_settings.tcl
+}
+if {[info exists port_ties_at_global_route] && $port_ties_at_global_route} {
+  source flow/common/port_ties.tcl
+  puts "[split_port_nets [ord::get_db_block]] tie cells for output ports that shared a net"
+}
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 estimate_parasitics -global_routing

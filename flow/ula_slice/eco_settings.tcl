@@ -1,15 +1,16 @@
-# Reorder slice settings for the ECO stage's reroute, read by that stage only
+# Reorder slice settings for the ECO stage, read by that stage only
 
-# The ECO routes the whole block again on its guides, with the router's own
-# limit of 64 iterations. Routing only the changed nets among the kept wires
-# (eco_keep_wires) routed ula_slice_final_11 clean in 89 minutes, but on the
-# layout with the channel-mouth keep-outs the same route met two scan-enable
-# pins without an access point and then held 25,000 violations after its
-# fifth iteration (ula_slice_final_15), where the route stage had come from
-# scratch to none in 34 iterations.
+# No repair here: the misses go to the threshold stage, which swaps cells in
+# place. On ula_slice_final_17's routed block, setup at SS read -41.0 ps on
+# extracted wires (45 endpoints under 3 ps, the worst from s3r_valid to the
+# write-back bearer), with hold at FF +1.8 ps. A repair adds and moves
+# cells, and the route of the changed block did not end: routing only the
+# changed nets among the kept wires held over 20,000 violations
+# (ula_slice_final_15_eco, ula_slice_eco_trial_17), and the full reroute on
+# the route stage's guides was still at three faults after more than four
+# hours (ula_slice_final_16_eco_2).
+set eco_repair 0
+
+# Settings for a repair, should eco_repair be set again
 set eco_keep_wires 0
-
-# The unchanged nets keep the route stage's guides (eco_steps.tcl): on the
-# guides that the incremental global route rewrote, the full reroute of
-# ula_slice_final_15 stood at 1,745 faults after ten iterations.
 set eco_restore_guides 1
