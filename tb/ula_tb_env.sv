@@ -1478,6 +1478,10 @@ package ula_tb_env_pkg;
       return last_egress;
     endfunction
 
+    function longint last_access_edge();
+      return cfg_result_edge[cfg_next_id - 1];
+    endfunction
+
     task measure(input longint from, input longint length, output real rate);
       measure_from = from;
       measure_to = from + length;
@@ -2090,6 +2094,7 @@ package ula_tb_env_pkg;
       reorder_parked_kept();
       check_counters(4'hF);
       reorder_read_held();
+      reorder_deadline_held();
       check_counters(4'hF);
     endtask
 
@@ -2137,6 +2142,123 @@ package ula_tb_env_pkg;
         end
         wait_legs(500);
         drain(300, 1'b0);
+      end
+    endtask
+
+    // B's timer runs when it leaves the cache, and its next store misses the
+    // cache behind A's forced advance as above. That store keeps the
+    // deadline set when the timer started. In each slice 30 holders with the
+    // longest timer, A and B hold packets, so that one in-order packet of
+    // another bearer must move a bearer with packets out of the cache, and B
+    // is the one used longest ago. The holders and A then empty their
+    // windows, so B alone holds packets when its timer expires, and its
+    // release must begin within 32 cycles of the tick, plus 70 in case it
+    // has left the cache again. At PRESCALE 255 the timer starts in the
+    // middle of a tick period, counted from the PRESCALE write, and the
+    // second round starts it 6 ticks after the first, so that the two
+    // deadlines differ in their low bits and a deadline off by a tick or two
+    // shows in one of them.
+    task reorder_deadline_held();
+      int          a [4];
+      int          b [4];
+      int          holders [$];
+      longint      written [4];
+      longint      start [4];
+      logic [17:0] next_a [4];
+      logic [17:0] next_b [4];
+      int          ticks;
+      int          period;
+
+      ticks = 3;
+      period = 256;
+      for (int l = 64; holders.size() < CACHE_ENTRIES - 2; l++) holders.push_back(l);
+      for (int s = 0; s < 4; s++) begin
+        a[s] = s * 128 + 62;
+        b[s] = s * 128 + 63;
+        bearer_ready(a[s], s);
+        bearer_ready(b[s], s);
+      end
+      drain(500, 1'b0);
+      s3_slack = 12;
+      strict_expiry = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 16'h7FFF, period - 1);
+        written[s] = last_access_edge();
+      end
+
+      for (int round = 0; round < 2; round++) begin
+        int waited;
+
+        // holders with the longest timer
+        if (round != 0) begin
+          for (int s = 0; s < 4; s++) cfg_wr(slice_reg(s, 0), 16'h7FFF);
+        end
+        foreach (holders[i]) begin
+          for (int s = 0; s < 4; s++) begin
+            int holder;
+            holder = s * 128 + holders[i];
+            send_desc(s, packet(holder, int'(sn_add(m_next[holder], 1)), 71, bearer_qfi[holder]), 0);
+          end
+        end
+        wait_legs(500);
+        for (int s = 0; s < 4; s++) cfg_wr(slice_reg(s, 0), ticks);
+
+        // B starts its timer with 1, A stores 1 to 14, the holders are
+        // touched, and one in-order packet takes a cache entry
+        for (int s = 0; s < 4; s++) begin
+          if (round == 0) start[s] = written[s] + period / 2 - 8 + period * ((now + 64 - written[s]) / period + 1);
+          else start[s] += 6 * period;
+          next_a[s] = m_next[a[s]];
+          next_b[s] = m_next[b[s]];
+          send_desc(s, packet(b[s], int'(sn_add(next_b[s], 1)), 84, bearer_qfi[b[s]]), start[s]);
+          for (int k = 1; k <= 14; k++) begin
+            send_desc(s, packet(a[s], int'(sn_add(next_a[s], k)), 81, bearer_qfi[a[s]]), 0);
+          end
+          foreach (holders[i]) begin
+            int holder;
+            holder = s * 128 + holders[i];
+            send_desc(s, packet(holder, int'(sn_add(m_next[holder], 1)), 72, bearer_qfi[holder]), 0);
+          end
+          send_desc(s, packet(s * 128 + 100 + round, int'(m_next[s * 128 + 100 + round]), 82,
+                              bearer_qfi[s * 128 + 100 + round]), 0);
+
+          // A's forced advance with B's store right behind it, then the gaps
+          send_desc(s, packet(a[s], int'(sn_add(next_a[s], 30)), 83, bearer_qfi[a[s]]), start[s] + 100);
+          send_desc(s, packet(b[s], int'(sn_add(next_b[s], 2)), 85, bearer_qfi[b[s]]), start[s] + 101);
+          for (int k = 15; k < 30; k++) begin
+            send_desc(s, packet(a[s], int'(sn_add(next_a[s], k)), 86, bearer_qfi[a[s]]), 0);
+          end
+          foreach (holders[i]) begin
+            int holder;
+            holder = s * 128 + holders[i];
+            send_desc(s, packet(holder, int'(m_next[holder]), 73, bearer_qfi[holder]), 0);
+          end
+        end
+        wait_legs(2000);
+
+        // B's bound, once the other timers have stopped
+        for (int s = 0; s < 4; s++) begin
+          if (!m_timer[b[s]] || m_expire_low[b[s]] != start[s] + 1 - (period - 1) + ticks * period ||
+              m_window_count(b[s]) != 2 || m_timer[a[s]])
+            fail($sformatf("bench: bearer %0d did not start its timer at %0d or holds other than SN 1 and 2", b[s], start[s]));
+          m_expire_high[b[s]] = start[s] + 1 + s3_slack + ticks * period + 32 + 70;
+        end
+        if (timers_running != 4) fail($sformatf("bench: %0d timers run besides those of B", timers_running - 4));
+        waited = 0;
+        while (waited < 3000 && (expect_total != 0 || m_timer[b[0]] || m_timer[b[1]] || m_timer[b[2]] ||
+                                 m_timer[b[3]])) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(10);
+        for (int s = 0; s < 4; s++) begin
+          $display("reorder: deadline kept through a held state read, round %0d, slice %0d: SN %0d left at start + %0d, bound %0d",
+                   round, s, sn_add(next_b[s], 2), last_out_edge[b[s]] - start[s], m_expire_high[b[s]] + 24 - start[s]);
+        end
+      end
+      strict_expiry = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        slice_timer(s, 4000, 0);
       end
     endtask
 
@@ -2602,8 +2724,11 @@ package ula_tb_env_pkg;
       window_late_at_expiry(1'b0);
       check_counters(4'hF);
       check_bearer_counter(41);
-      window_late_stalled(1'b0);
-      window_late_stalled(1'b1);
+      window_late_stalled(1'b0, 1'b0, 1, 3);
+      window_late_stalled(1'b1, 1'b0, 1, 3);
+      for (int s = 0; s < 4; s++) begin
+        window_late_stalled(1'b1, 1'b1, (s + 1) % 4, (s + 3) % 4);
+      end
       check_counters(4'hF);
       window_late_at_expiry(1'b1);
     endtask
@@ -2695,11 +2820,13 @@ package ula_tb_env_pkg;
 
     // A late packet that transfers on its leg before T_REORDER ticks have
     // passed since SN next + 1, with egr_ready held at 0 across the tick, must
-    // leave first, and STALE and EXPIRY must not move. Slice 1 runs at
-    // PRESCALE 0 and T_REORDER 100. Bearer X takes SN next + 1 on leg 3 at
-    // edge t, legs 0 to 2 each offer 40 in-order packets of twelve other
-    // bearers of the slice from t, egr_ready is 0 from t + 20 to t + 139, and
-    // SN next comes alone on leg 3 at t + 100 - early.
+    // leave first, and STALE and EXPIRY must not move. X's slice runs at
+    // PRESCALE 0 and T_REORDER 100. Below, slice 1 and leg 3 stand for X's
+    // slice and leg, slice 0 and leg 2 for the slice and leg before them, and
+    // legs 0 to 2 for the other three legs. Bearer X takes SN next + 1 on
+    // leg 3 at edge t, legs 0 to 2 each offer 40 in-order packets of twelve
+    // other bearers of the slice from t, egr_ready is 0 from t + 20 to
+    // t + 139, and SN next comes alone on leg 3 at t + 100 - early.
     //
     // With behind set, legs 0 and 1 alone carry slice 1's traffic. Leg 2
     // brings slice 0 eight packets from t + 16 that each release a stored run
@@ -2710,27 +2837,42 @@ package ula_tb_env_pkg;
     // an expiry that gives way to a fixed number of packets taken by the
     // slice still overtakes it.
     //
+    // With idle set as well, no other packet is offered to slice 1, so its
+    // input buffer is empty when the expiry becomes pending and SN next in
+    // the leg buffer is the only packet of the slice upstream. The run takes
+    // this case once for every slice, each time on another leg.
+    //
     // Each round is judged on its own: X's egress order is recorded rather
     // than failed at once, and the model takes the design's STALE and EXPIRY
     // after a round, so that every early value is tried and reported.
-    task window_late_stalled(input bit behind);
+    task window_late_stalled(input bit behind, input bit idle, input int slice, input int leg);
       int     bearer;
       int     others [12];
       int     runs [8];
       int     head;
       int     early [$];
+      int     block;
+      int     run_leg;
+      int     other_legs [$];
       string  failed;
 
-      bearer = 128 + 110;
-      foreach (others[i]) others[i] = 128 + 111 + i;
-      foreach (runs[i]) runs[i] = 70 + i;
-      head = 80;
-      bearer_ready(bearer, 3);
-      foreach (others[i]) bearer_ready(others[i], i % 3);
+      // the slice and leg before X's own carry the stalled runs
+      block = (slice + 3) % 4;
+      run_leg = (leg + 3) % 4;
+      for (int l = 0; l < 4; l++) begin
+        if (l != leg) other_legs.push_back(l);
+      end
+      bearer = slice * 128 + 110;
+      foreach (others[i]) others[i] = slice * 128 + 111 + i;
+      foreach (runs[i]) runs[i] = block * 128 + 70 + i;
+      head = block * 128 + 80;
+      bearer_ready(bearer, leg);
+      foreach (others[i]) bearer_ready(others[i], other_legs[i % 3]);
       if (behind) begin
-        foreach (runs[i]) bearer_ready(runs[i], 2);
-        bearer_ready(head, 3);
-        early = '{1, 4, 8, 12, 15, 23, 31, 47};
+        foreach (runs[i]) bearer_ready(runs[i], run_leg);
+        bearer_ready(head, leg);
+        if (idle) early = '{1, 12, 31};
+        else early = '{1, 4, 8, 12, 15, 23, 31, 47};
       end else begin
         for (int e = 1; e <= 15; e++) early.push_back(e);
         early.push_back(23);
@@ -2739,7 +2881,7 @@ package ula_tb_env_pkg;
         early.push_back(63);
         early.push_back(75);
       end
-      slice_timer(1, 100, 0);
+      slice_timer(slice, 100, 0);
       prompt_slack = -1;
       s3_slack = 0;
       failed = "";
@@ -2762,14 +2904,14 @@ package ula_tb_env_pkg;
 
         drain(1000, 1'b0);
         wait_quiet();
-        cfg_rd_unchecked(slice_reg(1, 8), stale[0]);
-        cfg_rd_unchecked(slice_reg(1, 12), expiry[0]);
+        cfg_rd_unchecked(slice_reg(slice, 8), stale[0]);
+        cfg_rd_unchecked(slice_reg(slice, 12), expiry[0]);
 
-        // stored runs of slice 0
+        // stored runs of the slice before
         if (behind) begin
           foreach (runs[i]) begin
             for (int sn = 1; sn < 16; sn++) begin
-              send_desc(2, packet(runs[i], int'(sn_add(m_next[runs[i]], sn)), 60 + sn, bearer_qfi[runs[i]]), 0);
+              send_desc(run_leg, packet(runs[i], int'(sn_add(m_next[runs[i]], sn)), 60 + sn, bearer_qfi[runs[i]]), 0);
             end
           end
           wait_legs(500);
@@ -2781,24 +2923,24 @@ package ula_tb_env_pkg;
         watch_sn.delete();
         t = now + 4;
         late_edge = t + 100 - early[k];
-        send_desc(3, packet(bearer, int'(sn_add(next, 1)), 110, bearer_qfi[bearer]), t);
+        send_desc(leg, packet(bearer, int'(sn_add(next, 1)), 110, bearer_qfi[bearer]), t);
         foreach (others[i]) send_sn[others[i]] = m_next[others[i]];
         for (int n = 0; n < 40; n++) begin
           for (int l = 0; l < 3; l++) begin
             int other;
-            if (behind && l == 2) continue;
+            if ((behind && other_legs[l] == run_leg) || idle) continue;
             other = others[l + 3 * (n % 4)];
-            send_desc(l, packet(other, int'(send_sn[other]), 64 + int'($urandom % 1400), bearer_qfi[other]), t);
+            send_desc(other_legs[l], packet(other, int'(send_sn[other]), 64 + int'($urandom % 1400), bearer_qfi[other]), t);
             send_sn[other] = sn_add(send_sn[other], 1);
           end
         end
         if (behind) begin
           foreach (runs[i]) begin
-            send_desc(2, packet(runs[i], int'(m_next[runs[i]]), 90, bearer_qfi[runs[i]]), t + 16);
+            send_desc(run_leg, packet(runs[i], int'(m_next[runs[i]]), 90, bearer_qfi[runs[i]]), t + 16);
           end
-          send_desc(3, packet(head, int'(m_next[head]), 92, bearer_qfi[head]), t + 50);
+          send_desc(leg, packet(head, int'(m_next[head]), 92, bearer_qfi[head]), t + 50);
         end
-        send_desc(3, packet(bearer, int'(next), 111, bearer_qfi[bearer]), late_edge);
+        send_desc(leg, packet(bearer, int'(next), 111, bearer_qfi[bearer]), late_edge);
 
         // Egress is driven for the edge after the next bench cycle, hence
         // the changes two cycles ahead of t + 20 and t + 140.
@@ -2807,14 +2949,15 @@ package ula_tb_env_pkg;
         held = 1'b1;
         while (now < t + 138) begin
           wait_cycles(1);
-          if (behind && now >= late_edge && leg_ready[3] !== 1'b0) held = 1'b0;
+          if (behind && now >= late_edge && leg_ready[leg] !== 1'b0) held = 1'b0;
         end
         egress_mode = 0;
         if (m_arrived[bearer] != late_edge)
           fail($sformatf("bench: SN %0d of bearer %0d transferred at %0d, not at %0d", next, bearer, m_arrived[bearer],
                          late_edge));
         if (behind && !held)
-          fail($sformatf("bench: SN %0d of bearer %0d did not wait behind the slice 0 head on leg 3", next, bearer));
+          fail($sformatf("bench: SN %0d of bearer %0d did not wait behind the slice %0d head on leg %0d", next, bearer,
+                         block, leg));
 
         // the rest of the traffic, then anything of X still to come
         freed = -1;
@@ -2823,7 +2966,7 @@ package ula_tb_env_pkg;
         while (waited < 3000 && !(legs_idle() && expect_total == expq[bearer].size())) begin
           wait_cycles(1);
           waited++;
-          if (freed < 0 && leg_ready[3] === 1'b1) begin
+          if (freed < 0 && leg_ready[leg] === 1'b1) begin
             freed = now;
             passed = others_egressed(others) - passed;
           end
@@ -2841,17 +2984,18 @@ package ula_tb_env_pkg;
           expq[bearer].delete();
         end
         wait_quiet();
-        cfg_rd_unchecked(slice_reg(1, 8), stale[1]);
-        cfg_rd_unchecked(slice_reg(1, 12), expiry[1]);
-        m_stale[1] = stale[1];
-        m_expiry[1] = expiry[1];
+        cfg_rd_unchecked(slice_reg(slice, 8), stale[1]);
+        cfg_rd_unchecked(slice_reg(slice, 12), expiry[1]);
+        m_stale[slice] = stale[1];
+        m_expiry[slice] = expiry[1];
         good = watched_count() == 2 && watched(0) == next && watched(1) == sn_add(next, 1) && stale[1] == stale[0] &&
                expiry[1] == expiry[0];
         where = "";
         wait_note = "";
         if (behind) begin
-          where = ", behind a slice 0 head";
-          wait_note = $sformatf(", out of the leg buffer at t + %0d after %0d packets of slice 1 left", freed - t, passed);
+          where = $sformatf(", behind a slice %0d head on leg %0d%s", block, leg, idle ? $sformatf(", slice %0d idle", slice) : "");
+          wait_note = $sformatf(", out of the leg buffer at t + %0d after %0d packets of slice %0d left", freed - t, passed,
+                                slice);
         end
         $display("window: late SN %0d %0d cycles before the tick, egress stalled%s: egress SN %s, STALE +%0d, EXPIRY +%0d%s%s",
                  next, early[k], where, order, stale[1] - stale[0], expiry[1] - expiry[0], wait_note,
@@ -2861,7 +3005,8 @@ package ula_tb_env_pkg;
 
       if (failed != "") begin
         string where;
-        where = behind ? ", behind another slice's head on its leg," : "";
+        where = !behind ? "" : idle ? ", behind another slice's head on its leg with its own slice idle," :
+                ", behind another slice's head on its leg,";
         fail($sformatf("late packet of bearer %0d under a stalled egress%s not delivered first at%s cycles before the tick",
                        bearer, where, failed));
       end
@@ -2869,7 +3014,7 @@ package ula_tb_env_pkg;
       drain(1000, 1'b0);
       s3_slack = 400;
       prompt_slack = 10;
-      slice_timer(1, 16'h7FFF, 0);
+      slice_timer(slice, 16'h7FFF, 0);
     endtask
 
     // Lengths, control PDUs, QoS flows and both ways of the tunnel table
@@ -3822,6 +3967,7 @@ package ula_tb_env_pkg;
       check_counters(4'hF);
 
       conflicts_release_race();
+      conflicts_stream_at_expiry();
       conflicts_teardown_race();
       check_counters(4'hF);
 
@@ -3926,6 +4072,45 @@ package ula_tb_env_pkg;
         drain(100, 1'b0);
       end
       slice_timer(2, 16'h7FFF, 0);
+      slice_timer(3, 16'h7FFF, 0);
+    endtask
+
+    // Next n with n + 1 to n + 4 stored, and copies of those four offered on
+    // every leg in every cycle from before the deadline to 300 cycles after
+    // it, so that the leg buffers hold packets of the bearer all along. Only
+    // the copies that transferred before the tick must go ahead of the
+    // expiry, and they pass within a few cycles, so the release must begin
+    // within 32 cycles of the tick. Each copy counts as a duplicate while
+    // its original waits and as stale once it has left.
+    task conflicts_stream_at_expiry();
+      int          x;
+      int          ticks;
+      longint      start;
+      logic [17:0] next;
+
+      x = 3 * 128 + 50;
+      ticks = 100;
+      bearer_ready(x, 0);
+      drain(300, 1'b0);
+      slice_timer(3, ticks, 0);
+      strict_expiry = 1'b1;
+      next = m_next[x];
+      start = now + 4;
+      for (int k = 1; k <= 4; k++) begin
+        send_desc(0, packet(x, int'(sn_add(next, k)), 100 + k, bearer_qfi[x]), start + k - 1);
+      end
+      for (int n = 0; n < ticks + 300; n++) begin
+        send_desc(n % 4, packet(x, int'(sn_add(next, 1 + n % 4)), 110, bearer_qfi[x]), start + 8);
+      end
+      m_race[x] = 1'b1;
+      while (now < start + 6) wait_cycles(1);
+      if (!m_timer[x] || m_expire_low[x] != start + 1 + ticks)
+        fail($sformatf("bench: SN %0d of bearer %0d did not start its timer at %0d", sn_add(next, 1), x, start));
+      m_expire_high[x] = start + 1 + s3_slack + ticks + 32;
+      wait_legs(3000);
+      drain(500, 1'b0);
+      m_race[x] = 1'b0;
+      strict_expiry = 1'b0;
       slice_timer(3, 16'h7FFF, 0);
     endtask
 
