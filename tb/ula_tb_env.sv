@@ -2739,9 +2739,7 @@ package ula_tb_env_pkg;
     // of the bearer and then SN next 1 to 12 cycles before T_REORDER ticks
     // have passed at PRESCALE 0, with egress ready. With stalled set, the
     // late packet comes 4 cycles before, and egr_ready is held at 0 from
-    // before it until after the tick. That case fails on the design (the
-    // expiry goes first and the late packet counts as STALE), so it comes
-    // last in the run and has one round.
+    // before it until after the tick, in one round.
     task window_late_at_expiry(input bit stalled);
       int     bearer;
       int     others [4];
