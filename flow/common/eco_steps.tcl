@@ -53,6 +53,9 @@ proc timing_summary {} {
   lappend lines "capacitance violations [sta::max_capacitance_violation_count]"
   return [join $lines \n]
 }
+
+source flow/common/port_ties.tcl
+
 set before [timing_summary]
 puts "before the ECO\n$before"
 
@@ -88,8 +91,6 @@ set net_pins {}
 foreach net [$block getNets] {
   dict set net_pins [$net getName] [net_connections $net]
 }
-
-source flow/common/port_ties.tcl
 
 # Route guides of every net as the route stage had them
 # The incremental global route below writes guides for every net, not only
