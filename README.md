@@ -50,8 +50,8 @@ What is closed:
 
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the integration notes and the review table (`doc/design_review.rst`, findings DR-1 to DR-18, each with its covering run).
 - The Python reference model, with 64 pytest cases (`make ci-model`).
-- The full-size RTL of all three levels, with all 46 macros, frozen again at 689031a. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles (func_17). They include the late packet that reaches its leg before the deadline while egress is stalled, alone on its leg and behind a head packet for another slice, and two bearers that release in turn at a bar of one packet per cycle.
-- Coverage and mutants on the frozen RTL (func_17, `signoff run --only lock,design,bench,coverage,mutants` at each level): 100% of lines and 99.69% of branches at the slice, 99.84% and 99.48% at the top, 99.44% and 98.85% at the encapsulator. Mutants caught: slice 30 of 30 and 19 of 20 in control logic, top 26 of 30 and 20 of 20, encapsulator 26 of 30 and 18 of 20, each at or above its bar. The survivors are listed below.
+- The full-size RTL of all three levels, with all 46 macros, frozen again at 689031a. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles (func_17, and func_18 with the cases of 6b91f49). They include the late packet that reaches its leg before the deadline while egress is stalled, alone on its leg and behind a head packet for another slice, and two bearers that release in turn at a bar of one packet per cycle.
+- Coverage and mutants on the frozen RTL (func_17, `signoff run --only lock,design,bench,coverage,mutants` at each level): 100% of lines and 99.69% of branches at the slice, 99.84% and 99.48% at the top, 99.44% and 98.85% at the encapsulator. Mutants caught: slice 30 of 30 and 19 of 20 in control logic, top 26 of 30 and 20 of 20, encapsulator 26 of 30 and 18 of 20, each at or above its bar. Bench cases from the interface's rules (6b91f49: a timer deadline read on a cache miss that S2 held, a stream of copies across an expiry, and a late packet for an idle slice) then caught the top's 7, 8 and 17, which leaves it at 29 of 30 (func_18, with the slice's figures unchanged). The survivors are listed below.
 - The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10). Rebuilt once more under the committed flow, it has the same figures again (ula_encap_final_14), and on the current testbench its sign-off is OPEN, with only the listed late-packet case against it (ula_encap_signoff_12).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire; the top and, since commit b3b6ab4, the slice also swap one cell faster on each path under 3 ps of setup at SS. On ula_slice_final_12 it made 12 swaps and took setup at SS from -1.3 ps to +2.1 ps with no new route.
 - Every level of the old RTL is routed to GDS with no router violation, the ECO stages included. On the old RTL the slice's ECO kept every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute, and so does the slice since 1b245c5: on the mended slice's layout the kept-wire route met two scan-enable pins without an access point and then held about 25,000 violations after its fifth iteration (ula_slice_final_15, stopped). The retry that clears such a pin's net now finds instance names that keep their escapes (a230223).
@@ -76,7 +76,7 @@ What is open, each listed in `signoff/pending` or below:
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
 - The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
-- Surviving mutants (func_17): slice 100 (the scanner steals S1 after 48 cycles instead of 64, inside the interface's bounds); top 7 (deadline bit 1 forced on a state read that S2 held), 8 (the leg buffer marks packets of the bearer that its slice last named with no request), 16 (bit 20 of a packet counter, which needs over a million packets of one bearer) and 17 (the top's flag of packets held for a slice stuck at 0, so that an idle slice takes an expiry at once); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of the encapsulator's, 11, 26 and 24 change its outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof. Bench cases for the top's 7, 8 and 17 were still being written when this build landed.
+- Surviving mutants (func_17 for the encapsulator, func_18 for the slice and the top): slice 100 (the scanner steals S1 after 48 cycles instead of 64, inside the interface's bounds); top 16 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of the encapsulator's, 11, 26 and 24 change its outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof. The top's case for mutant 7 relies on the cache evicting the bearer it targets, which the interface does not define, so a change of the replacement order could leave that case passing without reaching the held read.
 - An expiry waits for the marked packets of its bearer that reached a leg before its tick. Up to eleven can be upstream of the slice (two in each leg buffer, one in the distributor register and two in the slice's input buffer), and one held in a leg buffer behind a packet for another slice that cannot take it delays the release until that slice moves. The interface states this; the bench does not measure the longest such delay. While a slice holds any packet upstream, an expiry takes S1 no sooner than its third cycle.
 - A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
 - The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
