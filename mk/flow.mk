@@ -109,7 +109,10 @@ build/$(1)/3_place.png: build/$(1)/3_place.odb
 	$$(call run_stage,$(1),flow/common/write_def.tcl,3_place_def,STAGE_INPUT=build/$(1)/3_place.odb STAGE_OUTPUT=build/$(1)/3_place.def)
 	klayout -zz -rd def_file=build/$(1)/3_place.def -rd image_file=$$@ -rd width=1200 -r flow/common/layout_image.py
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) views-cts-$(1) image-$(1) early-$(1) check-$(1)
+build/$(1)/6_final.png: build/$(1)/6_final.odb
+	klayout -zz -rd def_file=build/$(1)/6_final.def -rd image_file=$$@ -rd width=1200 -r flow/common/layout_image.py
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) views-cts-$(1) image-$(1) image-routed-$(1) early-$(1) check-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 global-place-$(1): build/$(1)/3_1_global_place.odb
@@ -117,6 +120,7 @@ place-$(1): build/$(1)/3_place.odb
 views-$(1): build/$(1)/views/$(1).lef
 views-cts-$(1): build/$(1)/views_cts/$(1).lef
 image-$(1): build/$(1)/3_place.png
+image-routed-$(1): build/$(1)/6_final.png
 
 # Flow checks on the globally placed database: unconstrained endpoints,
 # constraints that match nothing, macro legality and supply connections
