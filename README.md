@@ -4,7 +4,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 ![Routed top level](doc/images/ula_top_routed.png)
 
-The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement.
+The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement, and `doc/images/ula_slice_routed.png` is the routed slice on the frozen RTL (ula_slice_final_19, made by `make image-routed-ula_slice`), with M4 in green and M5 in orange.
 
 The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO reroute, which now keeps the route stage's guides for the nets that the ECO does not change, had not ended in this build, so it has no final database or sign-off yet (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
 
@@ -12,7 +12,7 @@ The RTL holds the slice's timer, register, rate and write-bus mends (below), and
 
 The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13), 6276c63 (a queued release job beside the walk, so that two bearers that release in turn move one packet per cycle; test=workload, the pattern A4 A3 A2 A1 B4 B3 B2 B1 A0 B0) and fc8c701 (an expiry waits for the packets of its bearer that reached a leg before its tick, marked in the leg buffers, the distributor and the slice's input buffer, with four new slice ports; test=window, its stalled round). The testbench cases of 407b9c3 (the window run's stalled late packets at 20 distances from the deadline and behind another slice's head packet, and the workload's A(k) ... A1 B(k) ... B1 A0 B0 for k of 2 to 8) fail on the RTL before these two changes and pass after them. The RTL is frozen again at 689031a, where both meet.
 
-The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the mended RTL the slice's core is 133.758 x 133.920 um (ula_slice_final_15); the top's die, which follows the slice's size, has not been made again.
+The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the frozen RTL the slice's core is 134.568 x 135.000 um (ula_slice_final_19); the top's die, which follows the slice's size, has not been made again on a routed top.
 
 ## Targets and results
 
@@ -27,21 +27,21 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Setup and hold, slice | as above | not signed off on the mended RTL: routed with no violation; on extracted wires before the ECO -122.0 ps setup at SS and -3.2 ps hold at FF, +2.0 ps and +2.1 ps after the ECO's repair, whose reroute did not converge. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_15, 1b245c5; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
 | Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
-| Cells, slice | estimate 22,000 | 22,267 placed on f9ddfdf; 21,106 (sign-off's synth_cells figure) on the old RTL | ula_slice_final_15; ula_slice_signoff_5 |
+| Cells, slice | estimate 22,000 | 22,919 synthesized and 23,158 placed on 689031a, 26,476 in the final database | ula_slice_final_17, ula_slice_final_19 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_10 |
 | Cells, top's own logic | estimate 12,000 | 15,328 at global route, 15,330 in the final database | ula_top_final_14, checks_13 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
-| Partition utilization | 56% | slice 56.33%, encapsulator 56.20% (final databases) | checks_13 (`make checks-utilization` and the other own checks but the IR sum), ula_slice_final_12, ula_encap_final_8 |
+| Partition utilization | 56% | slice 56.05%, encapsulator 56.20% (final databases) | checks_18 (`make checks-utilization` and the other own checks on the partitions; the top has no final database in this build), ula_slice_final_19, ula_encap_final_18 |
 | Channels between partitions | at most 10 um | 6 channels, the widest 9.984 um | checks_13, ula_top_final_14 |
 | Outline | about 1.5:1 | 403.9 x 283.8 um (1.42:1) | ula_top_final_5 to ula_top_final_14 |
-| SLVT share | under 25% per level and in all | top 5.33%, slice 6.05%, encapsulator 4.07%, all 5.78% (cells) | checks_13 on ula_top_final_14, ula_slice_final_12, ula_encap_final_8 |
+| SLVT share | under 25% per level and in all | slice 6.82%, encapsulator 4.07% (cells); the top's 5.33% and the figure in all are of the old layouts | checks_18 on ula_slice_final_19 and ula_encap_final_18; checks_13 for the top |
 | Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_13 on the final netlists of ula_top_final_14, ula_slice_final_12, ula_encap_final_8 |
 | Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_13 |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 236.4 ps routed (unpadded), encapsulator 249.0 ps routed with two pad buffers (not at one target) | ula_slice_signoff_5, ula_encap_signoff_9 (clock arrival at SS) |
 | Insertion, both levels | at most 595 ps at SS | 541.4 ps at SS, 361.7 ps at FF | flat_timing_11 |
 | Skew, both levels | at most 100 ps | 99.1 ps at SS, 83.8 ps at FF | flat_timing_11 |
 | Tap spread | at most 20 ps at every corner | 1.9 ps at SS, 10.3 ps at FF | flat_timing_11 |
-| Hold buffers | under 10% of standard-cell area | encapsulator 5.96% (972 buffers, the 31 at pins among them) on ula_encap_final_13 with the check that counts every hold_eco buffer; the top's 7.13% and the slice's 5.00% are of the old layouts, counted before that, so the slice's is a lower bound | `make checks-hold-buffers` (checks_14: the encapsulator only; the top and slice have no final database in that build); checks_13 for the old layouts |
+| Hold buffers | under 10% of standard-cell area | slice 4.31% (1,804 buffers, the 11 at pins among them), encapsulator 5.96% (972, 31 at pins), counting every buffer that the flow inserts for hold; the top's 7.13% is of the old layout, counted before the check took every hold_eco buffer | `make checks-hold-buffers` (checks_18: the partitions only, the check failing for the top's missing database); checks_13 for the top |
 | Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 1.870% VDD, 1.810% VSS (at the encapsulator; the same in ula_top_signoff_24); slice 0.151% VDD, 0.175% VSS; encapsulator 0.122% VDD, 0.106% VSS; in all 2.021% VDD, 1.985% VSS (top and worst partition) | ula_top_ir_1 on ula_top_final_14, ula_slice_signoff_5, ula_encap_signoff_9, `make checks-ir-sum`'s script on them (checks_ir_13) |
 
 ## Status
