@@ -15,18 +15,18 @@ ula_encap,timed_endpoints,11625
 ula_encap,wire_length_um,156538
 ula_slice,bench_latency_cycles,13
 ula_slice,bench_throughput_ppc,1
-ula_slice,cell_area_um2,4070.31
-ula_slice,core_area_um2,17747
-ula_slice,die_area_um2,18327.2
+ula_slice,cell_area_um2,4255.13
+ula_slice,core_area_um2,18166.7
+ula_slice,die_area_um2,18753.6
 ula_slice,excepted_endpoints,0
 ula_slice,exceptions,1
-ula_slice,hold_slack_ns,0.001666
+ula_slice,hold_slack_ns,0.001611
 ula_slice,period_ns,1.111
-ula_slice,power_mw,65.2884
-ula_slice,setup_slack_ns,0.002083
-ula_slice,synth_cells,21106
-ula_slice,timed_endpoints,21300
-ula_slice,wire_length_um,260077
+ula_slice,power_mw,66.8638
+ula_slice,setup_slack_ns,0.003042
+ula_slice,synth_cells,22910
+ula_slice,timed_endpoints,26766
+ula_slice,wire_length_um,272923
 ula_top,bench_latency_cycles,13
 ula_top,bench_throughput_ppc,1
 ula_top,cell_area_um2,2355.38

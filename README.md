@@ -6,11 +6,11 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement, and `doc/images/ula_slice_routed.png` is the routed slice on the frozen RTL (ula_slice_final_19, made by `make image-routed-ula_slice`), with M4 in green and M5 in orange.
 
-The RTL holds the slice's timer, register, rate and write-bus mends (below), and the design is **not signed off** on it. The encapsulator, whose RTL did not change, is rebuilt under the committed flow (ula_encap_final_14, the same figures as before) and its sign-off on the current testbench is SIGNOFF OPEN (ula_encap_signoff_12, `runs/excerpts/ula_encap_signoff_12.txt`): every check passes but bench, gatesim, coverage and mutants, which stop only on the listed late-packet case of the window run (below). The slice on the mended RTL is placed with half-density keep-outs in front of its macros' pin-channel mouths and routes in detail with no violation (ula_slice_final_15); its ECO reroute, which now keeps the route stage's guides for the nets that the ECO does not change, had not ended in this build, so it has no final database or sign-off yet (see the list of open items). The top has not been rebuilt on the mended slice. Its last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build.
+The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks and its queued release job (below), and the design as a whole is **not signed off** on it. Both partitions are: the slice on the frozen RTL is laid out to GDS and passes every sign-off check in both modes (SIGNOFF PASS, ula_slice_signoff_18 on ula_slice_final_19, `runs/excerpts/ula_slice_signoff_18.txt`), and the encapsulator, whose RTL did not change, rebuilt under the committed flow with the same figures, does too (SIGNOFF PASS, ula_encap_signoff_18 on ula_encap_final_18, `runs/excerpts/ula_encap_signoff_18.txt`). The top has not been rebuilt on the new slice: its build was started at the end of this build and had not ended when it landed (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build of all three levels.
 
 ## RTL freeze
 
-The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13), 6276c63 (a queued release job beside the walk, so that two bearers that release in turn move one packet per cycle; test=workload, the pattern A4 A3 A2 A1 B4 B3 B2 B1 A0 B0) and fc8c701 (an expiry waits for the packets of its bearer that reached a leg before its tick, marked in the leg buffers, the distributor and the slice's input buffer, with four new slice ports; test=window, its stalled round). The testbench cases of 407b9c3 (the window run's stalled late packets at 20 distances from the deadline and behind another slice's head packet, and the workload's A(k) ... A1 B(k) ... B1 A0 B0 for k of 2 to 8) fail on the RTL before these two changes and pass after them. The RTL is frozen again at 689031a, where both meet.
+The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13), 6276c63 (a queued release job beside the walk, so that two bearers that release in turn move one packet per cycle; test=workload, the pattern A4 A3 A2 A1 B4 B3 B2 B1 A0 B0) and fc8c701 (an expiry waits for the packets of its bearer that reached a leg before its tick, marked in the leg buffers, the distributor and the slice's input buffer, with four new slice ports; test=window, its stalled round). The testbench cases of 407b9c3 (the window run's stalled late packets at 20 distances from the deadline and behind another slice's head packet, and the workload's A(k) ... A1 B(k) ... B1 A0 B0 for k of 2 to 8) fail on the RTL before these two changes and pass after them. The RTL is frozen again at 689031a, where both meet. The slice on it is signed off (ula_slice_signoff_18); the top is not rebuilt on it.
 
 The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the frozen RTL the slice's core is 134.568 x 135.000 um (ula_slice_final_19); the top's die, which follows the slice's size, has not been made again on a routed top.
 
@@ -23,11 +23,11 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with every release pattern of the workload at 1.000, two bearers that release in turn among them, and the two kinds of traffic that the interface names below it measured at 0.952 to 0.968 and 0.567 to 0.632 (see the list of open items) | func_17: sign-off's function checks at every level on b547367 (RTL 689031a) |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | func_17 |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF OPEN, with only the listed late-packet case against it | ula_encap_signoff_12 on ula_encap_final_14, 69c12aa |
-| Setup and hold, slice | as above | not signed off on the mended RTL: routed with no violation; on extracted wires before the ECO -122.0 ps setup at SS and -3.2 ps hold at FF, +2.0 ps and +2.1 ps after the ECO's repair, whose reroute did not converge. On the old RTL +2.08 ps setup, +1.67 ps hold, SIGNOFF PASS | ula_slice_final_15, 1b245c5; ula_slice_signoff_5 on ula_slice_final_12, 7fada34 (old RTL) |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS | ula_encap_signoff_18 on ula_encap_final_18, 70dc009 |
+| Setup and hold, slice | as above | +3.04 ps setup, +1.61 ps hold, both modes; SIGNOFF PASS on the frozen RTL | ula_slice_signoff_18 on ula_slice_final_19, ac38060 |
 | Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
-| Cells, slice | estimate 22,000 | 22,919 synthesized and 23,158 placed on 689031a, 26,476 in the final database | ula_slice_final_17, ula_slice_final_19 |
+| Cells, slice | estimate 22,000 | 22,910 (sign-off's synth_cells figure), 23,158 placed, 26,476 in the final database | ula_slice_signoff_18, ula_slice_final_17, ula_slice_final_19 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_10 |
 | Cells, top's own logic | estimate 12,000 | 15,328 at global route, 15,330 in the final database | ula_top_final_14, checks_13 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
@@ -37,12 +37,12 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | SLVT share | under 25% per level and in all | slice 6.82%, encapsulator 4.07% (cells); the top's 5.33% and the figure in all are of the old layouts | checks_18 on ula_slice_final_19 and ula_encap_final_18; checks_13 for the top |
 | Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_13 on the final netlists of ula_top_final_14, ula_slice_final_12, ula_encap_final_8 |
 | Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_13 |
-| Partition clock trees | one insertion target, 250 ps at SS | slice 236.4 ps routed (unpadded), encapsulator 249.0 ps routed with two pad buffers (not at one target) | ula_slice_signoff_5, ula_encap_signoff_9 (clock arrival at SS) |
+| Partition clock trees | one insertion target, 250 ps at SS | slice 269.3 ps routed (mean clock arrival at SS, unpadded), encapsulator 249.0 ps routed with two pad buffers (not at one target) | ula_slice_signoff_18, ula_encap_signoff_18 (clock arrival at SS) |
 | Insertion, both levels | at most 595 ps at SS | 541.4 ps at SS, 361.7 ps at FF | flat_timing_11 |
 | Skew, both levels | at most 100 ps | 99.1 ps at SS, 83.8 ps at FF | flat_timing_11 |
 | Tap spread | at most 20 ps at every corner | 1.9 ps at SS, 10.3 ps at FF | flat_timing_11 |
 | Hold buffers | under 10% of standard-cell area | slice 4.31% (1,804 buffers, the 11 at pins among them), encapsulator 5.96% (972, 31 at pins), counting every buffer that the flow inserts for hold; the top's 7.13% is of the old layout, counted before the check took every hold_eco buffer | `make checks-hold-buffers` (checks_18: the partitions only, the check failing for the top's missing database); checks_13 for the top |
-| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | top 1.870% VDD, 1.810% VSS (at the encapsulator; the same in ula_top_signoff_24); slice 0.151% VDD, 0.175% VSS; encapsulator 0.122% VDD, 0.106% VSS; in all 2.021% VDD, 1.985% VSS (top and worst partition) | ula_top_ir_1 on ula_top_final_14, ula_slice_signoff_5, ula_encap_signoff_9, `make checks-ir-sum`'s script on them (checks_ir_13) |
+| Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | slice 0.172% VDD, 0.163% VSS; encapsulator 0.120% VDD, 0.106% VSS; the top's 1.870% VDD and 1.810% VSS and the sum of 2.021% VDD and 1.985% VSS are of the old layouts | ula_slice_signoff_18, ula_encap_signoff_18; ula_top_ir_1 on ula_top_final_14 and checks_ir_13 for the top and the sum |
 
 ## Status
 
@@ -72,7 +72,8 @@ What is open, each listed in `signoff/pending` or below:
 - `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps matched the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. Its stages were then run again under each later change of the shared stage scripts (ula_encap_final_14, and under 4976a31 and a230223 its global placement and ECO, which wrote the same databases, so no later stage ran again), and its stage stamps match the committed flow at 1b245c5.
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at its 300 s limit at two threads. Under a limit of 1500 s the same model found no error in 19,457,765 states in 1123 s (on 6276c63's engine). The other runs and every mutant pass. The models do not check how long a queued release job waits, so the timer's release bound is checked by the bench alone.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), every release pattern of the workload run moves one packet per cycle, two bearers that release in turn among them, but two kinds of traffic that the interface names stay below it (measured in the workload run, func_17): a release of more than one packet behind 16 or more in-order packets of another bearer (A2 A1 B0 A0 B1 ... B16 repeated 0.952, A8 ... A1 B0 A0 B1 ... B20 0.968), and a bearer whose next stores fall on slots that its own walk has still to read (A15 A14 ... A1 A0 A16 repeated 0.567, and 0.588 and 0.632 with A16 to A19 or A16 to A23 behind A0).
-- The slice on the mended RTL is routed but not signed off. On 4282ccd repair at global route left -96 ps at SS on the deferred write's bus (ula_slice_final_13), which f9ddfdf mends by choosing that bus by flops. With the global router's reserve lowered to a fifth, that placement routed globally but its detailed route was stopped at its 40th iteration with 160 to 330 faults at the mouth of bank 6's pin channel (ula_slice_final_14). Half-density keep-outs in front of each macro's pin-channel mouth during global placement (4976a31) let the default reserve route with no overflow and the detailed route end with no violation after 34 iterations (ula_slice_final_15, `runs/excerpts/ula_slice_final_15.txt`). Setup at SS on extracted wires was then -122 ps (expiry_pending through its select chain), which the ECO's repair took to +2.0 ps before its reroute. The ECO's reroute did not converge in this build: routing only the changed nets among the kept wires held about 25,000 violations after five iterations, and the full reroute on the guides was at 1,745 after ten, ten times the route stage's count at that point, when it was stopped (ula_slice_final_15_eco). The cause was read in the next build: the ECO's incremental global route rewrote the guides of nets that no edit touched, so that the router read 322,064 guides where the route stage had read 334,694. Since 0db48fc the slice's ECO (eco_restore_guides in its ECO settings) gives each unchanged net its guides back as read, and the full reroute then fell from 24,075 faults at iteration 0 to 406 at iteration 10 and 10 at iteration 39, against 1,745 at iteration 9 before (ula_slice_final_16_eco, `runs/runs.csv`). Its faults lay mostly in the dense logic at x 60 to 70 um, y 70 to 90 um between banks 1 and 5 (79% of the area in cells). Its first try was killed by the kernel for memory in its 28th iteration, when a local CI run went beside it, and the second had not ended when this build landed. The ECO, the final stage, the routed views and the slice's sign-off are still to run, then the top on the new slice: its build, sign-off, flat timing and own checks. A probe of the top's floorplan on the slice's placed views passes its floorplan checks with a die of 405.324 x 284.850 um (ula_top_probe_16); the top's scan chains, stitched at placement, were not checked. The slice's clock nets are routed at default spacing since 5c41601.
+- The slice's ECO routes its whole block again on the route stage's guides. Routing only the changed nets among the kept wires held over 20,000 violations on ula_slice_final_15's layout, with the guides restored too (ula_slice_final_15_eco, ula_slice_eco_trial_17), and why was not read. On the frozen RTL's layout the full reroute ended clean in 12 iterations (ula_slice_final_19), while on the earlier layout it was still at three faults after more than four hours (ula_slice_final_16_eco_2). Passing the routed block through to the threshold stage (eco_repair 0, commit 348e7b2) was tried and left setup at -20.1 ps (ula_slice_final_18), so the slice's ECO repairs again; the pass-through stays in `flow/common/eco_steps.tcl` and no level uses it now.
+- The top on the new slice: its build, sign-off, flat timing and own checks. `make top-gds` on the routed views of ula_slice_final_19 and ula_encap_final_18 was started at the end of this build and had reached global route when it landed (ula_top_final_18, `runs/runs.csv`). The top's RTL has the four new ports on each slice and the mark bits in its leg buffers and distributor, which only the bench and the function checks have seen.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
 - The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
