@@ -69,7 +69,7 @@ What is open, each listed in `signoff/pending` or below:
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 269.3 ps on the frozen RTL (236.4 ps on the old one) and the encapsulator's to 249.0 ps (sign-off's mean clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target.
 - The ECO script's kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in `flow/common/eco_steps.tcl` instead of sharing them in a procedure; the comment over the reroute now states the three routes and their records (0db48fc). The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads), and since 1b245c5 so does the slice's.
 - The partitions' timing views carry no derates (write_timing_model leaves them out), and their clock-to-output arcs only the late delay. The top's repairs leave margins for this (`runs/ula_top_timing_study.rst`); a consumer of the views for hand-off would need the same.
-- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make eco-ula_slice`, `make final-ula_slice gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets), and each level's stage stamps matched the committed files at e7e4d77. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the final databases and GDS of such a clone were not compared. The encapsulator was since made by `make gds-ula_encap` from an empty build folder (ula_encap_final_13) to the same final figures as ula_encap_final_8; its databases were not compared byte for byte with that run's. Its stages were then run again under each later change of the shared stage scripts (ula_encap_final_14, and under 4976a31 and a230223 its global placement and ECO, which wrote the same databases, so no later stage ran again), and its stage stamps match the committed flow at 1b245c5.
+- `make signoff` has not run end to end from a clean checkout. Every result above was made by the make targets of the committed flow (`make place-ula_slice`, `make route-ula_slice`, `make gds-ula_slice views-routed-ula_slice` and the same for the encapsulator, `make top-gds`, `signoff run` as `make signoff-run-LEVEL` runs it, `make flat-timing`, the `checks-*` targets). Both partitions' stage stamps match the committed files at 76bf2aa, where `make gds-ula_slice views-routed-ula_slice gds-ula_encap views-routed-ula_encap` ran no stage. An earlier make of both partitions in a fresh clone (of a05ad6b) gave the same synthesized netlists and the same placed and clock-tree databases byte for byte, while its global-route databases differed in their bytes with the same DEF and guides, so every later stage ran again there; the encapsulator's global route, run again in place under a changed script (ula_encap_final_18), differed the same way and came to the same final figures. The final databases and GDS of a fresh clone were not compared.
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at its 300 s limit at two threads. Under a limit of 1500 s the same model found no error in 19,457,765 states in 1123 s (on 6276c63's engine). The other runs and every mutant pass. The models do not check how long a queued release job waits, so the timer's release bound is checked by the bench alone.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), every release pattern of the workload run moves one packet per cycle, two bearers that release in turn among them, but two kinds of traffic that the interface names stay below it (measured in the workload run, func_17): a release of more than one packet behind 16 or more in-order packets of another bearer (A2 A1 B0 A0 B1 ... B16 repeated 0.952, A8 ... A1 B0 A0 B1 ... B20 0.968), and a bearer whose next stores fall on slots that its own walk has still to read (A15 A14 ... A1 A0 A16 repeated 0.567, and 0.588 and 0.632 with A16 to A19 or A16 to A23 behind A0).
 - The slice's ECO routes its whole block again on the route stage's guides. Routing only the changed nets among the kept wires held over 20,000 violations on ula_slice_final_15's layout, with the guides restored too (ula_slice_final_15_eco, ula_slice_eco_trial_17), and why was not read. On the frozen RTL's layout the full reroute ended clean in 12 iterations (ula_slice_final_19), while on the earlier layout it was still at three faults after more than four hours (ula_slice_final_16_eco_2). Passing the routed block through to the threshold stage (eco_repair 0, commit 348e7b2) was tried and left setup at -20.1 ps (ula_slice_final_18), so the slice's ECO repairs again; the pass-through stays in `flow/common/eco_steps.tcl` and no level uses it now.
