@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement, and `doc/images/ula_slice_routed.png` is the routed slice on the frozen RTL (ula_slice_final_19, made by `make image-routed-ula_slice`), with M4 in green and M5 in orange.
 
-The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks and its queued release job (below), and the design as a whole is **not signed off** on it. Both partitions are: the slice on the frozen RTL is laid out to GDS and passes every sign-off check in both modes (SIGNOFF PASS, ula_slice_signoff_18 on ula_slice_final_19, `runs/excerpts/ula_slice_signoff_18.txt`), and the encapsulator, whose RTL did not change, rebuilt under the committed flow with the same figures, does too (SIGNOFF PASS, ula_encap_signoff_18 on ula_encap_final_18, `runs/excerpts/ula_encap_signoff_18.txt`). The top has not been rebuilt on the new slice: its build was started at the end of this build and had not ended when it landed (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build of all three levels.
+The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks and its queued release job (below), and the design as a whole is **not signed off** on it. Both partitions are: the slice on the frozen RTL is laid out to GDS and passes every sign-off check in both modes (SIGNOFF PASS, ula_slice_signoff_18 on ula_slice_final_19, `runs/excerpts/ula_slice_signoff_18.txt`), and the encapsulator, whose RTL did not change, rebuilt under the committed flow with the same figures, does too (SIGNOFF PASS, ula_encap_signoff_18 on ula_encap_final_18, `runs/excerpts/ula_encap_signoff_18.txt`). The top has not been rebuilt on the new slice: its build was started at the end of this build and stopped at detailed route with its clock off its targets (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build of all three levels.
 
 ## RTL freeze
 
@@ -73,7 +73,7 @@ What is open, each listed in `signoff/pending` or below:
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at its 300 s limit at two threads. Under a limit of 1500 s the same model found no error in 19,457,765 states in 1123 s (on 6276c63's engine). The other runs and every mutant pass. The models do not check how long a queued release job waits, so the timer's release bound is checked by the bench alone.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), every release pattern of the workload run moves one packet per cycle, two bearers that release in turn among them, but two kinds of traffic that the interface names stay below it (measured in the workload run, func_17): a release of more than one packet behind 16 or more in-order packets of another bearer (A2 A1 B0 A0 B1 ... B16 repeated 0.952, A8 ... A1 B0 A0 B1 ... B20 0.968), and a bearer whose next stores fall on slots that its own walk has still to read (A15 A14 ... A1 A0 A16 repeated 0.567, and 0.588 and 0.632 with A16 to A19 or A16 to A23 behind A0).
 - The slice's ECO routes its whole block again on the route stage's guides. Routing only the changed nets among the kept wires held over 20,000 violations on ula_slice_final_15's layout, with the guides restored too (ula_slice_final_15_eco, ula_slice_eco_trial_17), and why was not read. On the frozen RTL's layout the full reroute ended clean in 12 iterations (ula_slice_final_19), while on the earlier layout it was still at three faults after more than four hours (ula_slice_final_16_eco_2). Passing the routed block through to the threshold stage (eco_repair 0, commit 348e7b2) was tried and left setup at -20.1 ps (ula_slice_final_18), so the slice's ECO repairs again; the pass-through stays in `flow/common/eco_steps.tcl` and no level uses it now.
-- The top on the new slice: its build, sign-off, flat timing and own checks. `make top-gds` on the routed views of ula_slice_final_19 and ula_encap_final_18 was started at the end of this build and had not ended when it landed (ula_top_final_18, `runs/runs.csv`). Placed, it met setup (+1 ps); at global route it missed setup by 143 ps, from leg2_desc[85] to its leg buffer's spare register, where a hold buffer drove the long wire at 653 ps of slew (30 pins over the 320 ps limit, all at leg 2's buffer and its hold buffers). The clock is further off. After the tree stage, insertion across both levels was 601.3 ps and skew 135.8 ps at SS (limits 595 and 100), and at global route, after the stage's balance pads, the taps stood at 384.4 ps, the top's registers at 685.9 to 805.3 ps and the partitions' at 603.2 to 680.8 ps (skew 202.1 ps). The slice's own tree is 33 ps later than on the old RTL (269.3 ps against 236.4), which the top's balancing follows; neither miss has been read further. The top's RTL has the four new ports on each slice and the mark bits in its leg buffers and distributor, which only the bench and the function checks have seen.
+- The top on the new slice: its build, sign-off, flat timing and own checks. `make top-gds` on the routed views of ula_slice_final_19 and ula_encap_final_18 was started at the end of this build and stopped in its detailed route, to free the machine for a local CI run (ula_top_final_18, `runs/runs.csv`). Placed, it met setup (+1 ps); at global route it missed setup by 143 ps, from leg2_desc[85] to its leg buffer's spare register, where a hold buffer drove the long wire at 653 ps of slew (30 pins over the 320 ps limit, all at leg 2's buffer and its hold buffers). The clock is further off. After the tree stage, insertion across both levels was 601.3 ps and skew 135.8 ps at SS (limits 595 and 100), and at global route, after the stage's balance pads, the taps stood at 384.4 ps, the top's registers at 685.9 to 805.3 ps and the partitions' at 603.2 to 680.8 ps (skew 202.1 ps). The slice's own tree is 33 ps later than on the old RTL (269.3 ps against 236.4), which the top's balancing follows; neither miss has been read further. The top's RTL has the four new ports on each slice and the mark bits in its leg buffers and distributor, which only the bench and the function checks have seen.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
 - The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
