@@ -126,7 +126,7 @@ endef
 
 # Clock tree: register tree, H-tree, repair and legalization
 $(TOP_BUILD)/4_cts.hash: $(TOP_BUILD)/3_place.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/3_place.hash $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/htree.tcl $(TOP_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+	$(call top_hash,$(TOP_BUILD)/3_place.hash $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_groups.tcl $(TOP_FLOW_DIR)/htree.tcl $(TOP_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.hash | $(TOP_BUILD)/3_place.odb
 	@mkdir -p $(TOP_BUILD)/reports

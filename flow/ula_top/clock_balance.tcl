@@ -50,6 +50,17 @@ dict for {pin offset} $tap_offset {
   puts [format "tap offset %s %+.1f ps" $pin $offset]
 }
 
+# Legalization on the routes, within a reach in um, as the routes stay near
+# their cells. A cell that finds no site there is placed with the reach
+# widened to 100 by 200 um: the first build with clock gate copies left one
+# repair buffer of 17,087 cells without one (DPL-0036).
+proc legalize {reach} {
+  if {[catch {detailed_placement -max_displacement $reach} message]} {
+    puts "legalization within $reach um failed ($message), again within 100 200 um"
+    detailed_placement -max_displacement {100 200}
+  }
+}
+
 proc late_arrival {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set found {}
@@ -216,7 +227,7 @@ proc balance_branches {corner rounds prefix} {
       }
     }
     if {$routed} {
-      detailed_placement -max_displacement {30 60}
+      legalize {30 60}
       global_route -end_incremental
       estimate_parasitics -global_routing
     }
@@ -332,7 +343,7 @@ proc balance_tap_pads {corner max_pads legalize_reach} {
     puts [format "taps %.1f ps apart at %s, a pad ahead of %s" $spread $corner $earliest]
     global_route -start_incremental
     set pad [add_tree_pad [list $earliest] clock_tap_balance]
-    detailed_placement -max_displacement $legalize_reach
+    legalize $legalize_reach
     $pad setPlacementStatus FIRM
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
   lappend partition_pins $iterm
 }
 
+# Clock gate copies, so that each gate stands beside its registers
+source $::env(TOP_FLOW)/clock_groups.tcl
+set gate_span_um 40.0
+puts "clock gate copies: [clone_gates $gate_span_um]"
+
 # Register tree
 # The builder's own balance of the gates' branches, by delay buffers ahead
 # of them, left the branches over 80 ps apart at some 500 ps of insertion.
@@ -65,134 +70,6 @@ set leaf_slew_limit 35.0
 set leaf_span_um 30.0
 set leaf_corner tt
 set leaf_cell BUFx4_ASAP7_75t_SL
-
-proc clock_pin_slew {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set scene [list [sta::find_scene $corner]]
-  return [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
-}
-
-# Nets of the top's register clock pins, with their slowest pin at a corner
-proc register_clock_nets {corner} {
-  sta::find_timing
-  set found {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell_name [[[$pin instance] cell] name]
-    if {$cell_name in [list $::top(slice_master) $::top(encap_master)] || [string match ICG* $cell_name]} continue
-    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
-    set slew [clock_pin_slew $pin $corner]
-    if {![dict exists $found $name] || $slew > [dict get $found $name]} {
-      dict set found $name $slew
-    }
-  }
-  return $found
-}
-
-# Groups of {iterm x y}, cut at the widest gap across the longer side
-proc register_groups {loads span} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span || [llength $loads] < 2} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $axis $loads]
-  set cut 1
-  set widest -1.0
-  for {set index 1} {$index < [llength $sorted]} {incr index} {
-    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
-    }
-  }
-  return [concat [register_groups [lrange $sorted 0 $cut-1] $span] [register_groups [lrange $sorted $cut end] $span]]
-}
-
-# A buffer on a net, driving a group of its loads, at the load nearest the
-# group's middle
-proc group_buffer {master input group} {
-  set block [ord::get_db_block]
-  set index 0
-  while {[$block findInst clock_leaf_group_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block $master clock_leaf_group_$index]
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block clock_leaf_group_${index}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach load $group {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $output
-  }
-  place_at_group $buffer $group
-  return $buffer
-}
-
-proc place_at_group {buffer group} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs [lmap load $group {lindex $load 1}]
-  set ys [lmap load $group {lindex $load 2}]
-  set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-  set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-  set nearest [lindex [lsort -real -index 3 [lmap load $group {
-    list {*}$load [expr {abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y)}]
-  }]] 0]
-  $buffer setLocation [expr {round([lindex $nearest 1] * $dbu)}] [expr {round([lindex $nearest 2] * $dbu)}]
-  $buffer setPlacementStatus PLACED
-}
-
-# Registers of one net into groups, giving the number of buffers added
-proc group_leaf {net_name slow span} {
-  global leaf_cell
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set net [$block findNet $net_name]
-  set driver ""
-  set registers {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set load [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set master_name [[$inst getMaster] getName]
-    set output [$inst findITerm Y]
-    if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
-      lappend registers $load
-    } elseif {$output ne "NULL" && [$output getNet] eq "NULL"} {
-      # The builder's dummy loads go with their nearest registers
-      lappend registers $load
-    } else {
-      incr others
-    }
-  }
-  set groups [register_groups $registers $span]
-  if {$others} {
-    foreach group $groups {
-      group_buffer [[ord::get_db] findMaster $leaf_cell] $net $group
-    }
-    return [llength $groups]
-  }
-  if {!$slow} {
-    return 0
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    puts "leaf groups: $net_name has no buffer as its driver, left as it is"
-    return 0
-  }
-  place_at_group $driver [lindex $groups 0]
-  foreach group [lrange $groups 1 end] {
-    group_buffer [$driver getMaster] [[$driver findITerm A] getNet] $group
-  }
-  return [expr {[llength $groups] - 1}]
-}
 
 # The leaf nets are judged with their wires on M3, where they route
 set_wire_rc -clock -layer M3

@@ -56,7 +56,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     if {abs($offset) <= $pad_delay / 2 || ($last_side ne "" && $side ne $last_side)} break
     global_route -start_incremental
     set pad [add_crossing_pad $side]
-    detailed_placement -max_displacement $legalize_reach
+    legalize $legalize_reach
     $pad setPlacementStatus FIRM
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -69,7 +69,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
-  detailed_placement -max_displacement $legalize_reach
+  legalize $legalize_reach
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   unset_dont_use $slvt_cells
@@ -83,7 +83,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_timing -hold -hold_margin 5 -setup_margin 55
   set_dont_use $hold_cells
   global_route -start_incremental
-  detailed_placement -max_displacement $legalize_reach
+  legalize $legalize_reach
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
   check_placement -verbose
   global_connect
