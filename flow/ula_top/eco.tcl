@@ -34,4 +34,21 @@ foreach layer {M3 M4 M5 M6 M7} {
   set_layer_rc -layer $layer -resistance 4.62311E-02 \
     -capacitance [dict get {M3 1.53955E-01 M4 1.89434E-01 M5 1.71593E-01 M6 1.76146E-01 M7 1.47030E-01} $layer]
 }
+
+# Setup is left to the threshold stage. On ula_top_final_20's routed
+# database one endpoint missed setup on extracted wires (-13.5 ps, a leg
+# input through a hold buffer at 407 ps of slew, which the slew repair
+# mends), and the setup repair, timing the nets it changes with M2's
+# resistance, took its own estimate from -8.0 ps to -95.2 ps on the
+# register port's long nets and left the incremental global route
+# congested (GRT-0116). The shared ECO steps call repair_timing for setup,
+# slew and hold, so this session passes only the hold call through.
+rename repair_timing eco_repair_timing
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    puts "ECO: setup repair left to the threshold stage"
+    return
+  }
+  eco_repair_timing {*}$args
+}
 source flow/common/eco_steps.tcl
