@@ -54,7 +54,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-floorplan top-place top-image top-bumps top-check top-early top-clean check-floorplan check-floorplan-ci FORCE
-.PHONY: top-cts top-grt top-route top-eco top-vt top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-eco top-vt top-fix top-final top-gds top-final-image
 FORCE:
 
 # Synthesis
@@ -168,11 +168,18 @@ $(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_vt.hash | $(TOP_BUILD)/5_2_eco.odb
 	$(call top_session,5_3_vt_apply,$(TOP_FLOW_DIR)/vt_swap.tcl,CORNERS="ss ff" VT_STEP=apply STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
 
 # Fill, final checks, DEF, netlist and extracted timing
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_3_vt.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/5_3_vt.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/shift_timing.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+# Closing ECO: the misses that the threshold stage leaves, with a full reroute
+$(TOP_BUILD)/5_4_fix.hash: $(TOP_BUILD)/5_3_vt.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_3_vt.hash $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_timing.tcl $(TOP_FLOW_DIR)/strips.tcl flow/common/extract_spef.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_3_vt.odb
-	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_3_vt.odb STAGE_OUTPUT=$@)
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_4_fix.hash | $(TOP_BUILD)/5_3_vt.odb
+	$(call top_session,5_4_fix,$(TOP_FLOW_DIR)/fix.tcl,CORNERS="ss ff" STAGE_INPUT=$(TOP_BUILD)/5_3_vt.odb STAGE_OUTPUT=$@)
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_4_fix.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_4_fix.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/shift_timing.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_4_fix.odb
+	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_4_fix.odb STAGE_OUTPUT=$@)
 	$(call top_clock_report,6_final,$@,STAGE_SPEF=$(TOP_BUILD)/6_final.spef)
 
 # GDS from the final DEF, with the partitions' GDS merged in
@@ -197,6 +204,7 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_2_eco.odb
 top-vt: $(TOP_BUILD)/5_3_vt.odb
+top-fix: $(TOP_BUILD)/5_4_fix.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final-image: $(TOP_BUILD)/6_final.png

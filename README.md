@@ -6,11 +6,11 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement, and `doc/images/ula_slice_routed.png` is the routed slice on the frozen RTL (ula_slice_final_19, made by `make image-routed-ula_slice`), with M4 in green and M5 in orange.
 
-The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks and its queued release job (below), and the design as a whole is **not signed off** on it. Both partitions are: the slice on the frozen RTL is laid out to GDS and passes every sign-off check in both modes (SIGNOFF PASS, ula_slice_signoff_18 on ula_slice_final_19, `runs/excerpts/ula_slice_signoff_18.txt`), and the encapsulator, whose RTL did not change, rebuilt under the committed flow with the same figures, does too (SIGNOFF PASS, ula_encap_signoff_18 on ula_encap_final_18, `runs/excerpts/ula_encap_signoff_18.txt`). The top has not been rebuilt on the new slice: its build was started at the end of this build and stopped at detailed route with its clock off its targets (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build of all three levels.
+The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks and its queued release job (below), and the design as a whole is **not signed off** on it. Both partitions are: the slice on the frozen RTL is laid out to GDS and passes every sign-off check in both modes (SIGNOFF PASS, ula_slice_signoff_18 on ula_slice_final_19, `runs/excerpts/ula_slice_signoff_18.txt`), and the encapsulator, whose RTL did not change, rebuilt under the committed flow with the same figures, does too (SIGNOFF PASS, ula_encap_signoff_18 on ula_encap_final_18, `runs/excerpts/ula_encap_signoff_18.txt`). The top is laid out to GDS on the new slice (ula_top_final_21) but not signed off: it meets setup (+1.4 ps at SS) and misses hold by 8.1 ps at FF on one leg input, and its clock misses the insertion target by 11 ps (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete build of all three levels.
 
 ## RTL freeze
 
-The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13), 6276c63 (a queued release job beside the walk, so that two bearers that release in turn move one packet per cycle; test=workload, the pattern A4 A3 A2 A1 B4 B3 B2 B1 A0 B0) and fc8c701 (an expiry waits for the packets of its bearer that reached a leg before its tick, marked in the leg buffers, the distributor and the slice's input buffer, with four new slice ports; test=window, its stalled round). The testbench cases of 407b9c3 (the window run's stalled late packets at 20 distances from the deadline and behind another slice's head packet, and the workload's A(k) ... A1 B(k) ... B1 A0 B0 for k of 2 to 8) fail on the RTL before these two changes and pass after them. The RTL is frozen again at 689031a, where both meet. The slice on it is signed off (ula_slice_signoff_18); the top is not rebuilt on it.
+The RTL was frozen at commit 94e0340. Since then each RTL change has named its reason, a failing test or a report: 6ca6650 (T_REORDER keeps bits 14:0; test=registers), d151f78 (a passed deadline stays passed through a long stall; test=backpressure), 55ce335 and 4282ccd (one packet per cycle when multi-packet releases meet in-order packets; test=workload), 51e677f (the held write data as a packed array, which synthesis maps), f9ddfdf (the deferred write's bus chosen by flops; the global-route timing report of ula_slice_final_13), 6276c63 (a queued release job beside the walk, so that two bearers that release in turn move one packet per cycle; test=workload, the pattern A4 A3 A2 A1 B4 B3 B2 B1 A0 B0) and fc8c701 (an expiry waits for the packets of its bearer that reached a leg before its tick, marked in the leg buffers, the distributor and the slice's input buffer, with four new slice ports; test=window, its stalled round). The testbench cases of 407b9c3 (the window run's stalled late packets at 20 distances from the deadline and behind another slice's head packet, and the workload's A(k) ... A1 B(k) ... B1 A0 B0 for k of 2 to 8) fail on the RTL before these two changes and pass after them. The RTL is frozen again at 689031a, where both meet. The slice on it is signed off (ula_slice_signoff_18); the top is laid out on it (ula_top_final_21) but not signed off.
 
 The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_final_5 (first at commit c18161b; the same as at the freeze's run ula_top_grt_1): die 403.9 x 283.8 um (114,620 um2, 1.42:1), core 401.8 x 281.6 um, slice 135.2 x 135.5 um, encapsulator 93.3 x 138.8 um. Each partition's core is sized so that it comes to 56% once placed, clocked and repaired. For that, the floorplan sizes the slice's core at 52% of its synthesized cells and macros and the encapsulator's at 53%. On the final databases the slice measures 56.33% and the encapsulator 56.20% (checks_13). The encapsulator grew in height only, so the die is unchanged. On the frozen RTL the slice's core is 134.568 x 135.000 um (ula_slice_final_19); the top's die, which follows the slice's size, has not been made again on a routed top.
 
@@ -25,7 +25,8 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | func_17 |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS | ula_encap_signoff_18 on ula_encap_final_18, 70dc009 |
 | Setup and hold, slice | as above | +3.04 ps setup, +1.61 ps hold, both modes; SIGNOFF PASS on the frozen RTL | ula_slice_signoff_18 on ula_slice_final_19, ac38060 |
-| Setup and hold, top | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
+| Setup and hold, top | as above | frozen RTL, flow's final stage on extracted wires: setup +1.4 ps at SS, hold -1.6 ps at TT and -8.1 ps at FF (not met; no sign-off run) | ula_top_final_21 |
+| Setup and hold, top (old) | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
 | Cells, slice | estimate 22,000 | 22,910 (sign-off's synth_cells figure), 23,158 placed, 26,476 in the final database | ula_slice_signoff_18, ula_slice_final_17, ula_slice_final_19 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells figure) | ula_encap_signoff_10 |
@@ -38,8 +39,8 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Scan chains | at most 1,500 flops, inside each level | top 24 chains (longest 788), slice 4 (1,221), encapsulator 4 (469); every chain shifts through | checks_13 on the final netlists of ula_top_final_14, ula_slice_final_12, ula_encap_final_8 |
 | Reset | no control output unknown after reset | no X or Z on any control output in 400 cycles, on the RTL and on each level's final netlist | checks_13 |
 | Partition clock trees | one insertion target, 250 ps at SS | slice 269.3 ps routed (mean clock arrival at SS, unpadded), encapsulator 249.0 ps routed with two pad buffers (not at one target) | ula_slice_signoff_18, ula_encap_signoff_18 (clock arrival at SS) |
-| Insertion, both levels | at most 595 ps at SS | 541.4 ps at SS, 361.7 ps at FF | flat_timing_11 |
-| Skew, both levels | at most 100 ps | 99.1 ps at SS, 83.8 ps at FF | flat_timing_11 |
+| Insertion, both levels | at most 595 ps at SS | frozen RTL: 606.0 ps at SS (not met), 388.5 ps at FF (flow's clock report); old RTL: 541.4 ps at SS, 361.7 ps at FF | ula_top_final_21; flat_timing_11 |
+| Skew, both levels | at most 100 ps | frozen RTL: 93.2 ps at SS, 56.9 ps at FF (flow's clock report); old RTL: 99.1 ps at SS, 83.8 ps at FF | ula_top_final_21; flat_timing_11 |
 | Tap spread | at most 20 ps at every corner | 1.9 ps at SS, 10.3 ps at FF | flat_timing_11 |
 | Hold buffers | under 10% of standard-cell area | slice 4.31% (1,804 buffers, the 11 at pins among them), encapsulator 5.96% (972, 31 at pins), counting every buffer that the flow inserts for hold; the top's 7.13% is of the old layout, counted before the check took every hold_eco buffer | `make checks-hold-buffers` (checks_18: the partitions only, the check failing for the top's missing database); checks_13 for the top |
 | Static IR drop, per rail | 3% in all: 2.5% top, 0.5% each partition | slice 0.172% VDD, 0.163% VSS; encapsulator 0.120% VDD, 0.106% VSS; the top's 1.870% VDD and 1.810% VSS and the sum of 2.021% VDD and 1.985% VSS are of the old layouts | ula_slice_signoff_18, ula_encap_signoff_18; ula_top_ir_1 on ula_top_final_14 and checks_ir_13 for the top and the sum |
@@ -63,8 +64,8 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Why ula_top_signoff_22 on the old straps had no such marker has not been read.
-- The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1); its full sign-off is the open item above.
+- The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Sign-off 1.6d, run with `--only drc` on ula_top_final_20's GDS, gives 8,131 M4.W.3 markers of the same kind (ula_top_drc_pre_1). Why ula_top_signoff_22 on the old straps had no such marker has not been read.
+- The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1) on the old RTL's top; it has not run on the new top.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 269.3 ps on the frozen RTL (236.4 ps on the old one) and the encapsulator's to 249.0 ps (sign-off's mean clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target.
 - The ECO script's kept-wire route repeats the full reroute's seven lines of keep-outs, route and rounds in `flow/common/eco_steps.tcl` instead of sharing them in a procedure; the comment over the reroute now states the three routes and their records (0db48fc). The encapsulator's ECO still routes its whole block again (78 minutes at 4 threads), and since 1b245c5 so does the slice's.
@@ -73,10 +74,10 @@ What is open, each listed in `signoff/pending` or below:
 - `make model` fails: its full pipeline run (window 2, 36 firings) stops at its 300 s limit at two threads. Under a limit of 1500 s the same model found no error in 19,457,765 states in 1123 s (on 6276c63's engine). The other runs and every mutant pass. The models do not check how long a queued release job waits, so the timer's release bound is checked by the bench alone.
 - The rate. On one leg with egress ready and the timers out of the way (T_REORDER 0x7FFF, PRESCALE 0xFFFF), every release pattern of the workload run moves one packet per cycle, two bearers that release in turn among them, but two kinds of traffic that the interface names stay below it (measured in the workload run, func_17): a release of more than one packet behind 16 or more in-order packets of another bearer (A2 A1 B0 A0 B1 ... B16 repeated 0.952, A8 ... A1 B0 A0 B1 ... B20 0.968), and a bearer whose next stores fall on slots that its own walk has still to read (A15 A14 ... A1 A0 A16 repeated 0.567, and 0.588 and 0.632 with A16 to A19 or A16 to A23 behind A0).
 - The slice's ECO routes its whole block again on the route stage's guides. Routing only the changed nets among the kept wires held over 20,000 violations on ula_slice_final_15's layout, with the guides restored too (ula_slice_final_15_eco, ula_slice_eco_trial_17), and why was not read. On the frozen RTL's layout the full reroute ended clean in 12 iterations (ula_slice_final_19), while on the earlier layout it was still at three faults after more than four hours (ula_slice_final_16_eco_2). Passing the routed block through to the threshold stage (eco_repair 0, commit 348e7b2) was tried and left setup at -20.1 ps (ula_slice_final_18), so the slice's ECO repairs again; the pass-through stays in `flow/common/eco_steps.tcl` and no level uses it now.
-- The top on the new slice: its build, sign-off, flat timing and own checks. `make top-gds` on the routed views of ula_slice_final_19 and ula_encap_final_18 was started at the end of this build and stopped in its detailed route, to free the machine for a local CI run (ula_top_final_18, `runs/runs.csv`). Placed, it met setup (+1 ps); at global route it missed setup by 143 ps, from leg2_desc[85] to its leg buffer's spare register, where a hold buffer drove the long wire at 653 ps of slew (30 pins over the 320 ps limit, all at leg 2's buffer and its hold buffers). The clock is further off. After the tree stage, insertion across both levels was 601.3 ps and skew 135.8 ps at SS (limits 595 and 100), and at global route, after the stage's balance pads, the taps stood at 384.4 ps, the top's registers at 685.9 to 805.3 ps and the partitions' at 603.2 to 680.8 ps (skew 202.1 ps). The slice's own tree is 33 ps later than on the old RTL (269.3 ps against 236.4), which the top's balancing follows; neither miss has been read further. The top's RTL has the four new ports on each slice and the mark bits in its leg buffers and distributor, which only the bench and the function checks have seen.
+- The top on the new slice is laid out to GDS but not signed off, and its flat timing and own checks have not run on it. `make top-gds` on the routed views of ula_slice_final_19 and ula_encap_final_18 (ula_top_final_20, then ula_top_final_21 from its threshold stage; `runs/runs.csv`) routes with no router violation at every stage. On the first build of the new slice the tree builder put three levels of buffers below each clock gate, whose registers the placement spreads over up to 140 um of the strips, and the balance then padded every branch to the latest (insertion 805 ps and skew 202 ps at global route; `runs/ula_top_gate_copies.rst`). The tree stage now gives each clock gate a copy beside each 40 um group of its registers (commit bbd3c6d); with it the final figures at SS are insertion 606.0 ps (target 595 ps, not met), skew 93.2 ps and tap spread 18.9 ps. The ECO's setup repair diverged on its estimate with M2's resistance and is left to the threshold stage (182411b). A closing ECO stage after the threshold stage (`flow/ula_top/fix.tcl`, 5_4_fix) takes out serial rebuffers on paths short of setup and repairs hold on that estimate: setup is met (+1.4 ps at SS), but hold misses by 8.1 ps at FF and 1.6 ps at TT from leg2_desc[84] to its leg buffer's spare register, since that estimate, pessimistic for setup, reads hold too well (+10.0 ps there). A try that put a hold cell at each endpoint under 3 ps ended with a congested incremental global route (ula_top_final_22) and is not kept. No sign-off run has read this layout apart from drc (below). scan_en in shift meets setup and hold at every corner in the final stage's own check, which runs on every top build now.
 - The scanner's deferral of a due bearer whose offer has waited over 64 cycles is never reached by the bench; in every traffic tried the offer waited at most 47 cycles. A parked bearer takes about 67 cycles of the 70 that the interface allows it.
 - The teardown check takes an egress with nothing offered as an empty egress stage, which the interface does not state.
-- The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) has not run on a top database.
+- The partitions' flow constraints keep scan_en as a 9-cycle setup and 8-cycle hold multicycle when no sign-off mode is set, with no proof or assertion for it; sign-off times scan_en as data in shift. The top's own shift-mode check of scan_en (`flow/ula_top/shift_timing.tcl`) ran in the final stage of ula_top_final_20 and _21 and passed.
 - Surviving mutants (func_17 for the encapsulator, func_18 for the slice and the top): slice 100 (the scanner steals S1 after 48 cycles instead of 64, inside the interface's bounds); top 16 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of the encapsulator's, 11, 26 and 24 change its outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof. The top's case for mutant 7 relies on the cache evicting the bearer it targets, which the interface does not define, so a change of the replacement order could leave that case passing without reaching the held read.
 - An expiry waits for the marked packets of its bearer that reached a leg before its tick. Up to eleven can be upstream of the slice (two in each leg buffer, one in the distributor register and two in the slice's input buffer), and one held in a leg buffer behind a packet for another slice that cannot take it delays the release until that slice moves. The interface states this; the bench does not measure the longest such delay. While a slice holds any packet upstream, an expiry takes S1 no sooner than its third cycle.
 - The mark bits beside the leg buffers (`ula_leg_input`) and beside the slice's input buffer repeat the two-entry buffer's load rules and keep their own copy of its spare entry's valid bit and bearer, since `ula_skid` does not show them. A buffer with the mark inside it would serve both places; the RTL is frozen with the copies.
