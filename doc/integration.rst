@@ -16,7 +16,7 @@ Pin                   Dir   Width   Meaning
 ``in_valid``          in    1       input link valid
 ``in_ready``          out   1       input link ready, driven by a flop
 ``in_desc``           in    96      input descriptor
-``mark``              out   1       slice only: expiry mark request, one cycle, driven by a flop
+``mark``              out   1       slice only: mark request of an expiry or a command, one cycle, driven by a flop
 ``mark_bearer``       out   7       slice only: local bearer of the mark request, driven by flops
 ``held_upstream``     in    1       slice only: the top holds a packet for the slice
 ``marked_upstream``   in    1       slice only: the top holds a marked packet for the slice
@@ -44,7 +44,7 @@ Data links
 
 The links are leg register to distributor, distributor to slice, slice to merge, merge to encapsulator and encapsulator to egress. Each is valid/ready. The receiver holds a two-entry buffer (``ula_skid``) whose ready output is a flop that drives the sender's logic directly. A transfer happens only at an edge where valid and ready are both 1. Because ready comes from a flop, it can still be 1 at the edge where the buffer's output stalls, and the spare entry takes that transfer. No link has a register stage on the top's wires.
 
-The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its local bearer in bits 88:82 and zeros in bits 81:0 and 95:92. Its bits 90:89 repeat those of the slice's last packet since reset (0 before the first), and nothing downstream depends on them. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number. On the link from the distributor to a slice, bits 95:92 are zero and bit 91 is the packet's expiry mark.
+The descriptor on the links from the slices to the egress stage uses bit 91 as a marker flag. A marker carries its local bearer in bits 88:82 and zeros in bits 81:0 and 95:92. Its bits 90:89 repeat those of the slice's last packet since reset (0 before the first), and nothing downstream depends on them. The slice sends it behind the last packet of a bearer that is torn down. The merge and the encapsulator pass it in order, without table lookups, drops or counts. The egress stage removes it and tells the register hub. Every other descriptor has bits 95:91 at zero on these links, because the leg inputs clear them. A slice stores only bits 63:0 of a packet and rebuilds the rest, taking bits 90:89 from the packets it receives, which all carry its own number. On the link from the distributor to a slice, bits 95:92 are zero and bit 91 is the packet's mark.
 
 Expiry marks
 ------------
@@ -65,16 +65,18 @@ Edge   Event
 3      earliest edge at which the slice's clear flag is set, so the expiry takes S1 after it
 ====== =========================================================================================
 
-The clear flag loaded at edge k + 1 is decided from ``marked_upstream``, which shows the top's marks after edge k - 1, and from the marks that the input buffer will hold after edge k + 1. No mark is made after edge 1, so a packet still marked in the top after edge k + 1 was marked there after edge k - 1 too, and the lag can delay an expiry but never lets it pass a marked packet. Until the flag is set, S1 takes packets as usual.
+The clear flag loaded at edge k + 1 is decided from ``marked_upstream``, which shows the top's marks after edge k - 1, and from the marks that the input buffer will hold after edge k + 1. A later request of another operation makes new marks only at the edge after its ``mark`` cycle, and the flag is not loaded in that cycle or the next. So a packet still marked in the top after edge k + 1 was marked there after edge k - 1 too, and the lag can delay an expiry but never lets it pass a marked packet. Until the flag is set, S1 takes packets as usual.
 
 When ``held_upstream`` is low in the cycle before edge 0 and the slice's input buffer is empty after edge 0, every packet from before the tick has already passed S1. The slice then sends no request and the expiry takes S1 in the cycle after edge 0.
+
+A setup or teardown from COMMAND is marked for in the same way. Edge 0 is then the edge at which the command arrives from the slice's register port, three edges after the top took the request, and the command takes S1 once its clear flag is set. An expiry and a command that ask for marks in the same cycle take turns, the expiry first. Both use the one mark bit, so each waits for every marked packet of the slice, which can delay it but not reorder it.
 
 Register link
 -------------
 
 The register hub in the top decodes ``cfg_addr[15:13]`` and forwards one access at a time to the unit. It drives ``cfg_req`` for one cycle, with ``cfg_write``, ``cfg_addr[12:0]`` and ``cfg_wdata`` from flops held until the partition answers. The partition answers with ``cfg_ack`` for one cycle, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle. A partition may take any number of cycles to answer.
 
-A COMMAND write is acknowledged by the slice when S3 applies it, because a setup needs the bearer's active bit to decide ``cfg_err``. A command enters S1 once the slice's input buffer is empty or 32 packets have passed since the request, which is more than the leg, distributor and slice buffers can hold for one slice, so every packet that was upstream at the request is handled first. The one exception is a packet held in a leg buffer behind a packet for another, stalled slice while 32 packets of this slice pass from the other legs. That packet can then be handled after the command. For a teardown (bit 9), when that acknowledge has ``cfg_err`` at 0, the hub then waits for the egress stage to report the marker before it acknowledges at the top. A refused COMMAND sends no marker and is acknowledged at once. Only one teardown can be open at a time, because only one access is.
+A COMMAND write is acknowledged by the slice when S3 applies it, because a setup needs the bearer's active bit to decide ``cfg_err``. A command enters S1 behind every packet of its bearer that transferred on a leg before the request, however long such a packet waits upstream, because the slice has those packets marked as for an expiry (section Expiry marks). The top takes the request at least three edges before the command reaches the slice, so the marks of the command's edge 1 cover every such packet. For a teardown (bit 9), when that acknowledge has ``cfg_err`` at 0, the hub then waits for the egress stage to report the marker before it acknowledges at the top. A refused COMMAND sends no marker and is acknowledged at once. Only one teardown can be open at a time, because only one access is.
 
 Reset and walk
 --------------

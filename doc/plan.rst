@@ -186,7 +186,7 @@ At most eleven packets of the bearer can be marked: two in each leg buffer, one 
 Commands and marker
 ~~~~~~~~~~~~~~~~~~~
 
-Setup and teardown written to COMMAND are inserted into the slice's input stream as commands and pass S1 and S2 like a packet, so at S3 they are in order with the packets of their bearer. Setup writes the state word with the active bit set, next-to-deliver at SETUP_SN, an empty window and the timer stopped. Setup of an active bearer is refused and changes nothing.
+Setup and teardown written to COMMAND are inserted into the slice's input stream as commands and pass S1 and S2 like a packet, so at S3 they are in order with the packets of their bearer. A command has the packets of its bearer that are still upstream marked, as an expiry does, and takes S1 once none of them is left. Setup writes the state word with the active bit set, next-to-deliver at SETUP_SN, an empty window and the timer stopped. Setup of an active bearer is refused and changes nothing.
 
 Teardown releases the bearer's stored packets through the release engine with gaps skipped, puts a marker into the output queue behind the last of them, and clears the active bit. A marker is a descriptor with bit 91 set and the local bearer in bits 88:82, laid out as the section Data links of the Rajang-ULA integration notes gives it. The merge and the encapsulator pass it in order, and the egress stage removes it and reports it to the register hub, which then acknowledges the access (DR-8). Packets of an inactive bearer are dropped in S3 and counted in INACTIVE. Without the active bit, packets that arrive after a teardown would be stored or delivered and leave in the tunnel of the bearer's next session (DR-17).
 

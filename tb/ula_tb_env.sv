@@ -896,8 +896,9 @@ package ula_tb_env_pkg;
         return;
       end
       if (expq[bearer].size() == 0) begin
-        fail($sformatf("unexpected egress packet: bearer %0d SN %0d handle 0x%010h length %0d", bearer, desc[81:64],
-                       desc[39:0], desc[55:40]));
+        if (bearer == watch_bearer) watch_sn.push_back(desc[81:64]);
+        else fail($sformatf("unexpected egress packet: bearer %0d SN %0d handle 0x%010h length %0d", bearer, desc[81:64],
+                            desc[39:0], desc[55:40]));
         return;
       end
       index = 0;
@@ -959,9 +960,9 @@ package ula_tb_env_pkg;
     // A packet of a torn-down bearer that is not among the two egress
     // transfers after the acknowledge fails. One sent during the teardown and
     // not seen by then went after it, and so did one that an empty egress
-    // stage no longer holds.
+    // stage no longer holds. A watched bearer is left to its own case.
     function void tail_close(input int bearer);
-      if (expq[bearer].size() != 0)
+      if (expq[bearer].size() != 0 && bearer != watch_bearer)
         fail($sformatf("teardown of bearer %0d: SN %0d not among the two egress transfers after the acknowledge", bearer,
                        expq[bearer][0].desc[81:64]));
       if (m_either_open[bearer]) begin
@@ -3967,6 +3968,7 @@ package ula_tb_env_pkg;
       conflicts_release_race();
       conflicts_stream_at_expiry();
       conflicts_teardown_race();
+      conflicts_command_behind();
       check_counters(4'hF);
 
       // (c) slice 3 issues in-order and released packets while the merge holds it back
@@ -4153,6 +4155,153 @@ package ula_tb_env_pkg;
         send_sn[z] = 18'(1000 * round);
       end
       drain(200, 1'b0);
+    endtask
+
+    // A COMMAND must not overtake a packet of its bearer that transferred on
+    // its leg before the request. Leg 0 fills slice 2 with 40 in-order
+    // packets while egr_ready is 0, then leg 1 takes a slice 2 packet and,
+    // 2 to 10 cycles later, SN first of bearer X in slice 0, which waits in
+    // the leg buffer behind it. The request comes 1 to 20 cycles after that,
+    // with slice 0 otherwise idle, and egr_ready returns 60 to 200 cycles
+    // after the request. A teardown of X at next-to-deliver first must leave
+    // SN first among the two egress transfers after the acknowledge at the
+    // latest, and INACTIVE must not move. A setup of X with SETUP_SN first
+    // must find the packet dropped as inactive, so nothing of X leaves, and
+    // the new session then starts at SN first.
+    //
+    // Each round is judged on its own as in the window run: X's egress is
+    // recorded rather than failed at once, and the model takes the design's
+    // INACTIVE after a round.
+    task conflicts_command_behind();
+      int    x;
+      int    others [5];
+      string teardown_failed;
+      string setup_failed;
+
+      x = 60;
+      foreach (others[i]) others[i] = 2 * 128 + 90 + i;
+      bearer_route(x, free_qfi(x), 1);
+      foreach (others[i]) bearer_ready(others[i], (i < 4) ? 0 : 1);
+      teardown_failed = "";
+      setup_failed = "";
+      watch_bearer = x;
+
+      for (int round = 0; round < 8; round++) begin
+        bit          teardown;
+        logic [17:0] first;
+        int          gap;
+        int          delay;
+        int          hold;
+        longint      t0;
+        longint      t2;
+        longint      request;
+        cfg_op_t     op;
+        logic [31:0] inactive [2];
+        bit          left;
+        bit          good;
+        string       kind;
+        string       order;
+        string       late;
+
+        teardown = (round % 2 == 0);
+        first = 18'($urandom);
+        gap = 2 + int'($urandom % 9);
+        delay = 1 + int'($urandom % 20);
+        hold = 60 + int'($urandom % 141);
+
+        // X inactive, then set up at first or with SETUP_SN first
+        drain(1000, 1'b0);
+        if (m_active[x]) bearer_teardown(x);
+        if (teardown) bearer_setup(x, first);
+        else cfg_wr(slice_reg(0, 2), first);
+        wait_quiet();
+        cfg_rd_unchecked(slice_reg(0, 11), inactive[0]);
+        watch_sn.delete();
+
+        // slice 2 filled from leg 0 under a stalled egress
+        egress_mode = 2;
+        t0 = now + 2;
+        for (int n = 0; n < 40; n++) begin
+          int other;
+          other = others[n % 4];
+          send_desc(0, packet(other, int'(send_sn[other]), 64 + int'($urandom % 1400), bearer_qfi[other]), t0);
+          send_sn[other] = sn_add(send_sn[other], 1);
+        end
+
+        // leg 1: a slice 2 packet, then SN first of X behind it
+        t2 = t0 + 60 + gap;
+        send_desc(1, packet(others[4], int'(send_sn[others[4]]), 100, bearer_qfi[others[4]]), t0 + 60);
+        send_sn[others[4]] = sn_add(send_sn[others[4]], 1);
+        send_desc(1, packet(x, int'(first), 101, bearer_qfi[x]), t2);
+
+        // the command, queued to start at t2 + delay
+        while (now < t2 + delay - 2) wait_cycles(1);
+        op.id = cfg_next_id;
+        cfg_next_id++;
+        op.write = 1'b1;
+        op.addr = slice_reg(0, 3);
+        op.wdata = (teardown ? 32'h200 : 32'h100) | 32'(x);
+        op.max_latency = CFG_LIMIT;
+        cfg_q.push_back(op);
+        request = t2 + delay;
+        wait_cycles(1);
+        if (m_arrived[others[4]] != t0 + 60 || m_arrived[x] != t2 || leg_ready[1] !== 1'b0)
+          fail($sformatf("bench: SN %0d of bearer %0d was not held on leg 1 behind the slice 2 packet at the request", first, x));
+
+        // egress back, then the acknowledge and the two transfers after it
+        while (now < request + hold - 2) wait_cycles(1);
+        egress_mode = 0;
+        while (cfg_done_id < op.id || tail_transfers[x] != 0) wait_cycles(1);
+        left = (expq[x].size() == 0);
+        if (!left) begin
+          expect_total -= expq[x].size();
+          expq[x].delete();
+        end
+        wait_legs(2000);
+        drain(2000, 1'b0);
+        wait_quiet();
+        cfg_rd_unchecked(slice_reg(0, 11), inactive[1]);
+        m_inactive[0] = inactive[1];
+
+        // verdict of the round
+        order = "";
+        for (int i = 0; i < watched_count(); i++) begin
+          order = {order, (i == 0) ? "" : " ", $sformatf("%0d", watched(i))};
+        end
+        if (watched_count() == 0) order = "nothing";
+        late = "";
+        if (teardown) begin
+          kind = "teardown";
+          good = left && watched_count() == 1 && watched(0) == first && inactive[1] == inactive[0];
+          if (!left) late = " (not by the second transfer after the acknowledge)";
+          if (!good) teardown_failed = {teardown_failed, $sformatf(" %0d", delay)};
+        end else begin
+          kind = "setup";
+          good = watched_count() == 0 && inactive[1] == inactive[0] + 1;
+          if (!good) setup_failed = {setup_failed, $sformatf(" %0d", delay)};
+        end
+        $display("%s%s", $sformatf("conflicts: %s of bearer %0d requested %0d cycles after SN %0d was held on leg 1 behind slice 2, ",
+                                   kind, x, delay, first),
+                 $sformatf("egress back %0d cycles later: acknowledged after %0d, egress SN %s%s, INACTIVE +%0d%s", hold,
+                           cfg_result_edge[op.id] - request, order, late, inactive[1] - inactive[0], good ? "" : ", FAILED"));
+
+        // the new session from SETUP_SN
+        if (!teardown && good) begin
+          send(x, int'(first));
+          drain(300, 1'b0);
+        end
+      end
+
+      if (teardown_failed != "")
+        fail({$sformatf("teardown of bearer %0d overtook its packet that transferred on leg 1 before the request, ", x),
+              $sformatf("held behind a packet for stalled slice 2, with the request%s cycles after it: ", teardown_failed),
+              "the packet must leave by the second egress transfer after the acknowledge and INACTIVE must not move"});
+      if (setup_failed != "")
+        fail({$sformatf("setup of bearer %0d overtook its packet that transferred on leg 1 before the request, ", x),
+              $sformatf("held behind a packet for stalled slice 2, with the request%s cycles after it: ", setup_failed),
+              "the packet must be dropped as inactive with nothing of the bearer on egress"});
+      watch_bearer = -1;
+      bearer_teardown(x);
     endtask
 
     // The register map, its refusals and its reset values

@@ -215,11 +215,11 @@ module ula_slice
   assign input_spare_bearer_next = input_load_spare ? in_desc[88:82] : input_spare_bearer;
 
   assign input_mark_next = input_valid_next
-                        && ((mark && input_bearer_next == expiry_bearer)
+                        && ((mark && input_bearer_next == mark_bearer)
                             || (input_load_main ? (input_spare_valid ? input_spare_mark : in_desc[91])
                                                 : input_mark));
   assign input_spare_mark_next = input_spare_valid_next
-                              && ((mark && input_spare_bearer_next == expiry_bearer)
+                              && ((mark && input_spare_bearer_next == mark_bearer)
                                   || (input_load_spare ? in_desc[91] : input_spare_mark));
 
   always_ff @(posedge clk) begin
@@ -239,64 +239,80 @@ module ula_slice
   end
 
   // Mark request, one cycle from the edge at which an expiry becomes
-  // pending. The top marks every packet of the expiring bearer that its leg
-  // buffers and distributor register hold or load in that cycle, and we mark
-  // those in the input buffer. A packet brings its mark on in_desc[91].
-  // The timer falls due at least two edges before the expiry becomes
-  // pending. When the top held no packet of this slice in the cycle before
-  // and the input buffer is empty at that edge, every packet from before
-  // the tick has passed S1, so the expiry goes at once without a request.
-  logic expiry_free;
-  logic mark_wait;
+  // pending or a command arrives. The top marks every packet of the bearer
+  // that its leg buffers and distributor register hold or load in that
+  // cycle, and we mark those in the input buffer. A packet brings its mark
+  // on in_desc[91]. The timer falls due at least two edges before the
+  // expiry becomes pending, and the top takes a COMMAND request three edges
+  // before the command arrives here. When the top held no packet of this
+  // slice in the cycle before and the input buffer is empty at that edge,
+  // every packet from before the tick or the request has passed S1, so the
+  // operation goes at once without a request. An expiry and a command that
+  // want a request in the same cycle take turns, expiry first.
+  logic       expiry_free;
+  logic       expiry_mark_due;
+  logic       command_new;
+  logic       command_open;
+  logic       command_free;
+  logic       command_mark_due;
+  logic       mark_wait;
+  logic       marks_clear;
 
   assign expiry_free = !held_upstream && !input_valid_next;
+  assign expiry_mark_due = expiry_start && !expiry_free;
+  assign command_new = command_valid && !command_open;
+  assign command_free = !held_upstream && !input_valid_next;
+  assign command_mark_due = command_new && !command_free && !expiry_mark_due;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mark <= 1'b0;
       mark_wait <= 1'b0;
     end else begin
-      mark <= expiry_start && !expiry_free;
+      mark <= expiry_mark_due || command_mark_due;
       mark_wait <= mark;
     end
   end
 
-  assign mark_bearer = expiry_bearer;
+  always_ff @(posedge clk) begin
+    if (expiry_mark_due) begin
+      mark_bearer <= scan_hit_valid ? scan_hit_bearer : cache_expiry_bearer;
+    end else if (command_mark_due) begin
+      mark_bearer <= command_bearer;
+    end
+  end
 
-  // Otherwise the expiry takes S1 once no marked packet is left ahead of
-  // it, and S1 takes packets as usual until then. The marks are set at the
-  // edge after the request and marked_upstream shows those of the top one
-  // edge later, so the pin is read from the third cycle of the expiry on. A
+  // The operation then takes S1 once no marked packet is left ahead of it,
+  // and S1 takes packets as usual until then. The marks are set at the edge
+  // after the request and marked_upstream shows those of the top one edge
+  // later, so the pin is read from the third cycle after the request on. A
   // packet marked in the top then was there a cycle before as well, or has
-  // reached the input buffer, whose next marks are read here.
+  // reached the input buffer, whose next marks are read here. Marks of
+  // either kind hold back both operations, which only delays them.
+  assign marks_clear = !mark && !mark_wait && !marked_upstream
+                    && !input_mark_next && !input_spare_mark_next;
+
   always_ff @(posedge clk) begin
     if (reset || expiry_take) begin
       expiry_clear <= 1'b0;
     end else if (!expiry_clear) begin
-      expiry_clear <= (expiry_start && expiry_free)
-                   || (expiry_pending && !mark && !mark_wait && !marked_upstream
-                       && !input_mark_next && !input_spare_mark_next);
+      expiry_clear <= (expiry_start && expiry_free) || (expiry_pending && marks_clear);
     end
   end
 
-  // A command waits behind packets already in the input buffer and behind
-  // the upstream ones that follow closely, up to 32 packets.
-  logic [5:0] command_wait;
-  logic       input_pop_q;
+  logic command_clear;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      input_pop_q <= 1'b0;
+    if (reset || command_take) begin
+      command_open <= 1'b0;
+      command_clear <= 1'b0;
     end else begin
-      input_pop_q <= input_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || !command_valid) begin
-      command_wait <= 6'd0;
-    end else if (input_pop_q && !command_wait[5]) begin
-      command_wait <= command_wait + 6'd1;
+      if (command_new && (command_free || command_mark_due)) begin
+        command_open <= 1'b1;
+      end
+      if (!command_clear) begin
+        command_clear <= (command_new && command_free) || (command_open && marks_clear);
+      end
     end
   end
 
@@ -310,8 +326,7 @@ module ula_slice
   logic [6:0] s1_bearer;
 
   assign select_expiry = !scan_steal && expiry_pending && expiry_clear;
-  assign select_command = !scan_steal && !select_expiry && command_valid
-                       && (!input_valid || command_wait[5]);
+  assign select_command = !scan_steal && !select_expiry && command_valid && command_clear;
   assign select_packet = !scan_steal && !select_expiry && !select_command && input_valid;
   assign s1_valid = select_expiry || select_command || select_packet;
 

@@ -81,7 +81,6 @@ What is open, each listed in `signoff/pending` or below:
 - Surviving mutants (func_17 for the encapsulator, func_18 for the slice and the top): slice 100 (the scanner steals S1 after 48 cycles instead of 64, inside the interface's bounds); top 16 (bit 20 of a packet counter, which needs over a million packets of one bearer); six of the encapsulator's, 11, 19, 24, 26, 93 and 105. Of the encapsulator's, 11, 26 and 24 change its outputs only for inputs that the top never gives it (a teardown marker entering in the cycle of a table access, and a register request during its reset walk), and 19, 93 and 105 change no output at any port (extra counter-bank reads whose data is never used, and the local address reloaded with its own value). The reasons come from reading the RTL and comparing each mutant with the design on a scratch bench at the encapsulator's own ports under random and directed traffic, not from a proof. The top's case for mutant 7 relies on the cache evicting the bearer it targets, which the interface does not define, so a change of the replacement order could leave that case passing without reaching the held read.
 - An expiry waits for the marked packets of its bearer that reached a leg before its tick. Up to eleven can be upstream of the slice (two in each leg buffer, one in the distributor register and two in the slice's input buffer), and one held in a leg buffer behind a packet for another slice that cannot take it delays the release until that slice moves. The interface states this; the bench does not measure the longest such delay. While a slice holds any packet upstream, an expiry takes S1 no sooner than its third cycle.
 - The mark bits beside the leg buffers (`ula_leg_input`) and beside the slice's input buffer repeat the two-entry buffer's load rules and keep their own copy of its spare entry's valid bit and bearer, since `ula_skid` does not show them. A buffer with the mark inside it would serve both places; the RTL is frozen with the copies.
-- A teardown is ordered with the bearer's packets unless a leg buffer holds one of them behind a packet for another, stalled slice while 32 packets of this slice pass (`doc/integration.rst`).
 - The encapsulator's in_desc[90] reaches the QoS bank enables through logic with no register at its input, so that boundary is not register to register. Its setup at the encapsulator's edge is met by the input budget alone.
 
 
