@@ -8,7 +8,7 @@ ula_encap,excepted_endpoints,0
 ula_encap,exceptions,1
 ula_encap,hold_slack_ns,0.000977
 ula_encap,period_ns,1.111
-ula_encap,power_mw,75.2003
+ula_encap,power_mw,75.1818
 ula_encap,setup_slack_ns,0.004822
 ula_encap,synth_cells,8736
 ula_encap,timed_endpoints,11625
