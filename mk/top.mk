@@ -54,7 +54,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-floorplan top-place top-image top-bumps top-check top-early top-clean check-floorplan check-floorplan-ci FORCE
-.PHONY: top-cts top-grt top-route top-eco top-vt top-fix top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-eco top-vt top-fix top-hold top-final top-gds top-final-image
 FORCE:
 
 # Synthesis
@@ -175,11 +175,19 @@ $(TOP_BUILD)/5_4_fix.hash: $(TOP_BUILD)/5_3_vt.hash FORCE
 $(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_4_fix.hash | $(TOP_BUILD)/5_3_vt.odb
 	$(call top_session,5_4_fix,$(TOP_FLOW_DIR)/fix.tcl,CORNERS="ss ff" STAGE_INPUT=$(TOP_BUILD)/5_3_vt.odb STAGE_OUTPUT=$@)
 
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_4_fix.hash FORCE
-	$(call top_hash,$(TOP_BUILD)/5_4_fix.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/shift_timing.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+# Hold ECO on the closing ECO's own extraction, routing only the changed
+# nets among the kept wires; a block that meets hold passes through
+$(TOP_BUILD)/5_5_hold.hash: $(TOP_BUILD)/5_4_fix.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_4_fix.hash $(TOP_FLOW_DIR)/hold.tcl $(TOP_FLOW_DIR)/eco_timing.tcl $(TOP_FLOW_DIR)/strips.tcl flow/common/extract_spef.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_4_fix.odb
-	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_4_fix.odb STAGE_OUTPUT=$@)
+$(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/5_5_hold.hash | $(TOP_BUILD)/5_4_fix.odb
+	$(call top_session,5_5_hold,$(TOP_FLOW_DIR)/hold.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_4_fix.odb STAGE_OUTPUT=$@)
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_5_hold.hash FORCE
+	$(call top_hash,$(TOP_BUILD)/5_5_hold.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/shift_timing.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash | $(TOP_BUILD)/5_5_hold.odb
+	$(call top_session,6_final,$(TOP_FLOW_DIR)/final.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_5_hold.odb STAGE_OUTPUT=$@)
 	$(call top_clock_report,6_final,$@,STAGE_SPEF=$(TOP_BUILD)/6_final.spef)
 
 # GDS from the final DEF, with the partitions' GDS merged in
@@ -205,6 +213,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_2_eco.odb
 top-vt: $(TOP_BUILD)/5_3_vt.odb
 top-fix: $(TOP_BUILD)/5_4_fix.odb
+top-hold: $(TOP_BUILD)/5_5_hold.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final-image: $(TOP_BUILD)/6_final.png
