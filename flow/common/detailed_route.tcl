@@ -16,6 +16,11 @@ set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report
 source flow/common/route_rounds.tcl
 set block [ord::get_db_block]
 set keepouts [macro_edge_keepouts $block]
+
+# Iteration cap, where the level's route settings give one
+if {[info exists ::route_end_iter]} {
+  lappend route_args -droute_end_iter $::route_end_iter
+}
 detailed_route {*}$route_args
 
 # Violations that the router leaves, cleared in at most three rounds

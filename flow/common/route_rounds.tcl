@@ -35,10 +35,11 @@
 # (flow/LEVEL/route_settings.tcl), lists the layers whose vias land on the
 # macros' obstructed layer, and the width of a strip on each, outside the
 # edge and as long as the macro, that takes the tracks next to the edge
-# away from the router. The strips leave the macros' pins, which
-# are on the obstructed layer, to their access on that layer. A strip that
-# a supply strap on its layer overlaps is not made, since the strap already
-# holds those tracks. Returns the obstructions made; a level without the
+# away from the router. Its macro_face_keepout does the same along the
+# south and north edges, for layers that do not cross the macros. The
+# strips leave the macros' pins, which are on the obstructed layer, to
+# their access on that layer. A strip that a supply strap on its layer
+# overlaps is not made, since the strap already holds those tracks. Returns the obstructions made; a level without the
 # setting gets none.
 proc macro_edge_keepouts {block} {
   # The setting is in the level's route settings, which only the route
@@ -60,12 +61,24 @@ proc macro_edge_keepouts {block} {
     }
     lappend layers $layer
   }
+  # South and north edges, on the layers of the level's macro_face_keepout
+  set face_layers {}
+  if {[info exists ::macro_face_keepout]} {
+    foreach layer_name [dict get $::macro_face_keepout layers] {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "macro_face_keepout: no layer $layer_name"
+      }
+      lappend face_layers $layer
+    }
+    set face_width [expr {round([dict get $::macro_face_keepout width] * $dbu)}]
+  }
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire getTechLayer] in $layers} {
+        if {[$wire getTechLayer] in [concat $layers $face_layers]} {
           lappend straps [list [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
         }
       }
@@ -76,24 +89,32 @@ proc macro_edge_keepouts {block} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    set strips {}
     foreach layer $layers {
       foreach {x1 x2} [list [expr {[$box xMin] - $width}] [$box xMin] [$box xMax] [expr {[$box xMax] + $width}]] {
-        set y1 [$box yMin]
-        set y2 [$box yMax]
-        set covered 0
-        foreach strap $straps {
-          lassign $strap slayer sx1 sy1 sx2 sy2
-          if {$slayer eq $layer && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
-            set covered 1
-            break
-          }
-        }
-        if {$covered} {
-          incr skipped
-          continue
-        }
-        lappend made [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        lappend strips [list $layer $x1 [$box yMin] $x2 [$box yMax]]
       }
+    }
+    foreach layer $face_layers {
+      foreach {y1 y2} [list [expr {[$box yMin] - $face_width}] [$box yMin] [$box yMax] [expr {[$box yMax] + $face_width}]] {
+        lappend strips [list $layer [$box xMin] $y1 [$box xMax] $y2]
+      }
+    }
+    foreach strip $strips {
+      lassign $strip layer x1 y1 x2 y2
+      set covered 0
+      foreach strap $straps {
+        lassign $strap slayer sx1 sy1 sx2 sy2
+        if {$slayer eq $layer && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        incr skipped
+        continue
+      }
+      lappend made [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
     }
   }
   puts "[llength $made] keep-outs beside the macros' edges, $skipped left out under supply straps"
