@@ -1,0 +1,47 @@
+Slice detailed route at bank 5's south-west corner
+===================================================
+
+On the RTL of 6b41659 the slice's router stops converging at one place: the south-west corner of bank 5's SRAM (``u_window.g_bank[5].u_bank.u_macro``, placed MX at 51.3, 93.528 um). Its pins are on the west edge, so the bank's pin channel opens into the logic band at this corner. The layouts of earlier RTL routed clean with the same floorplan (ula_slice_final_19).
+
+Runs
+----
+
+All three runs are ``make gds-ula_slice views-routed-ula_slice`` at 12 threads from the same global route (26,330 cells, no overflow). The router is deterministic at a fixed thread count, so the second run repeats the first up to its iteration cap.
+
+==================== =========================================== ============================ ==========================================
+Run                  Route settings                              Router                       After the router
+==================== =========================================== ============================ ==========================================
+ula_slice_final_20   M3 and M5 strips at the west and east edges 1 fault from iteration 27    iteration 53 ran on one thread for over
+                                                                 to 53                        38 minutes, stopped
+ula_slice_final_21   the same, router stopped at iteration 32    1 fault at iteration 32      round 1: 944, then 31 faults, stopped
+ula_slice_final_22   M3 strips at the south and north edges too  3 faults at iteration 32     round 1: 883, then 14 faults after its
+                                                                                              ninth iteration (running)
+==================== =========================================== ============================ ==========================================
+
+The fault of the first two runs was read from the router's database. It is an M3 line end of ``rdata[33]`` that stops 13 nm below the SRAM's south edge, 0.4 um east of its west edge, not at the bank's pin (which is on the west edge at y = 125.95 um)::
+
+    violation type: Metal Spacing
+        srcs: inst:u_window.g_bank\[5\].u_bank.u_macro net:u_window.g_bank\[5\].u_bank.rdata\[33\]
+        bbox = (51.6960, 93.5150) - (51.7140, 93.5280) on Layer M3
+
+The SRAM obstructs M1 to M4 over its whole outline, so an M3 wire can only end below it. The south and north strips of ula_slice_final_22 keep M3 line ends 70 nm off those edges, and that fault is gone. The router then left three faults at the corner itself, where the west strips and the new south strip meet, each between a wire and the end of a strip or the SRAM's corner::
+
+    violation type: Short
+        srcs: obstruction:  obstruction:  net:net1068
+        bbox = (51.2640, 93.5280) - (51.2820, 93.5290) on Layer M3
+    violation type: Metal Spacing
+        srcs: net:net931 inst:u_window.g_bank\[5\].u_bank.u_macro
+        bbox = (51.2570, 93.4800) - (51.3000, 93.5280) on Layer M4
+    violation type: Metal Spacing
+        srcs: obstruction:  obstruction:  net:net1710
+        bbox = (51.1920, 93.5280) - (51.2300, 93.6830) on Layer M5
+
+Reroute rounds
+--------------
+
+A round takes the wires of the nets named in the report and of every signal net within 1 um of a fault, and runs the router again in the same session. Each round took the wires of about 90 nets and came back to tens of faults, at about two minutes an iteration. In ula_slice_final_22 the 14 faults of the round's tenth iteration all lie within 1.5 um of the same corner, on M3, M4 and M5: against the SRAM, against the strips' ends, between two signal nets, and twice between ``rdata[33]`` and a VSS shape. A fresh session on ula_slice_final_22's router database, with the wires of the three named nets taken off and the strips in place, stopped at once on a scan-enable pin without an access point (DRT-1231), as the kept-wire ECO of ula_slice_final_15 did.
+
+What is not known
+-----------------
+
+Why this corner jams on the RTL of 6b41659 and not on that of 689031a has not been read. The cells at the channel's mouth, the supply shapes at the SRAM's edge and the strip ends all meet there, and the placement around the corner has not been compared between the two layouts.

@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement, and `doc/images/ula_slice_routed.png` is the routed slice on the frozen RTL (ula_slice_final_19, made by `make image-routed-ula_slice`), with M4 in green and M5 in orange.
 
-The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks, its queued release job and the marks that order a setup or teardown behind its bearer's packets upstream (below). It is frozen at 6b41659, and the design as a whole is **not signed off** on it. The encapsulator, whose RTL did not change, passes every sign-off check on it (SIGNOFF PASS, ula_encap_signoff_19 on ula_encap_final_19, `runs/excerpts/ula_encap_signoff_19.txt`). The slice on 6b41659 has no layout yet: its first build stopped in detailed route on one spacing fault at an SRAM's edge (ula_slice_final_20), so the top has not been built on it either. The last layout of all three levels is that of commit cc91df0 (ula_slice_final_19, ula_encap_final_18 and ula_top_final_21), which holds the RTL of 689031a, without the command's marks. On it the slice passes sign-off (ula_slice_signoff_18), while the top meets setup (+1.4 ps at SS), misses hold by 8.1 ps at FF on one leg input and the insertion target by 11 ps, and has had no sign-off run apart from drc (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete and measured build of all three levels.
+The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks, its queued release job and the marks that order a setup or teardown behind its bearer's packets upstream (below). It is frozen at 6b41659, and the design as a whole is **not signed off** on it. The encapsulator, whose RTL did not change, passes every sign-off check on it (SIGNOFF PASS, ula_encap_signoff_20 on ula_encap_final_20, `runs/excerpts/ula_encap_signoff_20.txt`). The slice on 6b41659 has no finished layout: its router does not clear a few spacing faults at the south-west corner of bank 5's SRAM (ula_slice_final_20 to _22, `runs/slice_route_macro_edges.rst`), so the top has not been built on it either. The last finished layout of all three levels is that of commit cc91df0 (ula_slice_final_19, ula_encap_final_18 and ula_top_final_21), which holds the RTL of 689031a, without the command's marks. On it the slice passes sign-off (ula_slice_signoff_18), while the top meets setup (+1.4 ps at SS), misses hold by 8.1 ps at FF on one leg input and the insertion target by 11 ps, and has had no sign-off run apart from drc (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete and measured build of all three levels.
 
 ## RTL freeze
 
@@ -16,15 +16,15 @@ The outline comes from the top floorplan of runs ula_top_final_1 to ula_top_fina
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/runs.csv`, at the commit named there (a `+dirty` commit had uncommitted flow settings that the next commit took in). Sign-off figures are from `signoff run`; the others are the flow's own reports or the project's checks at the stage named. No layout of the slice or the top holds the frozen RTL of 6b41659, so every layout figure of the slice and the top below is of an earlier RTL (ula_slice_final_19 and ula_top_final_21 hold that of 689031a); the encapsulator's RTL is the same in all of them.
+Figures come from the runs listed in `runs/runs.csv`, at the commit named there (a `+dirty` commit had uncommitted flow settings that the next commit took in). Sign-off figures are from `signoff run`; the others are the flow's own reports or the project's checks at the stage named. No finished layout of the slice or the top holds the frozen RTL of 6b41659, so every layout figure of the slice and the top below is of an earlier RTL (ula_slice_final_19 and ula_top_final_21 hold that of 689031a); the encapsulator's RTL is the same in all of them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) | constrained at 1.111 ns in `func`, 10 ns in `shift` | constraints/ |
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with every release pattern of the workload at 1.000, two bearers that release in turn among them, and the two kinds of traffic that the interface names below it measured at 0.952 to 0.968 and 0.567 to 0.632 (see the list of open items) | func_19: sign-off's function checks at every level on 6b41659 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | func_19 |
-| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS on the frozen RTL | ula_encap_signoff_19 on ula_encap_final_19, a077a7c |
-| Setup and hold, slice | as above | RTL of 689031a only: +3.04 ps setup, +1.61 ps hold, both modes; SIGNOFF PASS; no layout on the frozen RTL (ula_slice_final_20 stopped in detailed route) | ula_slice_signoff_18 on ula_slice_final_19, ac38060 |
+| Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS on the frozen RTL | ula_encap_signoff_20 on ula_encap_final_20, e40062e |
+| Setup and hold, slice | as above | RTL of 689031a only: +3.04 ps setup, +1.61 ps hold, both modes; SIGNOFF PASS; no finished layout on the frozen RTL (ula_slice_final_20 to _22, detailed route) | ula_slice_signoff_18 on ula_slice_final_19, ac38060 |
 | Setup and hold, top | as above | RTL of 689031a, flow's final stage on extracted wires: setup +1.4 ps at SS, hold -1.6 ps at TT and -8.1 ps at FF (not met; no sign-off run; pending row); no top on the frozen RTL | ula_top_final_21 |
 | Setup and hold, top (old) | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
@@ -53,7 +53,7 @@ What is closed:
 - The Python reference model, with 64 pytest cases (`make ci-model`).
 - The full-size RTL of all three levels, with all 46 macros, frozen again at 6b41659. The testbench's twelve runs pass at `ula_top`, `ula_slice` and `ula_encap`, with throughput 1.000 and latency 13 cycles (func_19). The conflicts run includes four teardowns and four setups of a bearer whose packet transferred on its leg before the request and waits behind a packet for a stalled slice, with egress stalled for 60 to 200 cycles after the request. They include the late packet that reaches its leg before the deadline while egress is stalled, alone on its leg and behind a head packet for another slice, and two bearers that release in turn at a bar of one packet per cycle.
 - Coverage and mutants on the frozen RTL (func_19, `signoff run --only lock,design,bench,coverage,mutants -j 2` at each level on 6b41659): 100% of lines and 99.69% of branches at the slice, 99.84% and 99.48% at the top, 99.44% and 98.85% at the encapsulator. Mutants caught: slice 29 of 30 and 19 of 20 in control logic, top 29 of 30 and 18 of 20, encapsulator 26 of 30 and 18 of 20, each at or above its bar. The survivors are listed below.
-- The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10). Rebuilt twice more under the committed flow, it has the same figures again (ula_encap_final_14 and ula_encap_final_18), and with the frozen RTL and testbench it passes 27 checks (ula_encap_signoff_17 and ula_encap_signoff_18). The slice on the RTL of 689031a (ula_slice_final_19) passes 27 checks with `--record` (ula_slice_signoff_18), with its own drop at 0.172%. The encapsulator, rebuilt from an empty build folder on another machine with the same figures, passes 27 checks on the frozen RTL of 6b41659 (ula_encap_final_19, ula_encap_signoff_19).
+- The partitions were signed off in both modes on their layouts of the old RTL, with M5 supply straps that the deck's width rule allows (two 0.312 um pairs per 5.4 um on the slice, three 0.408 um pairs on the encapsulator; `runs/ula_top_ir_partitions.rst`). The encapsulator (ula_encap_final_8, whose ECO stage gives each of its 158 constant output ports that shared a net a tie cell of its own) passes 27 checks with its own drop at 0.12% (ula_encap_signoff_9). Its ECO and threshold stages, run again under each later change of their scripts, wrote the same databases byte for byte (ula_encap_final_10 to _12). The slice (ula_slice_final_12) passes 27 checks with `--record`, with its own drop at 0.175% against 0.46% on the old straps (ula_slice_signoff_5, `runs/excerpts/ula_slice_signoff_5.txt`). The encapsulator, rebuilt from an empty build folder with the partition SDC that times scan_en as data in shift, came to the same final figures and passes 27 checks again (ula_encap_final_13, ula_encap_signoff_10). Rebuilt twice more under the committed flow, it has the same figures again (ula_encap_final_14 and ula_encap_final_18), and with the frozen RTL and testbench it passes 27 checks (ula_encap_signoff_17 and ula_encap_signoff_18). The slice on the RTL of 689031a (ula_slice_final_19) passes 27 checks with `--record` (ula_slice_signoff_18), with its own drop at 0.172%. The encapsulator, rebuilt from an empty build folder on another machine with the same figures, passes 27 checks on the frozen RTL of 6b41659 (ula_encap_final_19, ula_encap_signoff_19), and so it does once more, built beside the slice on a third machine (ula_encap_final_20, ula_encap_signoff_20).
 - The threshold-swap stage (`runs/partition_vt_swap.rst`): after the ECO stage, each level's flow swaps the threshold flavour of the drivers of pins near the slew limit and of one cell on each path short of hold, which changes no wire; the top and, since commit b3b6ab4, the slice also swap one cell faster on each path under 3 ps of setup at SS. On ula_slice_final_12 it made 12 swaps and took setup at SS from -1.3 ps to +2.1 ps with no new route.
 - Every level of the old RTL is routed to GDS with no router violation, the ECO stages included. On the old RTL the slice's ECO kept every wire that its edits do not touch and routes only the changed nets among them, extracting in a session of its own (commit 7a6e888): on ula_slice_final_8's routed database it routed clean in 89 minutes (ula_slice_final_11), where the full reroute had held 3 faults at the supply via pads for over three hours (ula_slice_final_9 and _10). The encapsulator and the top keep the full reroute, and so does the slice since 1b245c5: on the mended slice's layout the kept-wire route met two scan-enable pins without an access point and then held about 25,000 violations after its fifth iteration (ula_slice_final_15, stopped). The retry that clears such a pin's net now finds instance names that keep their escapes (a230223).
 - The top is rebuilt from synthesis by `make top-gds` on the partitions' final views (ula_top_final_14, 8 threads, about 2 hours; `runs/ula_top_ir_partitions.rst`). Its SDC limits slew to 320 ps on every pin, since the partitions' views set no limit on their inputs. The H-tree is on 160 nm M6 and M7 wires (commit 8460e0c): skew across both levels is 99.1 ps at SS in flat timing (flat_timing_11, `runs/excerpts/flat_timing_11.txt`), which meets setup and hold, insertion (541.4 ps), tap spread (1.9 ps at SS, 10.3 ps at FF) and every partition boundary. Two faults in the flow came up in that build and were fixed: the top's ECO stopped on an undefined level name in the full reroute's keep-out lookup (commit ed420ae), and the GDS merge stopped on a via cell of the encapsulator's GDS with the top's name and other shapes, which is now renamed with the partition's name in front (commit b48e0c7).
@@ -64,7 +64,7 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- The slice and the top on the frozen RTL of 6b41659. The slice's first build on it (ula_slice_final_20, 12 threads) reached detailed route, where the router took the violations from 20,209 to 1 by its 27th iteration and then held one M3 spacing fault at u_window.g_bank[5]'s rdata[33] pin on the SRAM's edge through its 53rd. That iteration ran on one thread for over 38 minutes and the run was stopped, before the route rounds that follow the router's iterations could take the fault's wires off. So the slice has no layout, views or sign-off on 6b41659, and the top has not been built on it. Until it has, the slice's and the top's layout figures in this file are of the RTL of 689031a, and the top's hold and insertion misses stand in `signoff/pending`.
+- The slice and the top on the frozen RTL of 6b41659 (`runs/slice_route_macro_edges.rst`). The slice's router leaves a few spacing faults at the south-west corner of bank 5's SRAM, where the bank's pin channel opens into the logic band. The first fault was an M3 line end 13 nm below the SRAM's south edge, which the router kept from its 27th to its 53rd iteration (ula_slice_final_20, stopped). The route stage now stops the router at its 32nd iteration so that the reroute rounds run, and keeps M3 line ends 70 nm off the SRAMs' south and north edges (e40062e). With both, three faults were left at the corner itself, against the ends of the keep-out strips and the SRAM's corner, and the first reroute round, which takes the wires of about 90 nets around them, was still at 12 faults after its tenth iteration when this was written (ula_slice_final_22). So the slice has no finished layout, views or sign-off on 6b41659, and the top has not been built on it. Until it has, the slice's and the top's layout figures in this file are of the RTL of 689031a, and the top's hold and insertion misses stand in `signoff/pending`.
 - The top's hold ECO stage 5_5_hold (`flow/ula_top/hold.tcl`, commit 4a7a5e0) extracts the closing ECO's routed database again and repairs the hold that its full reroute left, routing only the changed nets among the kept wires. It is part of `make top-gds` but has not run on any top, so it is not known to mend the leg input's -8.1 ps at FF of ula_top_final_21. The top's hold buffer share has not been measured on a top since the check counts every buffer that the flow inserts for hold; the 7.13% in the table is of ula_top_final_14.
 - The insertion across both levels (606.0 ps at SS on ula_top_final_21, 595 ps allowed). Stronger clock gates (ICGx4 in place of ICGx1 on all 80 gates and copies) moved no figure on the clock-tree views of the new slice, since the latest arrival there is inside the partitions (ula_top_clock_gate_size_1), and were not kept. No other change of the tree has been tried.
 - The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Sign-off 1.6d, run with `--only drc` on ula_top_final_20's GDS, gives 8,131 M4.W.3 markers of the same kind (ula_top_drc_pre_1). Why ula_top_signoff_22 on the old straps had no such marker has not been read.
