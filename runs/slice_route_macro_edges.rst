@@ -41,7 +41,9 @@ Reroute rounds
 
 A round takes the wires of the nets named in the report and of every signal net within 1 um of a fault, and runs the router again in the same session. Each round took the wires of about 90 nets and came back to tens of faults, at about two minutes an iteration. In ula_slice_final_22 the 14 faults of the round's tenth iteration all lie within 1.5 um of the same corner, on M3, M4 and M5: against the SRAM, against the strips' ends, between two signal nets, and twice between ``rdata[33]`` and a VSS shape. A fresh session on ula_slice_final_22's router database, with the wires of the three named nets taken off and the strips in place, stopped at once on a scan-enable pin without an access point (DRT-1231), as the kept-wire ECO of ula_slice_final_15 did.
 
-What is not known
------------------
+What was read at the corner
+---------------------------
 
-Why this corner jams on the RTL of 6b41659 and not on that of 689031a has not been read. The cells at the channel's mouth, the supply shapes at the SRAM's edge and the strip ends all meet there, and the placement around the corner has not been compared between the two layouts.
+On ula_slice_final_22's router database, 26 slew buffers of repair_design (``load_slew*``, BUFx2), each driven by a long-wire buffer (``wire*``) and driving one load, stand packed in a block of 1.1 x 2.2 um (x 48.06 to 49.14 um, y 91.26 to 93.42 um) at the ends of the rows beside bank 5's pin channel, 2 um west of the SRAM's corner, where the rows stop at the macro halo. A BUFx24 long-wire buffer (``wire1819``) and the SRAM's clock buffer (``clock_sram_6``) stand in the row just below the corner. The block's 52 pins and the wires from the channel meet at the corner.
+
+Why the corner jams on the RTL of 6b41659 and not on that of 689031a has not been read, and the placement around the corner has not been compared between the two layouts. Keeping repair_design's buffers out of the channel's mouth, or spreading them, is the next thing to try; it reruns the flow from placement.
