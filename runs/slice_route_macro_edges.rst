@@ -44,6 +44,6 @@ A round takes the wires of the nets named in the report and of every signal net 
 What was read at the corner
 ---------------------------
 
-On ula_slice_final_22's router database, 26 slew buffers of repair_design (``load_slew*``, BUFx2), each driven by a long-wire buffer (``wire*``) and driving one load, stand packed in a block of 1.1 x 2.2 um (x 48.06 to 49.14 um, y 91.26 to 93.42 um) at the ends of the rows beside bank 5's pin channel, 2 um west of the SRAM's corner, where the rows stop at the macro halo. A BUFx24 long-wire buffer (``wire1819``) and the SRAM's clock buffer (``clock_sram_6``) stand in the row just below the corner. The block's 52 pins and the wires from the channel meet at the corner.
+On ula_slice_final_22's router database, 26 slew buffers of repair_design (``load_slew*``, BUFx2), each driven by a long-wire buffer (``wire*``) and driving one load, stand packed in a block of 1.1 x 2.2 um (x 48.06 to 49.14 um, y 91.26 to 93.42 um) at the ends of the rows beside bank 5's pin channel, 2 um west of the SRAM's corner, where the rows stop at the macro halo. A BUFx24 long-wire buffer (``wire1819``) and the SRAM's clock buffer (``clock_sram_6``) stand in the row just below the corner. The block's 52 pins and the wires from the channel meet at the corner. Each of these buffers drives one write-data pin of bank 5 (``wd_in[12]``, ``wd_in[50]``, ``wd_in[60]`` and ``wd_in[63]`` among those read), and its driver stands 19 to 22 um east of the corner, at the end of a chain of long-wire buffers from the write bus 40 to 50 um further east. The pins are on the SRAM's west edge, along its pin channel, where no row reaches, so the placement puts each slew buffer at the nearest row end, which is the channel's mouth. The same buffers exist from the placement stage on (833 ``load_slew`` and 796 ``wire`` buffers in the slice's 3_place database), so the tree and the global route did not add them.
 
 Why the corner jams on the RTL of 6b41659 and not on that of 689031a has not been read, and the placement around the corner has not been compared between the two layouts. Keeping repair_design's buffers out of the channel's mouth, or spreading them, is the next thing to try; it reruns the flow from placement.
