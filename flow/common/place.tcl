@@ -18,6 +18,30 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # Slew, capacitance and fanout
 repair_design
 
+# Padding for the buffers that drive macro pins, where the level sets it
+# A macro's pins lie along its pin channel, where no row reaches, so the
+# legalizer stacks their buffers at the nearest row ends, the channel's
+# mouth, and the router can jam there.
+if {[info exists macro_driver_padding]} {
+  set macro_drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          lappend macro_drivers [$inst getName]
+          break
+        }
+      }
+    }
+  }
+  puts "[llength $macro_drivers] macro pin drivers padded by $macro_driver_padding sites"
+  set_placement_padding -instances [get_cells $macro_drivers] \
+    -left $macro_driver_padding -right $macro_driver_padding
+}
+
 # Setup, in two rounds with legalization between them
 # SLVT is opened to repair_timing alone, which swaps it in on failing paths.
 # The margin covers what legalization loses. On the slice a single round

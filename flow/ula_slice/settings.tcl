@@ -78,3 +78,11 @@ set scan_chain_limit 1500
 # kept 160 to 330 faults at bank 6's mouth after 40 iterations.
 set place_density 0.60
 set channel_mouth {west 8 east 6 depth 10 density 50}
+
+# Buffers that drive an SRAM pin get four sites of padding on each side
+# while they are legalized. Without it the 26 slew buffers of bank 5's write
+# data stood packed at its pin channel's mouth, and the router kept spacing
+# faults at that SRAM's corner (runs/slice_route_macro_edges.rst). With it
+# the buffers within 4 um of the channels' corners fell from 36 to 18 at
+# bank 5 and from 41 to 29 at bank 1, with the same cells and slack.
+set macro_driver_padding 4
