@@ -14,8 +14,8 @@ Run                  Route settings                              Router         
 ula_slice_final_20   M3 and M5 strips at the west and east edges 1 fault from iteration 27    iteration 53 ran on one thread for over
                                                                  to 53                        38 minutes, stopped
 ula_slice_final_21   the same, router stopped at iteration 32    1 fault at iteration 32      round 1: 944, then 31 faults, stopped
-ula_slice_final_22   M3 strips at the south and north edges too  3 faults at iteration 32     round 1: 883, then 14 faults after its
-                                                                                              ninth iteration (running)
+ula_slice_final_22   M3 strips at the south and north edges too  3 faults at iteration 32     round 1: 883, then 11 faults from its
+                                                                                              thirteenth iteration, stopped
 ==================== =========================================== ============================ ==========================================
 
 The fault of the first two runs was read from the router's database. It is an M3 line end of ``rdata[33]`` that stops 13 nm below the SRAM's south edge, 0.4 um east of its west edge, not at the bank's pin (which is on the west edge at y = 125.95 um)::
@@ -46,4 +46,19 @@ What was read at the corner
 
 On ula_slice_final_22's router database, 26 slew buffers of repair_design (``load_slew*``, BUFx2), each driven by a long-wire buffer (``wire*``) and driving one load, stand packed in a block of 1.1 x 2.2 um (x 48.06 to 49.14 um, y 91.26 to 93.42 um) at the ends of the rows beside bank 5's pin channel, 2 um west of the SRAM's corner, where the rows stop at the macro halo. A BUFx24 long-wire buffer (``wire1819``) and the SRAM's clock buffer (``clock_sram_6``) stand in the row just below the corner. The block's 52 pins and the wires from the channel meet at the corner. Each of these buffers drives one write-data pin of bank 5 (``wd_in[12]``, ``wd_in[50]``, ``wd_in[60]`` and ``wd_in[63]`` among those read), and its driver stands 19 to 22 um east of the corner, at the end of a chain of long-wire buffers from the write bus 40 to 50 um further east. The pins are on the SRAM's west edge, along its pin channel, where no row reaches, so the placement puts each slew buffer at the nearest row end, which is the channel's mouth. The same buffers exist from the placement stage on (833 ``load_slew`` and 796 ``wire`` buffers in the slice's 3_place database), so the tree and the global route did not add them.
 
-Why the corner jams on the RTL of 6b41659 and not on that of 689031a has not been read, and the placement around the corner has not been compared between the two layouts. Keeping repair_design's buffers out of the channel's mouth, or spreading them, is the next thing to try; it reruns the flow from placement.
+Why the corner jams on the RTL of 6b41659 and not on that of 689031a has not been read, and the placement around the corner has not been compared between the two layouts. Padding
+-------
+
+The placement stage now gives each buffer that drives an SRAM pin four sites of padding on each side while it legalizes (``macro_driver_padding`` in the slice's settings). On the same global placement, the buffers that drive macro pins and stand within 4 um west of a pin edge's corners came to:
+
+============ ============ ============
+SRAM         Without      With
+============ ============ ============
+bank 1       41           29
+bank 2       30           18
+bank 5       36           18
+bank 6       19           7
+state        10           10
+============ ============ ============
+
+Cell count, area and slack after placement are the same (22,677 cells, 3,765.6 um2, +20 ps). Whether the router then clears the corner is not yet known.
