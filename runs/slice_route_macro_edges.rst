@@ -49,7 +49,7 @@ On ula_slice_final_22's router database, 26 slew buffers of repair_design (``loa
 Why the corner jams on the RTL of 6b41659 and not on that of 689031a has not been read, and the placement around the corner has not been compared between the two layouts. Padding
 -------
 
-The placement stage now gives each buffer that drives an SRAM pin four sites of padding on each side while it legalizes (``macro_driver_padding`` in the slice's settings). On the same global placement, the buffers that drive macro pins and stand within 4 um west of a pin edge's corners came to:
+The placement stage now gives each buffer that drives an SRAM pin four sites of padding on each side while it legalizes (``macro_driver_padding`` in the slice's settings). On the same global placement, the buffers that drive macro pins and stand at a pin edge's corners (up to 4 um west of the SRAM's west edge and up to 3 um beyond its south or north edge) came to:
 
 ============ ============ ============
 SRAM         Without      With
