@@ -60,7 +60,7 @@ What is closed:
 - The top's ECO stage (`runs/ula_top_eco_held.rst`, `runs/ula_top_eco_slew.rst`). A session ahead of it takes out each hold buffer whose paths keep 8 ps of hold at SS and FF without it (128 on ula_top_final_14). The ECO session then repairs on extracted wires and routes every signal net again on its guides. Routing only the changed nets, with every other net held as special metal (`flow/common/held_wires.tcl`, up to ula_top_final_10), took 17 to 19 minutes against about 34, but the router keeps no corner or line-end spacing against held wires, which left 274 faults in sign-off's routing check. The nets that the ECO changes are estimated with M2's resistance on every signal layer, and the strips between the partitions and the die's north and south edges are closed by obstructions on M2 to M5 while the recovery and ECO sessions route globally (`flow/ula_top/strips.tcl`): on ula_top_final_11 and _12 the router had taken new nets 137 um along M2 in the strip above u_slice3, 327.7 to 341.7 ps of slew at their loads and setup at SS down to -16.7 ps. A global routing region adjustment over the strips changed no capacity (ula_top_grt_strips_1). The sessions read the SDC after extraction: read before, the port budgets took a reference register that the routed tree clocks 16.8 ps later at FF than the one sign-off takes, so the leg inputs' hold read 16.8 ps better than in sign-off. They extract in a child session too, since extraction rewrites wires in memory (three M2 wire ends were lost from ula_top_final_7's GDS that way). The top's hold buffers fell from 10.82% of its cell area on ula_top_final_5 to 6.49% on ula_top_final_13, and are 7.13% on ula_top_final_14.
 - The project's own checks on the final databases and netlists (checks_13: `make checks-reset-x checks-scan-shift checks-utilization checks-channels checks-slvt-share checks-hold-buffers` on ula_top_final_14, ula_slice_final_12 and ula_encap_final_8, `runs/excerpts/checks_13.txt`): utilization, channels, SLVT share, hold buffers, scan shift through every chain of every level, and the four-state reset on the RTL and every level's netlist pass. The IR sum passes: 2.021% on VDD and 1.985% on VSS against 3% (checks_ir_13, on sign-off's reports of ula_top_ir_1, ula_slice_signoff_5 and ula_encap_signoff_9).
 - The Murphi models follow the slice's release engine as built at 6276c63, a walk with a queued job behind it, with its two deferred entries (the second written only while the first is empty or waits), the three-entry queue and the appended deliveries (`doc/model_checking.rst`). Under `make model THREADS=2` the reorder run and the one-, two- and three-bearer runs pass and all 29 mutants are caught. The full pipeline run stops at the 300 s limit there, and passes in 1123 s under a limit of 1500 s.
-- CI (`make ci`, run by `.ci/run`). The run on bca7624 stopped in the encapsulator's synthesis with no message from the failing step; a local `make -j4 ci` in a fresh clone stopped there twice, and its full log showed ORFS running its Yosys rule for 1_2_yosys.v and 1_2_yosys.sdc twice at once, one run stopping on the other's half-written JSON. Since 8b9c723 and 62debd0 the partitions' and the top's synthesis make ORFS serially, and with the first of these (the partitions') the same clone's `make -j4 ci` ended with exit 0 (ci_16); the top's, which CI's early check also makes, has not run in CI. A failing synthesis now prints the tails of ORFS's step logs. On 9226145, with the new slice ports and the RTL of 689031a, `.ci/run` in a fresh clone with an empty HOME ended with exit 0 (ci_18), with bench, coverage and mutants passing at every level.
+- CI (`make ci`, run by `.ci/run`): on a2ed359, with the frozen RTL, `.ci/run` passed in 1273 s. The partitions' and the top's synthesis run ORFS serially (8b9c723, 62debd0), since ORFS's two-target Yosys rule runs Yosys twice at once under a parallel make, and a failing synthesis prints the tails of ORFS's step logs.
 
 What is open, each listed in `signoff/pending` or below:
 
