@@ -61,4 +61,12 @@ bank 6       19           7
 state        10           10
 ============ ============ ============
 
-Cell count, area and slack after placement are the same (22,677 cells, 3,765.6 um2, +20 ps). Whether the router then clears the corner is not yet known.
+Cell count, area and slack after placement are the same (22,677 cells, 3,765.6 um2, +20 ps).
+
+With the padding (ula_slice_final_23) the global route again had no overflow, and the router cleared bank 5's corner: it was down to 5 faults at iteration 12, 2 at iteration 18 and 1 from iteration 21 to its stop at 32. The one left is an M3 wire of a write-bus net that reaches 21 nm into the south strip of bank 6's SRAM (placed MX at 84.78, 93.528 um), 49 nm below the SRAM's edge::
+
+    violation type: Short
+        srcs: obstruction:  net:net955
+        bbox = (91.9080, 93.4580) - (91.9260, 93.4790) on Layer M3
+
+The strip is the route stage's own keep-out and is taken out before the database is written, and 49 nm is more than M3's spacing, so this fault is against the keep-out alone. The stage still counts it, as it counts every fault of the router's last run. Reroute round 1 took the wires of 37 nets around it and came back to the same fault after 32 iterations; round 2, the same again, was running at 05:42. Narrowing the south and north strips, which only have to keep M3 line ends off the edge, or not counting a fault whose only other source is a keep-out, would let the stage pass; neither has been run.
