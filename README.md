@@ -6,7 +6,7 @@ Rajang-ULA is the uplink PDCP reorder and GTP-U tunnel aggregator of a central-u
 
 The picture is the routed top of run ula_top_final_14 (after its ECO and threshold stages, on the partitions with the wider supply straps), with its M6 wires in orange and M7 in green over the four slices and the encapsulator; `doc/images/ula_top_placed.png` is an earlier placement, and `doc/images/ula_slice_routed.png` is the routed slice on the frozen RTL (ula_slice_final_19, made by `make image-routed-ula_slice`), with M4 in green and M5 in orange.
 
-The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks, its queued release job and the marks that order a setup or teardown behind its bearer's packets upstream (below). It is frozen at 6b41659, and the design as a whole is **not signed off** on it. The encapsulator, whose RTL did not change, passes every sign-off check on it (SIGNOFF PASS, ula_encap_signoff_20 on ula_encap_final_20, `runs/excerpts/ula_encap_signoff_20.txt`). The slice on 6b41659 has no finished layout: its router does not clear a few spacing faults at the south-west corner of bank 5's SRAM (ula_slice_final_20 to _22, `runs/slice_route_macro_edges.rst`), so the top has not been built on it either. The last finished layout of all three levels is that of commit cc91df0 (ula_slice_final_19, ula_encap_final_18 and ula_top_final_21), which holds the RTL of 689031a, without the command's marks. On it the slice passes sign-off (ula_slice_signoff_18), while the top meets setup (+1.4 ps at SS), misses hold by 8.1 ps at FF on one leg input and the insertion target by 11 ps, and has had no sign-off run apart from drc (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete and measured build of all three levels.
+The RTL holds the slice's timer, register, rate and write-bus mends, its expiry marks, its queued release job and the marks that order a setup or teardown behind its bearer's packets upstream (below). It is frozen at 6b41659, and the design as a whole is **not signed off** on it. The encapsulator, whose RTL did not change, passes every sign-off check on it (SIGNOFF PASS, ula_encap_signoff_20 on ula_encap_final_20, `runs/excerpts/ula_encap_signoff_20.txt`). The slice on 6b41659 has no finished layout: its route stage still ends with a router fault at an SRAM's edge, the last one against the stage's own keep-out strip (ula_slice_final_20 to _23, `runs/slice_route_macro_edges.rst`), so the top has not been built on it either. The last finished layout of all three levels is that of commit cc91df0 (ula_slice_final_19, ula_encap_final_18 and ula_top_final_21), which holds the RTL of 689031a, without the command's marks. On it the slice passes sign-off (ula_slice_signoff_18), while the top meets setup (+1.4 ps at SS), misses hold by 8.1 ps at FF on one leg input and the insertion target by 11 ps, and has had no sign-off run apart from drc (see the list of open items). The top's last full sign-off, on the old RTL (ula_top_signoff_24 on ula_top_final_14), failed on drc alone, whose M4.W.3 markers lie on the kit's SRAMs nested in the partitions, which sign-off reads as empty at the top (pending row starting 'tool:'). The old slice layout (ula_slice_final_12, ula_slice_signoff_5) and that top, with flat_timing_11 and checks_13, are the last complete and measured build of all three levels.
 
 ## RTL freeze
 
@@ -24,7 +24,7 @@ Figures come from the runs listed in `runs/runs.csv`, at the commit named there 
 | Throughput | 1.0 packet per cycle | 1.000 (`bench_throughput_ppc`), with every release pattern of the workload at 1.000, two bearers that release in turn among them, and the two kinds of traffic that the interface names below it measured at 0.952 to 0.968 and 0.567 to 0.632 (see the list of open items) | func_19: sign-off's function checks at every level on 6b41659 |
 | Latency, in-order packet | at most 17 cycles | 13 (`bench_latency_cycles`) | func_19 |
 | Setup and hold, encapsulator | WNS at least 0 at SS, hold at SS and FF | +4.8 ps setup, +0.98 ps hold, scan_en timed in shift; SIGNOFF PASS on the frozen RTL | ula_encap_signoff_20 on ula_encap_final_20, e40062e |
-| Setup and hold, slice | as above | RTL of 689031a only: +3.04 ps setup, +1.61 ps hold, both modes; SIGNOFF PASS; no finished layout on the frozen RTL (ula_slice_final_20 to _22, detailed route) | ula_slice_signoff_18 on ula_slice_final_19, ac38060 |
+| Setup and hold, slice | as above | RTL of 689031a only: +3.04 ps setup, +1.61 ps hold, both modes; SIGNOFF PASS; no finished layout on the frozen RTL (ula_slice_final_20 to _23, detailed route) | ula_slice_signoff_18 on ula_slice_final_19, ac38060 |
 | Setup and hold, top | as above | RTL of 689031a, flow's final stage on extracted wires: setup +1.4 ps at SS, hold -1.6 ps at TT and -8.1 ps at FF (not met; no sign-off run; pending row); no top on the frozen RTL | ula_top_final_21 |
 | Setup and hold, top (old) | as above | old RTL only: setup +39.2 ps at SS, hold +3.3 ps at FF, both modes; no pin over the 320 ps slew limit (electrical passes) | ula_top_signoff_24 on ula_top_final_14, 37ef0e9 |
 | Flat timing, both levels | as above, every partition boundary | setup +2.1 ps at SS; hold +10.6 ps at SS and +1.0 ps at FF; every partition boundary met, the worst at 1.6 ps of hold (u_slice3's outputs at FF) | flat_timing_11: `make flat-timing` on ula_top_final_14, ula_slice_final_12, ula_encap_final_8, 30dabf6 |
@@ -64,7 +64,7 @@ What is closed:
 
 What is open, each listed in `signoff/pending` or below:
 
-- The slice and the top on the frozen RTL of 6b41659 (`runs/slice_route_macro_edges.rst`). The slice's router leaves a few spacing faults at the south-west corner of bank 5's SRAM, where the bank's pin channel opens into the logic band. The first fault was an M3 line end 13 nm below the SRAM's south edge, which the router kept from its 27th to its 53rd iteration (ula_slice_final_20, stopped). The route stage now stops the router at its 32nd iteration so that the reroute rounds run, and keeps M3 line ends 70 nm off the SRAMs' south and north edges (e40062e). With both, three faults were left at the corner itself, against the ends of the keep-out strips and the SRAM's corner, and the first reroute round, which takes the wires of about 90 nets around them, stayed at 11 faults there (ula_slice_final_22, stopped). At the corner stand the 26 slew buffers of bank 5's write-data pins, packed at the row ends since no row reaches along the pin channel. The placement now pads the buffers that drive SRAM pins by four sites on each side while it legalizes them (74d8eb0), which halves those at the worst channels' corners with the same cells and slack; with it the router cleared that corner (ula_slice_final_23). It left one fault instead, an M3 wire that reaches 21 nm into the keep-out strip below bank 6's SRAM, 49 nm from the SRAM itself. The strip is removed before the database is written, so the fault is against the keep-out alone, but the route stage counts every fault of the router's last run, and its first reroute round came back to the same fault. The slice therefore still has no finished layout on 6b41659. So the slice has no finished layout, views or sign-off on 6b41659, and the top has not been built on it. Until it has, the slice's and the top's layout figures in this file are of the RTL of 689031a, and the top's hold and insertion misses stand in `signoff/pending`.
+- The slice and the top on the frozen RTL of 6b41659 (`runs/slice_route_macro_edges.rst`). The slice's router leaves a few spacing faults at the south-west corner of bank 5's SRAM, where the bank's pin channel opens into the logic band. The first fault was an M3 line end 13 nm below the SRAM's south edge, which the router kept from its 27th to its 53rd iteration (ula_slice_final_20, stopped). The route stage now stops the router at its 32nd iteration so that the reroute rounds run, and keeps M3 line ends 70 nm off the SRAMs' south and north edges (e40062e). With both, three faults were left at the corner itself, against the ends of the keep-out strips and the SRAM's corner, and the first reroute round, which takes the wires of about 90 nets around them, stayed at 11 faults there (ula_slice_final_22, stopped). At the corner stand the 26 slew buffers of bank 5's write-data pins, packed at the row ends since no row reaches along the pin channel. The placement now pads the buffers that drive SRAM pins by four sites on each side while it legalizes them (74d8eb0), which halves those at the worst channels' corners with the same cells and slack; with it the router cleared that corner (ula_slice_final_23). It left one fault instead, an M3 wire that reaches 21 nm into the keep-out strip below bank 6's SRAM, 49 nm from the SRAM itself. The strip is removed before the database is written, so the fault is against the keep-out alone, but the route stage counts every fault of the router's last run, and its first reroute round came back to the same fault. So the slice has no finished layout, views or sign-off on 6b41659, and the top has not been built on it. Until it has, the slice's and the top's layout figures in this file are of the RTL of 689031a, and the top's hold and insertion misses stand in `signoff/pending`.
 - The top's hold ECO stage 5_5_hold (`flow/ula_top/hold.tcl`, commit 4a7a5e0) extracts the closing ECO's routed database again and repairs the hold that its full reroute left, routing only the changed nets among the kept wires. It is part of `make top-gds` but has not run on any top, so it is not known to mend the leg input's -8.1 ps at FF of ula_top_final_21. The top's hold buffer share has not been measured on a top since the check counts every buffer that the flow inserts for hold; the 7.13% in the table is of ula_top_final_14.
 - The insertion across both levels (606.0 ps at SS on ula_top_final_21, 595 ps allowed). Stronger clock gates (ICGx4 in place of ICGx1 on all 80 gates and copies) moved no figure on the clock-tree views of the new slice, since the latest arrival there is inside the partitions (ula_top_clock_gate_size_1), and were not kept. No other change of the tree has been tried.
 - The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Sign-off 1.6d, run with `--only drc` on ula_top_final_20's GDS, gives 8,131 M4.W.3 markers of the same kind (ula_top_drc_pre_1). Why ula_top_signoff_22 on the old straps had no such marker has not been read.
