@@ -67,7 +67,7 @@ What is open, each listed in `signoff/pending` or below:
 - The slice and the top on the frozen RTL of 6b41659 (`runs/slice_route_macro_edges.rst`). The slice's router leaves a few spacing faults at the south-west corner of bank 5's SRAM, where the bank's pin channel opens into the logic band. The first fault was an M3 line end 13 nm below the SRAM's south edge, which the router kept from its 27th to its 53rd iteration (ula_slice_final_20, stopped). The route stage now stops the router at its 32nd iteration so that the reroute rounds run, and keeps M3 line ends 70 nm off the SRAMs' south and north edges (e40062e). With both, three faults were left at the corner itself, against the ends of the keep-out strips and the SRAM's corner, and the first reroute round, which takes the wires of about 90 nets around them, stayed at 11 faults there (ula_slice_final_22, stopped). At the corner stand the 26 slew buffers of bank 5's write-data pins, packed at the row ends since no row reaches along the pin channel. The placement now pads the buffers that drive SRAM pins by four sites on each side while it legalizes them (74d8eb0), which halves those at the worst channels' corners with the same cells and slack; with it the router cleared that corner (ula_slice_final_23). It left one fault instead, an M3 wire that reaches 21 nm into the keep-out strip below bank 6's SRAM, 49 nm from the SRAM itself. The strip is removed before the database is written, so the fault is against the keep-out alone, but the route stage counts every fault of the router's last run, and its first reroute round came back to the same fault. So the slice has no finished layout, views or sign-off on 6b41659, and the top has not been built on it. Until it has, the slice's and the top's layout figures in this file are of the RTL of 689031a, and the top's hold and insertion misses stand in `signoff/pending`.
 - The top's hold ECO stage 5_5_hold (`flow/ula_top/hold.tcl`, commit 4a7a5e0) extracts the closing ECO's routed database again and repairs the hold that its full reroute left, routing only the changed nets among the kept wires. It is part of `make top-gds` but has not run on any top, so it is not known to mend the leg input's -8.1 ps at FF of ula_top_final_21. The top's hold buffer share has not been measured on a top since the check counts every buffer that the flow inserts for hold; the 7.13% in the table is of ula_top_final_14.
 - The insertion across both levels (606.0 ps at SS on ula_top_final_21, 595 ps allowed). Stronger clock gates (ICGx4 in place of ICGx1 on all 80 gates and copies) moved no figure on the clock-tree views of the new slice, since the latest arrival there is inside the partitions (ula_top_clock_gate_size_1), and were not kept. No other change of the tree has been tried.
-- The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Sign-off 1.6d, run with `--only drc` on ula_top_final_20's GDS, gives 8,131 M4.W.3 markers of the same kind (ula_top_drc_pre_1). Why ula_top_signoff_22 on the old straps had no such marker has not been read.
+- The top's drc (pending row starting 'tool:'): ula_top_signoff_24 on ula_top_final_14 ended in SIGNOFF FAIL with drc the one failed check, 8,357 markers of M4.W.3, all inside the merged partitions. They are the M4 pads of the partitions' M4-M5 vias on the supply bars of the kit's SRAMs, which are empty cells in the partitions' GDS. Sign-off takes those SRAMs as their LEF pins when it checks a partition (its drc note says so), but not when they are nested in a partition at the top. On the encapsulator's GDS the flow's M4.W.3 rule gives 15,048 marker edges as streamed and none with the SRAMs drawn as their LEF metal; `make checks-sram-m4` stands in for the item and has not run on a top GDS. Sign-off 1.6d, run with `--only drc` on ula_top_final_20's GDS, gives 8,131 M4.W.3 markers of the same kind (ula_top_drc_pre_1). It has not been tried again since, as no top GDS exists on the frozen RTL. Why ula_top_signoff_22 on the old straps had no such marker has not been read.
 - The top's IR drop on the old 0.12 um partition straps was 9.47% on VDD at the encapsulator (ula_top_signoff_22); the cause, the straps' resistance and one column of cuts per stack, and the move to legal wider straps are in `runs/ula_top_ir_partitions.rst`. On the new straps the top's ir check passes on its own run (ula_top_ir_1) on the old RTL's top; it has not run on the new top.
 - At the top's global route the register tree had a balance pad on a leaf net about 130 um long (clknet_3_2_0_clk), which the estimate read at 89.6 ps at FF and -33.8 ps of hold; extracted after detailed routing the same paths read -2.8 ps. The pads of that net were placed at their registers, far from their driver; the tree stage was not changed.
 - The partitions' trees were built to 250 ps at SS on the clock-tree stage's estimate; routed, the slice's came to 269.3 ps on the RTL of 689031a (236.4 ps on the old one) and the encapsulator's to 249.0 ps (sign-off's mean clock arrival at SS). The top's taps take up the difference, but the two trees are not at one target.
