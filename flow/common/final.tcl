@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set failures {}
 
 # Net names that are also instance names
-# The floorplan names each macro's tie cell and its net alike (macro_tie_N),
-# and a Verilog netlist can't hold a wire and an instance of one name, so
-# such a net takes a suffix.
+# A Verilog netlist can't hold a wire and an instance of one name, so such a
+# net takes a suffix. The flow's own cells and nets have names of their own
+# (the floorplan's tie cells macro_tie_N drive nets macro_tie_net_N).
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename [$net getName]_net

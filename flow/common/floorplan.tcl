@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   dict for {tie_master iterms} $tied {
     incr tie_count
     set tie [odb::dbInst_create $block $tie_master "macro_tie_$tie_count"]
-    set net [odb::dbNet_create $block "macro_tie_$tie_count"]
+    set net [odb::dbNet_create $block "macro_tie_net_$tie_count"]
     foreach output [$tie getITerms] {
       if {[[$output getMTerm] getSigType] eq "SIGNAL"} {
         $output connect $net

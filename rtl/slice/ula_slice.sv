@@ -781,11 +781,9 @@ module ula_slice
 
   // A delivery of a bearer with a release pending joins it with the run
   // behind it, taken here from the flops of the working state.
-  always_comb begin
-    append_run[0] = 1'b1;
-    for (int i = 1; i < 16; i++) begin
-      append_run[i] = append_run[i-1] && s3_state.window[i];
-    end
+  assign append_run[0] = 1'b1;
+  for (genvar i = 1; i < 16; i++) begin : g_append_run
+    assign append_run[i] = append_run[i-1] && s3_state.window[i];
   end
 
   ula_slice_release u_release (
