@@ -19,9 +19,11 @@ ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_BUILD)/function-$*
 
-# Slice through global placement with the flow's checks, then placed, with the
-# floorplan and scan check; the encapsulator placed for its view
+# The route stage's count of faults against its keep-outs; the slice through
+# global placement with the flow's checks, then placed, with the floorplan
+# and scan check; the encapsulator placed for its view
 ci-flow:
+	tclsh flow/common/route_faults_test.tcl
 	$(MAKE) --no-print-directory check-ula_slice
 	$(MAKE) --no-print-directory place-ula_slice
 	$(MAKE) --no-print-directory check-floorplan-ula_slice

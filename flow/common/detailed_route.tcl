@@ -43,10 +43,14 @@ while {[check_antennas -report_file $reports/5_route_antennas.txt] && $antenna_r
 remove_keepouts $keepouts
 
 # Verdict
-# A database with router violations is kept under another name, so that the
-# stage fails and its target is never taken as done.
-set violations [drt::detailed_route_num_drvs]
+# The faults of the layout are the router's faults less those against the
+# keep-outs alone (route_rounds.tcl). A database with router violations is
+# kept under another name, so that the stage fails and its target is never
+# taken as done.
+set router_faults [drt::detailed_route_num_drvs]
+set violations [layout_faults $reports/5_route_drc.rpt]
 set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
+puts $out "router_faults     $router_faults"
 puts $out "router_violations $violations"
 puts $out "antenna_rounds    $antenna_rounds"
 puts $out "reroute_rounds    $reroute_rounds"

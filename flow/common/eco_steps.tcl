@@ -302,7 +302,7 @@ if {![dict size $changed_nets]} {
   lassign [reroute_rounds $block $reports/5_2_eco_drc.rpt $route_args 3] eco_rounds eco_moved_cells
   remove_keepouts $keepouts
   puts "ECO: $eco_rounds reroute rounds, $eco_moved_cells cells moved from macro edges"
-  set violations [drt::detailed_route_num_drvs]
+  set violations [layout_faults $reports/5_2_eco_drc.rpt]
 } else {
   # Every wire goes and the whole block is routed again on the guides.
   foreach net [$block getNets] {
@@ -322,7 +322,7 @@ if {![dict size $changed_nets]} {
   lassign [reroute_rounds $block $reports/5_2_eco_drc.rpt $route_args 3] eco_rounds eco_moved_cells
   remove_keepouts $keepouts
   puts "ECO: $eco_rounds reroute rounds, $eco_moved_cells cells moved from macro edges"
-  set violations [drt::detailed_route_num_drvs]
+  set violations [layout_faults $reports/5_2_eco_drc.rpt]
 }
 
 # Verdict

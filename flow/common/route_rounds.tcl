@@ -18,7 +18,8 @@
 # signal net whose guides pass within violation_reach of a fault on its
 # layer or the layers next to it, so that the neighbours of a faulty wire
 # can move as well. The clock nets keep their wires. The router then runs
-# again, for at most max_rounds rounds.
+# again, for at most max_rounds rounds, while it leaves a fault that is not
+# against the keep-outs alone (layout_faults below).
 #
 # An obstruction made between two runs of the router in one session does not
 # bind the second run: a keep-out over the slice's fault, made in each round,
@@ -47,6 +48,7 @@ proc macro_edge_keepouts {block} {
   if {[file exists flow/$::level/route_settings.tcl]} {
     uplevel #0 [list source flow/$::level/route_settings.tcl]
   }
+  set ::keepout_boxes {}
   if {![info exists ::macro_edge_keepout]} {
     return {}
   }
@@ -85,6 +87,7 @@ proc macro_edge_keepouts {block} {
     }
   }
   set made {}
+  set ::keepout_boxes {}
   set skipped 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -115,6 +118,9 @@ proc macro_edge_keepouts {block} {
         continue
       }
       lappend made [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+      lappend ::keepout_boxes [list [$layer getName] \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+        [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
     }
   }
   puts "[llength $made] keep-outs beside the macros' edges, $skipped left out under supply straps"
@@ -125,6 +131,79 @@ proc remove_keepouts {obstructions} {
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
+}
+
+# Faults against the keep-outs alone
+# A keep-out only guides the router and is taken out before the database is
+# written, so a fault between a wire and a keep-out is not a fault of the
+# layout. The router reports a fault of the same wire against an SRAM, a
+# pin, a supply shape or another net as a fault of its own, with that
+# source. A fault is counted as against the keep-outs alone when its
+# sources are one or more obstructions and a single net, with no instance,
+# and its box lies within keepout_reach (um) of a keep-out on its layer.
+# Returns the number of faults in a router report and the number of those
+# against the keep-outs alone; keepout_boxes holds the keep-outs as layer
+# and box in um.
+set keepout_reach 0.1
+proc report_faults {report keepout_boxes} {
+  set total 0
+  set alone 0
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  lappend lines "violation type: (end)"
+  set srcs ""
+  set box {}
+  foreach line $lines {
+    if {[regexp {violation type:} $line]} {
+      if {$total} {
+        if {![llength $box]} {
+          error "report_faults: a fault in $report has no box"
+        }
+        set sources [regexp -all -inline {\S+} $srcs]
+        set obstructions [llength [lsearch -all -exact $sources obstruction:]]
+        set others [lsearch -all -inline -not -exact $sources obstruction:]
+        if {$obstructions && [llength $others] == 1 && [string match net:* [lindex $others 0]]} {
+          lassign $box x1 y1 x2 y2 layer
+          foreach keepout $keepout_boxes {
+            lassign $keepout klayer kx1 ky1 kx2 ky2
+            if {$klayer eq $layer && $x1 <= $kx2 + $::keepout_reach && $x2 >= $kx1 - $::keepout_reach \
+                  && $y1 <= $ky2 + $::keepout_reach && $y2 >= $ky1 - $::keepout_reach} {
+              incr alone
+              break
+            }
+          }
+        }
+      }
+      incr total
+      set srcs ""
+      set box {}
+    } elseif {[regexp {srcs:(.*)} $line -> found]} {
+      set srcs $found
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set box [list $x1 $y1 $x2 $y2 $layer]
+    }
+  }
+  return [list [expr {$total - 1}] $alone]
+}
+
+# Faults of the layout that the router's last run leaves: its count less
+# the faults against the keep-outs alone. The report has to hold as many
+# faults as the router counts, or the stage fails.
+proc layout_faults {report} {
+  set drvs [drt::detailed_route_num_drvs]
+  if {!$drvs} {
+    return 0
+  }
+  if {![file isfile $report]} {
+    error "layout_faults: the router counts $drvs faults and wrote no report $report"
+  }
+  lassign [report_faults $report $::keepout_boxes] total alone
+  if {$total != $drvs} {
+    error "layout_faults: the router counts $drvs faults and its report $report holds $total"
+  }
+  puts "router faults $drvs, of which $alone against the keep-outs alone"
+  return [expr {$drvs - $alone}]
 }
 
 set macro_clearance 2.5
@@ -240,11 +319,12 @@ proc nets_near_faults {block boxes reach} {
   return $names
 }
 
-# The rounds; returns the number of rounds and of moved cells
+# The rounds, while the router leaves faults of the layout (layout_faults);
+# returns the number of rounds and of moved cells
 proc reroute_rounds {block report route_args max_rounds} {
   set rounds 0
   set moved_cells 0
-  while {[drt::detailed_route_num_drvs] && $rounds < $max_rounds} {
+  while {[layout_faults $report] && $rounds < $max_rounds} {
     lassign [violation_sources $report] names pairs boxes
     global_route -start_incremental
     set moved [clear_macro_edges $block $pairs $::macro_clearance]
