@@ -10,6 +10,7 @@
 # macro cell given its LEF pin and obstruction shapes on M4. The check
 # fails on any marker in the second count.
 
+import os
 import sys
 import klayout.db as db
 
@@ -19,6 +20,10 @@ top_name = globals().get("top")
 if not gds or not lefs or not top_name:
     print("m4_width: FAIL gds, lefs and top must all be given")
     sys.exit(1)
+for path in [gds] + lefs:
+    if not os.path.isfile(path):
+        print(f"m4_width: FAIL {top_name}: missing input {path}")
+        sys.exit(1)
 
 M4 = (40, 0)
 MAX_WIDTH_NM = 481
