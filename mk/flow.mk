@@ -3,8 +3,8 @@
 
 PARTITIONS := ula_slice ula_encap
 # Threads are pinned per level, since a run repeats exactly only at a fixed
-# thread count. The slice, the larger partition, gets twelve: on the legal
-# straps its detailed route took 2 h 16 min at eight (ula_slice_final_5).
+# thread count. The slice, the larger partition, gets twelve, because its
+# detailed route takes 2 h 16 min at eight (ula_slice_final_5).
 PARTITION_THREADS ?= 4
 THREADS_ula_slice ?= 12
 THREADS_ula_encap ?= 4
@@ -45,9 +45,9 @@ $(1)_settings := flow/common/open.tcl flow/common/cell_use.tcl flow/common/repor
 # Synthesis
 # ABC takes its period from synth.mk, so the SDC is no input here. ORFS
 # runs serially (-j1): its rule for 1_2_yosys.v and 1_2_yosys.sdc names
-# both files as targets of one recipe, so a parallel make ran Yosys twice
-# at once, and one run stopped in mem_dump.py on the other's half-written
-# JSON (a local run of make -j4 ci, twice).
+# both files as targets of one recipe, so a parallel make runs Yosys twice
+# at once, and one run can stop in mem_dump.py on the other's half-written
+# JSON.
 build/$(1)/stamps/1_synth.hash: FORCE
 	$$(call content_stamp,$$($(1)_rtl) flow/$(1)/config.mk flow/common/synth.mk,$(PARTITION_DONT_USE))
 

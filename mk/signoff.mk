@@ -3,9 +3,9 @@
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_JOBS ?= 4
 # The top's run holds its flat layout (21 GB in its main process) and runs
-# yosys jobs of 10 to 16 GB, so it runs at two jobs on a machine of 47 GB:
-# at three, two yosys jobs of 13 and 10 GB ran together and the main
-# process was killed for memory (ula_top_signoff_13)
+# yosys jobs of 10 to 16 GB, so it runs at two jobs on a machine of 47 GB.
+# At three, two yosys jobs of 13 and 10 GB can run together and the main
+# process is killed for memory (ula_top_signoff_13).
 SIGNOFF_JOBS_ula_top ?= 2
 
 # The partitions first, then their routed views, then the top on them

@@ -149,8 +149,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.hash | $(TOP_BUILD)/5_1_grt.odb
 	$(call top_session,5_route,$(TOP_FLOW_DIR)/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$(TOP_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@)
 
 # ECO on extracted wires: hold buffers that the routed block does not need
-# come out (a session of its own), then the last setup, hold and slew
-# misses, with only the changed nets routed again
+# come out (a session of its own), then the last hold and slew misses, with
+# every signal net routed again
 $(TOP_BUILD)/5_2_eco.hash: $(TOP_BUILD)/5_route.hash FORCE
 	$(call top_hash,$(TOP_BUILD)/5_route.hash $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_timing.tcl $(TOP_FLOW_DIR)/strips.tcl $(TOP_FLOW_DIR)/hold_recovery.tcl flow/common/extract_spef.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 
@@ -167,7 +167,6 @@ $(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_vt.hash | $(TOP_BUILD)/5_2_eco.odb
 	$(call top_session,5_3_vt_find,$(TOP_FLOW_DIR)/vt_swap.tcl,CORNERS="ss ff" VT_STEP=find STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
 	$(call top_session,5_3_vt_apply,$(TOP_FLOW_DIR)/vt_swap.tcl,CORNERS="ss ff" VT_STEP=apply STAGE_INPUT=$(TOP_BUILD)/5_2_eco.odb STAGE_OUTPUT=$@)
 
-# Fill, final checks, DEF, netlist and extracted timing
 # Closing ECO: the misses that the threshold stage leaves, with a full reroute
 $(TOP_BUILD)/5_4_fix.hash: $(TOP_BUILD)/5_3_vt.hash FORCE
 	$(call top_hash,$(TOP_BUILD)/5_3_vt.hash $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/eco_timing.tcl $(TOP_FLOW_DIR)/strips.tcl flow/common/extract_spef.tcl flow/common/eco_steps.tcl flow/common/route_rounds.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
@@ -183,6 +182,7 @@ $(TOP_BUILD)/5_5_hold.hash: $(TOP_BUILD)/5_4_fix.hash FORCE
 $(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/5_5_hold.hash | $(TOP_BUILD)/5_4_fix.odb
 	$(call top_session,5_5_hold,$(TOP_FLOW_DIR)/hold.tcl,CORNERS="ss tt ff" STAGE_INPUT=$(TOP_BUILD)/5_4_fix.odb STAGE_OUTPUT=$@)
 
+# Fill, final checks, DEF, netlist and extracted timing
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_5_hold.hash FORCE
 	$(call top_hash,$(TOP_BUILD)/5_5_hold.hash $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/shift_timing.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_BACKEND_INPUTS),$(TOP_THREADS))
 

@@ -214,7 +214,7 @@ if stubs:
     with open(os.path.join(scratch, "partition_stubs.v"), "w") as handle:
         handle.write("\n".join(stubs))
 
-# Simulation, within two minutes
+# Simulation
 image = os.path.join(scratch, "scan_shift.vvp")
 log = os.path.join(scratch, "scan_shift.log")
 command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, cells] + macros + [netlist_path]
@@ -229,7 +229,7 @@ if result.returncode != 0:
     fail(f"netlist does not compile in Icarus (see {log})")
 if any("will not be driven" in line for line in messages):
     fail("this Icarus leaves the kit's delayed timing-check signals undriven, so its flops never clock")
-# The slice's 4,884 flops took 151 s on a loaded machine.
+# The slice's 4,884 flops take about 151 s on a loaded machine.
 sim_limit = 600
 try:
     result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=sim_limit)

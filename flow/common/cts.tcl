@@ -35,7 +35,7 @@ puts "SRAM clock pins held back: [llength $sram_clock_pins]"
 # Tree
 # The builder balances the free register tree against the gated branches
 # with delay buffers, which are trimmed below. The tree is built of SLVT
-# buffers: in LVT the slice's tree came to 272 ps at SS, over the plan's
+# buffers, because in LVT the slice's tree reaches 272 ps at SS, over the
 # 250 ps insertion target.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_buffer_cells [get_lib_cells [lmap cell $clock_buffers {string cat */ $cell}]]
@@ -134,7 +134,7 @@ detailed_placement
 
 # Register tree against the gated branches
 # The tree builder balances the free register tree against the clock gates'
-# branches with a chain of delay buffers below the root, and it overshot
+# branches with a chain of delay buffers below the root, and it overshoots
 # by some 30 ps at SS on the encapsulator. Buffers come off that chain while
 # the free flops are later than the gated ones by more than half a buffer.
 set_propagated_clock [all_clocks]

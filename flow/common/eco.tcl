@@ -10,10 +10,9 @@ source $platform/setRC.tcl
 source flow/common/cell_use.tcl
 set block [ord::get_db_block]
 set eco_platform $platform
-# The router's own limit of 64 iterations. On the legal straps the
-# encapsulator's route held 3 violations on one net beside an SRAM edge from
-# the 8th to the 34th iteration and cleared them in the 36th (ula_encap_final_7);
-# the ECO's full reroute of the same block, stopped at 24, failed on that net.
+# The router's own limit of 64 iterations. The encapsulator's full reroute
+# needs more than 24 to clear the 3 violations that one net beside an SRAM
+# edge holds from the 8th to the 34th iteration (ula_encap_final_7).
 set eco_route_args {-droute_end_iter 64}
 # A level may set its own limit (flow/LEVEL/eco_settings.tcl).
 if {[file exists flow/$level/eco_settings.tcl]} {

@@ -92,16 +92,16 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [net_connections $net]
 }
 
-# Route guides of every net as the route stage had them
+# Route guides of every net as the route stage wrote them
 # The incremental global route below writes guides for every net, not only
-# for those that the edits change. On the slice's routed block the detailed
-# router then read 322,064 guides where the route stage had read 334,694,
-# and the full reroute on them stood at 1,745 faults after ten iterations,
-# where the route stage's had 125 (ula_slice_final_15_eco against
-# ula_slice_final_15). Where the caller sets
-# eco_restore_guides, each unchanged net therefore gets its guides back as
-# they were read, with their flags. The encapsulator's and the top's full
-# reroutes converged on the incremental route's guides, and keep them.
+# for those that the edits change. On the slice the detailed router then
+# reads 322,064 guides against the route stage's 334,694, and the full
+# reroute on them stands at 1,745 faults after ten iterations against the
+# route stage's 125 (ula_slice_final_15_eco and ula_slice_final_15). Where
+# the caller sets eco_restore_guides, each unchanged net therefore gets its
+# guides back as they were read, with their flags. The encapsulator's and
+# the top's full reroutes converge on the incremental route's guides, and
+# keep them.
 proc saved_guides {block} {
   set saved {}
   foreach net [$block getNets] {
@@ -213,19 +213,18 @@ global_connect
 # The changed nets get new guides and lose their wires. The caller picks one
 # of three routes:
 # - the default: every wire goes and the whole block is routed again on the
-#   guides (the encapsulator, the top, and the slice since ula_slice_final_15);
+#   guides (the encapsulator, the slice, and the top's ECO and closing ECO);
 # - eco_keep_wires: the router routes the changed nets among the wires that
-#   the route stage left (the slice's ula_slice_final_11, clean in 89
-#   minutes). On the mended slice's layout it met two pins without an access
-#   point and then held about 25,000 violations after five iterations
-#   (ula_slice_final_15). Earlier tries, with the wires extracted in the
-#   ECO session itself, started from 180,000 violations on the encapsulator
-#   (ula_encap_eco_1) and 542,000 on the slice (ula_slice_eco_3); such a
-#   route now extracts in a session of its own (above);
+#   the route stage left (the top's hold ECO). On the slice's layout it meets
+#   pins without an access point and holds about 25,000 violations after
+#   five iterations (ula_slice_final_15). The wires are extracted in a
+#   session of their own (above), since with the wires extracted in the ECO
+#   session itself the route starts from 180,000 violations on the
+#   encapsulator (ula_encap_eco_1) and 542,000 on the slice (ula_slice_eco_3);
 # - eco_route_changed_only: every unchanged net is held as fixed metal and
-#   only the changed nets are routed (held_wires.tcl), which the top used up
-#   to ula_top_final_10 and left because the router keeps no corner spacing
-#   against held metal.
+#   only the changed nets are routed (held_wires.tcl). No level uses it,
+#   because the router keeps no corner spacing against held metal
+#   (ula_top_final_10).
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -246,10 +245,9 @@ if {[info exists eco_after_global_route]} {
 set after_placement [timing_summary]
 set route_args [concat [list -verbose 1 -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10] $eco_route_args]
 
-# The router can stop with DRT-1231, a pin without an access point, as it
-# did on the encapsulator's routed block read back from its database. That
-# pin's net loses its wires and the router runs again, for at most five
-# such pins.
+# The router can stop with DRT-1231, a pin without an access point (on the
+# encapsulator's routed block read back from its database). That pin's net
+# loses its wires and the router runs again, for at most five such pins.
 proc route_around_access {route_args} {
   set block [ord::get_db_block]
   for {set tries 0} {$tries < 5} {incr tries} {

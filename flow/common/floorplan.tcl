@@ -59,9 +59,9 @@ if {[llength $flops] > $scan_chains * $scan_chain_limit} {
 }
 
 # Tie cells at the macros
-# Synthesis leaves one tie cell for each constant, so a single net held the
-# write masks of every register file, 257 pins across the encapsulator. Each
-# macro gets its own tie cell for each constant that it reads.
+# Synthesis leaves one tie cell for each constant, so a single net would hold
+# the write masks of every register file, 257 pins across the encapsulator.
+# Each macro gets its own tie cell for each constant that it reads.
 set tie_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -284,13 +284,13 @@ foreach inst $macros {
 # within 13 um of a tap.
 #
 # A row shorter than the M5 strap pitch may lie between two straps and keep
-# rails that reach no strap, as a 1.9 um row at the foot of a macro did on
-# the encapsulator, so rows under min_row_width go too.
+# rails that reach no strap (a 1.9 um row at the foot of a macro on the
+# encapsulator), so rows under min_row_width go too.
 #
 # Where the straps stay out of the pin channels (clear_pin_channels), a row
 # that only reaches into a channel goes as well, since no strap would feed
-# its rails. Such rows lie at the channel's ends, where a macro moved a few
-# nm onto the M4 tracks.
+# its rails. Such rows lie at the channel's ends, where a macro is moved a
+# few nm onto the M4 tracks.
 set min_row_width 6.0
 set clear_channels [expr {[info exists clear_pin_channels] && $clear_pin_channels}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -394,7 +394,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 
 # With the rows' halo as the grid's halo, the short rows below a register
-# file kept rails that reached no strap (PDN-0179), so the macro grid has no
+# file keep rails that reach no strap (PDN-0179), so the macro grid has no
 # halo.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
@@ -402,8 +402,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Straps over the pin channels
 # With clear_pin_channels set, the straps stop at the macros' pin channels.
 # The wires to the macro pins run along a channel on M3 and M5, and dense
-# straps took half of M5 from them. An M5 obstruction covers each channel
-# while the grid is built.
+# straps would take half of M5 from them. An M5 obstruction covers each
+# channel while the grid is built.
 set channel_obstructions {}
 if {$clear_channels} {
   set m5 [[$db getTech] findLayer M5]

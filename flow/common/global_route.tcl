@@ -35,10 +35,10 @@ report_tns -digits 1 >> $reports/5_1_grt_before_repair.txt
 # Repair with the routes' parasitics
 # Hold is repaired as after the tree, with the kit's hold buffers. Each
 # round legalizes the changed cells and reroutes only their nets. Slew and
-# capacitance keep a 20% margin, since extraction after detailed routing
-# read up to 15 ps over the 320 ps limit with no margin and up to 7 ps
-# with 10%. Setup keeps 20 ps through hold repair too: at a 10 ps margin
-# a hold buffer on in_desc[90] left its path to u_qos0's ce_in 2 to 6 ps
+# capacitance keep a 20% margin, because extraction after detailed routing
+# reads up to 15 ps over the 320 ps limit with no margin and up to 7 ps
+# over with 10%. Setup keeps 20 ps through hold repair too, because at 10 ps
+# a hold buffer on in_desc[90] leaves its path to u_qos0's ce_in 2 to 6 ps
 # short once extracted.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
@@ -67,12 +67,13 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 estimate_parasitics -global_routing
 
 # Hold endpoints that repair leaves
-# repair_timing gave up (RSZ-0064) on SRAM address pins 13 ps short at FF
+# repair_timing gives up (RSZ-0064) on SRAM address pins 13 ps short at FF
 # with 189 ps of setup slack at SS. Each endpoint still short of the
 # margin gets a buffer of its own in front of its pin, for a few rounds. An
-# HB1xp67 gave 35 ps at FF for 106 ps at SS, so it goes only where setup
-# has 130 ps, and a BUFx2 where it has 50. The buffer stands at the pin:
-# placed at the driver, an HB1xp67 drove the long wire at 520 ps of slew.
+# HB1xp67 gives 35 ps at FF for 106 ps at SS, so it goes only where setup
+# has 130 ps, and a BUFx2 where it has 50. The buffer stands at the pin,
+# because an HB1xp67 placed at the driver drives the long wire at 520 ps
+# of slew.
 set hold_rounds 0
 set hold_inserted 0
 while {$hold_rounds < 4} {

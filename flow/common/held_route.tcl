@@ -4,8 +4,8 @@
 # reads the block from DEF, where every unchanged net is special with its
 # wiring as special wires, so the router routes only the changed nets on
 # their guides and takes everything else as fixed metal. Run on the
-# database itself instead, the same route stopped the program after its
-# last iteration (free(): invalid pointer, on ula_top's ECO database). It
+# database itself, the same route stops the program after its last
+# iteration (free(): invalid pointer, on ula_top's ECO database). It
 # writes the routed DEF, the router's report and its violation count.
 foreach lef $::env(HELD_LEFS) {
   read_lef $lef

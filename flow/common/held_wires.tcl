@@ -281,11 +281,11 @@ proc copy_wire {source target} {
 
 # Routes the nets of a dict of changed nets, every other signal net held.
 # The route runs in a session of its own from DEF (held_route.tcl), since
-# routed in this session the program stopped after the route; its wires
-# come back by copy_wire. The route keeps to the caller's routing layers
+# the program stops after a route in this session. Its wires come back by
+# copy_wire. The route keeps to the caller's routing layers
 # (set_routing_layers arguments). Held M1 and M2 wires over a new or
-# resized cell (cells, with a margin of 0.3 um) left its pins no access
-# (shorts on M2 that the router could not clear, on ula_top's ECO), so the
+# resized cell (cells, with a margin of 0.3 um) leave its pins no access
+# (shorts on M2 that the router cannot clear, on ula_top's ECO), so the
 # nets that are not clock nets and have such wires are freed and routed
 # again too. Gives the router's violation count.
 proc route_changed_nets {changed_nets cells lefs routing_layers route_args reports} {

@@ -1,15 +1,14 @@
 # Rounds against the violations that the detailed router leaves, for the
 # route stage and the partitions' ECO reroute
 #
-# On the encapsulator the router ended with a short between a write-data net
-# and the edge of its SRAM. The net's driver, a repair buffer, stood in the
-# row below the SRAM, flush with the SRAM's pin edge, so the wire came up
-# along that edge and had no room to turn onto the pin; two reroutes of the
-# net alone left the same short. On the slice with the legal straps the
-# router ended its 64 iterations with one M4 spacing fault between a read
-# net (u_window.g_bank[1].u_bank.rdata[10]) and its SRAM's pin edge, 7 um
-# above the pin, in the channel where the bank's read nets run north, and a
-# round that rerouted that net alone left the same fault (ula_slice_final_5).
+# A fault beside a macro edge can outlast every reroute of its net alone.
+# On the encapsulator a repair buffer in the row below an SRAM, flush with
+# the SRAM's pin edge, leaves its write-data wire no room to turn onto the
+# pin, which gives a short against the SRAM's edge. On the slice with the
+# legal straps a read net (u_window.g_bank[1].u_bank.rdata[10]) keeps one
+# M4 spacing fault against its SRAM's pin edge, 7 um above the pin in the
+# channel where the bank's read nets run north, through the router's 64
+# iterations (ula_slice_final_5).
 #
 # In a round, a cell of a net that the report pairs with a macro is moved
 # out of reach of that macro's edge (macro_clearance), the moved cells are
@@ -21,18 +20,17 @@
 # again, for at most max_rounds rounds, while it leaves a fault that is not
 # against the keep-outs alone (layout_faults below).
 #
-# An obstruction made between two runs of the router in one session does not
-# bind the second run: a keep-out over the slice's fault, made in each round,
-# was found with the fault inside it after the round (ula_slice_final_7).
-# Keep-outs therefore go in before a session's first run of the router
-# (macro_edge_keepouts below).
+# An obstruction made between two runs of the router in one session does
+# not bind the second run (the slice's fault lies inside a keep-out made in
+# its round, ula_slice_final_7). Keep-outs therefore go in before a
+# session's first run of the router (macro_edge_keepouts below).
 
 # Keep-outs beside the macros' west and east edges
-# On the slice the fault was a via from a vertical M5 wire on the track next
-# to an SRAM's west edge: the via's M4 pad ended 37 nm from the SRAM's M4
-# obstruction, which the router's checks count as a spacing fault and its
-# search went back to in every iteration and round (ula_slice_final_5 to
-# _7). The level's macro_edge_keepout setting, in its route settings
+# A via from a vertical M5 wire on the track next to an SRAM's west edge
+# puts its M4 pad 37 nm from the SRAM's M4 obstruction. The router's checks
+# count that as a spacing fault, and its search returns to it in every
+# iteration and round (ula_slice_final_5 to _7). The level's
+# macro_edge_keepout setting, in its route settings
 # (flow/LEVEL/route_settings.tcl), lists the layers whose vias land on the
 # macros' obstructed layer, and the width of a strip on each, outside the
 # edge and as long as the macro, that takes the tracks next to the edge
@@ -40,8 +38,8 @@
 # south and north edges, for layers that do not cross the macros. The
 # strips leave the macros' pins, which are on the obstructed layer, to
 # their access on that layer. A strip that a supply strap on its layer
-# overlaps is not made, since the strap already holds those tracks. Returns the obstructions made; a level without the
-# setting gets none.
+# overlaps is not made, since the strap already holds those tracks.
+# Returns the obstructions made; a level without the setting gets none.
 proc macro_edge_keepouts {block} {
   # The setting is in the level's route settings, which only the route
   # stage and the ECO read.

@@ -2,16 +2,16 @@
 
 # Core
 # The width follows the macro rows, one at each end, and the height the area.
-# Sized at 56% of the synthesized cells and macros, the core came to 59.1%
-# once scan, the clock tree, repair and hold buffers were in (run
-# ula_encap_final_4), so it is sized at 53% to end near 56%.
+# Scan, the clock tree, repair and hold buffers take a core sized at 56% of
+# the synthesized cells and macros to 59.1% (ula_encap_final_4), so it is
+# sized at 53% to end near 56%.
 set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 1.08
 
 # Pin channels by macro. A register file has 213 pins on 33.6 um of edge,
-# against 139 on 42 um for a fakeram, and its 4 um channels overflowed in
-# global routing, so it gets 6 um.
+# against 139 on 42 um for a fakeram, and 4 um channels overflow in global
+# routing, so it gets 6 um.
 set pin_channels {fakeram_256x64 4.0 fakeregfile_128x64 6.0}
 set macro_halo 2.0
 
@@ -35,7 +35,7 @@ set macro_rows {
 # widths under the deck's 0.48 um limit.
 #
 # These straps cover half of M5. Laid over the 4 um pin channels too, they
-# left the global route 451 overflows along the inner edges of the SRAM
+# leave the global route 451 overflows along the inner edges of the SRAM
 # rows, so they stay out of the channels.
 set supply_straps {width 0.408 spacing 0.072 pitch 1.8 offset 0.3}
 set clear_pin_channels 1

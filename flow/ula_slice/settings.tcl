@@ -22,9 +22,9 @@ set macro_halo 2.0
 # with gaps between them. The south row stands upright and the north row is
 # mirrored (MX), so the address, control and write-data pins at the top of
 # each macro face the logic band. The rows have no gaps. The window's read
-# mux takes every bit from all eight banks, and when it stood in gaps between
-# the macros, read data ran across the macros in between, where M2 and M4
-# are blocked, and global routing overflowed in 1,400 to 2,500 GCells
+# mux takes every bit from all eight banks. Placed in gaps between the
+# macros, it draws read data across the macros in between, where M2 and M4
+# are blocked, and global routing overflows in 1,400 to 2,500 GCells
 # (runs/slice_route_floorplan.rst). Without gaps it stands in the band, which
 # every bank reaches up or down its own channel. The state register file
 # leads the south row, next to the input edge where S1 reads it.
@@ -36,7 +36,7 @@ set macro_rows {
 # Supply straps on M5
 # The straps are the partition's supply pins, and the top's M8 straps reach
 # them through stacked vias where the two cross. A single 0.12 um pair every
-# 5.4 um left the top 3 to 5% of drop at the slices, most of it along the
+# 5.4 um leaves the top 3 to 5% of drop at the slices, most of it along the
 # straps and in the one column of cuts that a 0.12 um strap takes. Two pairs
 # of 0.312 um straps in that pitch give each rail 0.624 um of M5 and room for
 # three columns of cuts on each strap. 0.312 um is an odd multiple of 24 nm
@@ -60,9 +60,9 @@ set clock_pin {north 0.5}
 
 # Clock wire spacing
 # The tree builder gives the root net of each clock tree double spacing, 171
-# nets here with the cache entries' 64 gates. With them, global routing kept
+# nets here with the cache entries' 64 gates. With them, global routing keeps
 # overflow at the mouths of the middle banks' pin channels through 50
-# iterations and went on dropping the rule one net per 50 more (GRT-0273).
+# iterations and then drops the rule one net per 50 more (GRT-0273).
 # Without it the route has no overflow after 33 iterations.
 set clock_ndr 0
 
@@ -73,16 +73,16 @@ set scan_chain_limit 1500
 # Placement
 # Cells stand at half the usual density for 10 um in front of each macro's
 # pin-channel mouth, from 8 um west of the macro's pin edge to 6 um east.
-# Without it, global routing overflowed at the mouths of banks 1, 5 and 6
-# with a quarter of each layer held back, and at a fifth the detailed router
-# kept 160 to 330 faults at bank 6's mouth after 40 iterations.
+# Without it, global routing overflows at the mouths of banks 1, 5 and 6
+# with a quarter of each layer held back, and with a fifth the detailed
+# router keeps 160 to 330 faults at bank 6's mouth after 40 iterations.
 set place_density 0.60
 set channel_mouth {west 8 east 6 depth 10 density 50}
 
 # Buffers that drive an SRAM pin get four sites of padding on each side
 # while they are legalized. Without it the 26 slew buffers of bank 5's write
-# data stood packed at its pin channel's mouth, and the router kept spacing
-# faults at that SRAM's corner (runs/slice_route_macro_edges.rst). With it
-# the buffers within 4 um of the channels' corners fell from 36 to 18 at
-# bank 5 and from 41 to 29 at bank 1, with the same cells and slack.
+# data stand packed at its pin channel's mouth, and the router keeps spacing
+# faults at that SRAM's corner (runs/slice_route_macro_edges.rst). The
+# padding takes the buffers within 4 um of the channels' corners from 36 to
+# 18 at bank 5 and from 41 to 29 at bank 1, with the same cells and slack.
 set macro_driver_padding 4

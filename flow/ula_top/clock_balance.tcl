@@ -5,10 +5,10 @@
 # The taps are set against the top's registers by the limits of both levels
 # together (the specification's insertion of 595 ps and skew of 100 ps at
 # SS), with the partitions' own trees from their views at the late derate
-# (view_tree.tcl). With the taps set a fixed 250 ps before the top's
-# registers' mean, the top's registers on the global routes of ula_top_grt_1
-# ended 31 ps after the slices' latest. Pads go in at the crossing, ahead of
-# the register tree's root buffer or ahead of the two centre buffers.
+# (view_tree.tcl). Taps a fixed 250 ps before the top's registers' mean put
+# the top's registers 31 ps after the slices' latest on the global routes
+# (ula_top_grt_1). Pads go in at the crossing, ahead of the register tree's
+# root buffer or ahead of the two centre buffers.
 
 set pad_delay 16.0
 set pad_cell BUFx2_ASAP7_75t_SL
@@ -19,9 +19,9 @@ source $::env(TOP_FLOW)/view_tree.tcl
 set partition_trees [view_trees slow]
 
 # Tap offsets
-# The partitions' trees are not alike once routed: the slice's tree came
-# out 36 ps under its clock-tree estimate and the encapsulator's at it, so
-# their registers' middles stood some 60 ps apart at SS, more than skew
+# The partitions' trees are not alike once routed. The slice's tree comes
+# out 36 ps under its clock-tree estimate and the encapsulator's at it, which
+# puts their registers' middles some 60 ps apart at SS, more than skew
 # across both levels allows. The taps therefore aim at arrivals that bring
 # the partitions' middles together, scaled so that they stay within
 # tap_offset_range of each other, inside the 20 ps tap spread. Offsets are
@@ -51,9 +51,9 @@ dict for {pin offset} $tap_offset {
 }
 
 # Legalization on the routes, within a reach in um, as the routes stay near
-# their cells. A cell that finds no site there is placed with the reach
-# widened to 100 by 200 um: the first build with clock gate copies left one
-# repair buffer of 17,087 cells without one (DPL-0036).
+# their cells. A cell that finds no site there (DPL-0036, one repair buffer
+# of 17,087 cells once the clock gates are copied) is placed with the reach
+# widened to 100 by 200 um.
 proc legalize {reach} {
   if {[catch {detailed_placement -max_displacement $reach} message]} {
     puts "legalization within $reach um failed ($message), again within 100 200 um"
@@ -315,12 +315,12 @@ proc add_crossing_pad {side} {
 }
 
 # Tap pads on the routes
-# Sizes can't change on the routes, where a swapped buffer left the
+# Sizes can't change on the routes, where a swapped buffer leaves the
 # parasitics inconsistent for the next insertion (EST-0104). The tap buffer
 # whose partitions come earliest at the first corner, against their offsets,
-# gets a pad ahead of it,
-# while the taps spread over three quarters of a pad, at most max_pads
-# times. Each pad is legalized and routed before the next measurement.
+# gets a pad ahead of it, while the taps spread over three quarters of a pad,
+# at most max_pads times. Each pad is legalized and routed before the next
+# measurement.
 proc balance_tap_pads {corner max_pads legalize_reach} {
   global pad_delay
   set block [ord::get_db_block]

@@ -137,13 +137,14 @@ proc group_leaf {net_name slow span} {
 # Placement spreads the registers behind one gate along a strip: the leg
 # buffers' registers reach from the west strip into the horizontal channel
 # over some 120 um, and the egress buffer's 443 registers run 140 um up the
-# east strip. From the one gate, the tree builder then put three levels of
-# buffers below its output (ula_top_final_18: gated branches 440 to 522 ps
-# at SS after the tree, the free registers' 278 to 306 ps). Each group of a
-# gate's registers within span um gets a copy of the gate, with the same
-# clock, enable and test enable, at the register nearest the group's middle;
-# the original keeps the first group. The tree builder then reaches each
-# copy as a sink of the register tree. Returns the number of copies.
+# east strip. From the one gate, the tree builder puts three levels of
+# buffers below its output (gated branches at 440 to 522 ps at SS after the
+# tree against the free registers' 278 to 306 ps, ula_top_final_18). Each
+# group of a gate's registers within span um gets a copy of the gate, with
+# the same clock, enable and test enable, at the register nearest the
+# group's middle; the original keeps the first group. The tree builder then
+# reaches each copy as a sink of the register tree. Returns the number of
+# copies.
 proc clone_gates {span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -40,7 +40,7 @@ puts "clock gate copies: [clone_gates $gate_span_um]"
 
 # Register tree
 # The builder's own balance of the gates' branches, by delay buffers ahead
-# of them, left the branches over 80 ps apart at some 500 ps of insertion.
+# of them, leaves the branches over 80 ps apart at some 500 ps of insertion.
 # The tree is built without it, and the branches are balanced below.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_buffer_cells [get_lib_cells [lmap cell $clock_buffers {string cat */ $cell}]]
@@ -57,10 +57,10 @@ source $::env(TOP_FLOW)/clock_balance.tcl
 # so the builder's H-tree, which divides the box of each net's registers,
 # puts leaf buffers over the partitions, and they land in the nearest free
 # rows, up to 70 um from their registers. Other leaf buffers, and the
-# balance's own, drove registers over 120 um. Leaf nets route on M2 and M3,
-# since the clock layers hold only between buffers, and on ula_top_signoff_3
-# such nets gave 134 ps at clock pins at TT. So the registers of a leaf net
-# slower than leaf_slew_limit at TT, and the free registers beside clock
+# balance's own, drive registers over 120 um. Leaf nets route on M2 and M3,
+# since the clock layers hold only between buffers, and such nets give
+# 134 ps at clock pins at TT (ula_top_signoff_3). So the registers of a leaf
+# net slower than leaf_slew_limit at TT, and the free registers beside clock
 # gates or buffers, are cut at the widest gap across their longer side until
 # each group spans leaf_span_um or less. A slow leaf's buffer drives its
 # first group, and a copy of it on the same input each other group. Free
@@ -130,7 +130,7 @@ foreach buffer [concat $htree_buffers $crossing_pads] {
 
 # Wide wires on the H-tree's M6 and M7. The layers' width table allows 32,
 # 160, 288 nm and up, and the rules forbid an even multiple of the minimum
-# width: double width (64 nm) left M6.W.3 and M7.W.3 markers on the tree's
+# width: double width (64 nm) leaves M6.W.3 and M7.W.3 markers on the tree's
 # short pieces at its centre (ula_top_check_15). 160 nm is five times the
 # minimum; 96 nm of spacing is above the 72 nm that the layers' spacing table
 # asks beside a wide wire.

@@ -1,8 +1,8 @@
-# Timing set-up of the top's ECO sessions (hold_recovery.tcl, eco.tcl) on a
-# routed database: extracted wires, then the SDC with the tree built,
-# scan_en held low as for the repairs at global route, the partitions'
-# boundary margins, and the hold margin of their repairs. The clock tree's
-# buffers and pads keep the dont_touch that the tree stage gave them.
+# Timing set-up of the top's ECO sessions (hold_recovery.tcl, eco.tcl,
+# fix.tcl, hold.tcl) on a routed database: extracted wires, then the SDC
+# with the tree built, scan_en held low as for the repairs at global route,
+# the partitions' boundary margins, and the hold margin of their repairs.
+# The clock tree's buffers and pads keep the dont_touch of the tree stage.
 read_db $::env(STAGE_INPUT)
 set reports $::env(TOP_RESULTS)/reports
 file mkdir $reports
@@ -43,21 +43,18 @@ proc read_eco_spef {spef} {
 read_eco_spef $eco_timing_spef
 
 # The SDC goes in once the wires are extracted: its port budgets refer to
-# the register nearest the mean clock arrival, and read before the
-# extraction it took one that the routed tree clocks 16.8 ps later at FF
-# than the one that sign-off takes, so that the leg inputs' hold at FF read
-# +4.8 ps where sign-off's timing gives -12.0 ps (on the ECO database of
-# ula_top_final_6). The SPEF is read again after it, for its set_load.
+# the register nearest the mean clock arrival. Read before the extraction,
+# it takes one that the routed tree clocks 16.8 ps later at FF than the one
+# that sign-off takes, and the leg inputs' hold at FF reads +4.8 ps where
+# sign-off's timing gives -12.0 ps (the ECO database of ula_top_final_6).
+# The SPEF is read again after it, for its set_load.
 read_sdc $::env(TOP_SDC)
 set_case_analysis 0 [get_ports scan_en]
 source $::env(TOP_FLOW)/boundary_margins.tcl
 read_eco_spef $eco_timing_spef
 
 # Hold margin
-# eco_steps.tcl repairs hold to 2 ps. The ECO stage routes only the nets
-# that its edits changed, and every other wire stays as routed
-# (held_wires.tcl), so the tree's wires keep their extraction. The clock's
-# hold uncertainty is raised by 3 ps for these sessions, for the changed
-# nets' routes against their estimates; the partitions' clock pins keep
-# their own.
+# eco_steps.tcl repairs hold to 2 ps. The clock's hold uncertainty is raised
+# by 3 ps for these sessions, for the reroute against the estimates; the
+# partitions' clock pins keep their own.
 set_clock_uncertainty -hold [expr {8 + 3}] [get_clocks clk]

@@ -28,8 +28,8 @@ foreach vt {L R SL} {
 filler_placement $fillers
 
 # Supplies of the clock tree's buffers
-# global_connect skips dont_touch cells, which left the supply pins of the
-# H-tree's buffers and pads on no net (sign-off's grid and ir checks on
+# global_connect skips dont_touch cells and would leave the supply pins of
+# the H-tree's buffers and pads on no net (sign-off's grid and ir checks on
 # ula_top_final_1). Nothing is repaired after this stage, so dont_touch goes.
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {

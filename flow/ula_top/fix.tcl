@@ -2,19 +2,16 @@
 # setup and hold misses on extracted wires, with the ECO stage's steps and its
 # full reroute on the guides
 #
-# On ula_top_final_20 the final stage read, on extracted wires and held to the
-# func mode: setup -3.6 ps at SS from leg3_desc[90] to g_leg[3].u_leg.head_mark
-# through four BUFx6f rebuffers in series, each driving about 1.3 fF (15 to
-# 17 ps apiece after the first), and hold -7.9 ps at FF (-1.5 ps at TT) from
-# leg2_desc[84] to its leg buffer's spare register, with three scan paths of
-# the register hub at -0.6 to -0.9 ps at FF. The ECO stage had repaired hold
-# to 2 ps on its estimate with 3 ps more uncertainty, and its full reroute
-# moved the leg input's hold by about 13 ps. This stage takes out the
-# rebuffers in series on each path short of setup at SS, keeping the first of
-# each run, and repairs hold to hold_margin on the same estimate. On
-# ula_top_final_21 it met setup (+1.4 ps at SS) and left hold at -8.1 ps at
-# FF on the same leg input: the estimate with M2's resistance, pessimistic
-# for setup, is optimistic for hold, and its repair read +10.0 ps there.
+# The ECO stage repairs hold on its estimate, and its full reroute moves a
+# leg input's hold by about 13 ps. After the threshold stage, setup misses by
+# 3.6 ps at SS through four BUFx6f rebuffers in series (leg3_desc[90] to
+# g_leg[3].u_leg.head_mark), and hold by 7.9 ps at FF on leg2_desc[84]
+# (ula_top_final_20).
+# This stage takes out the rebuffers in series on each path short of setup at
+# SS, keeping the first of each run, and repairs hold to hold_margin on the
+# same estimate. That estimate, with M2's resistance, is pessimistic for setup
+# and optimistic for hold, so the hold ECO follows (hold.tcl,
+# ula_top_final_21).
 source $::env(TOP_FLOW)/settings.tcl
 set ::level ula_top
 source $::env(TOP_FLOW)/corners.tcl
@@ -75,7 +72,7 @@ proc repair_timing {args} {
   eco_repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 }
 
-# Slew was repaired in the ECO stage. Here repair_design stopped on a net
+# Slew is repaired in the ECO stage. Here repair_design stops on a net
 # whose guides after the ECO's reroute reach one of its two pins
 # (RSZ-0074, _00003_ from u_register_hub.addr_q[15]), so it is left out.
 rename repair_design eco_repair_design

@@ -1,12 +1,11 @@
 # Top hold ECO on the closing ECO's routed database: hold misses on its own
 # extraction, with only the changed nets routed among the kept wires
 #
-# The closing ECO repairs hold on the wires as they were before its full
-# reroute, and that reroute moves hold by up to about 18 ps on single paths.
-# On ula_top_final_21 it left hold at -8.1 ps at FF on the leg input
-# leg2_desc[84], which its own repair had read at +10.0 ps. This stage
-# extracts the result again and repairs what still misses. A block that
-# meets hold passes through unchanged.
+# The closing ECO repairs hold on the wires from before its full reroute,
+# and that reroute moves hold by up to about 18 ps on single paths (-8.1 ps
+# at FF on the leg input leg2_desc[84], which its repair read at +10.0 ps,
+# ula_top_final_21). This stage extracts the result again and repairs what
+# still misses. A block that meets hold passes through unchanged.
 source $::env(TOP_FLOW)/settings.tcl
 set ::level ula_top
 source $::env(TOP_FLOW)/corners.tcl

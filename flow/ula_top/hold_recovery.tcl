@@ -1,18 +1,18 @@
 # Hold-buffer recovery on the routed top, ahead of the ECO stage
 #
-# The repairs after the tree and at global route timed the top's registers
-# on estimated clock wires, and added hold buffers that the routed block does
-# not need: on ula_top_final_5, 2,000 of its 2,642 HB4xp67 had 35 ps or more
-# of hold slack at FF at their outputs, where one gives 33 to 41 ps (two on
-# leg2_desc[35], whose path had 50.2 ps to spare). Each hold buffer is taken
-# out where every path through it keeps recovery_margin of hold at every
-# corner without it: its delay at each corner is read off the path with the
-# least hold slack through its output, and the buffers with the most slack
-# go first, each judged on the timing left by those removed before it.
-# Setup only gains. It runs in a session of its own ahead of the ECO stage's
-# (whose repairs stopped with EST-0104 after these edits in the same
-# session), in a global route increment: the merged nets lose their wires,
-# get new guides, and are routed with the ECO's other nets.
+# The repairs after the tree and at global route time the top's registers
+# on estimated clock wires, and add hold buffers that the routed block does
+# not need (on ula_top_final_5, 2,000 of 2,642 HB4xp67 have 35 ps or more
+# of hold slack at FF at their outputs, where one gives 33 to 41 ps). Each
+# hold buffer is taken out where every path through it keeps
+# recovery_margin of hold at every corner without it: its delay at each
+# corner is read off the path with the least hold slack through its output,
+# and the buffers with the most slack go first, each judged on the timing
+# left by those removed before it. Setup only gains. It runs in a session
+# of its own, since the ECO's repairs stop with EST-0104 after these edits
+# in one session. The edits are made in a global route increment: the
+# merged nets lose their wires, get new guides, and are routed with the
+# ECO's other nets.
 
 # Delay of a cell on a path, from its input pin to its output pin
 proc path_cell_delay {path_end cell_name} {
@@ -55,8 +55,9 @@ proc slack_without {cell_name corners} {
 # Takes a buffer out: its loads join its input net, or, where its output
 # net has a port, its input net's other pins join the output net. Gives the
 # net that stays, which loses its wire, or "" where both nets have ports.
-# (remove_buffers declined every hold buffer of ula_top_final_5, and given
-# no instance that it can match it takes out every buffer, the tree's too.)
+# remove_buffers is not used, because it declines the hold buffers
+# (ula_top_final_5) and, given no instance that it can match, takes out
+# every buffer, the tree's too.
 proc remove_hold_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]

@@ -139,10 +139,10 @@ foreach iterm [$port_net getITerms] {
 }
 
 # Repeaters of the pin's wire
-# The register tree was built from the clock pin on the south edge, so the
-# builder put repeaters on the long wire from the pin to the tree's first
-# buffer. From the crossing they are a detour: on a trial of the first full
-# pass one stood 65 um south of the crossing and cost some 55 ps. A buffer
+# The register tree is built from the clock pin on the south edge, so the
+# builder puts repeaters on the long wire from the pin to the tree's first
+# buffer. From the crossing they are a detour (one 65 um south of the
+# crossing costs some 55 ps on a trial of the first full pass). A buffer
 # on the register root's net that drives one load goes, and its load moves
 # onto that net.
 set repeaters 0

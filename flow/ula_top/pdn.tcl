@@ -30,11 +30,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch
 # Partitions
 # Each partition's M5 straps are its supply pins. The M8 straps reach them
 # through stacked vias, which cross M6 and M7 only where the two meet. Stacks
-# as wide as the M8 straps left 349 overflows at global routing, most of them
-# on M6, so every stack from M5, here and in the mesh, has at most four rows
-# of cuts (105 overflows).
-# The grid has no halo. With one, the top's M5 straps stopped a row short of
-# the rows beside a partition, whose rails then hung on M1 and M2 alone.
+# as wide as the M8 straps leave 349 overflows at global routing, most of
+# them on M6, so every stack from M5, here and in the mesh, has at most four
+# rows of cuts (105 overflows).
+# The grid has no halo. With one, the top's M5 straps stop a row short of
+# the rows beside a partition, whose rails then hang on M1 and M2 alone.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells [list $::top(slice_master) $::top(encap_master)] -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch \
@@ -42,10 +42,10 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch \
 
 # Keep-out for the straps at the partitions' pin edges
 # The partitions' pins on M5 stand on every track of their north and south
-# edges, and the top's M5 straps ran down to those edges over them: the
-# first full route of the top ended with 7 shorts and spacing violations
-# between such pins and a VSS strap 0.1 um away. While the grid is built, an
-# M5 obstruction lies along each of those edges, so that the straps end
+# edges. Top M5 straps that run down to those edges over them give shorts
+# and spacing violations between such pins and a VSS strap 0.1 um away (7
+# on the first full route of the top). While the grid is built, an M5
+# obstruction lies along each of those edges, so that the straps end
 # strap_keepout away and the router has room to turn the pins' wires onto
 # M4. The rows start a partition halo (1 um) away, so each strap still
 # reaches the first row's rails. The obstructions go once the grid is built.

@@ -60,9 +60,9 @@ proc place_along {names from to} {
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
       -force_to_die_boundary -placed_status
     # place_pin snaps a pin to a track and the die edge, a fraction of a
-    # micron. A pin further along the edge than that was pushed aside by
-    # another pin at the same place, as when the step above came out as 0
-    # in integer division and all 84 register port pins asked for one point.
+    # micron. A pin further along the edge than that has been pushed aside by
+    # another pin at the same place, as when the step above comes out as 0
+    # in integer division and all 84 register port pins ask for one point.
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
     set placed [ord::dbu_to_microns [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]]
     if {abs($placed - $along) > 0.5} {
@@ -84,7 +84,7 @@ for {set leg 0} {$leg < 4} {incr leg} {
 
 # Egress on the east edge
 # The order runs north like the encapsulator's output pins, so that no bit
-# crosses the egress strip. The reverse order overflowed the strip at global
+# crosses the egress strip. The reverse order overflows the strip at global
 # routing.
 place_along [ports {egr_valid egr_ready egr_desc* egr_hdr*}] 3 [expr {$die_height - 3}]
 

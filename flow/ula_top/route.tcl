@@ -41,9 +41,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts "branch pads on the routes: $pads"
 
   # Tap balance on the routes
-  # The sizes chosen on the placement's estimate left the encapsulator's tap
-  # 22.9 ps ahead of the slices' at SS on the first full pass's global
-  # routes, so the early tap gets pads on the routes.
+  # The sizes chosen on the placement's estimate leave the encapsulator's tap
+  # ahead of the slices' on the global routes (22.9 ps at SS on the first full
+  # pass), so the early tap gets pads on the routes.
   lassign [tap_figures] spread mean
   puts [format "taps on the routes: spread %.1f ps, mean %.1f ps" $spread $mean]
   set tap_pads [balance_tap_pads [lindex $corners 0] 3 $legalize_reach]
@@ -73,9 +73,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   unset_dont_use $slvt_cells
-  # Extraction read the merge strip's paths up to 51 ps slower than the
-  # estimate on the first full pass's routes, from coupling on M4 to M7 and
-  # the tree of a 92-load net, so setup is repaired to 55 ps.
+  # Extraction reads the merge strip's paths up to 51 ps slower than the
+  # estimate on the routes (the first full pass), from coupling on M4 to M7
+  # and the tree of a 92-load net, so setup is repaired to 55 ps.
   repair_timing -setup -setup_margin 55 -repair_tns 100
   set_dont_use $slvt_cells
   set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
@@ -115,10 +115,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
 if {![grt::have_routes]} {
   error "$::env(STAGE_INPUT) has no global routes"
 }
-# The first full routes of the top left 11 and then 7 violations after 22
-# and 25 iterations (70 and 57 minutes), all between the partitions' M5 pins
-# and the top's M5 straps at their edges, which the grid now keeps clear.
-# The router stops after 25 iterations.
+# The router stops after 25 iterations (57 minutes on the top's first full
+# route). The violations that it leaves there lie between the partitions'
+# M5 pins and the top's M5 straps at their edges, which the grid keeps
+# clear (pdn.tcl).
 set route_args [list -verbose 1 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 25]
 detailed_route {*}$route_args
 
@@ -132,8 +132,7 @@ while {[check_antennas -report_file $reports/5_route_antennas.txt] && $antenna_r
 
 # Verdict
 # Violations that remain are written down and the database goes on to the
-# final stage, where sign-off's drc and routing checks judge them; the top
-# is taken through the whole flow in its first pass even with a few left.
+# final stage, where sign-off's drc and routing checks judge them.
 set violations [drt::detailed_route_num_drvs]
 set out [open [file rootname $::env(STAGE_OUTPUT)].txt w]
 puts $out "router_violations $violations"

@@ -1,12 +1,13 @@
 # Strips between the partitions and the die's north and south edges
 # Each strip is 1.1 to 1.6 um high and holds no cell, but it has M2 to M5
-# tracks, and the ECO stage's new nets ran up to 137 um along its M2 from one
-# channel to the next (ula_top_final_12: wire6837/A at 334.1 ps and
-# wire6833/A at 327.7 ps of slew). The ECO sessions close the strips with
-# obstructions while they route globally, so that the nets they change cross
-# the partitions on M6 and M7. The obstructions go before the detailed
-# route, which keeps the other nets' wires in the strips as routed. A global
-# routing region adjustment over the strips changed no capacity.
+# tracks, and the ECO stage's new nets can run up to 137 um along its M2
+# from one channel to the next (wire6837/A at 334.1 ps and wire6833/A at
+# 327.7 ps of slew on ula_top_final_12). The ECO sessions close the strips
+# with obstructions while they route globally, so that the nets they change
+# cross the partitions on M6 and M7. The obstructions go before the
+# detailed route, which keeps the other nets' wires in the strips as
+# routed. A global routing region adjustment over the strips changes no
+# capacity.
 proc close_strips {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

@@ -6,8 +6,8 @@
 # figures, so that skew across both levels is measured with one derate as in
 # flat timing: the tree's buffers and wires all take the same derate, so the
 # early figure scales by 1.05 / 0.95. Read at the early derate, the slices'
-# earliest registers came 20 ps early and the skew across both levels read
-# 105.7 ps on ula_top_grt_1.
+# earliest registers come 20 ps early and the skew across both levels reads
+# 105.7 ps (ula_top_grt_1).
 set ::top(view_early_derate) 0.95
 set ::top(view_late_derate) 1.05
 
