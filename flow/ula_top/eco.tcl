@@ -47,6 +47,10 @@ proc repair_timing {args} {
     puts "ECO: setup repair left to the threshold stage"
     return
   }
-  eco_repair_timing {*}$args
+  with_route_retry [list eco_repair_timing {*}$args]
+}
+rename repair_design eco_repair_design
+proc repair_design {args} {
+  with_route_retry [list eco_repair_design {*}$args]
 }
 source flow/common/eco_steps.tcl

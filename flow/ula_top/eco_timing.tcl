@@ -58,3 +58,33 @@ read_eco_spef $eco_timing_spef
 # by 3 ps for these sessions, for the reroute against the estimates; the
 # partitions' clock pins keep their own.
 set_clock_uncertainty -hold [expr {8 + 3}] [get_clocks clk]
+
+# Repairs on guides read back from the database
+# The resizer rebuilds each net's global route from the guides read back
+# from the database. On some nets it finds no route to one of the pins and
+# stops (RSZ-0074), and connecting the net's driver again does not change
+# that. Such a net is held with dont_touch while the repair runs again, for
+# at most ten nets, and released after it, so the repair leaves only those
+# nets as they are.
+proc with_route_retry {command} {
+  set held {}
+  while {[llength $held] < 10} {
+    set ::route_retry_log ""
+    if {![catch {uplevel 1 [list tee -variable ::route_retry_log $command]} message]} {
+      foreach name $held {
+        unset_dont_touch [get_nets $name]
+      }
+      if {[llength $held]} {
+        puts "repair left out [llength $held] nets without a route tree: $held"
+      }
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $::route_retry_log -> name] || $name in $held} {
+      error $message
+    }
+    set_dont_touch [get_nets $name]
+    lappend held $name
+    puts "repair stopped on net $name (RSZ-0074), held for the repair"
+  }
+  error "repair stopped with RSZ-0074 on ten nets: $held"
+}
