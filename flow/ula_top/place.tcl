@@ -40,7 +40,14 @@ repair_timing -setup -repair_tns 100
 
 # Buffer removal in timing repair can leave long wires behind
 repair_design
-detailed_placement
+
+# A repair buffer can find no free site within the legalizer's default
+# reach (DPL-0036, one of 13,339 cells on the routed views of the frozen
+# RTL), so it is placed again with the reach widened to 100 by 200 um.
+if {[catch {detailed_placement} message]} {
+  puts "legalization failed ($message), again within 100 200 um"
+  detailed_placement -max_displacement {100 200}
+}
 check_placement
 global_connect
 
