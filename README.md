@@ -35,7 +35,7 @@ Figures come from the runs in `runs/runs.csv`, at the commit named there. Sign-o
 | Setup and hold, slice | as above | setup -121.6 ps at SS (104 of 10,716 endpoints, 4.573 ns in all; not met), hold met | ula_slice_signoff_19 on ula_slice_final_24 |
 | Slew | at most 320 ps | encapsulator met; slice 14 pins over at SS, worst 376.9 ps (not met) | ula_encap_signoff_21, ula_slice_signoff_19 |
 | Setup and hold, top | as above | frozen RTL at global route only: setup -72.5 ps at SS, hold +2.8 ps at FF (ula_top_final_24); on the RTL of 689031a setup +1.4 ps at SS, hold -8.1 ps at FF (flow's final stage) | ula_top_final_21 |
-| Cells, slice | estimate 22,000 | 22,644 synthesized, 26,696 at global route | ula_slice_final_24 |
+| Cells, slice | estimate 22,000 | 22,635 (sign-off's synth_cells), 26,696 at global route | ula_slice_signoff_19, ula_slice_final_24 |
 | Cells, encapsulator | estimate 19,000 | 8,736 (sign-off's synth_cells) | ula_encap_signoff_21 |
 | SRAM macros | 46 | 46 (9 per slice, 10 in the encapsulator) | RTL |
 | Partition utilization | 56% | slice 56.59%, encapsulator 56.20% | checks_24 (`make checks-utilization`) |
