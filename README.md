@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is frozen at 8a8d323, whose logic is t
 
 The slice misses setup at SS by 121.6 ps, on the input paths from in_valid to command_clear and expiry_clear and on the enables of the cache entries' tag clock gates from u_scan.steal, and has 14 pins over the 320 ps slew limit. Every other sign-off check of the slice passes, drc, lvs, equivalence, IR drop and gate-level simulation among them.
 
-The top has no finished layout on the frozen RTL. `make top-gds` on the routed views of ula_slice_final_24 and ula_encap_final_21 first stopped in placement, where the legalizer found no site for one repair buffer (DPL-0036, ula_top_final_23). The placement stage now retries with a wider reach, and with it the top placed all 13,339 cells at -12 ps of setup and +14 ps of hold on the placement estimate (ula_top_final_24). After the tree, insertion across both levels was 573.8 ps and skew 82.2 ps at SS with setup met. At global route (no overflow) setup read -72.5 ps at SS, hold +10.6 ps at SS and +2.8 ps at FF, and insertion 661.1 ps and skew 120.6 ps at SS, both over their limits, on the estimated clock wires. The run was stopped in detailed routing at the end of the working session. A trial top on the partitions' clock-tree views (ula_top_trial_1, figures not meaningful for sign-off) ran the back end through the ECO, with the ECO's repairs holding back a net that the resizer could not rebuild from its guides (RSZ-0074). The last top layout, on the RTL of 689031a (ula_top_final_21), meets setup and misses hold by 8.1 ps at FF and insertion by 11 ps. `runs/signoff.csv` holds the sign-off figures of the partitions on the frozen RTL and the top's of the old RTL (ula_top_signoff_24).
+The top has no finished layout on the frozen RTL. `make top-gds` on the routed views of ula_slice_final_24 and ula_encap_final_21 first stopped in placement, where the legalizer found no site for one repair buffer (DPL-0036, ula_top_final_23). The placement stage now retries with a wider reach, and with it the top placed all 13,339 cells at -12 ps of setup and +14 ps of hold on the placement estimate (ula_top_final_24). After the tree, insertion across both levels was 573.8 ps and skew 82.2 ps at SS with setup met. At global route (no overflow) setup read -72.5 ps at SS, hold +10.6 ps at SS and +2.8 ps at FF, and insertion 661.1 ps and skew 120.6 ps at SS, both over their limits, on the estimated clock wires. The run was stopped in detailed routing at the end of the working session. A trial top on the partitions' clock-tree views (ula_top_trial_1, figures not meaningful for sign-off) ran the back end through the ECO, the closing ECO and the hold stage 5_5_hold, which ran there for the first time and ended without error. Its ECO held back one net that the resizer could not rebuild from its guides (RSZ-0074). The last top layout, on the RTL of 689031a (ula_top_final_21), meets setup and misses hold by 8.1 ps at FF and insertion by 11 ps. `runs/signoff.csv` holds the sign-off figures of the partitions on the frozen RTL and the top's of the old RTL (ula_top_signoff_24).
 
 `make signoff` has not run end to end. Its steps were run one by one: `make gds-ula_slice views-routed-ula_slice`, `make gds-ula_encap views-routed-ula_encap`, `signoff run` at each partition with `--record`, `make top-gds` (stopped as above) and the partitions' own checks. On one machine the partitions take about 4 hours to GDS side by side, and their sign-off runs 30 to 40 minutes each.
 
