@@ -3,7 +3,9 @@
 // cycle in which ready falls; the spare entry catches it. Ready stays low
 // while open_in is low, which holds the link shut during the reset walk.
 module ula_skid #(
-  parameter int WIDTH = 96
+  parameter int WIDTH = 96,
+  // 1 where in_valid comes late in the cycle
+  parameter bit LATE_VALID = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,17 +21,34 @@ module ula_skid #(
 
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
-  logic             accept;
   logic             pop;
   logic             load_main;
   logic             load_spare;
   logic             main_clk;
   logic             spare_clk;
 
-  assign accept = in_valid && in_ready;
   assign pop = out_valid && out_ready;
-  assign load_main = (!out_valid || pop) && (spare_valid || accept);
-  assign load_spare = accept && out_valid && !pop;
+
+  if (LATE_VALID) begin : g_late
+    // The loads are worked out for either value of in_valid, which picks
+    // one of the two last. The pairs are indexed by that value, and their
+    // keep attribute holds synthesis to this order.
+    (* keep *) logic [1:0] pick_load_main;
+    (* keep *) logic [1:0] pick_load_spare;
+
+    assign pick_load_main[0] = (!out_valid || pop) && spare_valid;
+    assign pick_load_main[1] = (!out_valid || pop) && (spare_valid || in_ready);
+    assign pick_load_spare[0] = 1'b0;
+    assign pick_load_spare[1] = in_ready && out_valid && !pop;
+    assign load_main = pick_load_main[in_valid];
+    assign load_spare = pick_load_spare[in_valid];
+  end else begin : g_early
+    logic accept;
+
+    assign accept = in_valid && in_ready;
+    assign load_main = (!out_valid || pop) && (spare_valid || accept);
+    assign load_spare = accept && out_valid && !pop;
+  end
 
   // control
   always_ff @(posedge clk) begin

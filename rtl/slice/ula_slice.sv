@@ -70,7 +70,13 @@ module ula_slice
     end
   end
 
-  assign walk_write = !reset && !walk_done;
+  // The walk's write enable is a register of its own, equal to
+  // !reset && !walk_done from the first edge on, which keeps the reset's
+  // fan-out tree off the state memory's write pins.
+  always_ff @(posedge clk) begin
+    walk_write <= rst_n && (reset || (!walk_done && walk_row != 7'd127));
+  end
+
   assign out_init_done = walk_done;
 
   // pipeline control
@@ -93,7 +99,8 @@ module ula_slice
   logic [95:0] input_desc;
 
   ula_skid #(
-    .WIDTH(96)
+    .WIDTH(96),
+    .LATE_VALID(1)
   ) u_input (
     .clk(clk),
     .rst_n(reset_n_q),
@@ -191,52 +198,26 @@ module ula_slice
   end
 
   // input buffer marks, beside the two entries of u_input
-  logic       input_accept;
-  logic       input_load_main;
-  logic       input_load_spare;
-  logic       input_valid_next;
+  //
+  // in_valid comes at the end of its input budget, late in the cycle, so the
+  // next state that it reaches is worked out below for either value of it,
+  // and in_valid only picks one of the two at the registers. The pairs are
+  // indexed by that value, and their keep attribute holds synthesis to this
+  // order.
   logic       input_spare_valid;
-  logic       input_spare_valid_next;
-  logic [6:0] input_bearer_next;
   logic [6:0] input_spare_bearer;
-  logic [6:0] input_spare_bearer_next;
   logic       input_mark;
-  logic       input_mark_next;
   logic       input_spare_mark;
-  logic       input_spare_mark_next;
 
-  assign input_accept = in_valid && in_ready;
-  assign input_load_main = (!input_valid || input_pop) && (input_spare_valid || input_accept);
-  assign input_load_spare = input_accept && input_valid && !input_pop;
-  assign input_valid_next = input_load_main || (input_valid && !input_pop);
-  assign input_spare_valid_next = input_load_spare || (input_spare_valid && !input_load_main);
-  assign input_bearer_next = !input_load_main ? input_desc[88:82]
-                           : input_spare_valid ? input_spare_bearer : in_desc[88:82];
-  assign input_spare_bearer_next = input_load_spare ? in_desc[88:82] : input_spare_bearer;
-
-  assign input_mark_next = input_valid_next
-                        && ((mark && input_bearer_next == mark_bearer)
-                            || (input_load_main ? (input_spare_valid ? input_spare_mark : in_desc[91])
-                                                : input_mark));
-  assign input_spare_mark_next = input_spare_valid_next
-                              && ((mark && input_spare_bearer_next == mark_bearer)
-                                  || (input_load_spare ? in_desc[91] : input_spare_mark));
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      input_spare_valid <= 1'b0;
-      input_mark <= 1'b0;
-      input_spare_mark <= 1'b0;
-    end else begin
-      input_spare_valid <= input_spare_valid_next;
-      input_mark <= input_mark_next;
-      input_spare_mark <= input_spare_mark_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    input_spare_bearer <= input_spare_bearer_next;
-  end
+  (* keep *) logic [1:0]      pick_spare_valid;
+  (* keep *) logic [1:0][6:0] pick_spare_bearer;
+  (* keep *) logic [1:0]      pick_mark_in;
+  (* keep *) logic [1:0]      pick_spare_mark;
+  (* keep *) logic [1:0]      pick_mark;
+  (* keep *) logic [1:0][6:0] pick_mark_bearer;
+  (* keep *) logic [1:0]      pick_expiry_clear;
+  (* keep *) logic [1:0]      pick_command_open;
+  (* keep *) logic [1:0]      pick_command_clear;
 
   // Mark request, one cycle from the edge at which an expiry becomes
   // pending or a command arrives. The top marks every packet of the bearer
@@ -249,39 +230,7 @@ module ula_slice
   // every packet from before the tick or the request has passed S1, so the
   // operation goes at once without a request. An expiry and a command that
   // want a request in the same cycle take turns, expiry first.
-  logic       expiry_free;
-  logic       expiry_mark_due;
-  logic       command_new;
-  logic       command_open;
-  logic       command_free;
-  logic       command_mark_due;
-  logic       mark_wait;
-  logic       marks_clear;
-
-  assign expiry_free = !held_upstream && !input_valid_next;
-  assign expiry_mark_due = expiry_start && !expiry_free;
-  assign command_new = command_valid && !command_open;
-  assign command_free = !held_upstream && !input_valid_next;
-  assign command_mark_due = command_new && !command_free && !expiry_mark_due;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      mark <= 1'b0;
-      mark_wait <= 1'b0;
-    end else begin
-      mark <= expiry_mark_due || command_mark_due;
-      mark_wait <= mark;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (expiry_mark_due) begin
-      mark_bearer <= scan_hit_valid ? scan_hit_bearer : cache_expiry_bearer;
-    end else if (command_mark_due) begin
-      mark_bearer <= command_bearer;
-    end
-  end
-
+  //
   // The operation then takes S1 once no marked packet is left ahead of it,
   // and S1 takes packets as usual until then. The marks are set at the edge
   // after the request and marked_upstream shows those of the top one edge
@@ -289,14 +238,103 @@ module ula_slice
   // packet marked in the top then was there a cycle before as well, or has
   // reached the input buffer, whose next marks are read here. Marks of
   // either kind hold back both operations, which only delays them.
-  assign marks_clear = !mark && !mark_wait && !marked_upstream
-                    && !input_mark_next && !input_spare_mark_next;
+  logic       mark_wait;
+  logic       command_new;
+  logic       command_open;
+  logic [6:0] expiry_mark_bearer;
+
+  assign command_new = command_valid && !command_open;
+  assign expiry_mark_bearer = scan_hit_valid ? scan_hit_bearer : cache_expiry_bearer;
+
+  for (genvar v = 0; v < 2; v++) begin : g_in_valid
+    logic       accept;
+    logic       load_main;
+    logic       load_spare;
+    logic       valid_next;
+    logic       spare_valid_next;
+    logic [6:0] bearer_next;
+    logic [6:0] spare_bearer_next;
+    logic       mark_next;
+    logic       spare_mark_next;
+    logic       expiry_free;
+    logic       expiry_mark_due;
+    logic       command_free;
+    logic       command_mark_due;
+    logic       marks_clear;
+
+    // the two entries of u_input at the next edge
+    assign accept = (v == 1) && in_ready;
+    assign load_main = (!input_valid || input_pop) && (input_spare_valid || accept);
+    assign load_spare = accept && input_valid && !input_pop;
+    assign valid_next = load_main || (input_valid && !input_pop);
+    assign spare_valid_next = load_spare || (input_spare_valid && !load_main);
+    assign bearer_next = !load_main ? input_desc[88:82]
+                       : input_spare_valid ? input_spare_bearer : in_desc[88:82];
+    assign spare_bearer_next = load_spare ? in_desc[88:82] : input_spare_bearer;
+
+    assign mark_next = valid_next
+                    && ((mark && bearer_next == mark_bearer)
+                        || (load_main ? (input_spare_valid ? input_spare_mark : in_desc[91])
+                                      : input_mark));
+    assign spare_mark_next = spare_valid_next
+                          && ((mark && spare_bearer_next == mark_bearer)
+                              || (load_spare ? in_desc[91] : input_spare_mark));
+
+    // requests and clearance of the pending operations
+    assign expiry_free = !held_upstream && !valid_next;
+    assign expiry_mark_due = expiry_start && !expiry_free;
+    assign command_free = !held_upstream && !valid_next;
+    assign command_mark_due = command_new && !command_free && !expiry_mark_due;
+    assign marks_clear = !mark && !mark_wait && !marked_upstream
+                      && !mark_next && !spare_mark_next;
+
+    assign pick_spare_valid[v] = spare_valid_next;
+    assign pick_spare_bearer[v] = spare_bearer_next;
+    assign pick_mark_in[v] = mark_next;
+    assign pick_spare_mark[v] = spare_mark_next;
+    assign pick_mark[v] = expiry_mark_due || command_mark_due;
+    assign pick_mark_bearer[v] = expiry_mark_due ? expiry_mark_bearer
+                               : command_mark_due ? command_bearer : mark_bearer;
+    assign pick_expiry_clear[v] = (expiry_start && expiry_free) || (expiry_pending && marks_clear);
+    assign pick_command_open[v] = command_new && (command_free || command_mark_due);
+    assign pick_command_clear[v] = (command_new && command_free) || (command_open && marks_clear);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_spare_valid <= 1'b0;
+      input_mark <= 1'b0;
+      input_spare_mark <= 1'b0;
+    end else begin
+      input_spare_valid <= pick_spare_valid[in_valid];
+      input_mark <= pick_mark_in[in_valid];
+      input_spare_mark <= pick_spare_mark[in_valid];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_spare_bearer <= pick_spare_bearer[in_valid];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark <= 1'b0;
+      mark_wait <= 1'b0;
+    end else begin
+      mark <= pick_mark[in_valid];
+      mark_wait <= mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_bearer <= pick_mark_bearer[in_valid];
+  end
 
   always_ff @(posedge clk) begin
     if (reset || expiry_take) begin
       expiry_clear <= 1'b0;
     end else if (!expiry_clear) begin
-      expiry_clear <= (expiry_start && expiry_free) || (expiry_pending && marks_clear);
+      expiry_clear <= pick_expiry_clear[in_valid];
     end
   end
 
@@ -307,15 +345,14 @@ module ula_slice
       command_open <= 1'b0;
       command_clear <= 1'b0;
     end else begin
-      if (command_new && (command_free || command_mark_due)) begin
+      if (pick_command_open[in_valid]) begin
         command_open <= 1'b1;
       end
       if (!command_clear) begin
-        command_clear <= (command_new && command_free) || (command_open && marks_clear);
+        command_clear <= pick_command_clear[in_valid];
       end
     end
   end
-
   // S1 operation select
   logic       scan_steal;
   logic       select_expiry;
