@@ -231,7 +231,10 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# A few overflowing gcells are left to the detailed route: the top's ECO
+# left one on M2 of 6.5 million resources (ula_top_final_25), and the
+# incremental route stopped on it without -allow_congestion (GRT-0116).
+global_route -end_incremental -allow_congestion -verbose
 puts "ECO: [guide_count $block] route guides after the incremental global route"
 if {$restore_guides} {
   lassign [restore_guides $block $route_stage_guides $changed_nets] restored_nets restored_guides
