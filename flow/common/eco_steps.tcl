@@ -191,7 +191,20 @@ foreach inst [concat $new_insts $resized] {
     }
   }
 }
-puts "ECO: [llength $new_insts] new cells, [llength $resized] resized, [dict size $changed_nets] nets to reroute"
+# A hold repair that gives up can leave the net it tried without its wire,
+# with the same pins (merge_in_desc[156] on ula_top_final_25), so such nets
+# are routed again as well.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $changed_nets [$net getName]]} {
+    dict set changed_nets [$net getName] $net
+    incr unwired
+  }
+}
+puts "ECO: [llength $new_insts] new cells, [llength $resized] resized, [dict size $changed_nets] nets to reroute,\
+  $unwired of them for a lost wire"
 
 # Legalization of the changed cells only
 # Unchanged cells are locked, so that only new and resized cells move.
