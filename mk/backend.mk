@@ -40,14 +40,22 @@ build/$(1)/stamps/5_2_eco.hash: build/$(1)/5_route.odb FORCE
 build/$(1)/5_2_eco.odb: build/$(1)/stamps/5_2_eco.hash
 	$$(call run_stage,$(1),flow/common/eco.tcl,5_2_eco,STAGE_INPUT=build/$(1)/5_route.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
 
+# Long wires still over the slew limit on extracted wires get buffer
+# chains, and the block is routed again; one with none passes through
+build/$(1)/stamps/5_2_slew.hash: build/$(1)/5_2_eco.odb FORCE
+	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/slew_eco.tcl flow/common/eco_steps.tcl flow/common/port_ties.tcl flow/common/route_rounds.tcl flow/common/held_wires.tcl flow/common/held_route.tcl $(wildcard flow/$(1)/route_settings.tcl) $(wildcard flow/$(1)/eco_settings.tcl) $(call backend_settings,$(1)))
+
+build/$(1)/5_2_slew.odb: build/$(1)/stamps/5_2_slew.hash
+	$$(call run_stage,$(1),flow/common/slew_eco.tcl,5_2_slew,STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
+
 # Threshold swaps on extracted wires: the last slew and hold misses, with no
 # new route. One session finds the swaps, a second one makes them.
-build/$(1)/stamps/5_3_vt.hash: build/$(1)/5_2_eco.odb FORCE
-	$$(call content_stamp,build/$(1)/5_2_eco.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(wildcard flow/$(1)/vt_settings.tcl) $(call backend_settings,$(1)))
+build/$(1)/stamps/5_3_vt.hash: build/$(1)/5_2_slew.odb FORCE
+	$$(call content_stamp,build/$(1)/5_2_slew.odb flow/common/vt_swap.tcl flow/common/vt_swap_steps.tcl $(wildcard flow/$(1)/vt_settings.tcl) $(call backend_settings,$(1)))
 
 build/$(1)/5_3_vt.odb: build/$(1)/stamps/5_3_vt.hash
-	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_find,VT_STEP=find STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
-	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_apply,VT_STEP=apply STAGE_INPUT=build/$(1)/5_2_eco.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
+	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_find,VT_STEP=find STAGE_INPUT=build/$(1)/5_2_slew.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
+	$$(call run_stage,$(1),flow/common/vt_swap.tcl,5_3_vt_apply,VT_STEP=apply STAGE_INPUT=build/$(1)/5_2_slew.odb STAGE_OUTPUT=$$@ CORNERS="$(BACKEND_CORNERS)")
 
 # Fill, final checks, DEF, netlist and extracted timing
 build/$(1)/stamps/6_final.hash: build/$(1)/5_3_vt.odb FORCE
