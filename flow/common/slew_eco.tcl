@@ -80,7 +80,10 @@ proc cut_long_wires {} {
       set name "slew_[incr added]"
       insert_buffer -buffer_cell $slew_buffer -load_pins $targets -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
-      set targets [list [sta::find_pin $name/A]]
+      # insert_buffer may add a suffix to the name, so the new buffer is
+      # found as the driver of its loads.
+      set buffer [[lindex [sta::net_driver_pins [[lindex $targets 0] net]] 0] instance]
+      set targets [list [sta::find_pin [get_full_name $buffer]/A]]
     }
     puts [format "slew ECO: %s, %d loads %.1f um from %s, %d buffers" \
       $net [llength $loads] $length [get_full_name $driver] $count]
