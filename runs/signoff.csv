@@ -15,18 +15,18 @@ ula_encap,timed_endpoints,11625
 ula_encap,wire_length_um,156538
 ula_slice,bench_latency_cycles,13
 ula_slice,bench_throughput_ppc,1
-ula_slice,cell_area_um2,4299.16
-ula_slice,core_area_um2,18072.2
-ula_slice,die_area_um2,18657.6
+ula_slice,cell_area_um2,4159.66
+ula_slice,core_area_um2,18028.7
+ula_slice,die_area_um2,18613.4
 ula_slice,excepted_endpoints,0
 ula_slice,exceptions,1
-ula_slice,hold_slack_ns,0.001889
+ula_slice,hold_slack_ns,0.001683
 ula_slice,period_ns,1.111
-ula_slice,power_mw,67.0377
-ula_slice,setup_slack_ns,-0.121585
-ula_slice,synth_cells,22635
-ula_slice,timed_endpoints,26776
-ula_slice,wire_length_um,281116
+ula_slice,power_mw,66.8146
+ula_slice,setup_slack_ns,0.003592
+ula_slice,synth_cells,22273
+ula_slice,timed_endpoints,26781
+ula_slice,wire_length_um,271052
 ula_top,bench_latency_cycles,13
 ula_top,bench_throughput_ppc,1
 ula_top,cell_area_um2,2355.38
