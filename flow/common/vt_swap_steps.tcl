@@ -32,7 +32,9 @@ set vt_slew_limit 320.0
 set vt_slew_margin 0.05
 set vt_hold_margin 2.0
 set vt_setup_keep 40.0
-set vt_rounds 6
+if {![info exists vt_rounds]} {
+  set vt_rounds 6
+}
 if {![info exists vt_setup_margin]} {
   set vt_setup_margin ""
 }
